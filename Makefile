@@ -1,0 +1,37 @@
+# Pontedera-TTP build
+#
+# Each flow stage keeps a stamp of its inputs' content (scripts/stamp.sh). A stage
+# reruns when that content changes, never because of file dates alone.
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+BUILD := build/pontedera
+STAMPS := $(BUILD)/stamps
+NUM_CORES ?= 8
+export NUM_CORES
+
+RTL := $(wildcard rtl/*.sv)
+
+.PHONY: all model bench ci signoff clean FORCE
+all: place
+
+FORCE:
+
+# content stamp: $(call stamp,NAME,FILES) gives the rule for $(STAMPS)/NAME.sha
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@scripts/stamp.sh $$@ $(2)
+endef
+
+model:
+	$(MAKE) -C model model
+
+bench:
+	signoff run signoff/pontedera.toml --only lock,design,bench
+
+-include flow/synth.mk
+-include flow/pnr.mk
+
+clean:
+	rm -rf $(BUILD)
