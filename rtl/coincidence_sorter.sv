@@ -1,0 +1,147 @@
+// Groups issued photons into shots and counts them per site.
+// A marker issued from the marker link opens a shot, and photons inside the window after it add to their site's
+// 4-bit saturating count in one of two banks that alternate by shot. The shot closes once the merge has passed
+// the window end, and its bank goes to the accumulator while the next shot fills the other bank.
+//
+// Decision latency, counted from the cycle in which the merge pops the tag that passes the window end:
+//   cycle 0  merge pops the head
+//   cycle 1  issue register at the sorter input, close condition decoded
+//   cycle 2  close_valid and close_counts at the accumulator, thresholds compared
+//   cycle 3  decision_valid at the decision port, first word loaded
+//   cycle 4  first word on dec_data and dec_valid at the pins
+// A frontier or idle close starts at cycle 1 with the frontier register, so every path takes 3 cycles from the
+// close condition and 4 from the pop, within the budget of 5.
+module coincidence_sorter (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         marker_link,
+    input  logic [23:0]  window_length,
+    input  logic [4:0]   bin_shift,
+
+    input  logic         issue_valid,
+    input  logic [23:0]  issue_time,
+    input  logic [5:0]   issue_site,
+    input  logic         issue_marker,
+    input  logic         issue_link,
+    input  logic [23:0]  frontier,
+    input  logic         frontier_valid,
+    input  logic         any_active,
+
+    output logic [23:0]  closed_end,
+    output logic         closed_end_set,
+
+    output logic         hist_valid,
+    output logic [5:0]   hist_site,
+    output logic [4:0]   hist_bin,
+
+    output logic         close_valid,
+    output logic [255:0] close_counts,
+    input  logic         close_ready
+);
+
+    // Timestamps wrap at 2^24, so a is no later than b when b - a is below 2^23
+    function automatic logic no_later(input logic [23:0] a, input logic [23:0] b);
+        return 24'(b - a) < 24'h80_0000;
+    endfunction
+
+    logic         shot_open;
+    logic [23:0]  shot_start;
+    logic [23:0]  shot_end;
+    logic [23:0]  shot_length;
+    logic         bank;
+    logic         closed_bank;
+    logic [255:0] counts_0;
+    logic [255:0] counts_1;
+
+    logic [23:0]  offset;
+    logic         in_window;
+    logic         opens;
+    logic         closes;
+    logic [4:0]   shift;
+    logic [23:0]  shifted;
+    logic [4:0]   bin;
+
+    // Shot events
+    assign offset = issue_time - shot_start;
+    assign in_window = issue_valid && !issue_marker && shot_open && (offset < shot_length);
+    assign opens = issue_valid && issue_marker && (issue_link == marker_link);
+    assign closes = shot_open && (opens || !any_active || (issue_valid && no_later(shot_end, issue_time)) || (frontier_valid && no_later(shot_end, frontier)));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shot_open <= 1'b0;
+            bank <= 1'b0;
+        end else if (opens) begin
+            shot_open <= 1'b1;
+            bank <= !bank;
+        end else if (closes) begin
+            shot_open <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (opens) begin
+            shot_start <= issue_time;
+            shot_end <= issue_time + window_length;
+            shot_length <= window_length;
+        end
+    end
+
+    // Count banks, cleared when a shot opens on them
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 64; s++) begin
+            if (opens && bank) begin
+                counts_0[4*s +: 4] <= 4'd0;
+            end else if (in_window && !bank && issue_site == 6'(s) && counts_0[4*s +: 4] != 4'hf) begin
+                counts_0[4*s +: 4] <= counts_0[4*s +: 4] + 4'd1;
+            end
+            if (opens && !bank) begin
+                counts_1[4*s +: 4] <= 4'd0;
+            end else if (in_window && bank && issue_site == 6'(s) && counts_1[4*s +: 4] != 4'hf) begin
+                counts_1[4*s +: 4] <= counts_1[4*s +: 4] + 4'd1;
+            end
+        end
+    end
+
+    // Close hand-over. The accumulator takes the counts in the close_valid cycle. A closed bank is only cleared
+    // when the shot after next opens on it, which can be the very next cycle when markers come back to back.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            close_valid <= 1'b0;
+            closed_bank <= 1'b0;
+            closed_end_set <= 1'b0;
+            closed_end <= '0;
+        end else begin
+            close_valid <= closes || (close_valid && !close_ready);
+            closed_end_set <= closes;
+            if (closes) begin
+                closed_bank <= bank;
+                closed_end <= shot_end;
+            end
+        end
+    end
+
+    assign close_counts = closed_bank ? counts_1 : counts_0;
+
+    // Histogram update, bin = min(31, offset >> shift) with shifts above 19 acting as 19
+    assign shift = (bin_shift > 5'd19) ? 5'd19 : bin_shift;
+    assign shifted = offset >> shift;
+    assign bin = (shifted > 24'd31) ? 5'd31 : shifted[4:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hist_valid <= 1'b0;
+        end else begin
+            hist_valid <= in_window;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (in_window) begin
+            hist_site <= issue_site;
+            hist_bin <= bin;
+        end
+    end
+
+endmodule

@@ -1,0 +1,362 @@
+// Per-link reorder buffer in front of the merge.
+// Corrected tags are insertion-sorted into a register array, one insert and one release per cycle. The head is
+// released once it is no later than the link's horizon, or forced out when the array is full and a tag waits,
+// and a released photon outside the window of the link's last marker is dropped. Released tags pass through a
+// two-entry queue whose front register is the merge input register, so head_pop never reaches the array.
+module reorder_buffer #(
+    // Legal from 8 to 24
+    parameter int REORDER_DEPTH = 16
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        link_hold_core,
+
+    input  logic [15:0] latency_bound,
+    input  logic [16:0] min_offset,
+    input  logic [23:0] window_length,
+
+    input  logic        tag_valid,
+    output logic        tag_ready,
+    input  logic [23:0] tag_raw,
+    input  logic [23:0] tag_time,
+    input  logic [5:0]  tag_site,
+    input  logic        tag_marker,
+
+    output logic        head_valid,
+    output logic [23:0] head_time,
+    output logic [5:0]  head_site,
+    output logic        head_marker,
+    output logic        head_forced,
+    input  logic        head_pop,
+
+    output logic [23:0] horizon,
+    output logic        active,
+    output logic [23:0] earliest,
+
+    output logic [4:0]  rob_count,
+    output logic        rejected_window_inc
+);
+
+    typedef struct packed {
+        logic        marker;
+        logic [5:0]  site;
+        logic [23:0] stamp;
+    } tag_t;
+
+    localparam int COUNT_WIDTH = $clog2(REORDER_DEPTH + 1);
+
+    // Timestamps wrap at 2^24, so a is no later than b when b - a is below 2^23
+    function automatic logic no_later(input logic [23:0] a, input logic [23:0] b);
+        return 24'(b - a) < 24'h80_0000;
+    endfunction
+
+    tag_t                     entry [REORDER_DEPTH];
+    logic [REORDER_DEPTH-1:0] entry_valid;
+    logic [REORDER_DEPTH-1:0] not_after;
+    logic [COUNT_WIDTH-1:0]   array_count;
+
+    tag_t        incoming;
+    logic        array_full;
+    logic        insert;
+    logic        head_ready;
+    logic        head_ready_next;
+    logic        keep_ready;
+    logic        upper_ready;
+    logic        incoming_ready;
+    logic        forced;
+    logic        release_head;
+    logic        in_window;
+    logic        keep;
+    logic        push;
+    logic        pop;
+
+    tag_t        skid;
+    logic        skid_valid;
+    logic        skid_forced;
+    logic        queue_room;
+
+    logic [23:0] estimate;
+    logic [15:0] hold_count;
+    logic [23:0] estimate_next;
+    logic [15:0] hold_count_next;
+    logic        estimate_jump;
+
+    logic [23:0] marker_time;
+    logic        marker_valid;
+    logic [11:0] marker_age;
+
+    logic        out_valid;
+    logic [23:0] window_offset;
+    logic [23:0] lowest;
+
+    assign incoming = '{marker: tag_marker, site: tag_site, stamp: tag_time};
+
+    // Insert and release
+    assign array_full = (array_count == COUNT_WIDTH'(REORDER_DEPTH));
+    assign queue_room = !skid_valid;
+    assign tag_ready = !link_hold_core && (!array_full || queue_room);
+    assign insert = tag_valid && tag_ready;
+
+    // A full array with a tag waiting must release its head anyway, otherwise the link blocks
+    assign release_head = !link_hold_core && queue_room && entry_valid[0] && (head_ready || (array_full && tag_valid));
+    assign forced = !keep_ready;
+
+    // The release test uses a flag compared one cycle early against the horizon of that cycle, to keep the
+    // comparator off the array's select fan-out. The horizon never moves back, so the flag only errs late.
+    assign keep_ready = no_later(entry[0].stamp, horizon);
+    assign upper_ready = entry_valid[1] && no_later(entry[1].stamp, horizon);
+    assign incoming_ready = no_later(tag_time, horizon);
+
+    always_comb begin
+        if (insert && !release_head) begin
+            head_ready_next = not_after[0] ? keep_ready : incoming_ready;
+        end else if (release_head && !insert) begin
+            head_ready_next = upper_ready;
+        end else if (release_head && insert) begin
+            head_ready_next = not_after[1] ? upper_ready : incoming_ready;
+        end else begin
+            head_ready_next = entry_valid[0] && keep_ready;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_ready <= 1'b0;
+        end else begin
+            head_ready <= active && !link_hold_core && head_ready_next;
+        end
+    end
+
+    // Window judgment at release
+    assign window_offset = entry[0].stamp - marker_time;
+    assign in_window = marker_valid && (window_offset < window_length);
+    assign keep = entry[0].marker || in_window;
+    assign push = release_head && keep;
+    assign pop = head_pop && out_valid;
+
+    // Sorted array
+    always_comb begin
+        for (int i = 0; i < REORDER_DEPTH; i++) begin
+            not_after[i] = entry_valid[i] && no_later(entry[i].stamp, tag_time);
+        end
+    end
+
+    for (genvar i = 0; i < REORDER_DEPTH; i++) begin : g_entry
+        tag_t next_entry;
+        logic next_valid;
+        tag_t lower_entry;
+        logic lower_valid;
+        logic lower_not_after;
+        tag_t upper_entry;
+        logic upper_valid;
+        logic upper_not_after;
+        logic own_not_after;
+
+        // Neighbours, with fixed values past either end
+        if (i == 0) begin : g_bottom
+            assign lower_entry = incoming;
+            assign lower_valid = 1'b1;
+            assign lower_not_after = 1'b1;
+            assign own_not_after = 1'b1;
+        end else begin : g_lower
+            assign lower_entry = entry[i-1];
+            assign lower_valid = entry_valid[i-1];
+            assign lower_not_after = not_after[i-1];
+            assign own_not_after = not_after[i];
+        end
+
+        if (i == REORDER_DEPTH - 1) begin : g_top
+            assign upper_entry = incoming;
+            assign upper_valid = 1'b0;
+            assign upper_not_after = 1'b0;
+        end else begin : g_upper
+            assign upper_entry = entry[i+1];
+            assign upper_valid = entry_valid[i+1];
+            assign upper_not_after = not_after[i+1];
+        end
+
+        // An incoming tag equal to an entry goes behind it. On insert with release the departing head counts as
+        // no later than the incoming tag, so a tag earlier than the head takes slot 0.
+        always_comb begin
+            next_entry = entry[i];
+            next_valid = entry_valid[i];
+            if (insert && !release_head) begin
+                if (!not_after[i]) begin
+                    if (lower_not_after) begin
+                        next_entry = incoming;
+                        next_valid = 1'b1;
+                    end else begin
+                        next_entry = lower_entry;
+                        next_valid = lower_valid;
+                    end
+                end
+            end else if (release_head && !insert) begin
+                next_entry = upper_entry;
+                next_valid = upper_valid;
+            end else if (release_head && insert) begin
+                if (upper_not_after) begin
+                    next_entry = upper_entry;
+                    next_valid = 1'b1;
+                end else if (own_not_after) begin
+                    next_entry = incoming;
+                    next_valid = 1'b1;
+                end
+            end
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_valid[i] <= 1'b0;
+            end else if (link_hold_core) begin
+                entry_valid[i] <= 1'b0;
+            end else begin
+                entry_valid[i] <= next_valid;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            entry[i] <= next_entry;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            array_count <= '0;
+        end else if (link_hold_core) begin
+            array_count <= '0;
+        end else if (insert && !release_head) begin
+            array_count <= array_count + 1'b1;
+        end else if (release_head && !insert) begin
+            array_count <= array_count - 1'b1;
+        end
+    end
+
+    // Output queue
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (link_hold_core) begin
+            out_valid <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (pop && skid_valid) begin
+            skid_valid <= 1'b0;
+        end else if (pop || !out_valid) begin
+            out_valid <= push;
+        end else if (push) begin
+            skid_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (pop && skid_valid) begin
+            head_time <= skid.stamp;
+            head_site <= skid.site;
+            head_marker <= skid.marker;
+            head_forced <= skid_forced;
+        end else if (push && (pop || !out_valid)) begin
+            head_time <= entry[0].stamp;
+            head_site <= entry[0].site;
+            head_marker <= entry[0].marker;
+            head_forced <= forced;
+        end
+        if (push && out_valid && !pop) begin
+            skid <= entry[0];
+            skid_forced <= forced;
+        end
+    end
+
+    // Hold the merge off the head during a hold, so a tag counted by the flush is never also merged
+    assign head_valid = out_valid && !link_hold_core;
+
+    // Last released marker
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_valid <= 1'b0;
+            marker_age <= '0;
+        end else if (link_hold_core) begin
+            marker_valid <= 1'b0;
+            marker_age <= '0;
+        end else if (release_head && entry[0].marker) begin
+            marker_valid <= 1'b1;
+            marker_age <= '0;
+        end else if (marker_valid) begin
+            marker_age <= marker_age + 1'b1;
+            if (marker_age == 12'hfff) begin
+                marker_valid <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (release_head && entry[0].marker) begin
+            marker_time <= entry[0].stamp;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rejected_window_inc <= 1'b0;
+        end else begin
+            rejected_window_inc <= release_head && !keep;
+        end
+    end
+
+    // Horizon
+    assign estimate_jump = insert && (!active || no_later(estimate, tag_raw));
+
+    always_comb begin
+        if (estimate_jump) begin
+            estimate_next = tag_raw;
+            hold_count_next = latency_bound;
+        end else if (hold_count != 16'd0) begin
+            estimate_next = estimate;
+            hold_count_next = hold_count - 16'd1;
+        end else begin
+            estimate_next = estimate + 24'd1000;
+            hold_count_next = 16'd0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            estimate <= '0;
+            hold_count <= '0;
+            horizon <= '0;
+        end else if (link_hold_core) begin
+            active <= 1'b0;
+            estimate <= '0;
+            hold_count <= '0;
+            horizon <= '0;
+        end else begin
+            active <= active || insert;
+            estimate <= estimate_next;
+            hold_count <= hold_count_next;
+            horizon <= estimate_next + {{7{min_offset[16]}}, min_offset};
+        end
+    end
+
+    // Lower bound on every tag held behind the merge input register. It is one cycle old, which is safe because
+    // the horizon only advances and no new tag is earlier than the horizon.
+    always_comb begin
+        lowest = horizon;
+        if (skid_valid && no_later(skid.stamp, lowest)) begin
+            lowest = skid.stamp;
+        end
+        if (entry_valid[0] && no_later(entry[0].stamp, lowest)) begin
+            lowest = entry[0].stamp;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            earliest <= '0;
+        end else begin
+            earliest <= lowest;
+        end
+    end
+
+    assign rob_count = 5'(array_count) + 5'(out_valid) + 5'(skid_valid);
+
+endmodule
