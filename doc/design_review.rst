@@ -1,0 +1,221 @@
+====================
+Design review
+====================
+
+Before design work the plan was reviewed against the requirements by engineers
+who had no part in writing it. They worked concrete cases through it (area and
+pad counts against the floorplan, budgets across clock boundaries and corners,
+and the design's own hazards) and kept only faults they could show with a
+failing case. Every fault below was fixed in the plan, and the specification
+states the result. No requirement was eased. A second review of the revised
+plan found five more cases, listed after the first table. Any later change to
+the architecture goes through the same review.
+
+Severity is high for wrong data, lost tags or a deadlock in normal operation,
+medium for a missed budget or wrong data in a special case, and low for a
+broken rule with no functional effect. Bench runs are named by their ``test=``
+plusarg.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Link A is full and link B sends a tag every 200 ns. B's tag at 500 ns
+       lifts W past the window end at 450 ns and the shot closes, while A's
+       seven in-window tags (320 to 440 ns) are still waiting, so they miss
+       the count.
+     - high
+     - A shot closes on an issued tag at or after its end, or on a frontier
+       that includes every waiting head, or when no link is active.
+     - bench run test=sparse_link, site counts checked against the model
+   * - DR-02
+     - A photon with offset +150 ns and raw time 870 ns belongs after the
+       marker at 1,000 ns, but in raw order it reaches the corrector first, is
+       measured from the previous marker and is rejected.
+     - high
+     - The window is judged at the reorder buffer output, in corrected order,
+       against the last marker of the same link.
+     - bench run test=offset_order, directed case with that offset
+   * - DR-03
+     - A horizon taken at the FIFO write releases a tag before an earlier one
+       still in the corrector, which is then late. On a 0.1 Mtag/s link beside
+       a full one, a lone tag waits 10 us for the next tag and pins W, so the
+       full link overflows (or, with an idle timeout, the tag is dropped).
+     - high
+     - The horizon follows the newest raw time inserted into the reorder
+       buffer and advances by 1000 LSB per cycle after ``LATENCY_BOUND``
+       cycles. There is no idle timeout.
+     - bench runs test=offset_order (mixed offsets, no late tags) and
+       test=sparse_link (every tag of the slow link merged)
+   * - DR-04
+     - A full histogram dump stalls the merge on every read, and at full load
+       both FIFOs overflow after about 1,056 reads. A link draining a backlog
+       reads its map every cycle for up to 5 us, so an SPI map read misses its
+       8 dummy cycles.
+     - medium
+     - Histogram and map accesses take free cycles and stall for one cycle
+       only after 16 cycles of waiting. The throughput during a dump is
+       stated in the specification.
+     - bench run test=spi_traffic (dump and map load at full load, counters
+       checked)
+   * - DR-05
+     - The decision window was stated as −3.95 to +0.7 ns, which read as
+       D − E puts every word outside the controller's window.
+     - medium
+     - The window is stated as −9.0 ns ≤ D − E ≤ −4.0 ns, centred near
+       −6.5 ns by about 1.8 ns of delay after the inversion.
+     - sign-off timing of the ``dec_*`` ports at both corners, D − E in the
+       run record
+   * - DR-06
+     - SCLK runs only during an access, so a two-edge reset release on SCLK
+       holds the bit counter through rising edges 1 and 2. Command bits 7 and
+       6 are lost and every frame decodes two bits late.
+     - high
+     - CS_N high clears the SPI counter and shift register directly. The
+       release is asynchronous and timed as recovery against the first SCLK
+       rise, with about 2.4 ns of slack.
+     - bench run test=resets (first access after a chip reset and right after
+       CS_N falls); recovery on the SPI flops in sign-off
+   * - DR-07
+     - After a restart the data path is held for about 250 ns while the front
+       end sends about 12 tags that are never received or counted. A clock
+       stopping between capture and FIFO write loses a tag uncounted. An SPI
+       link reset folds Gray counts that are 2 to 3 cycles old.
+     - high
+     - A tag is received at its second beat. The receiver's frame detector,
+       counts and staged register run on the chip reset only, and every
+       received tag that is not merged or rejected is counted as lost.
+     - bench run test=restart (lost checked against sent, merged and rejected
+       after each restart); the link stop and restart model
+   * - DR-08
+     - Twenty photons within 5 ns on link B, with offsets over 300 ns, fill
+       its buffer. The forced head is later than W, the merge never takes it,
+       the corrector stalls, B's horizon freezes and link A overflows.
+     - high
+     - A forced head is eligible regardless of W, and the heads it overtakes
+       are dropped as late and counted.
+     - the reorder buffer and merge model with a full buffer; bench run
+       test=rob_overflow with a burst of that shape
+   * - DR-09
+     - After 100 us of silence on both links the first new tag lies 67.8 us
+       before the last issued time modulo 2^24, and it and every tag for the
+       next 67.8 us are dropped as late.
+     - high
+     - The last issued time expires 4096 cycles after the last issue (this
+       replaces the plan's first fix, see R2-1).
+     - bench run test=late_tags with a 100 us gap on both links
+   * - DR-10
+     - Each corrector swapped pages at its own next marker. With link B 0.8 us
+       behind A and markers every 1 us, about 80% of swaps put one shot on two
+       pages.
+     - medium
+     - A swap time is latched from the marker link's next marker and both
+       links switch by raw time.
+     - bench run test=page_swap with the links skewed, every shot on one page
+   * - DR-11
+     - The sign-off utilization counts the whole core and reads 46.8% for the
+       planned core. A core sized to 52% of the whole core gives a 2.40 mm
+       die, whose 22 slots leave no room for fillers beside the 22 pads of the
+       west and south groups.
+     - medium
+     - Utilization is taken over the core less the keep-out and measured by
+       the project's script. The die is at least 2.45 mm.
+     - floorplan check script (both utilization figures, pad slots per side)
+   * - DR-12
+     - With the histogram banks flush against the east edge, 9 or 10 of the
+       15 east slots below the keep-out face an SRAM and the decision
+       registers cannot sit at their pads.
+     - medium
+     - The histogram stack leaves a 150 um east column, and the decision
+       IOVDD and IOVSS pair sits in front of the keep-out.
+     - floorplan check script (pin sides, macro distance to pad edges) and the
+       placement picture
+   * - DR-13
+     - The SRAM inputs need 0.85 to 1.0 ns of hold at the slow corner against
+       0.3 to 0.4 ns of clock-to-output, so about 310 inputs fail by about
+       0.7 ns (0.28 ns at the fast corner).
+     - medium
+     - One delay cell per timed input is budgeted, and every SRAM pin edge has
+       a 60 um channel.
+     - sign-off hold at both corners, hold cell count in the run record
+   * - DR-14
+     - Nine decision registers at nine pads plus the ``dec_clk`` tap are ten
+       loads on one leaf, over the fanout limit of 8, spread over 720 um.
+     - low
+     - ``dec_clk`` is tapped at the parent of the decision leaves, the outputs
+       use 16 mA pads, and the window is derived from the pad Liberty.
+     - sign-off electrical checks and timing of the ``dec_*`` ports
+
+Second review
+=============
+
+Each case was worked through the revised plan. All five held, and the
+specification now settles them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case in the revised plan
+     - Severity
+     - What the specification says
+     - Covered by
+   * - R2-1
+     - The horizon took the larger of two times and the frontier the larger
+       of the last issued time and W, both by modulo comparison. After a
+       100 us gap the current time compares as earlier than the stale one,
+       so the frontier stays on the old last issued time and new tags are
+       late for 67.8 us.
+     - high
+     - The estimate advances by elapsed cycles with no comparison, and every
+       stored time (last issued, closed window end, last marker) expires after
+       4096 cycles.
+     - bench run test=late_tags (100 us gap)
+   * - R2-2
+     - Heads earlier than the frontier were late. With a last issued time of
+       900 and horizons of 3,000 and 3,500, the frontier is 3,000, and heads
+       at 1,000 and 1,200, both eligible and in order, are dropped.
+     - high
+     - A head is late only when it is earlier than the last issued time or
+       the last closed window end. The frontier is used only to close shots.
+     - bench run test=late_tags (directed case)
+   * - R2-3
+     - The chip reset never clears SRAM and there was no other way to zero
+       the histograms, so their counts were undefined from power-up and
+       could not be reset between runs of an experiment.
+     - medium
+     - ``HIST_CLEAR`` zeroes both banks in 1024 cycles. During the sweep no
+       update is made and reads return 0.
+     - bench run test=hist_clear
+   * - R2-4
+     - The swap was latched at the marker's own raw time. A photon with
+       offset +150 ns and raw time 870 ns belongs to the shot of the marker
+       at 1,000 ns, but it used the old page while the rest of the shot used
+       the new one. A link ahead of the marker link could also have passed
+       the swap time before it was latched.
+     - medium
+     - The swap time is the marker's raw time plus ``SWAP_DELAY`` (3 us by
+       default), placed by the host in a gap between windows. A link without
+       tags switches 4096 cycles after the latch.
+     - bench run test=page_swap
+   * - R2-5
+     - The frame detector ran on the chip reset only. A clock stopping right
+       after a first beat left it pending, and after the restart the first
+       idle beat completed it, so a tag with a wrong pixel and time was
+       received and merged.
+     - medium
+     - The link monitor pulses a frame clear when it detects the stop. The
+       front end keeps its clock stopped for at least 1 us, so the release
+       never meets an edge. The SPI link reset does not pulse it.
+     - bench run test=restart (stops placed after first beats); the link stop
+       and restart model
