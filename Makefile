@@ -32,6 +32,8 @@ bench:
 
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/back.mk
+-include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 // Pontedera-TTP core: two link paths, merge, sorter, accumulator and SPI registers
 module pontedera_core #(
-    parameter int REORDER_DEPTH = 16
+    parameter int REORDER_DEPTH = 11
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
