@@ -117,7 +117,9 @@ module coincidence_sorter (
             closed_end_set <= closes;
             if (closes) begin
                 closed_bank <= bank;
-                closed_end <= shot_end;
+                // A marker inside the open window ends that window at itself, or the
+                // new shot's first photons would count as late
+                closed_end <= (opens && no_later(issue_time, shot_end)) ? issue_time : shot_end;
             end
         end
     end

@@ -176,17 +176,29 @@ module link_receiver (
     end
 
     // Activity divider, one toggle every two edges
+    // The stop pulse presets the low bit, so the first edge after any stop
+    // toggles activity. Otherwise a restart of a single edge followed by another
+    // stop would go unseen and leave a stale half tag armed.
 
-    logic [1:0] divider;
+    logic divider_low;
+    logic divider_high;
 
-    always_ff @(posedge link_clk or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            divider <= '0;
+    always_ff @(posedge link_clk or negedge stop_rst_n) begin
+        if (!stop_rst_n) begin
+            divider_low <= 1'b1;
         end else begin
-            divider <= divider + 2'd1;
+            divider_low <= !divider_low;
         end
     end
 
-    assign activity = divider[1];
+    always_ff @(posedge link_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            divider_high <= 1'b0;
+        end else if (divider_low) begin
+            divider_high <= !divider_high;
+        end
+    end
+
+    assign activity = divider_high;
 
 endmodule

@@ -91,11 +91,11 @@ module tag_merge (
     assign late_b = (last_valid && !no_later(last_issued, head_time_b)) || (end_valid && !no_later(end_time, head_time_b));
     assign popped_late = pick_a ? late_a : late_b;
 
-    // The pointer only moves on a tie, to the link that lost it
+    // Tie pointer, moved past every grant
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tie_to_b <= 1'b0;
-        end else if (eligible_a && eligible_b && tie && (pick_a || pick_b)) begin
+        end else if (pick_a || pick_b) begin
             tie_to_b <= pick_a;
         end
     end
