@@ -1,0 +1,356 @@
+# Floorplan: die, pad ring, keep-out, SRAMs and blockages
+
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir/reports
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
+source [file join [file dirname [info script]] libraries.tcl]
+foreach macro $sram_macros {
+    read_lef $sram/lef/$macro.lef
+}
+
+read_verilog $::env(PNR_NETLIST)
+link_design pontedera_chip
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# ABC buffers
+# ABC leaves about one buffer per logic cell. They go before the area is measured,
+# and placement repair buffers where it is needed.
+remove_buffers
+
+# Cell and macro area
+set std_area 0.0
+set macro_area 0.0
+set std_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match CORE* [$master getType]]} {
+        set std_area [expr {$std_area + $area}]
+        incr std_cells
+    } elseif {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    }
+}
+
+# Die and core
+# The core is sized for 52% utilisation over the core less the keep-out, which
+# takes 0.316^2, a tenth of it. The pad ring takes 355 um a side (70 um seal ring, 70 um
+# bond pad, 180 um pad cell, 35 um to the core), and 22 pads plus their fillers
+# need a side of at least 2450 um.
+set target_utilisation 0.52
+set keepout_ratio 0.316
+set free_fraction 0.9
+set pad_margin 355.0
+set min_die 2450.0
+set site_width 0.48
+set row_height 3.78
+
+set core_side_needed [expr {sqrt(($std_area + $macro_area) / ($target_utilisation * $free_fraction))}]
+set die_needed [expr {$core_side_needed + 2 * $pad_margin}]
+set die [expr {10.0 * ceil(max($die_needed, $min_die) / 10.0)}]
+
+set core_x0 [expr {$site_width * ceil($pad_margin / $site_width)}]
+set core_y0 [expr {$row_height * ceil($pad_margin / $row_height)}]
+set core_x1 [expr {$core_x0 + $site_width * floor(($die - $pad_margin - $core_x0) / $site_width)}]
+set core_y1 [expr {$core_y0 + $row_height * floor(($die - $pad_margin - $core_y0) / $row_height)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die $die] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+# Tracks
+# The platform's Metal1 to Metal5 tracks miss the cells' pin grid; these match it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+# Keep-out
+# The north-east corner is kept for the process monitor: no rows, no cells and no
+# Metal1 to Metal5 shapes. The TopMetal straps cross it.
+set keepout_width [expr {$site_width * ceil($keepout_ratio * $core_width / $site_width)}]
+set keepout_height [expr {$row_height * ceil($keepout_ratio * $core_height / $row_height)}]
+set keepout_x0 [expr {$core_x1 - $keepout_width}]
+set keepout_y0 [expr {$core_y1 - $keepout_height}]
+set keepout_dbu [list [ord::microns_to_dbu $keepout_x0] [ord::microns_to_dbu $keepout_y0] \
+                     [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $core_y1]]
+set keepout_blockage [odb::dbBlockage_create $block {*}$keepout_dbu]
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
+}
+
+# Rows under the keep-out are cut back to its west edge.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {([lindex $keepout_dbu 0] - [lindex $origin 0]) / $spacing}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+}
+
+# Pad ring
+# Every side has the same number of slots at a whole-micron pitch, so no two pads
+# abut and every gap takes an I/O filler. Slots count left to right on the north
+# and south, bottom to top on the east and west.
+set io_offset 140.0
+set pad_length 180.0
+set pad_width 80.0
+make_fake_io_site -name IOLibSite -width 1 -height $pad_length
+make_fake_io_site -name IOLibCSite -width $pad_length -height $pad_length
+make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
+
+set table [open $::env(PIN_TABLE)]
+set header [gets $table]
+if {$header ne "side,position,instance,cell,signal"} {
+    error "pin table: unexpected header '$header'"
+}
+set pads {}
+set slots 0
+while {[gets $table line] >= 0} {
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    lassign [split $line ,] side position name cell signal
+    lappend pads [list $side $position $name $cell $signal]
+    set slots [expr {max($slots, $position)}]
+}
+close $table
+
+set row_start [expr {$io_offset + $pad_length}]
+set row_length [expr {$die - 2 * $row_start}]
+set slot_pitch [expr {floor($row_length / $slots)}]
+set slot_offset [expr {floor(($row_length - $slots * $slot_pitch) / 2.0)}]
+if {$slot_pitch < $pad_width + 1.0} {
+    error "pad ring: $slots slots of $slot_pitch um leave no room for fillers"
+}
+
+set row_names {north IO_NORTH south IO_SOUTH east IO_EAST west IO_WEST}
+set keepout_front {}
+foreach pad $pads {
+    lassign $pad side position name cell signal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name.u_cell]
+    }
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name/u_cell]
+    }
+    if {$inst eq "NULL"} {
+        error "pin table: no instance $name"
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+        error "pin table: $name is [[$inst getMaster] getName], not $cell"
+    }
+    set low [expr {$row_start + $slot_offset + ($position - 0.5) * $slot_pitch - $pad_width / 2}]
+    place_pad -row [dict get $row_names $side] -location $low [$inst getName]
+
+    # No signal pad has its centre in front of the keep-out.
+    set centre [expr {$low + $pad_width / 2}]
+    if {($side eq "north" && $centre > $keepout_x0) || ($side eq "east" && $centre > $keepout_y0)} {
+        if {$signal ne ""} {
+            error "pin table: signal pad $name faces the keep-out"
+        }
+        lappend keepout_front $name
+    }
+}
+
+place_corners sg13g2_Corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
+        sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+connect_by_abutment
+set pad_cells {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+        lappend pad_cells [$inst getName]
+    }
+}
+place_bondpad -bond bondpad_70x70 $pad_cells -offset {5.0 -70.0}
+remove_io_rows
+global_connect
+
+# SRAM placement
+# Every macro keeps its long side horizontal and its bottom pin edge towards its
+# logic, with a channel of its own in front of it. The link A FIFO and map face
+# each other across the link A band at mid-height on the west, the link B FIFO and
+# map face the link B pads, and the histogram banks face each other across the
+# accumulator with the east column kept free for the decision and SPI registers.
+set pin_channel 60.0
+set edge_band 100.0
+set hist_gap 120.0
+set east_column 150.0
+set keepout_gap 20.0
+set channel_gap 40.0
+
+proc find_macro {block master pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro query: [llength $found] instances of $master match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set fifo_a [find_macro $block RM_IHPSG13_2P_512x32_c2_bm_bist {link_a|_a[./]}]
+set fifo_b [find_macro $block RM_IHPSG13_2P_512x32_c2_bm_bist {link_b|_b[./]}]
+set map_a [find_macro $block RM_IHPSG13_1P_256x32_c2_bm_bist {link_a|_a[./]}]
+set map_b [find_macro $block RM_IHPSG13_1P_256x32_c2_bm_bist {link_b|_b[./]}]
+set hist_0 [find_macro $block RM_IHPSG13_2P_1024x32_c2_bm_bist {hist_0[./]}]
+set hist_1 [find_macro $block RM_IHPSG13_2P_1024x32_c2_bm_bist {hist_1[./]}]
+
+set fifo_width [ord::dbu_to_microns [[$fifo_a getMaster] getWidth]]
+set fifo_height [ord::dbu_to_microns [[$fifo_a getMaster] getHeight]]
+set map_height [ord::dbu_to_microns [[$map_a getMaster] getHeight]]
+set hist_width [ord::dbu_to_microns [[$hist_0 getMaster] getWidth]]
+set hist_height [ord::dbu_to_microns [[$hist_0 getMaster] getHeight]]
+
+set band_centre [expr {$core_y0 + $core_height / 2.0}]
+set west_x [expr {$core_x0 + $edge_band}]
+set south_y [expr {$core_y0 + $edge_band}]
+set hist_x [expr {$core_x1 - $east_column - $hist_width}]
+
+# The histogram stack sits midway between the link B map and the keep-out.
+set stack_low [expr {$south_y + $map_height + $channel_gap}]
+set stack_high [expr {$keepout_y0 - $keepout_gap - 2 * $hist_height - $hist_gap}]
+if {$stack_high < $stack_low} {
+    error "floorplan: the histogram stack does not fit below the keep-out"
+}
+set stack_y [expr {($stack_low + $stack_high) / 2.0}]
+
+set placements [list \
+    $fifo_a R0 $west_x [expr {$band_centre + $pin_channel}] \
+    $map_a MX $west_x [expr {$band_centre - $pin_channel - $map_height}] \
+    $fifo_b R0 $west_x $south_y \
+    $map_b R0 $hist_x $south_y \
+    $hist_0 MX $hist_x $stack_y \
+    $hist_1 R0 $hist_x [expr {$stack_y + $hist_height + $hist_gap}]]
+
+# Origins go onto the Metal2 and Metal1 track grids, with each pin edge moving
+# away from its channel.
+foreach {inst orient x y} $placements {
+    set x [expr {0.48 * floor($x / 0.48)}]
+    if {$orient eq "MX"} {
+        set y [expr {0.42 * floor($y / 0.42)}]
+    } else {
+        set y [expr {0.42 * ceil($y / 0.42)}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Halos
+# Rows go within 10 um of a macro only, so the output registers still sit at its pins.
+set halo 10.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# Channel mouths
+# Gaps narrower than 100 um between macro edges that carry no pins, or between a
+# macro and the keep-out, get a soft blockage so that global placement leaves them
+# to the router.
+set obstacles {}
+foreach inst [list $fifo_a $map_a $fifo_b $map_b $hist_0 $hist_1] {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+lappend obstacles $keepout_dbu
+set narrow [ord::microns_to_dbu 100.0]
+set soft_blockages 0
+for {set i 0} {$i < [llength $obstacles]} {incr i} {
+    for {set j 0} {$j < [llength $obstacles]} {incr j} {
+        if {$i == $j} {
+            continue
+        }
+        lassign [lindex $obstacles $i] ax0 ay0 ax1 ay1
+        lassign [lindex $obstacles $j] bx0 by0 bx1 by1
+
+        # vertical gap: b above a, overlapping in x
+        set gap [expr {$by0 - $ay1}]
+        set overlap_x0 [expr {max($ax0, $bx0)}]
+        set overlap_x1 [expr {min($ax1, $bx1)}]
+        if {$gap > 0 && $gap < $narrow && $overlap_x1 > $overlap_x0} {
+            set blockage [odb::dbBlockage_create $block $overlap_x0 $ay1 $overlap_x1 $by0]
+            $blockage setSoft
+            incr soft_blockages
+        }
+
+        # horizontal gap: b right of a, overlapping in y
+        set gap [expr {$bx0 - $ax1}]
+        set overlap_y0 [expr {max($ay0, $by0)}]
+        set overlap_y1 [expr {min($ay1, $by1)}]
+        if {$gap > 0 && $gap < $narrow && $overlap_y1 > $overlap_y0} {
+            set blockage [odb::dbBlockage_create $block $ax1 $overlap_y0 $bx0 $overlap_y1]
+            $blockage setSoft
+            incr soft_blockages
+        }
+    }
+}
+
+# Utilisation
+set core_area [expr {$core_width * $core_height}]
+set keepout_area [expr {$keepout_width * $keepout_height}]
+set utilisation [expr {($std_area + $macro_area) / ($core_area - $keepout_area)}]
+set whole_core [expr {($std_area + $macro_area) / $core_area}]
+
+set report [open $stage_dir/reports/floorplan.rpt w]
+puts $report "standard cells          $std_cells"
+puts $report [format "standard-cell area      %.0f um2" $std_area]
+puts $report [format "macro area              %.0f um2" $macro_area]
+puts $report [format "core side needed        %.2f um" $core_side_needed]
+puts $report [format "die needed              %.2f um" $die_needed]
+puts $report [format "die                     %.2f x %.2f um" $die $die]
+puts $report [format "core                    (%.2f %.2f) (%.2f %.2f), %.2f x %.2f um" \
+    $core_x0 $core_y0 $core_x1 $core_y1 $core_width $core_height]
+puts $report [format "keep-out                (%.2f %.2f) (%.2f %.2f), %.2f x %.2f um" \
+    $keepout_x0 $keepout_y0 $core_x1 $core_y1 $keepout_width $keepout_height]
+puts $report [format "utilisation             %.4f (core less keep-out)" $utilisation]
+puts $report [format "utilisation whole core  %.4f" $whole_core]
+puts $report [format "pad slots               %d a side at %.0f um, offset %.0f um" $slots $slot_pitch $slot_offset]
+puts $report "pads facing keep-out    [llength $keepout_front]: [join $keepout_front { }]"
+foreach inst [list $fifo_a $map_a $fifo_b $map_b $hist_0 $hist_1] {
+    set box [$inst getBBox]
+    puts $report [format "macro %-45s %-4s (%.2f %.2f) (%.2f %.2f)" [$inst getName] [$inst getOrient] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+puts $report "soft blockages          $soft_blockages"
+close $report
+puts [exec cat $stage_dir/reports/floorplan.rpt]
+
+write_db $stage_dir/floorplan.odb
