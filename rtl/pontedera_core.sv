@@ -148,6 +148,7 @@ module pontedera_core #(
     logic        head_pop_a;
     logic [23:0] horizon_a;
     logic        active_a;
+    logic        waiting_a;
     logic [23:0] earliest_a;
     logic [4:0]  rob_a_count;
     logic        rejected_window_inc_a;
@@ -226,6 +227,7 @@ module pontedera_core #(
         .head_pop            (head_pop_a),
         .horizon             (horizon_a),
         .active              (active_a),
+        .waiting             (waiting_a),
         .earliest            (earliest_a),
         .rob_count           (rob_a_count),
         .rejected_window_inc (rejected_window_inc_a)
@@ -336,6 +338,7 @@ module pontedera_core #(
     logic        head_pop_b;
     logic [23:0] horizon_b;
     logic        active_b;
+    logic        waiting_b;
     logic [23:0] earliest_b;
     logic [4:0]  rob_b_count;
     logic        rejected_window_inc_b;
@@ -414,6 +417,7 @@ module pontedera_core #(
         .head_pop            (head_pop_b),
         .horizon             (horizon_b),
         .active              (active_b),
+        .waiting             (waiting_b),
         .earliest            (earliest_b),
         .rob_count           (rob_b_count),
         .rejected_window_inc (rejected_window_inc_b)
@@ -468,6 +472,7 @@ module pontedera_core #(
         .head_forced_a  (head_forced_a),
         .head_pop_a     (head_pop_a),
         .active_a       (active_a),
+        .waiting_a      (waiting_a),
         .earliest_a     (earliest_a),
         .head_valid_b   (head_valid_b),
         .head_time_b    (head_time_b),
@@ -476,6 +481,7 @@ module pontedera_core #(
         .head_forced_b  (head_forced_b),
         .head_pop_b     (head_pop_b),
         .active_b       (active_b),
+        .waiting_b      (waiting_b),
         .earliest_b     (earliest_b),
         .issue_stall    (issue_stall),
         .closed_end     (closed_end),

@@ -31,6 +31,7 @@ module reorder_buffer #(
 
     output logic [23:0] horizon,
     output logic        active,
+    output logic        waiting,
     output logic [23:0] earliest,
 
     output logic [4:0]  rob_count,
@@ -334,6 +335,35 @@ module reorder_buffer #(
             estimate <= estimate_next;
             hold_count <= hold_count_next;
             horizon <= estimate_next + {{7{min_offset[16]}}, min_offset};
+        end
+    end
+
+    // Waiting after a release
+    // A link that has just left its hold has no time yet, but its first tags can
+    // be earlier than what the other link holds. Until its first insert, or for
+    // at most the latency bound, it keeps the merge from issuing past it.
+    logic        hold_last;
+    logic [15:0] wait_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_last <= 1'b1;
+            waiting <= 1'b0;
+            wait_count <= '0;
+        end else begin
+            hold_last <= link_hold_core;
+
+            if (link_hold_core || insert) begin
+                waiting <= 1'b0;
+            end else if (hold_last) begin
+                waiting <= 1'b1;
+                wait_count <= latency_bound;
+            end else if (waiting) begin
+                if (wait_count == 16'd0) begin
+                    waiting <= 1'b0;
+                end
+                wait_count <= wait_count - 16'd1;
+            end
         end
     end
 

@@ -15,6 +15,7 @@ module tag_merge (
     input  logic        head_forced_a,
     output logic        head_pop_a,
     input  logic        active_a,
+    input  logic        waiting_a,
     input  logic [23:0] earliest_a,
 
     input  logic        head_valid_b,
@@ -24,6 +25,7 @@ module tag_merge (
     input  logic        head_forced_b,
     output logic        head_pop_b,
     input  logic        active_b,
+    input  logic        waiting_b,
     input  logic [23:0] earliest_b,
 
     input  logic        issue_stall,
@@ -77,8 +79,8 @@ module tag_merge (
     // Pop decision
     // The other link's bound is its earliest held tag or horizon, not the horizon alone. A tag that has passed
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
-    assign eligible_a = head_valid_a && (head_forced_a || !active_b || no_later(head_time_a, earliest_b));
-    assign eligible_b = head_valid_b && (head_forced_b || !active_a || no_later(head_time_b, earliest_a));
+    assign eligible_a = head_valid_a && (head_forced_a || (!active_b && !waiting_b) || (active_b && no_later(head_time_a, earliest_b)));
+    assign eligible_b = head_valid_b && (head_forced_b || (!active_a && !waiting_a) || (active_a && no_later(head_time_b, earliest_a)));
     assign a_before_b = !no_later(head_time_b, head_time_a);
     assign tie = (head_time_a == head_time_b);
     assign pick_a = !issue_stall && eligible_a && (!eligible_b || a_before_b || (tie && !tie_to_b));
@@ -194,7 +196,7 @@ module tag_merge (
             active_a_seen <= active_a;
             active_b_seen <= active_b;
             any_active <= active_a || active_b;
-            frontier_valid <= (active_a || active_b) && (active_a_seen || !active_a) && (active_b_seen || !active_b);
+            frontier_valid <= (active_a || active_b) && (active_a_seen || !active_a) && (active_b_seen || !active_b) && !waiting_a && !waiting_b;
             frontier <= frontier_next;
         end
     end
