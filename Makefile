@@ -30,6 +30,22 @@ model:
 bench:
 	signoff run signoff/pontedera.toml --only lock,design,bench
 
+# CI: the function checks beside the flow through placement, then the early
+# sign-off and the floorplan check on the placed database
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-flow
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/pontedera.toml --only $(CI_CHECKS) -j 6
+
+ci-flow:
+	$(MAKE) synth-check
+	$(MAKE) check-floorplan
+	signoff run signoff/pontedera.toml --early $(BUILD)/placed.odb -j 4
+
 -include flow/synth.mk
 -include flow/pnr.mk
 -include flow/back.mk
