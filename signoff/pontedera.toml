@@ -34,6 +34,13 @@ sdc = "constraints/func.sdc"
 name = "shift"
 sdc = "constraints/shift.sdc"
 
+# Scan inputs in func carry the tester's shift delays. With scan_en held at 0
+# they reach no register, so this bounds nothing the specification times.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
