@@ -8,13 +8,15 @@ pad counts against the floorplan, budgets across clock boundaries and corners,
 and the design's own hazards) and kept only faults they could show with a
 failing case. Every fault below was fixed in the plan, and the specification
 states the result. No requirement was eased. A second review of the revised
-plan found five more cases, listed after the first table. Any later change to
-the architecture goes through the same review.
+plan found five more cases, listed after the first table. Faults found later,
+by unit runs, the models and the bench, are in the last table. Any later change
+to the architecture goes through the same review.
 
 Severity is high for wrong data, lost tags or a deadlock in normal operation,
 medium for a missed budget or wrong data in a special case, and low for a
 broken rule with no functional effect. Bench runs are named by their ``test=``
-plusarg.
+plusarg. The models are those run by ``make model``: the link stop and restart
+model, the reorder buffer and merge model, and the reference model's cases.
 
 First review
 ============
@@ -36,7 +38,8 @@ First review
      - high
      - A shot closes on an issued tag at or after its end, or on a frontier
        that includes every waiting head, or when no link is active.
-     - bench run test=sparse_link, site counts checked against the model
+     - bench run test=sparse (full and sparse links, site counts checked against
+       the reference model); model case dr01_sparse_link_close
    * - DR-02
      - A photon with offset +150 ns and raw time 870 ns belongs after the
        marker at 1,000 ns, but in raw order it reaches the corrector first, is
@@ -44,7 +47,8 @@ First review
      - high
      - The window is judged at the reorder buffer output, in corrected order,
        against the last marker of the same link.
-     - bench run test=offset_order, directed case with that offset
+     - bench run test=burst (photon moved past a marker by +150 ns); model
+       case dr02_offset_past_marker
    * - DR-03
      - A horizon taken at the FIFO write releases a tag before an earlier one
        still in the corrector, which is then late. On a 0.1 Mtag/s link beside
@@ -54,8 +58,9 @@ First review
      - The horizon follows the newest raw time inserted into the reorder
        buffer and advances by 1000 LSB per cycle after ``LATENCY_BOUND``
        cycles. There is no idle timeout.
-     - bench runs test=offset_order (mixed offsets, no late tags) and
-       test=sparse_link (every tag of the slow link merged)
+     - bench run test=sparse (mixed offsets with no late tags, and a quiet
+       link beside a full one with every tag merged); model cases
+       dr03_horizon and dr03_quiet_link
    * - DR-04
      - A full histogram dump stalls the merge on every read, and at full load
        both FIFOs overflow after about 1,056 reads. A link draining a backlog
@@ -65,8 +70,8 @@ First review
      - Histogram and map accesses take free cycles and stall for one cycle
        only after 16 cycles of waiting. The throughput during a dump is
        stated in the specification.
-     - bench run test=spi_traffic (dump and map load at full load, counters
-       checked)
+     - bench run test=hist_map (histogram reads and map writes at full load,
+       counters and read values checked, dump throughput printed)
    * - DR-05
      - The decision window was stated as −3.95 to +0.7 ns, which read as
        D − E puts every word outside the controller's window.
@@ -83,8 +88,9 @@ First review
      - CS_N high clears the SPI counter and shift register directly. The
        release is asynchronous and timed as recovery against the first SCLK
        rise, with about 2.4 ns of slack.
-     - bench run test=resets (first access after a chip reset and right after
-       CS_N falls); recovery on the SPI flops in sign-off
+     - bench runs test=resets and test=reset_spi (first access after a chip
+       reset, CS_N falling during and after it, cuts at every edge); recovery
+       on the SPI flops in sign-off
    * - DR-07
      - After a restart the data path is held for about 250 ns while the front
        end sends about 12 tags that are never received or counted. A clock
@@ -104,7 +110,8 @@ First review
      - A forced head is eligible regardless of W, and the heads it overtakes
        are dropped as late and counted.
      - the reorder buffer and merge model with a full buffer; bench run
-       test=rob_overflow with a burst of that shape
+       test=burst with a burst of that shape; model case
+       dr08_forced_release
    * - DR-09
      - After 100 us of silence on both links the first new tag lies 67.8 us
        before the last issued time modulo 2^24, and it and every tag for the
@@ -112,7 +119,8 @@ First review
      - high
      - The last issued time expires 4096 cycles after the last issue (this
        replaces the plan's first fix, see R2-1).
-     - bench run test=late_tags with a 100 us gap on both links
+     - bench run test=burst (both links silent for 100 us); model case
+       dr09_long_gap
    * - DR-10
      - Each corrector swapped pages at its own next marker. With link B 0.8 us
        behind A and markers every 1 us, about 80% of swaps put one shot on two
@@ -120,7 +128,8 @@ First review
      - medium
      - A swap time is latched from the marker link's next marker and both
        links switch by raw time.
-     - bench run test=page_swap with the links skewed, every shot on one page
+     - bench run test=swap with the links skewed, every decision set on one
+       page; model case dr10_page_swap
    * - DR-11
      - The sign-off utilization counts the whole core and reads 46.8% for the
        planned core. A core sized to 52% of the whole core gives a 2.40 mm
@@ -158,17 +167,17 @@ First review
 Second review
 =============
 
-Each case was worked through the revised plan. All five held, and the
-specification now settles them.
+Each case was worked through the revised plan. All five held. The table gives
+what the design now does.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 38 8 27 20
+   :widths: 7 36 8 29 20
 
    * - ID
      - Failing case in the revised plan
      - Severity
-     - What the specification says
+     - What was built
      - Covered by
    * - R2-1
      - The horizon took the larger of two times and the frontier the larger
@@ -177,26 +186,34 @@ specification now settles them.
        so the frontier stays on the old last issued time and new tags are
        late for 67.8 us.
      - high
-     - The estimate advances by elapsed cycles with no comparison, and every
-       stored time (last issued, closed window end, last marker) expires after
-       4096 cycles.
-     - bench run test=late_tags (100 us gap)
+     - ``last_issued`` and ``closed_end`` expire 4096 elapsed cycles after
+       they were set, and so does each link's last marker. The horizon's
+       estimate holds for ``LATENCY_BOUND`` cycles and then advances by
+       1000 LSB a cycle, chosen by elapsed cycles and never by comparing a
+       stale time.
+     - bench run test=burst (100 us gap on both links); model cases
+       dr09_long_gap and r2_1_quiet_link_resume; the reorder buffer and
+       merge model (expiry and live times near the current time)
    * - R2-2
      - Heads earlier than the frontier were late. With a last issued time of
        900 and horizons of 3,000 and 3,500, the frontier is 3,000, and heads
        at 1,000 and 1,200, both eligible and in order, are dropped.
      - high
-     - A head is late only when it is earlier than the last issued time or
-       the last closed window end. The frontier is used only to close shots.
-     - bench run test=late_tags (directed case)
+     - Lateness is judged against ``last_issued`` and ``closed_end`` only. The
+       frontier is used only to close shots.
+     - model case r2_2_head_below_watermark; bench runs test=workload and
+       test=sparse (no late tags at full load)
    * - R2-3
      - The chip reset never clears SRAM and there was no other way to zero
        the histograms, so their counts were undefined from power-up and
        could not be reset between runs of an experiment.
      - medium
-     - ``HIST_CLEAR`` zeroes both banks in 1024 cycles. During the sweep no
-       update is made and reads return 0.
-     - bench run test=hist_clear
+     - ``HIST_CLEAR`` starts a sweep that writes zero to all 1024 words of
+       both banks in 1024 cycles, with ``CLEAR_BUSY`` set meanwhile. No
+       update is made during the sweep and reads return 0.
+     - bench run test=hist_map (read during the sweep returns 0,
+       ``CLEAR_BUSY`` read back); every run that checks histograms clears
+       them first
    * - R2-4
      - The swap was latched at the marker's own raw time. A photon with
        offset +150 ns and raw time 870 ns belongs to the shot of the marker
@@ -204,18 +221,102 @@ specification now settles them.
        the new one. A link ahead of the marker link could also have passed
        the swap time before it was latched.
      - medium
-     - The swap time is the marker's raw time plus ``SWAP_DELAY`` (3 us by
-       default), placed by the host in a gap between windows. A link without
-       tags switches 4096 cycles after the latch.
-     - bench run test=page_swap
+     - The swap time is the marker's raw time plus ``SWAP_DELAY``, placed by
+       the host in a gap between windows. A link without tags switches 4096
+       cycles after the latch.
+     - bench run test=swap; model case dr10_page_swap
    * - R2-5
      - The frame detector ran on the chip reset only. A clock stopping right
        after a first beat left it pending, and after the restart the first
        idle beat completed it, so a tag with a wrong pixel and time was
        received and merged.
      - medium
-     - The link monitor pulses a frame clear when it detects the stop. The
-       front end keeps its clock stopped for at least 1 us, so the release
-       never meets an edge. The SPI link reset does not pulse it.
-     - bench run test=restart (stops placed after first beats); the link stop
-       and restart model
+     - The monitor's stop pulse marks the receiver's capture registers as
+       stale, so a first beat captured before the stop is dropped as a half
+       tag, and it presets the activity divider's low bit (see F-4). The
+       pending flag itself is left alone. The SPI link reset gives no pulse.
+     - bench run test=restart (the first stops fall between the two beats of
+       a tag); the link stop and restart model
+
+Faults found later
+==================
+
+These were found after the plan was fixed, by unit runs, the models and the
+bench. Each fix is in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - A head was eligible once it was no later than the other link's
+       horizon. A tag already at or below its own link's horizon but still
+       on its way to the merge input register was overtaken and dropped as
+       late. A unit run counted 523 and 457 late tags per link.
+     - high
+     - A head must be no later than the other link's ``earliest`` bound, the
+       smallest of its horizon and every tag it holds behind the merge input
+       register. The frontier takes the same bound.
+     - bench runs test=workload and test=sparse (counters checked against
+       the reference model, no late tags); model case
+       watermark_buffer_head; the reorder buffer and merge model
+   * - F-2
+     - After a release, the first link to insert issued past the other. The
+       other link's first marker then came out late and its whole shot was
+       lost with it.
+     - high
+     - A released link waits until its first insert, for at most
+       ``LATENCY_BOUND`` cycles. Meanwhile the other link issues only forced
+       heads and the frontier is invalid.
+     - bench runs test=restart (the other link's tags checked against the
+       reference model after every restart), test=reset_link and
+       test=resets. The Murphi models leave link resets out, so no model
+       covers it.
+   * - F-3
+     - A marker issued inside the open window closed the shot with
+       ``closed_end`` at the old window's end, so the new shot's first
+       photons, earlier than that end, were late.
+     - medium
+     - ``closed_end`` takes the earlier of the old window's end and the new
+       marker.
+     - the reorder buffer and merge model (an open shot never behind
+       ``closed_end``); model case marker_inside_window. No bench run places
+       a marker inside an open window yet.
+   * - F-4
+     - A restart of a single link edge followed by another stop was not seen
+       by the monitor, because that edge did not toggle the activity output.
+       No stop pulse followed, and a half tag stayed armed across the second
+       stop.
+     - medium
+     - The stop pulse clears a flag that the capture registers were loaded
+       since the stop, instead of the pending flag, and presets the activity
+       divider's low bit so that the first edge after any stop toggles the
+       activity output.
+     - the link stop and restart model. No bench run restarts a clock for a
+       single edge yet.
+   * - F-5
+     - The core was allowed 8 SCLK periods to answer a read, but the target
+       samples the acknowledge from rise 31, so only 7 periods (28 core
+       cycles at 25 MHz) are available.
+     - medium
+     - The answer must be in the held register before SCLK rise 31. The
+       worst case, a histogram read that waits 16 cycles and stalls one, is
+       24 core cycles.
+     - bench run test=hist_map (histogram and map reads at full load, every
+       value checked). The 24-cycle worst case is worked out, not forced by
+       a directed test.
+   * - F-6
+     - With ``core_rst_n`` low from time zero, each reset synchroniser's
+       output starts low and never falls, so an event-driven simulator never
+       applies the asynchronous resets and the registers stay unknown. The
+       silicon is not affected.
+     - low
+     - The bench holds ``core_rst_n`` high for four core clock periods before
+       the power-up reset.
+     - every bench run (first access after the power-up reset); the
+       four-state simulation after reset

@@ -141,9 +141,11 @@ CS_N rises. Edges after the last one of a frame are ignored until CS_N rises.
 
 A write reaches the core registers within 10 core cycles of rising edge 56. A
 frame cut short by CS_N rising is dropped whole. Reads have no side effects.
-The read request crosses into the core at rising edge 24, and the core answers
-within 8 SCLK periods. The value returned is the one held at some core cycle in
-that interval.
+The read request crosses into the core at rising edge 24, and the answer is
+taken for MISO at the falling edge after rising edge 32. The value returned is
+the one held at some core cycle between rising edges 24 and 31. A read that the
+core could not answer in time would shift out zeros, which the specification's
+read budget rules out at every SCLK rate up to 25 MHz.
 
 Example. Reading ``STATUS`` sends 0x80, then 0x0002, then eight dummy cycles,
 and the host clocks in 32 bits on MISO, 64 rising edges in all.
@@ -342,8 +344,8 @@ outcome where the order is free.
    * - Both link resets together (one ``CONTROL`` write, or both clocks
        stopping)
      - Each link is held, flushed, counted and released on its own. While
-       neither link is active there is no watermark, the frontier is invalid,
-       and an open shot closes and sends its decisions.
+       neither link is active the frontier is invalid, and an open shot
+       closes and sends its decisions.
    * - ``LINK_x_RESET`` and a stop of the same link's clock
      - The hold lasts while either is present. The release needs 16 core
        cycles of activity and ``LINK_x_RESET`` = 0. Only the stop pulses the
@@ -351,6 +353,16 @@ outcome where the order is free.
    * - A hold starting at the edge a staged tag is written
      - The tag is written or dropped and counted as lost, never both (order
        free).
+   * - ``LINK_x_RESET`` set while the link is sending
+     - FIFO writes stop 2 to 3 link edges after the hold starts. A tag written
+       in those edges is either flushed and counted as lost, or read after the
+       release and counted as received and then merged or rejected (order
+       free). Every tag is counted once.
+   * - One link released from a hold while the other link is sending
+     - Until the released link's first insert, or for at most
+       ``LATENCY_BOUND`` cycles, the other link issues only forced heads and
+       no shot closes on the frontier. The other link's tags are delayed, not
+       lost.
    * - Chip reset during an SPI access
      - The access is dropped. The host raises CS_N before it sends another
        edge, and the first frame whose CS_N falls after ``core_rst_n`` rises
@@ -364,7 +376,8 @@ outcome where the order is free.
    * - SPI read of a counter against an increment
      - The value before or after the increment (order free).
    * - Two heads with equal times at the merge
-     - Round-robin, with the pointer past the link of the last tie winner.
+     - Round-robin. The pointer moves past the link of every grant, tie or
+       not, so the link that was not granted last wins the next tie.
    * - A shot closing while a decision set is being sent
      - The new set queues, one deep. A close while one set is queued drops
        the newest set and counts ``DECISIONS_DROPPED``.

@@ -58,7 +58,8 @@ Each link has its own copy of the first four stages (suffix ``_a`` and ``_b``).
    link's horizon has passed them. Its output stage judges the window of each
    photon against the last marker of the same link.
 5. ``tag_merge`` pops at most one head per core cycle, the earlier of the two,
-   once the watermark allows it, and drops late heads.
+   once the other link can no longer deliver an earlier tag, and drops late
+   heads.
 6. ``coincidence_sorter`` opens a shot at each marker of the marker link and
    counts in-window photons per site.
 7. ``accumulator`` compares the 64 site counts with their thresholds when a
@@ -91,26 +92,46 @@ The six macros take A_macro = 928,611 um² (two 685.49 x 219.77 um FIFOs, two
 416.64 x 118.78 um maps, two 685.49 x 385.37 um histogram banks). The
 keep-out is a square of side 0.316 × S at the core's north-east corner, where
 S is the core side, so it takes 0.316² = 9.99% of the core and leaves
-0.900 × S². A_std is the standard-cell area from the first synthesis plus the
-delay cells for SRAM hold. Setting utilization to 52% gives
+0.900 × S². A_std is the standard-cell area of the synthesized netlist. We size
+the core for 52%:
 
   S = sqrt((A_std + 928,611 um²) / (0.52 × 0.900))
 
-For A_std = 560,000 um² this is sqrt(1,488,611 / 0.468) = 1,783 um, which we
-round up to 472 rows of 3.78 um, or 1,784.2 um. The utilization then reads
-51.95%. The floorplan script measures it and must find it between 51.5% and
-52.0%, unless the pad ring sets the die as described below. The sign-off
-command's utilization figure counts the whole core and will read about 47%.
-
 From the die edge inwards there are a 70 um seal-ring offset, a 70 um bond
 pad, a 180 um pad cell and 35 um to the core, 355 um in all, so the die side
-is S + 710 um. In the example that is 2,494 um, about 2.5 mm.
+is S + 710 um. The pad ring also sets a floor of 2,450 um on the die (see Pad
+ring), and when the formula gives less, the die is 2,450 um and the
+utilization is reported as it comes out.
+
+The first full synthesis gives 31,242 cells and A_std = 460,210 um², so
+S = sqrt(1,388,821 / 0.468) = 1,722.7 um and the die would be 2,432.7 um.
+That is below the floor, so the die is pad-limited at 2,450 x 2,450 um.
+
+============================  ===============================================
+Item                          As built
+============================  ===============================================
+Die                           2,450.00 x 2,450.00 um
+Core                          (355.20, 355.32) to (2,094.72, 2,094.12),
+                              1,739.52 x 1,738.80 um
+Keep-out                      (1,544.64, 1,542.24) to (2,094.72, 2,094.12),
+                              550.08 x 551.88 um
+Utilization at the floorplan  51.0% over the core less the keep-out, 45.9%
+                              over the whole core
+Utilization after placement   55.5% (placed cell area 582,733 um², with the
+                              repair buffers and hold cells)
+============================  ===============================================
+
+The keep-out side is 0.316 × S rounded up to the site width and the row height.
+The floorplan script measures the utilization and must find it between 51.5%
+and 52.0% unless the pad ring sets the die, as it does here. The sign-off
+command's utilization figure counts the whole core.
 
 Pad ring
 --------
 
-Corner cells are 180 x 180 um and start 140 um from the die edge, so each side
-holds (die side − 640 um) / 80 um pad slots.
+Corner cells are 180 x 180 um and start 140 um from the die edge, which leaves
+(die side − 640 um) for the pads of one side. Each pad is 80 um wide and two
+pads never abut, because every gap must take an I/O filler.
 
 .. list-table::
    :header-rows: 1
@@ -126,74 +147,77 @@ holds (die side − 640 um) / 80 um pad slots.
      - Link B: 18 signal pads, VDD, VSS, IOVDD, IOVSS
      - ``link_b_clk`` in the middle of its group
    * - East
-     - Decision group (10), SPI group (4), supplies
+     - SPI group (4), decision group (10), supplies
      - Both groups below the keep-out, ``dec_clk`` in the middle of its group.
        The IOVDD and IOVSS pair serving the decision outputs takes the first
        slots in front of the keep-out, next to the group.
    * - North
-     - ``core_clk`` and ``core_rst_n``, test group (10), supplies
+     - test group (10), ``core_rst_n`` and ``core_clk``, supplies
      - Clock and reset at the middle, test pads west of them
 
 Every side carries at least one pad of each supply, and supply pads fill the
-slots in front of the keep-out on the north and east sides. Abutting supply
-pads get an I/O filler between them.
+slots in front of the keep-out on the north and east sides. The west and south
+groups need 22 pads. A 2.40 mm die leaves 1,760 um, exactly 22 pads with no
+room for a filler, while 2.45 mm leaves 1,810 um. That is the floor of the die.
 
-The west and south groups need 22 pads plus fillers. A 2.40 mm die gives
-exactly 22 slots (1,760 um) and no room for a filler, and 2.45 mm gives
-1,810 um, 50 um to spare. The die is therefore never below 2.45 mm. The core
-formula gives less than that when A_std is below 488,500 um². In that case
-the die is 2.45 mm, S is 1,740 um, and the utilization is reported as it comes
-out (48.8% for A_std = 400,000 um², for example). In the 2,494 um example each
-side has 23 slots. On the east side the keep-out's south edge lies 1,255 um
-above the first slot, which leaves 15 slots below it for the 14 decision and
-SPI pads. The pin order itself is a committed table that the pad script reads.
+As built, every side has 22 slots at an 82 um pitch with 3 um at each end, so
+each gap between two pads is 2 um and takes a filler. Slots count left to
+right on the north and south and bottom to top on the east and west. On the
+east side the keep-out starts at y = 1,542.24 um, so the 15 slots below it
+hold the 14 SPI and decision pads and one VSS, and 7 supply pads face the
+keep-out. Another 7 face it on the north side. The pin order is a committed
+table that the pad script reads.
 
-Every output pad drives 10 pF and is an ``sg13g2_IOPadOut16mA``. Inputs use
-``sg13g2_IOPadIn``.
+The decision and SPI outputs drive 10 pF and are ``sg13g2_IOPadOut16mA``. The
+four scan outputs serve only the tester at 25 MHz and are
+``sg13g2_IOPadOut4mA``. Inputs use ``sg13g2_IOPadIn``.
 
 Keep-out
 --------
 
-In the example the keep-out side is 0.316 × 1,784 = 564 um. It holds no cells
-and no wiring on Metal1 to Metal5. The TopMetal1 and TopMetal2 straps continue
-over it.
+The keep-out holds no cells, no rows and no wiring on Metal1 to Metal5. The
+TopMetal1 and TopMetal2 straps continue over it. Rows that reach under it are
+cut back to its west edge.
 
 Macros
 ------
 
 Each pin edge faces its own logic, and every macro keeps its long side
-horizontal so its Metal4 supply pins cross the Metal5 straps.
+horizontal so its Metal4 supply pins cross the Metal5 straps. Each macro is
+the ``u_macro`` cell of its wrapper, found under ``u_core`` as
+``u_link_a_fifo.u_store``, ``u_link_a_corrector.u_map``, the same two for
+link B, and ``u_accumulator.u_hist_0`` and ``u_hist_1``. The positions below
+are the lower-left and upper-right corners in um.
 
-============  ================================  ===========  ==============================
-Instance      Position                          Orientation  Pins face
-============  ================================  ===========  ==============================
-``u_fifo_a``  north-west                        R0           down, into the link A band
-``u_map_a``   west, below the band              MX           up, into the link A band
-``u_hist_1``  centre-east, below the keep-out   R0           down, into the accumulator
-                                                             channel
-``u_hist_0``  centre-east                       MX           up, into the accumulator
-                                                             channel
-``u_fifo_b``  south-west                        R0           down, into the link B band
-``u_map_b``   south, under the histogram stack  R0           down, into the link B band
-============  ================================  ===========  ==============================
+============  ===========  ================================  ===============================
+Macro         Orientation  Position                          Pins face
+============  ===========  ================================  ===============================
+FIFO A        R0           (455.04, 1,284.78) to             down, into the link A band
+                           (1,140.53, 1,504.55)
+map A         MX           (455.04, 1,045.80) to             up, into the link A band
+                           (871.68, 1,164.58)
+FIFO B        R0           (455.04, 455.70) to               down, towards the link B pads
+                           (1,140.53, 675.47)
+map B         R0           (1,259.04, 455.70) to             down, towards the link B pads
+                           (1,675.68, 574.48)
+hist bank 0   MX           (1,259.04, 622.44) to             up, into the accumulator
+                           (1,944.53, 1,007.81)              channel
+hist bank 1   R0           (1,259.04, 1,128.54) to           down, into the accumulator
+                           (1,944.53, 1,513.91)              channel
+============  ===========  ================================  ===============================
 
-Orientations are limited to R0, MX, MY and R180. Every pin edge has a channel
-of at least 60 um of its own, so the two histogram banks face each other
-across 120 um with the accumulator between them. The stack is
-2 × 385.37 + 120 = 890.7 um tall. No macro sits against a pad edge that
-carries signal pads. The histogram stack leaves a column of at least 150 um
-along the east edge for the decision and SPI registers, and the link macros
-leave a column along the west and south edges for the receivers.
+Orientations are limited to R0, MX, MY and R180. The link A FIFO and map face
+each other across a 120 um band centred on the core's middle row, where the
+link A corrector and reorder buffer sit. The link macros leave a 100 um band
+along the west and south edges for the receivers. The two histogram banks face
+each other across 120.7 um with the accumulator between them. The stack is
+891.5 um tall and leaves 150.2 um along the east edge for the decision and SPI
+registers and 28.3 um below the keep-out. Between the FIFOs and the histogram
+stack a channel of 118.5 um carries the merge and sorter, and the register
+file sits in the north-west, above FIFO A.
 
-As a check on the example, the east side below the keep-out needs 60 um
-(pin channel of ``u_map_b``) + 118.8 um (``u_map_b``) + 60 um + 890.7 um
-(stack) + 20 um (halo under the keep-out) = 1,149.5 um of the 1,220 um there.
-Across the die the stack spans x = 948.7 to 1,634.2 um, and ``u_fifo_a``
-placed 60 um from the west edge ends at 745.5 um, so the merge and sorter get
-a central channel of about 200 um.
-
-Soft blockages keep the placer out of channel mouths. The channels also have
-room for the SRAM hold delay cells (see Sizes and margins).
+Soft blockages keep the placer out of channel mouths. The channels also hold
+the SRAM hold delay cells (see Sizes and margins).
 
 Power and routing
 -----------------
@@ -318,21 +342,23 @@ short and local.
      - SRAM contents (maps, histograms, FIFO data)
    * - Link hold (A or B)
      - ``link_monitor``: clock detected stopped, or ``LINK_x_RESET`` = 1
-     - stop: the clock stays stopped at least 1 us; ``LINK_x_RESET``: 8 core
+     - stop: the clock stays stopped at least 1 us. ``LINK_x_RESET``: 8 core
        cycles, enforced by the monitor
-     - FIFO writes of that link; in the core the link's corrector, reorder
+     - FIFO writes of that link, and in the core the link's corrector, reorder
        buffer, horizon (``estimate``, ``hold_count``, active flag), merge input
-       register and last marker; the FIFO is flushed 4 cycles after the hold
-       starts
+       register and last marker. The FIFO is flushed 4 cycles after the hold
+       starts.
      - maps, thresholds, configuration, histograms, counters, page bits, the
        receiver's frame detector, received and dropped counts, activity
        divider and FIFO write pointer, the other link, ``last_issued``,
        ``closed_end``, the shot state
-   * - Frame clear (A or B)
-     - ``link_monitor`` when it detects a stopped clock
-     - a 2-core-cycle pulse
-     - the receiver's pending first beat
-     - everything else
+   * - Stop pulse (A or B)
+     - ``link_monitor`` when it detects a stopped clock (``frame_clear``)
+     - 2 core cycles
+     - the receiver's flag that its capture registers were loaded since the
+       stop, the hold synchroniser (so FIFO writes close at once), and the
+       activity divider's low bit, which it presets to 1
+     - everything else, the pending first beat included
    * - SPI
      - ``spi_cs_n`` high, or the chip reset
      - 40 ns (one SCLK period of CS_N high)
@@ -340,14 +366,19 @@ short and local.
      - request toggle, held address and data registers, every core register
 
 Valid tags in the corrector, reorder buffer and merge input register are
-counted as lost at the moment the hold starts, and the flushed FIFO entries
+counted as lost in the first cycle of the hold, and the flushed FIFO entries
 when the flush happens. A tag staged in the receiver is not cleared by the
 hold. It is dropped and counted at the next link edge, so a clock that stops
-between capture and write loses nothing uncounted. The frame clear is never
-issued for an SPI link reset, because the clock keeps running and the frame
-detector stays in step. It is issued at a stop because a first beat pending
-when the clock stopped would otherwise pair with whatever beat comes first
-after the restart.
+between capture and write loses nothing uncounted.
+
+The hold reaches the receiver's write decision through a two-register
+synchroniser inside the receiver, so that the FIFO, the write pointer and the
+drop count all see it change at the same edge. After an SPI link reset,
+writes therefore stop 2 to 3 link edges after the hold starts. A tag written
+in those edges can miss the flush, which reads the synchronised write pointer.
+It is then read after the release and counted normally, as received and then
+merged or rejected. At a stop this cannot happen, because the stop pulse
+clears the synchroniser directly.
 
 After a chip reset each link starts held, exactly as after a stop, and the
 monitor releases it once it has seen the clock run. Tags received before that
@@ -356,12 +387,22 @@ are counted as received and lost.
 Link stop and restart
 ---------------------
 
-The receiver's activity divider divides its clock by four, and the monitor
-sees its output through a ``bit_sync``. No activity edge for 16 core cycles
-means the clock has stopped. The monitor then asserts the hold (into the link
-domain through its ``reset_sync``, asynchronous assertion) and pulses the frame
-clear. Because a front end keeps its clock stopped for at least 1 us, the
-frame clear's release never meets a link edge.
+The receiver's activity divider toggles its output every second link edge,
+and the monitor sees that output through a ``bit_sync``. No activity edge for
+16 core cycles means the clock has stopped. The monitor then asserts the hold
+and the stop pulse. Because a front end keeps its clock stopped for at least
+1 us, the pulse's release never meets a link edge.
+
+The stop pulse handles the beats on either side of the stop. The first edge
+after a restart still sees the beat captured before the stop. If that is a
+first beat, it is stale, and because the capture registers are marked as not
+loaded since the stop it is dropped as a half tag and never pairs with a
+later beat. If a first beat was already pending and the captured beat is its
+second, the tag is complete, so it is received and then dropped by the closed
+write and counted as lost. The preset of the divider's low bit makes the
+first edge after any stop toggle the activity output. Without it, a restart
+of one edge followed by another stop would go unseen by the monitor, and a
+half tag would stay armed across the second stop.
 
 The release runs in this order once ``LINK_x_RESET`` is 0:
 
@@ -372,30 +413,36 @@ The release runs in this order once ``LINK_x_RESET`` is 0:
    * - Step
      - Time
      - Total
-   * - First link edge to first activity edge seen in the core
-     - 50 ns
-     - 50 ns
+   * - First link edge to the activity edge seen in the core
+     - 30 ns
+     - 30 ns
    * - Activity edges seen for 16 core cycles, hold dropped
-     - 160 ns
+     - 180 ns
      - 210 ns
-   * - Link-domain release after 2 link edges, returned through a
-       ``bit_sync``, core side leaves the hold
+   * - Two link edges through the receiver's hold synchroniser, returned
+       through a ``bit_sync``, core side leaves the hold
      - 50 ns
      - 260 ns
    * - Next tag received and through the entry latency (see Latency)
-     - 140 ns
-     - 400 ns
-   * - Release from the reorder buffer, offset up to 320 ns above
+     - 170 ns
+     - 430 ns
+   * - Release from the reorder buffer, offset up to 220 ns above
        ``MIN_OFFSET_x``
-     - 320 ns
-     - 720 ns
+     - 220 ns
+     - 650 ns
 
 A link is back in service when one of its tags is merged normally, and this
 must happen within 1 us of the first clock edge after a stop, with the front
 end sending at full rate from that edge. The sequence above leaves about
-280 ns of that budget. The first tags after a restart can be
-late against tags the other link issued while this link was inactive. They are
-counted as lost and do not end the restart.
+350 ns of that budget.
+
+When the core side leaves the hold, the link is *waiting* until its first
+insert, or for at most ``LATENCY_BOUND`` + 1 cycles. While it waits, the other
+link's heads are eligible only when forced, and the frontier is invalid (see
+Time order). The same holds after a chip reset. Without the wait, the first
+link to insert after a release would issue past the other, whose first marker
+then came out late and took its whole shot with it. A first tag that arrives
+after the wait has run out can still be late, and it is then counted as lost.
 
 Time order
 ==========
@@ -418,10 +465,14 @@ The latency bound is the spread of a tag's delay from its timestamp to its
 insert, in core cycles, while the pipeline is empty.
 
 A link is *active* from its first insert after a chip reset or after a hold,
-until its next hold.
+until its next hold. Between the end of a hold and that first insert it is
+*waiting*, for at most ``LATENCY_BOUND`` + 1 cycles (see Link stop and restart).
 
-The head of the reorder buffer is *released* into the buffer's output register
-(the merge input register) when its time is ≤ H. It is *forced* out when the
+The head of the reorder buffer is *released* when its time is ≤ H. Released
+tags go into a two-entry output queue whose front register is the merge input
+register, so the merge's pop never reaches the sorted array.
+The head is released on a flag computed one cycle early against that cycle's
+H, which can only delay a release by a cycle because H never moves back. It is *forced* out when the
 buffer is full, an insert is waiting and the head is not releasable, so the
 link never blocks.
 
@@ -440,42 +491,64 @@ is still in the corrector. H is 90 ns, so P waits. Q is inserted, H becomes
 FIFO would have released P when R (raw 130 ns) was written, and Q would have
 been late.
 
-Watermark and merge
--------------------
+Merge
+-----
 
-The watermark W is the smallest H over the active links. With no active link
-there is no W. A released head is *eligible* when it is forced, or when its
-time is ≤ W. In each cycle the merge pops at most one head, the earlier
-eligible one. Equal times go round-robin, with a pointer that moves past the
-link of the last tie winner, so neither link starves. A popped head is either
-*issued* to the sorter and counted as merged on its link, or *late*, dropped
-and counted as lost.
+The merge needs to know, for each link, a time below which that link can no
+longer deliver a head. The horizon alone is not enough, because a tag can
+already be at or below its link's horizon and still be on its way from the
+buffer to the merge input register. Each link therefore publishes its
+``earliest`` bound, the smallest of its H and every tag it holds behind its
+merge input register (the buffer array and the second entry of its output
+queue). The bound is registered, so the merge sees it one cycle old. That is
+safe because H never moves back and no new tag is earlier than H.
 
-A forced head is eligible regardless of W, because the full buffer would
-otherwise wait for a horizon that cannot move while its corrector is stalled.
-The earlier heads it overtakes become late.
+A head in a merge input register is *eligible* when any of these holds:
+
+* it is forced,
+* the other link is neither active nor waiting,
+* the other link is active and the head is ≤ that link's ``earliest``.
+
+While the other link is waiting, a head is eligible only when forced. In each
+cycle the merge pops at most one head, the earlier eligible one. Equal times
+go round-robin, with a pointer that moves past the link of every grant, so
+neither link starves. A popped head is either *issued* to the sorter and
+counted as merged on its link, or *late*, dropped and counted as lost.
+
+A forced head is eligible whatever the other link holds, because the full
+buffer would otherwise wait for a horizon that cannot move while its
+corrector is stalled. The earlier heads it overtakes become late.
+
+Example (a tag on its way to the merge). Link B's buffer holds a tag at 5,000
+and H_B has just passed it at 5,200, so the tag will reach B's merge input
+register in the next cycle. Link A's head is at 5,100. Against H_B alone it
+would be eligible and issued, and B's tag would then be late. With B's
+``earliest`` bound at 5,000, A's head waits one cycle, B's tag is issued
+first, and A's follows. A unit run counted 523 and 457 late tags
+per link with the horizon-only rule, and none with the bound.
 
 Example (forced release). Twenty photons of link B arrive within 5 ns with
 offsets spread over 300 ns, and buffer B fills. Its head is at 12,000 while
 H_B is 10,000 and an insert waits, so the head is forced and issued. Link A's
-head at 11,000 is not yet eligible because W is 10,000. When W passes 11,000,
-that head is popped, found earlier than ``last_issued`` (12,000), and counted
-as lost.
+head at 11,000 is not yet eligible because B's bound is 10,000. When that
+bound passes 11,000, A's head is popped, found earlier than ``last_issued``
+(12,000), and counted as lost.
 
 Lateness
 --------
 
 A popped head is late when its time is earlier than ``last_issued`` while that
 is valid, or earlier than ``closed_end`` while that is valid. ``last_issued``
-is the time of the last issued tag. ``closed_end`` is the window end
-(marker + ``WINDOW_LENGTH``) of the last shot the sorter closed. A head equal
-to either is not late.
+is the time of the last issued tag. ``closed_end`` is set when the sorter
+closes a shot (see Shots). A head equal to either is not late. The frontier
+is never used for lateness.
 
-Example (two heads below the watermark). ``last_issued`` is 900, H_A is 3,000
-and H_B is 3,500, so W is 3,000. The heads are 1,000 on A and 1,200 on B. Both
-are eligible. A's head is issued first, then B's in the next cycle, and neither
-is late. The earlier rule, which took the larger of the last issued time and W
-as the lateness limit, measured both heads against 3,000 and dropped them.
+Example (two heads in order). ``last_issued`` is 900, H_A is 3,000 and H_B is
+3,500, and neither buffer holds anything else. The heads are 1,000 on A and
+1,200 on B. Each is at or below the other link's bound, so both are eligible.
+A's head is issued first, then B's in the next cycle, and neither is late. A
+rule that measured lateness against the larger of the last issued time and
+the smaller horizon would have dropped both.
 
 Expiry
 ------
@@ -502,12 +575,12 @@ late.
 Frontier
 --------
 
-The merge publishes a frontier to the sorter in every cycle. It is valid while
-at least one link is active, and its value is the smallest, over the active
-links, of H, the time at the head of the reorder buffer if it holds a tag, and
-the time in the merge input register if that is valid. Every tag issued later
-(and not late) is ≥ the frontier. Unlike W, the frontier never passes a tag
-that is still waiting in a buffer or in the merge input register.
+The merge publishes a frontier to the sorter in every cycle. Its value is the
+smallest, over the active links, of the link's ``earliest`` bound and the time
+in its merge input register if that is valid. Every tag issued later (and not
+late) is ≥ the frontier. The frontier is valid while at least one link is
+active and no link is waiting, except in the cycle in which a link turns
+active, because that link's bound still comes from its inactive state.
 
 Window, shots and decisions
 ===========================
@@ -540,18 +613,28 @@ nothing. The counts sit in two banks that alternate by shot.
 
 A shot closes in the first cycle in which any of these holds:
 
+* a marker of the marker link is issued,
 * an issued tag has time ≥ M + ``WINDOW_LENGTH``,
 * the frontier is valid and ≥ M + ``WINDOW_LENGTH``,
 * no link is active.
 
-On close, ``closed_end`` takes M + ``WINDOW_LENGTH``.
+On close, ``closed_end`` takes M + ``WINDOW_LENGTH``, except when a new marker
+closes the shot before that time. Then ``closed_end`` takes the new marker's
+time, the earlier of the two, because the new shot's first photons lie before
+the old window's end and would otherwise be late.
 
-Example. Link A runs at 50 Mtag/s, link B sends a tag every 200 ns, and the
-window ends at 450 ns. B's tag at 500 ns lifts W from 300 to 500 ns, but
-A's buffer still holds tags at 320 to 440 ns, so the frontier stays at 320 ns
-and the shot stays open. It closes when A's tag at 460 ns is issued, after all
-seven in-window tags have been counted. Closing on W alone would have lost
-them.
+Example (a marker inside the open window). ``WINDOW_LENGTH`` is 50,000, a shot
+is open at M = 1,000,000, and the next marker is issued at 1,030,000. The old
+shot closes and a new one opens in the same cycle, and ``closed_end`` becomes
+1,030,000, not 1,050,000. A photon of the new shot at 1,031,000 is then
+counted. The reorder and merge model found this case.
+
+Example (a sparse link). Link A runs at 50 Mtag/s, link B sends a tag every
+200 ns, and the window ends at 450 ns. B's tag at 500 ns lifts B's horizon to
+500 ns, but A's buffer still holds tags at 320 to 440 ns, so the frontier
+stays at 320 ns and the shot stays open. It closes when A's tag at 460 ns is
+issued, after all seven in-window tags have been counted. Closing on the
+smaller horizon alone would have lost them.
 
 Decisions
 ---------
@@ -657,17 +740,24 @@ At 50 Mtag/s a link delivers one tag per 20 ns. A tag whose offset is Δ above
 more tags arrive, so each entry corrects 20 ns of skew spread at full rate.
 Beyond the spread the buffer forces its head out and later tags may be late.
 
-=================  ===============================  ===============
-``REORDER_DEPTH``  Correctable spread at 50 Mtag/s  Status
-=================  ===============================  ===============
-8                  160 ns                           lowest allowed
-16                 320 ns                           planned
-24                 480 ns                           highest allowed
-=================  ===============================  ===============
+The depth may lie between 8 and 24 and is set to come nearest to the planned
+size of about 31,000 cells. The first synthesis of the complete RTL gave:
 
-The depth moves the cell count by about ±9% over that range. After the first
-synthesis it is set within 8 to 24 to come nearest to about 31,000 cells. A
-larger miss changes the planned size here, never the function.
+=================  ==========  ===============================
+``REORDER_DEPTH``  Cells       Correctable spread at 50 Mtag/s
+=================  ==========  ===============================
+16                 34,521      320 ns
+12                 31,535      240 ns
+11                 30,641      220 ns
+10                 29,817      200 ns
+=================  ==========  ===============================
+
+Each entry of the two buffers costs about 790 cells. Depth 11 lands 359 cells
+under 31,000 and depth 12 lands 535 over, so ``REORDER_DEPTH`` is 11 and the
+correctable skew spread is 220 ns. The host keeps every enabled offset of a
+link within 220 ns (22,000 LSB) above its ``MIN_OFFSET_x``. Each buffer also
+has its two-entry output queue, so a link holds at most 13 tags between the
+corrector and the merge.
 
 FIFO depth
 ----------
@@ -676,7 +766,7 @@ FIFO depth
 The longest steady wait is a full link beside a quiet one. The quiet link's
 horizon lags real time by ``LATENCY_BOUND`` cycles, so the full link carries a
 standing backlog of about (``LATENCY_BOUND`` + spread / 10 ns) / 2 tags. With
-the default bound of 100 and a 320 ns spread that is 66 tags. The 512 FIFO
+the default bound of 100 and a 220 ns spread that is 61 tags. The 512 FIFO
 entries plus the buffer allow a bound of up to about 1,000 cycles (10 us)
 before tags are lost.
 
@@ -714,11 +804,13 @@ Decision latency
 ----------------
 
 The first decision word must reach the pins at most 5 core cycles after the
-close condition first holds, when no earlier set is being sent. The planned
-pipeline uses four registers: close detection in the sorter, threshold compare
-in the accumulator, load into the decision port, and the output register,
-whose launch edge starts the word at the pins. The bench measures the figure
-from the close event at the merge output to the first cycle of ``dec_valid``.
+merge passes the window's end, when no earlier set is being sent. From the
+close, the accumulator compares the counts with the thresholds and the
+decision port loads the first word into its output register, whose launch
+edge starts the word at the pins. That takes 2 core cycles. The bench cannot
+see the close at the pins, so it measures from the second beat of the tag
+that passes the window's end to the rise of ``dec_valid`` and subtracts the
+entry latency of 16 cycles (see Latency).
 
 Throughput
 ----------
@@ -743,22 +835,51 @@ A full dump of 2048 words takes 2048 × 2.60 us = 5.3 ms and costs at most
 2048 stall cycles (20.5 us). At any offered load up to 99.6 Mtag/s, or with
 updates on both banks, the dump loses nothing. With both links at their full
 50 Mtag/s and every update in the bank being read, nothing drains, the backlog
-passes the two FIFOs and buffers (about 1,056 tags) after about 1,000 words,
+passes the two FIFOs and buffers (about 1,050 tags) after about 1,050 words,
 and the tags that do not fit are counted as lost.
 
 Latency
 =======
 
 The entry latency runs from the link edge that captures a tag's second beat at
-the link pins to the core cycle in which the merge issues it. It is measured
-with the pipeline empty, the tag's offset equal to ``MIN_OFFSET_x``, and the
-other link inactive, so that neither the horizon nor W holds it back.
+the link pins to the cycle in which the merge passes the window's end with
+that tag. It is measured with the pipeline empty, the tag's offset equal to
+``MIN_OFFSET_x``, and the other link inactive, so that nothing but the
+pipeline holds the tag back. The RTL gives 16 to 17 core cycles, the spread
+being the phase of the link clock against the core clock.
 
-**Planned figure, to be confirmed from the RTL: 12 core cycles**, plus up to
-one core cycle for the clock-domain crossing. The path is the staged register
-and FIFO write (link clock), the write pointer synchroniser, the FIFO read and
-its output register, the map read and its output register, the offset add, the
-insert, the release into the merge input register and the issue.
+=========================================  ===========
+Step                                       Core cycles
+=========================================  ===========
+capture to FIFO read                       8
+FIFO read to reorder buffer insert         4
+insert to issue                            4
+issue to close                             1
+=========================================  ===========
+
+The first step covers the staged register and FIFO write on the link clock,
+the write pointer synchroniser and the FIFO read. The second covers the FIFO
+output register, the map read and its output register, and the offset add.
+
+SPI read
+--------
+
+A read request toggles at SCLK rise 24, and the answer must be in the held
+response register before SCLK rise 31, where the target starts to sample the
+acknowledge. That is 7 SCLK periods, 28 core cycles at 25 MHz. The worst case
+is a histogram read that meets 16 cycles of updates to its bank:
+
+=================================================  ===========
+Step                                               Core cycles
+=================================================  ===========
+request synchroniser, one metastable sample        3
+capture and raise the histogram request            1
+16 cycles of waiting, then one stall cycle          17
+SRAM address and output registers, acknowledge     3
+=================================================  ===========
+
+That leaves 4 cycles of margin. A map read has the same bound. A read that is not answered in time
+shifts out zeros, so the budget must hold at every SCLK rate up to 25 MHz.
 
 Test
 ====
@@ -766,24 +887,25 @@ Test
 Scan
 ----
 
-Every flop is an ``sg13g2_sdfrbp`` in one of four chains.
+Every flop is replaced by an ``sg13g2_sdfrbpq_1`` and stitched into one of
+four chains. After placement the chains hold 4,740 flops.
 
-=====  ===============================  =======================================
-Chain  Ports                            Contents
-=====  ===============================  =======================================
-0      ``scan_in[0]``, ``scan_out[0]``  core registers, first half
-1      ``scan_in[1]``, ``scan_out[1]``  core registers, second half, then the
-                                        SPI domain behind a lockup latch
-2      ``scan_in[2]``, ``scan_out[2]``  link A domain
-3      ``scan_in[3]``, ``scan_out[3]``  link B domain
-=====  ===============================  =======================================
+=====  ===============================  =====  =================================
+Chain  Ports                            Flops  Contents
+=====  ===============================  =====  =================================
+0      ``scan_in[0]``, ``scan_out[0]``  2,227  core registers
+1      ``scan_in[1]``, ``scan_out[1]``  2,227  core registers and the SPI
+                                               domain, joined by a lockup latch
+2      ``scan_in[2]``, ``scan_out[2]``  143    link A domain
+3      ``scan_in[3]``, ``scan_out[3]``  143    link B domain
+=====  ===============================  =====  =================================
 
 In shift mode every domain runs on ``core_clk`` at 25 MHz, but each domain
 keeps its own tree after its ``clock_mux``. A chain therefore stays on one
-tree or crosses into another through a lockup latch. No chain ends on the
-first stage of a synchroniser. The chains are stitched by the flow, and in the
-RTL ``scan_out`` is driven 0. In functional mode ``scan_out`` shows the last
-register of its chain and carries no meaning.
+tree or crosses into another through a lockup latch, and the design has one.
+No chain ends on the first stage of a synchroniser. The chains are stitched
+by the flow, and in the RTL ``scan_out`` is driven 0. In functional mode
+``scan_out`` shows the last register of its chain and carries no meaning.
 
 Clock gates
 -----------
@@ -795,3 +917,40 @@ the thresholds, the two count banks and the counters.
 
 There is no BIST. The SRAM wrappers tie the BIST inputs low and ``A_DLY`` and
 ``B_DLY`` high.
+
+Models
+------
+
+``make model`` runs two Murphi models and the tests of the Python reference
+model. Neither Murphi model runs in CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Model
+     - Checks
+     - Leaves out
+   * - Link stop, restart and reset (one link)
+     - loss accounting at quiet points, every received tag held exactly once,
+       a half tag only in the frame detector, no FIFO overflow, the link side
+       released whenever the core side is, and return to service with nothing
+       in flight. It includes a link reset over SPI with the clock running.
+     - chip reset, data values, the corrector, buffer and merge (one register
+       that merges, rejects or drops), metastability and cycle counts. The
+       stop detection, flush delay and 1 us stop are kept only in their
+       order. The FIFO holds 2 tags.
+   * - Reorder buffers and merge, cycle by cycle (depth 2)
+     - every tag issued or late exactly once, buffer order, live times near
+       the current time, an open shot never behind ``closed_end``, and that
+       both buffers drain once traffic stops. A tag within the latency bound
+       must never be late unless a forced or unbounded issue passed it.
+     - link resets and so the waiting rule, the corrector and FIFO, the
+       window judgment, counts and histograms. Time is scaled to one unit per
+       core cycle modulo 32, with a latency bound of 1, an expiry of 3 and a
+       window of 2, and each link sends at most 3 tags.
+
+The restart model found the one-edge restart that the stop pulse's divider
+preset now covers. The reorder and merge model found the marker inside an
+open window (see Shots). Both cases are also bench or model tests, listed in
+the design review.
