@@ -1,0 +1,159 @@
+# Own checks, for the targets that sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS := scripts/checks
+CHECK_THREADS ?= 3
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+PYTHON_EXE ?= python3
+
+# Inputs
+# Databases and netlists are given by path, so a check can run on any stage that
+# has what it needs.
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+FLOORPLAN_DB ?= $(BUILD)/floorplan.odb
+CLOCK_DB ?= $(BUILD)/cts.odb
+SCAN_DB ?= $(BUILD)/placed.odb
+TM2_GDS ?= $(BUILD)/pontedera.gds
+TM2_DB ?= $(BUILD)/pdn.odb
+XPROP_NETLIST ?= $(BUILD)/synth/1_2_yosys.v
+RESTART_NETLIST ?= $(BUILD)/synth/1_2_yosys.v
+CLOCK_SPEF_slow ?=
+CLOCK_SPEF_fast ?=
+
+# Limits
+# Clock trees, decision window and utilization band from the specification's
+# Clocking and Floorplan sections. The decision window is the controller's
+# -9.0 to -4.0 ns less the hold and setup uncertainty. The restart limit is the
+# specification's 1 us back in service.
+INSERTION_LIMIT_NS ?= 3.5
+SKEW_LIMITS_NS ?= core_clk 0.6 link_a_clk 0.5 link_b_clk 0.5
+DECISION_WINDOW_NS ?= -8.95 -4.3
+UTILISATION ?= --low 51.5 --high 52.0
+PAD_LIMITED_DIE_UM ?= 2450
+RESTART_LIMIT_NS ?= 1000
+
+OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+OWN_CHECKS := check-clock-tree check-decision-window check-tm2-spacing check-utilisation \
+	check-xprop check-scan-shift check-recovery-removal check-restart
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
+
+# Every check runs, and the target fails if one of them did.
+own-checks:
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+$(CHECKS_DIR):
+	@mkdir -p $@
+
+# Clock trees: insertion, skew and clock-path slew in both modes at both corners
+check-clock-tree: | $(CHECKS_DIR)
+	@set -o pipefail; failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+		echo "== clock_tree $$mode $$corner"; \
+		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
+		PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+		CHECK_LIBS="$$libs" CHECK_SPEF=$$spef INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMITS_NS="$(SKEW_LIMITS_NS)" \
+		$(OPENROAD_CHECK) $(CHECKS)/clock_tree.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(CHECKS_DIR)/clock_tree_$${mode}_$$corner.log \
+			|| failed=1; \
+	done; done; exit $$failed
+
+# Decision port window at both corners, in func mode
+check-decision-window: | $(CHECKS_DIR)
+	@set -o pipefail; failed=0; \
+	for corner in slow fast; do \
+		echo "== decision_window $$corner"; \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
+		PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CLOCK_DB) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_SDC=$(FUNC_SDC) \
+		CHECK_LIBS="$$libs" CHECK_SPEF=$$spef DECISION_WINDOW_NS="$(DECISION_WINDOW_NS)" \
+		$(OPENROAD_CHECK) $(CHECKS)/decision_window.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(CHECKS_DIR)/decision_window_$$corner.log \
+			|| failed=1; \
+	done; exit $$failed
+
+# Recovery and removal of every asynchronously reset flop, with the hand-off table
+check-recovery-removal: | $(CHECKS_DIR)
+	@set -o pipefail; failed=0; rm -f $(CHECKS_DIR)/recovery_removal_*.tsv; \
+	for mode in func shift; do for corner in slow fast; do \
+		echo "== recovery_removal $$mode $$corner"; \
+		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
+		PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+		CHECK_LIBS="$$libs" CHECK_SPEF=$$spef RECOVERY_TABLE=$(CHECKS_DIR)/recovery_removal_$${mode}_$$corner.tsv \
+		$(OPENROAD_CHECK) $(CHECKS)/recovery_removal.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(CHECKS_DIR)/recovery_removal_$${mode}_$$corner.log \
+			|| failed=1; \
+	done; done; \
+	{ head -1 $(CHECKS_DIR)/recovery_removal_func_slow.tsv && tail -q -n +2 $(CHECKS_DIR)/recovery_removal_*_*.tsv; } \
+		> $(CHECKS_DIR)/recovery_removal.tsv 2>/dev/null || failed=1; \
+	echo "table $(CHECKS_DIR)/recovery_removal.tsv"; exit $$failed
+
+# TopMetal2 wide-line spacing, on the GDS once it exists, else on the grid's database
+check-tm2-spacing: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py $(if $(wildcard $(TM2_GDS)),--gds $(TM2_GDS),--odb $(TM2_DB)) \
+		2>&1 | tee $(CHECKS_DIR)/tm2_spacing.log
+
+check-utilisation: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	openroad -python -no_splash -exit $(CHECKS)/utilisation.py --db $(FLOORPLAN_DB) $(UTILISATION) \
+		--min-die $(PAD_LIMITED_DIE_UM) 2>&1 | grep -v -e ORD-0039 -e 'swig/python' | tee $(CHECKS_DIR)/utilisation.log
+
+# Gate-level simulations
+check-xprop: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	python3 $(CHECKS)/xprop_sim.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop 2>&1 | tee $(CHECKS_DIR)/xprop.log
+
+# The chains exist only in the layout, so the netlist is written from its database.
+check-scan-shift: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(CHECKS_DIR)/scan_netlist.v \
+		openroad -exit -no_init -no_splash $(CHECKS)/write_netlist.tcl > $(CHECKS_DIR)/scan_netlist.log 2>&1 \
+		|| { cat $(CHECKS_DIR)/scan_netlist.log; echo "FAIL  no netlist from $(SCAN_DB)"; exit 1; }; \
+	python3 $(CHECKS)/scan_shift_sim.py --netlist $(CHECKS_DIR)/scan_netlist.v --work $(CHECKS_DIR)/scan 2>&1 \
+		| tee $(CHECKS_DIR)/scan_shift.log
+
+check-restart: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	python3 $(CHECKS)/restart_netlist.py --netlist $(RESTART_NETLIST) --work $(CHECKS_DIR)/restart \
+		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --limit-ns $(RESTART_LIMIT_NS) \
+		--threads $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/restart.log
+
+# Self-test
+# Each check must fail on its bad input from tests/cases/checks/, and with the
+# line that names the miss, not from a crash.
+include tests/cases/checks/wrong_limits.mk
+
+# $(call expect_failure,NAME,COMMAND,LINE): runs COMMAND, which must fail and print LINE
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@if $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; then \
+		echo "selftest $(1): passed a bad input"; exit 1; \
+	elif grep -Eq '$(3)' $(CHECKS_DIR)/selftest/$(1).log; then \
+		echo "selftest $(1): fails as it should: $$(grep -Em1 '$(3)' $(CHECKS_DIR)/selftest/$(1).log)"; \
+	else \
+		tail -20 $(CHECKS_DIR)/selftest/$(1).log; echo "selftest $(1): failed for another reason"; exit 1; \
+	fi
+endef
+
+own-checks-selftest:
+	$(call expect_failure,clock_tree,$(MAKE) --no-print-directory check-clock-tree CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		INSERTION_LIMIT_NS=$(SELFTEST_INSERTION_LIMIT_NS) SKEW_LIMITS_NS="$(SELFTEST_SKEW_LIMITS_NS)",^core_clk .* FAIL$$)
+	$(call expect_failure,decision_window,$(MAKE) --no-print-directory check-decision-window CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		DECISION_WINDOW_NS="$(SELFTEST_DECISION_WINDOW_NS)",^D - E .* FAIL$$)
+	$(call expect_failure,recovery_removal,$(MAKE) --no-print-directory check-recovery-removal CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		FUNC_SDC=tests/cases/checks/recovery_tight.sdc,^recovery .* [1-9][0-9]* negative.* FAIL$$)
+	$(call expect_failure,tm2_spacing,$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py --rects tests/cases/checks/tm2_close_straps.txt,^FAIL  TM2.bR: 1 places)
+	$(call expect_failure,utilisation,$(MAKE) --no-print-directory check-utilisation CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		UTILISATION="$(SELFTEST_UTILISATION)",^FAIL  utilisation over)
+	sed -f tests/cases/checks/xprop_dec_valid_undriven.sed $(XPROP_NETLIST) > $(CHECKS_DIR)/selftest/xprop_netlist.v
+	$(call expect_failure,xprop,$(MAKE) --no-print-directory check-xprop CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		XPROP_NETLIST=$(CHECKS_DIR)/selftest/xprop_netlist.v,^FAIL  dec_valid)
+	NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(CHECKS_DIR)/selftest/scan_good.v \
+		openroad -exit -no_init -no_splash $(CHECKS)/write_netlist.tcl > $(CHECKS_DIR)/selftest/scan_netlist.log 2>&1
+	sed -f tests/cases/checks/scan_flop_held_in_reset.sed $(CHECKS_DIR)/selftest/scan_good.v \
+		> $(CHECKS_DIR)/selftest/scan_netlist.v
+	$(call expect_failure,scan_shift,python3 $(CHECKS)/scan_shift_sim.py --netlist $(CHECKS_DIR)/selftest/scan_netlist.v \
+		--work $(CHECKS_DIR)/selftest/scan,^FAIL  chain 3 )
+	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
+		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)

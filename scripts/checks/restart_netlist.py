@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""The bench's restart run on a netlist, in Verilator with cells from Liberty."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_models import SRAM_DIR, SRAMS, fail, run  # noqa: E402
+
+here = os.path.dirname(os.path.abspath(__file__))
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--work", required=True, help="scratch folder")
+parser.add_argument("--liberty", required=True, help="standard-cell Liberty for the cell models")
+parser.add_argument("--run", default="+test=restart +seed=1")
+parser.add_argument("--figure", default="restart_ns")
+parser.add_argument("--limit-ns", type=float, required=True)
+parser.add_argument("--threads", type=int, default=3)
+parser.add_argument("--timeout", type=int, default=7200)
+args = parser.parse_args()
+
+for path in [args.netlist, args.liberty] + [os.path.join(SRAM_DIR, name) for name in SRAMS]:
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+os.makedirs(args.work, exist_ok=True)
+work = os.path.abspath(args.work)
+
+# Cell models
+# Yosys writes a model for every Liberty cell with a function. The clock gates have
+# none there. They and the pads come from verilator_cells.v.
+cells = os.path.join(work, "cells.v")
+run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {args.liberty}; write_verilog -noattr {cells}"],
+    os.path.join(work, "yosys.log"), 600)
+
+# Build
+# OPT_FAST=-O1 keeps the build to a few minutes. At -Os the bench's own class alone
+# compiles for over half an hour.
+bench = ["tb/pontedera_tb.sv"]
+sources = [args.netlist, cells, os.path.join(here, "verilator_cells.v"), os.path.join(here, "physical_cells.v")] + \
+    [os.path.join(SRAM_DIR, name) for name in SRAMS]
+objects = os.path.join(work, "obj")
+run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+     "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
+     "-j", str(args.threads), "-Mdir", objects, "-o", "restart_tb",
+     "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"] + bench + sources,
+    os.path.join(work, "verilator.log"), args.timeout)
+
+# Run
+# Registers start at zero. Random starts are the sign-off gate simulation's part.
+# From one, a reset held from time zero has no edge, so an asynchronously cleared
+# register keeps its random value until its clock runs, and the bench sees it.
+print(f"netlist {args.netlist}")
+print(f"run {args.run}")
+command = [os.path.join(objects, "restart_tb")] + args.run.split() + ["+verilator+rand+reset+0"]
+log_path = os.path.join(work, "run.log")
+try:
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            timeout=args.timeout)
+except subprocess.TimeoutExpired:
+    fail(f"the run timed out after {args.timeout} s")
+log = result.stdout
+with open(log_path, "w") as handle:
+    handle.write(log)
+
+# The simulator's own closing report (lines that start with "- ") follows the bench.
+lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+for line in lines:
+    if re.match(r"(ERROR|link \d stop|\d+ restarts measured|FIGURE)", line):
+        print(f"  {line}")
+misses = []
+if result.returncode != 0:
+    misses.append(f"the simulation exited with {result.returncode}")
+if not lines or lines[-1].strip() != "BENCH PASS":
+    misses.append(f"last line is not BENCH PASS: {lines[-1] if lines else 'no output'}")
+if any("BENCH FAIL" in line or line.startswith("ERROR") or "%Error" in line for line in lines):
+    misses.append("the log reports an error")
+figure = re.findall(rf"^FIGURE {re.escape(args.figure)} (\S+)", log, re.M)
+if not figure:
+    misses.append(f"no FIGURE {args.figure}")
+else:
+    value = float(figure[-1])
+    if value > args.limit_ns:
+        misses.append(f"{args.figure} {value:.1f} ns over the limit of {args.limit_ns:.1f} ns")
+    print(f"{'PASS' if value <= args.limit_ns else 'FAIL'}  {args.figure} {value:.1f} ns (limit {args.limit_ns:.1f} ns)")
+
+for miss in misses:
+    print(f"FAIL  {miss}")
+print("restart_netlist:", "FAIL" if misses else "PASS", f"(log {log_path})")
+sys.exit(1 if misses else 0)

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+"""Shift a random pattern through every scan chain of a stitched netlist (Icarus)."""
+
+import argparse
+import math
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_models import cell_models, fail, run  # noqa: E402
+from netlist import Netlist  # noqa: E402
+
+CHAINS = 4
+EXTRA_CYCLES = 200
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--netlist", required=True)
+parser.add_argument("--work", required=True, help="scratch folder")
+parser.add_argument("--timeout", type=int, default=3600)
+args = parser.parse_args()
+
+if not os.path.isfile(args.netlist):
+    fail(f"no netlist {args.netlist}")
+design = Netlist(args.netlist)
+
+
+def pad_net(port, pin):
+    pad = design.pad_for_port(port)
+    if pad is None:
+        fail(f"no pad on port {port}")
+    return design.pins[pad].get(pin)
+
+
+def trace_back(net, passing, what):
+    """Follows a net back through buffers and inverters; returns the driver, its pin and the inversion."""
+    inverted = False
+    for _ in range(200):
+        driver, net = design.source(net)
+        if driver is None:
+            return None, None, inverted, net
+        inst, pin = driver
+        cell = design.cells[inst]
+        if re.match(r"sg13g2_(buf|dlygate)", cell):
+            net = design.pins[inst]["A"]
+        elif cell.startswith("sg13g2_inv"):
+            inverted = not inverted
+            net = design.pins[inst]["A"]
+        elif cell in passing:
+            net = design.pins[inst][passing[cell]]
+        else:
+            return inst, pin, inverted, net
+    fail(f"{what}: no end after 200 cells")
+
+
+# Clock edge of each scan flop in shift mode
+# test_mode = 1 puts core_clk on every clock mux (A1), and scan_en opens the gates.
+clock_cells = {"sg13g2_mux2_1": "A1", "sg13g2_mux2_2": "A1", "sg13g2_slgcp_1": "CLK", "sg13g2_lgcp_1": "CLK"}
+core_clock = pad_net("core_clk", "p2c")
+scan_enable = pad_net("scan_en", "p2c")
+edges = {}
+
+
+def flop_edge(inst):
+    driver, pin, inverted, net = trace_back(design.pins[inst]["CLK"], clock_cells, f"clock of {inst}")
+    if driver is None or pin != "p2c" or design.pins[driver]["p2c"] != core_clock:
+        fail(f"the clock of {inst} does not come from the core_clk pad in shift mode ({driver})")
+    return "fall" if inverted else "rise"
+
+
+# Chains, traced from each scan_out pad back to its scan_in pad
+misses = []
+chains = []
+on_chain = set()
+for chain in range(CHAINS):
+    start = pad_net(f"scan_in[{chain}]", "p2c")
+    net = pad_net(f"scan_out[{chain}]", "c2p")
+    stages = []
+    inverted = False
+    while True:
+        driver, pin, flip, net = trace_back(net, {}, f"chain {chain}")
+        inverted ^= flip
+        if net == start:
+            break
+        if driver is None:
+            fail(f"chain {chain}: the trace ends on {net}, which has no driver")
+        cell = design.cells[driver]
+        if cell.startswith("sg13g2_sdf"):
+            if driver in on_chain:
+                fail(f"chain {chain}: {driver} is reached twice")
+            _, _, enable_inverted, enable_net = trace_back(design.pins[driver]["SCE"], {}, driver)
+            if enable_net != scan_enable or enable_inverted:
+                misses.append(f"chain {chain}: SCE of {driver} is not on scan_en")
+            stages.append((driver, flop_edge(driver)))
+            on_chain.add(driver)
+            net = design.pins[driver]["SCD"]
+        elif cell.startswith("sg13g2_dl"):
+            stages.append((driver, "latch"))
+            net = design.pins[driver]["D"]
+        else:
+            fail(f"chain {chain}: unexpected {cell} {driver} on the chain")
+    stages.reverse()
+    chains.append((stages, inverted))
+
+# Latency in half periods
+# The tester drives scan_in a quarter period after a rising edge and strobes
+# scan_out 5 ns before the next one. A rising flop captures at the
+# next rising edge, a falling one at the next falling edge, and a lockup latch
+# passes data while its clock is low and adds nothing here.
+latencies = []
+for chain, (stages, inverted) in enumerate(chains):
+    time = 0.5
+    for _, edge in stages:
+        if edge == "rise":
+            time = 2 * (math.floor(time / 2) + 1)
+        elif edge == "fall":
+            time = 2 * math.floor((time + 1) / 2) + 1
+    latency = math.ceil((time - 1.75) / 2)
+    latencies.append(latency)
+    flops = sum(1 for _, edge in stages if edge != "latch")
+    falls = sum(1 for _, edge in stages if edge == "fall")
+    latches = sum(1 for _, edge in stages if edge == "latch")
+    print(f"chain {chain}  scan_in[{chain}] -> scan_out[{chain}]  {flops} flops ({falls} on the falling edge), "
+          f"{latches} lockup latches, {'inverting, ' if inverted else ''}latency {latency} cycles")
+
+scan_flops = {inst for inst, cell in design.cells.items() if cell.startswith("sg13g2_sdf")}
+plain_flops = [inst for inst, cell in design.cells.items() if re.match(r"sg13g2_dfr", cell)]
+unchained = scan_flops - on_chain
+print(f"scan flops {len(scan_flops)}, on the chains {len(on_chain)}, flops without scan {len(plain_flops)}")
+if unchained:
+    misses.append(f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")
+if plain_flops:
+    misses.append(f"{len(plain_flops)} flops without scan, such as {sorted(plain_flops)[:3]}")
+
+# Shift
+os.makedirs(args.work, exist_ok=True)
+cycles = max(latencies) + EXTRA_CYCLES
+bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+binary = os.path.join(args.work, "scan_shift.vvp")
+run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", binary, bench, args.netlist]
+    + cell_models(args.work), os.path.join(args.work, "iverilog.log"), args.timeout)
+log = run(["vvp", "-n", binary, f"+cycles={cycles}", "+seed=5"], os.path.join(args.work, "vvp.log"), args.timeout)
+
+samples = {}
+for cycle, scan_in, scan_out in re.findall(r"^cycle (\d+) in (\S+) out (\S+)", log, re.M):
+    samples[int(cycle)] = (scan_in[::-1], scan_out[::-1])
+if len(samples) != cycles or "shift done" not in log:
+    fail(f"the simulation gave {len(samples)} of {cycles} cycles")
+for chain, (stages, inverted) in enumerate(chains):
+    latency = latencies[chain]
+    wrong = []
+    for cycle in range(latency, cycles):
+        expected = samples[cycle - latency][0][chain]
+        if inverted:
+            expected = {"0": "1", "1": "0"}.get(expected, expected)
+        if samples[cycle][1][chain] != expected:
+            wrong.append(cycle)
+    compared = cycles - latency
+    print(f"{'PASS' if not wrong else 'FAIL'}  chain {chain}  {compared - len(wrong)} of {compared} bits "
+          f"matched{', first miss at cycle ' + str(wrong[0]) if wrong else ''}")
+    if wrong:
+        misses.append(f"chain {chain}: {len(wrong)} mismatches")
+
+for miss in misses:
+    print(f"FAIL  {miss}")
+print("scan_shift_sim:", "FAIL" if misses else "PASS")
+sys.exit(1 if misses else 0)
