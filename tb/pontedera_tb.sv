@@ -321,6 +321,12 @@ module pontedera_tb;
     return t;
   endfunction
 
+  function automatic void place_tag(tag_c t, longint corrected);
+    t.corrected = corrected;
+    t.raw = corrected - longint'(map_offset(t.link, 0, t.pixel));
+    t.due_ns = real'(t.raw - ts_base) / 100.0 + frontend_latency_ns[t.link];
+  endfunction
+
   function automatic longint in_window(int x, longint m, int low, int high);
     longint t = m + longint'(rand_range(low, high));
     return (t & ~longint'(1)) | longint'(x);
@@ -337,6 +343,7 @@ module pontedera_tb;
     sh.threshold = cfg_threshold;
     for (int x = 0; x < 2; x++) begin
       tag_c list [$];
+      tag_c spread [$];
       tag_c marker = null;
       int   budget;
       int   edge_low = 500;
@@ -353,7 +360,7 @@ module pontedera_tb;
           list.push_back(marker);
           for (int j = 0; j < 8; j++)
             if (((s % 256) >> j) & 1) begin
-              list.push_back(make_tag(x, s, 0, SIGNATURE_PIXEL + j, in_window(x, m, edge_low, edge_high), KIND_IN));
+              spread.push_back(make_tag(x, s, 0, SIGNATURE_PIXEL + j, 0, KIND_IN));
               budget--;
             end
           if (x == 0 && tail_pixel >= 0) begin
@@ -388,12 +395,27 @@ module pontedera_tb;
             list.push_back(make_tag(x, s, 0, photon_pool[x][rand_range(0, photon_pool[x].size() - 1)],
                                     in_window(x, m, cfg_window + 500, int'(SHOT_PERIOD_LSB) - 9000), KIND_OUT));
           for (int j = 0; j < photons_off[x]; j++)
-            list.push_back(make_tag(x, s, 0, disabled_pool[x][rand_range(0, disabled_pool[x].size() - 1)],
-                                    in_window(x, m, edge_low, edge_high), KIND_OFF));
+            spread.push_back(make_tag(x, s, 0, disabled_pool[x][rand_range(0, disabled_pool[x].size() - 1)], 0, KIND_OFF));
           budget -= photons_out[x] + photons_off[x];
           for (int j = 0; j < budget; j++)
-            list.push_back(make_tag(x, s, 0, photon_pool[x][rand_range(0, photon_pool[x].size() - 1)],
-                                    in_window(x, m, edge_low, edge_high), KIND_IN));
+            spread.push_back(make_tag(x, s, 0, photon_pool[x][rand_range(0, photon_pool[x].size() - 1)], 0, KIND_IN));
+
+          // Random photons go on a jittered grid, one per slot in random order.
+          // Uniform times can crowd more tags into one offset spread than the
+          // least legal REORDER_DEPTH holds, and the buffer would then force
+          // its head out and make the other link's tags late.
+          if (spread.size() > 0) begin
+            int step = (edge_high - edge_low) / spread.size();
+            int slots [$];
+            for (int k = 0; k < spread.size(); k++) slots.push_back(k);
+            foreach (spread[i]) begin
+              int     pick = rand_range(0, slots.size() - 1);
+              longint t = m + longint'(edge_low + slots[pick] * step + rand_range(0, step / 4));
+              slots.delete(pick);
+              place_tag(spread[i], (t & ~longint'(1)) | longint'(x));
+              list.push_back(spread[i]);
+            end
+          end
         end
         MODE_SPARSE: begin
           marker = make_tag(x, s, 1, MARKER_PIXEL, m + marker_shift[x], KIND_MARKER);

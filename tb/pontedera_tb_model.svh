@@ -215,9 +215,13 @@
     end
   endfunction
 
+  // A signature site can only be bright in a shot that may have counted one
+  // of its photons, so an uncertain shot still rejects a later shot's set.
   function automatic bit signature_matches(shot_c sh, logic [63:0] bits);
-    for (int s = 56; s < 64; s++)
+    for (int s = 56; s < 64; s++) begin
       if (sh.expect_known[s] && sh.expect_value[s] != bits[s]) return 0;
+      if (bits[s] && sh.count_max[s] < int'(sh.threshold[s])) return 0;
+    end
     return 1;
   endfunction
 

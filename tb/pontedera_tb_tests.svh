@@ -83,6 +83,10 @@
     write_settings();
     for (int x = 0; x < 2; x++) reg_write(x == 0 ? REG_MIN_OFFSET_A : REG_MIN_OFFSET_B, 32'(map_offset(x, 0, offset_pixel_min[x])));
     pixel = offset_pixel_min[0];
+
+    // The least offset can belong to the marker pixel, whose enable is random.
+    // A closing photon of a disabled pixel never reaches the merge.
+    if (!map_enable(0, 0, pixel)) map_write(0, 0, pixel, map_word(map_site(0, 0, pixel), map_offset(0, 0, pixel), 1));
     receive_enable = 0;
     for (int trial = 0; trial < 8; trial++) begin
       tag_c   marker = new;
