@@ -197,7 +197,7 @@ module register_file (
             min_offset_a <= '0;
             min_offset_b <= '0;
             swap_delay <= 24'd300000;
-        end else if (config_write) begin
+        end else begin
             case (access_address)
                 16'h0001: begin
                     marker_link <= access_data[0];
@@ -231,8 +231,12 @@ module register_file (
     always_ff @(posedge threshold_clk or negedge rst_n) begin
         if (!rst_n) begin
             thresholds <= {64{4'd1}};
-        end else if (threshold_write) begin
-            thresholds[{access_address[2:0], 5'd0} +: 32] <= access_data;
+        end else begin
+            for (int word = 0; word < 8; word++) begin
+                if (access_address[2:0] == 3'(word)) begin
+                    thresholds[32 * word +: 32] <= access_data;
+                end
+            end
         end
     end
 
@@ -355,26 +359,18 @@ module register_file (
     assign count_delta[9] = {10'd0, decisions_dropped_inc_reg};
 
     // Counters
+    // The counters and the response register change on the same edge as their
+    // inputs, so they use plain enables: a gated clock there races its own data in
+    // zero-delay simulation of the netlist.
     for (genvar index = 0; index < COUNTERS; index++) begin : counter
-        logic        count_clk;
-        logic        count_enable;
         logic [31:0] value;
 
-        assign count_enable = counters_clear_reg || count_delta[index] != '0;
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (count_enable),
-            .test_enable (scan_en),
-            .gated_clk   (count_clk)
-        );
-
-        always_ff @(posedge count_clk or negedge rst_n) begin
+        always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 value <= '0;
             end else if (counters_clear_reg) begin
                 value <= '0;
-            end else begin
+            end else if (count_delta[index] != '0) begin
                 value <= value + {21'd0, count_delta[index]};
             end
         end
@@ -450,7 +446,6 @@ module register_file (
     logic        access_done;
     logic        response_load;
     logic [31:0] response_next;
-    logic        response_clk;
 
     assign map_done_a = map_req_a && map_ack_a;
     assign map_done_b = map_req_b && map_ack_b;
@@ -470,18 +465,11 @@ module register_file (
         end
     end
 
-    // Response register, loaded through its clock gate
-    clock_gate u_response_gate (
-        .clk         (clk),
-        .enable      (response_load),
-        .test_enable (scan_en),
-        .gated_clk   (response_clk)
-    );
-
-    always_ff @(posedge response_clk or negedge rst_n) begin
+    // Response register
+    always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_data <= '0;
-        end else begin
+        end else if (response_load) begin
             response_data <= response_next;
         end
     end
