@@ -51,5 +51,13 @@ ci-flow:
 -include flow/back.mk
 -include flow/checks.mk
 
+# Whole sign-off: every stage from the RTL to the GDS and the hand-off views,
+# then the sign-off command and the project's own checks. It takes hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record; status=$$?; \
+	$(MAKE) -k own-checks || status=1; exit $$status
+
 clean:
 	rm -rf $(BUILD)

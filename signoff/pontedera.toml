@@ -2,6 +2,11 @@
 include = "signoff/pontedera.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/pontedera/synth/1_2_yosys.v"
+odb = "build/pontedera/final.odb"
+gds = "build/pontedera/pontedera.gds"
+
 # Pad cells at each locked corner
 [[corner]]
 name = "slow_1p08V_125C"
