@@ -49,7 +49,9 @@
       "+test=sparse +seed=6",
       "+test=hist_map +seed=7",
       "+test=burst +seed=8",
-      "+test=swap +seed=9"
+      "+test=swap +seed=9",
+      "+test=marker_b +seed=10",
+      "+test=test_mode +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

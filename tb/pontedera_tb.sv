@@ -12,6 +12,7 @@ module pontedera_tb;
   localparam real    LOOKAHEAD_NS = 1500.0;
   localparam int     MARKER_PIXEL = 127;
   localparam int     SIGNATURE_PIXEL = 112;
+  localparam int     DENSE_PIXEL = 48;
 
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -144,6 +145,15 @@ module pontedera_tb;
 
     always @(posedge link_clk[x]) link_edge(x);
   end
+
+  // In test mode the link domains run on core_clk, so the front ends follow it
+  bit link_follow_core = 0;
+
+  always @(core_clk)
+    if (link_follow_core) begin
+      link_clk[0] = core_clk;
+      link_clk[1] = core_clk;
+    end
 
   // Link transmitters
   localparam int BEAT_IDLE = 0;
@@ -306,6 +316,13 @@ module pontedera_tb;
   int     burst_period = -1;
   int     burst_pixels [$];
 
+  // Photons per link and site for chosen shots, on pixel DENSE_PIXEL + site
+  class dense_plan_c;
+    int count [2][64];
+  endclass
+
+  dense_plan_c dense_plan [int];
+
   function automatic tag_c make_tag(int x, int period, bit marker, int pixel, longint corrected, int kind);
     tag_c t = new;
     t.link = x;
@@ -351,6 +368,9 @@ module pontedera_tb;
       sh.markers[x] = null;
       if (traffic_mode[x] == MODE_OFF) continue;
 
+      // A link whose marker comes late keeps its photons inside its own window
+      if (marker_shift[x] > 0) edge_low += int'(marker_shift[x]);
+
       case (traffic_mode[x])
         MODE_FULL, MODE_LIGHT, MODE_STALE: begin
           budget = traffic_mode[x] == MODE_FULL ? 49 : light_photons[x];
@@ -363,6 +383,12 @@ module pontedera_tb;
               spread.push_back(make_tag(x, s, 0, SIGNATURE_PIXEL + j, 0, KIND_IN));
               budget--;
             end
+          if (dense_plan.exists(s))
+            for (int site = 0; site < 64; site++)
+              for (int j = 0; j < dense_plan[s].count[x][site]; j++) begin
+                spread.push_back(make_tag(x, s, 0, DENSE_PIXEL + site, 0, KIND_IN));
+                budget--;
+              end
           if (x == 0 && tail_pixel >= 0) begin
             int tails = rand_range(2, 4);
             for (int j = 0; j < tails; j++)
@@ -732,6 +758,8 @@ module pontedera_tb;
       "hist_map":     test_hist_map();
       "burst":        test_burst();
       "swap":         test_swap();
+      "marker_b":     test_marker_b();
+      "test_mode":    test_test_mode();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -68,6 +68,7 @@
   bit [1:0]    cfg_link_reset;
   bit          swap_valid;
   longint      swap_raw;
+  bit          swap_page;
 
   tag_c          all_tags [$];
   tag_c          capture_log [2][$];
@@ -98,6 +99,7 @@
     for (int s = 0; s < 64; s++) cfg_threshold[s] = 4'd1;
     cfg_link_reset = 2'b00;
     swap_valid = 0;
+    swap_page = 1;
   endfunction
 
   function automatic int map_offset(int link, int page, int pixel);
@@ -116,7 +118,7 @@
 
   function automatic int tag_site(tag_c t);
     int page;
-    page = (swap_valid && t.raw >= swap_raw) ? 1 : 0;
+    page = (swap_valid && t.raw >= swap_raw) ? int'(swap_page) : int'(!swap_page);
     return map_site(t.link, page, t.pixel);
   endfunction
 

@@ -593,15 +593,111 @@
     run_shots(10);
     quiet(4000.0);
     checkpoint("DR-09 long gap");
+    fifo_full();
+  endtask
+
+  // Link A at full rate behind a silent but active link B. A latency bound of
+  // 20 us holds B's horizon long enough for FIFO A to fill, and the FIFO then
+  // drains and refills while A keeps sending.
+  task automatic fifo_full();
+    real silent_ns;
+    int  first;
+    reg_write(REG_LATENCY_BOUND, 32'd2000);
+
+    // Each A photon is alone on its site against a threshold of 1, so the loss
+    // of any stored tag changes a decision
+    for (int site = 0; site < 48; site++) begin
+      cfg_threshold[site] = 4'd1;
+      map_write(0, 0, DENSE_PIXEL + site, map_word(site, rand_range(cfg_min_offset[0], cfg_min_offset[0] + 3000), 1));
+    end
+    write_thresholds();
+    first = int'($realtime / SHOT_PERIOD_NS) + 2;
+    if (next_period > first) first = next_period;
+    for (int i = 0; i < 32; i++) begin
+      dense_plan_c plan = new;
+      int          order [$];
+      for (int site = 0; site < 48; site++) order.push_back(site);
+      order.shuffle();
+      for (int k = 0; k < 40; k++) plan.count[0][order[k]] = 1;
+      dense_plan[first + i] = plan;
+    end
+
+    traffic_mode[0] = MODE_LIGHT;
+    light_photons[0] = 0;
+    traffic_mode[1] = MODE_FULL;
+    traffic_start();
+    run_shots(4);
+    traffic_mode[1] = MODE_OFF;
+    silent_ns = real'(next_period) * SHOT_PERIOD_NS;
+    run_shots(26);
+    traffic_stop();
+
+    // The fill starts about 11 us after B falls silent. Later shots go
+    // unjudged, because sets after shots lost whole carry too little signature
+    // to pair them.
+    add_loss_window(0, silent_ns + 6000.0, $realtime + 1000.0);
+    add_shot_window(silent_ns + 6000.0, $realtime + 45000.0);
+    #(40000.0);
+    checkpoint("FIFO A full");
+    dense_plan.delete();
+    reg_write(REG_LATENCY_BOUND, 32'd100);
+  endtask
+
+  // Arm a swap in traffic and find the marker whose swap time explains every
+  // decision set, with each set on one page
+  task automatic page_swap(bit page, string label);
+    logic [31:0] status;
+    real         armed_ns;
+    int          chosen = -1;
+    tag_c        candidates [$];
+    traffic_start();
+    #(rand_real(6000.0, 7000.0));
+    reg_write(REG_CONTROL, control_word() | CONTROL_SWAP_ARM);
+    armed_ns = spi_last_edge_ns;
+    #(10000.0);
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_SWAP_PENDING] || status[5] != page || status[6] != page)
+      bench_error($sformatf("%s: STATUS %03h after the swap, expected pages %0d and no swap pending", label, status[9:0], page));
+    quiet(4000.0);
+    model_call(MODEL_WINDOWS, "", 0, 0, 0.0);
+
+    // The swap time comes from one of the markers around the arming
+    foreach (shots[i]) begin
+      tag_c m = shots[i].markers[0];
+      if (m != null && m.received != 0 && m.capture_ns > armed_ns - 3000.0 && m.capture_ns < armed_ns + 1500.0)
+        candidates.push_back(m);
+    end
+    swap_valid = 1;
+    swap_page = page;
+    foreach (candidates[i]) begin
+      swap_raw = candidates[i].raw + 275000;
+      model_call(MODEL_MATCH, "swap", 1, 0, 0.0);
+      if (model_result[0] == 0) begin
+        chosen = i;
+        break;
+      end
+    end
+    if (chosen < 0) begin
+      bench_error($sformatf("%s: no marker near the arming explains the decisions as a clean page swap", label));
+      if (candidates.size() > 0) swap_raw = candidates[0].raw + 275000;
+    end else begin
+      $display("%s: swap latched at the marker captured %.1f ns after arming", label, candidates[chosen].capture_ns - armed_ns);
+    end
+    for (int i = set_checked; i < decision_sets.size(); i++) begin
+      logic [63:0] b = decision_sets[i].bits;
+      bit a0 = |b[11:0];
+      bit a1 = |b[23:12];
+      bit b0 = |b[35:24];
+      bit b1 = |b[47:36];
+      if ((a0 && a1) || (b0 && b1) || ((a0 || b0) && (a1 || b1)))
+        bench_error($sformatf("%s: decision set at %.1f ns mixes map pages (A %b%b, B %b%b)", label, decision_sets[i].start_ns, a0, a1, b0, b1));
+    end
+    checkpoint(label);
   endtask
 
   // Tie fairness, then DR-10 page swap with link B 0.8 us behind link A
   task automatic test_swap();
     int          counts [$];
-    logic [31:0] status;
-    real         armed_ns;
-    int          chosen = -1;
-    tag_c        candidates [$];
     load_maps(MAP_PAGES, -3000, 3000);
     random_thresholds();
     for (int j = 0; j < 4; j++) cfg_threshold[50 + j] = 4'd1;
@@ -636,51 +732,148 @@
     marker_shift[1] = 0;
     for (int j = 0; j < 4; j++) site_unchecked[50 + j] = 0;
 
-    // Page swap
+    // Page swap to page 1 and back to page 0
     reg_write(REG_SWAP_DELAY, 32'd275000);
     frontend_latency_ns[0] = 300.0;
     frontend_latency_ns[1] = 1100.0;
     both_links(MODE_FULL);
-    traffic_start();
-    #(rand_real(6000.0, 7000.0));
-    reg_write(REG_CONTROL, control_word() | CONTROL_SWAP_ARM);
-    armed_ns = spi_last_edge_ns;
-    #(10000.0);
-    reg_read(REG_STATUS, status);
-    if (status[STATUS_SWAP_PENDING] || !status[5] || !status[6])
-      bench_error($sformatf("STATUS %03h after the swap, expected pages 1 and no swap pending", status[9:0]));
-    quiet(4000.0);
-    model_call(MODEL_WINDOWS, "", 0, 0, 0.0);
+    page_swap(1, "DR-10 page swap");
+    page_swap(0, "DR-10 swap back to page 0");
+  endtask
 
-    // The swap time comes from one of the markers around the arming
-    foreach (shots[i]) begin
-      tag_c m = shots[i].markers[0];
-      if (m != null && m.received != 0 && m.capture_ns > armed_ns - 3000.0 && m.capture_ns < armed_ns + 1500.0)
-        candidates.push_back(m);
-    end
-    swap_valid = 1;
-    foreach (candidates[i]) begin
-      swap_raw = candidates[i].raw + 275000;
-      model_call(MODEL_MATCH, "swap", 1, 0, 0.0);
-      if (model_result[0] == 0) begin
-        chosen = i;
-        break;
+  // Link B opens the shots, and link A's markers come 200 ns after B's so a
+  // sorter that followed link A would miss B's early photons
+  task automatic test_marker_b();
+    load_maps(MAP_SHARED, -3000, 3000);
+    random_thresholds();
+    write_thresholds();
+    hist_clear();
+    reg_write(REG_CONTROL, 32'h1);
+    marker_shift[0] = 20000;
+    both_links(MODE_LIGHT);
+    light_photons[0] = 30;
+    light_photons[1] = 30;
+    traffic_start();
+    run_shots(20);
+    quiet(4000.0);
+    checkpoint("marker link B");
+    check_hist_site(rand_range(0, 47), "marker link B histogram");
+    check_hist_site(56 + rand_range(0, 7), "marker link B histogram");
+    reg_write(REG_CONTROL, 32'h0);
+    marker_shift[0] = 0;
+    dense_counts();
+  endtask
+
+  // Site counts at, above and below thresholds of 5 to 15, up to and past
+  // saturation. Each shot pair gives the same counts to the same sites, so
+  // both count banks see them.
+  task automatic dense_counts();
+    int first;
+    for (int s = 0; s < 56; s++) cfg_threshold[s] = 4'(rand_range(5, 15));
+    write_thresholds();
+    for (int x = 0; x < 2; x++)
+      for (int site = 0; site < 56; site++)
+        map_write(x, 0, DENSE_PIXEL + site, map_word(site, rand_range(cfg_min_offset[x], cfg_min_offset[x] + 3000), 1));
+    first = int'($realtime / SHOT_PERIOD_NS) + 2;
+    if (next_period > first) first = next_period;
+
+    for (int round = 0; round < 2; round++) begin
+      int order [$];
+      for (int site = 0; site < 56; site++) order.push_back(site);
+      order.shuffle();
+      for (int pair = 0; pair < 14; pair++) begin
+        int counts [4];
+        for (int k = 0; k < 4; k++) begin
+          int threshold = int'(cfg_threshold[order[4 * pair + k]]);
+          if (round == 0)
+            case (rand_range(0, 3))
+              0: counts[k] = threshold;
+              1: counts[k] = threshold + 1;
+              2: counts[k] = threshold + 2;
+              default: counts[k] = rand_range(15, 17);
+            endcase
+          else
+            counts[k] = threshold - rand_range(1, 2);
+        end
+        for (int half = 0; half < 2; half++) begin
+          dense_plan_c plan = new;
+          int          total [2] = '{0, 0};
+          for (int k = 0; k < 4; k++)
+            for (int j = 0; j < counts[k]; j++) begin
+              int x = rand_range(0, 1);
+              if (total[x] >= 36) x = 1 - x;
+              plan.count[x][order[4 * pair + k]]++;
+              total[x]++;
+            end
+          dense_plan[first + 28 * round + 2 * pair + half] = plan;
+        end
       end
     end
-    if (chosen < 0) begin
-      bench_error("no marker near the arming explains the decisions as a clean page swap");
-      if (candidates.size() > 0) swap_raw = candidates[0].raw + 275000;
-    end else begin
-      $display("swap latched at the marker captured %.1f ns after arming", candidates[chosen].capture_ns - armed_ns);
+
+    both_links(MODE_LIGHT);
+    light_photons[0] = 0;
+    light_photons[1] = 0;
+    traffic_start();
+    run_shots(58);
+    quiet(4000.0);
+    checkpoint("dense counts");
+    dense_plan.delete();
+  endtask
+
+  // Decisions with every domain on core_clk (test_mode = 1, scan_en = 0).
+  // The SPI target ignores CS_N in test mode, so no frame is sent there.
+  task automatic test_test_mode();
+    real stop_ns;
+    bit  staged;
+    load_maps(MAP_SPLIT, -3000, 3000);
+    random_thresholds();
+    write_thresholds();
+    hist_clear();
+
+    // Link B opens the shots, so a dead link B clock loses every set
+    reg_write(REG_CONTROL, 32'h1);
+    both_links(MODE_FULL);
+    traffic_start();
+    run_shots(6);
+    quiet(4000.0);
+    checkpoint("functional mode before test mode");
+
+    // Enter test mode with both link clocks stopped and core_clk low, so the
+    // clock muxes switch between two low inputs
+    for (int x = 0; x < 2; x++) stop_link(x, stop_ns, staged);
+    #(1200.0);
+    @(negedge core_clk);
+    #(1.0);
+    test_mode = 1;
+    link_follow_core = 1;
+    for (int x = 0; x < 2; x++) begin
+      frontend_on_ns[x] = $realtime;
+      frontend_on[x] = 1;
     end
-    for (int i = set_checked; i < decision_sets.size(); i++) begin
-      logic [63:0] b = decision_sets[i].bits;
-      bit a0 = |b[11:0];
-      bit a1 = |b[23:12];
-      bit b0 = |b[35:24];
-      bit b1 = |b[47:36];
-      if ((a0 && a1) || (b0 && b1) || ((a0 || b0) && (a1 || b1)))
-        bench_error($sformatf("decision set at %.1f ns mixes map pages (A %b%b, B %b%b)", decision_sets[i].start_ns, a0, a1, b0, b1));
+    #(1000.0);
+    links_inactive = 1;
+    traffic_start();
+    run_shots(12);
+    quiet(4000.0);
+
+    // Back to functional mode, where the link domains see stopped clocks
+    @(negedge core_clk);
+    #(1.0);
+    link_follow_core = 0;
+    test_mode = 0;
+    for (int x = 0; x < 2; x++) begin
+      frontend_on[x] = 0;
+      first_tag[x] = null;
+      drive_beat(x, BEAT_IDLE, null);
     end
-    checkpoint("DR-10 page swap");
+    #(1200.0);
+    for (int x = 0; x < 2; x++) restart_link(x, 0);
+    #(1000.0);
+    links_inactive = 1;
+    traffic_start();
+    run_shots(6);
+    quiet(4000.0);
+    checkpoint("test mode and back");
+    check_config("configuration after test mode", 16);
+    check_hist_site(24 + rand_range(0, 23), "test mode histogram");
   endtask

@@ -1,0 +1,27 @@
+CI on a clean checkout
+======================
+
+``.ci/run`` was run on a fresh clone of commit ``c6c892a`` with an empty
+``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in
+the environment. It calls ``make ci``, which runs the function checks
+(``signoff run --only lock,design,bench,mutants -j 6``) beside the flow
+(``make synth-check``, ``make check-floorplan`` and the early sign-off on the
+placed database).
+
+================================  ==========  ========================================
+step                              result      note
+================================  ==========  ========================================
+lock                              N/A         the clone has no locked folder beside it
+design                            pass        14 of 14
+bench                             pass        15 of 15 items, 67 s
+mutants                           fail        24 of 30 all (bar 26), control bar met
+synthesis and both SDC checks     pass        constraints clean before and after the tree
+floorplan check                   pass        every item, and the swapped table fails
+early sign-off, placed database   PARTIAL     lock, constrained, sdc, exceptions pass
+whole ``make ci``                 6 min 22 s  real time, 36 min of CPU
+================================  ==========  ========================================
+
+The mutant check stands in ``signoff/pending`` with its survivors, so the
+sign-off verdict of that step is OPEN once the pending list is in the
+checkout. The run was made while two other flow jobs used the machine, so its
+time is an upper figure.
