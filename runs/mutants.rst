@@ -1,0 +1,49 @@
+Mutants
+=======
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and the benches must catch 26 and 14 of them.
+
+First run
+---------
+
+The first attempt did not start: with no mutant on, the workload run failed on
+the RTL as Yosys reads it, because the threshold registers 1 to 7 read back
+zero::
+
+    ERROR 321810.7 ns: configuration loaded: register 0011 reads 00000000, expected 22312223
+
+Two faults lay behind it. The register file's gated banks re-tested an enable
+that falls on the gated edge, and the counters and response register took data
+that changes on that same edge, so in zero-delay simulation the gated clock
+raced its own data. The threshold write also used a variable part select that
+read back zero for words 1 to 7 in the Yosys view. The counters and response
+register now use plain enables, the gated banks load on every gated edge, and
+the threshold write selects its word with a constant index.
+
+Second run and the answers
+--------------------------
+
+=====================================  ==========  ==========
+item                                   second run  third run
+=====================================  ==========  ==========
+all modules (bar 26 of 30)             24          28
+control logic (bar 14 of 20)           met         19 of 20
+bench runs                             9           11
+bench time (s)                         16.5        23.3
+=====================================  ==========  ==========
+
+Each survivor of the second run got a test: link B as the marker link
+(``marker_b``), site counts from 4 through saturation against thresholds 5 to 15
+in both count banks (``marker_b``), a second page swap back to page 0
+(``swap``), a test-mode run with every domain on ``core_clk`` (``test_mode``),
+and a full link A FIFO behind a silent link B with a 20 us latency bound
+(``burst``). None of the new tests failed on the unmutated RTL.
+
+Three survivors stay. A map A access also decoded as a local access answers
+zero early, but the map's answer overwrites it before the SPI target takes the
+response at rise 32, so only a read answered after the SPI budget would show
+it. A histogram read pending while a new request starts cannot happen, because
+the read finishes in 24 core cycles and the next request comes a frame later.
+A one-cycle change of the minimum link hold moves the FIFO flush by one cycle,
+which only moves tags between two outcomes that the interface leaves order free.
