@@ -32,7 +32,7 @@ bench:
 
 # CI: the function checks beside the flow through placement, then the early
 # sign-off and the floorplan check on the placed database
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-flow
 ci:
