@@ -2,3 +2,5 @@ run,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,note
 synth_depth,synthesis,,,,,,454320,REORDER_DEPTH 11: 30641 cells without buffers
 place_1,placement,-0.674,-194.153,-0.595,,,575537,one sizing pass; merge loop over 5%
 place_2,placement,-0.267,-4.863,-0.594,,,582733,full setup repair; waiting rule
+cts_current,placement,-0.462,-4.074,-0.614,,,,current RTL; ideal clocks
+cts_current,clock tree,-0.002,-0.002,-0.364,,,,slow; fast hold -0.428; 496 hold cells
