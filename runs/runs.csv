@@ -4,3 +4,6 @@ place_1,placement,-0.674,-194.153,-0.595,,,575537,one sizing pass; merge loop ov
 place_2,placement,-0.267,-4.863,-0.594,,,582733,full setup repair; waiting rule
 cts_current,placement,-0.462,-4.074,-0.614,,,,current RTL; ideal clocks
 cts_current,clock tree,-0.002,-0.002,-0.364,,,,slow; fast hold -0.428; 496 hold cells
+route_grt,global route,-2.931,-822.53,-0.431,0,,,before repair
+route_grt,global route repaired,-1.093,-146.69,0.078,0,,,fast hold -0.142; detailed route not started
+route_old,global route,-16.451,-3572.61,-2.599,0,,,older RTL; scan_in 16 ns budget in func
