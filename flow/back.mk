@@ -1,0 +1,90 @@
+# Physical stages after placement, each on the previous stage's database in
+# build/pontedera/:
+#   cts_tree.odb, cts.odb   clock trees and the dec_clk tap, then timing repair
+#   grt.odb, route.odb      global route, antenna repair and detailed route
+#   eco.odb                 scripted repair of what the extracted layout still misses
+#   final.odb, final.def    filler cells, the database that sign-off reads
+#   pontedera.gds           streamed layout with seal ring and density fill
+#   views/                  hand-off netlist, LEF, Liberty per corner, SPEF, SDC
+
+BACK_THREADS ?= 8
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+# Library lists, as the synthesis configuration names them
+ORFS_PRINT = $(shell $(ORFS_SYNTH) print-$(1) | sed -n 's/^$(1): //p')
+SLOW_LIBS = $(call ORFS_PRINT,SLOW_LIB_FILES)
+FAST_LIBS = $(call ORFS_PRINT,FAST_LIB_FILES)
+TYP_LIBS = $(call ORFS_PRINT,TYP_LIB_FILES)
+GDS_FILES = $(call ORFS_PRINT,GDS_FILES)
+LEF_FILES = $(call ORFS_PRINT,TECH_LEF) $(call ORFS_PRINT,SC_LEF) $(call ORFS_PRINT,ADDITIONAL_LEFS)
+
+BACK_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DIR=$(BUILD) THREADS=$(BACK_THREADS) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)"
+
+# $(call back_stage,SCRIPT,LOG,EXTRA_ENV): one OpenROAD session, its log and time
+define back_stage
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "stage $(2)"
+	@start=$$(date +%s); \
+	env $(BACK_ENV) $(3) openroad -exit -no_init -no_splash -threads $(BACK_THREADS) flow/scripts/$(1).tcl \
+		> $(BUILD)/logs/$(2).log 2>&1 || { tail -30 $(BUILD)/logs/$(2).log; exit 1; }; \
+	echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(2).time
+endef
+
+.PHONY: cts route eco finish gds views
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/pontedera.gds
+views: $(BUILD)/views/pontedera.lib.done
+
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC)))
+$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/scripts/route.tcl))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl))
+$(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/scripts/finish.tcl))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl))
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha
+$(STAMPS)/finish.sha: $(STAMPS)/eco.sha
+$(STAMPS)/views.sha: $(STAMPS)/finish.sha
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha | $(BUILD)/placed.odb
+	@rm -f $@
+	$(call back_stage,cts,cts_tree,CTS_STEP=tree)
+	$(call back_stage,cts,cts,CTS_STEP=repair)
+	$(call picture,$@,$(BUILD)/reports/cts.png)
+
+# Detailed routing starts only from a clean global route with setup nearly met.
+# ROUTE_FORCE=1 routes anyway, for a look at a failing design.
+$(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/cts.odb
+	@rm -f $@
+	$(call back_stage,route,route,ROUTE_FORCE=$(ROUTE_FORCE))
+	$(call picture,$@,$(BUILD)/reports/route.png)
+
+# The ECO reroutes every signal net after its repair. ECO_SKIP=1 keeps the
+# routed database and only reports the extracted slack.
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
+	@rm -f $@
+	$(call back_stage,eco,eco,RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_SKIP=$(ECO_SKIP))
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/eco.odb
+	@rm -f $@
+	$(call back_stage,finish,finish,GDS_FILES="$(GDS_FILES)" LEF_FILES="$(LEF_FILES)" \
+		PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME))
+
+$(BUILD)/pontedera.gds: $(BUILD)/final.odb
+	@test -s $@ || { echo "finish left no GDS"; exit 1; }
+
+# One session for the netlist, LEF, SPEF and SDC, then one per corner for the
+# Liberty views, so that no view takes another corner's delays.
+$(BUILD)/views/pontedera.lib.done: $(STAMPS)/views.sha | $(BUILD)/final.odb
+	@rm -f $@
+	$(call back_stage,views,views,VIEW=layout RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
+	$(call back_stage,views,views_slow,VIEW=slow LIBS="$(SLOW_LIBS)")
+	$(call back_stage,views,views_typ,VIEW=typ LIBS="$(TYP_LIBS)")
+	$(call back_stage,views,views_fast,VIEW=fast LIBS="$(FAST_LIBS)")
+	@touch $@
