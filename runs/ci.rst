@@ -25,3 +25,12 @@ The mutant check stands in ``signoff/pending`` with its survivors, so the
 sign-off verdict of that step is OPEN once the pending list is in the
 checkout. The run was made while two other flow jobs used the machine, so its
 time is an upper figure.
+
+Last run
+--------
+
+The same procedure on the commit that adds the clock-tree and route stages,
+with coverage in CI, the mutant tests of runs/mutants.rst and no kit paths in
+the environment (``.ci/run`` supplies the defaults): lock N/A, design, bench
+(17 items), coverage (3 items) and mutants (2 items) pass, the floorplan check
+and the early sign-off pass, exit status 0, 8 min 19 s of real time.
