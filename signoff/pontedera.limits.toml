@@ -109,3 +109,11 @@ max = 5
 [[goal]]
 figure = "bench_restart_ns"
 max = 1000
+
+# Outline. The core at 52% utilisation (cells and SRAMs over the core less the
+# keep-out) fits inside the pad ring, so the ring sets the die: 22 pad slots a
+# side of 80 um pads with fillers, the corners and the seal ring give a square
+# of 2,450 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6002500
