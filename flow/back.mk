@@ -1,7 +1,11 @@
 # Physical stages after placement, each on the previous stage's database in
 # build/pontedera/:
-#   cts_tree.odb, cts.odb   clock trees and the dec_clk tap, then timing repair
-#   grt.odb, route.odb      global route, antenna repair and detailed route
+#   cts_tree.odb            clock trees and the dec_clk tap
+#   cts_repair.odb          setup and hold repair, func
+#   cts_shift.odb           reset-leg delays and hold cells, shift
+#   cts.odb                 the report, func
+#   grt.odb                 global route, repair and antenna repair
+#   route.odb               detailed route and antenna repair
 #   eco.odb                 scripted repair of what the extracted layout still misses
 #   final.odb, final.def    filler cells, the database that sign-off reads
 #   pontedera.gds           streamed layout with seal ring and density fill
@@ -32,22 +36,25 @@ define back_stage
 	echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(2).time
 endef
 
-.PHONY: cts route eco finish gds views
+.PHONY: cts grt route eco finish gds views
 cts: $(BUILD)/cts.odb
+grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/pontedera.gds
 views: $(BUILD)/views/pontedera.lib.done
 
-$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC)))
-$(eval $(call stamp,route,$(STAMPS)/cts.sha flow/scripts/route.tcl))
+$(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/scripts/grt.tcl))
+$(eval $(call stamp,route,$(STAMPS)/grt.sha flow/scripts/route.tcl))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/scripts/finish.tcl))
 $(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha
 $(STAMPS)/finish.sha: $(STAMPS)/eco.sha
 $(STAMPS)/views.sha: $(STAMPS)/finish.sha
@@ -55,12 +62,18 @@ $(STAMPS)/views.sha: $(STAMPS)/finish.sha
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha | $(BUILD)/placed.odb
 	@rm -f $@
 	$(call back_stage,cts,cts_tree,CTS_STEP=tree)
-	$(call back_stage,cts,cts,CTS_STEP=repair)
+	$(call back_stage,cts,cts_repair,CTS_STEP=repair)
+	$(call back_stage,cts,cts_shift,CTS_STEP=shift)
+	$(call back_stage,cts,cts,CTS_STEP=report)
 	$(call picture,$@,$(BUILD)/reports/cts.png)
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha | $(BUILD)/cts.odb
+	@rm -f $@
+	$(call back_stage,grt,grt)
 
 # Detailed routing starts only from a clean global route with setup nearly met.
 # ROUTE_FORCE=1 routes anyway, for a look at a failing design.
-$(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/cts.odb
+$(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 	@rm -f $@
 	$(call back_stage,route,route,ROUTE_FORCE=$(ROUTE_FORCE))
 	$(call picture,$@,$(BUILD)/reports/route.png)

@@ -2,10 +2,14 @@
 include = "signoff/pontedera.limits.toml"
 design = "design.json"
 
+# The layout folder; -D layout=FOLDER judges another build of the same flow
+[vars]
+layout = "build/pontedera"
+
 [files]
-synth = "build/pontedera/synth/1_2_yosys.v"
-odb = "build/pontedera/final.odb"
-gds = "build/pontedera/pontedera.gds"
+synth = "$layout/synth/1_2_yosys.v"
+odb = "$layout/final.odb"
+gds = "$layout/pontedera.gds"
 
 # Pad cells at each locked corner
 [[corner]]

@@ -1,9 +1,8 @@
 # Clock trees, the dec_clk tap and timing repair on propagated clocks
 #
-# The stage runs as two sessions. CTS_STEP=tree builds the trees with the slow
-# corner alone, because a forwarded clock's latency mixes the corners when both
-# are loaded and the dec_clk delay is judged on it. CTS_STEP=repair then repairs
-# setup and hold at both corners.
+# CTS_STEP=tree builds the trees with the slow corner alone, because a
+# forwarded clock's latency mixes the corners when both are loaded and the
+# dec_clk delay is judged on it. The steps setup, shift and repair follow.
 
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
@@ -335,7 +334,7 @@ if {$step eq "tree"} {
             set pad_net [$pad_pin getNet]
             insert_buffer -buffer_cell $cell -net [get_nets [$pad_net getName]] \
                 -load_pins [get_pins [[$pad_pin getInst] getName]/c2p] \
-                -buffer_name dec_clk_delay -net_name dec_clk_delay
+                -buffer_name dec_clk_delay -net_name dec_clk_delay_net
             estimate_parasitics -placement
             lassign [decision_slacks] setup_next hold_next
             if {abs($hold_next - $setup_next) < abs($hold_slack - $setup_slack)} {
@@ -372,35 +371,144 @@ if {$step eq "tree"} {
     exit
 }
 
-# Timing repair at both corners
-read_db $stage_dir/cts_tree.odb
+# Timing repair
+# Three sessions follow the tree, each with both corners loaded. The func
+# session repairs setup, then hold. The shift session then fixes removal on the
+# chip-reset legs and the hold checks that only shift has, where every domain
+# runs on core_clk. The last session reads func again for the report. The order
+# keeps the resizer, which sees one mode, from removing the other mode's cells.
+proc load_corners {db sdc} {
+    read_db $db
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+    estimate_parasitics -placement
+}
+
+proc worst_slack {corner kind} {
+    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+}
+
+if {$step eq "repair"} {
+    load_corners $stage_dir/cts_tree.odb $func_sdc
+
+    # Decision port
+    # With both corners loaded the dec_clk latency mixes them, so the dec_*
+    # slacks of this session are wrong by the pad's spread (about 3 ns). Keep
+    # repair off those paths in this session only. The tree step and sign-off
+    # judge them one corner at a time.
+    set_false_path -to [get_ports {dec_valid dec_data*}]
+
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+
+    # Hold
+    # The SRAM inputs need about 1 ns of hold at the slow corner, so hold repair
+    # places a delay cell on most of them. The margin keeps 0.1 ns for routing.
+    repair_timing -hold -hold_margin 0.1 -verbose
+    detailed_placement
+    write_db $stage_dir/cts_repair.odb
+    exit
+}
+
+if {$step eq "shift"} {
+    load_corners $stage_dir/cts_repair.odb $::env(SHIFT_SDC)
+    set block [ord::get_db_block]
+
+    # One delay cell in front of each pin, named in order
+    set ::delay_cells 0
+    proc delay_pins {pins prefix} {
+        foreach pin $pins {
+            set net [get_nets -of_objects [get_pins $pin]]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [get_pins $pin] \
+                -buffer_name ${prefix}_$::delay_cells -net_name ${prefix}_net_$::delay_cells
+            incr ::delay_cells
+        }
+        estimate_parasitics -placement
+    }
+
+    # Removal on the chip-reset legs
+    # In shift the tester may release core_rst_n right after the clock edge, and
+    # the bypass takes it to the reset pins ahead of the 3 ns clock tree. A delay
+    # cell goes in front of the first gate on the core_rst_n leg of each missing
+    # reset pin, one at a time, until removal has 0.1 ns at both corners.
+    # Recovery has over 20 ns to spare in shift, and in func core_rst_n is
+    # bounded only by its 10 ns maximum delay.
+    for {set round 0} {$round < 8} {incr round} {
+        set entries {}
+        foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+            set entry ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
+                    continue
+                }
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
+                    continue
+                }
+                set entry [get_full_name $pin]
+                break
+            }
+            if {$entry eq ""} {
+                error "reset legs: no gate on the path to [get_full_name [get_property $path endpoint]]"
+            }
+            dict set entries $entry 1
+        }
+        if {[dict size $entries] == 0} {
+            break
+        }
+        delay_pins [dict keys $entries] reset_delay
+        puts "reset legs: round $round, [dict size $entries] legs delayed"
+    }
+    set reset_delays $::delay_cells
+
+    # Hold in shift
+    # Inputs from the tester and the crossings between the link, SPI and core
+    # trees all run on core_clk here, and only here. Their delay cells go at the
+    # capturing pin, so that no path that func times gets slower.
+    for {set round 0} {$round < 8} {incr round} {
+        set endpoints {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
+                continue
+            }
+            lappend endpoints $endpoint
+        }
+        if {[llength $endpoints] == 0} {
+            break
+        }
+        delay_pins $endpoints shift_hold
+        puts "shift hold: round $round, [llength $endpoints] pins delayed"
+    }
+    set shift_delays [expr {$::delay_cells - $reset_delays}]
+    detailed_placement
+
+    set report [open $stage_dir/reports/cts_shift.rpt w]
+    puts $report "reset leg delay cells    $reset_delays"
+    puts $report "shift hold delay cells   $shift_delays"
+    foreach corner {slow fast} {
+        puts $report [format "shift %-5s hold WNS %7.3f" $corner [worst_slack $corner min]]
+    }
+    close $report
+    report_checks -path_delay min -group_path_count 5 -format end >> $stage_dir/reports/cts_shift.rpt
+    puts [exec cat $stage_dir/reports/cts_shift.rpt]
+    write_db $stage_dir/cts_shift.odb
+    exit
+}
+
+load_corners $stage_dir/cts_shift.odb $func_sdc
 set block [ord::get_db_block]
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
-estimate_parasitics -placement
-
-# Decision port
-# With both corners loaded the dec_clk latency mixes them, so the dec_* slacks of
-# this session are wrong by the pad's spread (about 3 ns). Keep repair off those
-# paths in this session only. The tree step and sign-off judge them one corner
-# at a time.
 set_false_path -to [get_ports {dec_valid dec_data*}]
-
-# Setup, then hold
-# The SRAM inputs need about 1 ns of hold at the slow corner, so hold repair
-# places a delay cell on most of them. The margin keeps a little for routing.
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

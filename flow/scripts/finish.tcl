@@ -5,6 +5,19 @@ set stage_dir $::env(STAGE_DIR)
 read_db $stage_dir/eco.odb
 set block [ord::get_db_block]
 
+# Names
+# insert_buffer may give a buffer and its output net one name, and a Verilog
+# netlist cannot hold a wire and a cell of the same name. Such nets are renamed.
+set renamed 0
+foreach inst [$block getInsts] {
+    set net [$block findNet [$inst getName]]
+    if {$net ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "nets renamed beside instances of their name: $renamed"
+
 # Filler cells
 # Plain fill only, because the kit's decap cells break M1.b beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,115 @@
+# Global route, repair on global-route parasitics and antenna repair
+
+set_thread_count $::env(THREADS)
+set stage_dir $::env(STAGE_DIR)
+set stage_start [clock seconds]
+
+# Step times go to the log, because repair on global routes can run for hours.
+proc step_done {step} {
+    puts [format "step %-24s done at %5d s" $step [expr {[clock seconds] - $::stage_start}]]
+}
+read_db $stage_dir/cts.odb
+set block [ord::get_db_block]
+
+# Corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# Decision port
+# With both corners loaded the dec_clk latency mixes them, so the dec_* slacks of
+# this session are wrong by the pad's spread. Keep repair off those paths here.
+# The clock tree step and sign-off judge them one corner at a time.
+set_false_path -to [get_ports {dec_valid dec_data*}]
+
+proc report_slack {title} {
+    set line [format "%-28s" $title]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        append line [format "  %s setup %7.3f (TNS %8.2f) hold %7.3f" $corner \
+            [expr {1e9 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    }
+    puts $line
+    return $line
+}
+
+# Routing resources
+# Signals and clocks route on Metal2 to Metal5 and reach Metal1 pins by vias.
+# Metal2 and Metal3 are held back so that detailed routing converges, as in
+# placement.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Global route
+# Without -allow_congestion the router stops on overflow, and so does this stage.
+set congestion_report $stage_dir/reports/congestion.rpt
+pin_access
+set routed [catch {
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report \
+        -verbose
+} message]
+if {$routed != 0} {
+    write_db $stage_dir/grt_failed.odb
+    error "global route overflows: $message. The congestion map is in $congestion_report."
+}
+
+step_done "global route"
+set report_file $stage_dir/reports/grt.rpt
+set report [open $report_file w]
+estimate_parasitics -global_routing
+puts $report [report_slack "global route"]
+
+# Repair on global-route parasitics
+# The tree step repaired on placement estimates, which read better than the
+# global routes. One round here recovers the worst paths. Setup repair is held
+# to the worst path of each endpoint group and skips the last-gasp phase,
+# because on a design that misses by nanoseconds both ran for over twenty
+# minutes without progress.
+global_route -start_incremental
+repair_design
+step_done "repair_design"
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp
+step_done "setup repair"
+repair_timing -hold -hold_margin 0.1
+step_done "hold repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+puts $report [report_slack "after repair"]
+step_done "repair report"
+
+# Antennas
+# Diodes go on nets over the ratio with a margin, because the detailed routes
+# are longer than the global ones.
+global_route -start_incremental
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+step_done "antenna repair"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+puts $report [report_slack "after antenna repair"]
+write_db $stage_dir/grt.odb
+
+# Detailed routing gate
+# The route stage reads this line and starts only when setup at the slow
+# corner is within 0.3 ns.
+set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+puts $report [format "gate setup %.3f" $setup_slack]
+close $report
+report_design_area >> $report_file
+puts [exec cat $report_file]
