@@ -43,14 +43,14 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/pontedera.gds
-views: $(BUILD)/views/pontedera.lib.done
+views: $(BUILD)/views/views.done
 
 $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/scripts/grt.tcl))
 $(eval $(call stamp,route,$(STAMPS)/grt.sha flow/scripts/route.tcl))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/scripts/finish.tcl))
-$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl))
+$(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha
@@ -92,12 +92,14 @@ $(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/eco.odb
 $(BUILD)/pontedera.gds: $(BUILD)/final.odb
 	@test -s $@ || { echo "finish left no GDS"; exit 1; }
 
-# One session for the netlist, LEF, SPEF and SDC, then one per corner for the
-# Liberty views, so that no view takes another corner's delays.
-$(BUILD)/views/pontedera.lib.done: $(STAMPS)/views.sha | $(BUILD)/final.odb
+# One session for the GDS, netlists, LEF and SDC, then one per corner for the
+# SPEF and Liberty views, so that no view takes another corner's delays.
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_RCX := RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules VIEWS_DIR=$(VIEWS_DIR)
+$(VIEWS_DIR)/views.done: $(STAMPS)/views.sha | $(BUILD)/final.odb $(BUILD)/pontedera.gds
 	@rm -f $@
-	$(call back_stage,views,views,VIEW=layout RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules)
-	$(call back_stage,views,views_slow,VIEW=slow LIBS="$(SLOW_LIBS)")
-	$(call back_stage,views,views_typ,VIEW=typ LIBS="$(TYP_LIBS)")
-	$(call back_stage,views,views_fast,VIEW=fast LIBS="$(FAST_LIBS)")
+	$(call back_stage,views,views,VIEW=layout VIEWS_DIR=$(VIEWS_DIR))
+	$(call back_stage,views,views_slow,VIEW=slow LIBS="$(SLOW_LIBS)" $(VIEW_RCX))
+	$(call back_stage,views,views_typ,VIEW=typ LIBS="$(TYP_LIBS)" $(VIEW_RCX))
+	$(call back_stage,views,views_fast,VIEW=fast LIBS="$(FAST_LIBS)" $(VIEW_RCX))
 	@touch $@

@@ -20,6 +20,9 @@ XPROP_NETLIST ?= $(BUILD)/synth/1_2_yosys.v
 RESTART_NETLIST ?= $(BUILD)/synth/1_2_yosys.v
 CLOCK_SPEF_slow ?=
 CLOCK_SPEF_fast ?=
+RECOVERY_DB ?= $(BUILD)/final.odb
+RECOVERY_REPORT ?= runs/recovery_removal.rst
+PIN_ORDER_DB ?= $(BUILD)/final.odb
 
 # Limits
 # Clock trees, decision window and utilization band from the specification's
@@ -36,7 +39,7 @@ RESTART_LIMIT_NS ?= 1000
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 OWN_CHECKS := check-clock-tree check-decision-window check-tm2-spacing check-utilisation \
-	check-xprop check-scan-shift check-recovery-removal check-restart
+	check-xprop check-scan-shift check-recovery-removal check-restart check-pin-order
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -72,21 +75,28 @@ check-decision-window: | $(CHECKS_DIR)
 			|| failed=1; \
 	done; exit $$failed
 
-# Recovery and removal of every asynchronously reset flop, with the hand-off table
+# Recovery and removal of every asynchronously reset flop, with the hand-off
+# table by reset domain. Each mode and corner is a session of its own, on the
+# routed layout with extracted parasitics.
 check-recovery-removal: | $(CHECKS_DIR)
 	@set -o pipefail; failed=0; rm -f $(CHECKS_DIR)/recovery_removal_*.tsv; \
 	for mode in func shift; do for corner in slow fast; do \
 		echo "== recovery_removal $$mode $$corner"; \
 		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
-		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
-		PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CLOCK_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
-		CHECK_LIBS="$$libs" CHECK_SPEF=$$spef RECOVERY_TABLE=$(CHECKS_DIR)/recovery_removal_$${mode}_$$corner.tsv \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+		PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(RECOVERY_DB) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
+		CHECK_LIBS="$$libs" RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules RECOVERY_TABLE=$(CHECKS_DIR)/recovery_removal_$${mode}_$$corner.tsv \
 		$(OPENROAD_CHECK) $(CHECKS)/recovery_removal.tcl 2>&1 | grep -Ev '^\[(INFO|WARNING)' | tee $(CHECKS_DIR)/recovery_removal_$${mode}_$$corner.log \
 			|| failed=1; \
 	done; done; \
-	{ head -1 $(CHECKS_DIR)/recovery_removal_func_slow.tsv && tail -q -n +2 $(CHECKS_DIR)/recovery_removal_*_*.tsv; } \
-		> $(CHECKS_DIR)/recovery_removal.tsv 2>/dev/null || failed=1; \
-	echo "table $(CHECKS_DIR)/recovery_removal.tsv"; exit $$failed
+	$(PYTHON_EXE) $(CHECKS)/recovery_report.py --tables $(CHECKS_DIR) --output $(RECOVERY_REPORT) || failed=1; \
+	echo "report $(RECOVERY_REPORT)"; exit $$failed
+
+# Pad order and coordinates on each side, for hand-off
+check-pin-order: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	openroad -python -no_splash -exit scripts/pin_order.py --db $(PIN_ORDER_DB) --table flow/pin_order.csv \
+		--output runs/pin_order.csv 2>&1 | tee $(CHECKS_DIR)/pin_order.log
 
 # TopMetal2 wide-line spacing, on the GDS once it exists, else on the grid's database
 check-tm2-spacing: | $(CHECKS_DIR)
@@ -142,7 +152,18 @@ own-checks-selftest:
 	$(call expect_failure,decision_window,$(MAKE) --no-print-directory check-decision-window CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		DECISION_WINDOW_NS="$(SELFTEST_DECISION_WINDOW_NS)",^D - E .* FAIL$$)
 	$(call expect_failure,recovery_removal,$(MAKE) --no-print-directory check-recovery-removal CHECKS_DIR=$(CHECKS_DIR)/selftest \
-		FUNC_SDC=tests/cases/checks/recovery_tight.sdc,^recovery .* [1-9][0-9]* negative.* FAIL$$)
+		RECOVERY_REPORT=$(CHECKS_DIR)/selftest/recovery_removal.rst FUNC_SDC=tests/cases/checks/recovery_tight.sdc,^FAIL  [0-9]+ negative recovery or removal checks)
+	GOOD_DB=$(RECOVERY_DB) BAD_DB=$(CHECKS_DIR)/selftest/foreign_reset.odb $(OPENROAD_CHECK) tests/cases/checks/recovery_foreign_reset.tcl \
+		> $(CHECKS_DIR)/selftest/foreign_reset.log 2>&1
+	$(call expect_failure,recovery_domain,env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CHECKS_DIR)/selftest/foreign_reset.odb CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(SLOW_LIBS)" RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules RECOVERY_TABLE=$(CHECKS_DIR)/selftest/foreign.tsv \
+		$(OPENROAD_CHECK) $(CHECKS)/recovery_removal.tcl,^FAIL  no reset domain for )
+	mkdir -p $(CHECKS_DIR)/selftest/tables && cp $(CHECKS_DIR)/recovery_removal_*.tsv $(CHECKS_DIR)/selftest/tables/
+	sed -i -f tests/cases/checks/recovery_drop_spi.sed $(CHECKS_DIR)/selftest/tables/recovery_removal_func_fast.tsv
+	$(call expect_failure,recovery_report,$(PYTHON_EXE) $(CHECKS)/recovery_report.py --tables $(CHECKS_DIR)/selftest/tables \
+		--output $(CHECKS_DIR)/selftest/rr.rst,^FAIL  no registers in the SPI frame reset)
+	$(call expect_failure,pin_order,openroad -python -no_splash -exit scripts/pin_order.py --db $(PIN_ORDER_DB) \
+		--table tests/cases/pin_order_swapped.csv --output $(CHECKS_DIR)/selftest/pin_order.csv,^FAIL  u_pad_link_a_data_2 is pad 5)
 	$(call expect_failure,tm2_spacing,$(PYTHON_EXE) $(CHECKS)/tm2_spacing.py --rects tests/cases/checks/tm2_close_straps.txt,^FAIL  TM2.bR: 1 places)
 	$(call expect_failure,utilisation,$(MAKE) --no-print-directory check-utilisation CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		UTILISATION="$(SELFTEST_UTILISATION)",^FAIL  utilisation over)

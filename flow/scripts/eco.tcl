@@ -38,8 +38,14 @@ proc report_slack {title} {
 }
 
 # Extraction
+# The timer sees extracted parasitics only once they are read back from SPEF.
+# The kit has one extraction model, so both corners read the same file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/reports/routed.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/reports/routed.spef
+}
 
 set report_file $stage_dir/reports/eco.rpt
 set report [open $report_file w]
@@ -111,6 +117,10 @@ detailed_route \
 check_antennas -report_file $stage_dir/reports/eco_antennas.rpt
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/reports/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/reports/eco.spef
+}
 puts $report [report_slack "after ECO"]
 puts $report "new or resized cells     $changed"
 puts $report "router violations        [drt::detailed_route_num_drvs]"
