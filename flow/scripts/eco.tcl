@@ -54,13 +54,15 @@ puts $report [report_slack "routed"]
 set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 # ECO_SKIP=1 keeps the routed database as it is, with the figures above, for a
-# look at the layout while the repair would reroute the whole die.
+# look at the layout while the repair would reroute the whole die. The file is
+# copied, because extract_parasitics drops the router's minimum-area patches
+# from the database in memory.
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 if {($setup_slack >= 0.0 && $hold_slack >= 0.0) || $skip} {
     puts $report [expr {$skip ? "ECO skipped (ECO_SKIP=1), the routed database is kept" : "no violations, the routed database is kept"}]
     close $report
     puts [exec cat $report_file]
-    write_db $stage_dir/eco.odb
+    file copy -force $stage_dir/route.odb $stage_dir/eco.odb
     exit
 }
 
@@ -115,6 +117,7 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 check_antennas -report_file $stage_dir/reports/eco_antennas.rpt
+write_db $stage_dir/eco.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/reports/eco.spef
@@ -127,5 +130,3 @@ puts $report "router violations        [drt::detailed_route_num_drvs]"
 puts $report "antenna violations       [check_antennas]"
 close $report
 puts [exec cat $report_file]
-
-write_db $stage_dir/eco.odb
