@@ -469,8 +469,10 @@ until its next hold. Between the end of a hold and that first insert it is
 *waiting*, for at most ``LATENCY_BOUND`` + 1 cycles (see Link stop and restart).
 
 The head of the reorder buffer is *released* when its time is ≤ H. Released
-tags go into a two-entry output queue whose front register is the merge input
-register, so the merge's pop never reaches the sorted array.
+tags go into a two-slot output queue whose read slot is the merge input
+register. A free slot is loaded from the array head in every cycle, so the
+merge's pop only moves the read slot and the queue count and never reaches a
+data register (at most 13 loads on any net that the pop drives).
 The head is released on a flag computed one cycle early against that cycle's
 H, which can only delay a release by a cycle because H never moves back. It is *forced* out when the
 buffer is full, an insert is waiting and the head is not releasable, so the

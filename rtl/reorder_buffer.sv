@@ -2,7 +2,8 @@
 // Corrected tags are insertion-sorted into a register array, one insert and one release per cycle. The head is
 // released once it is no later than the link's horizon, or forced out when the array is full and a tag waits,
 // and a released photon outside the window of the link's last marker is dropped. Released tags pass through a
-// two-entry queue whose front register is the merge input register, so head_pop never reaches the array.
+// two-slot queue whose read slot is the merge input register. A free slot is loaded from the array head in every
+// cycle, so head_pop only moves the read slot and the queue count and never reaches a data register.
 module reorder_buffer #(
     // Legal from 8 to 24
     parameter int REORDER_DEPTH = 16
@@ -71,9 +72,13 @@ module reorder_buffer #(
     logic        push;
     logic        pop;
 
+    tag_t        queue_entry [2];
+    logic [1:0]  queue_forced;
+    logic        read_slot;
+    logic        second_slot;
+    logic        write_slot;
     tag_t        skid;
     logic        skid_valid;
-    logic        skid_forced;
     logic        queue_room;
 
     logic [23:0] estimate;
@@ -89,6 +94,10 @@ module reorder_buffer #(
     logic        out_valid;
     logic [23:0] window_offset;
     logic [23:0] lowest;
+    logic        skid_lowest;
+    logic        entry_below_skid;
+    logic        entry_below_horizon;
+    logic        entry_lowest;
 
     assign incoming = '{marker: tag_marker, site: tag_site, stamp: tag_time};
 
@@ -249,23 +258,41 @@ module reorder_buffer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (pop && skid_valid) begin
-            head_time <= skid.stamp;
-            head_site <= skid.site;
-            head_marker <= skid.marker;
-            head_forced <= skid_forced;
-        end else if (push && (pop || !out_valid)) begin
-            head_time <= entry[0].stamp;
-            head_site <= entry[0].site;
-            head_marker <= entry[0].marker;
-            head_forced <= forced;
-        end
-        if (push && out_valid && !pop) begin
-            skid <= entry[0];
-            skid_forced <= forced;
+    // The read slot only selects the head. The write slot and the second entry have their own registers, so the
+    // merge's compare does not start behind the slot load enables.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_slot <= 1'b0;
+            second_slot <= 1'b1;
+        end else if (pop) begin
+            read_slot <= !read_slot;
+            second_slot <= read_slot;
         end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_slot <= 1'b0;
+        end else if (link_hold_core) begin
+            write_slot <= read_slot;
+        end else if (push) begin
+            write_slot <= !write_slot;
+        end
+    end
+
+    // The write slot is loaded whether or not a tag is pushed, because it is free until the push counts it
+    always_ff @(posedge clk) begin
+        if (queue_room) begin
+            queue_entry[write_slot] <= entry[0];
+            queue_forced[write_slot] <= forced;
+        end
+    end
+
+    assign head_time = queue_entry[read_slot].stamp;
+    assign head_site = queue_entry[read_slot].site;
+    assign head_marker = queue_entry[read_slot].marker;
+    assign head_forced = queue_forced[read_slot];
+    assign skid = queue_entry[second_slot];
 
     // Hold the merge off the head during a hold, so a tag counted by the flush is never also merged
     assign head_valid = out_valid && !link_hold_core;
@@ -369,13 +396,19 @@ module reorder_buffer #(
 
     // Lower bound on every tag held behind the merge input register. It is one cycle old, which is safe because
     // the horizon only advances and no new tag is earlier than the horizon.
+    // The three compares run side by side, and the array head is set against whichever of the other two won
+    assign skid_lowest = skid_valid && no_later(skid.stamp, horizon);
+    assign entry_below_skid = no_later(entry[0].stamp, skid.stamp);
+    assign entry_below_horizon = no_later(entry[0].stamp, horizon);
+    assign entry_lowest = entry_valid[0] && (skid_lowest ? entry_below_skid : entry_below_horizon);
+
     always_comb begin
-        lowest = horizon;
-        if (skid_valid && no_later(skid.stamp, lowest)) begin
-            lowest = skid.stamp;
-        end
-        if (entry_valid[0] && no_later(entry[0].stamp, lowest)) begin
+        if (entry_lowest) begin
             lowest = entry[0].stamp;
+        end else if (skid_lowest) begin
+            lowest = skid.stamp;
+        end else begin
+            lowest = horizon;
         end
     end
 

@@ -2,8 +2,8 @@
 // Every cycle it pops at most one eligible head, the earlier one, with ties granted round-robin. A head is
 // eligible when forced, or when it is no later than the other active link's horizon and every tag that link
 // still holds. A popped head earlier than the last issued tag or the last closed window end is dropped as
-// late, otherwise it goes to the sorter. Every comparison works on registers, so the pop decision is one
-// comparator deep.
+// late, otherwise it goes to the sorter. The pop drives only a few control registers, because the issue data
+// comes from copies of both heads taken in every cycle and the last issued time is read from those copies.
 module tag_merge (
     input  logic        clk,
     input  logic        rst_n,
@@ -63,7 +63,16 @@ module tag_merge (
     logic        popped_late;
     logic        tie_to_b;
 
+    logic [23:0] held_time_a;
+    logic [5:0]  held_site_a;
+    logic        held_marker_a;
+    logic [23:0] held_time_b;
+    logic [5:0]  held_site_b;
+    logic        held_marker_b;
+
     logic [23:0] last_issued;
+    logic        last_issued_valid;
+    logic [23:0] last_time;
     logic        last_valid;
     logic [11:0] last_age;
     logic [23:0] end_time;
@@ -89,8 +98,8 @@ module tag_merge (
     assign head_pop_b = pick_b;
 
     // Lateness
-    assign late_a = (last_valid && !no_later(last_issued, head_time_a)) || (end_valid && !no_later(end_time, head_time_a));
-    assign late_b = (last_valid && !no_later(last_issued, head_time_b)) || (end_valid && !no_later(end_time, head_time_b));
+    assign late_a = (last_issued_valid && !no_later(last_issued, head_time_a)) || (end_valid && !no_later(end_time, head_time_a));
+    assign late_b = (last_issued_valid && !no_later(last_issued, head_time_b)) || (end_valid && !no_later(end_time, head_time_b));
     assign popped_late = pick_a ? late_a : late_b;
 
     // Tie pointer, moved past every grant
@@ -119,30 +128,35 @@ module tag_merge (
         end
     end
 
+    // Issue data, valid with issue_valid
     always_ff @(posedge clk) begin
-        if (pick_a) begin
-            issue_time <= head_time_a;
-            issue_site <= head_site_a;
-            issue_marker <= head_marker_a;
-            issue_link <= 1'b0;
-        end else if (pick_b) begin
-            issue_time <= head_time_b;
-            issue_site <= head_site_b;
-            issue_marker <= head_marker_b;
-            issue_link <= 1'b1;
-        end
+        held_time_a <= head_time_a;
+        held_site_a <= head_site_a;
+        held_marker_a <= head_marker_a;
+        held_time_b <= head_time_b;
+        held_site_b <= head_site_b;
+        held_marker_b <= head_marker_b;
+        issue_link <= pick_b;
     end
 
+    assign issue_time = issue_link ? held_time_b : held_time_a;
+    assign issue_site = issue_link ? held_site_b : held_site_a;
+    assign issue_marker = issue_link ? held_marker_b : held_marker_a;
+
     // Last issued time, dropped 4096 cycles after the last issue
+    // The stored copy lags the issue register by a cycle, so its age starts at one.
+    assign last_issued = issue_valid ? issue_time : last_time;
+    assign last_issued_valid = issue_valid || last_valid;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_valid <= 1'b0;
             last_age <= '0;
-            last_issued <= '0;
-        end else if ((pick_a || pick_b) && !popped_late) begin
+            last_time <= '0;
+        end else if (issue_valid) begin
             last_valid <= 1'b1;
-            last_age <= '0;
-            last_issued <= pick_a ? head_time_a : head_time_b;
+            last_age <= 12'd1;
+            last_time <= issue_time;
         end else if (last_valid) begin
             last_age <= last_age + 1'b1;
             if (last_age == 12'hfff) begin
