@@ -61,11 +61,13 @@ $(BUILD)/placed.odb: $(STAMPS)/place.sha | $(BUILD)/pdn.odb
 	$(call run_stage,place,$@)
 	$(call picture,$@,$(BUILD)/reports/placed.png)
 
-# The check must pass on the design and must fail on a table with two pads swapped.
+# The check must pass on the design, and must fail on a table with two pads
+# swapped and on a floorplan that has lost a twentieth of its cells.
+CHECK_FLOORPLAN := openroad -python -no_splash scripts/check_floorplan.py
+
 check-floorplan: $(BUILD)/placed.odb
-	openroad -python -no_splash scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb \
-		--placed $(BUILD)/placed.odb --table flow/pin_order.csv
-	@if openroad -python -no_splash scripts/check_floorplan.py --floorplan $(BUILD)/floorplan.odb \
+	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan.odb --placed $(BUILD)/placed.odb --table flow/pin_order.csv
+	@if $(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan.odb \
 		--placed $(BUILD)/placed.odb --table tests/cases/pin_order_swapped.csv \
 		> $(BUILD)/logs/check_floorplan_swapped.log 2>&1; then \
 		echo "check_floorplan passed a table with two pads swapped"; exit 1; \
@@ -74,4 +76,18 @@ check-floorplan: $(BUILD)/placed.odb
 	else \
 		cat $(BUILD)/logs/check_floorplan_swapped.log; \
 		echo "check_floorplan failed the swapped table for another reason"; exit 1; \
+	fi
+	@CASE_DB=$(BUILD)/floorplan.odb CASE_OUT=$(BUILD)/floorplan_cells_removed.odb \
+		openroad -exit -no_init -no_splash tests/cases/floorplan_cells_removed.tcl \
+		> $(BUILD)/logs/floorplan_cells_removed.log 2>&1 || { tail $(BUILD)/logs/floorplan_cells_removed.log; exit 1; }
+	@if $(CHECK_FLOORPLAN) --floorplan $(BUILD)/floorplan_cells_removed.odb \
+		--placed $(BUILD)/placed.odb --table flow/pin_order.csv \
+		> $(BUILD)/logs/check_floorplan_cells_removed.log 2>&1; then \
+		echo "check_floorplan passed a floorplan 0.9 point under its utilisation"; exit 1; \
+	elif grep -q "^FAIL  floorplan utilisation" $(BUILD)/logs/check_floorplan_cells_removed.log; then \
+		grep "^FAIL  floorplan utilisation" $(BUILD)/logs/check_floorplan_cells_removed.log; \
+		echo "check_floorplan rejects the thinned floorplan (tests/cases/floorplan_cells_removed.tcl)"; \
+	else \
+		cat $(BUILD)/logs/check_floorplan_cells_removed.log; \
+		echo "check_floorplan failed the thinned floorplan for another reason"; exit 1; \
 	fi

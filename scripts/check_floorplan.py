@@ -9,10 +9,9 @@ import sys
 import odb
 
 TARGET_UTILISATION = 0.52
-UTILISATION_TOLERANCE = 0.01
+UTILISATION_TOLERANCE = 0.005
 PLACED_UTILISATION_LIMIT = 0.70
 KEEPOUT_RATIO = 0.316
-MIN_DIE_UM = 2450.0
 PIN_CHANNEL_UM = 60.0
 EAST_COLUMN_UM = 150.0
 EDGE_CLEARANCE_UM = 60.0
@@ -95,14 +94,10 @@ def check_floorplan_utilisation(block):
         return
     fraction, whole = utilisation(block, keepout)
     die = block.dbuToMicrons(block.getDieArea().dx())
-    if die > MIN_DIE_UM:
-        ok = abs(fraction - TARGET_UTILISATION) <= UTILISATION_TOLERANCE
-        rule = f"{TARGET_UTILISATION:.2f} +/- {UTILISATION_TOLERANCE:.2f}"
-    else:
-        ok = fraction <= TARGET_UTILISATION + UTILISATION_TOLERANCE
-        rule = f"pad-limited die, at most {TARGET_UTILISATION + UTILISATION_TOLERANCE:.2f}"
+    ok = abs(fraction - TARGET_UTILISATION) <= UTILISATION_TOLERANCE
     report("floorplan utilisation", ok,
-           f"{fraction:.4f} over core less keep-out ({rule}), {whole:.4f} over whole core, die {die:.0f} um")
+           f"{fraction:.4f} over core less keep-out ({TARGET_UTILISATION:.3f} +/- {UTILISATION_TOLERANCE:.3f}), "
+           f"{whole:.4f} over whole core, die {die:.0f} um")
 
 
 def check_keepout(block, tech):
@@ -308,10 +303,35 @@ def chain_step(net, visited, scan_out):
                 return inst
             if pin == "D" and master.startswith("sg13g2_dllrq"):
                 return inst
-            if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate"):
+            gate_input = master.startswith("sg13g2_and2") and pin == "A"
+            if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate") or gate_input:
                 output = inst.findITerm("X")
                 if output is not None and output.getNet() is not None:
                     nets.append(output.getNet())
+    return None
+
+
+def net_driver(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def gated_by(scan_out, test_mode):
+    """The AND in front of the scan_out pad, behind any repair buffers, with test_mode on B."""
+    net = scan_out.findITerm("c2p").getNet()
+    while net is not None:
+        driver = net_driver(net)
+        if driver is None:
+            return None
+        master = driver.getMaster().getName()
+        if master.startswith("sg13g2_and2"):
+            enable = driver.findITerm("B").getNet()
+            return driver if enable is not None and enable.getName() == test_mode.getName() else None
+        if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")):
+            return None
+        net = driver.findITerm("A").getNet()
     return None
 
 
@@ -321,6 +341,10 @@ def check_chains(block, table_path):
     scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
     chained = set()
     complete = 0
+    test_mode_pad = pad_cell(block, rows["test_mode"]["instance"])
+    test_mode = test_mode_pad.findITerm("p2c").getNet() if test_mode_pad is not None else None
+    if test_mode is None:
+        raise RuntimeError("no test_mode pad net")
     for chain in range(SCAN_CHAINS):
         scan_in = pad_cell(block, rows[f"scan_in[{chain}]"]["instance"])
         scan_out = pad_cell(block, rows[f"scan_out[{chain}]"]["instance"])
@@ -354,11 +378,13 @@ def check_chains(block, table_path):
                 last = element
             net = element.findITerm("Q").getNet()
         first_stage = last is not None and odb.dbStringProperty.find(last, "scan_first_stage") is not None
-        ok = reached and length > 0 and not first_stage and latches == len(domains) - 1
+        gate = gated_by(scan_out, test_mode)
+        ok = reached and length > 0 and not first_stage and latches == len(domains) - 1 and gate is not None
         complete += ok
         report(f"scan chain {chain}", ok,
                f"{length} flops, {latches} lockup latches, domains {domains}, "
                f"{'reaches' if reached else 'does not reach'} scan_out[{chain}]"
+               f"{' through ' + gate.getName() + ' with test_mode' if gate is not None else ' without a test_mode gate'}"
                f"{', ends on a synchroniser first stage' if first_stage else ''}")
     report("scan chain count", complete == SCAN_CHAINS, f"{complete} of {SCAN_CHAINS} stitched")
     missing = scan_flops - chained

@@ -42,27 +42,35 @@ foreach inst [$block getInsts] {
 
 # Die and core
 # The core is sized for 52% utilisation over the core less the keep-out, which
-# takes 0.316^2, a tenth of it. The pad ring takes 355 um a side (70 um seal ring, 70 um
-# bond pad, 180 um pad cell, 35 um to the core), and 22 pads plus their fillers
-# need a side of at least 2450 um.
+# takes 0.316^2 of it. The pad ring needs 355 um a side (70 um seal ring, 70 um
+# bond pad, 180 um pad cell, 35 um to the core), and the west and south groups of
+# 22 pads with their fillers need a die of at least 2450 um. When the pad ring sets
+# the die, the core stays at its own size in the middle and the spare width goes
+# to the gap between pads and core, which carries the core ring. The height is
+# rounded to whole rows and the width grows by whole sites until the utilisation,
+# with the keep-out rounded as below, is no more than 52%.
 set target_utilisation 0.52
 set keepout_ratio 0.316
-set free_fraction 0.9
 set pad_margin 355.0
 set min_die 2450.0
 set site_width 0.48
 set row_height 3.78
 
-set core_side_needed [expr {sqrt(($std_area + $macro_area) / ($target_utilisation * $free_fraction))}]
+set core_side_needed [expr {sqrt(($std_area + $macro_area) / ($target_utilisation * (1.0 - $keepout_ratio ** 2)))}]
 set die_needed [expr {$core_side_needed + 2 * $pad_margin}]
 set die [expr {10.0 * ceil(max($die_needed, $min_die) / 10.0)}]
 
-set core_x0 [expr {$site_width * ceil($pad_margin / $site_width)}]
-set core_y0 [expr {$row_height * ceil($pad_margin / $row_height)}]
-set core_x1 [expr {$core_x0 + $site_width * floor(($die - $pad_margin - $core_x0) / $site_width)}]
-set core_y1 [expr {$core_y0 + $row_height * floor(($die - $pad_margin - $core_y0) / $row_height)}]
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
+set core_height [expr {$row_height * round($core_side_needed / $row_height)}]
+set core_width [expr {$site_width * ceil($core_side_needed / $site_width)}]
+while {($std_area + $macro_area) / ($core_width * $core_height
+        - $site_width * ceil($keepout_ratio * $core_width / $site_width)
+        * $row_height * ceil($keepout_ratio * $core_height / $row_height)) > $target_utilisation} {
+    set core_width [expr {$core_width + $site_width}]
+}
+set core_x0 [expr {$site_width * round(($die - $core_width) / 2.0 / $site_width)}]
+set core_y0 [expr {$row_height * round(($die - $core_height) / 2.0 / $row_height)}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die $die] \
@@ -208,8 +216,10 @@ global_connect
 # each other across the link A band at mid-height on the west, the link B FIFO and
 # map face the link B pads, and the histogram banks face each other across the
 # accumulator with the east column kept free for the decision and SPI registers.
+# An edge band of 80 um keeps the gaps between the link macros and the histogram
+# stack at about 120 um, above the 100 um under which a gap gets a soft blockage.
 set pin_channel 60.0
-set edge_band 100.0
+set edge_band 80.0
 set hist_gap 120.0
 set east_column 150.0
 set keepout_gap 20.0
@@ -322,6 +332,83 @@ for {set i 0} {$i < [llength $obstacles]} {incr i} {
     }
 }
 
+# Placement plan
+# Each unit is a list of modules, matched on instance names, and the boxes where
+# global placement starts the unit's named cells (its registers, since the netlist
+# is flat). The boxes follow the data flow: link A along the west pads and in the
+# band between FIFO A and map A, link B along the south pads, the reorder buffers
+# and the merge in the open middle between the link macros and the histogram
+# banks, the sorter at the mouth of the accumulator's channel, decision and SPI in
+# the east column by their pads, and the register file north of FIFO A and the
+# banks. The plan is kept as block properties, because scan replacement swaps the
+# flops for new instances, and the placement stage applies it.
+proc macro_box {inst} {
+    set box [$inst getBBox]
+    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+}
+lassign [macro_box $fifo_a] fa_x0 fa_y0 fa_x1 fa_y1
+lassign [macro_box $map_a] ma_x0 ma_y0 ma_x1 ma_y1
+lassign [macro_box $fifo_b] fb_x0 fb_y0 fb_x1 fb_y1
+lassign [macro_box $map_b] mb_x0 mb_y0 mb_x1 mb_y1
+lassign [macro_box $hist_0] h0_x0 h0_y0 h0_x1 h0_y1
+lassign [macro_box $hist_1] h1_x0 h1_y0 h1_x1 h1_y1
+
+# The middle, between the link macros and the histogram banks, is split in three
+# from south to north: reorder buffer B, merge, reorder buffer A.
+set middle_step [expr {($fa_y0 - $fb_y1) / 3.0}]
+set middle_1 [expr {$fb_y1 + $middle_step}]
+set middle_2 [expr {$fb_y1 + 2 * $middle_step}]
+set sorter_x1 [expr {$h0_x0 + ($h0_x1 - $h0_x0) / 3.0}]
+
+set units [list \
+    link_a {u_link_a_receiver u_link_a_clock_mux u_link_a_fifo u_link_a_corrector u_link_a_monitor u_link_a_reset_sync} \
+        [list [list $core_x0 $fb_y1 $fa_x0 $fa_y1] [list $fa_x0 $ma_y1 $ma_x1 $fa_y0]] \
+    link_a_reorder {u_link_a_reorder} \
+        [list [list $ma_x1 $middle_2 $h0_x0 $fa_y0]] \
+    link_b {u_link_b_receiver u_link_b_clock_mux u_link_b_fifo u_link_b_corrector u_link_b_monitor u_link_b_reset_sync} \
+        [list [list $fb_x0 $core_y0 $mb_x1 $fb_y0] [list $core_x0 $core_y0 $fb_x0 $fb_y1]] \
+    link_b_reorder {u_link_b_reorder} \
+        [list [list $ma_x1 $fb_y1 $h0_x0 $middle_1] [list $fb_x1 $fb_y0 $h0_x0 $fb_y1]] \
+    merge {u_merge} \
+        [list [list $ma_x1 $middle_1 $h0_x0 $middle_2]] \
+    sorter {u_sorter} \
+        [list [list $fb_x1 $h0_y1 $sorter_x1 $h1_y0]] \
+    accumulator {u_accumulator} \
+        [list [list $h0_x0 $h0_y1 $h0_x1 $h1_y0]] \
+    decision_port {u_decision_port} \
+        [list [list $h0_x1 $h0_y0 $core_x1 $keepout_y0]] \
+    spi_target {u_spi_target u_spi_clock_mux} \
+        [list [list $h0_x1 $core_y0 $core_x1 $h0_y0]] \
+    register_file {u_registers u_core_reset_sync} \
+        [list [list $ma_x1 $fa_y1 $keepout_x0 $core_y1]]]
+
+set unit_counts {}
+odb::dbStringProperty_create $block placement_units [lmap {unit modules boxes} $units {set unit}]
+foreach {unit modules boxes} $units {
+    odb::dbStringProperty_create $block placement_modules_$unit $modules
+    odb::dbStringProperty_create $block placement_box_$unit $boxes
+    dict set unit_counts $unit 0
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core[./](u_[a-z0-9_]+)[./]} [$inst getName] -> module]} {
+        continue
+    }
+    if {![string match CORE* [[$inst getMaster] getType]]} {
+        continue
+    }
+    foreach {unit modules boxes} $units {
+        if {$module in $modules} {
+            dict incr unit_counts $unit
+            break
+        }
+    }
+}
+dict for {unit count} $unit_counts {
+    if {$count == 0} {
+        error "placement plan: no instance matches unit $unit"
+    }
+}
+
 # Utilisation
 set core_area [expr {$core_width * $core_height}]
 set keepout_area [expr {$keepout_width * $keepout_height}]
@@ -350,6 +437,10 @@ foreach inst [list $fifo_a $map_a $fifo_b $map_b $hist_0 $hist_1] {
         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 puts $report "soft blockages          $soft_blockages"
+foreach {unit modules boxes} $units {
+    puts $report [format "unit %-16s %5d named cells in %s" $unit [dict get $unit_counts $unit] \
+        [join [lmap box $boxes {format "(%.0f %.0f %.0f %.0f)" {*}$box}] " "]]
+}
 close $report
 puts [exec cat $stage_dir/reports/floorplan.rpt]
 

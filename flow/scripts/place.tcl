@@ -20,12 +20,101 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+proc property {inst name} {
+    set found [odb::dbStringProperty_find $inst $name]
+    if {$found eq "NULL"} {
+        return ""
+    }
+    return [$found getValue]
+}
+
+# Start positions by unit
+# The floorplan's placement plan gives each unit its modules and boxes. The unit's
+# named cells are spread over its boxes and held while a short global placement
+# draws the logic in between, then released. The plan only sets where the main
+# placement starts, so repair buffers and the clock tree go wherever they are needed.
+proc halton {index base} {
+    set value 0.0
+    set fraction [expr {1.0 / $base}]
+    while {$index > 0} {
+        set value [expr {$value + $fraction * ($index % $base)}]
+        set index [expr {$index / $base}]
+        set fraction [expr {$fraction / $base}]
+    }
+    return $value
+}
+
+set unit_of_module {}
+foreach unit [property $block placement_units] {
+    foreach module [property $block placement_modules_$unit] {
+        dict set unit_of_module $module $unit
+    }
+}
+if {[dict size $unit_of_module] == 0} {
+    error "place: the floorplan database carries no placement plan"
+}
+set unit_members {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core[./](u_[a-z0-9_]+)[./]} [$inst getName] -> module]
+        && [dict exists $unit_of_module $module]
+        && [string match CORE* [[$inst getMaster] getType]]} {
+        dict lappend unit_members [dict get $unit_of_module $module] $inst
+    }
+}
+
+set seeded {}
+dict for {unit insts} $unit_members {
+    set boxes [property $block placement_box_$unit]
+    if {$boxes eq ""} {
+        error "place: no boxes for unit $unit"
+    }
+    set total 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set total [expr {$total + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set index 0
+    foreach inst $insts {
+        incr index
+        set pick [expr {[halton $index 5] * $total}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set pick [expr {$pick - ($x1 - $x0) * ($y1 - $y0)}]
+            if {$pick <= 0} {
+                break
+            }
+        }
+        set master [$inst getMaster]
+        set x [expr {$x0 + [halton $index 2] * ($x1 - $x0 - [ord::dbu_to_microns [$master getWidth]])}]
+        set y [expr {$y0 + [halton $index 3] * ($y1 - $y0 - [ord::dbu_to_microns [$master getHeight]])}]
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend seeded $inst
+    }
+    puts [format "unit %-16s %5d cells seeded" $unit [llength $insts]]
+}
+
+# Placement with -skip_nesterov_place leaves the database untouched, so the
+# logic is drawn by a full placement around the held cells, stopped at 30%
+# overflow. Stopped at 90% or 60%, the released units drifted further from their
+# boxes. The tie cells are then split by load, because one tie net of 2,000 pins
+# pulls the whole core towards its driver.
+global_placement -density 0.5 -overflow 0.3
+foreach inst $seeded {
+    $inst setPlacementStatus PLACED
+}
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+
 # Global placement
-# Timing-driven placement stays off: with the scan flops still unstitched it drives
-# on paths that do not exist yet, and it has failed beside scan on this kit. The
-# cells fill about 38% of the free core, and a target density of 0.5 spreads them
-# for routing without pulling the link logic away from its pads.
-global_placement -skip_io -density 0.5 -routability_driven
+# The cells fill about 38% of the free core, and a target density of 0.5 spreads
+# them for routing without pulling the link logic away from its pads. Timing drive
+# reweights the nets of the worst paths as the placement converges. -skip_io is
+# left out because it also turns off timing drive, routability drive and the
+# initial placement. Routability drive stays off, because its estimate, taken
+# before the clock and scan enable are buffered, puts 19% of the tiles in overflow
+# and it inflates cells in a loop that never converges.
+global_placement -skip_initial_place -density 0.5 -timing_driven
 
 # Scan chains
 # Each chain holds one clock tree or crosses to the next through a lockup latch
@@ -38,7 +127,7 @@ set table [open $::env(PIN_TABLE)]
 gets $table
 while {[gets $table line] >= 0} {
     lassign [split $line ,] side position name cell signal
-    if {[string match scan_* $signal]} {
+    if {[string match scan_* $signal] || $signal eq "test_mode"} {
         set inst [$block findInst $name.u_cell]
         if {$inst eq "NULL"} {
             set inst [$block findInst $name/u_cell]
@@ -47,14 +136,6 @@ while {[gets $table line] >= 0} {
     }
 }
 close $table
-
-proc property {inst name} {
-    set found [odb::dbStringProperty_find $inst $name]
-    if {$found eq "NULL"} {
-        return ""
-    }
-    return [$found getValue]
-}
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -121,7 +202,12 @@ set chains [list \
 set report [open $stage_dir/reports/place.rpt w]
 set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
 set lockup_master [[ord::get_db] findMaster sg13g2_dllrq_1]
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
 set lockups 0
+set test_mode [[dict get $pad_nets test_mode] getNet]
+if {$test_mode eq "NULL"} {
+    error "scan: the test_mode pad drives no net"
+}
 
 for {set chain 0} {$chain < 4} {incr chain} {
     set flops [lindex $chains $chain]
@@ -231,10 +317,25 @@ for {set chain 0} {$chain < 4} {incr chain} {
             odb::dbNet_destroy $old_net
         }
     }
-    $scan_out connect $previous
 
-    puts $report [format "chain %d  scan_in\[%d\] -> scan_out\[%d\]  %5d flops  %d segments  trees %s" \
-        $chain $chain $chain $length [llength $order] $trees]
+    # Functional-mode gate
+    # The chain may end on a register that loads unwritten SRAM data, which leaves
+    # scan_out unknown after reset. An AND with test_mode holds every scan_out pin
+    # at 0 in functional mode, as the RTL does, and keeps the pad from toggling.
+    set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+    set gated [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
+    set pad_box [[$scan_out getInst] getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}] \
+        [expr {[$core yMax] - [ord::microns_to_dbu 10.0]}]
+    $gate setPlacementStatus PLACED
+
+    puts $report [format "chain %d  scan_in\[%d\] -> scan_out\[%d\]  %5d flops  %d segments  %s with test_mode  trees %s" \
+        $chain $chain $chain $length [llength $order] [$gate getName] $trees]
 }
 puts $report "lockup latches $lockups"
 

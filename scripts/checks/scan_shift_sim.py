@@ -78,7 +78,8 @@ for chain in range(CHAINS):
     stages = []
     inverted = False
     while True:
-        driver, pin, flip, net = trace_back(net, {}, f"chain {chain}")
+        # The chain's end passes the scan_out gate on its A pin (test_mode on B).
+        driver, pin, flip, net = trace_back(net, {"sg13g2_and2_1": "A"}, f"chain {chain}")
         inverted ^= flip
         if net == start:
             break
