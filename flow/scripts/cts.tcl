@@ -268,6 +268,62 @@ if {$step eq "tree"} {
         }
     }
 
+    # Sink balancing
+    # The tree builder leaves some registers on its inner buffers and hangs some
+    # leaves far from their parents, which spread core_clk over 0.7 ns at the
+    # slow corner. Each clock net whose sinks all arrive more than 0.3 ns before
+    # the late end of the tree (its 99th percentile) gets a buffer in front of
+    # its sinks, and the rounds repeat on fresh timing. Only core_clk is
+    # balanced; the link trees are small and met their limit.
+    set balance_buffers 0
+    for {set round 0} {$round < 6} {incr round} {
+        set groups {}
+        set arrivals {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![string match sg13g2_sdf* [$master getName]] && [$master getType] ne "BLOCK"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {![string match {CLK} [[$iterm getMTerm] getName]] && ![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                set clocks [get_property $pin clocks]
+                if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_max_rise]
+                lappend arrivals $arrival
+                dict lappend groups [$net getName] [list $arrival [get_full_name $pin]]
+            }
+        }
+        set arrivals [lsort -real $arrivals]
+        set late_end [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
+        set moved 0
+        dict for {net_name sinks} $groups {
+            set latest [lindex [lsort -real -index 0 $sinks] end 0]
+            if {$latest >= $late_end - 0.3} {
+                continue
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
+                -load_pins [get_pins [lmap sink $sinks {lindex $sink 1}]] \
+                -buffer_name clock_balance_$balance_buffers -net_name clock_balance_net_$balance_buffers
+            incr balance_buffers
+            incr moved
+        }
+        estimate_parasitics -placement
+        puts [format "sink balancing: round %d, late end %.3f ns, %d nets delayed" $round $late_end $moved]
+        if {$moved == 0} {
+            break
+        }
+    }
+    detailed_placement
+
     # Decision clock tap
     # dec_clk leaves from the net that feeds the decision registers' leaf buffers,
     # so it shares their insertion delay up to there. Delay cells after the
@@ -360,6 +416,7 @@ if {$step eq "tree"} {
     set report [open $stage_dir/reports/cts_tree.rpt w]
     puts $report "SRAM clock pins          [llength $macro_clocks], [expr {[llength $macro_clocks] - $sram_leaves}] on register leaves, $sram_leaves on leaf buffers of their own"
     puts $report "clock gate moves         $gate_moves, [llength $gates] gates"
+    puts $report "balancing buffers        $balance_buffers"
     puts $report "dec_clk tap net          [$tap_net getName] ($tap_loads of 9 decision registers below it)"
     puts $report "dec_clk delay cells      $delay_cells"
     puts $report [format "dec_* slack at slow      setup %.3f  hold %.3f" $setup_slack $hold_slack]

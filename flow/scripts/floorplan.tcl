@@ -210,10 +210,28 @@ place_bondpad -bond bondpad_70x70 $pad_cells -offset {5.0 -70.0}
 remove_io_rows
 global_connect
 
+# Port pins
+# Each port's pin sits on its bond pad, which stacks Metal2 to TopMetal2. The pin
+# goes on the Metal5 layer of the pad, because no signal, port pins included,
+# may use a layer above Metal5.
+set pin_layer [$tech findLayer Metal5]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set boxes [lmap box [$bpin getBoxes] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set moved [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $moved $pin_layer {*}$box
+        }
+        $moved setPlacementStatus $status
+    }
+}
+
 # SRAM placement
 # Every macro keeps its long side horizontal and its bottom pin edge towards its
 # logic, with a channel of its own in front of it. The link A FIFO and map face
-# each other across the link A band at mid-height on the west, the link B FIFO and
+# each other across the link A band on the west, the link B FIFO and
 # map face the link B pads, and the histogram banks face each other across the
 # accumulator with the east column kept free for the decision and SPI registers.
 # An edge band of 80 um keeps the gaps between the link macros and the histogram
@@ -264,8 +282,14 @@ if {$stack_high < $stack_low} {
 }
 set stack_y [expr {($stack_low + $stack_high) / 2.0}]
 
+# FIFO A sits at the north edge with its pins down, so that the link A band
+# between it and map A holds the whole link A path, reorder buffer included.
+# With FIFO A at mid-height the placer put reorder buffer A north of it, and
+# the nets from the band went round the macro (runs/grt_loss.rst).
+set north_y [expr {$core_y1 - $edge_band - $fifo_height}]
+
 set placements [list \
-    $fifo_a R0 $west_x [expr {$band_centre + $pin_channel}] \
+    $fifo_a R0 $west_x $north_y \
     $map_a MX $west_x [expr {$band_centre - $pin_channel - $map_height}] \
     $fifo_b R0 $west_x $south_y \
     $map_b R0 $hist_x $south_y \
@@ -380,7 +404,7 @@ set units [list \
     spi_target {u_spi_target u_spi_clock_mux} \
         [list [list $h0_x1 $core_y0 $core_x1 $h0_y0]] \
     register_file {u_registers u_core_reset_sync} \
-        [list [list $ma_x1 $fa_y1 $keepout_x0 $core_y1]]]
+        [list [list [expr {$fa_x1 + $channel_gap}] $h1_y1 $keepout_x0 $core_y1]]]
 
 set unit_counts {}
 odb::dbStringProperty_create $block placement_units [lmap {unit modules boxes} $units {set unit}]

@@ -17,10 +17,20 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 8.0 -spacings 5.0 \
     -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -spacing 33.8 -offset 20.0 \
-    -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -spacing 33.8 -offset 20.0 \
-    -extend_to_core_ring
+
+# Strap offsets
+# The straps are centred on the core in each direction, with at least 2 um
+# to the core edge, so that the outermost strap keeps 6 um to the 8 um ring
+# (TM2.bR) whatever the core size.
+set strap_pitch 75.6
+set strap_pair [expr {4.0 + 33.8 + 4.0}]
+set core [$block getCoreArea]
+foreach {layer side} [list TopMetal1 [ord::dbu_to_microns [$core dx]] TopMetal2 [ord::dbu_to_microns [$core dy]]] {
+    set pairs [expr {int(floor(($side - $strap_pair - 4.0) / $strap_pitch)) + 1}]
+    set offset [expr {($side - ($pairs - 1) * $strap_pitch - $strap_pair) / 2.0}]
+    add_pdn_stripe -grid core -layer $layer -width 4.0 -pitch $strap_pitch -spacing 33.8 \
+        -offset [format %.2f $offset] -extend_to_core_ring
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
