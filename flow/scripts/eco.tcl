@@ -74,24 +74,34 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Repair
-# Cells that exist now are locked, so that detailed placement moves only the
-# new and resized ones.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+# Before the repair each net's pins and each instance's master and place are
+# noted, so that only what the repair touched is routed again.
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.02
+set instances_before {}
+foreach inst [$block getInsts] {
+    dict set instances_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set nets_before [$net getName] [net_pins $net]
+    }
+}
 
-set changed 0
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Cells that exist unchanged are locked, so that detailed placement moves only
+# the new and resized ones.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $instances_before $name] && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
-    } else {
-        incr changed
     }
 }
 detailed_placement
@@ -102,16 +112,38 @@ foreach inst [$block getInsts] {
 }
 
 # Routing again
-# Buffers inserted on routed nets leave diagonal pieces of the old wires, which
-# the detailed router cannot read (DRT-1010). Every signal wire is therefore
-# removed and the nets are routed again from a fresh global route.
+# A net is routed again when its pins changed, or when one of its cells is new,
+# resized or moved. Its old wire goes first, because buffers inserted on a
+# routed net leave pieces of it that the detailed router cannot read (DRT-1010).
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
+        dict set touched $name 1
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_connect
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 detailed_route \
     -output_drc $stage_dir/reports/eco_drc.rpt \
     -droute_end_iter 64 \
@@ -125,7 +157,8 @@ foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/reports/eco.spef
 }
 puts $report [report_slack "after ECO"]
-puts $report "new or resized cells     $changed"
+puts $report "new, resized or moved cells $changed"
+puts $report "nets routed again        [dict size $touched]"
 puts $report "router violations        [drt::detailed_route_num_drvs]"
 puts $report "antenna violations       [check_antennas]"
 close $report
