@@ -74,11 +74,30 @@ exec klayout -n sg13g2 -zz -r $kit_scripts/sealring.py \
 
 # Density fill
 # The kit's filler fills only inside a seal ring. Its Activ and GatPoly step did
-# not finish on a die of this size in half an hour, so it fills the metals here
-# and leaves the front-end layers to the cells and SRAMs.
+# not finish on a die of this size in half an hour, so it fills the metals here.
+# Our tiled fill then adds Activ with GatPoly and the metal fill that fits in
+# the gaps left. It keeps out of the SRAMs, pads and seal ring, and out of the
+# keep-out on Metal1 to Metal5, whose box is read from the obstructions.
 exec klayout -n sg13g2 -zz -r $kit_scripts/filler.py \
-    -rd output_file=$stage_dir/pontedera.gds -rd no_activ \
+    -rd output_file=$gds_dir/metal_fill.gds -rd no_activ \
     $gds_dir/sealed.gds > $stage_dir/logs/filler.log 2>@1
+
+set keepout {}
+set keepout_area 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "Metal1" && [$box getDX] * [$box getDY] > $keepout_area} {
+        set keepout_area [expr {[$box getDX] * [$box getDY]}]
+        set keepout [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+}
+if {$keepout eq ""} {
+    error "finish: no Metal1 obstruction for the keep-out"
+}
+exec klayout -n sg13g2 -zz -r [file join [file dirname [info script]] fill.py] \
+    -rd input=$gds_dir/metal_fill.gds -rd output=$stage_dir/pontedera.gds \
+    -rd keepout=$keepout -rd threads=$::env(THREADS) > $stage_dir/logs/fill.log 2>@1
 
 set report [open $stage_dir/reports/finish.rpt w]
 puts $report [format "die %.2f x %.2f um" $die_width $die_height]
