@@ -51,7 +51,8 @@
       "+test=burst +seed=8",
       "+test=swap +seed=9",
       "+test=marker_b +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=ties +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

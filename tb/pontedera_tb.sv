@@ -760,6 +760,7 @@ module pontedera_tb;
       "swap":         test_swap();
       "marker_b":     test_marker_b();
       "test_mode":    test_test_mode();
+      "ties":         test_ties();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,6 +15,8 @@
 
   // Merged rate over a window of whole core cycles. Both reads of a counter
   // start at the same core clock phase, so the capture delays cancel.
+  real link_rate [2];
+
   task automatic merged_rate(real window_ns, output real rate, output real start_ns, output real end_ns);
     logic [31:0] first [2];
     logic [31:0] last [2];
@@ -37,7 +39,8 @@
       sent[x] = 0;
       foreach (capture_log[x][i])
         if (capture_log[x][i].capture_ns >= first_ns[x] && capture_log[x][i].capture_ns < last_ns[x]) sent[x]++;
-      rate += 1000.0 * real'(last[x] - first[x]) / (last_ns[x] - first_ns[x]);
+      link_rate[x] = 1000.0 * real'(last[x] - first[x]) / (last_ns[x] - first_ns[x]);
+      rate += link_rate[x];
       $display("link %0d: %0d merged, %0d sent in %.1f ns", x, last[x] - first[x], sent[x], last_ns[x] - first_ns[x]);
     end
     start_ns = first_ns[0];
@@ -140,6 +143,11 @@
     int  order [$];
     real worst = 0.0;
     int  measured = 0;
+    int  stops [2] = '{0, 0};
+    int  stops_measured [2] = '{0, 0};
+    int  tags_dropped [2] = '{0, 0};
+    int  lost_after_release = 0;
+    real worst_gap = 0.0;
     load_maps(MAP_SPLIT, -3000, 3000);
     random_thresholds();
     write_thresholds();
@@ -165,8 +173,11 @@
       bit          staged;
       logic [31:0] lost_stopped;
       logic [31:0] lost_after;
+      logic [31:0] other_stopped;
+      logic [31:0] other_after;
       logic [31:0] status;
       #(rand_real(500.0, 2000.0));
+      if (long_stop) read_counter(1 - x, 2, other_stopped);
 
       // The first episodes stop between the two beats of a tag
       if (episode < 4) begin
@@ -174,6 +185,7 @@
         link_run[x] = 0;
       end
       stop_link(x, stop_ns, staged);
+      stops[x]++;
       stop_length = long_stop ? rand_real(3400.0, 4500.0) : rand_real(1000.0, 1300.0);
       if (with_status) stop_length = 7000.0;
       if (long_stop) begin
@@ -192,20 +204,67 @@
       if (long_stop) begin
         tag_c after [$];
         int   dropped;
+        int   in_receiver = 0;
+        bit   from_edge;
         #(first_edge_ns[x] + 1600.0 - $realtime);
         read_counter(x, 2, lost_after);
-        dropped = int'(lost_after - lost_stopped) - int'(staged);
+        read_counter(1 - x, 2, other_after);
+        if (other_after != other_stopped)
+          bench_error($sformatf("link %0d lost %0d tags while link %0d was stopped and restarted",
+                                1 - x, other_after - other_stopped, x));
         foreach (capture_log[x][i])
           if (capture_log[x][i].capture_ns >= first_edge_ns[x]) after.push_back(capture_log[x][i]);
+
+        // A tag whose second beat came at either of the last two edges before
+        // the stop is still in the receiver, paired or staged. The receiver
+        // drops and counts it after the restart (specification, Resets), so it
+        // is taken off the loss after the restart as well.
+        foreach (capture_log[x][i])
+          if (capture_log[x][i].capture_ns <= stop_ns && capture_log[x][i].capture_ns > stop_ns - 3.0 * link_half_ns[x])
+            in_receiver++;
+        dropped = int'(lost_after - lost_stopped) - in_receiver;
+
+        // Tags captured while the link is still held must be counted lost,
+        // 60 ns inside the release sequence of the specification. A tag
+        // captured more than 90 ns after it must be merged or rejected. Every
+        // shot starts with a marker, so a restarted front end sends within one
+        // shot period and its first tag is inserted within the wait
+        // (specification, Link stop and restart), where it cannot be late.
+        begin
+          int held = 0;
+          int open = 0;
+          foreach (after[i]) begin
+            if (after[i].capture_ns < first_edge_ns[x] + 150.0) held++;
+            if (after[i].capture_ns < first_edge_ns[x] + 350.0) open++;
+          end
+          from_edge = after.size() > 0 && after[0].capture_ns < first_edge_ns[x] + 100.0;
+          if (dropped < held)
+            bench_error($sformatf("link %0d restart at %.1f ns: %0d tags lost after the restart, %0d captured while held",
+                                  x, first_edge_ns[x], dropped, held));
+          if (dropped > open) begin
+            lost_after_release += dropped - open;
+            bench_error($sformatf("link %0d restart at %.1f ns: %0d tags lost after the restart, %0d captured before 350 ns",
+                                  x, first_edge_ns[x], dropped, open));
+          end
+        end
         if (dropped < 0 || dropped >= after.size()) begin
           bench_error($sformatf("link %0d restart at %.1f ns: %0d tags lost after the restart, %0d sent",
                                 x, first_edge_ns[x], dropped, after.size()));
         end else begin
-          real service = after[dropped].capture_ns - first_edge_ns[x];
+          // The first tag kept reaches the merge after the entry latency and
+          // its own wait in the reorder buffer, which the pins do not show
+          tag_c kept = after[dropped];
+          real  captured = kept.capture_ns - first_edge_ns[x];
+          real  service = captured + real'(ENTRY_LATENCY_CYCLES + 1) * core_period_ns +
+                          real'(map_offset(x, 0, kept.pixel) - cfg_min_offset[x]) / 100.0;
           measured++;
-          if (service > worst) worst = service;
-          $display("link %0d stop %.1f..%.1f ns%s: %0d tags dropped after restart, in service after %.1f ns",
-                   x, stop_ns, first_edge_ns[x], staged ? " (one staged)" : "", dropped, service);
+          if (from_edge && service > worst) worst = service;
+          if (!from_edge && service > worst_gap) worst_gap = service;
+          stops_measured[x]++;
+          tags_dropped[x] += dropped + in_receiver;
+          $display("link %0d stop %.1f..%.1f ns%s: %0d tags dropped after restart, first kept tag captured after %.1f ns, merged by %.1f ns%s",
+                   x, stop_ns, first_edge_ns[x], in_receiver > 0 ? " (one in the receiver)" : "", dropped, captured, service,
+                   from_edge ? "" : " (front end idle at the first edge)");
         end
         if (with_status) begin
           reg_read(REG_STATUS, status);
@@ -219,6 +278,12 @@
     checkpoint("restart");
     check_config("restart configuration", 24);
     $display("%0d restarts measured", measured);
+    for (int x = 0; x < 2; x++)
+      $display("link %s: %0d stops, %0d measured, %0d tags lost after those restarts", x == 0 ? "A" : "B",
+               stops[x], stops_measured[x], tags_dropped[x]);
+    if (stops[0] != 20 || stops[1] != 20) bench_error($sformatf("%0d and %0d stops, expected 20 per link", stops[0], stops[1]));
+    $display("FIGURE restart_lost_after_release %0d", lost_after_release);
+    $display("FIGURE restart_idle_start_ns %.1f", worst_gap);
     $display("FIGURE restart_ns %.1f", worst);
     if (worst > 1000.0)
       bench_error($sformatf("a restarted link took %.1f ns to return to service", worst));
@@ -876,4 +941,233 @@
     checkpoint("test mode and back");
     check_config("configuration after test mode", 16);
     check_hist_site(24 + rand_range(0, 23), "test mode histogram");
+  endtask
+
+  // Back-to-back ties at full rate
+  //
+  // Both links send runs of eight tags at the same corrected times, so the
+  // merge pops a tie in nearly every cycle. Three kinds of run alternate:
+  //   even    A: 8 photons at t                 B: marker, 7 photons at t
+  //   marker  A: photon at t, marker at t+1,    B: marker, 4 photons at t,
+  //              6 photons at t+2                  2 tie photons at t+1, 1 at t+2
+  //   photon  A: 5 photons at t, marker at t+1, B: marker at t, 2 tie photons
+  //              2 photons at t+2                  at t+1, 5 photons at t+2
+  // In a marker run link B is granted last at t, so A's marker wins the tie at
+  // t+1 and both tie photons fall in the new shot. In a photon run link A is
+  // granted last at t, so one tie photon goes ahead of the marker into the old
+  // shot. The surplus of four at t keeps that outcome whatever the pointer held
+  // when the run began and even if one link's first heads reach the merge a
+  // few cycles before the other's. The tie photons share one site, so the
+  // order within a link never matters.
+  localparam int TIE_RUN_LSB = 15980;
+  localparam int TIE_LAG_LSB = 1000;
+  localparam int TIE_SITE = 50;
+  localparam int TIE_RUNS = 108;
+  localparam int RUN_EVEN = 0;
+  localparam int RUN_MARKER = 1;
+  localparam int RUN_PHOTON = 2;
+
+  // Merge order of two per-link lists with every head present. The pointer
+  // names the link that wins the next tie.
+  function automatic void tie_merge(tag_c a [$], tag_c b [$], int pointer, bit every_grant,
+                                    output tag_c order [$], output int last_pointer);
+    int i = 0;
+    int j = 0;
+    order.delete();
+    while (i < a.size() || j < b.size()) begin
+      int pick;
+      if (i == a.size()) pick = 1;
+      else if (j == b.size()) pick = 0;
+      else if (a[i].corrected < b[j].corrected) pick = 0;
+      else if (b[j].corrected < a[i].corrected) pick = 1;
+      else begin
+        pick = pointer;
+        if (!every_grant) pointer = 1 - pick;
+      end
+      if (every_grant) pointer = 1 - pick;
+      if (pick == 0) order.push_back(a[i++]);
+      else order.push_back(b[j++]);
+    end
+    last_pointer = pointer;
+  endfunction
+
+  // Sorter and accumulator over an issue order: one decision set per closed
+  // shot, and the histogram of the tie site
+  function automatic void tie_sorter(tag_c order [$], output logic [63:0] sets [$], output longint hist [32]);
+    bit     open = 0;
+    longint marker_time = 0;
+    int     count [64];
+    sets.delete();
+    for (int bin = 0; bin < 32; bin++) hist[bin] = 0;
+    foreach (order[i]) begin
+      tag_c t = order[i];
+      if (t.marker) begin
+        if (t.link != cfg_marker_link) continue;
+        if (open) begin
+          logic [63:0] bits;
+          for (int s = 0; s < 64; s++) bits[s] = count[s] >= int'(cfg_threshold[s]);
+          sets.push_back(bits);
+        end
+        open = 1;
+        marker_time = t.corrected;
+        for (int s = 0; s < 64; s++) count[s] = 0;
+      end else if (open && t.corrected - marker_time < longint'(cfg_window)) begin
+        int site = map_site(t.link, 0, t.pixel);
+        longint delta = t.corrected - marker_time;
+        int bin = (delta >>> cfg_bin_shift) > 31 ? 31 : int'(delta >>> cfg_bin_shift);
+        if (count[site] < 15) count[site]++;
+        if (site == TIE_SITE) hist[bin]++;
+      end
+    end
+    if (open) begin
+      logic [63:0] bits;
+      for (int s = 0; s < 64; s++) bits[s] = count[s] >= int'(cfg_threshold[s]);
+      sets.push_back(bits);
+    end
+  endfunction
+
+  function automatic tag_c tie_tag(int x, bit marker, int pixel, longint corrected, tag_c own);
+    tag_c t = make_tag(x, -1, marker, pixel, corrected, marker ? KIND_MARKER : KIND_IN);
+    t.own_marker = own;
+    send_queue[x].push_back(t);
+    return t;
+  endfunction
+
+  task automatic test_ties();
+    int          kinds [$];
+    tag_c        runs [2][$];
+    tag_c        listed [2][$];
+    tag_c        order [$];
+    tag_c        naive [$];
+    logic [63:0] expected [$];
+    logic [63:0] naive_sets [$];
+    longint      hist [32];
+    longint      naive_hist [32];
+    tag_c        last_marker [2];
+    int          offset [2];
+    int          first_set;
+    int          pointer;
+    longint      start;
+    real         rate;
+    real         start_ns;
+    real         end_ns;
+
+    // One offset per link, a fixed lag above its least offset
+    offset[0] = rand_range(1000, 4000);
+    offset[1] = rand_range(-4000, -1000);
+    write_settings();
+    for (int x = 0; x < 2; x++) begin
+      reg_write(x == 0 ? REG_MIN_OFFSET_A : REG_MIN_OFFSET_B, 32'(offset[x] - TIE_LAG_LSB));
+      map_write(x, 0, MARKER_PIXEL, map_word(63, offset[x], 1));
+      for (int k = 0; k < 8; k++) map_write(x, 0, 64 + k, map_word(16 * x + k, offset[x], 1));
+      for (int k = 0; k < 6; k++) map_write(x, 0, 72 + k, map_word(16 * x + 8 + k, offset[x], 1));
+    end
+    map_write(1, 0, 80, map_word(TIE_SITE, offset[1], 1));
+    map_write(1, 0, 81, map_word(TIE_SITE, offset[1], 1));
+    for (int s = 0; s < 64; s++) cfg_threshold[s] = 4'(rand_range(1, 4));
+    cfg_threshold[TIE_SITE] = 4'd2;
+    write_thresholds();
+    hist_clear();
+    first_set = decision_sets.size();
+
+    // Marker, even, even, photon, even, even, marker, ...
+    for (int r = 0; r < TIE_RUNS; r++)
+      kinds.push_back(r % 3 != 2 ? RUN_EVEN : (r % 6 == 2 ? RUN_PHOTON : RUN_MARKER));
+    kinds[TIE_RUNS - 1] = RUN_EVEN;
+
+    // Both links open with a marker at the same time
+    start = now_lsb() + 60000;
+    for (int x = 0; x < 2; x++) begin
+      last_marker[x] = tie_tag(x, 1, MARKER_PIXEL, start, null);
+      listed[x].push_back(last_marker[x]);
+    end
+    foreach (kinds[r]) begin
+      longint t = start + longint'(r + 1) * TIE_RUN_LSB;
+      for (int x = 0; x < 2; x++) runs[x].delete();
+      case (kinds[r])
+        RUN_MARKER: begin
+          runs[0].push_back(tie_tag(0, 0, 64, t, last_marker[0]));
+          last_marker[0] = tie_tag(0, 1, MARKER_PIXEL, t + 1, null);
+          runs[0].push_back(last_marker[0]);
+          for (int k = 0; k < 6; k++) runs[0].push_back(tie_tag(0, 0, 72 + k, t + 2, last_marker[0]));
+          last_marker[1] = tie_tag(1, 1, MARKER_PIXEL, t, null);
+          runs[1].push_back(last_marker[1]);
+          for (int k = 0; k < 4; k++) runs[1].push_back(tie_tag(1, 0, 64 + k, t, last_marker[1]));
+          for (int k = 0; k < 2; k++) runs[1].push_back(tie_tag(1, 0, 80 + k, t + 1, last_marker[1]));
+          runs[1].push_back(tie_tag(1, 0, 72, t + 2, last_marker[1]));
+        end
+        RUN_PHOTON: begin
+          for (int k = 0; k < 5; k++) runs[0].push_back(tie_tag(0, 0, 64 + k, t, last_marker[0]));
+          last_marker[0] = tie_tag(0, 1, MARKER_PIXEL, t + 1, null);
+          runs[0].push_back(last_marker[0]);
+          for (int k = 0; k < 2; k++) runs[0].push_back(tie_tag(0, 0, 72 + k, t + 2, last_marker[0]));
+          last_marker[1] = tie_tag(1, 1, MARKER_PIXEL, t, null);
+          runs[1].push_back(last_marker[1]);
+          for (int k = 0; k < 2; k++) runs[1].push_back(tie_tag(1, 0, 80 + k, t + 1, last_marker[1]));
+          for (int k = 0; k < 5; k++) runs[1].push_back(tie_tag(1, 0, 72 + k, t + 2, last_marker[1]));
+        end
+        default: begin
+          for (int k = 0; k < 8; k++) runs[0].push_back(tie_tag(0, 0, 64 + k, t, last_marker[0]));
+          last_marker[1] = tie_tag(1, 1, MARKER_PIXEL, t, null);
+          runs[1].push_back(last_marker[1]);
+          for (int k = 0; k < 7; k++) runs[1].push_back(tie_tag(1, 0, 64 + k, t, last_marker[1]));
+        end
+      endcase
+
+      // The tie outcome of a run must not depend on the pointer it starts with
+      if (kinds[r] != RUN_EVEN) begin
+        tag_c from_a [$];
+        tag_c from_b [$];
+        int   unused;
+        int   ahead_a = 0;
+        int   ahead_b = 0;
+        tie_merge(runs[0], runs[1], 0, 1, from_a, unused);
+        tie_merge(runs[0], runs[1], 1, 1, from_b, unused);
+        foreach (from_a[i]) begin
+          if (from_a[i].marker && from_a[i].link == 0) break;
+          if (!from_a[i].marker && from_a[i].pixel >= 80) ahead_a++;
+        end
+        foreach (from_b[i]) begin
+          if (from_b[i].marker && from_b[i].link == 0) break;
+          if (!from_b[i].marker && from_b[i].pixel >= 80) ahead_b++;
+        end
+        if (ahead_a != ahead_b || ahead_a != (kinds[r] == RUN_PHOTON ? 1 : 0))
+          bench_error($sformatf("tie run %0d: model gives %0d and %0d tie photons ahead of the marker", r, ahead_a, ahead_b));
+      end
+      for (int x = 0; x < 2; x++) foreach (runs[x][i]) listed[x].push_back(runs[x][i]);
+    end
+
+    // Reference order, and the order a pointer that moves only on ties gives
+    tie_merge(listed[0], listed[1], 0, 1, order, pointer);
+    tie_sorter(order, expected, hist);
+    tie_merge(listed[0], listed[1], 0, 0, naive, pointer);
+    tie_sorter(naive, naive_sets, naive_hist);
+    if (naive_hist == hist) bench_error("the tie pattern does not tell the pointer rules apart");
+    $display("ties: %0d tags per link, %0d shots, tie site bins 0 and 31 expected %0d and %0d",
+             listed[0].size(), expected.size(), hist[0], hist[31]);
+
+    // Both links at full rate through the stretch
+    #(2500.0);
+    merged_rate(8000.0, rate, start_ns, end_ns);
+    $display("FIGURE tie_throughput_mtag_s %.3f", rate);
+    quiet(4000.0);
+    for (int x = 0; x < 2; x++)
+      if (link_rate[x] < 49.5)
+        bench_error($sformatf("ties: link %0d merged at %.3f Mtag/s, expected 50", x, link_rate[x]));
+
+    // Decision sets and tie site histogram against the reference order
+    if (decision_sets.size() - first_set != expected.size())
+      bench_error($sformatf("ties: %0d decision sets, expected %0d", decision_sets.size() - first_set, expected.size()));
+    for (int i = 0; i < expected.size() && first_set + i < decision_sets.size(); i++)
+      if (decision_sets[first_set + i].bits != expected[i])
+        bench_error($sformatf("ties: shot %0d decisions %016h, expected %016h (tie site %0d, expected %0d)", i,
+                              decision_sets[first_set + i].bits, expected[i],
+                              decision_sets[first_set + i].bits[TIE_SITE], expected[i][TIE_SITE]));
+    for (int bin = 0; bin < 32; bin++) begin
+      logic [31:0] value;
+      reg_read(REG_HIST + 16'(TIE_SITE * 32 + bin), value);
+      check_range("ties", $sformatf("hist[%0d][%0d]", TIE_SITE, bin), longint'(value), hist[bin], hist[bin]);
+    end
+    set_checked = decision_sets.size();
+    checkpoint("ties");
   endtask
