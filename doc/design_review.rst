@@ -320,3 +320,103 @@ bench. Each fix is in the specification.
        the power-up reset.
      - every bench run (first access after the power-up reset); the
        four-state simulation after reset
+
+Review of the implementation
+============================
+
+A review of the placed and clock-tree runs, the flow scripts and the
+constraints gave nine findings. They are rated as above, with the run or
+check that shows each one's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-01
+     - The merge's pop decision fanned out to about 150 loads per link, and
+       5.5 ns of the worst placed path was buffer chains under it, inside the
+       one-cycle compare-and-pop loop.
+     - medium
+     - Each output queue is two slots with a read-slot register, so a pop
+       moves only the read slot and two valid bits, and the merge selects
+       the issued copy by its registered link. The largest pop net fell from
+       71 to 13 loads and the loop from 23 to 19 cells.
+     - runs/merge_loop.rst; all bench runs traced identically at every merge
+       port; bench run test=ties (equal timestamps on both links at full
+       rate); the reorder buffer and merge model
+   * - R2-02
+     - Global placement ran without regions and, through ``-skip_io``,
+       without its initial placement, timing drive and routability drive,
+       so the standard cells clumped in the north-west.
+     - medium
+     - The floorplan keeps a placement plan per unit that the place stage
+       holds to 30% overflow before a timing-driven placement. FIFO A moved
+       to the north edge so that the link A band holds the whole link A
+       path.
+     - runs/place_regions.rst (picture and unit table), runs/route_grt.rst
+       (global route -0.252 ns after repair, from -1.093 ns)
+   * - R2-03
+     - Utilisation was 50.9%, because the core took all the room the pad
+       ring left.
+     - low
+     - The core is sized to 52% over the core less the keep-out and centred
+       in the 2,450 um die, and the floorplan check fails more than half a
+       point off 52%.
+     - ``make check-floorplan`` (52.0%) and its bad input
+       tests/cases/floorplan_cells_removed.tcl
+   * - R2-04
+     - core_clk skew was 0.574 ns with placement parasitics against 0.6 ns,
+       and rose to 0.704 ns with FIFO A at the north edge.
+     - medium
+     - The tree step delays clock nets whose sinks arrive 0.3 ns ahead of
+       the tree's late end: 0.310 ns (slow) and 0.397 ns (fast) after the
+       tree. A designed trunk from the north pad with non-default rules was
+       not built.
+     - runs/tree_repair.rst; the project's clock-tree check on the routed
+       layout in ``make signoff``
+   * - R2-05
+     - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
+     - medium
+     - By class: only scan_in to the first SCD failed in func, and every
+       other class belonged to shift, which the flow never loaded. A shift
+       session now puts delay cells at the capture pins.
+     - runs/tree_repair.rst (hold +0.102 / +0.092 ns func and +0.103 /
+       +0.100 ns shift after the tree)
+   * - R2-06
+     - Shift-mode removal was -0.692 ns (slow) and -0.473 ns (fast) on the
+       reset synchronisers and SPI flops, whose reset comes from
+       ``core_rst_n`` ahead of their 3 ns clock.
+     - medium
+     - The shift session puts delay cells in front of the first gate on the
+       ``core_rst_n`` leg of each missing reset pin until removal has
+       0.1 ns.
+     - runs/tree_repair.rst; the recovery and removal check on the routed
+       layout (runs/recovery_removal.rst)
+   * - R2-07
+     - ``scan_out`` was unknown after reset where a chain ended on a register
+       loaded from an unwritten SRAM.
+     - low
+     - Each chain ends in an AND with ``test_mode``, so every scan_out pin is
+       0 in func.
+     - the four-state simulation; the floorplan check requires the gate on
+       each chain
+   * - R2-08
+     - Global and detailed routing ran in one session, so a detailed-route
+       restart redid global route and repair.
+     - low
+     - Global route, repair and antenna repair write ``grt.odb``, and the
+       route stage starts from it.
+     - flow/back.mk stages ``grt`` and ``route``
+   * - R2-09
+     - The decision outputs were false-pathed during the repair after the
+       tree, since a two-corner session mixes the ``dec_clk`` latency.
+     - medium
+     - No repair step was added. D - E is judged one corner at a time on the
+       routed layout.
+     - the project's decision-window check in ``make signoff``, and the
+       sign-off timing of the ``dec_*`` ports at both corners

@@ -7,3 +7,7 @@ cts_current,clock tree,-0.002,-0.002,-0.364,,,,slow; fast hold -0.428; 496 hold 
 route_grt,global route,-2.931,-822.53,-0.431,0,,,before repair
 route_grt,global route repaired,-1.093,-146.69,0.078,0,,,fast hold -0.142; detailed route not started
 route_old,global route,-16.451,-3572.61,-2.599,0,,,older RTL; scan_in 16 ns budget in func
+tree_repair,clock tree,0.123,0.000,0.102,,,,merge-fanout RTL; FIFO A north; sink balancing; skew 0.310/0.397; fast hold 0.092; shift hold 0.103/0.100
+grt_fifo_north,global route,-1.462,-27.26,-0.104,0,,,before repair; FIFO A at the north edge
+grt_fifo_north,global route repaired,-0.252,-1.00,0.030,0,,,fast hold -0.042; stopped in antenna repair
+first_route,detailed route,-1.794,-338.33,-0.026,0,0,,RTL before the merge change; FIFO A mid-height; extracted; fast hold -0.097
