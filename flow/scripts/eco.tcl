@@ -51,7 +51,10 @@ set report_file $stage_dir/reports/eco.rpt
 set report [open $report_file w]
 puts $report [report_slack "routed"]
 
-set setup_slack [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+proc worst_slack_ns {corner kind} {
+    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+}
+set setup_slack [worst_slack_ns slow max]
 set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
 # ECO_SKIP=1 keeps the routed database as it is, with the figures above, for a
 # look at the layout while the repair would reroute the whole die. The file is
@@ -90,8 +93,18 @@ foreach net [$block getNets] {
     }
 }
 
+# The resizer works on a fresh global route of the routed database, with
+# global-route parasitics and a margin for the difference to the extracted
+# ones. On the extracted SPEF it stopped with a segmentation fault, and with
+# the stored guides it could not build its trees (RSZ-0074).
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+set margin [expr {max(0.0, [worst_slack_ns slow max] - $setup_slack)}]
+puts $report [format "global-route setup slack %.3f ns, extracted %.3f ns, repair margin %.3f ns" \
+    [worst_slack_ns slow max] $setup_slack $margin]
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design
+repair_timing -setup -setup_margin $margin -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
 # Cells that exist unchanged are locked, so that detailed placement moves only

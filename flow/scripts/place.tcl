@@ -342,10 +342,15 @@ puts $report "lockup latches $lockups"
 global_connect
 
 # Electrical repair and legal placement
+# The resizer skips nets that case analysis holds constant, so scan_en (4,744
+# SCE pins after stitching) and test_mode were left unbuffered, with a slew of
+# over 200 ns at sign-off. Their case analysis is lifted for this repair only.
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -match_cell_footprint
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup repair on every violating path. repair_design leaves chains of small
 # buffers under every fanout of more than 8 (the library's limit), and the merge
