@@ -77,20 +77,11 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Repair
-# Before the repair each net's pins and each instance's master and place are
-# noted, so that only what the repair touched is routed again.
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
+# Each instance's master and place are noted before the repair, so that
+# detailed placement moves only new and resized cells.
 set instances_before {}
 foreach inst [$block getInsts] {
     dict set instances_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set nets_before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set nets_before [$net getName] [net_pins $net]
-    }
 }
 
 # The resizer works on a fresh global route of the routed database, with
@@ -125,43 +116,42 @@ foreach inst [$block getInsts] {
 }
 
 # Routing again
-# A net is routed again when its pins changed, or when one of its cells is new,
-# resized or moved. Its old wire goes first, because buffers inserted on a
-# routed net leave pieces of it that the detailed router cannot read (DRT-1010).
+# Every signal wire is removed and the die is routed again from a fresh global
+# route. Removing only the wires of the nets that the repair touched left
+# diagonal pieces on other nets that the detailed router cannot read
+# (DRT-1010, on the first routed layout).
 set changed 0
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $instances_before $name] && [dict get $instances_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
-        }
+    if {![dict exists $instances_before $name] || [dict get $instances_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        incr changed
     }
 }
+global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net])} {
-        dict set touched $name 1
-    }
-}
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_connect
-global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 detailed_route \
     -output_drc $stage_dir/reports/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
-check_antennas -report_file $stage_dir/reports/eco_antennas.rpt
+# Antennas, as in the route stage
+set antenna_nets [check_antennas -report_file $stage_dir/reports/eco_antennas.rpt]
+set rounds 0
+while {$antenna_nets > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    global_connect
+    detailed_route \
+        -output_drc $stage_dir/reports/eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    set antenna_nets [check_antennas -report_file $stage_dir/reports/eco_antennas.rpt]
+    incr rounds
+}
 write_db $stage_dir/eco.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -171,8 +161,8 @@ foreach corner {slow fast} {
 }
 puts $report [report_slack "after ECO"]
 puts $report "new, resized or moved cells $changed"
-puts $report "nets routed again        [dict size $touched]"
 puts $report "router violations        [drt::detailed_route_num_drvs]"
-puts $report "antenna violations       [check_antennas]"
+puts $report "antenna repair rounds    $rounds"
+puts $report "antenna violations       $antenna_nets"
 close $report
 puts [exec cat $report_file]
