@@ -91,18 +91,11 @@ estimate_parasitics -global_routing
 puts $report [report_slack "after repair"]
 step_done "repair report"
 
-# Antennas
-# Diodes go on nets over the ratio with a margin, because the detailed routes
-# are longer than the global ones.
-global_route -start_incremental
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-step_done "antenna repair"
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_report
+# Antennas are repaired after detailed routing. Here the repair sat for over
+# half an hour without a line of output on the full die, while after the first
+# detailed route 15 nets were left and one round cleared them.
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
-puts $report [report_slack "after antenna repair"]
 write_db $stage_dir/grt.odb
 
 # Detailed routing gate
