@@ -53,11 +53,20 @@ ci-flow:
 
 # Whole sign-off: every stage from the RTL to the GDS and the hand-off views,
 # then the sign-off command and the project's own checks. It takes hours.
+# The own checks then run on the routed layout, with the parasitics that the
+# sign-off run extracted at each corner.
+SIGNOFF_OUT := build/signoff/pontedera
+ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY_DB=$(BUILD)/final.odb \
+	PIN_ORDER_DB=$(BUILD)/final.odb XPROP_NETLIST=$(BUILD)/final.v RESTART_NETLIST=$(BUILD)/final.v \
+	TM2_GDS=$(BUILD)/pontedera.gds \
+	CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
-	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record; status=$$?; \
-	$(MAKE) -k own-checks || status=1; exit $$status
+	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) -k own-checks $(ROUTED_CHECKS) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
