@@ -328,7 +328,13 @@ def gated_by(scan_out, test_mode):
         master = driver.getMaster().getName()
         if master.startswith("sg13g2_and2"):
             enable = driver.findITerm("B").getNet()
-            return driver if enable is not None and enable.getName() == test_mode.getName() else None
+            # test_mode may reach B through the buffers of its own repair
+            while enable is not None and enable.getName() != test_mode.getName():
+                source = net_driver(enable)
+                if source is None or not source.getMaster().getName().startswith("sg13g2_buf_"):
+                    return None
+                enable = source.findITerm("A").getNet()
+            return driver if enable is not None else None
         if not (master.startswith("sg13g2_buf_") or master.startswith("sg13g2_dlygate")):
             return None
         net = driver.findITerm("A").getNet()
