@@ -6,8 +6,8 @@
 #     cells (sg13g2_mux2_2) that pass the functional clock while test_mode is 0
 #   reset_sync and spi_target pass the functional resets while test_mode is 0
 #   dec_clk is core_clk inverted, with no register between the two pins
-#   scan_out is driven by the last register of each chain, or tied low before
-#     the chains are stitched
+#   scan_out is driven by the last register of each chain through an AND with
+#     test_mode, or tied low before the chains are stitched
 #
 # Read it again after clock tree synthesis with ::clock_tree_built set to 1, so
 # that every clock is propagated.
@@ -128,15 +128,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {link_a_clk lin
 
 # Scan outputs
 # The tester strobes scan_out only during shift, where it is timed at 40 ns.
-# Here scan_out gets the tester's delays. scan_in is held still by the board in
-# functional mode, but the timer still checks the scan flops' SCD pins against
-# it, so it gets a short budget that a 10 ns cycle can meet.
+# Here scan_out gets the tester's delays, and each pin is held at 0 by its
+# gate with test_mode, so no path reaches it. scan_in is held still by the
+# board in functional mode, but the timer still checks the scan flops' SCD
+# pins against it, so it gets a short budget that a 10 ns cycle can meet.
 
 set_input_delay -clock core_clk -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
-
-# scan_out shows the last register of a chain, which nobody reads while scan_en
-# is 0, and a 16 ns strobe cannot be met in one 10 ns cycle. Its hold stays timed.
-set_false_path -setup -to [get_ports {scan_out[*]}]
