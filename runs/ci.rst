@@ -34,3 +34,15 @@ with coverage in CI, the mutant tests of runs/mutants.rst and no kit paths in
 the environment (``.ci/run`` supplies the defaults): lock N/A, design, bench
 (17 items), coverage (3 items) and mutants (2 items) pass, the floorplan check
 and the early sign-off pass, exit status 0, 8 min 19 s of real time.
+
+Clean checkout at ``365af87``
+-----------------------------
+
+``.ci/run`` on a fresh clone of commit ``365af87`` with an empty ``HOME``
+passed in 12 min 18 s (48 min of CPU). The bench had 18 of 18 items (twelve
+runs), coverage and mutants passed, the floorplan check passed every item at
+52.0% (and failed its two bad inputs, the swapped pad table and the thinned
+floorplan), and the early sign-off on the placed database passed exceptions,
+constrained and sdc. The run before it, on ``2d0e8a4``, failed the early
+sign-off's exceptions check: the func constraints still false-pathed setup to
+``scan_out``, which the new test_mode gate leaves without a path.
