@@ -43,6 +43,6 @@ passed in 12 min 18 s (48 min of CPU). The bench had 18 of 18 items (twelve
 runs), coverage and mutants passed, the floorplan check passed every item at
 52.0% (and failed its two bad inputs, the swapped pad table and the thinned
 floorplan), and the early sign-off on the placed database passed exceptions,
-constrained and sdc. The run before it, on ``2d0e8a4``, failed the early
+constrained and sdc. The run before it, on ``8d84f2f``, failed the early
 sign-off's exceptions check: the func constraints still false-pathed setup to
 ``scan_out``, which the new test_mode gate leaves without a path.
