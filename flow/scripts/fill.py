@@ -235,6 +235,13 @@ for index, (number, name) in enumerate([(126, "TopMetal1"), (134, "TopMetal2")])
          "origin": (4.0 * index, 6.5 * index), "shapes": [(fill, (0.0, 0.0, 5.0, 10.0))]},
     ], spacings, [], hard.sized(um(5.0)), (20, 12))
 
+# Fill cells that found no room would stand as extra top cells
+for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+    if cell.name.startswith("fill_"):
+        cell.delete()
+if len(layout.top_cells()) != 1:
+    sys.exit(f"fill: top cells {[cell.name for cell in layout.top_cells()]}")
+
 # No timestamps, so that the same input gives the same file
 options = pya.SaveLayoutOptions()
 options.gds2_write_timestamps = False

@@ -9,7 +9,8 @@ proc pad_output_pin {port} {
     set bterm [[ord::get_db_block] findBTerm $port]
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
         foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
+            # the bond pad on the same net has no timing view
+            if {[$iterm isOutputSignal] && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
                 return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             }
         }

@@ -34,3 +34,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 puts "database $::env(CHECK_DB), mode $check_mode ($::env(CHECK_SDC)), corner $check_corner, parasitics $parasitics"
+
+# Timing is updated here, because a property read before any update finds no
+# timing graph once the parasitics come from SPEF (a segmentation fault).
+report_worst_slack -max -digits 3
