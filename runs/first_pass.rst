@@ -59,7 +59,7 @@ slack          fail      setup -2.705 ns (func, slow), register file's read path
 electrical     fail      slew 268 ns on the scan enable net (4,744 SCE pins), and the
                          output pads' 10 pF board load over their Liberty limits
 clocks         fail      clock-pin slew 466 ps at typical on 15 pins (limit 150 ps)
-sdc, exceptions, constrained, corners, parasitics   pass
+sdc            pass      also exceptions, constrained, corners and parasitics
 =============  ========  ===============================================================
 
 Timing misses by mode and corner::

@@ -11,22 +11,18 @@ anything.
 Hold and removal by class
 -------------------------
 
-==========================================  ======  =====  ======  =====
-class (negative checks, worst slack in ns)  func    func   shift   shift
-                                            slow    fast   slow    fast
-==========================================  ======  =====  ======  =====
-scan_in to the first SCD of a chain         1,      1,     3,      3,
-                                            -0.364  -0.428 -1.393  -0.799
-link data and frame to capture registers    0       0      34,     34,
-                                                           -1.289  -0.842
-spi_mosi to the MOSI shift register         0       0      3,      3,
-                                                           -0.985  -0.533
-registers across trees (link, SPI, core)    0       0      109,    110,
-                                                           -0.590  -0.466
-SRAM inputs                                 0       0      0       0
-core_rst_n to reset pins (removal)          0       0      6,      11,
-                                                           -0.692  -0.473
-==========================================  ======  =====  ======  =====
+Each cell gives the number of negative checks and the worst slack in ns.
+
+==========================================  ============  ============  ============  ============
+class                                       func slow     func fast     shift slow    shift fast
+==========================================  ============  ============  ============  ============
+scan_in to the first SCD of a chain         1, -0.364     1, -0.428     3, -1.393     3, -0.799
+link data and frame to capture registers    0             0             34, -1.289    34, -0.842
+spi_mosi to the MOSI shift register         0             0             3, -0.985     3, -0.533
+registers across trees (link, SPI, core)    0             0             109, -0.590   110, -0.466
+SRAM inputs                                 0             0             0             0
+core_rst_n to reset pins (removal)          0             0             6, -0.692     11, -0.473
+==========================================  ============  ============  ============  ============
 
 In func only one class is left: ``scan_in`` is held still there but still
 timed against the first SCD pin of chain 0, with a minimum input delay of 0
@@ -89,3 +85,29 @@ does not speed up.
 Not checked here: any of this on routed parasitics, and the shift-mode
 recovery of the SPI falling-edge registers, which the project's recovery and
 removal check reads on the routed layout.
+
+Insertion delay on the frozen RTL
+---------------------------------
+
+The same tree step on the frozen RTL's placement (the scan enable now
+buffered during placement) gave a late tail at 3.9 ns, and the balancing
+step, which only delays early sinks, then added 3,878 buffers. The project's
+clock-tree check on that clock-tree database read skew 0.397 ns but insertion
+3.811 ns at the slow corner, over the 3.5 ns limit, set by the link B
+monitor's registers in the south-east. The tree has repeaters every 150 um
+(``-distance_between_buffers``), so each branch level carries two or three
+extra ``sg13g2_buf_16`` stages of about 0.13 ns. A trial of the tree step at
+300 um on the same placement, in a build folder of its own:
+
+==========================================  ==============  ==============
+figure (placement parasitics)               150 um          300 um
+==========================================  ==============  ==============
+late end of the tree, slow (99th pct.)      3.916 ns        3.345 ns
+core_clk insertion, latest, slow            3.811 ns        3.275 ns
+core_clk skew, slow / fast                  0.397 / 0.554   0.375 / 0.559
+balancing buffers                           3,878           3,586
+==========================================  ==============  ==============
+
+The routed pass of the frozen RTL (runs/frozen_pass.rst) still uses 150 um;
+the change and a balancing step that delays whole subtrees, not leaf nets
+one buffer at a time, are for the next pass.
