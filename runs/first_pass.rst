@@ -54,7 +54,7 @@ antenna        pass
 power          pass      63.5 mW, sustained workload
 ir             pass      VDD 0.64%, VSS 0.59% (limit 3%)
 lvs            pass      22 of 22 items
-drc            see below
+drc            open      see below
 slack          fail      setup -2.705 ns (func, slow), register file's read path
 electrical     fail      slew 268 ns on the scan enable net (4,744 SCE pins), and the
                          output pads' 10 pF board load over their Liberty limits
