@@ -51,10 +51,11 @@ placement      pass
 macros, grid   pass
 routing        fail      62 port pins on TopMetal2 (the bond pads), above Metal5
 antenna        pass
-power          pass      63.5 mW, sustained workload
+power          pass      82.6 mW, sustained workload's window
 ir             pass      VDD 0.64%, VSS 0.59% (limit 3%)
+goals          pass      die area 6,002,500 um2, bench figures
 lvs            pass      22 of 22 items
-drc            open      see below
+drc            fail      13 density windows over the SRAMs (see below)
 slack          fail      setup -2.705 ns (func, slow), register file's read path
 electrical     fail      slew 268 ns on the scan enable net (4,744 SCE pins), and the
                          output pads' 10 pF board load over their Liberty limits
@@ -75,13 +76,18 @@ older tree did not yet fix. The setup miss is 0.9 ns worse than the flow's own
 extraction (-1.794 ns), since sign-off extracts with the maximum RC at the
 slow corner, which the flow's nominal rules do not.
 
-The kit's DRC (front end, wells and the extra decks clean; still running at
-the time of writing for two of the extra decks) found 1,062 ``Pad.fR``
-items, the recommended 7 um exit length of each metal from the bond pad
-opening, on every pad, and 13 density windows: ``M5Fil.h`` 5, ``M2Fil.h`` 4,
-``M3Fil.h`` 3 and ``M4Fil.h`` 1, all over the SRAMs, where no fill may go.
-Activ and GatPoly pass their density with the project's fill (38.1% and
-17.5%).
+The kit's DRC (front end, wells, back end and the extra decks) left 13
+density windows of 800 um: ``M2Fil.h`` 4, ``M3Fil.h`` 3, ``M4Fil.h`` 1 and
+``M5Fil.h`` 5, all in the column of windows over the SRAMs at x = 800 um,
+under 25% where no fill may go into the macros. Activ and GatPoly pass their
+density with the project's fill (38.1% and 17.5% on a layout of the same
+floorplan). The 1,062 ``Pad.fR`` markers, where a bond pad meets its I/O
+cell, lie inside the kit's cells and are not counted. The run ended::
+
+    SIGNOFF FAIL pontedera (not signed off): 22 passed; failed: structure,
+    crossings, routing, drc, slack, clocks, electrical, record
+
+``record`` failed because runs/signoff.csv had no row yet.
 
 What followed
 -------------
