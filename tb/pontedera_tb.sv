@@ -645,8 +645,14 @@ module pontedera_tb;
   bit          receive_enable = 1;
   real         set_times [$];
 
+  // Nothing is judged before the power-up reset has acted, since the
+  // decision registers start in any state.
+  bit          reset_seen = 0;
+
+  always @(negedge core_rst_n) reset_seen = 1;
+
   always @(posedge dec_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !reset_seen) begin
       receive_words = 0;
     end else if (dec_valid === 1'b1) begin
       if (receive_words == 0) receive_start_ns = $realtime;
