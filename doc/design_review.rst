@@ -377,8 +377,9 @@ check that shows each one's state.
        the tree's late end: 0.310 ns (slow) and 0.397 ns (fast) after the
        tree. A designed trunk from the north pad with non-default rules was
        not built.
-     - runs/tree_repair.rst; the project's clock-tree check on the routed
-       layout in ``make signoff``
+     - runs/tree_repair.rst. Open: on the routed layout of the frozen RTL
+       the skew is 0.608 ns (slow) and 0.251 ns (fast), with 3.402 ns of
+       insertion (runs/frozen_pass.rst)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -386,7 +387,9 @@ check that shows each one's state.
        other class belonged to shift, which the flow never loaded. A shift
        session now puts delay cells at the capture pins.
      - runs/tree_repair.rst (hold +0.102 / +0.092 ns func and +0.103 /
-       +0.100 ns shift after the tree)
+       +0.100 ns shift after the tree). Routed: func hold met at every
+       corner, one shift check from ``scan_in[3]`` at -0.359 ns
+       (runs/frozen_pass.rst)
    * - R2-06
      - Shift-mode removal was -0.692 ns (slow) and -0.473 ns (fast) on the
        reset synchronisers and SPI flops, whose reset comes from
@@ -396,15 +399,17 @@ check that shows each one's state.
        ``core_rst_n`` leg of each missing reset pin until removal has
        0.1 ns.
      - runs/tree_repair.rst; the recovery and removal check on the routed
-       layout (runs/recovery_removal.rst)
+       layout of the frozen RTL, every timed check met, worst removal
+       0.124 ns in shift at the fast corner (runs/recovery_removal.rst)
    * - R2-07
      - ``scan_out`` was unknown after reset where a chain ended on a register
        loaded from an unwritten SRAM.
      - low
      - Each chain ends in an AND with ``test_mode``, so every scan_out pin is
        0 in func.
-     - the four-state simulation; the floorplan check requires the gate on
-       each chain
+     - the four-state simulation on the routed netlist of the frozen RTL
+       (every output known after reset); the floorplan check requires the
+       gate on each chain
    * - R2-08
      - Global and detailed routing ran in one session, so a detailed-route
        restart redid global route and repair.
@@ -418,5 +423,6 @@ check that shows each one's state.
      - medium
      - No repair step was added. D - E is judged one corner at a time on the
        routed layout.
-     - the project's decision-window check in ``make signoff``, and the
-       sign-off timing of the ``dec_*`` ports at both corners
+     - the project's decision-window check on the routed layout of the
+       frozen RTL: -8.023 to -5.651 ns (slow) and -6.331 to -5.101 ns (fast)
+       inside -8.95 to -4.3 ns (runs/frozen_pass.rst)

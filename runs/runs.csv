@@ -11,3 +11,9 @@ tree_repair,clock tree,0.123,0.000,0.102,,,,merge-fanout RTL; FIFO A north; sink
 grt_fifo_north,global route,-1.462,-27.26,-0.104,0,,,before repair; FIFO A at the north edge
 grt_fifo_north,global route repaired,-0.252,-1.00,0.030,0,,,fast hold -0.042; stopped in antenna repair
 first_route,detailed route,-1.794,-338.33,-0.026,0,0,,RTL before the merge change; FIFO A mid-height; extracted; fast hold -0.097
+frozen_place,placement,-0.001,-0.001,-0.575,,,588838,RTL 9efd818; scan enable repaired; utilisation 52.0% at floorplan
+frozen_cts,clock tree,0.195,0.000,0.156,,,,fast hold 0.044; shift hold 0.173/0.100; skew 0.397; insertion 3.811 at placement
+frozen_grt,global route,-1.605,-33.18,-0.250,0,,,before repair
+frozen_grt,global route repaired,-0.135,-1.43,0.069,0,,,fast hold 0.001; gate met
+frozen_route,detailed route,0.328,0.000,0.021,0,0,,flow's nominal extraction; fast hold 0.024; 144 antenna nets cleared in 2 rounds
+frozen_signoff,sign-off,-0.111,-0.260,-0.359,0,,,sign-off extraction; hold miss is shift only; routed skew 0.608
