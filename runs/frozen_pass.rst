@@ -80,7 +80,8 @@ sdc            pass      also exceptions, constrained, corners and parasitics
 slack          fail      setup -0.111 ns (func, slow), 4 endpoints; shift hold -0.359 ns
 electrical     fail      10 slew and 16 capacitance pins on repair buffers
 clocks         fail      one clock pin at 268 ps (typical); SPI port skew 1.225 ns (shift)
-gatesim        fail      final netlist, every run from the second random start
+gatesim        fail      final netlist, every run from the second random start (a
+                         testbench fault; 24 of 24 after the fix, see below)
 =============  ========  ===============================================================
 
 Timing misses::
@@ -100,8 +101,9 @@ The gate-level failure came from the testbench: from the second random
 start, ``dec_valid`` was high at the first ``dec_clk`` edge, before the
 power-up reset, and the decision receiver reported "dec_valid fell after 1
 words" at 15 ns. The receiver now ignores the pins until the power-up reset
-has been asserted; all twelve runs pass on the RTL with that change, and
-gatesim has not been run again on this layout.
+has been asserted. All twelve runs pass on the RTL with that change, and
+``signoff run signoff/pontedera.toml -D layout=build/pass4 --only gatesim``
+then passed 24 of 24 items on this layout's netlists.
 
 The project's own checks on this layout, with sign-off's parasitics:
 
