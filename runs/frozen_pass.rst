@@ -74,14 +74,19 @@ macros, grid   pass
 routing        pass      port pins on the bond pads' Metal5
 antenna        pass
 coverage       pass
-power          pass      76.5 mW on the sustained workload's window
-ir             pass      VDD 0.71%, VSS 0.63% (limit 3%)
+power          pass      91.5 mW on the sustained workload's window
+ir             pass      VDD 0.71%, VSS 0.63% (limit 3%), at 76.5 mW on the core rails
+lvs            pass      22 of 22 items
+mutants        pass      27 of 30, 19 of 20
+goals          pass      die area 6,002,500 um2, bench figures
 sdc            pass      also exceptions, constrained, corners and parasitics
 slack          fail      setup -0.111 ns (func, slow), 4 endpoints; shift hold -0.359 ns
 electrical     fail      10 slew and 16 capacitance pins on repair buffers
 clocks         fail      one clock pin at 268 ps (typical); SPI port skew 1.225 ns (shift)
 gatesim        fail      final netlist, every run from the second random start (a
                          testbench fault; 24 of 24 after the fix, see below)
+drc            fail      15 density windows over the SRAM column (see below)
+record         error     runs/signoff.csv had no row: the run was made without --record
 =============  ========  ===============================================================
 
 Timing misses::
@@ -90,6 +95,18 @@ Timing misses::
     hold/shift/slow    -0.359 ns, scan_in[3] to u_link_b_receiver.activity/SCD; 1 endpoint
     hold/shift/typ     -0.224 ns, the same path
     hold/shift/fast    -0.155 ns, the same path and one more
+
+The run ended::
+
+    SIGNOFF FAIL pontedera (not signed off): 24 passed; failed: gatesim, drc,
+    slack, clocks, electrical, record
+
+The kit's DRC found nothing in the front end, wells, back end or the extra
+decks, and left 15 density windows of 800 um under 25%: ``M2Fil.h`` 5,
+``M3Fil.h`` 3, ``M4Fil.h`` 2 and ``M5Fil.h`` 5, all in the column of windows
+at x = 800 um, over the SRAMs, where no fill may go into the macros. The
+1,062 ``Pad.fR`` markers where a bond pad meets its I/O cell lie inside the
+kit's cells and are not counted. The DRC took an hour of the run.
 
 Hold in func is met at every corner, and recovery and removal in both
 modes. The setup path is the new read slot of R2-01, which drives 60 pins

@@ -16,4 +16,4 @@ frozen_cts,clock tree,0.195,0.000,0.156,,,,fast hold 0.044; shift hold 0.173/0.1
 frozen_grt,global route,-1.605,-33.18,-0.250,0,,,before repair
 frozen_grt,global route repaired,-0.135,-1.43,0.069,0,,,fast hold 0.001; gate met
 frozen_route,detailed route,0.328,0.000,0.021,0,0,,flow's nominal extraction; fast hold 0.024; 144 antenna nets cleared in 2 rounds
-frozen_signoff,sign-off,-0.111,-0.260,-0.359,0,,,sign-off extraction; hold miss is shift only; routed skew 0.608
+frozen_signoff,sign-off,-0.111,-0.260,-0.359,0,15,718660,sign-off extraction; hold miss is shift only; routed skew 0.608
