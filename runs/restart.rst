@@ -99,15 +99,32 @@ Hand-off
 =============================================  ================  ==================
 Requirement                                    RTL               Final netlist
 =============================================  ================  ==================
-Other link matches the reference model         pass              not run
-Back in service within 1 us                    715.7 ns          not run
-``LOST`` equals the tags discarded             pass              not run
-Configuration intact                           pass              not run
-Tags lost after the release                    0                 not run
+Other link matches the reference model         pass              pass
+Back in service within 1 us                    715.7 ns          439.1 ns
+``LOST`` equals the tags discarded             pass              pass
+Configuration intact                           pass              pass
+Tags lost after the release                    0                 0
 =============================================  ================  ==================
 
 Final netlist
 -------------
 
-This section takes the same run on the netlist of the routed layout, with its
-figures in the table above.
+The project's restart check (``scripts/checks/restart_netlist.py``, in
+``make signoff``) ran the same bench with ``+test=restart +seed=1`` on the
+final netlist of the frozen RTL's routed layout (runs/frozen_pass.rst), in
+Verilator with the cells' functions from their Liberty and no delays. No
+delay was annotated: write_sdf gives an SDF that Icarus reads once escaped
+names are renamed, but Icarus cannot compile the bench, and 2 us of a small
+netlist run had not finished in 7.5 minutes with the SDF. The run passed
+with every criterion checked, on a different seed from the RTL run, so the
+figures differ:
+
+=============================================  ================  ================
+Figure                                         Link A            Link B
+=============================================  ================  ================
+Stops, of which measured                       20, 15            20, 15
+Tags lost after the measured restarts          46                65
+=============================================  ================  ================
+
+Worst time back in service 439.1 ns with the front end sending at the first
+edge, 989.3 ns from an idle start, and no tag lost after the release.
