@@ -46,3 +46,12 @@ floorplan), and the early sign-off on the placed database passed exceptions,
 constrained and sdc. The run before it, on ``8d84f2f``, failed the early
 sign-off's exceptions check: the func constraints still false-pathed setup to
 ``scan_out``, which the new test_mode gate leaves without a path.
+
+Clean checkout at ``123ff67``
+-----------------------------
+
+The same run on commit ``123ff67`` (the testbench waiting for the power-up
+reset, the sign-off configuration with its crossings and pad pins) passed in
+8 min 32 s: bench 18 of 18 items, coverage, mutants, the floorplan check and
+its two bad inputs, and the early sign-off's exceptions, constrained and sdc.
+The later commits change only records, pictures and the README.
