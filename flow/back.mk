@@ -6,7 +6,8 @@
 #   cts.odb                 the report, func
 #   grt.odb                 global route, repair and antenna repair
 #   route.odb               detailed route and antenna repair
-#   eco.odb                 scripted repair of what the extracted layout still misses
+#   eco_clock.odb           clock leaves, SPI test-clock leg, shift hold and reset legs
+#   eco.odb                 scripted repair of what sign-off's extraction still misses
 #   final.odb, final.def    filler cells, the database that sign-off reads
 #   pontedera.gds           streamed layout with seal ring and density fill
 #   views/                  hand-off netlist, LEF, Liberty per corner, SPEF, SDC
@@ -78,11 +79,26 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 	$(call back_stage,route,route,ROUTE_FORCE=$(ROUTE_FORCE))
 	$(call picture,$@,$(BUILD)/reports/route.png)
 
-# The ECO reroutes every signal net after its repair. ECO_SKIP=1 keeps the
-# routed database and only reports the extracted slack.
+# The ECO works on the sign-off command's own extraction of the routed
+# database (a run of its parasitics check alone, in a folder of its own), then
+# fixes the clock leaves and shift-mode hold, repairs func on a fresh global
+# route and reroutes every signal net. ECO_SKIP=1 keeps the routed database and
+# only reports its slack.
+ECO_INPUT := $(BUILD)/eco-input
+ECO_PARASITICS := $(BUILD)/eco-parasitics
+ECO_ENV = ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_SKIP=$(ECO_SKIP)
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 	@rm -f $@
-	$(call back_stage,eco,eco,RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_SKIP=$(ECO_SKIP))
+	@rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT) $(BUILD)/logs && ln -s ../route.odb $(ECO_INPUT)/final.odb
+	@echo "stage eco_parasitics"
+	@signoff run signoff/pontedera.toml --only parasitics -D layout=$(ECO_INPUT) --out $(ECO_PARASITICS) \
+		-j $(BACK_THREADS) > $(BUILD)/logs/eco_parasitics.log 2>&1; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+		test -s $(ECO_PARASITICS)/parasitics/$$corner.spef || { tail -20 $(BUILD)/logs/eco_parasitics.log; \
+			echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
+	done
+	$(call back_stage,eco,eco_clock,ECO_STEP=clock $(ECO_ENV))
+	$(call back_stage,eco,eco,ECO_STEP=repair $(ECO_ENV) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules)
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/eco.odb
 	@rm -f $@

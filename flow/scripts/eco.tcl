@@ -1,30 +1,115 @@
-# Timing ECO on the routed database with extracted parasitics
+# Timing ECO on the routed database, with the sign-off command's parasitics
+#
+# The make rule first has the sign-off command extract route.odb at each
+# corner (signoff run --only parasitics), since the flow's nominal extraction
+# read 0.4 to 0.9 ns better than sign-off's on the frozen pass. Two sessions follow:
+#
+#   ECO_STEP=clock   shift mode, sign-off parasitics: clock leaves and test-clock
+#                    leg, then delay cells for shift hold           -> eco_clock.odb
+#   ECO_STEP=repair  func mode: repair on a fresh global route with a margin for
+#                    the sign-off parasitics, then the whole die routed again -> eco.odb
+#
+# ECO_SKIP=1 keeps the routed database and only reports its slack.
 
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
-read_db $stage_dir/route.odb
-set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+set spef_dir $::env(ECO_SPEF_DIR)
+set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
 
-# Corners
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-    read_liberty -corner slow $lib
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
 }
-foreach lib $::env(FAST_LIBS) {
-    read_liberty -corner fast $lib
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
-# Decision port
-# With both corners loaded the dec_clk latency mixes them, so the dec_* slacks of
-# this session are wrong by the pad's spread. Keep repair off those paths here.
-set_false_path -to [get_ports {dec_valid dec_data*}]
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_sink {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        return [string match {[AB]_CLK} $pin]
+    }
+    return [expr {$pin eq "CLK" && [string match sg13g2_sdf* [[$inst getMaster] getName]]}]
+}
+
+proc pad_core_net {block port} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set core [[$iterm getInst] findITerm p2c]
+        if {$core ne "NULL"} {
+            return [$core getNet]
+        }
+    }
+    error "eco: no input pad on $port"
+}
+
+# Register and SRAM clock pins below a net, through buffers and clock gates
+# only, so a clock mux ends the walk. Returns {net {sink iterms}} pairs.
+proc tree_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[is_sink $iterm]} {
+                dict lappend found $net $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc sta_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock latency at a register's pin: the earlier of its two edges, so that a
+# register behind an inverter reads its latency and not the half period.
+proc arrival {iterm} {
+    set pin [sta_pin $iterm]
+    return [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc load_session {db sdc} {
+    read_db $db
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    # The parasitics are read before the constraints, since the port budgets
+    # count from clock arrivals that the SDC looks up when it is read.
+    read_spef -corner slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+}
+
+proc worst_slack_ns {corner kind} {
+    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
+}
 
 proc report_slack {title} {
-    set line [format "%-20s" $title]
+    set line [format "%-24s" $title]
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
         append line [format "  %s setup %7.3f (TNS %8.2f) hold %7.3f (TNS %8.2f)" $corner \
@@ -33,36 +118,250 @@ proc report_slack {title} {
             [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
             [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
     }
-    puts $line
     return $line
 }
 
-# Extraction
-# The timer sees extracted parasitics only once they are read back from SPEF.
-# The kit has one extraction model, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/reports/routed.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/reports/routed.spef
+# One new cell in front of the given load pins (odb iterms) of a net, placed
+# at their centre
+proc insert_in_front {cell net_name loads name} {
+    set pins {}
+    foreach iterm $loads {
+        lappend pins {*}[sta_pin $iterm]
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+        -buffer_name $name -net_name ${name}_net
+    # insert_buffer may add a number to the names: the new cell is found as the
+    # driver of the first load.
+    set inst [[net_driver [[lindex $loads 0] getNet]] getInst]
+    if {[[$inst getMaster] getName] ne $cell} {
+        error "eco: insert_buffer put no $cell in front of [get_full_name [sta_pin [lindex $loads 0]]]"
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found ix iy
+        incr x $ix
+        incr y $iy
+        incr count
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+    return $inst
 }
+
+# ---------------------------------------------------------------------------
+if {$step eq "clock"} {
+    load_session $stage_dir/route.odb $::env(SHIFT_SDC)
+    set block [ord::get_db_block]
+    set report_file $stage_dir/reports/eco_clock.rpt
+    set report [open $report_file w]
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        dict set old_cells [$inst getName] 1
+    }
+    puts $report [report_slack "shift, routed"]
+    if {$skip} {
+        puts $report "ECO skipped (ECO_SKIP=1)"
+        close $report
+        file copy -force $stage_dir/route.odb $stage_dir/eco_clock.odb
+        exit
+    }
+
+    # core_clk leaves
+    # On the frozen pass the core tree spread 0.608 ns at the slow corner
+    # against the own limit of 0.6: 39 accumulator registers on six leaves
+    # arrived 0.06 ns ahead of all others. A leaf whose latest register is
+    # more than 0.5 ns ahead of the tree's latest gets a buffer in front of its
+    # registers. A register hung on an inner net of the tree (one beside
+    # buffers) gets one too: the one such register read 268 ps of clock slew at
+    # the typical corner, against 150 ps.
+    set core_leaves [tree_sinks [pad_core_net $block core_clk]]
+    set latest 0.0
+    set earliest 1e9
+    dict for {net sinks} $core_leaves {
+        foreach sink $sinks {
+            set latest [expr {max($latest, [arrival $sink])}]
+            set earliest [expr {min($earliest, [arrival $sink])}]
+        }
+    }
+    puts $report [format "core_clk sinks at slow (shift mode, same tree as func): earliest %.3f latest %.3f spread %.3f" \
+        $earliest $latest [expr {$latest - $earliest}]]
+    set leaf_buffers 0
+    set inner_buffers 0
+    dict for {net sinks} $core_leaves {
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && ![is_sink $iterm]} {
+                set inner 1
+            }
+        }
+        set leaf_latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
+        if {!$inner && $leaf_latest >= $latest - 0.5} {
+            continue
+        }
+        insert_in_front sg13g2_buf_4 [$net getName] $sinks eco_clock_leaf_[expr {$leaf_buffers + $inner_buffers}]
+        if {$inner} {
+            incr inner_buffers
+        } else {
+            incr leaf_buffers
+        }
+        puts $report [format "  %-40s %2d sinks, latest %.3f, %s" [$net getName] [llength $sinks] $leaf_latest \
+            [expr {$inner ? "inner net of the tree" : "early leaf"}]]
+    }
+    puts $report "core_clk buffers: $leaf_buffers on early leaves, $inner_buffers for registers on inner nets"
+
+    # SPI test-clock leg
+    # In shift the SPI registers take core_clk through the SPI clock mux, after
+    # the first levels of the core tree, and read 1.225 ns ahead of the mean of
+    # the port registers against 1.2 (frozen pass). A delay cell on the mux's
+    # test input goes in while the earliest SPI register is more than 0.9 ns
+    # ahead of the core registers' mean. Func timing does not pass through that
+    # input. The mean here is over every core register, which read 0.29 ns
+    # later than sign-off's mean over port registers on the frozen pass, so the
+    # 0.9 ns leaves about 0.6 ns to the limit.
+    set core_sum 0.0
+    set core_count 0
+    dict for {net sinks} $core_leaves {
+        foreach sink $sinks {
+            set core_sum [expr {$core_sum + [arrival $sink]}]
+            incr core_count
+        }
+    }
+    set core_mean [expr {$core_sum / $core_count}]
+    set mux [$block findInst u_core.u_spi_clock_mux.u_cell]
+    if {$mux eq "NULL"} {
+        error "eco: no SPI clock mux"
+    }
+    # The SPI tree has inverters for its falling-edge registers, so its
+    # registers are found by name.
+    proc spi_range {} {
+        set arrivals {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match u_core.u_spi_target.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+                lappend arrivals [arrival [$inst findITerm CLK]]
+            }
+        }
+        return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+    lassign [spi_range] low high count
+    puts $report [format "SPI registers (%d) at slow in shift: %.3f to %.3f, core mean %.3f" $count $low $high $core_mean]
+    set leg_cells 0
+    while {$core_mean - $low > 0.9 && $leg_cells < 3} {
+        set leg_net [[$mux findITerm A1] getNet]
+        insert_in_front sg13g2_dlygate4sd3_1 [$leg_net getName] [list [$mux findITerm A1]] eco_spi_test_leg_$leg_cells
+        lassign [spi_range] low high count
+        incr leg_cells
+        puts $report [format "  + delay cell: %.3f to %.3f" $low $high]
+    }
+    puts $report "SPI test-leg delay cells: $leg_cells"
+
+    # Removal on the chip-reset legs
+    # A later clock at a register makes its removal check tighter. As in the
+    # tree stage, a delay cell goes in front of the first gate on the reset
+    # leg of each reset pin with less than 0.1 ns, one round at a time.
+    set reset_cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set entries {}
+        foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+            set entry ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
+                    continue
+                }
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
+                    continue
+                }
+                set entry $pin
+                break
+            }
+            if {$entry eq ""} {
+                error "eco: no gate on the reset path to [get_full_name [get_property $path endpoint]]"
+            }
+            dict set entries [get_full_name $entry] [list [sta::sta_to_db_pin $entry] [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+        if {[dict size $entries] == 0} {
+            break
+        }
+        dict for {name entry} $entries {
+            lassign $entry iterm slack endpoint
+            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] eco_reset_leg_$reset_cells
+            puts $report [format "  round %d: leg %s (worst %s, removal %.3f)" $round $name $endpoint $slack]
+            incr reset_cells
+        }
+    }
+    puts $report "reset-leg delay cells: $reset_cells"
+
+    # Shift hold
+    # The frozen pass missed hold in shift by 0.359 ns at the slow corner on
+    # scan_in[3], whose delay cells the tree stage set on placement parasitics.
+    # Here each pin with less than 0.1 ns of hold at either corner on sign-off's
+    # parasitics gets a delay cell in front, as in the tree stage.
+    set shift_cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+            set pin [get_property $path endpoint]
+            set endpoint [get_full_name $pin]
+            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
+                continue
+            }
+            dict set pins $endpoint [list [sta::sta_to_db_pin $pin] [get_property $path slack]]
+        }
+        if {[dict size $pins] == 0} {
+            break
+        }
+        dict for {endpoint entry} $pins {
+            lassign $entry iterm slack
+            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] eco_shift_hold_$shift_cells
+            puts $report [format "  round %d: %-60s hold %.3f" $round $endpoint $slack]
+            incr shift_cells
+        }
+    }
+    puts $report "shift hold delay cells: $shift_cells"
+
+    # The new cells stand at their loads' centre: detailed placement puts them
+    # on the rows with every earlier cell held in place.
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+    puts $report [report_slack "shift, after the cells"]
+    close $report
+    report_checks -path_delay min -group_path_count 10 -format end >> $report_file
+    puts [exec cat $report_file]
+    write_db $stage_dir/eco_clock.odb
+    exit
+}
+
+# ---------------------------------------------------------------------------
+load_session $stage_dir/eco_clock.odb $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# Decision port
+# With both corners loaded the dec_clk latency mixes them, so the dec_* slacks of
+# this session are wrong by the pad's spread. Keep repair off those paths here.
+set_false_path -to [get_ports {dec_valid dec_data*}]
 
 set report_file $stage_dir/reports/eco.rpt
 set report [open $report_file w]
-puts $report [report_slack "routed"]
-
-proc worst_slack_ns {corner kind} {
-    return [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] $kind]}]
-}
+puts $report [report_slack "func, sign-off RC"]
 set setup_slack [worst_slack_ns slow max]
-set hold_slack [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
-# ECO_SKIP=1 keeps the routed database as it is, with the figures above, for a
-# look at the layout while the repair would reroute the whole die. The file is
-# copied, because extract_parasitics drops the router's minimum-area patches
-# from the database in memory.
-set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
-if {($setup_slack >= 0.0 && $hold_slack >= 0.0) || $skip} {
-    puts $report [expr {$skip ? "ECO skipped (ECO_SKIP=1), the routed database is kept" : "no violations, the routed database is kept"}]
+set hold_slack [expr {min([worst_slack_ns slow min], [worst_slack_ns fast min])}]
+if {$skip} {
+    puts $report "ECO skipped (ECO_SKIP=1), the routed database is kept"
     close $report
     puts [exec cat $report_file]
     file copy -force $stage_dir/route.odb $stage_dir/eco.odb
@@ -84,19 +383,35 @@ foreach inst [$block getInsts] {
     dict set instances_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Every signal wire goes now, since the die is routed again at the end, and
+# a wire left on a net that the clock session changed stopped the resizer
+# (RSZ-0074, a route that reached 1 of 3 pins). The sign-off slack above is
+# already read.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 # The resizer works on a fresh global route of the routed database, with
-# global-route parasitics and a margin for the difference to the extracted
-# ones. On the extracted SPEF it stopped with a segmentation fault, and with
-# the stored guides it could not build its trees (RSZ-0074).
+# global-route parasitics and a margin for the difference to sign-off's. On an
+# extracted SPEF it stopped with a segmentation fault, and with the stored
+# guides it could not build its trees (RSZ-0074).
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 estimate_parasitics -global_routing
-set margin [expr {max(0.0, [worst_slack_ns slow max] - $setup_slack)}]
-puts $report [format "global-route setup slack %.3f ns, extracted %.3f ns, repair margin %.3f ns" \
-    [worst_slack_ns slow max] $setup_slack $margin]
+set setup_margin [expr {max(0.0, [worst_slack_ns slow max] - $setup_slack)}]
+set grt_hold [expr {min([worst_slack_ns slow min], [worst_slack_ns fast min])}]
+set hold_margin [expr {min(0.15, 0.05 + max(0.0, $grt_hold - $hold_slack))}]
+puts $report [format "global route: setup %.3f ns, hold %.3f ns; repair margins setup %.3f ns, hold %.3f ns" \
+    [worst_slack_ns slow max] $grt_hold $setup_margin $hold_margin]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $margin -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+# The frozen pass broke slew and capacitance limits by up to 38% on sign-off's
+# parasitics, where global-route estimates had none: the limits are held 30%
+# tighter here.
+repair_design -slew_margin 30 -cap_margin 30
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+puts $report [report_slack "func, after repair (GR)"]
 
 # Cells that exist unchanged are locked, so that detailed placement moves only
 # the new and resized ones.
@@ -114,12 +429,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+check_placement -verbose
 
 # Routing again
-# Every signal wire is removed and the die is routed again from a fresh global
-# route. Removing only the wires of the nets that the repair touched left
-# diagonal pieces on other nets that the detailed router cannot read
-# (DRT-1010, on the first routed layout).
+# The die is routed again from a fresh global route. Removing only the wires
+# of the nets that the repair touched left diagonal pieces on other nets that
+# the detailed router cannot read (DRT-1010, on the first routed layout).
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -128,11 +443,6 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 global_connect
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
 detailed_route \
@@ -154,12 +464,14 @@ while {$antenna_nets > 0 && $rounds < 3} {
 }
 write_db $stage_dir/eco.odb
 
+# The flow's nominal extraction, for a first look; sign-off extracts again.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/reports/eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/reports/eco.spef
 }
-puts $report [report_slack "after ECO"]
+puts $report [report_slack "after ECO (nominal RC)"]
 puts $report "new, resized or moved cells $changed"
 puts $report "router violations        [drt::detailed_route_num_drvs]"
 puts $report "antenna repair rounds    $rounds"

@@ -187,6 +187,82 @@ fill_layer("Activ and GatPoly", [
 # and strips for the gaps between routes. Every pass keeps a fixed grid, since
 # grids fitted per polygon were seen to break the 0.42 um filler space.
 row_height = 3.78
+
+
+def room_fill(name, number, spacings, blocked, shift):
+    """Fills the room that the grid passes leave between routes in sparse tiles.
+
+    In the routed logic, Metal2 to Metal5 were left at 11 to 20% (frozen pass),
+    since the gaps between routes seldom hold a fixed grid's square. Here the
+    free area is taken as it is: the frame less blocked areas, drawn metal grown
+    by 0.5 um and placed fill grown by 0.6 um (MFil.b), with every part under
+    1.0 um wide removed. Cut lines 0.6 um wide on a 5.0 um grid split it into
+    pieces whose outline stays inside 4.4 um (MFil.a2 allows 5.0), and slivers
+    that the cuts leave are removed again. Only 100 um tiles whose metal and
+    fill cover less than room_below of the tile take it, so that the layer's
+    global density stays under its 60% limit (Mn.k).
+    """
+    grid = um(5.0)
+    cut = um(0.6)
+    half_width = um(0.5)
+    origin = um(shift) + um(0.3)
+    box = frame.bbox()
+    cuts = pya.Region()
+    x = origin + ((box.left - origin) // grid) * grid
+    while x < box.right:
+        cuts.insert(pya.Box(x, box.bottom, x + cut, box.top))
+        x += grid
+    y = origin + ((box.bottom - origin) // grid) * grid
+    while y < box.top:
+        cuts.insert(pya.Box(box.left, y, box.right, y + cut))
+        y += grid
+
+    processor = pya.TilingProcessor()
+    processor.threads = threads
+    processor.dbu = dbu
+    processor.tile_size(20 * grid * dbu, 20 * grid * dbu)
+    processor.tile_origin(origin * dbu, origin * dbu)
+    processor.tile_border(6.0, 6.0)
+    processor.input("frame", frame)
+    processor.input("blocked", blocked)
+    processor.input("cuts", cuts)
+    terms = []
+    metal = []
+    for index, ((number_, datatype), space) in enumerate(spacings):
+        source = f"s{index}"
+        shapes = pya.RecursiveShapeIterator(layout, top, layer(number_, datatype))
+        shapes.unselect_cells(hard_indexes)
+        processor.input(source, shapes)
+        if number_ == number and datatype == 22:
+            terms.append(f"{source}.sized({um(0.6)})")
+        else:
+            terms.append(f"{source}.sized({um(max(space, 0.5)) if number_ == number else um(space)})" if space else source)
+        if number_ == number and datatype in (0, 2, 22):
+            metal.append(source)
+    room = pya.Region()
+    processor.output("room", room)
+    processor.var("room_below", room_below)
+    processor.queue(
+        "var tile = frame & _tile;"
+        f"var covered = ({' + '.join(metal)}) & _tile;"
+        "var share = tile.area > 0 ? covered.merged.area / tile.area : 1.0;"
+        f"var free = frame - blocked - ({' + '.join(terms)});"
+        f"free = free.sized({-half_width}).sized({half_width}) & free;"
+        "free = free - cuts;"
+        f"free = free.sized({-half_width}).sized({half_width}) & free;"
+        "share < room_below ? _output(room, free) : 0")
+    processor.execute(f"room fill for {name}")
+    pieces = 0
+    shapes = top.shapes(layer(number, 22))
+    for polygon in room.each():
+        shapes.insert(polygon)
+        pieces += 1
+    print(f"fill: {name}: {pieces} room pieces, {room.area() * dbu * dbu:.0f} um2 ({time.time() - start:.0f} s)", flush=True)
+
+
+room_layers = [int(value) for value in option("room_layers", "10,30,50,67").split(",") if value]
+room_below = float(option("room_below", "0.35"))
+row_height = 3.78
 filler_row = next((instance for instance in top.each_inst()
                    if instance.cell.name.startswith("sg13g2_fill_") and not instance.trans.is_mirror()), None)
 if filler_row is None:
@@ -222,6 +298,8 @@ for index, (number, name) in enumerate([(8, "Metal1"), (10, "Metal2"), (30, "Met
              "origin": (shift, shift), "shapes": [(fill, (0.0, 0.0, 1.0, 1.0))]},
         ]
     fill_layer(name, passes, spacings, [], metal_blocked, (30, 30))
+    if number in room_layers:
+        room_fill(name, number, spacings, metal_blocked, shift)
 
 # TopMetal1 and TopMetal2
 # The kit's 5 x 10 um shapes, 3.1 um from drawn TopMetal (TM1Fil.c, TM2Fil.c 3.0).
