@@ -66,7 +66,9 @@ ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY
 signoff:
 	$(MAKE) gds views
 	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k own-checks $(ROUTED_CHECKS) || status=1; exit $$status
+	$(MAKE) -k own-checks $(ROUTED_CHECKS) || status=1; \
+	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
+		--commit $$(git rev-parse --short HEAD) || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -325,7 +325,8 @@ Review of the implementation
 ============================
 
 A review of the placed and clock-tree runs, the flow scripts and the
-constraints gave nine findings. They are rated as above, with the run or
+constraints gave nine findings (R2-01 to R2-09); the routed layout's sign-off
+run gave three more (R2-10 to R2-12). They are rated as above, with the run or
 check that shows each one's state.
 
 .. list-table::
@@ -426,3 +427,35 @@ check that shows each one's state.
      - the project's decision-window check on the routed layout of the
        frozen RTL: -8.023 to -5.651 ns (slow) and -6.331 to -5.101 ns (fast)
        inside -8.95 to -4.3 ns (runs/frozen_pass.rst)
+   * - R2-10
+     - The ECO stage judged the routed layout on the flow's nominal
+       extraction, which read the frozen pass 0.44 ns better in setup than
+       sign-off's, so it kept a layout that missed setup by 0.111 ns, and
+       its repair margin came from the worst slack alone.
+     - medium
+     - The ECO has the sign-off command extract its input and works on
+       those parasitics, in rounds. Its setup margin covers, for each
+       endpoint within 0.1 ns of a miss, how much better the global-route
+       estimate reads it.
+     - runs/eco.rst
+   * - R2-11
+     - Density windows of 800 um failed on Metal2 to Metal5 (down to
+       14.9%). The windows hold few SRAM cells: the routed logic held only
+       11 to 20% metal, because the gaps between routes seldom take a fixed
+       grid's square.
+     - medium
+     - The fill adds the room between routes in tiles under 35% cover,
+       cut into pieces inside 4.4 um.
+     - runs/eco.rst (the kit's density deck on the frozen layout's GDS with
+       the new fill: no window)
+   * - R2-12
+     - Three clock misses on the routed layout: a register hung on an inner
+       tree net (268 ps of clock slew at typical), six accumulator leaves
+       0.06 ns ahead of the rest (core_clk skew 0.608 ns), and the SPI
+       registers 1.225 ns ahead of the port registers' mean in shift.
+     - medium
+     - The ECO's clock session buffers early leaves and registers on inner
+       nets, and puts a delay cell on the SPI clock mux's test input; the
+       removal and hold checks that this moves get delay cells in the same
+       session.
+     - runs/eco.rst

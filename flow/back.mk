@@ -6,8 +6,12 @@
 #   cts.odb                 the report, func
 #   grt.odb                 global route, repair and antenna repair
 #   route.odb               detailed route and antenna repair
-#   eco_clock.odb           clock leaves, SPI test-clock leg, shift hold and reset legs
-#   eco.odb                 scripted repair of what sign-off's extraction still misses
+#   eco_N_clock.odb         ECO round N: clock leaves, SPI test-clock leg, shift hold
+#                           and reset legs, on sign-off's extraction of the round's input
+#   eco_N_repair.odb        ECO round N: electrical and func repair, placed
+#   eco_N_shift.odb         ECO round N: shift hold and reset legs after that repair
+#   eco_N.odb               ECO round N: the die routed again
+#   eco.odb                 the last round's result
 #   final.odb, final.def    filler cells, the database that sign-off reads
 #   pontedera.gds           streamed layout with seal ring and density fill
 #   views/                  hand-off netlist, LEF, Liberty per corner, SPEF, SDC
@@ -80,25 +84,40 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 	$(call picture,$@,$(BUILD)/reports/route.png)
 
 # The ECO works on the sign-off command's own extraction of the routed
-# database (a run of its parasitics check alone, in a folder of its own), then
-# fixes the clock leaves and shift-mode hold, repairs func on a fresh global
-# route and reroutes every signal net. ECO_SKIP=1 keeps the routed database and
-# only reports its slack.
-ECO_INPUT := $(BUILD)/eco-input
-ECO_PARASITICS := $(BUILD)/eco-parasitics
-ECO_ENV = ECO_SPEF_DIR=$(ECO_PARASITICS)/parasitics ECO_SKIP=$(ECO_SKIP)
+# database (a run of its parasitics check alone, in a folder of its own). Each
+# round fixes the clock leaves and shift-mode hold, mends slew and capacitance
+# misses, repairs func on a fresh global route, checks shift hold again on the
+# repaired placement and reroutes every signal net; the next round starts from
+# its result. A round with nothing to do copies its
+# input. ECO_SKIP=1 keeps the routed database and only reports its slack.
+ECO_ROUNDS ?= 2
+ECO_RCX := RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 	@rm -f $@
-	@rm -rf $(ECO_INPUT) && mkdir -p $(ECO_INPUT) $(BUILD)/logs && ln -s ../route.odb $(ECO_INPUT)/final.odb
-	@echo "stage eco_parasitics"
-	@signoff run signoff/pontedera.toml --only parasitics -D layout=$(ECO_INPUT) --out $(ECO_PARASITICS) \
-		-j $(BACK_THREADS) > $(BUILD)/logs/eco_parasitics.log 2>&1; \
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-		test -s $(ECO_PARASITICS)/parasitics/$$corner.spef || { tail -20 $(BUILD)/logs/eco_parasitics.log; \
-			echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
-	done
-	$(call back_stage,eco,eco_clock,ECO_STEP=clock $(ECO_ENV))
-	$(call back_stage,eco,eco,ECO_STEP=repair $(ECO_ENV) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules)
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@input=route.odb; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+		name=eco_$$round; \
+		rm -rf $(BUILD)/$$name-input && mkdir -p $(BUILD)/$$name-input && ln -s ../$$input $(BUILD)/$$name-input/final.odb; \
+		echo "stage $${name}_parasitics"; \
+		signoff run signoff/pontedera.toml --only parasitics -D layout=$(BUILD)/$$name-input \
+			--out $(BUILD)/$$name-parasitics -j $(BACK_THREADS) > $(BUILD)/logs/$${name}_parasitics.log 2>&1; \
+		for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+			test -s $(BUILD)/$$name-parasitics/parasitics/$$corner.spef || { tail -20 $(BUILD)/logs/$${name}_parasitics.log; \
+				echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
+		done; \
+		for step in clock repair shift route; do \
+			if [ $$step = repair ]; then log=$$name; else log=$${name}_$$step; fi; \
+			echo "stage $$log"; start=$$(date +%s); \
+			env $(BACK_ENV) $(ECO_RCX) ECO_STEP=$$step ECO_ROUND=$$name ECO_INPUT=$(BUILD)/$$input \
+				ECO_OUTPUT=$(BUILD)/$$name.odb ECO_SPEF_DIR=$(BUILD)/$$name-parasitics/parasitics ECO_SKIP=$(ECO_SKIP) \
+				openroad -exit -no_init -no_splash -threads $(BACK_THREADS) flow/scripts/eco.tcl \
+				> $(BUILD)/logs/$$log.log 2>&1 || { tail -30 $(BUILD)/logs/$$log.log; exit 1; }; \
+			echo "stage $$log: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$$log.time; \
+		done; \
+		input=$$name.odb; \
+	done; \
+	cp $(BUILD)/$$input $@
 
 $(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/eco.odb
 	@rm -f $@

@@ -176,5 +176,7 @@ own-checks-selftest:
 		> $(CHECKS_DIR)/selftest/scan_netlist.v
 	$(call expect_failure,scan_shift,python3 $(CHECKS)/scan_shift_sim.py --netlist $(CHECKS_DIR)/selftest/scan_netlist.v \
 		--work $(CHECKS_DIR)/selftest/scan,^FAIL  chain 3 )
+	$(call expect_failure,supply_currents,python3 scripts/supply_currents.py tests/cases/checks/supply_sum_mismatch \
+		$(CHECKS_DIR)/selftest/supply_currents.rst,^supply_currents: FAIL  instances sum to)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)

@@ -1,21 +1,31 @@
 # Timing ECO on the routed database, with the sign-off command's parasitics
 #
-# The make rule first has the sign-off command extract route.odb at each
-# corner (signoff run --only parasitics), since the flow's nominal extraction
-# read 0.4 to 0.9 ns better than sign-off's on the frozen pass. Two sessions follow:
+# A round starts from ECO_INPUT (route.odb, or the previous round's result) and
+# writes ECO_OUTPUT. The make rule first has the sign-off command extract the
+# input at each corner (signoff run --only parasitics), since the flow's nominal
+# extraction read 0.4 to 0.9 ns better than sign-off's on the frozen pass. Two
+# sessions follow, each reporting under reports/ECO_ROUND_*.rpt:
 #
 #   ECO_STEP=clock   shift mode, sign-off parasitics: clock leaves and test-clock
-#                    leg, then delay cells for shift hold           -> eco_clock.odb
-#   ECO_STEP=repair  func mode: repair on a fresh global route with a margin for
-#                    the sign-off parasitics, then the whole die routed again -> eco.odb
+#                    leg, then delay cells for shift hold and reset legs
+#                    -> ECO_ROUND_clock.odb
+#   ECO_STEP=repair  func mode: slew and capacitance misses fixed at their
+#                    drivers, then repair on a fresh global route with a margin
+#                    for the sign-off parasitics, and the whole die routed again
+#                    -> ECO_OUTPUT
 #
-# ECO_SKIP=1 keeps the routed database and only reports its slack.
+# A round that finds nothing to do copies its input. ECO_SKIP=1 keeps the input
+# and only reports its slack.
 
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
 set step $::env(ECO_STEP)
 set spef_dir $::env(ECO_SPEF_DIR)
 set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
+set eco_round $::env(ECO_ROUND)
+set input_db $::env(ECO_INPUT)
+set output_db $::env(ECO_OUTPUT)
+set clock_db $stage_dir/${eco_round}_clock.odb
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -150,11 +160,107 @@ proc insert_in_front {cell net_name loads name} {
     return $inst
 }
 
+# Removal on the chip-reset legs, in shift
+# A later clock at a register makes its removal check tighter. As in the tree
+# stage, a delay cell goes in front of the first gate on the reset leg of each
+# reset pin with less than 0.1 ns, one round at a time. Returns the count.
+proc fix_reset_legs {report prefix} {
+    set cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set entries {}
+        foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+            set entry ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
+                    continue
+                }
+                set master [get_property [get_cells -of_objects $pin] ref_name]
+                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
+                    continue
+                }
+                set entry $pin
+                break
+            }
+            if {$entry eq ""} {
+                error "eco: no gate on the reset path to [get_full_name [get_property $path endpoint]]"
+            }
+            dict set entries [get_full_name $entry] [list [sta::sta_to_db_pin $entry] [get_property $path slack] \
+                [get_full_name [get_property $path endpoint]]]
+        }
+        if {[dict size $entries] == 0} {
+            break
+        }
+        dict for {name entry} $entries {
+            lassign $entry iterm slack endpoint
+            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] ${prefix}_$cells
+            puts $report [format "  round %d: leg %s (worst %s, removal %.3f)" $round $name $endpoint $slack]
+            incr cells
+        }
+    }
+    puts $report "reset-leg delay cells: $cells"
+    return $cells
+}
+
+# Hold in shift: each pin with less than 0.1 ns at either corner gets a delay
+# cell in front, as in the tree stage, one round at a time. Returns the count.
+proc fix_shift_hold {report prefix} {
+    set cells 0
+    for {set round 0} {$round < 4} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+            set pin [get_property $path endpoint]
+            set endpoint [get_full_name $pin]
+            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
+                continue
+            }
+            dict set pins $endpoint [list [sta::sta_to_db_pin $pin] [get_property $path slack]]
+        }
+        if {[dict size $pins] == 0} {
+            break
+        }
+        dict for {endpoint entry} $pins {
+            lassign $entry iterm slack
+            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] ${prefix}_$cells
+            puts $report [format "  round %d: %-60s hold %.3f" $round $endpoint $slack]
+            incr cells
+        }
+    }
+    puts $report "shift hold delay cells: $cells"
+    return $cells
+}
+
+# Detailed placement that moves only the cells not in the given name set
+proc place_new_cells {old_cells} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    check_placement -verbose
+}
+
+proc routing_resources {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
 # ---------------------------------------------------------------------------
 if {$step eq "clock"} {
-    load_session $stage_dir/route.odb $::env(SHIFT_SDC)
+    load_session $input_db $::env(SHIFT_SDC)
     set block [ord::get_db_block]
-    set report_file $stage_dir/reports/eco_clock.rpt
+    set report_file $stage_dir/reports/${eco_round}_clock.rpt
     set report [open $report_file w]
     set old_cells {}
     foreach inst [$block getInsts] {
@@ -164,7 +270,10 @@ if {$step eq "clock"} {
     if {$skip} {
         puts $report "ECO skipped (ECO_SKIP=1)"
         close $report
-        file copy -force $stage_dir/route.odb $stage_dir/eco_clock.odb
+        file copy -force $input_db $clock_db
+        set changes [open $stage_dir/${eco_round}_clock.changes w]
+        puts $changes 0
+        close $changes
         exit
     }
 
@@ -200,7 +309,7 @@ if {$step eq "clock"} {
         if {!$inner && $leaf_latest >= $latest - 0.5} {
             continue
         }
-        insert_in_front sg13g2_buf_4 [$net getName] $sinks eco_clock_leaf_[expr {$leaf_buffers + $inner_buffers}]
+        insert_in_front sg13g2_buf_4 [$net getName] $sinks ${eco_round}_clock_leaf_[expr {$leaf_buffers + $inner_buffers}]
         if {$inner} {
             incr inner_buffers
         } else {
@@ -249,105 +358,145 @@ if {$step eq "clock"} {
     set leg_cells 0
     while {$core_mean - $low > 0.9 && $leg_cells < 3} {
         set leg_net [[$mux findITerm A1] getNet]
-        insert_in_front sg13g2_dlygate4sd3_1 [$leg_net getName] [list [$mux findITerm A1]] eco_spi_test_leg_$leg_cells
+        insert_in_front sg13g2_dlygate4sd3_1 [$leg_net getName] [list [$mux findITerm A1]] ${eco_round}_spi_test_leg_$leg_cells
         lassign [spi_range] low high count
         incr leg_cells
         puts $report [format "  + delay cell: %.3f to %.3f" $low $high]
     }
     puts $report "SPI test-leg delay cells: $leg_cells"
 
-    # Removal on the chip-reset legs
-    # A later clock at a register makes its removal check tighter. As in the
-    # tree stage, a delay cell goes in front of the first gate on the reset
-    # leg of each reset pin with less than 0.1 ns, one round at a time.
-    set reset_cells 0
-    for {set round 0} {$round < 4} {incr round} {
-        set entries {}
-        foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
-            set entry ""
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
-                    continue
-                }
-                set master [get_property [get_cells -of_objects $pin] ref_name]
-                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
-                    continue
-                }
-                set entry $pin
-                break
-            }
-            if {$entry eq ""} {
-                error "eco: no gate on the reset path to [get_full_name [get_property $path endpoint]]"
-            }
-            dict set entries [get_full_name $entry] [list [sta::sta_to_db_pin $entry] [get_property $path slack] \
-                [get_full_name [get_property $path endpoint]]]
-        }
-        if {[dict size $entries] == 0} {
-            break
-        }
-        dict for {name entry} $entries {
-            lassign $entry iterm slack endpoint
-            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] eco_reset_leg_$reset_cells
-            puts $report [format "  round %d: leg %s (worst %s, removal %.3f)" $round $name $endpoint $slack]
-            incr reset_cells
-        }
-    }
-    puts $report "reset-leg delay cells: $reset_cells"
-
+    set reset_cells [fix_reset_legs $report ${eco_round}_reset_leg]
     # Shift hold
     # The frozen pass missed hold in shift by 0.359 ns at the slow corner on
     # scan_in[3], whose delay cells the tree stage set on placement parasitics.
     # Here each pin with less than 0.1 ns of hold at either corner on sign-off's
     # parasitics gets a delay cell in front, as in the tree stage.
-    set shift_cells 0
-    for {set round 0} {$round < 4} {incr round} {
-        set pins {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
-            set pin [get_property $path endpoint]
-            set endpoint [get_full_name $pin]
-            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
-                continue
-            }
-            dict set pins $endpoint [list [sta::sta_to_db_pin $pin] [get_property $path slack]]
-        }
-        if {[dict size $pins] == 0} {
-            break
-        }
-        dict for {endpoint entry} $pins {
-            lassign $entry iterm slack
-            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] eco_shift_hold_$shift_cells
-            puts $report [format "  round %d: %-60s hold %.3f" $round $endpoint $slack]
-            incr shift_cells
-        }
-    }
-    puts $report "shift hold delay cells: $shift_cells"
+    set shift_cells [fix_shift_hold $report ${eco_round}_shift_hold]
 
     # The new cells stand at their loads' centre: detailed placement puts them
     # on the rows with every earlier cell held in place.
-    foreach inst [$block getInsts] {
-        if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    check_placement -verbose
+    place_new_cells $old_cells
     puts $report [report_slack "shift, after the cells"]
     close $report
     report_checks -path_delay min -group_path_count 10 -format end >> $report_file
     puts [exec cat $report_file]
-    write_db $stage_dir/eco_clock.odb
+    set changes [open $stage_dir/${eco_round}_clock.changes w]
+    puts $changes [expr {$leaf_buffers + $inner_buffers + $leg_cells + $reset_cells + $shift_cells}]
+    close $changes
+    write_db $clock_db
     exit
 }
 
 # ---------------------------------------------------------------------------
-load_session $stage_dir/eco_clock.odb $::env(FUNC_SDC)
+set repair_db $stage_dir/${eco_round}_repair.odb
+set shift_db $stage_dir/${eco_round}_shift.odb
+set report_file $stage_dir/reports/${eco_round}.rpt
+
+if {$step eq "shift"} {
+    # Shift hold after the func repair
+    # The func repair of the frozen layout's second ECO rebuffered the spi_mosi
+    # input for setup, and a shift hold check that had 0.1 ns came out 0.068 ns
+    # short. This session reads the repaired placement in shift, on a fresh
+    # global route, and adds delay cells as the clock session does.
+    if {![file exists $repair_db]} {
+        puts "eco: nothing was repaired in $eco_round"
+        exit
+    }
+    read_db $repair_db
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC)
+    set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
+    set block [ord::get_db_block]
+    routing_resources
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
+    estimate_parasitics -global_routing
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        dict set old_cells [$inst getName] 1
+    }
+    set report [open $report_file a]
+    puts $report [report_slack "shift, after repair (GR)"]
+    set reset_cells [fix_reset_legs $report ${eco_round}_late_reset_leg]
+    set shift_cells [fix_shift_hold $report ${eco_round}_late_shift_hold]
+    place_new_cells $old_cells
+    puts $report [report_slack "shift, after the cells (GR)"]
+    close $report
+    write_db $shift_db
+    exit
+}
+
+if {$step eq "route"} {
+    # Routing again
+    # The die is routed again from a fresh global route. Removing only the
+    # wires of the nets that the repair touched left diagonal pieces on other
+    # nets that the detailed router cannot read (DRT-1010, on the first routed
+    # layout).
+    if {![file exists $shift_db]} {
+        puts "eco: nothing was repaired in $eco_round"
+        exit
+    }
+    read_db $shift_db
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_false_path -to [get_ports {dec_valid dec_data*}]
+    routing_resources
+    global_connect
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
+    detailed_route \
+        -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    # Antennas, as in the route stage
+    set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
+    set rounds 0
+    while {$antenna_nets > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -iterations 1
+        global_connect
+        detailed_route \
+            -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+        set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
+        incr rounds
+    }
+    write_db $output_db
+
+    # The flow's nominal extraction, for a first look; sign-off extracts again.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $stage_dir/reports/${eco_round}.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $stage_dir/reports/${eco_round}.spef
+    }
+    set report [open $report_file a]
+    puts $report [report_slack "after ECO (nominal RC)"]
+    puts $report "router violations        [drt::detailed_route_num_drvs]"
+    puts $report "antenna repair rounds    $rounds"
+    puts $report "antenna violations       $antenna_nets"
+    close $report
+    puts [exec cat $report_file]
+    exit
+}
+
+# Repair, in func
+file delete -force $repair_db $shift_db $output_db
+load_session $clock_db $::env(FUNC_SDC)
 set block [ord::get_db_block]
 
 # Decision port
@@ -355,33 +504,176 @@ set block [ord::get_db_block]
 # this session are wrong by the pad's spread. Keep repair off those paths here.
 set_false_path -to [get_ports {dec_valid dec_data*}]
 
-set report_file $stage_dir/reports/eco.rpt
 set report [open $report_file w]
 puts $report [report_slack "func, sign-off RC"]
 set setup_slack [worst_slack_ns slow max]
 set hold_slack [expr {min([worst_slack_ns slow min], [worst_slack_ns fast min])}]
 if {$skip} {
-    puts $report "ECO skipped (ECO_SKIP=1), the routed database is kept"
+    puts $report "ECO skipped (ECO_SKIP=1), the input database is kept"
     close $report
     puts [exec cat $report_file]
-    file copy -force $stage_dir/route.odb $stage_dir/eco.odb
+    file copy -force $input_db $output_db
     exit
 }
 
-# Routing resources as in the routing stage
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-# Repair
-# Each instance's master and place are noted before the repair, so that
+# Each instance's master and place are noted before any change, so that
 # detailed placement moves only new and resized cells.
 set instances_before {}
 foreach inst [$block getInsts] {
     dict set instances_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# Slew and capacitance on sign-off's parasitics
+# On the first ECO of the frozen layout the resizer, working on global-route
+# estimates with limits held 30% tighter, still left SRAM data outputs at 93 fF
+# against their 64 fF and one buffer at 331 fF against 300 fF on sign-off's
+# extraction. Each driver that misses a limit here is mended where it stands:
+# an SRAM output gets a buffer beside the pin for all its loads, a buffer or
+# inverter the next size up, and any other cell a buffer beside it.
+proc limit_violators {kind} {
+    sta::redirect_string_begin
+    report_check_types -max_$kind -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line all pin]} {
+            # Output pads face the board, whose load sign-off holds to the pad's tables.
+            if {![string match */pad $pin]} {
+                dict set pins $pin 1
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+set electrical_fixes 0
+set drivers {}
+foreach kind {capacitance slew} {
+    foreach name [limit_violators $kind] {
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {![$iterm isOutputSignal]} {
+            set iterm [net_driver [$iterm getNet]]
+        }
+        if {$iterm ne "NULL"} {
+            dict set drivers [$iterm getInst] $iterm
+        }
+    }
+}
+set resizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set fixed_pins {}
+dict for {inst driver} $drivers {
+    dict set fixed_pins [get_full_name [sta_pin $driver]] 1
+    set master [[$inst getMaster] getName]
+    set net [$driver getNet]
+    if {[dict exists $resizes $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $resizes $master]]
+        puts $report [format "electrical: %-40s %s -> %s" [$inst getName] $master [dict get $resizes $master]]
+    } else {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set cell [expr {[[$inst getMaster] getType] eq "BLOCK" ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+        set added [insert_in_front $cell [$net getName] $loads ${eco_round}_drive_$electrical_fixes]
+        lassign [$driver getAvgXY] found x y
+        $added setLocation $x $y
+        puts $report [format "electrical: %-40s %s, %d loads behind a new %s" [$inst getName]/[[$driver getMTerm] getName] \
+            $master [llength $loads] $cell]
+    }
+    incr electrical_fixes
+}
+
+# SRAM pins near their limits
+# Each later reroute moved the misses to other SRAM pins (the second ECO of the
+# frozen layout met hist_1 A_DOUT[8] and left A_DOUT[16] at 91 fF against 64 fF,
+# and one B_DIN at 0.614 ns against 0.595 ns). So every SRAM output whose net
+# carries more than 45 fF on sign-off's parasitics, and every SRAM input whose
+# slew exceeds 0.40 ns, gets a buffer beside the pin.
+proc net_total_capacitance {net_name} {
+    sta::redirect_string_begin
+    report_net -digits 5 $net_name
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance: *[0-9.e-]+-([0-9.e-]+)} $text all high]} {
+        error "eco: no total capacitance in report_net $net_name"
+    }
+    return $high
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set pin_name [get_full_name [sta_pin $iterm]]
+        if {[dict exists $fixed_pins $pin_name]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set loads {}
+            foreach load [$net getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] == 0} {
+                continue
+            }
+            set capacitance [net_total_capacitance [get_full_name [get_nets -of_objects [sta_pin $iterm]]]]
+            if {$capacitance <= 0.045} {
+                continue
+            }
+            set added [insert_in_front sg13g2_buf_4 [$net getName] $loads ${eco_round}_sram_out_$sram_buffers]
+            set figure [format "%.1f fF" [expr {1000.0 * $capacitance}]]
+        } elseif {[$iterm isInputSignal]} {
+            set slew [get_property [sta_pin $iterm] slew_max_rise]
+            set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max_fall])}]
+            if {$slew <= 0.40} {
+                continue
+            }
+            set added [insert_in_front sg13g2_buf_4 [$net getName] [list $iterm] ${eco_round}_sram_in_$sram_buffers]
+            set figure [format "%.3f ns" $slew]
+        } else {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        $added setLocation $x $y
+        puts $report [format "electrical: %-60s %s, buffer beside the pin" $pin_name $figure]
+        incr sram_buffers
+    }
+}
+puts $report "SRAM pins given a buffer: $sram_buffers"
+set electrical_fixes [expr {$electrical_fixes + $sram_buffers}]
+puts $report "electrical fixes on sign-off parasitics: $electrical_fixes"
+flush $report
+
+# Endpoints near a setup miss on sign-off's parasitics, for the margin below
+set near_setup {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.1] {
+    set pin [get_property $path endpoint]
+    if {[get_property -object_type pin $pin is_port]} {
+        continue
+    }
+    dict set near_setup [get_full_name $pin] [get_property $path slack]
+}
+
+set clock_changes [string trim [exec cat $stage_dir/${eco_round}_clock.changes]]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical_fixes == 0 && $clock_changes == 0} {
+    puts $report "no violations and no clock-session change: the input database is kept"
+    close $report
+    puts [exec cat $report_file]
+    file copy -force $input_db $output_db
+    exit
+}
+
+# Routing resources as in the routing stage
+routing_resources
+
 
 # Every signal wire goes now, since the die is routed again at the end, and
 # a wire left on a net that the clock session changed stopped the resizer
@@ -397,44 +689,46 @@ foreach net [$block getNets] {
 # global-route parasitics and a margin for the difference to sign-off's. On an
 # extracted SPEF it stopped with a segmentation fault, and with the stored
 # guides it could not build its trees (RSZ-0074).
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
 estimate_parasitics -global_routing
-set setup_margin [expr {max(0.0, [worst_slack_ns slow max] - $setup_slack)}]
+# The setup margin covers, for every endpoint within 0.1 ns of a miss on
+# sign-off's parasitics, how much better the global-route estimate reads it,
+# plus 0.05 ns. The first ECO of the frozen layout took the worst slacks alone
+# (a margin of 0), and its merge frontier paths came out 0.19 ns short.
+set delta 0.0
+dict for {name slack} $near_setup {
+    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max] 0]
+    if {$path ne ""} {
+        set delta [expr {max($delta, [get_property $path slack] - $slack)}]
+    }
+}
+set setup_margin [expr {min(0.5, $delta + 0.05)}]
+puts $report [format "%d endpoints within 0.1 ns of a setup miss on sign-off RC; largest global-route excess %.3f ns" \
+    [dict size $near_setup] $delta]
 set grt_hold [expr {min([worst_slack_ns slow min], [worst_slack_ns fast min])}]
 set hold_margin [expr {min(0.15, 0.05 + max(0.0, $grt_hold - $hold_slack))}]
 puts $report [format "global route: setup %.3f ns, hold %.3f ns; repair margins setup %.3f ns, hold %.3f ns" \
     [worst_slack_ns slow max] $grt_hold $setup_margin $hold_margin]
 global_route -start_incremental
 # The frozen pass broke slew and capacitance limits by up to 38% on sign-off's
-# parasitics, where global-route estimates had none: the limits are held 30%
-# tighter here.
-repair_design -slew_margin 30 -cap_margin 30
+# parasitics, where global-route estimates had none, and with the limits held
+# 30% tighter a buffer still reached 351 fF against 300 fF after the reroute:
+# they are held 40% tighter here.
+repair_design -slew_margin 40 -cap_margin 40
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 puts $report [report_slack "func, after repair (GR)"]
 
-# Cells that exist unchanged are locked, so that detailed placement moves only
+# Cells that exist unchanged are held, so that detailed placement moves only
 # the new and resized ones.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $instances_before $name] && [lindex [dict get $instances_before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+set unchanged {}
+dict for {name entry} $instances_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $entry 0] eq [[$inst getMaster] getName]} {
+        dict set unchanged $name 1
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-check_placement -verbose
-
-# Routing again
-# The die is routed again from a fresh global route. Removing only the wires
-# of the nets that the repair touched left diagonal pieces on other nets that
-# the detailed router cannot read (DRT-1010, on the first routed layout).
+place_new_cells $unchanged
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -442,39 +736,7 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-global_route -end_incremental -congestion_report_file $stage_dir/reports/eco_congestion.rpt
-global_connect
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/eco_congestion.rpt
-detailed_route \
-    -output_drc $stage_dir/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-# Antennas, as in the route stage
-set antenna_nets [check_antennas -report_file $stage_dir/reports/eco_antennas.rpt]
-set rounds 0
-while {$antenna_nets > 0 && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    global_connect
-    detailed_route \
-        -output_drc $stage_dir/reports/eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    set antenna_nets [check_antennas -report_file $stage_dir/reports/eco_antennas.rpt]
-    incr rounds
-}
-write_db $stage_dir/eco.odb
-
-# The flow's nominal extraction, for a first look; sign-off extracts again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/reports/eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/reports/eco.spef
-}
-puts $report [report_slack "after ECO (nominal RC)"]
+global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
 puts $report "new, resized or moved cells $changed"
-puts $report "router violations        [drt::detailed_route_num_drvs]"
-puts $report "antenna repair rounds    $rounds"
-puts $report "antenna violations       $antenna_nets"
 close $report
-puts [exec cat $report_file]
+write_db $repair_db
