@@ -160,16 +160,37 @@ proc insert_in_front {cell net_name loads name} {
     return $inst
 }
 
+# Whether a path (launch clock and data) passes a cell named in the set, or
+# any path when the set is empty. Names are compared without escapes.
+proc passes_through {path cells} {
+    if {[dict size $cells] == 0} {
+        return 1
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property -object_type pin $pin is_port]} {
+            continue
+        }
+        if {[dict exists $cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Removal on the chip-reset legs, in shift
 # A later clock at a register makes its removal check tighter. As in the tree
 # stage, a delay cell goes in front of the first gate on the reset leg of each
 # reset pin with less than 0.1 ns, one round at a time. Returns the count.
-proc fix_reset_legs {report prefix} {
+proc fix_reset_legs {report prefix {margin 0.1} {only_through {}}} {
     set cells 0
     for {set round 0} {$round < 4} {incr round} {
         set entries {}
         foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+            if {![passes_through $path $only_through]} {
+                continue
+            }
             set entry ""
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
@@ -205,11 +226,14 @@ proc fix_reset_legs {report prefix} {
 
 # Hold in shift: each pin with less than 0.1 ns at either corner gets a delay
 # cell in front, as in the tree stage, one round at a time. Returns the count.
-proc fix_shift_hold {report prefix} {
+proc fix_shift_hold {report prefix {margin 0.1} {only_through {}}} {
     set cells 0
     for {set round 0} {$round < 4} {incr round} {
         set pins {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+        foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
+            if {![passes_through $path $only_through]} {
+                continue
+            }
             set pin [get_property $path endpoint]
             set endpoint [get_full_name $pin]
             if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
@@ -396,8 +420,9 @@ if {$step eq "shift"} {
     # Shift hold after the func repair
     # The func repair of the frozen layout's second ECO rebuffered the spi_mosi
     # input for setup, and a shift hold check that had 0.1 ns came out 0.068 ns
-    # short. This session reads the repaired placement in shift, on a fresh
-    # global route, and adds delay cells as the clock session does.
+    # short. This session reads the repaired placement in shift, on placement
+    # parasitics, and adds delay cells as the clock session does, wherever
+    # hold or removal has less than 0.15 ns.
     if {![file exists $repair_db]} {
         puts "eco: nothing was repaired in $eco_round"
         exit
@@ -415,19 +440,27 @@ if {$step eq "shift"} {
     read_sdc $::env(SHIFT_SDC)
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
     set block [ord::get_db_block]
-    routing_resources
-    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
-    estimate_parasitics -global_routing
+    # Placement parasitics: with global-route ones, insert_buffer stopped with
+    # a floating point exception, with or without the incremental router.
+    estimate_parasitics -placement
     set old_cells {}
     foreach inst [$block getInsts] {
         dict set old_cells [$inst getName] 1
     }
     set report [open $report_file a]
-    puts $report [report_slack "shift, after repair (GR)"]
-    set reset_cells [fix_reset_legs $report ${eco_round}_late_reset_leg]
-    set shift_cells [fix_shift_hold $report ${eco_round}_late_shift_hold]
+    puts $report [report_slack "shift, after repair (placement RC)"]
+    # Placement parasitics read many paths short that sign-off's extraction
+    # met with room: on the second round's result they put 581 cells in. Only
+    # paths through a cell that the func repair added or resized are mended.
+    set repaired {}
+    foreach name [split [string trim [exec cat $stage_dir/${eco_round}_repaired.txt]] "\n"] {
+        dict set repaired [string map {\\ {}} $name] 1
+    }
+    puts $report "cells added or resized by the func repair: [dict size $repaired]"
+    set reset_cells [fix_reset_legs $report ${eco_round}_late_reset_leg 0.15 $repaired]
+    set shift_cells [fix_shift_hold $report ${eco_round}_late_shift_hold 0.15 $repaired]
     place_new_cells $old_cells
-    puts $report [report_slack "shift, after the cells (GR)"]
+    puts $report [report_slack "shift, after the cells (placement RC)"]
     close $report
     write_db $shift_db
     exit
@@ -739,4 +772,12 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
 puts $report "new, resized or moved cells $changed"
 close $report
+set repaired [open $stage_dir/${eco_round}_repaired.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name] || [lindex [dict get $instances_before $name] 0] ne [[$inst getMaster] getName]} {
+        puts $repaired $name
+    }
+}
+close $repaired
 write_db $repair_db
