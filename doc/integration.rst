@@ -226,29 +226,30 @@ and every side carries at least one pad of each supply.
 ======  =====  =====  =====  =====  =====  =================================
 Supply  West   South  North  East   Total  Current
 ======  =====  =====  =====  =====  =====  =================================
-VDD     1      1      3      2      7      core current, see Open figures
+VDD     1      1      3      2      7      core cells and SRAMs, see below
 VSS     1      1      3      2      7      as VDD
-IOVDD   1      1      2      2      6      pad ring current, see Open
-                                           figures
+IOVDD   1      1      2      2      6      pads and board loads, see below
 IOVSS   1      1      2      2      6      as IOVDD
 ======  =====  =====  =====  =====  =====  =================================
 
 The IOVDD and IOVSS pair at east slots 16 and 17 sits next to the decision
 outputs, which switch ten 10 pF loads in one cycle.
 
-Open figures
-------------
+Supply currents
+---------------
 
-These figures come from the power run on the final layout with the activity of
-the sustained workload. They are not yet available.
+``make signoff`` writes runs/supply_currents.rst with
+``scripts/supply_currents.py``, from the sign-off power check's figures per
+instance: the typical corner with the sustained workload's measured window.
+That table gives the average VDD current (core cells and SRAMs at 1.2 V) and
+the average IOVDD current (the pads, with their board loads, at 3.3 V), and
+each shared over the supply pads. The pads' internal power is counted on
+IOVDD, since their Liberty names no supply for it. The static IR drop on each
+rail is the sign-off ``ir`` check's figure in the README.
 
-* ``core_current_ma``: average VDD current at 100 Mtag/s, typical corner.
-* ``core_peak_current_ma``: highest VDD current of that run, slow and fast
-  corner.
-* ``io_current_ma``: average IOVDD current with the decision port and MISO
-  into 10 pF.
-* ``current_per_vdd_pad_ma``: the core current shared over the seven VDD pads.
-* ``ir_drop_pct``: static IR drop per rail, at most 3%.
+Not given: a peak current. No time-based power run was made, so the table
+holds averages only; the highest VDD current at the slow and fast corners is
+an open figure.
 
 Pad ring and pin order
 ======================

@@ -252,12 +252,66 @@ def room_fill(name, number, spacings, blocked, shift):
         f"free = free.sized({-half_width}).sized({half_width}) & free;"
         "share < room_below ? _output(room, free) : 0")
     processor.execute(f"room fill for {name}")
-    pieces = 0
-    shapes = top.shapes(layer(number, 22))
+    # Rectangles only: where two squares of the opening met at a corner, the
+    # pieces kept necks under 1.0 um and notches under 0.42 um, which the
+    # kit's deck reports as MFil.a1 and MFil.b (on the second ECO's layout of
+    # the frozen pass). Cutting every piece into slabs and parting them lost
+    # too much area, so the pieces of each 5 um grid cell give their largest
+    # rectangle at least 1.0 um each way, lose that rectangle grown by 0.6 um,
+    # and give again, up to six times. Grid cells lie 0.6 um apart (the cut
+    # lines), so rectangles of two cells do too.
+    vertical = number in (10, 50)
+    swap = pya.Trans(pya.Trans.M45)
+    least = um(1.0)
+
+    def largest_rectangle(region):
+        best = None
+        for turned in (False, True):
+            slabs = (region.transformed(swap) if turned else region).decompose_trapezoids_to_region()
+            if turned:
+                slabs = slabs.transformed(swap)
+            for polygon in slabs.each():
+                box = polygon.bbox()
+                if polygon.num_points() == 4 and polygon.area() == box.area() \
+                        and box.width() >= least and box.height() >= least \
+                        and (best is None or box.area() > best.area()):
+                    best = box
+        return best
+
+    # The opening can leave two pieces of one grid cell closer than 0.42 um
+    # where it removed a short neck, so the choice runs over all pieces of a
+    # grid cell at once.
+    cells = {}
     for polygon in room.each():
-        shapes.insert(polygon)
-        pieces += 1
-    print(f"fill: {name}: {pieces} room pieces, {room.area() * dbu * dbu:.0f} um2 ({time.time() - start:.0f} s)", flush=True)
+        centre = polygon.bbox().center()
+        cells.setdefault(((centre.x - origin) // grid, (centre.y - origin) // grid), []).append(polygon)
+    pieces = 0
+    kept = pya.Region()
+    shapes = top.shapes(layer(number, 22))
+    for key in sorted(cells):
+        polygons = cells[key]
+        if len(polygons) == 1 and polygons[0].num_points() == 4 and polygons[0].area() == polygons[0].bbox().area():
+            box = polygons[0].bbox()
+            shapes.insert(box)
+            kept.insert(box)
+            pieces += 1
+            continue
+        rest = pya.Region()
+        for polygon in polygons:
+            rest.insert(polygon)
+        for _ in range(6):
+            box = largest_rectangle(rest)
+            if box is None:
+                break
+            shapes.insert(box)
+            kept.insert(box)
+            pieces += 1
+            rest = rest - pya.Region(box).sized(um(0.6))
+            rest = rest.sized(-half_width).sized(half_width) & rest
+            if rest.is_empty():
+                break
+    room = kept
+    print(f"fill: {name}: {pieces} room rectangles, {room.area() * dbu * dbu:.0f} um2 ({time.time() - start:.0f} s)", flush=True)
 
 
 room_layers = [int(value) for value in option("room_layers", "10,30,50,67").split(",") if value]
