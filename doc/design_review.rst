@@ -378,9 +378,10 @@ check that shows each one's state.
        the tree's late end: 0.310 ns (slow) and 0.397 ns (fast) after the
        tree. A designed trunk from the north pad with non-default rules was
        not built.
-     - runs/tree_repair.rst. Open: on the routed layout of the frozen RTL
-       the skew is 0.608 ns (slow) and 0.251 ns (fast), with 3.402 ns of
-       insertion (runs/frozen_pass.rst)
+     - runs/tree_repair.rst. On the routed frozen pass the skew was
+       0.608 ns (slow); the ECO's clock session (R2-12) buffers early
+       leaves, and the closing pass reads 0.469 ns (slow) and 0.198 ns
+       (fast) with 3.390 ns of insertion (runs/closing_pass.rst)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -390,7 +391,9 @@ check that shows each one's state.
      - runs/tree_repair.rst (hold +0.102 / +0.092 ns func and +0.103 /
        +0.100 ns shift after the tree). Routed: func hold met at every
        corner, one shift check from ``scan_in[3]`` at -0.359 ns
-       (runs/frozen_pass.rst)
+       (runs/frozen_pass.rst); the ECO's shift sessions met it, and the
+       closing pass meets hold in both modes at every corner
+       (runs/closing_pass.rst)
    * - R2-06
      - Shift-mode removal was -0.692 ns (slow) and -0.473 ns (fast) on the
        reset synchronisers and SPI flops, whose reset comes from
@@ -437,7 +440,9 @@ check that shows each one's state.
        those parasitics, in rounds. Its setup margin covers, for each
        endpoint within 0.1 ns of a miss, how much better the global-route
        estimate reads it.
-     - runs/eco.rst
+     - runs/eco.rst; the closing pass: setup -0.658 ns on three
+       ``spi_mosi`` paths, where shift-hold cells overrun the func budget
+       (open, runs/closing_pass.rst)
    * - R2-11
      - Density windows of 800 um failed on Metal2 to Metal5 (down to
        14.9%). The windows hold few SRAM cells: the routed logic held only
@@ -446,8 +451,8 @@ check that shows each one's state.
      - medium
      - The fill adds the room between routes in tiles under 35% cover,
        cut into pieces inside 4.4 um.
-     - runs/eco.rst (the kit's density deck on the frozen layout's GDS with
-       the new fill: no window)
+     - runs/eco.rst; the closing pass's DRC, density included, is clean
+       (runs/closing_pass.rst)
    * - R2-12
      - Three clock misses on the routed layout: a register hung on an inner
        tree net (268 ps of clock slew at typical), six accumulator leaves
@@ -458,4 +463,5 @@ check that shows each one's state.
        nets, and puts a delay cell on the SPI clock mux's test input; the
        removal and hold checks that this moves get delay cells in the same
        session.
-     - runs/eco.rst
+     - runs/eco.rst; the closing pass meets the clocks check and the own
+       clock-tree check (runs/closing_pass.rst)

@@ -55,3 +55,11 @@ reset, the sign-off configuration with its crossings and pad pins) passed in
 8 min 32 s: bench 18 of 18 items, coverage, mutants, the floorplan check and
 its two bad inputs, and the early sign-off's exceptions, constrained and sdc.
 The later commits change only records, pictures and the README.
+
+Clean checkout at ``5eb42a2``
+-----------------------------
+
+The same run on commit ``5eb42a2`` (the ECO in rounds, the room fill, the
+supply-current script and its bad input) passed in 7 min 26 s (446 s): bench,
+coverage and mutants, the floorplan check and its bad inputs, and the early
+sign-off on the placed database.

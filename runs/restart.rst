@@ -128,3 +128,11 @@ Tags lost after the measured restarts          46                65
 
 Worst time back in service 439.1 ns with the front end sending at the first
 edge, 989.3 ns from an idle start, and no tag lost after the release.
+
+Closing pass
+------------
+
+The own restart check inside ``make signoff`` ran on the closing pass's final
+netlist (``build/pontedera/final.v``, flow of commit ``5eb42a2``), again
+without delays: 30 restarts, the worst back in service after 439.1 ns
+(limit 1,000 ns), no tag lost after a release, and the check passed.

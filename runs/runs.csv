@@ -17,3 +17,7 @@ frozen_grt,global route,-1.605,-33.18,-0.250,0,,,before repair
 frozen_grt,global route repaired,-0.135,-1.43,0.069,0,,,fast hold 0.001; gate met
 frozen_route,detailed route,0.328,0.000,0.021,0,0,,flow's nominal extraction; fast hold 0.024; 144 antenna nets cleared in 2 rounds
 frozen_signoff,sign-off,-0.111,-0.260,-0.359,0,15,718660,sign-off extraction; hold miss is shift only; routed skew 0.608
+eco_trial_1,ECO round 1 (frozen layout),-0.173,-0.451,0.069,0,,,sign-off checks on the result; shift hold met; clocks met; 14 capacitance pins (build/eco5)
+eco_trial_2,ECO round 2 (frozen layout),0.081,0.000,-0.068,0,,,sign-off checks; shift hold -0.068 on spi_mosi after the func repair rebuffered it (build/eco5r2)
+closing_eco_1,ECO round 1,-0.941,-2.49,0.079,0,0,,flow's nominal extraction after the reroute; 254 cells repaired
+closing_eco_2,ECO round 2,-0.649,-1.59,0.085,0,0,,flow's nominal extraction; sign-off checks -0.658 on 3 spi_mosi endpoints
