@@ -63,3 +63,11 @@ The same run on commit ``5eb42a2`` (the ECO in rounds, the room fill, the
 supply-current script and its bad input) passed in 7 min 26 s (446 s): bench,
 coverage and mutants, the floorplan check and its bad inputs, and the early
 sign-off on the placed database.
+
+Clean checkout at ``14a130c``
+-----------------------------
+
+The run on commit ``14a130c`` (the closing pass's records) passed in 9 min
+6 s (546 s): bench 18 of 18 items, coverage, mutants, the floorplan check and
+its bad inputs, and the early sign-off's constrained, sdc and exceptions.
+The commit after it changes only this record and the README's CI line.
