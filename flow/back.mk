@@ -85,7 +85,8 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 
 # The ECO works on the sign-off command's own extraction of the routed
 # database (a run of its parasitics check alone, in a folder of its own). Each
-# round fixes the clock leaves and shift-mode hold, mends slew and capacitance
+# round reads the func setup budget of each endpoint, fixes the clock leaves and
+# shift-mode hold within that budget, mends slew and capacitance
 # misses, repairs func on a fresh global route, checks shift hold again on the
 # repaired placement and reroutes every signal net; the next round starts from
 # its result. A round with nothing to do copies its
@@ -106,7 +107,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 			test -s $(BUILD)/$$name-parasitics/parasitics/$$corner.spef || { tail -20 $(BUILD)/logs/$${name}_parasitics.log; \
 				echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
 		done; \
-		for step in clock repair shift route; do \
+		for step in budget clock repair shift route; do \
 			if [ $$step = repair ]; then log=$$name; else log=$${name}_$$step; fi; \
 			echo "stage $$log"; start=$$(date +%s); \
 			env $(BACK_ENV) $(ECO_RCX) ECO_STEP=$$step ECO_ROUND=$$name ECO_INPUT=$(BUILD)/$$input \

@@ -6,6 +6,9 @@
 # extraction read 0.4 to 0.9 ns better than sign-off's on the frozen pass. Two
 # sessions follow, each reporting under reports/ECO_ROUND_*.rpt:
 #
+#   ECO_STEP=budget  func mode, sign-off parasitics: each endpoint's setup slack,
+#                    so that the shift sessions put no delay cell where func has
+#                    no room for it -> ECO_ROUND_func_setup.txt
 #   ECO_STEP=clock   shift mode, sign-off parasitics: clock leaves and test-clock
 #                    leg, then delay cells for shift hold and reset legs
 #                    -> ECO_ROUND_clock.odb
@@ -224,10 +227,64 @@ proc fix_reset_legs {report prefix {margin 0.1} {only_through {}}} {
     return $cells
 }
 
-# Hold in shift: each pin with less than 0.1 ns at either corner gets a delay
-# cell in front, as in the tree stage, one round at a time. Returns the count.
+# Func setup budget
+# A shift-hold cell in front of a register's D pin delays its func paths too.
+# On the closing pass six delay cells (0.63 ns each at the slow corner) on the
+# spi_mosi paths overran their 4.5 ns func budget by 0.66 ns. Each session that
+# adds such cells reads the func setup slack of every endpoint with less than
+# 5 ns, keeps it in ::func_budget and charges each cell's delay to it.
+# Figures of the slow corner, from the kit's Liberty at small loads, with room:
+set ::shift_hold_cells {sg13g2_dlygate4sd3_1 0.66 sg13g2_buf_2 0.15}
+set ::func_budget {}
+
+proc write_func_budget {file less} {
+    set out [open $file w]
+    puts $out "# func setup slack (ns) at the slow corner, less [format %.3f $less] ns, endpoints under 5 ns"
+    foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 5.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property -object_type pin $pin is_port]} {
+            continue
+        }
+        puts $out [format "%s %.4f" [get_full_name $pin] [expr {[get_property $path slack] - $less}]]
+    }
+    close $out
+}
+
+# Reads budget files into ::func_budget, keeping the smaller figure per endpoint
+proc read_func_budget {file} {
+    if {![file exists $file]} {
+        error "eco: no func setup budget $file"
+    }
+    foreach line [split [string trim [exec cat $file]] "\n"] {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "eco: unparsed line in $file: $line"
+        }
+        lassign $line name slack
+        if {![dict exists $::func_budget $name] || [dict get $::func_budget $name] > $slack} {
+            dict set ::func_budget $name $slack
+        }
+    }
+}
+
+proc write_budget_left {file} {
+    set out [open $file w]
+    puts $out "# func setup slack (ns) left after this session's shift-hold cells"
+    dict for {name slack} $::func_budget {
+        puts $out [format "%s %.4f" $name $slack]
+    }
+    close $out
+}
+
+# Hold in shift: each pin with less than the margin at either corner gets a
+# cell in front, one round at a time: a delay cell where the pin's func budget
+# has room for it with 0.1 ns to spare, else a buffer, else nothing (the pin is
+# reported as left). Returns the count.
 proc fix_shift_hold {report prefix {margin 0.1} {only_through {}}} {
     set cells 0
+    set left {}
     for {set round 0} {$round < 4} {incr round} {
         set pins {}
         foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
@@ -236,7 +293,7 @@ proc fix_shift_hold {report prefix {margin 0.1} {only_through {}}} {
             }
             set pin [get_property $path endpoint]
             set endpoint [get_full_name $pin]
-            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
+            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint] || [dict exists $left $endpoint]} {
                 continue
             }
             dict set pins $endpoint [list [sta::sta_to_db_pin $pin] [get_property $path slack]]
@@ -246,12 +303,31 @@ proc fix_shift_hold {report prefix {margin 0.1} {only_through {}}} {
         }
         dict for {endpoint entry} $pins {
             lassign $entry iterm slack
-            insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] ${prefix}_$cells
-            puts $report [format "  round %d: %-60s hold %.3f" $round $endpoint $slack]
+            set room 1e9
+            if {[dict exists $::func_budget $endpoint]} {
+                set room [dict get $::func_budget $endpoint]
+            }
+            set chosen ""
+            foreach {cell delay} $::shift_hold_cells {
+                if {$room >= $delay + 0.1} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                dict set left $endpoint 1
+                puts $report [format "  round %d: %-60s hold %.3f, left: func setup slack %.3f" $round $endpoint $slack $room]
+                continue
+            }
+            if {$room < 1e9} {
+                dict set ::func_budget $endpoint [expr {$room - $delay}]
+            }
+            insert_in_front $chosen [[$iterm getNet] getName] [list $iterm] ${prefix}_$cells
+            puts $report [format "  round %d: %-60s hold %.3f, %s" $round $endpoint $slack $chosen]
             incr cells
         }
     }
-    puts $report "shift hold delay cells: $cells"
+    puts $report "shift hold cells: $cells, pins left for want of func setup slack: [dict size $left]"
     return $cells
 }
 
@@ -278,6 +354,13 @@ proc routing_resources {} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4 0.15
     set_global_routing_layer_adjustment Metal5 0.15
+}
+
+# ---------------------------------------------------------------------------
+if {$step eq "budget"} {
+    load_session $input_db $::env(FUNC_SDC)
+    write_func_budget $stage_dir/${eco_round}_func_setup.txt 0.0
+    exit
 }
 
 # ---------------------------------------------------------------------------
@@ -347,12 +430,16 @@ if {$step eq "clock"} {
     # SPI test-clock leg
     # In shift the SPI registers take core_clk through the SPI clock mux, after
     # the first levels of the core tree, and read 1.225 ns ahead of the mean of
-    # the port registers against 1.2 (frozen pass). A delay cell on the mux's
-    # test input goes in while the earliest SPI register is more than 0.9 ns
-    # ahead of the core registers' mean. Func timing does not pass through that
-    # input. The mean here is over every core register, which read 0.29 ns
-    # later than sign-off's mean over port registers on the frozen pass, so the
-    # 0.9 ns leaves about 0.6 ns to the limit.
+    # the port registers against 1.2 (frozen pass). Buffers go on the mux's
+    # test input while the earliest SPI register is more than 1.25 ns ahead of
+    # the core registers' mean. Func timing does not pass through that input,
+    # but every step raises the shift hold need of spi_mosi and spi_cs_n, whose
+    # delay cells come out of their 4.5 ns func budget: the closing pass put one
+    # 0.54 ns delay cell here, and the MOSI paths then missed func setup by
+    # 0.66 ns. The mean here is over every core register; on the closing pass
+    # it read 3.368 ns where sign-off's mean over port registers read 3.106,
+    # and the SPI registers read 0.1 ns later here than there. A gap of 1.25 ns
+    # here is then about 1.09 ns at sign-off, 0.11 ns inside the limit.
     set core_sum 0.0
     set core_count 0
     dict for {net sinks} $core_leaves {
@@ -380,22 +467,24 @@ if {$step eq "clock"} {
     lassign [spi_range] low high count
     puts $report [format "SPI registers (%d) at slow in shift: %.3f to %.3f, core mean %.3f" $count $low $high $core_mean]
     set leg_cells 0
-    while {$core_mean - $low > 0.9 && $leg_cells < 3} {
+    while {$core_mean - $low > 1.25 && $leg_cells < 8} {
         set leg_net [[$mux findITerm A1] getNet]
-        insert_in_front sg13g2_dlygate4sd3_1 [$leg_net getName] [list [$mux findITerm A1]] ${eco_round}_spi_test_leg_$leg_cells
+        insert_in_front sg13g2_buf_2 [$leg_net getName] [list [$mux findITerm A1]] ${eco_round}_spi_test_leg_$leg_cells
         lassign [spi_range] low high count
         incr leg_cells
-        puts $report [format "  + delay cell: %.3f to %.3f" $low $high]
+        puts $report [format "  + buffer: %.3f to %.3f, %.3f ahead of the mean" $low $high [expr {$core_mean - $low}]]
     }
-    puts $report "SPI test-leg delay cells: $leg_cells"
+    puts $report "SPI test-leg buffers: $leg_cells"
 
     set reset_cells [fix_reset_legs $report ${eco_round}_reset_leg]
+    read_func_budget $stage_dir/${eco_round}_func_setup.txt
     # Shift hold
     # The frozen pass missed hold in shift by 0.359 ns at the slow corner on
     # scan_in[3], whose delay cells the tree stage set on placement parasitics.
     # Here each pin with less than 0.1 ns of hold at either corner on sign-off's
     # parasitics gets a delay cell in front, as in the tree stage.
     set shift_cells [fix_shift_hold $report ${eco_round}_shift_hold]
+    write_budget_left $stage_dir/${eco_round}_func_setup_clock.txt
 
     # The new cells stand at their loads' centre: detailed placement puts them
     # on the rows with every earlier cell held in place.
@@ -458,6 +547,10 @@ if {$step eq "shift"} {
     }
     puts $report "cells added or resized by the func repair: [dict size $repaired]"
     set reset_cells [fix_reset_legs $report ${eco_round}_late_reset_leg 0.15 $repaired]
+    # Func budget: the smaller of what the clock session left and the repaired
+    # placement's slack less the repair's margin for sign-off's parasitics
+    read_func_budget $stage_dir/${eco_round}_func_setup_clock.txt
+    read_func_budget $stage_dir/${eco_round}_func_setup_repaired.txt
     set shift_cells [fix_shift_hold $report ${eco_round}_late_shift_hold 0.15 $repaired]
     place_new_cells $old_cells
     puts $report [report_slack "shift, after the cells (placement RC)"]
@@ -560,21 +653,36 @@ foreach inst [$block getInsts] {
 # On the first ECO of the frozen layout the resizer, working on global-route
 # estimates with limits held 30% tighter, still left SRAM data outputs at 93 fF
 # against their 64 fF and one buffer at 331 fF against 300 fF on sign-off's
-# extraction. Each driver that misses a limit here is mended where it stands:
-# an SRAM output gets a buffer beside the pin for all its loads, a buffer or
-# inverter the next size up, and any other cell a buffer beside it.
-proc limit_violators {kind} {
+# extraction. On the closing pass the last reroute took a buf_1's net to
+# 366.5 fF and a register's to 303 fF against 300 fF. So each driver at more
+# than 80% of a limit here is mended where it stands: a buffer or inverter the
+# next size up (whose limit is twice as high), an SRAM output a buffer beside
+# the pin for all its loads, and any other cell a buffer beside it. Clock nets
+# are left to the tree, whose slew sign-off checks on its own.
+proc limit_violators {kind {ratio 0.8}} {
     sta::redirect_string_begin
-    report_check_types -max_$kind -violators
+    report_check_types -max_$kind -max_count 5000 -digits 4
     set text [sta::redirect_string_end]
     set pins {}
+    set lines 0
     foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)} $line all pin]} {
-            # Output pads face the board, whose load sign-off holds to the pad's tables.
-            if {![string match */pad $pin]} {
-                dict set pins $pin 1
-            }
+        if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\((VIOLATED|MET)\)} $line all pin limit value]} {
+            continue
         }
+        incr lines
+        # Output pads face the board, whose load sign-off holds to the pad's
+        # tables; ports have no driver here.
+        if {[string match */pad $pin] || ![string match */* $pin] || $value <= $ratio * $limit} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict set pins $pin 1
+    }
+    if {$lines == 0} {
+        error "eco: no $kind check lines read"
     }
     return [dict keys $pins]
 }
@@ -780,4 +888,5 @@ foreach inst [$block getInsts] {
     }
 }
 close $repaired
+write_func_budget $stage_dir/${eco_round}_func_setup_repaired.txt $setup_margin
 write_db $repair_db
