@@ -356,7 +356,11 @@ Recovery and removal       ``runs/recovery_removal.rst``               per reset
 =========================  ==========================================  =====================================
 
 Each Liberty view is written in a session with only its own corner loaded, so
-no view carries another corner's delays. The kit has one OpenRCX model, so the
+no view carries another corner's delays. It is written from the func
+constraints less their ``set_driving_cell`` (``model_slow.sdc`` and the others
+beside the views), since the model counts an input's driving cell into every
+arc from that input: with it, the fast view's clock-to-output arcs read about
+0.1 ns longer, and the board's driver would be counted twice. The kit has one OpenRCX model, so the
 three SPEF files hold the same parasitics. Set ``::clock_tree_built`` to 1
 before reading either constraint file, so that the clocks are propagated.
 
