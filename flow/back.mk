@@ -84,29 +84,39 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 	$(call picture,$@,$(BUILD)/reports/route.png)
 
 # The ECO works on the sign-off command's own extraction of the routed
-# database (a run of its parasitics check alone, in a folder of its own). Each
-# round reads the func setup budget of each endpoint, fixes the clock leaves and
-# shift-mode hold within that budget, mends slew and capacitance
-# misses, repairs func on a fresh global route, checks shift hold again on the
-# repaired placement and reroutes every signal net; the next round starts from
-# its result. A round with nothing to do copies its
-# input. ECO_SKIP=1 keeps the routed database and only reports its slack.
-ECO_ROUNDS ?= 2
+# database and on its judgement. Each round starts with a run of the sign-off
+# command's parasitics, slack, clocks and electrical checks alone on its input,
+# in a folder of its own. If every item of those checks passes (a pending row
+# that has nothing left under it aside), the input is the result and the ECO
+# ends. Otherwise the round reads the func setup budget of each endpoint, fixes
+# the clock leaves and shift-mode hold within that budget, mends slew and
+# capacitance near-misses, repairs func on a fresh global route, checks shift
+# hold again on the repaired placement and reroutes every signal net; the next
+# round starts from its result. ECO_ROUNDS is the most rounds that change the
+# layout; a result that still fails goes on to sign-off, which reports it.
+# ECO_SKIP=1 keeps the routed database and only reports its slack.
+ECO_ROUNDS ?= 3
 ECO_RCX := RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+ECO_JUDGE := parasitics,slack,clocks,electrical
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 	@rm -f $@
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@input=route.odb; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
 		name=eco_$$round; \
 		rm -rf $(BUILD)/$$name-input && mkdir -p $(BUILD)/$$name-input && ln -s ../$$input $(BUILD)/$$name-input/final.odb; \
-		echo "stage $${name}_parasitics"; \
-		signoff run signoff/pontedera.toml --only parasitics -D layout=$(BUILD)/$$name-input \
+		echo "stage $${name}_parasitics"; start=$$(date +%s); \
+		signoff run signoff/pontedera.toml --only $(ECO_JUDGE) -D layout=$(BUILD)/$$name-input \
 			--out $(BUILD)/$$name-parasitics -j $(BACK_THREADS) > $(BUILD)/logs/$${name}_parasitics.log 2>&1; \
+		echo "stage $${name}_parasitics: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$${name}_parasitics.time; \
 		for corner in slow_1p08V_125C fast_1p32V_m40C; do \
 			test -s $(BUILD)/$$name-parasitics/parasitics/$$corner.spef || { tail -20 $(BUILD)/logs/$${name}_parasitics.log; \
 				echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
 		done; \
+		verdict=$$(python3 scripts/eco_verdict.py $(BUILD)/$$name-parasitics/report.json $(ECO_JUDGE)) || exit 1; \
+		echo "eco: $$input: $$verdict" | tee $(BUILD)/logs/$${name}_verdict.txt; \
+		case "$$verdict" in pass*) break;; esac; \
+		if [ $$round -gt $(ECO_ROUNDS) ]; then break; fi; \
 		for step in budget clock repair shift route; do \
 			if [ $$step = repair ]; then log=$$name; else log=$${name}_$$step; fi; \
 			echo "stage $$log"; start=$$(date +%s); \

@@ -134,6 +134,8 @@ check-restart: | $(CHECKS_DIR)
 # line that names the miss, not from a crash.
 include tests/cases/checks/wrong_limits.mk
 
+comma := ,
+
 # $(call expect_failure,NAME,COMMAND,LINE): runs COMMAND, which must fail and print LINE
 define expect_failure
 	@mkdir -p $(CHECKS_DIR)/selftest
@@ -178,5 +180,7 @@ own-checks-selftest:
 		--work $(CHECKS_DIR)/selftest/scan,^FAIL  chain 3 )
 	$(call expect_failure,supply_currents,python3 scripts/supply_currents.py tests/cases/checks/supply_sum_mismatch \
 		$(CHECKS_DIR)/selftest/supply_currents.rst,^supply_currents: FAIL  instances sum to)
+	$(call expect_failure,eco_verdict,python3 scripts/eco_verdict.py --strict tests/cases/checks/eco_verdict_setup_miss.json \
+		slack$(comma)electrical,^fail .slack: setup/func/slow_1p08V_125C)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)
