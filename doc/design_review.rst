@@ -326,7 +326,8 @@ Review of the implementation
 
 A review of the placed and clock-tree runs, the flow scripts and the
 constraints gave nine findings (R2-01 to R2-09); the routed layout's sign-off
-run gave three more (R2-10 to R2-12). They are rated as above, with the run or
+run gave three more (R2-10 to R2-12), and the closing pass two (R2-13 and
+R2-14). They are rated as above, with the run or
 check that shows each one's state.
 
 .. list-table::
@@ -465,3 +466,31 @@ check that shows each one's state.
        session.
      - runs/eco.rst; the closing pass meets the clocks check and the own
        clock-tree check (runs/closing_pass.rst)
+   * - R2-13
+     - The ECO's clock session put a 0.54 ns delay cell on the SPI clock
+       mux's test input for port skew in shift. That raised the shift hold
+       need of ``spi_mosi``, whose register takes core_clk through that
+       input in shift, and the shift-hold delay cells then overran MOSI's
+       4.5 ns func budget: func setup -0.658 ns on three paths in the
+       closing pass. The shift sessions never saw the func slack of the
+       pins they delayed.
+     - medium
+     - A budget session writes each endpoint's func setup slack on
+       sign-off's parasitics, and the shift sessions charge each hold cell's
+       delay to it: a delay cell only with 0.1 ns to spare after it, else a
+       buffer, else none. The test leg takes ``sg13g2_buf_2`` steps to
+       1.25 ns from the core registers' mean (two buffers, 0.14 ns).
+     - runs/eco.rst (no hold cell on the MOSI paths; func setup 0.142 ns
+       worst, MOSI 1.692 ns at typical; SPI port skew met)
+   * - R2-14
+     - The ECO mended only drivers over a limit on the extraction of its
+       input; the whole-die reroute that ends each round then took a
+       ``sg13g2_buf_1`` net to 366.5 fF and a register's to 303 fF against
+       300 fF.
+     - low
+     - Drivers above 80% of their capacitance or slew limit (clock nets
+       aside) are mended too, and each round begins with sign-off's
+       parasitics, slack, clocks and electrical checks on its input, so the
+       ECO ends only on a layout that passes them.
+     - runs/eco.rst (0 pins over in both modes at every corner after round
+       1); the own-check self-test of the verdict script

@@ -96,6 +96,72 @@ cells were set; capacitance on 7 pins (a buffer at 351.7 fF, SRAM outputs
 again, at other bits) and one SRAM input slew (0.614 ns against 0.595 ns).
 Step 3 and the SRAM-pin rule of step 2 answer these two.
 
+The func budget and the round loop
+----------------------------------
+
+The closing pass (runs/closing_pass.rst) ended with func setup -0.658 ns on
+three ``spi_mosi`` paths and two capacitance pins. The stage changed in three
+ways (R2-13 and R2-14 of doc/design_review.rst), and ran again from the same
+routed database in ``build/pontedera`` at 8 threads (flow of commit
+``792ea89``):
+
+1. A budget session (``ECO_STEP=budget``) writes every endpoint's func setup
+   slack under 5 ns on sign-off's parasitics. The shift sessions charge each
+   hold cell's delay to its pin's budget (0.66 ns for a
+   ``sg13g2_dlygate4sd3_1``, 0.15 ns for an ``sg13g2_buf_2``, both at the
+   slow corner) and take the delay cell only where the budget keeps 0.1 ns
+   after it, else the buffer, else none (the pin is then reported as left).
+   The session after the repair takes the smaller of what the clock session
+   left and the repaired placement's slack less the repair's setup margin.
+2. The SPI test leg gets ``sg13g2_buf_2`` steps while the earliest SPI
+   register is more than 1.25 ns ahead of the core registers' mean, in place
+   of a 0.54 ns delay cell at 0.9 ns.
+3. The electrical step mends every driver above 80% of its capacitance or
+   slew limit (clock nets aside), not only those over it, since the last
+   reroute of the closing pass took a ``sg13g2_buf_1`` from under its limit
+   to 366.5 fF.
+
+Round 1 on the routed database::
+
+    budget: 3,782 endpoints under 5 ns; request_address[0]/D 0.321 ns
+    core_clk buffers: 26 on early leaves, 1 for registers on inner nets
+    SPI registers (124) in shift: 1.979 to 2.495, core mean 3.368
+      + buffer: 2.023 to 2.540, 1.345 ahead of the mean
+      + buffer: 2.121 to 2.638, 1.247 ahead of the mean
+    reset-leg delay cells: 1, shift hold cells: 63, left: 0
+    func, sign-off RC    slow setup -0.111 (TNS -0.26)
+    electrical: 104 drivers and SRAM pins mended (51 SRAM pins)
+    setup margin 0.500 ns (the cap); after repair (GR) slow setup 0.278
+    shift after repair (placement RC): 36 reset-leg and 24 hold cells, left: 0
+    route 2,517 s; after ECO (nominal RC) slow setup 0.458, hold 0.026;
+    router violations 0; antennas 0 after 2 rounds
+
+No hold cell went on the MOSI paths in either shift session: the two test-leg
+buffers added 0.14 ns to the SPI registers' clock, against 0.54 ns before.
+
+Sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical`` checks on
+round 1's result (``signoff run --only``, ``build/judge1-out``): every item
+passed; the only failures were the two pending rows, which had nothing left
+under them::
+
+    setup/func/slow   0.142 ns  access_address[1] to response_data[21]/D
+    setup/func/typ    1.692 ns  spi_mosi to request_address[0]/D
+    hold/func/fast    0.033 ns  spi_data_1[18] to spi_data_1[19]/SCD
+    hold/shift/fast   0.033 ns  (the same path)
+    removal/func/fast 0.208 ns  spi_cs_n to miso_shift[31]/RESET_B
+    port_skew/shift/slow/core_clk  1.126 ns (at most 1.2), link B's
+                      data_captured[9] at 1.957 ns, mean 3.082
+    capacitance, slew, fanout: 0 pins over in both modes at every corner
+
+A second round had started (6 leaf buffers, 14 hold cells, 20 electrical
+mends, all near-misses rather than misses) and was stopped during its
+reroute. Each round now begins with those four checks on its input, and the
+ECO ends when every item passes (``scripts/eco_verdict.py`` reads their
+report; a pending row with nothing under it does not count as a failure).
+On a clean build the loop runs round 1 and ends at the check of its result;
+here ``eco.odb`` is round 1's database, copied by hand, and the check is
+``build/judge1-out`` (the same command the loop runs).
+
 Fill
 ----
 
