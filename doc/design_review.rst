@@ -382,7 +382,9 @@ check that shows each one's state.
      - runs/tree_repair.rst. On the routed frozen pass the skew was
        0.608 ns (slow); the ECO's clock session (R2-12) buffers early
        leaves, and the closing pass reads 0.469 ns (slow) and 0.198 ns
-       (fast) with 3.390 ns of insertion (runs/closing_pass.rst)
+       (fast) with 3.390 ns of insertion (runs/closing_pass.rst); the
+       sign-off pass, after one ECO round, 0.534 ns (slow) and 0.215 ns
+       (fast) with 3.373 ns (runs/signoff_pass.rst)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -394,7 +396,8 @@ check that shows each one's state.
        corner, one shift check from ``scan_in[3]`` at -0.359 ns
        (runs/frozen_pass.rst); the ECO's shift sessions met it, and the
        closing pass meets hold in both modes at every corner
-       (runs/closing_pass.rst)
+       (runs/closing_pass.rst), as does the sign-off pass, worst 0.033 ns
+       at the fast corner (runs/signoff_pass.rst)
    * - R2-06
      - Shift-mode removal was -0.692 ns (slow) and -0.473 ns (fast) on the
        reset synchronisers and SPI flops, whose reset comes from
@@ -443,7 +446,8 @@ check that shows each one's state.
        estimate reads it.
      - runs/eco.rst; the closing pass: setup -0.658 ns on three
        ``spi_mosi`` paths, where shift-hold cells overrun the func budget
-       (open, runs/closing_pass.rst)
+       (R2-13, runs/closing_pass.rst); the sign-off pass: setup 0.142 ns
+       and SIGNOFF PASS (runs/signoff_pass.rst)
    * - R2-11
      - Density windows of 800 um failed on Metal2 to Metal5 (down to
        14.9%). The windows hold few SRAM cells: the routed logic held only

@@ -71,3 +71,13 @@ The run on commit ``14a130c`` (the closing pass's records) passed in 9 min
 6 s (546 s): bench 18 of 18 items, coverage, mutants, the floorplan check and
 its bad inputs, and the early sign-off's constrained, sdc and exceptions.
 The commit after it changes only this record and the README's CI line.
+
+Clean checkout at ``feec6b1``
+-----------------------------
+
+The run on commit ``feec6b1`` (the ECO's budget session and round loop, the
+verdict script and its bad input, the Liberty views without
+``set_driving_cell``, an empty pending list) passed in 8 min 47 s (527 s),
+while the sign-off pass's finishing stage ran beside it: bench, coverage and
+mutants, the floorplan check and its bad inputs, and the early sign-off on
+the placed database.

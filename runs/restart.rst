@@ -136,3 +136,13 @@ The own restart check inside ``make signoff`` ran on the closing pass's final
 netlist (``build/pontedera/final.v``, flow of commit ``5eb42a2``), again
 without delays: 30 restarts, the worst back in service after 439.1 ns
 (limit 1,000 ns), no tag lost after a release, and the check passed.
+
+Sign-off pass
+-------------
+
+The own restart check inside ``make signoff`` ran on the sign-off pass's final
+netlist (``build/pontedera/final.v``, ECO of commit ``792ea89``, ``make
+signoff`` at commit ``feec6b1``; runs/signoff_pass.rst), again without delays:
+30 restarts, the worst back in service after 439.1 ns (limit 1,000 ns),
+989.3 ns from an idle start, no tag lost after a release, and the check
+passed.

@@ -21,3 +21,5 @@ eco_trial_1,ECO round 1 (frozen layout),-0.173,-0.451,0.069,0,,,sign-off checks 
 eco_trial_2,ECO round 2 (frozen layout),0.081,0.000,-0.068,0,,,sign-off checks; shift hold -0.068 on spi_mosi after the func repair rebuffered it (build/eco5r2)
 closing_eco_1,ECO round 1,-0.941,-2.49,0.079,0,0,,flow's nominal extraction after the reroute; 254 cells repaired
 closing_eco_2,ECO round 2,-0.649,-1.59,0.085,0,0,,flow's nominal extraction; sign-off checks -0.658 on 3 spi_mosi endpoints
+signoff_eco_1,ECO round 1 (budgeted shift-hold cells),0.458,0.000,0.026,0,0,,flow's nominal extraction after the reroute; 256 cells repaired; sign-off checks on the result: setup 0.142 hold 0.033 and no electrical miss
+signoff_pass,sign-off (make signoff),0.142,0.000,0.033,0,0,724731,SIGNOFF PASS with --record; every own check passes; runs/signoff_pass.rst
