@@ -158,9 +158,11 @@ mends, all near-misses rather than misses) and was stopped during its
 reroute. Each round now begins with those four checks on its input, and the
 ECO ends when every item passes (``scripts/eco_verdict.py`` reads their
 report; a pending row with nothing under it does not count as a failure).
-On a clean build the loop runs round 1 and ends at the check of its result;
-here ``eco.odb`` is round 1's database, copied by hand, and the check is
-``build/judge1-out`` (the same command the loop runs).
+Here ``eco.odb`` is round 1's database, copied by hand, and the check is
+``build/judge1-out`` (the same command the loop runs). The committed loop,
+run afterwards from the same routed database in ``build/ecoloop``, ran round
+1, ended at the check of its result and wrote an ``eco.odb`` equal byte for
+byte (runs/signoff_pass.rst).
 
 Fill
 ----

@@ -29,7 +29,13 @@ own checks             about 14    all pass
 A second ECO round had started and was stopped during its reroute once the
 check of round 1 had passed. ``eco.odb`` is round 1's database, copied by
 hand; the committed ``make eco`` now starts every round with that check and
-ends when it passes, so a clean build stops at the same place. From
+ends when it passes. Run at commit ``feec6b1`` in ``build/ecoloop`` from a
+copy of the same routed database and the earlier stages' stamps (so that
+only the ECO ran), it read ``route.odb`` as failing (setup -0.111 ns, shift
+hold -0.359 ns, clock slew, shift port skew 1.225 ns, 16 capacitance and 10
+slew pins), ran round 1 in 48 minutes, read its result as passing (83
+items) and stopped. Its ``eco.odb`` and ``eco_1_clock.odb`` are equal byte for
+byte to this pass's, and the check's figures are the same. From
 ``finish`` on, the run is ``make signoff`` at commit ``feec6b1``, whose flow
 scripts are those of ``792ea89`` for the ECO and add the Liberty views
 without ``set_driving_cell`` (``83a03fc``).
