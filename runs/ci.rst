@@ -81,3 +81,12 @@ verdict script and its bad input, the Liberty views without
 while the sign-off pass's finishing stage ran beside it: bench, coverage and
 mutants, the floorplan check and its bad inputs, and the early sign-off on
 the placed database.
+
+Clean checkout at ``4fdffb0``
+-----------------------------
+
+The run on commit ``4fdffb0`` (release 1.0's note and the README that names
+it) passed in 7 min 38 s (458 s). ``make own-checks-selftest`` on the release
+layout, run beside it, showed every own check failing on its bad input, the
+ECO verdict script's included. The commit after it changes only this record
+and the README's CI line.
