@@ -54,7 +54,8 @@ ci-flow:
 # Whole sign-off: every stage from the RTL to the GDS and the hand-off views,
 # then the sign-off command and the project's own checks. It takes hours.
 # The own checks then run on the routed layout, with the parasitics that the
-# sign-off run extracted at each corner.
+# sign-off run extracted at each corner, and the supply currents follow:
+# averages from the sign-off power run, and cycle by cycle from the netlist.
 SIGNOFF_OUT := build/signoff/pontedera
 ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY_DB=$(BUILD)/final.odb \
 	PIN_ORDER_DB=$(BUILD)/final.odb XPROP_NETLIST=$(BUILD)/final.v RESTART_NETLIST=$(BUILD)/final.v \
@@ -68,7 +69,8 @@ signoff:
 	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) -k own-checks $(ROUTED_CHECKS) || status=1; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
-		--commit $$(git rev-parse --short HEAD) || status=1; exit $$status
+		--commit $$(git rev-parse --short HEAD) || status=1; \
+	$(MAKE) peak-current PEAK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -129,6 +129,21 @@ check-restart: | $(CHECKS_DIR)
 		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --limit-ns $(RESTART_LIMIT_NS) \
 		--threads $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/restart.log
 
+# Cycle-by-cycle supply current of the final netlist under the sustained
+# workload, written to runs/peak_current.rst (a figure, not a limit)
+PEAK_NETLIST ?= $(BUILD)/final.v
+PEAK_DB ?= $(BUILD)/final.odb
+PEAK_SPEF ?= build/signoff/pontedera/parasitics/typ_1p20V_25C.spef
+PEAK_CYCLES ?= 100
+.PHONY: peak-current
+peak-current: | $(CHECKS_DIR)
+	@set -o pipefail; \
+	python3 scripts/peak_current.py --netlist $(PEAK_NETLIST) \
+		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --db $(PEAK_DB) --spef $(PEAK_SPEF) \
+		--sdc $(FUNC_SDC) --libs "$(TYP_LIBS)" --work $(CHECKS_DIR)/peak --cycles $(PEAK_CYCLES) \
+		--output runs/peak_current.rst --commit $$(git rev-parse --short HEAD) --threads $(CHECK_THREADS) 2>&1 \
+		| tee $(CHECKS_DIR)/peak_current.log
+
 # Self-test
 # Each check must fail on its bad input from tests/cases/checks/, and with the
 # line that names the miss, not from a crash.
@@ -182,5 +197,7 @@ own-checks-selftest:
 		$(CHECKS_DIR)/selftest/supply_currents.rst,^supply_currents: FAIL  instances sum to)
 	$(call expect_failure,eco_verdict,python3 scripts/eco_verdict.py --strict tests/cases/checks/eco_verdict_setup_miss.json \
 		slack$(comma)electrical,^fail .slack: setup/func/slow_1p08V_125C)
+	$(call expect_failure,peak_current,python3 scripts/peak_current.py --vcd tests/cases/checks/peak_no_clock.vcd \
+		--db $(PEAK_DB) --spef $(PEAK_SPEF) --sdc $(FUNC_SDC) --libs x --work $(CHECKS_DIR)/selftest/peak,^FAIL  no core_clk in)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)

@@ -70,3 +70,27 @@ def run(command, log, timeout):
         print(result.stdout[-3000:])
         fail(f"{command[0]} exited with {result.returncode}, see {log}")
     return result.stdout
+
+
+def build_bench(netlist, liberty, work, threads, timeout, program, extra=(), trace=False):
+    """Builds the testbench around a netlist in Verilator, with cell models from Liberty.
+
+    Yosys writes a model for every Liberty cell with a function; the clock gates have
+    none there, so they and the pads come from verilator_cells.v. Returns the binary.
+    """
+    here = os.path.dirname(os.path.abspath(__file__))
+    cells = os.path.join(work, "cells.v")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
+        os.path.join(work, "yosys.log"), 600)
+    # OPT_FAST=-O1 keeps the build to a few minutes. At -Os the bench's own class alone
+    # compiles for over half an hour.
+    bench = ["tb/pontedera_tb.sv"] + list(extra)
+    sources = [netlist, cells, os.path.join(here, "verilator_cells.v"), os.path.join(here, "physical_cells.v")] + \
+        [os.path.join(SRAM_DIR, name) for name in SRAMS]
+    objects = os.path.join(work, "obj")
+    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+         "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
+         "-j", str(threads), "-Mdir", objects, "-o", program,
+         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"] + (["--trace"] if trace else []) + bench + sources,
+        os.path.join(work, "verilator.log"), timeout)
+    return os.path.join(objects, program)

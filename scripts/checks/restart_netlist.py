@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_models import SRAM_DIR, SRAMS, fail, run  # noqa: E402
+from gate_models import SRAM_DIR, SRAMS, build_bench, fail  # noqa: E402
 
 here = os.path.dirname(os.path.abspath(__file__))
 parser = argparse.ArgumentParser()
@@ -28,25 +28,8 @@ for path in [args.netlist, args.liberty] + [os.path.join(SRAM_DIR, name) for nam
 os.makedirs(args.work, exist_ok=True)
 work = os.path.abspath(args.work)
 
-# Cell models
-# Yosys writes a model for every Liberty cell with a function. The clock gates have
-# none there. They and the pads come from verilator_cells.v.
-cells = os.path.join(work, "cells.v")
-run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {args.liberty}; write_verilog -noattr {cells}"],
-    os.path.join(work, "yosys.log"), 600)
-
 # Build
-# OPT_FAST=-O1 keeps the build to a few minutes. At -Os the bench's own class alone
-# compiles for over half an hour.
-bench = ["tb/pontedera_tb.sv"]
-sources = [args.netlist, cells, os.path.join(here, "verilator_cells.v"), os.path.join(here, "physical_cells.v")] + \
-    [os.path.join(SRAM_DIR, name) for name in SRAMS]
-objects = os.path.join(work, "obj")
-run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-     "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
-     "-j", str(args.threads), "-Mdir", objects, "-o", "restart_tb",
-     "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"] + bench + sources,
-    os.path.join(work, "verilator.log"), args.timeout)
+binary = build_bench(args.netlist, args.liberty, work, args.threads, args.timeout, "restart_tb")
 
 # Run
 # Registers start at zero. Random starts are the sign-off gate simulation's part.
@@ -54,7 +37,7 @@ run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style
 # register keeps its random value until its clock runs, and the bench sees it.
 print(f"netlist {args.netlist}")
 print(f"run {args.run}")
-command = [os.path.join(objects, "restart_tb")] + args.run.split() + ["+verilator+rand+reset+0"]
+command = [binary] + args.run.split() + ["+verilator+rand+reset+0"]
 log_path = os.path.join(work, "run.log")
 try:
     result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
