@@ -99,7 +99,10 @@ off (doc/integration.rst, Hand-off views).
 Open items
 ----------
 
-- No peak supply current: the supply table holds averages only.
+- Release 1.0 gives supply current as averages only. After it, on the same
+  layout, runs/peak_current.rst added per-cycle figures (highest VDD cycle
+  79.50 mA at the typical corner, without delays); the current within a
+  cycle and at the other corners is still not given.
 - The restart run on the final netlist has no routed delays annotated.
 - Three mutants of 30 survive and one of 20 in control logic
   (runs/mutants.rst).
