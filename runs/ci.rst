@@ -90,3 +90,11 @@ it) passed in 7 min 38 s (458 s). ``make own-checks-selftest`` on the release
 layout, run beside it, showed every own check failing on its bad input, the
 ECO verdict script's included. The commit after it changes only this record
 and the README's CI line.
+
+Clean checkout at ``17fc84c``
+-----------------------------
+
+The run on commit ``17fc84c`` (the per-cycle supply current script, its bad
+input and record) passed in 8 min 5 s (485 s): bench 18 of 18 items,
+coverage, mutants, the floorplan check and its bad inputs, and the early
+sign-off. The commit after it changes only this record and the README.
