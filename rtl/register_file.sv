@@ -359,18 +359,26 @@ module register_file (
     assign count_delta[9] = {10'd0, decisions_dropped_inc_reg};
 
     // Counters
-    // The counters and the response register change on the same edge as their
-    // inputs, so they use plain enables: a gated clock there races its own data in
-    // zero-delay simulation of the netlist.
     for (genvar index = 0; index < COUNTERS; index++) begin : counter
+        logic        count_enable;
+        logic        count_clk;
         logic [31:0] value;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        assign count_enable = counters_clear_reg || count_delta[index] != '0;
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (count_enable),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk)
+        );
+
+        always_ff @(posedge count_clk or negedge rst_n) begin
             if (!rst_n) begin
                 value <= '0;
             end else if (counters_clear_reg) begin
                 value <= '0;
-            end else if (count_delta[index] != '0) begin
+            end else begin
                 value <= value + {21'd0, count_delta[index]};
             end
         end
@@ -466,10 +474,19 @@ module register_file (
     end
 
     // Response register
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic response_clk;
+
+    clock_gate u_response_gate (
+        .clk         (clk),
+        .enable      (response_load),
+        .test_enable (scan_en),
+        .gated_clk   (response_clk)
+    );
+
+    always_ff @(posedge response_clk or negedge rst_n) begin
         if (!rst_n) begin
             response_data <= '0;
-        end else if (response_load) begin
+        end else begin
             response_data <= response_next;
         end
     end
