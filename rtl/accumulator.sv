@@ -6,6 +6,7 @@
 module accumulator (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic [255:0] thresholds,
     input  logic         hist_clear,
@@ -117,10 +118,20 @@ module accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (close_valid && queue_free) begin
-            decision_bits <= bright;
-        end
+    logic decision_enable;
+    logic decision_clk;
+
+    assign decision_enable = close_valid && queue_free;
+
+    clock_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (decision_enable),
+        .test_enable (scan_en),
+        .gated_clk   (decision_clk)
+    );
+
+    always_ff @(posedge decision_clk) begin
+        decision_bits <= bright;
     end
 
     // Read port arbitration
@@ -263,23 +274,57 @@ module accumulator (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The read stages hold only what the read in flight needs, so each loads in its own stage cycle
+    logic spi_clk_1;
+    logic spi_clk_2;
+    logic answer_enable;
+    logic answer_clk;
+
+    clock_gate u_spi_gate_1 (
+        .clk         (clk),
+        .enable      (grant),
+        .test_enable (scan_en),
+        .gated_clk   (spi_clk_1)
+    );
+
+    clock_gate u_spi_gate_2 (
+        .clk         (clk),
+        .enable      (spi_stage_1),
+        .test_enable (scan_en),
+        .gated_clk   (spi_clk_2)
+    );
+
+    always_ff @(posedge spi_clk_1) begin
         spi_bank_1 <= spi_bank;
         spi_forward_1 <= write_valid && s2_bank == spi_bank && s2_word == hist_addr[9:0];
         spi_data_1 <= sum;
+    end
+
+    always_ff @(posedge spi_clk_2) begin
         spi_bank_2 <= spi_bank_1;
         spi_forward_2 <= spi_forward_1;
         spi_data_2 <= spi_data_1;
+    end
+
+    // Answer register
+    assign answer_enable = zero_answer || spi_stage_2;
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (answer_enable),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
         if (zero_answer) begin
             hist_rdata <= 32'd0;
-        end else if (spi_stage_2) begin
-            if (spi_forward_2) begin
-                hist_rdata <= spi_data_2;
-            end else if (spi_bank_2) begin
-                hist_rdata <= dout_1;
-            end else begin
-                hist_rdata <= dout_0;
-            end
+        end else if (spi_forward_2) begin
+            hist_rdata <= spi_data_2;
+        end else if (spi_bank_2) begin
+            hist_rdata <= dout_1;
+        end else begin
+            hist_rdata <= dout_0;
         end
     end
 

@@ -14,6 +14,7 @@
 module coincidence_sorter (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     input  logic         marker_link,
     input  logic [23:0]  window_length,
@@ -80,28 +81,84 @@ module coincidence_sorter (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (opens) begin
-            shot_start <= issue_time;
-            shot_end <= issue_time + window_length;
-            shot_length <= window_length;
-        end
+    // Shot registers
+    logic shot_clk;
+
+    clock_gate u_shot_gate (
+        .clk         (clk),
+        .enable      (opens),
+        .test_enable (scan_en),
+        .gated_clk   (shot_clk)
+    );
+
+    always_ff @(posedge shot_clk) begin
+        shot_start <= issue_time;
+        shot_end <= issue_time + window_length;
+        shot_length <= window_length;
     end
 
     // Count banks, cleared when a shot opens on them
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 64; s++) begin
-            if (opens && bank) begin
-                counts_0[4*s +: 4] <= 4'd0;
-            end else if (in_window && !bank && issue_site == 6'(s) && counts_0[4*s +: 4] != 4'hf) begin
-                counts_0[4*s +: 4] <= counts_0[4*s +: 4] + 4'd1;
-            end
-            if (opens && !bank) begin
-                counts_1[4*s +: 4] <= 4'd0;
-            end else if (in_window && bank && issue_site == 6'(s) && counts_1[4*s +: 4] != 4'hf) begin
-                counts_1[4*s +: 4] <= counts_1[4*s +: 4] + 4'd1;
+    // One gate covers eight sites of one bank and opens for that bank's clear or for an in-window photon on one
+    // of its sites, so a shot clocks only the groups that its photons reach.
+    logic clear_0;
+    logic clear_1;
+    logic count_0;
+    logic count_1;
+
+    assign clear_0 = opens && bank;
+    assign clear_1 = opens && !bank;
+    assign count_0 = in_window && !bank;
+    assign count_1 = in_window && bank;
+
+    for (genvar group = 0; group < 8; group++) begin : count_group
+        logic        hit;
+        logic        enable_0;
+        logic        enable_1;
+        logic        count_clk_0;
+        logic        count_clk_1;
+        logic [31:0] group_counts_0;
+        logic [31:0] group_counts_1;
+
+        assign hit = issue_site[5:3] == 3'(group);
+        assign enable_0 = clear_0 || (count_0 && hit);
+        assign enable_1 = clear_1 || (count_1 && hit);
+
+        clock_gate u_gate_0 (
+            .clk         (clk),
+            .enable      (enable_0),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk_0)
+        );
+
+        clock_gate u_gate_1 (
+            .clk         (clk),
+            .enable      (enable_1),
+            .test_enable (scan_en),
+            .gated_clk   (count_clk_1)
+        );
+
+        always_ff @(posedge count_clk_0) begin
+            for (int s = 0; s < 8; s++) begin
+                if (clear_0) begin
+                    group_counts_0[4*s +: 4] <= 4'd0;
+                end else if (issue_site[2:0] == 3'(s) && group_counts_0[4*s +: 4] != 4'hf) begin
+                    group_counts_0[4*s +: 4] <= group_counts_0[4*s +: 4] + 4'd1;
+                end
             end
         end
+
+        always_ff @(posedge count_clk_1) begin
+            for (int s = 0; s < 8; s++) begin
+                if (clear_1) begin
+                    group_counts_1[4*s +: 4] <= 4'd0;
+                end else if (issue_site[2:0] == 3'(s) && group_counts_1[4*s +: 4] != 4'hf) begin
+                    group_counts_1[4*s +: 4] <= group_counts_1[4*s +: 4] + 4'd1;
+                end
+            end
+        end
+
+        assign counts_0[32*group +: 32] = group_counts_0;
+        assign counts_1[32*group +: 32] = group_counts_1;
     end
 
     // Close hand-over. The accumulator takes the counts in the close_valid cycle. A closed bank is only cleared

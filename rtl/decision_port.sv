@@ -2,6 +2,7 @@
 module decision_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     input  logic        decision_valid,
     input  logic [63:0] decision_bits,
@@ -37,10 +38,23 @@ module decision_port (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Pending words
+    logic pending_enable;
+    logic pending_clk;
+
+    assign pending_enable = (decision_valid && decision_ready) || dec_valid;
+
+    clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (pending_enable),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
         if (decision_valid && decision_ready) begin
             pending <= decision_bits[63:8];
-        end else if (dec_valid) begin
+        end else begin
             pending <= {8'd0, pending[55:8]};
         end
     end

@@ -209,6 +209,7 @@ module pontedera_core #(
     ) u_link_a_reorder (
         .clk                 (core_clk),
         .rst_n               (core_rst_n_sync),
+        .scan_en             (scan_en),
         .link_hold_core      (link_a_hold_core),
         .latency_bound       (latency_bound),
         .min_offset          (min_offset_a),
@@ -399,6 +400,7 @@ module pontedera_core #(
     ) u_link_b_reorder (
         .clk                 (core_clk),
         .rst_n               (core_rst_n_sync),
+        .scan_en             (scan_en),
         .link_hold_core      (link_b_hold_core),
         .latency_bound       (latency_bound),
         .min_offset          (min_offset_b),
@@ -512,6 +514,7 @@ module pontedera_core #(
     coincidence_sorter u_sorter (
         .clk            (core_clk),
         .rst_n          (core_rst_n_sync),
+        .scan_en        (scan_en),
         .marker_link    (marker_link),
         .window_length  (window_length),
         .bin_shift      (bin_shift),
@@ -549,6 +552,7 @@ module pontedera_core #(
     accumulator u_accumulator (
         .clk                   (core_clk),
         .rst_n                 (core_rst_n_sync),
+        .scan_en               (scan_en),
         .thresholds            (thresholds),
         .hist_clear            (hist_clear),
         .close_valid           (close_valid),
@@ -573,6 +577,7 @@ module pontedera_core #(
     decision_port u_decision_port (
         .clk            (core_clk),
         .rst_n          (core_rst_n_sync),
+        .scan_en        (scan_en),
         .decision_valid (decision_valid),
         .decision_bits  (decision_bits),
         .decision_ready (decision_ready),

@@ -10,6 +10,7 @@ module reorder_buffer #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        link_hold_core,
 
     input  logic [15:0] latency_bound,
@@ -224,9 +225,27 @@ module reorder_buffer #(
             end
         end
 
-        always_ff @(posedge clk) begin
-            entry[i] <= next_entry;
+        // Entry gate
+        // The gate opens exactly in the cycles in which next_entry differs from the entry, which is every
+        // release and, on an insert, the entries at and above the insertion point.
+        logic entry_enable;
+        logic entry_clk;
+        tag_t stored;
+
+        assign entry_enable = release_head ? (!insert || upper_not_after || own_not_after) : (insert && !not_after[i]);
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_enable),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored <= next_entry;
         end
+
+        assign entry[i] = stored;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -281,11 +300,28 @@ module reorder_buffer #(
     end
 
     // The write slot is loaded whether or not a tag is pushed, because it is free until the push counts it
-    always_ff @(posedge clk) begin
-        if (queue_room) begin
-            queue_entry[write_slot] <= entry[0];
-            queue_forced[write_slot] <= forced;
+    for (genvar slot = 0; slot < 2; slot++) begin : queue_slot
+        logic slot_enable;
+        logic slot_clk;
+        tag_t slot_entry;
+        logic slot_forced;
+
+        assign slot_enable = queue_room && write_slot == 1'(slot);
+
+        clock_gate u_slot_gate (
+            .clk         (clk),
+            .enable      (slot_enable),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+            slot_entry <= entry[0];
+            slot_forced <= forced;
         end
+
+        assign queue_entry[slot] = slot_entry;
+        assign queue_forced[slot] = slot_forced;
     end
 
     assign head_time = queue_entry[read_slot].stamp;
@@ -316,10 +352,20 @@ module reorder_buffer #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (release_head && entry[0].marker) begin
-            marker_time <= entry[0].stamp;
-        end
+    logic marker_enable;
+    logic marker_clk;
+
+    assign marker_enable = release_head && entry[0].marker;
+
+    clock_gate u_marker_gate (
+        .clk         (clk),
+        .enable      (marker_enable),
+        .test_enable (scan_en),
+        .gated_clk   (marker_clk)
+    );
+
+    always_ff @(posedge marker_clk) begin
+        marker_time <= entry[0].stamp;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
