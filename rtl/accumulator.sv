@@ -274,33 +274,12 @@ module accumulator (
         end
     end
 
-    // The read stages hold only what the read in flight needs, so each loads in its own stage cycle
-    logic spi_clk_1;
-    logic spi_clk_2;
-    logic answer_enable;
-    logic answer_clk;
-
-    clock_gate u_spi_gate_1 (
-        .clk         (clk),
-        .enable      (grant),
-        .test_enable (scan_en),
-        .gated_clk   (spi_clk_1)
-    );
-
-    clock_gate u_spi_gate_2 (
-        .clk         (clk),
-        .enable      (spi_stage_1),
-        .test_enable (scan_en),
-        .gated_clk   (spi_clk_2)
-    );
-
-    always_ff @(posedge spi_clk_1) begin
+    // spi_data_1 and spi_data_2 load every cycle, as prev_data and older_data do, so synthesis keeps one pair of
+    // registers for both. A gate on the read stages would split them and add 64 flops.
+    always_ff @(posedge clk) begin
         spi_bank_1 <= spi_bank;
         spi_forward_1 <= write_valid && s2_bank == spi_bank && s2_word == hist_addr[9:0];
         spi_data_1 <= sum;
-    end
-
-    always_ff @(posedge spi_clk_2) begin
         spi_bank_2 <= spi_bank_1;
         spi_forward_2 <= spi_forward_1;
         spi_data_2 <= spi_data_1;
