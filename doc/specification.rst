@@ -914,8 +914,93 @@ Clock gates
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper,
 with the test enable on ``scan_en`` so that every gate is open during shift.
-They gate register banks that share an enable: the configuration registers,
-the thresholds, the two count banks and the counters.
+They gate register banks that share an enable, and each bank loads on every
+edge of its gated clock. The 62 gates clock 2,357 of the core's flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 8 28
+
+   * - Gate
+     - Bank
+     - Flops
+     - Enable
+   * - ``u_registers.u_access_gate``
+     - held SPI request (address, data, write)
+     - 49
+     - ``request_start``
+   * - ``u_registers.u_config_gate``
+     - configuration registers
+     - 106
+     - ``config_write``
+   * - ``u_registers.u_threshold_gate``
+     - thresholds
+     - 256
+     - ``threshold_write``
+   * - ``u_registers.counter[0..9].u_gate``
+     - one event counter each
+     - 32 each
+     - ``counters_clear_reg`` or a nonzero increment
+   * - ``u_registers.u_response_gate``
+     - response register
+     - 32
+     - ``response_load``
+   * - ``u_sorter.u_shot_gate``
+     - shot start, end and length
+     - 72
+     - ``opens``
+   * - ``u_sorter.count_group[0..7].u_gate_0``
+     - ``counts_0``, eight sites each
+     - 32 each
+     - clear of bank 0, or an in-window photon on bank 0 with ``issue_site[5:3]``
+       equal to the group
+   * - ``u_sorter.count_group[0..7].u_gate_1``
+     - ``counts_1``, eight sites each
+     - 32 each
+     - the same for bank 1
+   * - ``u_link_*_reorder.g_entry[0..10].u_entry_gate``
+     - one buffer entry each
+     - 31 each
+     - a release, or an insert at or below the entry (exactly the cycles in
+       which the entry changes)
+   * - ``u_link_*_reorder.queue_slot[0..1].u_slot_gate``
+     - one output queue slot each
+     - 32 each
+     - ``queue_room`` with ``write_slot`` on that slot
+   * - ``u_link_*_reorder.u_marker_gate``
+     - last released marker time
+     - 24
+     - a released marker
+   * - ``u_accumulator.u_decision_gate``
+     - decision bits
+     - 64
+     - ``close_valid`` with the queue free
+   * - ``u_accumulator.u_answer_gate``
+     - histogram answer (``hist_rdata``)
+     - 32
+     - ``zero_answer`` or ``spi_stage_2``
+   * - ``u_decision_port.u_pending_gate``
+     - pending decision words
+     - 56
+     - a new set taken, or ``dec_valid``
+
+A gate costs about as much area and clock power as one flop, so a bank is
+gated where its enable is low in most cycles. The count banks are split into
+groups of eight sites because a photon reaches only one group, while a gate
+per site would cost more than the flops that it idles. The accumulator's SPI
+read stages stay on the free clock, because they load the same values every
+cycle as ``prev_data`` and ``older_data`` and synthesis keeps one set of
+registers for both. The corrector's output queue also stays ungated, since
+its entries move on every push and pop. Enable activity on the workload is
+recorded in the clock gate run record.
+
+A gated bank may capture data from registers on the free ``core_clk``, as the
+counters take their registered increments. This is safe in the RTL testbench
+and in sign-off's gate-level simulation, where flops load at the nonblocking
+update. The kit's own Verilog cell models update ``Q`` at once, so with zero
+delays a flop behind the gate's latch and AND, or behind any deeper clock
+branch, sees the new ``Q`` of a register clocked a few steps earlier. The
+project's netlist simulations therefore give flop and latch outputs 100 ps.
 
 There is no BIST. The SRAM wrappers tie the BIST inputs low and ``A_DLY`` and
 ``B_DLY`` high.
