@@ -76,13 +76,313 @@ if {$step eq "tree"} {
         }
     }
 
-    # Clock trees
+    # Sink groups
+    # Each unit below seeds a group at the centre of its named sinks. Every sink
+    # then joins the nearest centre and the centres are taken again, three
+    # times, so a group holds the sinks that sit together whatever their unit.
+    # Cells that synthesis left without a unit name are placed this way too.
+    set core_root [pad_core_net [$block findBTerm core_clk]]
+    set group_patterns {
+        link_a_read    {u_core.u_link_a_fifo.* u_core.u_link_a_corrector.* u_core.u_link_a_monitor.* u_core.u_link_a_clock_mux.*}
+        link_a_reorder {u_core.u_link_a_reorder.*}
+        link_b_read    {u_core.u_link_b_fifo.* u_core.u_link_b_corrector.* u_core.u_link_b_monitor.* u_core.u_link_b_clock_mux.*}
+        link_b_reorder {u_core.u_link_b_reorder.*}
+        sorter         {u_core.u_merge.* u_core.u_sorter.*}
+        accumulator    {u_core.u_accumulator.*}
+        registers      {u_core.u_registers.* u_core.u_core_reset_sync.*}
+        east           {u_core.u_spi_* u_core.u_decision_port.*}
+    }
+    set core_sinks {}
+    set seeds {}
+    foreach iterm [$core_root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_inv_* $master] || [string match sg13g2_IOPad* $master]} {
+            continue
+        }
+        lappend core_sinks $iterm
+        dict for {group patterns} $group_patterns {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    dict lappend seeds $group $iterm
+                    break
+                }
+            }
+        }
+    }
+
+    proc iterm_centre {iterms} {
+        set x 0.0
+        set y 0.0
+        foreach iterm $iterms {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+    }
+
+    set centres {}
+    dict for {group patterns} $group_patterns {
+        if {![dict exists $seeds $group]} {
+            error "sink groups: no core_clk sink matches $patterns"
+        }
+        dict set centres $group [iterm_centre [dict get $seeds $group]]
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set group_sinks {}
+        foreach iterm $core_sinks {
+            lassign [iterm_centre [list $iterm]] x y
+            set best ""
+            dict for {group centre} $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $group
+                    set best_distance $distance
+                }
+            }
+            dict lappend group_sinks $best $iterm
+        }
+        set centres {}
+        dict for {group iterms} $group_sinks {
+            dict set centres $group [iterm_centre $iterms]
+        }
+    }
+
+    # A centre that falls on an SRAM moves to the nearest point 10 um clear of it
+    set halo [expr {10 * [$block getDbUnitsPerMicron]}]
+    dict for {group centre} $centres {
+        lassign $centre x y
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK"} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x0 [expr {[$box xMin] - $halo}]
+            set x1 [expr {[$box xMax] + $halo}]
+            set y0 [expr {[$box yMin] - $halo}]
+            set y1 [expr {[$box yMax] + $halo}]
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                    [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+                lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+            }
+        }
+        dict set centres $group [list $x $y]
+    }
+
+    # Trunk
+    # The trunk runs from the core_clk pad down to a hub, then out to one tap per
+    # group. The hub is the point inside the core, outside the keep-out, that
+    # gives the shortest run from the pad to the farthest tap, so the taps need
+    # the least padding to match.
+    # Every segment is a buf_16 driving at most 300 um of wide wire on Metal4
+    # and Metal5.
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    set core [$block getCoreArea]
+    set keepout ""
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set keepout [$blockage getBBox]
+        }
+    }
+    if {$keepout eq ""} {
+        error "trunk: no keep-out blockage in the floorplan"
+    }
+    proc in_keepout {x y} {
+        upvar keepout keepout
+        return [expr {$x >= [$keepout xMin] && $x <= [$keepout xMax] && $y >= [$keepout yMin] && $y <= [$keepout yMax]}]
+    }
+
+    set pad_pin ""
+    foreach iterm [$core_root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pad_pin $iterm
+        }
+    }
+    lassign [$pad_pin getAvgXY] found pad_x pad_y
+    set pad_y [expr {min($pad_y, [$core yMax] - 10 * $dbu)}]
+
+    set step [expr {20 * $dbu}]
+    set hub ""
+    for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+        for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+            if {[in_keepout $x $y]} {
+                continue
+            }
+            set longest 0
+            dict for {group centre} $centres {
+                lassign $centre cx cy
+                set longest [expr {max($longest, abs($x - $cx) + abs($y - $cy))}]
+            }
+            set longest [expr {$longest + abs($x - $pad_x) + abs($y - $pad_y)}]
+            if {$hub eq "" || $longest < $hub_longest} {
+                set hub [list $x $y]
+                set hub_longest $longest
+            }
+        }
+    }
+
+    # Wide wires for the trunk
+    # The rule doubles width and spacing on Metal4 and Metal5 and keeps the
+    # default on the lower layers, which the pins are reached on. The global
+    # router's parasitics need a rule on every routing layer of such a net.
+    set trunk_rule [odb::dbTechNonDefaultRule_create $block trunk]
+    foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        set layer [$tech findLayer $layer_name]
+        set scale [expr {$layer_name in {Metal4 Metal5} ? 2 : 1}]
+        set rule [odb::dbTechLayerRule_create $trunk_rule $layer]
+        $rule setWidth [expr {$scale * [$layer getWidth]}]
+        $rule setSpacing [expr {$scale * [$layer getSpacing]}]
+    }
+
+    set trunk_cells 0
+    set trunk_nets {}
+    proc trunk_buffer {x y input_net} {
+        upvar block block trunk_cells trunk_cells trunk_nets trunk_nets trunk_rule trunk_rule
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_trunk_$trunk_cells]
+        set net [odb::dbNet_create $block clock_trunk_net_$trunk_cells]
+        $net setSigType CLOCK
+        $net setNonDefaultRule $trunk_rule
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr trunk_cells
+        lappend trunk_nets $net
+        return $net
+    }
+
+    # A run from one point to another, first along y then along x, or the other
+    # way round where the first would cross the keep-out, with a buffer at
+    # least every 300 um. Returns the net at the far end.
+    set segment [expr {300 * $dbu}]
+    proc trunk_run {from to input_net} {
+        upvar block block trunk_cells trunk_cells trunk_nets trunk_nets trunk_rule trunk_rule keepout keepout segment segment
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set corner [list $x0 $y1]
+        if {[in_keepout $x0 $y1]} {
+            set corner [list $x1 $y0]
+        }
+        set points {}
+        foreach {a b} [list $from $corner $corner $to] {
+            lassign $a ax ay
+            lassign $b bx by
+            set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+            set count [expr {int(ceil(double($length) / $segment))}]
+            for {set index 1} {$index <= $count} {incr index} {
+                set fraction [expr {double($index) / $count}]
+                lappend points [list [expr {round($ax + $fraction * ($bx - $ax))}] [expr {round($ay + $fraction * ($by - $ay))}]]
+            }
+        }
+        set net $input_net
+        foreach point [lrange $points 0 end-1] {
+            set net [trunk_buffer {*}$point $net]
+        }
+        return $net
+    }
+
+    set hub_net [trunk_run [list $pad_x $pad_y] $hub [trunk_buffer $pad_x $pad_y $core_root]]
+    set hub_net [trunk_buffer {*}$hub $hub_net]
+
+    # Taps
+    # Each group's tap buffer drives its clock gates directly, so that every gate
+    # heads its own subtree, and one more buffer that roots the group's free
+    # tree. A group without gates has its sinks on the tap net itself. The tree
+    # builder then grows a tree under each of these roots.
+    set tree_roots {}
+    set taps {}
+    set gate_count 0
+    dict for {group iterms} $group_sinks {
+        lassign [dict get $centres $group] x y
+        set branch_net [trunk_run $hub [list $x $y] $hub_net]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_tap_$group]
+        set tap_net [odb::dbNet_create $block clock_tap_net_$group]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $branch_net
+        [$tap findITerm X] connect $tap_net
+        $tap setLocation $x $y
+        $tap setPlacementStatus PLACED
+        dict set taps $group $tap
+
+        set gates {}
+        foreach iterm $iterms {
+            if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+                lappend gates $iterm
+            }
+        }
+        if {[llength $gates] == 0} {
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $tap_net
+            }
+            lappend tree_roots [$tap_net getName]
+            continue
+        }
+
+        set free [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_root_$group]
+        set free_net [odb::dbNet_create $block clock_root_net_$group]
+        $free_net setSigType CLOCK
+        [$free findITerm A] connect $tap_net
+        [$free findITerm X] connect $free_net
+        $free setLocation $x $y
+        $free setPlacementStatus PLACED
+        lappend tree_roots [$free_net getName]
+
+        # Gates hang in eights, ordered along x, on driver buffers below the tap,
+        # so that a gated subtree's delay can be matched once for the eight
+        foreach iterm $iterms {
+            $iterm disconnect
+            if {[lsearch -exact $gates $iterm] >= 0} {
+                lappend tree_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+            } else {
+                $iterm connect $free_net
+            }
+        }
+        incr gate_count [llength $gates]
+        set gates [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+        }}} $gates]
+        for {set first 0} {$first < [llength $gates]} {incr first 8} {
+            set share [lrange $gates $first [expr {$first + 7}]]
+            set index [expr {$first / 8}]
+            set driver [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_gates_${group}_$index]
+            set driver_net [odb::dbNet_create $block clock_gates_net_${group}_$index]
+            $driver_net setSigType CLOCK
+            [$driver findITerm A] connect $tap_net
+            [$driver findITerm X] connect $driver_net
+            lassign [iterm_centre $share] gx gy
+            $driver setLocation $gx $gy
+            $driver setPlacementStatus PLACED
+            foreach iterm $share {
+                $iterm connect $driver_net
+            }
+        }
+    }
+
+    # The link and SPI trees start at their clock muxes
+    foreach clock_port {link_a_clk link_b_clk spi_sclk} {
+        foreach iterm [[pad_core_net [$block findBTerm $clock_port]] getITerms] {
+            if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+                lappend tree_roots [[[[$iterm getInst] findITerm X] getNet] getName]
+            }
+        }
+    }
+
+    # Trees under the roots
     # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
-    # at most 8 sinks. The trunk from the north pad down to the root near the
-    # sinks' centre is buffered every 150 um.
+    # at most 8 sinks. Only the listed roots get a tree, so the trunk stays as
+    # built.
     clock_tree_synthesis \
-        -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-        -root_buf sg13g2_buf_16 \
+        -clk_nets [join $tree_roots " "] \
+        -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+        -root_buf sg13g2_buf_8 \
         -sink_clustering_enable \
         -sink_clustering_size 8 \
         -sink_clustering_max_diameter 60 \
@@ -163,20 +463,118 @@ if {$step eq "tree"} {
     read_sdc $func_sdc
     estimate_parasitics -placement
 
-    # Gated branches
-    # The tree builder hangs each clock gate near the root, so its registers were
-    # clocked up to 0.6 ns ahead of the free ones. Each gate moves to the tree net
-    # whose arrival puts the mean of its registers on the mean of the free core
-    # registers. Only nets within 800 um of the gate with room under the fanout
-    # limit qualify.
+    # Inner sinks
+    # The tree builder hangs some registers on inner nets beside buffers, a
+    # level or two above the leaves, where they were clocked up to 0.3 ns early.
+    # Those registers get a leaf buffer of their own, so every register sits
+    # one leaf below its root.
+    set inner_leaves 0
+    set pending {}
+    foreach name $tree_roots {
+        lappend pending [$block findNet $name]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set buffers 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[is_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+                incr buffers
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {$buffers > 0 && [llength $sinks] > 0} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $sinks \
+                -buffer_name clkbuf_leaf_inner_$inner_leaves -net_name clock_inner_net_$inner_leaves
+            incr inner_leaves
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Tree cell sizes
+    # The tree builder gives every buffer the largest size in its list. Level by
+    # level from the roots, each of its buffers takes the smallest size whose
+    # loads see at most 0.12 ns of slew at the slow corner, which keeps the
+    # typical corner well inside the 150 ps that sign-off allows at clock pins.
+    # A level is sized as a whole, since a cell swap drops the estimated wires
+    # of its nets until the next estimate.
+    proc load_slew {inst} {
+        set worst 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        return $worst
+    }
+
+    # The link and SPI trees keep the builder's sizes, so that their insertion
+    # stays as short as before.
+    set levels {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match *clk_int* $name]} {
+            continue
+        }
+        if {[string match clkbuf_leaf_* $name] || [string match sram_clock_leaf_* $name]} {
+            dict lappend levels 100 $inst
+        } elseif {[regexp {^clkbuf_([0-9]+)_} $name -> level]} {
+            dict lappend levels $level $inst
+        } elseif {[string match clkbuf_* $name]} {
+            dict lappend levels -1 $inst
+        }
+    }
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    foreach level [lsort -integer [dict keys $levels]] {
+        set pending [dict get $levels $level]
+        foreach inst $pending {
+            replace_cell [$inst getName] [lindex $sizes 0]
+        }
+        for {set index 1} {$index < [llength $sizes] && [llength $pending] > 0} {incr index} {
+            estimate_parasitics -placement
+            set over {}
+            foreach inst $pending {
+                if {[load_slew $inst] > 0.12} {
+                    lappend over $inst
+                }
+            }
+            foreach inst $over {
+                replace_cell [$inst getName] [lindex $sizes $index]
+            }
+            set pending $over
+        }
+    }
+    estimate_parasitics -placement
+    set tree_sizes {}
+    dict for {level insts} $levels {
+        foreach inst $insts {
+            dict incr tree_sizes [[$inst getMaster] getName]
+        }
+    }
+    puts "tree cell sizes: $tree_sizes"
+
+    # Balance
+    # Gates under one driver are brought to the latest of them, then the
+    # subtrees under one tap (free root and gate drivers), then every tap to the
+    # latest tap, each by a chain of buffers at the head of the subtree or ahead
+    # of the tap. A subtree's arrival is the mean over its sinks, so the leaf
+    # spread stays as the tree builder left it.
     proc rise_arrival {iterm} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         return [get_property $pin arrival_max_rise]
     }
 
-    proc mean_register_arrival {net} {
-        set total 0.0
-        set count 0
+    proc sink_arrivals {net} {
+        set arrivals {}
         set pending [list $net]
         while {[llength $pending] > 0} {
             set net [lindex $pending 0]
@@ -188,138 +586,122 @@ if {$step eq "tree"} {
                 }
                 if {[is_buffer $inst]} {
                     lappend pending [[$inst findITerm X] getNet]
-                } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-                    set total [expr {$total + [rise_arrival $iterm]}]
-                    incr count
+                } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+                    lappend pending [[$inst findITerm GCLK] getNet]
+                } elseif {[string match {*CLK} [[$iterm getMTerm] getName]]} {
+                    lappend arrivals [rise_arrival $iterm]
                 }
             }
         }
-        return [list $count [expr {$count ? $total / $count : 0.0}]]
+        return $arrivals
     }
 
-    set core_root [pad_core_net [$block findBTerm core_clk]]
-    set tree_nets {}
-    set gates {}
-    set pending [list $core_root]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend tree_nets $net
-        foreach iterm [$net getITerms] {
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+    }
+
+    set balance_cell sg13g2_buf_1
+    set balance_cells 0
+    proc delay_head {iterm count} {
+        upvar balance_cell balance_cell balance_cells balance_cells
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $balance_cell -net [get_nets [[$iterm getNet] getName]] \
+                -load_pins [get_pins $pin_name] \
+                -buffer_name clock_delay_$balance_cells -net_name clock_delay_net_$balance_cells
+            incr balance_cells
+        }
+    }
+
+    # Heads: within each group the free root and the gate drivers, and below
+    # each gate driver its gates
+    set heads {}
+    set gate_heads {}
+    dict for {group tap} $taps {
+        foreach iterm [[[$tap findITerm X] getNet] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
                 continue
             }
-            if {[is_buffer $inst]} {
-                lappend pending [[$inst findITerm X] getNet]
-            } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
-                lappend gates $inst
+            set net [[$inst findITerm X] getNet]
+            dict lappend heads $group [list $iterm $net]
+            if {[string match clock_gates_* [$inst getName]]} {
+                foreach gate_pin [$net getITerms] {
+                    if {![$gate_pin isOutputSignal]} {
+                        dict lappend gate_heads [$inst getName] [list $gate_pin [[[$gate_pin getInst] findITerm GCLK] getNet]]
+                    }
+                }
             }
         }
     }
-    lassign [mean_register_arrival $core_root] free_count free_mean
 
-    # The wire to a moved gate adds delay that the driver's arrival does not
-    # show. It is estimated at 0.2 ns/mm, and the moves are made again on fresh
-    # timing until they settle.
-    set wire_delay 0.0002
-    set gate_moves 0
-    for {set pass 0} {$pass < 3} {incr pass} {
-        set moved 0
-        foreach gate $gates {
-            set clock_pin [$gate findITerm CLK]
-            lassign [mean_register_arrival [[$gate findITerm GCLK] getNet]] count gated_mean
-            set shift [expr {$free_mean - $gated_mean}]
-            if {$count == 0 || abs($shift) < 0.08} {
-                continue
-            }
-            set wanted [expr {[rise_arrival $clock_pin] + $shift}]
-            lassign [$gate getLocation] gate_x gate_y
-            set best ""
-            set best_error 0
-            foreach net $tree_nets {
-                set driver [net_driver $net]
-                if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || [llength [$net getITerms]] - 1 >= 8} {
-                    continue
+    # Each round adds whole buffers below what is missing, so that a head is
+    # never delayed past its target, and the next round adds the rest. A
+    # buffer's delay is taken from what the last round's buffers gave.
+    set cell_delay 0.12
+    set tolerance 0.04
+    foreach level {gates subtrees taps} {
+        set added_before {}
+        for {set round 0} {$round < 6} {incr round} {
+            estimate_parasitics -placement
+            set means {}
+            if {$level ne "taps"} {
+                set level_heads $heads
+                if {$level eq "gates"} {
+                    set level_heads $gate_heads
                 }
-                lassign [[$driver getInst] getLocation] x y
-                set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-                if {$distance > 800.0} {
-                    continue
+                dict for {group entries} $level_heads {
+                    set group_means {}
+                    foreach entry $entries {
+                        lassign $entry head net
+                        set arrivals [sink_arrivals $net]
+                        if {[llength $arrivals] > 0} {
+                            lappend group_means [list $head [mean $arrivals]]
+                        }
+                    }
+                    set latest [lindex [lsort -real -index 1 $group_means] end 1]
+                    foreach entry $group_means {
+                        lappend means [list {*}$entry $latest]
+                    }
                 }
-                set error [expr {abs([rise_arrival $driver] + $wire_delay * $distance - $wanted)}]
-                if {$best eq "" || $error < $best_error} {
-                    set best $net
-                    set best_error $error
+            } else {
+                set group_means {}
+                dict for {group tap} $taps {
+                    lappend group_means [list [$tap findITerm A] [mean [sink_arrivals [[$tap findITerm X] getNet]]]]
+                }
+                set latest [lindex [lsort -real -index 1 $group_means] end 1]
+                foreach entry $group_means {
+                    lappend means [list {*}$entry $latest]
                 }
             }
-            if {$best eq "" || $best eq [$clock_pin getNet]} {
-                continue
-            }
-            $clock_pin disconnect
-            $clock_pin connect $best
-            incr moved
-        }
-        estimate_parasitics -placement
-        puts "gated branches: pass $pass moved $moved gates"
-        incr gate_moves $moved
-        if {$moved == 0} {
-            break
-        }
-    }
 
-    # Sink balancing
-    # The tree builder leaves some registers on its inner buffers and hangs some
-    # leaves far from their parents, which spread core_clk over 0.7 ns at the
-    # slow corner. Each clock net whose sinks all arrive more than 0.3 ns before
-    # the late end of the tree (its 99th percentile) gets a buffer in front of
-    # its sinks, and the rounds repeat on fresh timing. Only core_clk is
-    # balanced; the link trees are small and met their limit.
-    set balance_buffers 0
-    for {set round 0} {$round < 6} {incr round} {
-        set groups {}
-        set arrivals {}
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {![string match sg13g2_sdf* [$master getName]] && [$master getType] ne "BLOCK"} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                if {![string match {CLK} [[$iterm getMTerm] getName]] && ![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} {
-                    continue
+            set observed {}
+            foreach entry $means {
+                lassign $entry head arrival latest
+                if {[dict exists $added_before $head]} {
+                    lassign [dict get $added_before $head] count before
+                    lappend observed [expr {($arrival - $before) / $count}]
                 }
-                set net [$iterm getNet]
-                if {$net eq "NULL"} {
-                    continue
-                }
-                set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                set clocks [get_property $pin clocks]
-                if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} {
-                    continue
-                }
-                set arrival [get_property $pin arrival_max_rise]
-                lappend arrivals $arrival
-                dict lappend groups [$net getName] [list $arrival [get_full_name $pin]]
             }
-        }
-        set arrivals [lsort -real $arrivals]
-        set late_end [lindex $arrivals [expr {int(0.99 * ([llength $arrivals] - 1))}]]
-        set moved 0
-        dict for {net_name sinks} $groups {
-            set latest [lindex [lsort -real -index 0 $sinks] end 0]
-            if {$latest >= $late_end - 0.3} {
-                continue
+            if {[llength $observed] > 0} {
+                set cell_delay [expr {max(0.03, [mean $observed])}]
             }
-            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $net_name] \
-                -load_pins [get_pins [lmap sink $sinks {lindex $sink 1}]] \
-                -buffer_name clock_balance_$balance_buffers -net_name clock_balance_net_$balance_buffers
-            incr balance_buffers
-            incr moved
-        }
-        estimate_parasitics -placement
-        puts [format "sink balancing: round %d, late end %.3f ns, %d nets delayed" $round $late_end $moved]
-        if {$moved == 0} {
-            break
+
+            set added 0
+            set added_before {}
+            foreach entry $means {
+                lassign $entry head arrival latest
+                set count [expr {int(($latest - $arrival) / $cell_delay)}]
+                if {$latest - $arrival > $tolerance && $count > 0} {
+                    delay_head $head $count
+                    dict set added_before $head [list $count $arrival]
+                    incr added $count
+                }
+            }
+            puts [format "balance %s: round %d, %d buffers of %.3f ns" $level $round $added $cell_delay]
+            if {$added == 0} {
+                break
+            }
         }
     }
     detailed_placement
@@ -415,8 +797,18 @@ if {$step eq "tree"} {
 
     set report [open $stage_dir/reports/cts_tree.rpt w]
     puts $report "SRAM clock pins          [llength $macro_clocks], [expr {[llength $macro_clocks] - $sram_leaves}] on register leaves, $sram_leaves on leaf buffers of their own"
-    puts $report "clock gate moves         $gate_moves, [llength $gates] gates"
-    puts $report "balancing buffers        $balance_buffers"
+    puts $report [format "trunk hub                %.1f %.1f um, longest run %.0f um" \
+        [expr {[lindex $hub 0] / double($dbu)}] [expr {[lindex $hub 1] / double($dbu)}] [expr {$hub_longest / double($dbu)}]]
+    puts $report "trunk buffers            $trunk_cells"
+    dict for {group iterms} $group_sinks {
+        lassign [dict get $centres $group] x y
+        puts $report [format "tap %-12s         %5d sinks at %7.1f %7.1f um, %d subtrees" $group [llength $iterms] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [dict get $heads $group]]]
+    }
+    puts $report "inner leaf buffers       $inner_leaves"
+    puts $report "tree cell sizes          $tree_sizes"
+    puts $report "clock gates              $gate_count"
+    puts $report "balancing buffers        $balance_cells"
     puts $report "dec_clk tap net          [$tap_net getName] ($tap_loads of 9 decision registers below it)"
     puts $report "dec_clk delay cells      $delay_cells"
     puts $report [format "dec_* slack at slow      setup %.3f  hold %.3f" $setup_slack $hold_slack]
@@ -466,11 +858,67 @@ if {$step eq "repair"} {
 
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 
-    # Hold
-    # The SRAM inputs need about 1 ns of hold at the slow corner, so hold repair
-    # places a delay cell on most of them. The margin keeps 0.1 ns for routing.
+    # Hold at the capture pins
+    # Each endpoint short of 0.1 ns at either corner gets a cell right in front
+    # of its own pin, round by round, so that no other load of the driver is
+    # delayed. The cell is the largest whose delay (slow corner, light load)
+    # the pin's setup slack can spare with 0.2 ns left. The SRAM inputs need
+    # about 1 ns at the slow corner, so most of them take two. What no cell can
+    # mend at its pin is left to the resizer's hold repair, which may use the
+    # drivers, and the report counts both.
+    set hold_choices {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15}
+    set pin_cells 0
+    set short {}
+    for {set round 0} {$round < 5} {incr round} {
+        # Paths go stale with the first edit, so the pins are read out first
+        set pins {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.1] {
+            set pin [get_property $path endpoint]
+            if {![get_property -object_type pin $pin is_port]} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+        set inserted 0
+        foreach name $pins {
+            set pin [get_pins $name]
+            set room [get_property $pin slack_max]
+            set chosen ""
+            foreach {cell delay} $hold_choices {
+                if {$room >= $delay + 0.2} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                dict set short $name 1
+                continue
+            }
+            insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $pin] -load_pins $pin \
+                -buffer_name hold_pin_$pin_cells -net_name hold_pin_net_$pin_cells
+            incr pin_cells
+            incr inserted
+        }
+        estimate_parasitics -placement
+        puts "hold at pins: round $round, $inserted cells"
+        if {$inserted == 0} {
+            break
+        }
+    }
+    puts "hold at pins: $pin_cells cells, [dict size $short] pins without setup room"
     repair_timing -hold -hold_margin 0.1 -verbose
     detailed_placement
+    # Func setup budget
+    # The shift session that follows puts delay cells at capture pins, which
+    # slow the func paths into those pins too. It reads each endpoint's func
+    # setup and recovery slack at the slow corner from here.
+    set budget [open $stage_dir/reports/cts_func_budget.txt w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 5.0] {
+        set pin [get_property $path endpoint]
+        if {![get_property -object_type pin $pin is_port]} {
+            puts $budget [format "%s %.4f" [get_full_name $pin] [get_property $path slack]]
+        }
+    }
+    close $budget
     write_db $stage_dir/cts_repair.odb
     exit
 }
@@ -481,10 +929,41 @@ if {$step eq "shift"} {
 
     # One delay cell in front of each pin, named in order
     set ::delay_cells 0
+    # Each pin's func slack, less what this session has put in front of it
+    set ::func_budget {}
+    foreach line [split [string trim [exec cat $stage_dir/reports/cts_func_budget.txt]] "\n"] {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "cts: unparsed line in cts_func_budget.txt: $line"
+        }
+        dict set ::func_budget {*}$line
+    }
+
+    # One cell in front of each pin: the largest delay cell that the pin's func
+    # budget has room for with 0.1 ns to spare, else a buffer, else none (the
+    # pin is reported). Delays are the slow corner's at a light load.
+    set ::left_pins {}
     proc delay_pins {pins prefix} {
         foreach pin $pins {
+            set room 1e9
+            if {[dict exists $::func_budget $pin]} {
+                set room [dict get $::func_budget $pin]
+            }
+            set chosen ""
+            foreach {cell delay} {sg13g2_dlygate4sd3_1 0.66 sg13g2_dlygate4sd1_1 0.40 sg13g2_buf_2 0.15} {
+                if {$room >= $delay + 0.1} {
+                    set chosen $cell
+                    break
+                }
+            }
+            if {$chosen eq ""} {
+                dict set ::left_pins $pin $room
+                continue
+            }
+            if {$room < 1e9} {
+                dict set ::func_budget $pin [expr {$room - $delay}]
+            }
             set net [get_nets -of_objects [get_pins $pin]]
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins [get_pins $pin] \
+            insert_buffer -buffer_cell $chosen -net $net -load_pins [get_pins $pin] \
                 -buffer_name ${prefix}_$::delay_cells -net_name ${prefix}_net_$::delay_cells
             incr ::delay_cells
         }
@@ -493,50 +972,37 @@ if {$step eq "shift"} {
 
     # Removal on the chip-reset legs
     # In shift the tester may release core_rst_n right after the clock edge, and
-    # the bypass takes it to the reset pins ahead of the 3 ns clock tree. A delay
-    # cell goes in front of the first gate on the core_rst_n leg of each missing
-    # reset pin, one at a time, until removal has 0.1 ns at both corners.
-    # Recovery has over 20 ns to spare in shift, and in func core_rst_n is
-    # bounded only by its 10 ns maximum delay.
+    # the bypass takes it to the reset pins ahead of the 3 ns clock tree. Each
+    # reset pin with less than 0.1 ns of removal at either corner gets a delay
+    # cell of its own, round by round. Recovery has over 20 ns to spare in
+    # shift, and in func core_rst_n is bounded only by its 10 ns maximum delay.
     for {set round 0} {$round < 8} {incr round} {
-        set entries {}
+        set pins {}
         foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
-            set entry ""
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
-                    continue
-                }
-                set master [get_property [get_cells -of_objects $pin] ref_name]
-                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
-                    continue
-                }
-                set entry [get_full_name $pin]
-                break
+                -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {![dict exists $::left_pins $name]} {
+                lappend pins $name
             }
-            if {$entry eq ""} {
-                error "reset legs: no gate on the path to [get_full_name [get_property $path endpoint]]"
-            }
-            dict set entries $entry 1
         }
-        if {[dict size $entries] == 0} {
+        if {[llength $pins] == 0} {
             break
         }
-        delay_pins [dict keys $entries] reset_delay
-        puts "reset legs: round $round, [dict size $entries] legs delayed"
+        delay_pins $pins reset_delay
+        puts "reset legs: round $round, [llength $pins] reset pins delayed"
     }
     set reset_delays $::delay_cells
 
     # Hold in shift
     # Inputs from the tester and the crossings between the link, SPI and core
     # trees all run on core_clk here, and only here. Their delay cells go at the
-    # capturing pin, so that no path that func times gets slower.
+    # capturing pin, so that no other load of the driver is delayed, and within
+    # the pin's func budget.
     for {set round 0} {$round < 8} {incr round} {
         set endpoints {}
         foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.1] {
             set endpoint [get_full_name [get_property $path endpoint]]
-            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint]} {
+            if {[string match */RESET_B $endpoint] || ![string match */* $endpoint] || [dict exists $::left_pins $endpoint]} {
                 continue
             }
             lappend endpoints $endpoint
@@ -553,6 +1019,10 @@ if {$step eq "shift"} {
     set report [open $stage_dir/reports/cts_shift.rpt w]
     puts $report "reset leg delay cells    $reset_delays"
     puts $report "shift hold delay cells   $shift_delays"
+    puts $report "pins left for want of func budget: [dict size $::left_pins]"
+    dict for {pin room} $::left_pins {
+        puts $report [format "  %-70s func slack %.3f" $pin $room]
+    }
     foreach corner {slow fast} {
         puts $report [format "shift %-5s hold WNS %7.3f" $corner [worst_slack $corner min]]
     }
@@ -581,13 +1051,16 @@ foreach corner {slow fast} {
         [expr {1e9 * [sta::worst_slack_scene $scene min]}] \
         [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
 }
-set hold_cells 0
+set pin_hold_cells 0
+set driver_hold_cells 0
 foreach inst [$block getInsts] {
-    if {[string match hold* [$inst getName]]} {
-        incr hold_cells
+    if {[string match hold_pin_* [$inst getName]]} {
+        incr pin_hold_cells
+    } elseif {[string match hold* [$inst getName]]} {
+        incr driver_hold_cells
     }
 }
-puts $report "hold cells $hold_cells"
+puts $report "func hold cells at capture pins $pin_hold_cells, from the resizer's repair $driver_hold_cells"
 close $report
 report_clock_latency -scenes slow >> $report_file
 report_clock_latency -scenes fast >> $report_file

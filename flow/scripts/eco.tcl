@@ -183,47 +183,32 @@ proc passes_through {path cells} {
 
 # Removal on the chip-reset legs, in shift
 # A later clock at a register makes its removal check tighter. As in the tree
-# stage, a delay cell goes in front of the first gate on the reset leg of each
-# reset pin with less than 0.1 ns, one round at a time. Returns the count.
+# stage, each reset pin with less than the margin gets a delay cell of its own
+# in front, one round at a time, so that no other reset pin is delayed.
+# Returns the count.
 proc fix_reset_legs {report prefix {margin 0.1} {only_through {}}} {
     set cells 0
     for {set round 0} {$round < 4} {incr round} {
         set entries {}
         foreach path [find_timing_paths -path_delay min -to [get_pins -hierarchical */RESET_B] \
-                -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+                -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin] {
             if {![passes_through $path $only_through]} {
                 continue
             }
-            set entry ""
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[get_property -object_type pin $pin is_port] || [get_property -object_type pin $pin direction] ne "input"} {
-                    continue
-                }
-                set master [get_property [get_cells -of_objects $pin] ref_name]
-                if {[string match sg13g2_IOPad* $master] || [string match sg13g2_buf_* $master]} {
-                    continue
-                }
-                set entry $pin
-                break
-            }
-            if {$entry eq ""} {
-                error "eco: no gate on the reset path to [get_full_name [get_property $path endpoint]]"
-            }
-            dict set entries [get_full_name $entry] [list [sta::sta_to_db_pin $entry] [get_property $path slack] \
-                [get_full_name [get_property $path endpoint]]]
+            set pin [get_property $path endpoint]
+            dict set entries [get_full_name $pin] [list [sta::sta_to_db_pin $pin] [get_property $path slack]]
         }
         if {[dict size $entries] == 0} {
             break
         }
         dict for {name entry} $entries {
-            lassign $entry iterm slack endpoint
+            lassign $entry iterm slack
             insert_in_front sg13g2_dlygate4sd3_1 [[$iterm getNet] getName] [list $iterm] ${prefix}_$cells
-            puts $report [format "  round %d: leg %s (worst %s, removal %.3f)" $round $name $endpoint $slack]
+            puts $report [format "  round %d: reset pin %s (removal %.3f)" $round $name $slack]
             incr cells
         }
     }
-    puts $report "reset-leg delay cells: $cells"
+    puts $report "reset-pin delay cells: $cells"
     return $cells
 }
 

@@ -72,17 +72,22 @@ proc tree_of {iterm} {
 }
 
 # Sinks
-# Every edge-triggered register and every SRAM port clock. The BIST clock pins
-# are tied off and carry no clock.
-set sinks [get_pins [all_registers -edge_triggered -clock_pins]]
+# Every edge-triggered register and every SRAM port clock. all_registers already
+# gives the SRAM clock pins, so those are added only where it left one out. The
+# BIST clock pins are tied off and carry no clock.
+set sinks {}
+foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
+    dict set sinks [get_full_name $pin] $pin
+}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
     foreach pin {A_CLK B_CLK} {
         set found [get_pins -quiet [get_full_name $macro]/$pin]
-        if {[llength $found]} {
-            lappend sinks $found
+        if {[llength $found] && ![dict exists $sinks [get_full_name $found]]} {
+            dict set sinks [get_full_name $found] $found
         }
     }
 }
+set sinks [dict values $sinks]
 if {[llength $sinks] == 0} {
     puts "FAIL  no register or SRAM clock pins found"
     exit 1
