@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Baseline tables of a release layout: power by role, clock cells, clock trees, core_clk sinks by unit and delay cells."""
+"""Baseline tables of a release layout: power by role, clock cells, clock trees, core_clk sinks by unit or tap and delay cells."""
 
 import argparse
 import json
@@ -29,19 +29,28 @@ SIGNOFF_GROUPS = [
     ("leakage", "leakage_power_mw"),
 ]
 
-ROLES = [
-    "core_clk tree buffers (clkbuf_*)",
-    "balancing buffers (clock_balance_*)",
-    "other clock-network cells",
-    "clock gates and clock muxes",
-    "registers",
-    "hold and delay cells",
-    "pads",
-    "SRAMs",
-    "rest",
-]
+# Release 1.0 has a tree builder's tree under the core_clk pad. From release
+# 1.1 a trunk runs from the pad to one tap per sink group, and the tree builder
+# grows the subtrees below the taps, so two roles come first.
+ROLES = ["trunk", "taps", "tree", "balancing", "other network", "gates", "registers", "hold", "pads", "SRAMs", "rest"]
+ROLE_LABELS = {
+    "trunk": "core_clk trunk buffers (clock_trunk_*)",
+    "taps": "taps, free roots and gate drivers (clock_tap_*, clock_root_*, clock_gates_*)",
+    "tree": "core_clk tree buffers (clkbuf_*)",
+    "other network": "other clock-network cells",
+    "gates": "clock gates and clock muxes",
+    "registers": "registers",
+    "hold": "hold and delay cells",
+    "pads": "pads",
+    "SRAMs": "SRAMs",
+    "rest": "rest",
+}
+BALANCING_NAMES = {"units": "clock_balance_*", "taps": "clock_delay_*"}
+NETWORK_ROLES = ["trunk", "taps", "tree", "balancing", "other network", "gates"]
+TAP_ROLES = {"trunk", "taps"}
 # The tree of a later release may be built without them.
-OPTIONAL_ROLES = {"balancing buffers (clock_balance_*)", "hold and delay cells"}
+OPTIONAL_ROLES = {"balancing", "hold"}
+NUMBERS = {4: "four", 5: "five", 6: "six"}
 
 UNITS = [
     ("link A read side", lambda name: name.startswith("u_core.u_link_a_") and not name.startswith("u_core.u_link_a_reorder.")),
@@ -56,6 +65,7 @@ UNITS = [
 ]
 
 DELAY_CLASSES = [
+    ("func hold at capture pins", "func"),
     ("func hold", "func"),
     ("shift hold", "shift"),
     ("reset leg", "shift"),
@@ -270,7 +280,7 @@ close $out
 """
 
 
-def run_openroad(build, slow_libs, sdc, spef, work, threads, timeout):
+def run_openroad(database, slow_libs, sdc, spef, work, threads, timeout):
     os.makedirs(work, exist_ok=True)
     script = os.path.join(work, "dump.tcl")
     with open(script, "w") as handle:
@@ -281,11 +291,19 @@ def run_openroad(build, slow_libs, sdc, spef, work, threads, timeout):
     for stale in (dump, path_report):
         if os.path.exists(stale):
             os.remove(stale)
-    environment = dict(os.environ, TMPDIR="/tmp", LOAD_DESIGN=LOAD_DESIGN, CHECK_DB=os.path.join(build, "final.odb"),
+    environment = dict(os.environ, TMPDIR="/tmp", LOAD_DESIGN=LOAD_DESIGN, CHECK_DB=database,
                        CHECK_SDC=sdc, CHECK_LIBS=" ".join(slow_libs), CHECK_MODE="func", CHECK_CORNER="slow",
                        CHECK_SPEF=spef, DUMP_FILE=dump, PATH_REPORT=path_report)
+
+    # Without SPEF the session estimates parasitics with the platform's RC values.
+    if not spef and "PLATFORM_DIR" not in environment:
+        if "FLOW_HOME" not in environment:
+            fail("neither PLATFORM_DIR nor FLOW_HOME is set, so the RC values for estimated parasitics are unknown")
+        environment["PLATFORM_DIR"] = os.path.join(environment["FLOW_HOME"], "platforms", "ihp-sg13g2")
+    if not spef:
+        need_file(os.path.join(environment["PLATFORM_DIR"], "setRC.tcl"))
     command = ["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(threads), script]
-    print(f"release_tables: openroad on {build}/final.odb, log {log}", flush=True)
+    print(f"release_tables: openroad on {database}, log {log}", flush=True)
     try:
         with open(log, "w") as handle:
             status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT,
@@ -491,16 +509,20 @@ def trace_clocks(instances, pins, nets, ports):
 def role_of(name, master, network, tree):
     if name in network:
         if "lgcp" in master or master.startswith("sg13g2_mux2_"):
-            return "clock gates and clock muxes"
-        if name.startswith("clock_balance_"):
-            return "balancing buffers (clock_balance_*)"
+            return "gates"
+        if re.match(r"^clock_(balance|delay)_", name):
+            return "balancing"
+        if tree[name] == "core_clk" and name.startswith("clock_trunk_"):
+            return "trunk"
+        if tree[name] == "core_clk" and re.match(r"^clock_(tap|root|gates)_", name):
+            return "taps"
         if name.startswith("clkbuf_") and tree[name] == "core_clk":
-            return "core_clk tree buffers (clkbuf_*)"
-        return "other clock-network cells"
+            return "tree"
+        return "other network"
     if is_register(master):
         return "registers"
     if master.startswith("sg13g2_dlygate") or re.match(r"^(hold|shift_hold|reset_delay|eco_)", name):
-        return "hold and delay cells"
+        return "hold"
     if is_pad(master):
         return "pads"
     if is_sram(master):
@@ -517,8 +539,16 @@ def clock_cell_row(name, master, tree):
         return "inverters"
     if master.startswith("sg13g2_dlygate"):
         return "delay cells"
-    if name.startswith("clock_balance_"):
+    if re.match(r"^clock_(balance|delay)_", name):
         return "balancing buffers"
+    if name.startswith("clock_trunk_"):
+        return "trunk buffers"
+    if name.startswith("clock_tap_"):
+        return "tap buffers"
+    if name.startswith("clock_root_"):
+        return "free-root buffers"
+    if name.startswith("clock_gates_"):
+        return "gate drivers"
     if name.startswith("sram_clock_leaf_"):
         return "SRAM leaf buffers"
     if re.match(r"^eco_\d+_clock_leaf_", name):
@@ -541,6 +571,8 @@ def classify_delay(name, master, tree, reaches_sram):
         return "reset leg"
     if re.match(r"^(shift_hold_|eco_\d+_(late_)?shift_hold_)", name):
         return "shift hold"
+    if name.startswith("hold_pin_"):
+        return "func hold at capture pins"
     if reaches_sram:
         return "SRAM input hold"
     if name.startswith("hold"):
@@ -592,53 +624,77 @@ def unit_of_sink(inst, pins, inputs, drivers, instances):
 
 
 # One release
-def collect(set_args, slow_libs, sdc, work, threads, timeout, instances_override=None):
+def input_net(pins, inst, master):
+    """The clock input of a clock-network cell: CLK of a gate, the functional input A0 of a mux, else A."""
+    if "lgcp" in master:
+        return pins[(inst, "CLK")][1]
+    if master.startswith("sg13g2_mux2_"):
+        return pins[(inst, "A0")][1]
+    return pins[(inst, "A")][1]
+
+
+def collect(set_args, slow_libs, sdc, work, threads, timeout, instances_override=None, database="final.odb",
+            signed_off=True):
     build, signoff, checks, label = set_args
-    figures = read_figures(signoff)
-    instances_path = instances_override or os.path.join(signoff, "power", "instances.tsv")
-    power = read_instances(instances_path)
+    database_path = os.path.join(build, database)
+    figures = None
+    power = None
+    instances_path = None
     logs = {}
-    for mode in MODES:
-        for corner in CORNERS:
-            logs[(mode, corner)] = read_clock_log(os.path.join(checks, f"clock_tree_{mode}_{corner}.log"), mode, corner)
-    spef = need_file(os.path.join(signoff, "parasitics", "slow_1p08V_125C.spef"))
-    need_file(os.path.join(build, "final.odb"))
+    spef = ""
+    if signed_off:
+        figures = read_figures(signoff)
+        instances_path = instances_override or os.path.join(signoff, "power", "instances.tsv")
+        power = read_instances(instances_path)
+        for mode in MODES:
+            for corner in CORNERS:
+                logs[(mode, corner)] = read_clock_log(os.path.join(checks, f"clock_tree_{mode}_{corner}.log"),
+                                                      mode, corner)
+        spef = need_file(os.path.join(signoff, "parasitics", "slow_1p08V_125C.spef"))
+    need_file(database_path)
     need_file(sdc)
     for lib in slow_libs:
         need_file(lib)
-    dump, path_report, worst_slack = run_openroad(build, slow_libs, sdc, spef, os.path.join(work, label), threads, timeout)
+    dump, path_report, worst_slack = run_openroad(database_path, slow_libs, sdc, spef, os.path.join(work, label),
+                                                  threads, timeout)
     instances, pins, nets, ports, arrivals = read_dump(dump)
-    header, points, path_slack, terms = read_path_report(path_report)
+    path = read_path_report(path_report) if signed_off else None
     network, tree, sinks, data_loads = trace_clocks(instances, pins, nets, ports)
+
+    # A database with taps on core_clk has the trunk and tap tree of release 1.1.
+    taps = sorted(name for name in network if name.startswith("clock_tap_") and tree[name] == "core_clk")
+    style = "taps" if taps else "units"
 
     result = {"label": label, "build": build, "signoff": signoff, "checks": checks, "figures": figures,
               "instances_path": instances_path, "logs": logs, "spef": spef, "worst_slack": worst_slack,
-              "path": (header, points, path_slack, terms), "data_loads": data_loads}
+              "path": path, "data_loads": data_loads, "database": database_path,
+              "signed_off": signed_off, "style": style}
 
     # Power by role
-    missing = [name for name in instances if name not in power]
-    extra = [name for name in power if name not in instances and not power[name][0].startswith("sg13g2_fill")
-             and not power[name][0].startswith("sg13g2_decap")]
-    if missing or extra:
-        fail(f"{instances_path} and {build}/final.odb disagree: {len(missing)} cells of the database missing "
-             f"(such as {missing[:2]}), {len(extra)} unknown (such as {extra[:2]})")
-    roles = {role: [0, 0.0, 0.0, 0.0, 0.0] for role in ROLES}
-    total = [0.0, 0.0, 0.0, 0.0]
-    for name, (master, values) in power.items():
-        role = role_of(name, master, network, tree)
-        roles[role][0] += 1
-        for index in range(4):
-            roles[role][index + 1] += values[index]
-            total[index] += values[index]
-    for role in ROLES:
-        if roles[role][0] == 0 and role not in OPTIONAL_ROLES:
-            fail(f"power: no cells in the role '{role}'")
-    role_sum = sum(roles[role][4] for role in ROLES)
-    if abs(role_sum - total[3]) > 1e-9:
-        fail(f"power: roles sum to {role_sum} W against the instances' {total[3]} W")
-    result["roles"] = roles
-    result["power_total"] = total
-    result["power_count"] = len(power)
+    if signed_off:
+        missing = [name for name in instances if name not in power]
+        extra = [name for name in power if name not in instances and not power[name][0].startswith("sg13g2_fill")
+                 and not power[name][0].startswith("sg13g2_decap")]
+        if missing or extra:
+            fail(f"{instances_path} and {database_path} disagree: {len(missing)} cells of the database missing "
+                 f"(such as {missing[:2]}), {len(extra)} unknown (such as {extra[:2]})")
+        roles = {role: [0, 0.0, 0.0, 0.0, 0.0] for role in ROLES}
+        total = [0.0, 0.0, 0.0, 0.0]
+        for name, (master, values) in power.items():
+            role = role_of(name, master, network, tree)
+            roles[role][0] += 1
+            for index in range(4):
+                roles[role][index + 1] += values[index]
+                total[index] += values[index]
+        for role in ROLES:
+            if roles[role][0] == 0 and role not in OPTIONAL_ROLES and (role not in TAP_ROLES or style == "taps"):
+                fail(f"power: no cells in the role '{ROLE_LABELS.get(role, role)}'")
+        role_sum = sum(roles[role][4] for role in ROLES)
+        if abs(role_sum - total[3]) > 1e-9:
+            fail(f"power: roles sum to {role_sum} W against the instances' {total[3]} W")
+        result["roles"] = roles
+        result["power_total"] = total
+        result["power_count"] = len(power)
 
     # Clock cells
     cells = {}
@@ -662,16 +718,17 @@ def collect(set_args, slow_libs, sdc, work, threads, timeout, instances_override
     foreign = [key for key, clock in traced.items() if timed[key] != clock]
     if foreign:
         fail(f"{len(foreign)} sinks are timed on another clock than their tree, such as {foreign[:2]}")
-    func_slow = logs[("func", "slow")]["trees"]
-    for clock in CLOCK_PORTS:
-        if clock not in func_slow:
-            fail(f"clock_tree_func_slow.log has no {clock} tree")
-        cells[("own check's sink count", clock)] = func_slow[clock]["sinks"]
+    if signed_off:
+        func_slow = logs[("func", "slow")]["trees"]
+        for clock in CLOCK_PORTS:
+            if clock not in func_slow:
+                fail(f"clock_tree_func_slow.log has no {clock} tree")
+            cells[("own check's sink count", clock)] = func_slow[clock]["sinks"]
     result["clock_cells"] = cells
     result["other_buffers"] = other_buffers
 
-    # core_clk sinks by unit
-    groups = {unit: [] for unit, _ in UNITS}
+    # core_clk sinks by unit, or by the tap they hang from
+    groups = {unit: [] for unit, _ in UNITS} if style == "units" else {tap: [] for tap in taps}
     rules = {}
     others = set()
     inputs = {}
@@ -684,12 +741,39 @@ def collect(set_args, slow_libs, sdc, work, threads, timeout, instances_override
     unclocked = [entry[0] for entry in arrivals if entry[1] == "-"]
     if unclocked:
         fail(f"{len(unclocked)} sinks without a clock, such as {unclocked[:2]}")
+    tap_memo = {}
+
+    def tap_of_net(net):
+        walked = []
+        tap = None
+        while net not in tap_memo:
+            walked.append(net)
+            inst = drivers.get(net)
+            if inst is None or inst not in network:
+                break
+            if inst.startswith("clock_tap_"):
+                tap = inst
+                break
+            net = input_net(pins, inst, instances[inst][0])
+        else:
+            tap = tap_memo[net]
+        for name in walked:
+            tap_memo[name] = tap
+        return tap
+
     for name, clock, rise, fall, period, x, y in arrivals:
         inst, pin = name.rsplit("/", 1)
         if sinks.get((inst, pin)) != "core_clk":
             continue
         insertion = rise if rise <= fall else rise - period / 2.0
-        unit, rule = unit_of_sink(inst, pins, inputs, drivers, instances)
+        if style == "units":
+            unit, rule = unit_of_sink(inst, pins, inputs, drivers, instances)
+        else:
+            unit = tap_of_net(pins[(inst, pin)][1])
+            rule = "tap"
+            if unit is None:
+                unit, rule = "below no tap", "none"
+                groups.setdefault(unit, [])
         groups[unit].append((insertion, x, y))
         rules[rule] = rules.get(rule, 0) + 1
         if rule == "none":
@@ -782,27 +866,66 @@ def side_by_side(results, key_headers, value_headers, value_of, keys):
     return rst_table(headers, rows)
 
 
+def shown_roles(result):
+    return [role for role in ROLES
+            if role not in TAP_ROLES or result["style"] == "taps" or result["roles"][role][0] > 0]
+
+
 def network_mw(result):
-    return 1000.0 * sum(result["roles"][role][4] for role in ROLES[:4])
+    return 1000.0 * sum(result["roles"][role][4] for role in NETWORK_ROLES if role in shown_roles(result))
+
+
+def role_label(role, results):
+    if role != "balancing":
+        return ROLE_LABELS[role]
+    names = []
+    for result in results:
+        if BALANCING_NAMES[result["style"]] not in names:
+            names.append(BALANCING_NAMES[result["style"]])
+    return f"balancing buffers ({', '.join(names)})"
 
 
 def describe(result):
-    return (f"``{result['build']}/final.odb`` and the sign-off run in ``{result['signoff']}``")
+    if not result["signed_off"]:
+        return f"``{result['database']}``"
+    return (f"``{result['database']}`` and the sign-off run in ``{result['signoff']}``")
+
+
+def releases(results):
+    return " and ".join(result["label"] for result in results)
 
 
 def write_document(results, arguments, command):
-    labels = " and ".join(result["label"] for result in results)
+    labels = releases(results)
+    signed_off = all(result["signed_off"] for result in results)
+    tap_results = [result for result in results if result["style"] == "taps"]
+    unit_results = [result for result in results if result["style"] == "units"]
     lines = []
-    title = f"Release {labels} baseline: power, clock cells, clock trees and delay cells"
+    if signed_off:
+        title = f"Release {labels} baseline: power, clock cells, clock trees and delay cells"
+    else:
+        title = f"Release {labels} database tables: clock cells, core_clk sinks and delay cells"
     lines += [title, "=" * len(title), ""]
     runs = " ".join(f"Release {result['label']} is {result['run']}." for result in results)
-    lines.append(
-        f"These tables describe the signed-off layout of release {labels}. {runs} "
-        "They are the reference for the next clock tree and for power work. "
-        "The file is generated by ``scripts/release_tables.py`` and is not edited by hand. It was made with::\n")
+    if signed_off:
+        lines.append(
+            f"These tables describe the signed-off layout of release {labels}. {runs} "
+            "They are the reference for the next clock tree and for power work. "
+            "The file is generated by ``scripts/release_tables.py`` and is not edited by hand. It was made with::\n")
+    else:
+        lines.append(
+            f"These tables describe the database of release {labels} without a sign-off run. {runs} "
+            "Power, insertion and skew and the worst setup path need sign-off's figures and parasitics and the own "
+            "checks' logs, so they were not made. "
+            "The file is generated by ``scripts/release_tables.py`` and is not edited by hand. It was made with::\n")
     lines.append("    " + command + "\n")
     lines.append("where SLOW_LIBS holds the flow's slow-corner Liberty files (SLOW_LIB_FILES of the synthesis "
                  "configuration) and WORK is a scratch folder for the OpenROAD session.\n")
+    if tap_results:
+        names = ("Names are used only to split the cells of the network into trunk, tap, tree, balancing and other "
+                 "buffers, and to find the taps that group the core_clk sinks.\n")
+    else:
+        names = "Names are used only to split the cells of the network into tree, balancing and other buffers.\n"
     lines.append(
         "Clock-network cells are found by walking the nets of the database from each clock pad "
         "(core_clk, link_a_clk, link_b_clk, spi_sclk) through buffers, inverters, delay cells, clock gates "
@@ -810,70 +933,97 @@ def write_document(results, arguments, command):
         "A cell belongs to the clock whose pad it is reached from through the functional mux input (A0), "
         "as in the own clock-tree check, so the link and SPI trees keep their own cells although core_clk "
         "also reaches them in shift. The dec_clk cells are those from the dec_clk output pad back to the tap inverter. "
-        "Names are used only to split the cells of the network into tree, balancing and other buffers.\n")
+        + names)
 
     # Power
-    lines += ["Power by group", "--------------", ""]
-    for result in results:
-        figures = result["figures"]
-        lines.append(
-            f"Release {result['label']}: sign-off's power figures come from ``{result['signoff']}/report.json`` "
-            f"and the roles from ``{result['instances_path']}`` ({result['power_count']} instances, "
-            f"typical corner with the workload's activity over {figures['workload_ns']:.0f} ns), "
-            f"with clock-network membership from {describe(result)}.")
-    lines.append("")
-    lines.append(side_by_side(results, ["sign-off group"], ["power (mW)"],
-                              lambda result, key, value: f"{result['figures'][dict(SIGNOFF_GROUPS)[key]]:.3f}",
-                              [group for group, _ in SIGNOFF_GROUPS]))
+    if signed_off:
+        lines += ["Power by group", "--------------", ""]
+        for result in results:
+            figures = result["figures"]
+            lines.append(
+                f"Release {result['label']}: sign-off's power figures come from ``{result['signoff']}/report.json`` "
+                f"and the roles from ``{result['instances_path']}`` ({result['power_count']} instances, "
+                f"typical corner with the workload's activity over {figures['workload_ns']:.0f} ns), "
+                f"with clock-network membership from {describe(result)}.")
+        lines.append("")
+        lines.append(side_by_side(results, ["sign-off group"], ["power (mW)"],
+                                  lambda result, key, value: f"{result['figures'][dict(SIGNOFF_GROUPS)[key]]:.3f}",
+                                  [group for group, _ in SIGNOFF_GROUPS]))
 
-    def role_value(result, role, value):
-        count, internal, switching, leakage, total = result["roles"][role]
-        if count == 0:
-            return "none"
-        return {"cells": str(count), "internal (mW)": mw(internal), "switching (mW)": mw(switching),
-                "leakage (mW)": mw(leakage), "total (mW)": mw(total),
-                "share": f"{100.0 * total / result['power_total'][3]:.1f}%"}[value]
+        # A role that a release does not have reads 0 cells, and its power a dash.
+        role_rows = {role_label(role, results): role for role in ROLES
+                     if any(role in shown_roles(result) for result in results)}
 
-    def total_value(result, key, value):
-        internal, switching, leakage, total = result["power_total"]
-        return {"cells": str(result["power_count"]), "internal (mW)": mw(internal), "switching (mW)": mw(switching),
-                "leakage (mW)": mw(leakage), "total (mW)": mw(total), "share": "100.0%"}[value]
+        def role_value(result, label, value):
+            role = role_rows[label]
+            count, internal, switching, leakage, total = result["roles"][role]
+            if count == 0 or role not in shown_roles(result):
+                return "0" if value == "cells" else "-"
+            return {"cells": str(count), "internal (mW)": mw(internal), "switching (mW)": mw(switching),
+                    "leakage (mW)": mw(leakage), "total (mW)": mw(total),
+                    "share": f"{100.0 * total / result['power_total'][3]:.1f}%"}[value]
 
-    role_columns = ["cells", "total (mW)", "internal (mW)", "switching (mW)", "leakage (mW)", "share"]
-    table = side_by_side(results, ["role"], role_columns,
-                         lambda result, key, value: total_value(result, key, value) if key == "sum of the roles"
-                         else role_value(result, key, value), ROLES + ["sum of the roles"])
-    lines.append(table)
-    for result in results:
-        total = 1000.0 * result["power_total"][3]
-        lines.append(
-            f"Release {result['label']}: the roles add up to {total:.3f} mW, exactly the sum of the instances "
-            f"(the script fails otherwise), and sign-off's whole-chip figure is {result['figures']['power_mw']:.3f} mW. "
-            f"The four clock-network roles come to {network_mw(result):.3f} mW against sign-off's clock group of "
-            f"{result['figures']['clock_power_mw']:.3f} mW, and the registers to "
-            f"{1000.0 * result['roles']['registers'][4]:.3f} mW against its sequential group of "
-            f"{result['figures']['sequential_power_mw']:.3f} mW. "
-            "The hold and delay row holds every delay cell off the clock network and the ECO's own buffers "
-            "(eco_* names, the electrical fixes beside SRAM pins and drivers among them).")
-    lines.append("")
+        def total_value(result, key, value):
+            internal, switching, leakage, total = result["power_total"]
+            return {"cells": str(result["power_count"]), "internal (mW)": mw(internal),
+                    "switching (mW)": mw(switching), "leakage (mW)": mw(leakage), "total (mW)": mw(total),
+                    "share": "100.0%"}[value]
+
+        role_columns = ["cells", "total (mW)", "internal (mW)", "switching (mW)", "leakage (mW)", "share"]
+        table = side_by_side(results, ["role"], role_columns,
+                             lambda result, key, value: total_value(result, key, value) if key == "sum of the roles"
+                             else role_value(result, key, value), list(role_rows) + ["sum of the roles"])
+        lines.append(table)
+        for result in results:
+            total = 1000.0 * result["power_total"][3]
+            count = sum(1 for role in NETWORK_ROLES if role in shown_roles(result))
+            lines.append(
+                f"Release {result['label']}: the roles add up to {total:.3f} mW, exactly the sum of the instances "
+                f"(the script fails otherwise), and sign-off's whole-chip figure is "
+                f"{result['figures']['power_mw']:.3f} mW. "
+                f"The {NUMBERS.get(count, count)} clock-network roles come to {network_mw(result):.3f} mW against "
+                f"sign-off's clock group of {result['figures']['clock_power_mw']:.3f} mW, and the registers to "
+                f"{1000.0 * result['roles']['registers'][4]:.3f} mW against its sequential group of "
+                f"{result['figures']['sequential_power_mw']:.3f} mW. "
+                "The hold and delay row holds every delay cell off the clock network and the ECO's own buffers "
+                "(eco_* names, the electrical fixes beside SRAM pins and drivers among them).")
+        lines.append("")
 
     # Clock cells
     lines += ["Clock cells by role", "-------------------", ""]
+    designed = ""
+    if tap_results:
+        designed = (
+            f" In release {releases(tap_results)} the trunk buffers (clock_trunk_*) run from the core_clk pad to one "
+            "tap buffer per sink group (clock_tap_*). Below each tap, a free-root buffer (clock_root_*) heads the "
+            "group's ungated subtree and gate drivers (clock_gates_*) feed its clock gates, and the tree builder's "
+            "subtrees hang below those. The inner leaf buffers (clkbuf_leaf_inner_*) are counted as tree buffers, "
+            "and the balancing buffers are the clock_delay_* chains at subtree heads and ahead of the taps.")
+    own_count = ""
+    if any(result["signed_off"] for result in results):
+        own_count = (
+            " The own check's sink count, from its func log at the slow corner, lists each SRAM clock pin twice, "
+            "because all_registers already returns the SRAM clock pins that the check adds again; its earliest, "
+            "latest and skew are not changed by that.")
     lines.append(
         "Cells of each clock network and its sinks, traced as above on "
         + "; ".join(f"release {result['label']}: {describe(result)}" for result in results)
-        + ". A tree buffer is one that the tree builder placed (clkbuf_* names). The traced register and SRAM "
-        "clock pins are exactly those that the timing session finds on the same clock (the script fails otherwise). "
-        "The own check's sink count, from its func log at the slow corner, lists each SRAM clock pin twice, because "
-        "all_registers already returns the SRAM clock pins that the check adds again; its earliest, latest and skew "
-        "are not changed by that. Latch gate pins are the scan lockup latches.\n")
-    order = ["tree buffers", "balancing buffers", "SRAM leaf buffers", "ECO leaf buffers", "SPI test-leg buffers",
-             "dec_clk buffers", "other buffers", "clock gates", "clock muxes", "inverters", "delay cells",
-             "register clock pins", "SRAM clock pins", "latch gate pins", "own check's sink count"]
+        + ". A tree buffer is one that the tree builder placed (clkbuf_* names)." + designed
+        + " The traced register and SRAM clock pins are exactly those that the timing session finds on the same "
+        "clock (the script fails otherwise)." + own_count + " Latch gate pins are the scan lockup latches.\n")
+    order = ["trunk buffers", "tap buffers", "free-root buffers", "gate drivers", "tree buffers", "balancing buffers",
+             "SRAM leaf buffers", "ECO leaf buffers", "SPI test-leg buffers", "dec_clk buffers", "other buffers",
+             "clock gates", "clock muxes", "inverters", "delay cells", "register clock pins", "SRAM clock pins",
+             "latch gate pins", "own check's sink count"]
     rows = sorted({row for result in results for row, _ in result["clock_cells"]},
                   key=lambda row: (next(index for index, prefix in enumerate(order) if row.startswith(prefix)), row))
-    lines.append(side_by_side(results, ["cells"], CLOCKS,
-                              lambda result, row, clock: str(result["clock_cells"].get((row, clock), 0)), rows))
+
+    def cell_value(result, row, clock):
+        if row == "own check's sink count" and not result["signed_off"]:
+            return "-"
+        return str(result["clock_cells"].get((row, clock), 0))
+
+    lines.append(side_by_side(results, ["cells"], CLOCKS, cell_value, rows))
     for result in results:
         others = result["other_buffers"]
         antennas = sum(1 for master in result["data_loads"] if master.startswith("sg13g2_antenna"))
@@ -883,42 +1033,60 @@ def write_document(results, arguments, command):
     lines.append("")
 
     # Clock trees
-    lines += ["Insertion and skew", "------------------", ""]
+    if signed_off:
+        lines += ["Insertion and skew", "------------------", ""]
+        lines.append(
+            "Insertion from the pad and skew per tree without OCV derates, as written by the own clock-tree check "
+            "(``make check-clock-tree``) on the routed layout with sign-off's parasitics. The logs are "
+            + "; ".join(f"``{result['checks']}/clock_tree_{{func,shift}}_{{slow,fast}}.log`` for release "
+                        f"{result['label']}" for result in results)
+            + ". In shift every tree is clocked from the core_clk pad through the clock muxes.\n")
+        keys = [(tree, mode, corner) for tree in CLOCK_PORTS for mode in MODES for corner in CORNERS]
+
+        def tree_value(result, key, value):
+            tree, mode, corner = key
+            entry = result["logs"][(mode, corner)]["trees"].get(tree)
+            if entry is None:
+                fail(f"clock_tree_{mode}_{corner}.log of release {result['label']} has no {tree} tree")
+            return {"sinks": str(entry["sinks"]), "earliest (ns)": f"{entry['earliest']:.3f}",
+                    "latest (ns)": f"{entry['latest']:.3f}", "skew (ns)": f"{entry['skew']:.3f}",
+                    "own check": entry["result"]}[value]
+
+        lines.append(side_by_side(results, ["tree", "mode", "corner"],
+                                  ["sinks", "earliest (ns)", "latest (ns)", "skew (ns)", "own check"], tree_value,
+                                  keys))
+        lines.append("The limits are 3.5 ns of insertion and a skew of 0.6 ns on core_clk and 0.5 ns on each link; "
+                     "spi_sclk is not limited.\n")
+
+    # Sinks by unit or tap
+    heading = "core_clk sinks by " + " and by ".join(
+        name for name, group in (("unit", unit_results), ("tap", tap_results)) if group)
+    lines += [heading, "-" * len(heading), ""]
+    if signed_off:
+        parasitics = "sign-off's parasitics (``slow_1p08V_125C.spef``)"
+    else:
+        parasitics = "parasitics estimated from placement"
+    grouping = ""
+    if unit_results:
+        whose = "Sinks" if not tap_results else f"Sinks of release {releases(unit_results)}"
+        grouping += (
+            f" {whose} are grouped by unit under u_core. Each link's read side holds every u_link_a_* or u_link_b_* "
+            "unit with core_clk sinks but the reorder buffer, such as the FIFO's read side, the corrector with its "
+            "map SRAM and the monitor. The accumulator holds the histogram banks' clock pins.")
+    if tap_results:
+        whose = "Sinks" if not unit_results else f"Sinks of release {releases(tap_results)}"
+        grouping += (
+            f" {whose} are grouped by the tap they hang from, found by walking back from the clock pin through the "
+            "tree to a clock_tap_* buffer. The tree stage seeds each group at the centre of one unit's sinks and then "
+            "moves every sink to the nearest centre, so a tap's group is not the unit of the same name. The last row "
+            "takes every core_clk sink together.")
     lines.append(
-        "Insertion from the pad and skew per tree without OCV derates, as written by the own clock-tree check "
-        "(``make check-clock-tree``) on the routed layout with sign-off's parasitics. The logs are "
-        + "; ".join(f"``{result['checks']}/clock_tree_{{func,shift}}_{{slow,fast}}.log`` for release {result['label']}"
-                    for result in results)
-        + ". In shift every tree is clocked from the core_clk pad through the clock muxes.\n")
-    keys = [(tree, mode, corner) for tree in CLOCK_PORTS for mode in MODES for corner in CORNERS]
+        f"Clock arrival at every register and SRAM clock pin of the core_clk tree, in func at the slow corner with "
+        f"{parasitics} and ``constraints/func.sdc``, loaded as the own checks "
+        "load a design and read without OCV derates, as the own clock-tree check reads them." + grouping
+        + " Centre and box are those of the clock pins, in um from the die origin.\n")
 
-    def tree_value(result, key, value):
-        tree, mode, corner = key
-        entry = result["logs"][(mode, corner)]["trees"].get(tree)
-        if entry is None:
-            fail(f"clock_tree_{mode}_{corner}.log of release {result['label']} has no {tree} tree")
-        return {"sinks": str(entry["sinks"]), "earliest (ns)": f"{entry['earliest']:.3f}",
-                "latest (ns)": f"{entry['latest']:.3f}", "skew (ns)": f"{entry['skew']:.3f}",
-                "own check": entry["result"]}[value]
-
-    lines.append(side_by_side(results, ["tree", "mode", "corner"],
-                              ["sinks", "earliest (ns)", "latest (ns)", "skew (ns)", "own check"], tree_value, keys))
-    lines.append("The limits are 3.5 ns of insertion and a skew of 0.6 ns on core_clk and 0.5 ns on each link; "
-                 "spi_sclk is not limited.\n")
-
-    # Sinks by unit
-    lines += ["core_clk sinks by unit", "----------------------", ""]
-    lines.append(
-        "Clock arrival at every register and SRAM clock pin of the core_clk tree, in func at the slow corner with "
-        "sign-off's parasitics (``slow_1p08V_125C.spef``) and ``constraints/func.sdc``, loaded as the own checks "
-        "load a design and read without OCV derates, as the own clock-tree check reads them. Sinks are grouped by "
-        "unit under u_core. Each link's read side holds every u_link_a_* or u_link_b_* unit with core_clk sinks "
-        "but the reorder buffer, such as the FIFO's read side, the corrector with its map SRAM and the monitor. "
-        "The accumulator holds the histogram banks' clock pins. Centre and box are those of the "
-        "clock pins, in um from the die origin.\n")
-
-    def unit_value(result, unit, value):
-        members = result["units"][unit]
+    def spread(members, value):
         arrivals = [member[0] for member in members]
         xs = [member[1] for member in members]
         ys = [member[2] for member in members]
@@ -927,8 +1095,24 @@ def write_document(results, arguments, command):
                 "centre (um)": f"{sum(xs) / len(xs):.0f}, {sum(ys) / len(ys):.0f}",
                 "box (um)": f"{min(xs):.0f}, {min(ys):.0f} to {max(xs):.0f}, {max(ys):.0f}"}[value]
 
+    everything = "all core_clk sinks"
+
+    def unit_value(result, unit, value):
+        if unit == everything:
+            return spread([member for members in result["units"].values() for member in members], value)
+        if unit not in result["units"]:
+            return "0" if value == "sinks" else "-"
+        return spread(result["units"][unit], value)
+
     for result in results:
         rules = result["unit_rules"]
+        if result["style"] == "taps":
+            lines.append(
+                f"Release {result['label']}: of {sum(rules.values())} sinks, {rules.get('tap', 0)} hang below one of "
+                f"its {len([unit for unit in result['units'] if unit.startswith('clock_tap_')])} taps and "
+                f"{rules.get('none', 0)} below none"
+                + (f" ({', '.join(sorted(result['unit_others']))})." if 0 < len(result["unit_others"]) <= 6 else "."))
+            continue
         lines.append(
             f"Release {result['label']}: of {sum(rules.values())} sinks, {rules.get('instance name', 0)} are grouped by "
             f"instance name, {rules.get('output net name', 0)} by the name of their output net and "
@@ -937,19 +1121,33 @@ def write_document(results, arguments, command):
             f"buffer. {rules.get('none', 0)} are left in other by every rule"
             + (f" ({', '.join(sorted(result['unit_others']))})." if 0 < len(result["unit_others"]) <= 6 else "."))
     lines.append("")
-    lines.append(side_by_side(results, ["unit"], ["sinks", "min (ns)", "mean (ns)", "max (ns)", "centre (um)", "box (um)"],
-                              unit_value, [unit for unit, _ in UNITS]))
+    groups = [unit for unit, _ in UNITS] if unit_results else []
+    for result in tap_results:
+        groups += [unit for unit in result["units"] if unit not in groups]
+    if tap_results:
+        groups.append(everything)
+    key_header = "unit or tap" if unit_results and tap_results else "unit" if unit_results else "tap"
+    lines.append(side_by_side(results, [key_header],
+                              ["sinks", "min (ns)", "mean (ns)", "max (ns)", "centre (um)", "box (um)"],
+                              unit_value, groups))
 
     # Delay cells
     lines += ["Delay cells by mode and class", "-----------------------------", ""]
+    pin_cells = ""
+    if any("func hold at capture pins" in result["delay"] for result in results):
+        pin_cells = (
+            " The func hold cells at capture pins are the cells that the tree stage puts in front of a single "
+            "register or SRAM pin (hold_pin_* names), classed by name before the nets, so func hold and SRAM input "
+            "hold keep only the resizer's own hold* cells.")
     lines.append(
         "Every sg13g2_dlygate* cell, and every buffer with a hold or delay name (hold*, shift_hold_*, reset_delay_*, "
         "dec_clk_delay*, and the ECO's shift_hold, late_shift_hold, reset_leg, late_reset_leg and spi_test_leg cells), "
-        "from " + "; ".join(f"release {result['label']}: ``{result['build']}/final.odb``" for result in results)
+        "from " + "; ".join(f"release {result['label']}: ``{result['database']}``" for result in results)
         + ". The class follows the clock network for dec_clk, then the name for the SPI test leg, reset legs and "
         "shift hold, then the nets: a cell whose output reaches an SRAM input through delay cells and buffers is an "
-        "SRAM input hold, and the other hold* cells from the func hold repair are func hold. A capture pin is an "
-        "input of a register, an SRAM or a pad. A cell whose one load is a delay cell is inside a chain.\n")
+        "SRAM input hold, and the other hold* cells from the func hold repair are func hold." + pin_cells
+        + " A capture pin is an input of a register, an SRAM or a pad. A cell whose one load is a delay cell is "
+        "inside a chain.\n")
     delay_columns = DELAY_COLUMNS
     classes = [name for name, _ in DELAY_CLASSES if any(name in result["delay"] for result in results)]
     modes = dict(DELAY_CLASSES)
@@ -957,7 +1155,7 @@ def write_document(results, arguments, command):
     def delay_value(result, key, value):
         entry = result["delay"].get(key[0])
         if entry is None:
-            return "none"
+            return "0" if value == "cells" else "-"
         return str(entry[value])
 
     lines.append(side_by_side(results, ["class", "mode"], delay_columns, delay_value,
@@ -970,8 +1168,9 @@ def write_document(results, arguments, command):
     lines.append("")
 
     # Worst setup path
-    lines += ["Worst setup path", "----------------", ""]
-    for result in results:
+    if signed_off:
+        lines += ["Worst setup path", "----------------", ""]
+    for result in results if signed_off else []:
         header, points, slack, terms = result["path"]
         startpoint = header["Startpoint"].split(" (")[0]
         endpoint = header["Endpoint"].split(" (")[0]
@@ -1004,8 +1203,8 @@ def write_document(results, arguments, command):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("build", help="build folder with final.odb")
-    parser.add_argument("signoff", help="sign-off output folder of that layout")
-    parser.add_argument("checks", help="folder of the own checks' logs")
+    parser.add_argument("signoff", help="sign-off output folder of that layout (not read with --database-only)")
+    parser.add_argument("checks", help="folder of the own checks' logs (not read with --database-only)")
     parser.add_argument("label", help="release label, such as 1.0")
     parser.add_argument("output", help="reStructuredText file to write")
     parser.add_argument("--run", default="", help="the run that made the layout, for the text")
@@ -1015,11 +1214,18 @@ def main():
     parser.add_argument("--slow-libs", required=True, help="Liberty files of the slow corner, space separated")
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--instances", help="power table to read instead of SIGNOFF/power/instances.tsv")
+    parser.add_argument("--database-only", action="store_true",
+                        help="only the tables of the database: no power, own-check logs, SPEF or worst path")
+    parser.add_argument("--database", default="final.odb",
+                        help="database in each build folder, such as cts.odb (only with --database-only)")
     parser.add_argument("--work", required=True, help="scratch folder for the OpenROAD sessions")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
+    # The power table and sign-off's parasitics belong to final.odb.
+    if arguments.database != "final.odb" and not arguments.database_only:
+        fail("--database needs --database-only")
     slow_libs = arguments.slow_libs.split()
     sets = [(arguments.build, arguments.signoff, arguments.checks, arguments.label, arguments.run, arguments.instances)]
     if arguments.compare:
@@ -1029,11 +1235,23 @@ def main():
     results = []
     for build, signoff, checks, label, run, instances in sets:
         result = collect((build, signoff, checks, label), slow_libs, arguments.sdc, arguments.work,
-                         arguments.threads, arguments.timeout, instances)
+                         arguments.threads, arguments.timeout, instances, arguments.database,
+                         not arguments.database_only)
         result["run"] = run or f"the layout in {build}"
         results.append(result)
+
+    # The command in the document leaves out the settings that do not change a figure.
     words = []
+    skip = False
     for word in sys.argv[1:]:
+        if skip:
+            skip = False
+            continue
+        if word in ("--threads", "--timeout"):
+            skip = True
+            continue
+        if word.startswith(("--threads=", "--timeout=")):
+            continue
         if word == arguments.slow_libs:
             word = '"$SLOW_LIBS"'
         elif word == arguments.work:
@@ -1044,8 +1262,14 @@ def main():
     command = "python3 scripts/release_tables.py " + " ".join(words)
     write_document(results, arguments, command)
     for result in results:
-        print(f"release_tables: {result['label']}: roles sum {1000.0 * sum(r[4] for r in result['roles'].values()):.3f} mW, "
-              f"instances total {1000.0 * result['power_total'][3]:.3f} mW, sign-off {result['figures']['power_mw']:.3f} mW")
+        if result["signed_off"]:
+            print(f"release_tables: {result['label']}: roles sum "
+                  f"{1000.0 * sum(r[4] for r in result['roles'].values()):.3f} mW, "
+                  f"instances total {1000.0 * result['power_total'][3]:.3f} mW, "
+                  f"sign-off {result['figures']['power_mw']:.3f} mW")
+        else:
+            print(f"release_tables: {result['label']}: {result['database']}, {result['style']} tree, "
+                  f"{sum(len(members) for members in result['units'].values())} core_clk sinks")
     print(f"release_tables: wrote {arguments.output}")
 
 

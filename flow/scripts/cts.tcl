@@ -292,10 +292,15 @@ if {$step eq "tree"} {
     set hub_net [trunk_buffer {*}$hub $hub_net]
 
     # Taps
-    # Each group's tap buffer drives its clock gates directly, so that every gate
-    # heads its own subtree, and one more buffer that roots the group's free
-    # tree. A group without gates has its sinks on the tap net itself. The tree
-    # builder then grows a tree under each of these roots.
+    # Each group's tap buffer drives its clock gates, so that every gate heads
+    # its own subtree, and one more buffer that roots the group's free tree. A
+    # group without gates has its sinks on the tap net itself. The tree builder
+    # then grows a tree under each of these roots.
+    #
+    # The test-clock inputs of the link and SPI clock muxes hang on the tap net
+    # too. In shift every SPI and link register then runs a leaf tree earlier
+    # than from a core leaf, which keeps the hold need of spi_mosi, whose func
+    # budget is about 4 ns, within reach of its delay cells.
     set tree_roots {}
     set taps {}
     set gate_count 0
@@ -312,12 +317,16 @@ if {$step eq "tree"} {
         dict set taps $group $tap
 
         set gates {}
+        set muxes {}
         foreach iterm $iterms {
-            if {[string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_*lgcp* $master]} {
                 lappend gates $iterm
+            } elseif {[string match sg13g2_mux2_* $master]} {
+                lappend muxes $iterm
             }
         }
-        if {[llength $gates] == 0} {
+        if {[llength $gates] == 0 && [llength $muxes] == 0} {
             foreach iterm $iterms {
                 $iterm disconnect
                 $iterm connect $tap_net
@@ -341,6 +350,8 @@ if {$step eq "tree"} {
             $iterm disconnect
             if {[lsearch -exact $gates $iterm] >= 0} {
                 lappend tree_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+            } elseif {[lsearch -exact $muxes $iterm] >= 0} {
+                $iterm connect $tap_net
             } else {
                 $iterm connect $free_net
             }
