@@ -297,10 +297,12 @@ if {$step eq "tree"} {
     # group without gates has its sinks on the tap net itself. The tree builder
     # then grows a tree under each of these roots.
     #
-    # The test-clock inputs of the link and SPI clock muxes hang on the tap net
-    # too. In shift every SPI and link register then runs a leaf tree earlier
-    # than from a core leaf, which keeps the hold need of spi_mosi, whose func
-    # budget is about 4 ns, within reach of its delay cells.
+    # The test-clock inputs of the link and SPI clock muxes hang on the trunk
+    # at their group's branch end, ahead of the tap and its balancing. In shift
+    # the link and SPI registers then run about 1 ns earlier than the core
+    # registers, which keeps the hold need of spi_mosi within its func budget
+    # of about 4 ns: from a core leaf it needed 0.2 ns more delay than that
+    # budget left, and from the tap 0.04 ns more at the fast corner.
     set tree_roots {}
     set taps {}
     set gate_count 0
@@ -317,16 +319,21 @@ if {$step eq "tree"} {
         dict set taps $group $tap
 
         set gates {}
-        set muxes {}
+        set sinks {}
         foreach iterm $iterms {
             set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_mux2_* $master]} {
+                $iterm disconnect
+                $iterm connect $branch_net
+                continue
+            }
             if {[string match sg13g2_*lgcp* $master]} {
                 lappend gates $iterm
-            } elseif {[string match sg13g2_mux2_* $master]} {
-                lappend muxes $iterm
             }
+            lappend sinks $iterm
         }
-        if {[llength $gates] == 0 && [llength $muxes] == 0} {
+        set iterms $sinks
+        if {[llength $gates] == 0} {
             foreach iterm $iterms {
                 $iterm disconnect
                 $iterm connect $tap_net
@@ -350,8 +357,6 @@ if {$step eq "tree"} {
             $iterm disconnect
             if {[lsearch -exact $gates $iterm] >= 0} {
                 lappend tree_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-            } elseif {[lsearch -exact $muxes $iterm] >= 0} {
-                $iterm connect $tap_net
             } else {
                 $iterm connect $free_net
             }
