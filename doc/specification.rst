@@ -266,12 +266,52 @@ min RC) with 5% OCV and 0.3 ns setup and 50 ps hold uncertainty.
 Clock trees
 -----------
 
-``core_clk`` runs from its pad down the middle of the die to a root near the
-centroid of its sinks, west of the keep-out, then through a balanced tree with
-a leaf fanout of at most 8. Insertion from the pad must be at most 3.5 ns and
-skew at most 0.6 ns. Each link clock has a local tree from its pad through its
-``clock_mux`` to the capture registers, the receiver and FIFO port A, with
-insertion at most 3.5 ns and skew at most 0.5 ns.
+``core_clk`` has a designed tree. A trunk runs from the pad at mid-north down
+to a hub near the middle of the core and out to one tap for each group of
+sinks, and under each tap the tree builder grows a local tree whose leaves
+drive at most 8 sinks. Insertion from the pad must be at most 3.5 ns and
+skew at most 0.6 ns. Release 1.1 aims at 3.0 ns and 0.4 ns on the routed
+layout.
+
+The groups follow where the sinks sit. Eight units seed them: link A read
+side (FIFO read port, corrector, monitor), link A reorder buffer, the same
+two for link B, merge and sorter, accumulator with the histogram banks,
+register file, and the east column (SPI and decision port). Every sink then
+joins the group whose centre is nearest, and the centres are taken again, so
+a register that placement put beside another unit's logic is clocked with
+that logic. A tap that would fall on an SRAM moves 10 um clear of it.
+
+The trunk is a chain of ``sg13g2_buf_16`` cells, one at least every 300 um,
+on a non-default rule with double width and spacing on Metal4 and Metal5. The
+hub is the point that gives the shortest run from the pad to the farthest
+tap. We use a spine with buffered branches rather than an H-tree because the
+registers are not spread evenly: the six SRAMs and the keep-out take most of
+the east and north, and an H-tree's equal branches would end over macros
+while the link groups sit at the west and south edges. The branches differ
+in length, so the taps are matched by delay.
+
+Each tap drives its group's free tree and the group's clock gates. The gates
+hang in eights on gate driver buffers below the tap, so every gate heads its
+own subtree. The test inputs of the link and SPI clock muxes sit on the trunk
+at their group's branch end, ahead of the tap, so that in shift the link and
+SPI registers run about a leaf tree earlier than the core registers. That
+keeps the shift hold need of ``spi_mosi``, whose func budget is about 4 ns,
+within reach of its delay cells. The SRAM clock pins join the nearest register leaf, so they see the
+registers' insertion.
+
+The tree builder's cells are sized to their loads: level by level from the
+root, each takes the smallest buffer whose loads see at most 0.12 ns of slew
+at the slow corner, which keeps the typical corner well inside sign-off's
+150 ps at clock pins. A register that the builder leaves on an inner net,
+beside buffers, gets a leaf buffer of its own. Balance is then set at three
+levels, each by a chain of ``sg13g2_buf_1`` at the head: gates under one
+driver to the latest of them, the subtrees under one tap (free root and gate
+drivers) to the latest, and every tap to the latest tap. Arrivals are means
+over each subtree's sinks.
+
+Each link clock has a local tree from its pad through its ``clock_mux`` to
+the capture registers, the receiver and FIFO port A, with insertion at most
+3.5 ns and skew at most 0.5 ns. Its cells keep the builder's sizes.
 
 Link capture
 ------------

@@ -999,12 +999,37 @@ def write_document(results, arguments, command):
             "group's ungated subtree and gate drivers (clock_gates_*) feed its clock gates, and the tree builder's "
             "subtrees hang below those. The inner leaf buffers (clkbuf_leaf_inner_*) are counted as tree buffers, "
             "and the balancing buffers are the clock_delay_* chains at subtree heads and ahead of the taps.")
+    # The own check of release 1.0 counted each SRAM clock pin twice, a later one once.
+    def own_counting(result):
+        cells = result["clock_cells"]
+        counts = set()
+        for clock in CLOCK_PORTS:
+            registers = cells.get(("register clock pins", clock), 0)
+            srams = cells.get(("SRAM clock pins", clock), 0)
+            own = cells[("own check's sink count", clock)]
+            if srams == 0:
+                counts.add("other" if own != registers else None)
+            else:
+                counts.add("twice" if own == registers + 2 * srams else "once" if own == registers + srams else "other")
+        counts.discard(None)
+        if not counts:
+            return "once"
+        return counts.pop() if len(counts) == 1 else "other"
+
     own_count = ""
-    if any(result["signed_off"] for result in results):
+    counting = {result["label"]: own_counting(result) for result in results if result["signed_off"]}
+    if counting and set(counting.values()) == {"twice"}:
         own_count = (
             " The own check's sink count, from its func log at the slow corner, lists each SRAM clock pin twice, "
             "because all_registers already returns the SRAM clock pins that the check adds again; its earliest, "
             "latest and skew are not changed by that.")
+    elif counting:
+        ways = {"twice": "lists each SRAM clock pin twice, because all_registers already returns the SRAM clock "
+                         "pins that the check added again (its earliest, latest and skew are not changed by that)",
+                "once": "counts every register and SRAM clock pin once",
+                "other": "differs from the traced register and SRAM clock pins by more than the SRAM pins"}
+        own_count = " The own check's sink count comes from its func log at the slow corner. " + " ".join(
+            f"For release {label} it {ways[way]}." for label, way in counting.items())
     lines.append(
         "Cells of each clock network and its sinks, traced as above on "
         + "; ".join(f"release {result['label']}: {describe(result)}" for result in results)
