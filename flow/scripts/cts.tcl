@@ -382,11 +382,20 @@ if {$step eq "tree"} {
         }
     }
 
-    # The link and SPI trees start at their clock muxes
+    # The link and SPI trees start at their clock muxes. The SPI clock's
+    # inverter for the falling-edge registers roots a tree of its own, or its
+    # 32 registers hang on one net.
     foreach clock_port {link_a_clk link_b_clk spi_sclk} {
         foreach iterm [[pad_core_net [$block findBTerm $clock_port]] getITerms] {
-            if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-                lappend tree_roots [[[[$iterm getInst] findITerm X] getNet] getName]
+            if {![string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            set mux_net [[[$iterm getInst] findITerm X] getNet]
+            lappend tree_roots [$mux_net getName]
+            foreach load [$mux_net getITerms] {
+                if {![$load isOutputSignal] && [string match sg13g2_inv_* [[[$load getInst] getMaster] getName]]} {
+                    lappend tree_roots [[[[$load getInst] findITerm Y] getNet] getName]
+                }
             }
         }
     }
@@ -514,6 +523,52 @@ if {$step eq "tree"} {
     }
     detailed_placement
     estimate_parasitics -placement
+
+    # Fanout
+    # The builder can leave a root with more than 8 loads, as it did with 16
+    # on the SPI tree's root. Such loads are split, ordered along x, into
+    # groups of 8 behind a buffer each.
+    set split_buffers 0
+    set pending {}
+    foreach name $tree_roots {
+        lappend pending [$block findNet $name]
+    }
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+            lappend loads $iterm
+        }
+        if {[llength $loads] <= 8} {
+            continue
+        }
+        set loads [lsort -command {apply {{a b} {
+            expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+        }}} $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set pins {}
+            foreach iterm [lrange $loads $first [expr {$first + 7}]] {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+                -buffer_name clkbuf_split_$split_buffers -net_name clock_split_net_$split_buffers
+            incr split_buffers
+        }
+        lappend pending $net
+    }
+    if {$split_buffers > 0} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "fanout split buffers: $split_buffers"
 
     # Tree cell sizes
     # The tree builder gives every buffer the largest size in its list. Level by
@@ -822,6 +877,7 @@ if {$step eq "tree"} {
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength [dict get $heads $group]]]
     }
     puts $report "inner leaf buffers       $inner_leaves"
+    puts $report "fanout split buffers     $split_buffers"
     puts $report "tree cell sizes          $tree_sizes"
     puts $report "clock gates              $gate_count"
     puts $report "balancing buffers        $balance_cells"
