@@ -568,7 +568,12 @@ if {$step eq "route"} {
     set_false_path -to [get_ports {dec_valid dec_data*}]
     routing_resources
     global_connect
-    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
+    # Pin access first, as in the global-route stage, so that the router reaches
+    # SRAM pins from their access points outside the macro. Overflow at a pin
+    # is left to the detailed router, whose violations the report counts.
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt \
+        -allow_congestion
     detailed_route \
         -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
         -droute_end_iter 64 \
@@ -815,7 +820,28 @@ foreach net [$block getNets] {
 # global-route parasitics and a margin for the difference to sign-off's. On an
 # extracted SPEF it stopped with a segmentation fault, and with the stored
 # guides it could not build its trees (RSZ-0074).
-global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt
+#
+# The buffers added above stand at the SRAM pins until they are placed, and
+# global routing then overflowed at the histogram bank's pin edge (GRT-0116,
+# first 1.1 pass). They are placed first, with every other cell held, and the
+# router takes pin access as in the global-route stage. This route only gives
+# the resizer its parasitics, so overflow is reported and not fatal here.
+set unchanged {}
+dict for {name entry} $instances_before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lindex $entry 0] eq [[$inst getMaster] getName]} {
+        dict set unchanged $name 1
+    }
+}
+place_new_cells $unchanged
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_repair_congestion.rpt \
+    -allow_congestion
+set congested 0
+if {[file exists $stage_dir/reports/${eco_round}_repair_congestion.rpt]} {
+    set congested [llength [lsearch -all [split [exec cat $stage_dir/reports/${eco_round}_repair_congestion.rpt] \n] {violation type*}]]
+}
+puts $report "global route for repair: $congested congested cells"
 estimate_parasitics -global_routing
 # The setup margin covers, for every endpoint within 0.1 ns of a miss on
 # sign-off's parasitics, how much better the global-route estimate reads it,
