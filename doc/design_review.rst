@@ -375,16 +375,19 @@ check that shows each one's state.
      - core_clk skew was 0.574 ns with placement parasitics against 0.6 ns,
        and rose to 0.704 ns with FIFO A at the north edge.
      - medium
-     - The tree step delays clock nets whose sinks arrive 0.3 ns ahead of
-       the tree's late end: 0.310 ns (slow) and 0.397 ns (fast) after the
-       tree. A designed trunk from the north pad with non-default rules was
-       not built.
+     - Release 1.0: the tree step delayed clock nets whose sinks arrived
+       0.3 ns ahead of the tree's late end, with 3,878 buffers. Release 1.1
+       builds the designed tree: a trunk of ``sg13g2_buf_16`` on a wide rule
+       from the north pad to a hub and one tap per sink group, a local tree
+       under each tap with its cells sized to their loads, and balance set
+       once per subtree (R3-01).
      - runs/tree_repair.rst. On the routed frozen pass the skew was
        0.608 ns (slow); the ECO's clock session (R2-12) buffers early
        leaves, and the closing pass reads 0.469 ns (slow) and 0.198 ns
        (fast) with 3.390 ns of insertion (runs/closing_pass.rst); the
        sign-off pass, after one ECO round, 0.534 ns (slow) and 0.215 ns
-       (fast) with 3.373 ns (runs/signoff_pass.rst)
+       (fast) with 3.373 ns (runs/signoff_pass.rst). Release 1.1: runs/tree_1.1.rst
+       (tree stage) and runs/pass_1.1.rst (routed)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -498,3 +501,90 @@ check that shows each one's state.
        ECO ends only on a layout that passes them.
      - runs/eco.rst (0 pins over in both modes at every corner after round
        1); the own-check self-test of the verdict script
+
+Release 1.1
+===========
+
+Release 1.1 changes the clock tree, adds the specification's clock gates
+after RTL freeze and moves hold cells to the pins that need them. Its
+reason is release 1.0's power table (runs/baseline_1.0.rst): clock power was
+39.2 of 91.7 mW. The findings below came from its runs and are rated as
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-01
+     - The 1.0 tree's 1,040 ``sg13g2_buf_16`` tree cells and 3,878
+       balancing ``sg13g2_buf_4`` cells drew 36.6 mW, 40% of the chip's
+       power, and its insertion (3.373 ns) and skew (0.534 ns) left 0.127 ns
+       and 0.066 ns to the limits.
+     - medium
+     - The designed tree of the specification's Clock trees section.
+     - runs/tree_1.1.rst (tree stage), runs/pass_1.1.rst (routed, sign-off
+       power)
+   * - R3-02
+     - The count banks and counters, which the specification gates, had
+       plain enables, and 4,752 flops ran ungated. The reason given for
+       taking the counter gates out (a zero-delay race) did not hold: the
+       failing run came from the threshold write's variable part select,
+       and both of sign-off's simulations load flops at the nonblocking
+       update.
+     - medium
+     - 62 gates behind ``clock_gate``, each bank loading on every gated
+       edge; the gate table with enable activity is runs/clock_gates.rst.
+     - bench 12 of 12, coverage, mutants (28 of 30, 17 of 20) and gatesim
+       on the synthesized netlist; gatesim and equivalence on the final
+       netlist in the 1.1 sign-off run
+   * - R3-03
+     - The tree builder hung some registers on inner nets, a level above
+       the leaves, 0.3 ns ahead of their neighbours.
+     - low
+     - Those registers get a leaf buffer of their own.
+     - runs/tree_1.1.rst (runs D and E)
+   * - R3-04
+     - Sizing the tree cells one at a time read low slews: a cell swap drops
+       the estimated wires of its nets until the next estimate, and cells
+       came out ``buf_2`` with 0.25 ns of load slew.
+     - low
+     - Cells are sized level by level, with an estimate between steps.
+     - runs/tree_1.1.rst (runs C and D)
+   * - R3-05
+     - A non-default rule defined on Metal4 and Metal5 only stopped global
+       routing with a segmentation fault in the parasitics of the trunk
+       nets.
+     - medium
+     - The trunk rule covers every routing layer, with the default width
+       and spacing on Metal1 to Metal3.
+     - the global route of the 1.1 pass
+   * - R3-06
+     - With the SPI clock mux's test input on a core leaf, ``spi_mosi``
+       needed more shift-hold delay than its func budget of about 4 ns
+       allowed: three pins left, shift hold -0.188 ns (slow) after the tree.
+     - medium
+     - The clock muxes' test inputs hang on the trunk at their group's branch
+       end. The SPI registers then run 0.72 ns ahead of the core registers'
+       mean in shift, inside the 1.2 ns port-skew limit.
+     - runs/tree_1.1.rst; shift hold in the 1.1 sign-off run
+   * - R3-07
+     - Release 1.0's resizer put some func hold cells on drivers ahead of
+       all their loads: one sat on ``access_address[1]`` ahead of five loads
+       on the worst setup path. Reset-leg delays sat ahead of the first gate
+       of a reset leg.
+     - low
+     - Func hold cells go at the capture pin, the largest that the pin's
+       setup slack can spare; shift hold and reset cells go at their pins
+       within each pin's func budget. The resizer mends only what is left.
+     - the delay-cell table of runs/pass_1.1.rst
+   * - R3-08
+     - The own clock-tree check counted each SRAM clock pin twice (4,383
+       core_clk sinks for 4,375). Earliest, latest and skew were right.
+     - low
+     - Each pin is counted once.
+     - the own check's logs in the 1.1 pass

@@ -85,6 +85,12 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp
 step_done "setup repair"
 repair_timing -hold -hold_margin 0.1
 step_done "hold repair"
+
+# Hold cells on near-critical paths cost setup: in the second 1.1 pass the
+# worst setup went from -0.113 ns after setup repair to -0.323 ns after hold
+# repair, past the routing gate. A second setup round follows the hold repair.
+repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp
+step_done "setup repair after hold"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing

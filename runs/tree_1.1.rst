@@ -1,0 +1,88 @@
+Release 1.1 clock tree: plan and tree-stage runs
+================================================
+
+Release 1.0's core_clk tree was the tree builder's own, buffered every 150 um
+with ``sg13g2_buf_16`` from the north pad, and then balanced by 3,878
+``sg13g2_buf_4`` cells put in front of early leaf nets one at a time. Those
+two kinds of cell drew 36.6 mW of the 39.2 mW of clock power
+(runs/baseline_1.0.rst). The tree for release 1.1 is designed: a trunk from
+the pad to a hub and one tap per group of sinks, a local tree under each tap,
+cells sized to their loads, and balance set once per subtree.
+
+Plan
+----
+
+The groups were taken from release 1.0's placed database first, by unit, and
+then every sink joined the nearest group centre (flow/scripts/cts.tcl, tree
+step). The sink arrivals by unit on the 1.0 layout are in
+runs/baseline_1.0.rst. The plan as drawn on the placed database of the 1.1
+RTL (trial build, cts_tree.odb):
+
+.. image:: img/tree_1.1_plan.png
+   :width: 600
+
+Red is the trunk, lime the taps with their free roots and gate drivers, cyan
+the free subtrees, magenta the gated subtrees, orange the balancing buffers
+and blue the link and SPI trees (flow/scripts/clock_picture.tcl).
+
+The trunk leaves the pad at mid-north, runs down the middle of the core west
+of the keep-out to the hub and out to the taps, every segment an
+``sg13g2_buf_16`` driving at most 300 um on the trunk rule (double width and
+spacing on Metal4 and Metal5). The hub is the point that gives the shortest
+run from the pad to the farthest tap. Branches differ in length, so the taps
+are matched by delay. An H-tree would have ended its equal branches over the
+histogram banks and the keep-out, while the registers sit in the west half
+and along the south and east edges.
+
+Tree-stage runs
+---------------
+
+Each line is one run of the tree step on a placed database, judged with the
+slow corner's Liberty on placement parasitics (func, no derate), from each
+tap's sinks. The first five ran on release 1.0's placed database, the last
+two on the 1.1 RTL's (trial build, 62 clock gates).
+
+====  ==========================================  ==============  ======  =========  ===========
+run   change                                      sinks (ns)      spread  balancing  tree cells
+====  ==========================================  ==============  ======  =========  ===========
+A     six groups by unit name, all ``buf_8``      3.632 - 4.350   0.718   60         ``buf_8``
+B     eight groups by position, taps off SRAMs    2.698 - 2.998   0.300   20         1,091 ``buf_8``
+C     sizes to 0.12 ns of load slew, per cell     2.944 - 3.411   0.467   24         mostly ``buf_2``
+D     sizes set level by level                    2.804 - 3.319   0.515   29         see below
+E     leaf buffers for registers on inner nets    2.909 - 3.315   0.406   29         1,111
+F     1.1 RTL, gates at subtree heads             3.138 - 3.478   0.340   65         1,239
+G     F with buffer-1 chains and mux test inputs  see below
+====  ==========================================  ==============  ======  =========  ===========
+
+Run A put registers of one unit that placement had scattered under one tap
+(the sorter's ``hist_bin`` registers sat beside the accumulator, 560 um from
+the sorter tap) and placed a tap centre on the histogram bank, which the
+legaliser moved 370 um. Its balancing buffers were estimated at 0.07 ns and
+gave 0.105 ns, so every round overshot and the next chased it. Run B grouped
+by position, moved taps off the SRAMs and learned the buffer delay from each
+round.
+
+Run C showed that a cell swap drops the estimated wires of its nets until the
+next estimate, so the per-cell slew read low and most cells came out
+``buf_2`` with up to 0.25 ns of load slew. Run D sizes a whole level between
+estimates. Its spread came from the builder hanging some registers on inner
+nets a level above the leaves (``u_link_b_reorder.entry[7][0]`` on a level-4
+net arrived 0.3 ns before its neighbours), which run E gives a leaf buffer.
+Sizes in run E: 542 ``buf_2``, 436 ``buf_4``, 67 ``buf_8`` and 66 ``buf_16``,
+against release 1.0's 1,040 ``buf_16``.
+
+With the gates of the 1.1 RTL (run F), each gate hangs at the head of its
+subtree on a gate driver below its group's tap, and the balance runs at three
+levels: gates under one driver, subtrees under one tap, taps.
+
+Shift hold on ``spi_mosi``
+--------------------------
+
+In shift the SPI registers take core_clk through the SPI clock mux. Hung on
+a core leaf (run F), they arrived 3.37 ns after the pad edge (slow corner),
+so ``spi_mosi``, which the tester changes right at the edge, needed more
+delay than its func budget of about 4 ns allowed: three pins were left and
+shift hold read -0.188 ns (slow) and -0.109 ns (fast) after the tree. With
+the mux test inputs on the tap, -0.043 ns (fast) remained. The test inputs
+now hang on the trunk at the branch end, ahead of the tap and its balancing
+chain (run G).
