@@ -98,3 +98,16 @@ The run on commit ``17fc84c`` (the per-cycle supply current script, its bad
 input and record) passed in 8 min 5 s (485 s): bench 18 of 18 items,
 coverage, mutants, the floorplan check and its bad inputs, and the early
 sign-off. The commit after it changes only this record and the README.
+
+Clean checkout at ``dc0c533`` (release 1.1 RTL)
+-----------------------------------------------
+
+``.ci/run`` on a fresh clone of commit ``dc0c533`` (the 62 clock gates and the
+designed tree) with an empty ``HOME`` passed in 10 min 43 s (643 s), while a
+``make signoff`` ran beside it: lock N/A (no locked folder beside the clone),
+design 14 of 14, bench 18 of 18 items on the locked bench, coverage 3 of 3,
+mutants 2 of 2, the floorplan check at 51.97% with both bad inputs failing,
+and the early sign-off's exceptions, constrained and sdc. The later commits
+of release 1.1 change no file that ``make ci`` reads (RTL, bench,
+constraints, the flow through placement, the floorplan check, the sign-off
+configuration and tests/).
