@@ -23,3 +23,12 @@ closing_eco_1,ECO round 1,-0.941,-2.49,0.079,0,0,,flow's nominal extraction afte
 closing_eco_2,ECO round 2,-0.649,-1.59,0.085,0,0,,flow's nominal extraction; sign-off checks -0.658 on 3 spi_mosi endpoints
 signoff_eco_1,ECO round 1 (budgeted shift-hold cells),0.458,0.000,0.026,0,0,,flow's nominal extraction after the reroute; 256 cells repaired; sign-off checks on the result: setup 0.142 hold 0.033 and no electrical miss
 signoff_pass,sign-off (make signoff),0.142,0.000,0.033,0,0,724731,SIGNOFF PASS with --record; every own check passes; runs/signoff_pass.rst
+tree_A,clock tree (1.0 placed database),,,,,,,six groups by unit name; core_clk 3.632-4.350 ns (placement RC); 60 balancing buffers
+tree_B,clock tree (1.0 placed database),,,,,,,eight groups by position; core_clk 2.698-2.998 ns; 1091 buf_8 tree cells
+tree_E,clock tree (1.0 placed database),-0.103,-0.185,0.095,,,,sized cells and inner leaves; core_clk 2.909-3.315 ns; own check skew 0.371 (slow) 0.187 (fast)
+tree_E_grt,global route (1.0 placed database),-0.250,-2.13,0.095,0,,,the tree of run E through global route and repair
+pass1_1.1_cts,clock tree (make signoff at fe3cd61),0.133,0.000,0.088,,,,62 gates; own check core_clk 2.887-3.256 ns skew 0.369 (slow) 0.254 (fast)
+pass1_1.1_grt,global route (make signoff at fe3cd61),-0.090,-0.09,-0.002,0,,,after repair; 3135499 um of wire
+pass1_1.1_route,detailed route (make signoff at fe3cd61),-0.116,-0.14,-0.015,0,0,,sign-off extraction; SPI clock slew 729 ps on 56 pins; ECO stopped with GRT-0116
+pass2_1.1_grt_a,global route (make signoff at b1436dc),-0.323,-2.74,0.069,0,,,after hold repair; below the -0.3 ns routing gate
+pass2_1.1_grt,global route (make signoff at 5a14888),-0.054,-0.05,0.069,0,,,second setup round after hold repair

@@ -15,8 +15,8 @@ Plan
 The groups were taken from release 1.0's placed database first, by unit, and
 then every sink joined the nearest group centre (flow/scripts/cts.tcl, tree
 step). The sink arrivals by unit on the 1.0 layout are in
-runs/baseline_1.0.rst. The plan as drawn on the placed database of the 1.1
-RTL (trial build, cts_tree.odb):
+runs/baseline_1.0.rst. The plan as built on the placed database of the 1.1
+RTL (the first ``make signoff`` pass, cts.odb):
 
 .. image:: img/tree_1.1_plan.png
    :width: 600
@@ -39,8 +39,11 @@ Tree-stage runs
 
 Each line is one run of the tree step on a placed database, judged with the
 slow corner's Liberty on placement parasitics (func, no derate), from each
-tap's sinks. The first five ran on release 1.0's placed database, the last
-two on the 1.1 RTL's (trial build, 62 clock gates).
+tap's sinks, the board driver's delay at the pad included. Runs A to E ran on
+release 1.0's placed database, F and G on the 1.1 RTL's in a trial build
+(62 clock gates), and G and H again inside the two ``make signoff`` passes
+of runs/pass_1.1.rst, which gave the same figures. Run H is the release
+tree.
 
 ====  ==========================================  ==============  ======  =========  ===========
 run   change                                      sinks (ns)      spread  balancing  tree cells
@@ -51,7 +54,8 @@ C     sizes to 0.12 ns of load slew, per cell     2.944 - 3.411   0.467   24    
 D     sizes set level by level                    2.804 - 3.319   0.515   29         see below
 E     leaf buffers for registers on inner nets    2.909 - 3.315   0.406   29         1,111
 F     1.1 RTL, gates at subtree heads             3.138 - 3.478   0.340   65         1,239
-G     F with buffer-1 chains and mux test inputs  see below
+G     mux test inputs at the branch ends          3.040 - 3.425   0.385   58         1,239
+H     G with the SPI inverter's tree and splits   3.040 - 3.425   0.385   58         1,241
 ====  ==========================================  ==============  ======  =========  ===========
 
 Run A put registers of one unit that placement had scattered under one tap
@@ -86,3 +90,15 @@ shift hold read -0.188 ns (slow) and -0.109 ns (fast) after the tree. With
 the mux test inputs on the tap, -0.043 ns (fast) remained. The test inputs
 now hang on the trunk at the branch end, ahead of the tap and its balancing
 chain (run G).
+
+Run H lists the SPI clock inverter's output as a tree root and splits any
+tree net over 8 loads (runs/pass_1.1.rst, first pass). In run H the tree
+builder's cells are 829 ``sg13g2_buf_2``, 290 ``buf_4``, 98 ``buf_8`` and 24
+``buf_16``, with 24 trunk buffers, 8 taps, 11 inner leaf buffers, 2 split
+buffers and 58 balancing buffers. The own clock-tree check on the first
+pass's tree stage read core_clk 2.887 to 3.256 ns (skew 0.369 ns) at the slow
+corner and 1.314 to 1.567 ns (0.254 ns) at the fast one, on placement
+parasitics and from the pad pin. After the tree the func hold cells at
+capture pins were 390 with one more from the resizer, and the shift session
+put 290 hold cells and 79 reset-pin cells, none left for want of func budget
+(shift hold 0.118 ns slow, 0.100 ns fast).

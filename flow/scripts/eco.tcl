@@ -624,6 +624,19 @@ set report [open $report_file w]
 puts $report [report_slack "func, sign-off RC"]
 set setup_slack [worst_slack_ns slow max]
 set hold_slack [expr {min([worst_slack_ns slow min], [worst_slack_ns fast min])}]
+
+# Endpoints near a setup miss on sign-off's parasitics, for the margin below.
+# They are read before any edit: a changed net loses its extracted parasitics,
+# and read after the electrical fixes the first 1.1 pass found none of its
+# -0.116 ns endpoints, took a margin of 0.05 ns and ended at -0.202 ns.
+set near_setup {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.1] {
+    set pin [get_property $path endpoint]
+    if {[get_property -object_type pin $pin is_port]} {
+        continue
+    }
+    dict set near_setup [get_full_name $pin] [get_property $path slack]
+}
 if {$skip} {
     puts $report "ECO skipped (ECO_SKIP=1), the input database is kept"
     close $report
@@ -782,16 +795,6 @@ puts $report "SRAM pins given a buffer: $sram_buffers"
 set electrical_fixes [expr {$electrical_fixes + $sram_buffers}]
 puts $report "electrical fixes on sign-off parasitics: $electrical_fixes"
 flush $report
-
-# Endpoints near a setup miss on sign-off's parasitics, for the margin below
-set near_setup {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.1] {
-    set pin [get_property $path endpoint]
-    if {[get_property -object_type pin $pin is_port]} {
-        continue
-    }
-    dict set near_setup [get_full_name $pin] [get_property $path slack]
-}
 
 set clock_changes [string trim [exec cat $stage_dir/${eco_round}_clock.changes]]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical_fixes == 0 && $clock_changes == 0} {
