@@ -369,6 +369,54 @@ if {$step eq "clock"} {
         exit
     }
 
+    # Clock-pin slew
+    # The tree step sizes its cells on placement estimates. On the routed
+    # layout of the second 1.1 pass, 24 register clock pins under buf_2 leaves
+    # with long wires read up to 180 ps at the typical corner against
+    # sign-off's 150 ps. Every tree buffer that drives a clock pin with more
+    # than 0.17 ns at the slow corner here (about 125 ps at typical) takes the
+    # next size up, two sizes above 0.25 ns. The choice is made on the
+    # extracted slews before any swap, since a swap drops its nets' parasitics.
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set slow_drivers {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![is_sink $iterm] && !([string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set slew [get_property [sta_pin $iterm] slew_max]
+            set driver [net_driver $net]
+            if {$slew <= 0.17 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+                continue
+            }
+            set driver_inst [$driver getInst]
+            set steps [expr {$slew > 0.25 ? 2 : 1}]
+            if {![dict exists $slow_drivers [$driver_inst getName]] || [dict get $slow_drivers [$driver_inst getName]] < $steps} {
+                dict set slow_drivers [$driver_inst getName] $steps
+            }
+        }
+    }
+    set upsized 0
+    dict for {name steps} $slow_drivers {
+        set inst [$block findInst $name]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$index < 0} {
+            continue
+        }
+        set index [expr {min($index + $steps, [llength $sizes] - 1)}]
+        if {[lindex $sizes $index] ne [[$inst getMaster] getName]} {
+            puts $report [format "  clock slew: %-50s %s -> %s" $name [[$inst getMaster] getName] [lindex $sizes $index]]
+            replace_cell $name [lindex $sizes $index]
+            dict unset old_cells $name
+            incr upsized
+        }
+    }
+    puts $report "tree buffers upsized for clock-pin slew: $upsized"
+
     # core_clk leaves
     # On the frozen pass the core tree spread 0.608 ns at the slow corner
     # against the own limit of 0.6: 39 accumulator registers on six leaves
@@ -461,6 +509,7 @@ if {$step eq "clock"} {
     }
     puts $report "SPI test-leg buffers: $leg_cells"
 
+
     set reset_cells [fix_reset_legs $report ${eco_round}_reset_leg]
     read_func_budget $stage_dir/${eco_round}_func_setup.txt
     # Shift hold
@@ -479,7 +528,7 @@ if {$step eq "clock"} {
     report_checks -path_delay min -group_path_count 10 -format end >> $report_file
     puts [exec cat $report_file]
     set changes [open $stage_dir/${eco_round}_clock.changes w]
-    puts $changes [expr {$leaf_buffers + $inner_buffers + $leg_cells + $reset_cells + $shift_cells}]
+    puts $changes [expr {$leaf_buffers + $inner_buffers + $leg_cells + $upsized + $reset_cells + $shift_cells}]
     close $changes
     write_db $clock_db
     exit
