@@ -588,3 +588,48 @@ above.
      - low
      - Each pin is counted once.
      - the own check's logs in the 1.1 pass
+   * - R3-09
+     - With only the tree roots listed, the tree builder grew no tree below
+       the SPI clock's inverter: 32 falling-edge registers on one net, 729 ps
+       of clock slew at typical on 56 pins, and a tree root with 16 loads.
+     - high
+     - The inverter's output is a tree root, and any tree net over 8 loads
+       is split into groups of 8 behind buffers.
+     - runs/pass_1.1.rst (first pass against second)
+   * - R3-10
+     - The ECO's repair global route overflowed at the histogram bank's pin
+       edge (GRT-0116), where new SRAM-pin buffers still stood on the pins
+       and the route took no pin access.
+     - medium
+     - New cells are placed before that route, which takes pin access and
+       reports overflow instead of stopping; the reroute does the same and
+       the detailed router's violations are counted.
+     - runs/pass_1.1.rst; the ECO rerun on the first pass
+   * - R3-11
+     - The ECO sized its setup margin from endpoints read after its own
+       edits, found none near a miss and took 0.05 ns; sign-off read
+       -0.202 ns after the round.
+     - medium
+     - The endpoints are read before any edit.
+     - runs/pass_1.1.rst (second pass's ECO)
+   * - R3-12
+     - Hold repair at global route took setup from -0.113 ns to -0.323 ns,
+       past the routing gate.
+     - medium
+     - A second setup round follows hold repair.
+     - runs/pass_1.1.rst (-0.054 ns at the gate)
+   * - R3-13
+     - Tree cells sized on placement estimates left 24 clock pins at up to
+       180 ps at typical on the routed layout.
+     - medium
+     - The ECO's clock session upsizes each tree buffer that drives a clock
+       pin over 0.17 ns at the slow corner on sign-off's extraction.
+     - sign-off ``clocks`` on the 1.1 layout
+   * - R3-14
+     - ``-repair_clock_nets`` put a buffer on the core_clk pad net in front
+       of the ``dec_clk`` inverter, which the tap step then moved away: the
+       buffer drives nothing.
+     - low
+     - Not fixed in release 1.1; the tree step should take the inverter off
+       the pad net before the tree builder runs.
+     - runs/pass_1.1.rst

@@ -64,3 +64,57 @@ parasitics and so reports overflow instead of stopping (commit 8cce2de). Run
 again on the first pass's routed database, the repair session reported two
 global cells one over capacity and ended with setup 0.120 ns and hold
 0.064 ns on global-route parasitics.
+
+Second pass (commits b1436dc to ac18526)
+----------------------------------------
+
+The second pass started from an empty build folder at commit b1436dc, with
+the SPI inverter's tree and the fanout split. Its tree stage was run H of
+runs/tree_1.1.rst. It stopped at the routing gate::
+
+    global route                  slow setup  -1.040 (TNS   -27.18) hold  -0.194
+    after repair                  slow setup  -0.323 (TNS    -2.74) hold   0.137
+    Error: route.tcl, 16 setup slack -0.323 ns at global route is below -0.3 ns.
+
+Setup repair had reached -0.113 ns, and the hold repair that followed put
+cells on near-critical paths. The global-route stage now runs a second setup
+round after hold repair (commit 5a14888), and ``make signoff`` went on from
+the saved placement and tree: -0.054 ns and 0.069 ns of hold after repair,
+and a detailed route with 0 violations after two antenna rounds (2,538 s).
+
+Sign-off's checks on that routed database, at the ECO's first step:
+
+::
+
+    setup/func/slow   -0.00585 ns  link_b_reorder.read_slot to merge.frontier[16]
+    hold/func/fast    -0.015806 ns spi_data_1[7] to u_hist_0 B_DIN[7]
+    clocks: slew/func/typ_1p20V_25C (179.52 ps (at most 150),
+      u_core.u_decision_port.pending[51]$_SDFF_PN0_/CLK; 24 of 4778 pins over)
+    electrical: slew 10 pins, capacitance 20 pins over (slow)
+    port skew 0.800 ns; clock latency 2.876 ns
+
+The SPI faults of the first pass were gone. Two faults of the ECO showed:
+
+- The first pass's ECO round had been run again by hand on its routed
+  database and judged by sign-off: setup -0.202 ns, worse than before the
+  round. The round reads the endpoints within 0.1 ns of a setup miss to size
+  its repair margin, and it read them after its electrical fixes, when the
+  changed nets had lost their extracted parasitics: it found none and took
+  0.05 ns. It now reads them before any edit (commit dbeb46c).
+- The tree step sizes its cells on placement estimates, and 24 register clock
+  pins under ``sg13g2_buf_2`` leaves with long wires (decision port, access
+  and counter banks) read up to 180 ps at typical. The ECO's clock session now
+  upsizes each tree buffer that drives a clock pin over 0.17 ns at the slow
+  corner on sign-off's extraction (commit ac18526). Tried on this routed
+  database it upsized 25 buffers, and the session's shift hold and
+  reset-pin cells followed (77 and 13).
+
+``make signoff`` was restarted after each of these two commits, each time
+from the saved routed database.
+
+One cell of the release layout serves nothing: ``wire21428``, an
+``sg13g2_buf_16`` that the tree builder's clock-net repair put on the
+core_clk pad net in front of the ``dec_clk`` inverter before the tap step
+moved that inverter to its tap. Its output drives no load; it adds one input
+pin to the pad net and its own internal power. It is listed in the review
+table (R3-14) and left for the next release.
