@@ -45,6 +45,16 @@ ci-flow:
 	$(MAKE) synth-check
 	$(MAKE) check-floorplan
 	signoff run signoff/pontedera.toml --early $(BUILD)/placed.odb -j 4
+	$(MAKE) check-placed-grid
+
+# Supply connection of every placed cell: sign-off's grid check on the placed
+# database, which the early run does not make
+.PHONY: check-placed-grid
+check-placed-grid: $(BUILD)/placed.odb
+	@mkdir -p $(BUILD)/placed-layout
+	@ln -sfn ../placed.odb $(BUILD)/placed-layout/final.odb
+	@ln -sfn ../synth $(BUILD)/placed-layout/synth
+	signoff run signoff/pontedera.toml --only grid -D layout=$(BUILD)/placed-layout --out build/signoff/placed-grid -j 2
 
 -include flow/synth.mk
 -include flow/pnr.mk

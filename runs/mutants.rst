@@ -47,3 +47,28 @@ it. A histogram read pending while a new request starts cannot happen, because
 the read finishes in 24 core cycles and the next request comes a frame later.
 A one-cycle change of the minimum link hold moves the FIFO flush by one cycle,
 which only moves tags between two outcomes that the interface leaves order free.
+
+Release 1.1 RTL
+---------------
+
+The 62 clock gates of release 1.1 changed the RTL after the freeze, and the
+testbench is now locked, so no test could be added. ``signoff run --only
+coverage,mutants`` on the 1.1 RTL passed: lines 98.3%, branches 98.0%, 28 of
+30 mutants over all modules (bar 26) and 17 of 20 in control logic (bar 14).
+Five mutants survive, as mutants/mutants.csv of that run gives them:
+
+============  ==============================  ====================================================
+draw          place                           change
+============  ==============================  ====================================================
+all 3         ``register_file.sv:119``        ``hist_req`` stuck at 0 in the ``busy`` term
+all 31        ``register_file.sv:126``        ``request_map_a`` stuck at 0 in ``request_local``
+control 97    ``link_monitor.sv:189``         bit 0 of the ``hold_cycles`` constant inverted
+control 103   ``coincidence_sorter.sv:154``   group 6 saturation test of ``counts_1`` stuck at 1
+control 107   ``reorder_buffer.sv:196``       ``g_entry[1].lower_not_after`` stuck at 0
+============  ==============================  ====================================================
+
+The first three are the survivors argued above for release 1.0. The last two
+sit in code that the gates changed: the sorter's per-group saturation test
+and the reorder buffer's shift condition of entry 1. No test of the locked
+bench saturates a site of group 6 in bank 1 or reaches that ordering of entry
+1, and they stay listed as misses.

@@ -118,3 +118,61 @@ core_clk pad net in front of the ``dec_clk`` inverter before the tap step
 moved that inverter to its tap. Its output drives no load; it adds one input
 pin to the pad net and its own internal power. It is listed in the review
 table (R3-14) and left for the next release.
+
+First ECO round and what it left
+--------------------------------
+
+The round upsized 25 tree buffers for clock-pin slew, put 77 shift hold and
+13 reset-pin cells at their pins, mended 97 electrical near-misses and
+repaired func on a global route with a setup margin of 0.05 ns (the six
+endpoints near a miss read worse on the global route than on sign-off's
+extraction), then routed the die again (2,407 s, 0 violations). Sign-off's
+checks on the result, at the second round's first step::
+
+    setup/func/slow_1p08V_125C  -0.773012 ns  link_b_reorder.read_slot to merge.frontier[16]
+    hold, every mode and corner  0.049852 ns (fast)
+    clocks: pass (clock slew 107.84 ps at typical, port skew 0.802 ns)
+    electrical: pass
+
+The setup path runs from the link B reorder buffer to the merge's frontier
+across the link A map SRAM, and after the reroute one ``sg13g2_o21ai_1``
+(``_41364_``) drove a 165 fF net with 2.47 ns of slew (1.96 ns of delay);
+before the round the worst path of the same group had a ``sg13g2_a21oi_1``
+on a 126 fF net instead. The placement puts this cone on both sides of the
+SRAM, and each reroute draws a different detour. The second round read a
+global-route excess of 0.904 ns on these endpoints and repaired with the
+capped margin of 0.5 ns; its result had not been judged when this record was
+written.
+
+The same layout was read by the rest of sign-off where it needs no fill or
+GDS: equivalence (6 of 6), RTL match (6 of 6), structure (7 of 7), crossings
+(14 of 14) and gatesim (24 of 24, on the synthesized netlist and the routed
+one, from ``route.odb``) pass. The power check gives 54.688 mW on the
+workload's window at the typical corner: clock 7.778 mW, sequential 13.874,
+combinational 7.233, SRAMs 10.732, pads 15.071 (runs/tables_1.1.rst sets
+them beside release 1.0's by role). The own clock-tree check on sign-off's
+extraction reads core_clk 2.777 to 3.187 ns (skew 0.411 ns) at the slow
+corner and 1.155 to 1.319 ns (0.164 ns) at the fast one; link A 0.087 ns and
+link B 0.047 ns of skew; the decision window D - E -7.914 to -5.558 ns (slow)
+and -6.453 to -5.254 ns (fast).
+
+The IR check stopped on the supply grid, and the grid check reads::
+
+    fail connected/VSS: 119 pins and shapes are cut off:
+      clkbuf_3_7_0_u_core.u_accumulator.decision_clk/VSS, ...
+
+The 1.1 RTL is smaller, so the floorplan's core is narrower and its rows
+shift: the row whose top edge meets the keep-out's bottom edge is now
+mirrored (MX), with VSS on that edge, and the follow-pin rail there stops at
+the keep-out. The 30 cells placed in that row east of the keep-out's west
+edge have their VSS pins cut off. Release 1.0's row there was R0 and its
+grid passed. The same check on the second pass's placed database already
+fails (25 pins), so CI now runs it on the placed database, and the
+floorplan cuts that row back to the keep-out's west edge like the rows
+under it. A pass from the floorplan with this change has not been made.
+
+runs/tables_1.1.rst was written by scripts/release_tables.py from that
+layout. Its sign-off folder joins the figures of two sign-off runs on it, the
+second round's first step (parasitics, slack, clocks, electrical) and a power
+run of its own, because no single sign-off run of a 1.1 layout exists yet.
+The routed clock-tree picture of the README is the same layout.

@@ -112,10 +112,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
 }
 
-# Rows under the keep-out are cut back to its west edge.
+# Rows under the keep-out are cut back to its west edge, and so is the row
+# whose top edge meets the keep-out's bottom edge: the power grid's follow-pin
+# rail on that edge stops at the keep-out, and with the rows of the 1.1 core
+# the cells east of its west edge had their VSS pins cut off from the grid.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} {
+    if {[$box yMax] < [lindex $keepout_dbu 1] || [$box xMax] <= [lindex $keepout_dbu 0]} {
         continue
     }
     set name [$row getName]
