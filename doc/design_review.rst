@@ -633,3 +633,15 @@ above.
      - Not fixed in release 1.1; the tree step should take the inverter off
        the pad net before the tree builder runs.
      - runs/pass_1.1.rst
+   * - R3-15
+     - The smaller 1.1 core mirrored the row whose top edge meets the
+       keep-out, so its VSS rail lay on the keep-out's edge, where the
+       follow-pin rail stops: 30 cells east of the keep-out's west edge had
+       their VSS pins cut off (sign-off ``grid``, 119 pins and shapes), and
+       CI, which ran no grid check, passed the placed database.
+     - high
+     - The floorplan cuts that row back to the keep-out's west edge like the
+       rows under it, and CI runs sign-off's grid check on the placed
+       database.
+     - ``make check-placed-grid`` (11 of 11 with the change; 25 pins cut off
+       on the second pass's placed database without it)

@@ -32,3 +32,5 @@ pass1_1.1_grt,global route (make signoff at fe3cd61),-0.090,-0.09,-0.002,0,,,aft
 pass1_1.1_route,detailed route (make signoff at fe3cd61),-0.116,-0.14,-0.015,0,0,,sign-off extraction; SPI clock slew 729 ps on 56 pins; ECO stopped with GRT-0116
 pass2_1.1_grt_a,global route (make signoff at b1436dc),-0.323,-2.74,0.069,0,,,after hold repair; below the -0.3 ns routing gate
 pass2_1.1_grt,global route (make signoff at 5a14888),-0.054,-0.05,0.069,0,,,second setup round after hold repair
+pass2_1.1_route,detailed route (make signoff at 5a14888),-0.006,-0.01,-0.016,0,0,,sign-off extraction; 24 clock pins over 150 ps at typical; electrical near-misses
+pass2_1.1_eco_1,ECO round 1 (make signoff at ac18526),-0.773,-10.77,0.050,0,0,,sign-off extraction; clocks and electrical pass; power 54.688 mW (clock 7.778); grid: 119 VSS pins and shapes cut off
