@@ -111,3 +111,16 @@ and the early sign-off's exceptions, constrained and sdc. The later commits
 of release 1.1 change no file that ``make ci`` reads (RTL, bench,
 constraints, the flow through placement, the floorplan check, the sign-off
 configuration and tests/).
+
+Clean checkout at ``e0a62c0``
+-----------------------------
+
+The run on commit ``e0a62c0`` (the floorplan that cuts back the row meeting
+the keep-out, and sign-off's grid check on the placed database in ``make
+ci``) passed in 9 min 28 s (568 s) while two flow runs used the machine:
+design 14 of 14, bench 18 of 18 items, coverage 3 of 3, mutants 2 of 2, the
+floorplan check at 51.97% with both bad inputs failing, the early sign-off's
+exceptions, constrained and sdc, and the grid check 11 of 11 on the placed
+database. The same grid check fails on the placed database of the floorplan
+before that commit (25 VSS pins and shapes cut off). The commits after
+``e0a62c0`` change only records and the README.
