@@ -141,8 +141,18 @@ before the round the worst path of the same group had a ``sg13g2_a21oi_1``
 on a 126 fF net instead. The placement puts this cone on both sides of the
 SRAM, and each reroute draws a different detour. The second round read a
 global-route excess of 0.904 ns on these endpoints and repaired with the
-capped margin of 0.5 ns; its result had not been judged when this record was
-written.
+capped margin of 0.5 ns and routed the die again (1,876 s). Sign-off's
+checks on that result, at the third round's first step::
+
+    setup/func/slow_1p08V_125C  -0.042014 ns  access_address[0] to response_data[2]
+    hold  0.023006 ns; clocks pass (104.6 ps, port skew 0.814 ns)
+    electrical: slew _35486_/B1 2.511 ns (at most 2.507);
+      capacitance u_core.u_link_b_corrector.map_rdata[28]$_DFF_PN0_/Q 393.5 fF (at most 300)
+
+The frontier paths were mended, and what was left is the register file's
+response path that limited release 1.0 (0.142 ns there) and two electrical
+near-misses. The third and last round was running when this record was
+written; its result and the rest of sign-off are not known here.
 
 The same layout was read by the rest of sign-off where it needs no fill or
 GDS: equivalence (6 of 6), RTL match (6 of 6), structure (7 of 7), crossings
@@ -176,3 +186,12 @@ layout. Its sign-off folder joins the figures of two sign-off runs on it, the
 second round's first step (parasitics, slack, clocks, electrical) and a power
 run of its own, because no single sign-off run of a 1.1 layout exists yet.
 The routed clock-tree picture of the README is the same layout.
+
+Third pass (commit e0a62c0)
+---------------------------
+
+A third ``make signoff`` pass started from an empty folder at commit
+``e0a62c0``, with the floorplan that cuts back the row meeting the keep-out.
+Its global route read -1.374 ns before repair and -0.097 ns after, with
+0.035 ns of hold at the fast corner, and passed the routing gate; detailed
+routing was running when this record was written.

@@ -34,3 +34,5 @@ pass2_1.1_grt_a,global route (make signoff at b1436dc),-0.323,-2.74,0.069,0,,,af
 pass2_1.1_grt,global route (make signoff at 5a14888),-0.054,-0.05,0.069,0,,,second setup round after hold repair
 pass2_1.1_route,detailed route (make signoff at 5a14888),-0.006,-0.01,-0.016,0,0,,sign-off extraction; 24 clock pins over 150 ps at typical; electrical near-misses
 pass2_1.1_eco_1,ECO round 1 (make signoff at ac18526),-0.773,-10.77,0.050,0,0,,sign-off extraction; clocks and electrical pass; power 54.688 mW (clock 7.778); grid: 119 VSS pins and shapes cut off
+pass2_1.1_eco_2,ECO round 2 (make signoff at ac18526),-0.042,,0.023,0,0,,sign-off extraction; frontier paths mended; register file response path and two electrical near-misses left
+pass3_1.1_grt,global route (make signoff at e0a62c0),-0.097,-0.29,0.035,0,,,floorplan with the row under the keep-out cut back
