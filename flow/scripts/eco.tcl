@@ -377,8 +377,16 @@ if {$step eq "clock"} {
     # than 0.17 ns at the slow corner here (about 125 ps at typical) takes the
     # next size up, two sizes above 0.25 ns. The choice is made on the
     # extracted slews before any swap, since a swap drops its nets' parasitics.
+    # A driver that is already the largest buffer cannot be upsized: on the
+    # third 1.1 pass, clkbuf_5_10_0_u_core.link_a_clk_int (sg13g2_buf_16 after
+    # the first round) drove eight link A sinks over 237 fF of wire, and the
+    # two far ones (the link A reset synchroniser) read 0.197 ns at the slow
+    # corner and 156.6 ps at typical, with 0.100 ns at the driver's output.
+    # The slow pins of such a net get a buffer of their own at their centre,
+    # which takes the far wire's load off the net.
     set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     set slow_drivers {}
+    set far_pins {}
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
             if {![is_sink $iterm] && !([string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
@@ -394,6 +402,10 @@ if {$step eq "clock"} {
                 continue
             }
             set driver_inst [$driver getInst]
+            if {[[$driver_inst getMaster] getName] eq [lindex $sizes end]} {
+                dict lappend far_pins [$net getName] $iterm
+                continue
+            }
             set steps [expr {$slew > 0.25 ? 2 : 1}]
             if {![dict exists $slow_drivers [$driver_inst getName]] || [dict get $slow_drivers [$driver_inst getName]] < $steps} {
                 dict set slow_drivers [$driver_inst getName] $steps
@@ -416,6 +428,14 @@ if {$step eq "clock"} {
         }
     }
     puts $report "tree buffers upsized for clock-pin slew: $upsized"
+    set far_buffers 0
+    dict for {net_name pins} $far_pins {
+        set name ${eco_round}_clock_far_$far_buffers
+        insert_in_front sg13g2_buf_8 $net_name $pins $name
+        incr far_buffers
+        puts $report [format "  clock slew: %-50s %d pins behind %s (driver at the largest size)" $net_name [llength $pins] $name]
+    }
+    puts $report "buffers for far clock pins: $far_buffers"
 
     # core_clk leaves
     # On the frozen pass the core tree spread 0.608 ns at the slow corner
@@ -528,7 +548,7 @@ if {$step eq "clock"} {
     report_checks -path_delay min -group_path_count 10 -format end >> $report_file
     puts [exec cat $report_file]
     set changes [open $stage_dir/${eco_round}_clock.changes w]
-    puts $changes [expr {$leaf_buffers + $inner_buffers + $leg_cells + $upsized + $reset_cells + $shift_cells}]
+    puts $changes [expr {$leaf_buffers + $inner_buffers + $leg_cells + $upsized + $far_buffers + $reset_cells + $shift_cells}]
     close $changes
     write_db $clock_db
     exit
