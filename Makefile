@@ -82,5 +82,17 @@ signoff:
 		--commit $$(git rev-parse --short HEAD) || status=1; \
 	$(MAKE) peak-current PEAK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; exit $$status
 
+# Picture of the routed clock trees by part (trunk, taps, free and gated
+# subtrees, balancing buffers, link and SPI trees); runs/img/clock_tree_1.1.png
+# is this picture of the release layout.
+CLOCK_PICTURE_DB ?= $(BUILD)/final.odb
+.PHONY: clock-picture
+clock-picture: $(CLOCK_PICTURE_DB)
+	@mkdir -p $(BUILD)/reports
+	PICTURE_DB=$(CLOCK_PICTURE_DB) PICTURE_FILE=$(BUILD)/reports/clock_tree.png \
+		env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/clock_picture.tcl \
+		2>&1 | grep '^clock_picture\|^  ' | tee $(BUILD)/reports/clock_tree.log
+	@grep -q '^clock_picture: wrote' $(BUILD)/reports/clock_tree.log && test -s $(BUILD)/reports/clock_tree.png
+
 clean:
 	rm -rf $(BUILD)

@@ -645,3 +645,13 @@ above.
        database.
      - ``make check-placed-grid`` (11 of 11 with the change; 25 pins cut off
        on the second pass's placed database without it)
+   * - R3-16
+     - The ECO's clock session upsizes the buffer in front of a slow clock
+       pin, but a driver that is already ``sg13g2_buf_16`` has no next size:
+       after the third pass's first ECO round two link A reset-synchroniser
+       clock pins read 156.6 ps at typical (0.197 ns at slow) behind a
+       ``buf_16`` with 237 fF of wire, and the round would have left them.
+     - medium
+     - The slow pins of such a net get an ``sg13g2_buf_8`` of their own at
+       their centre.
+     - runs/pass_1.1.rst (third pass, second ECO round); sign-off ``clocks``
