@@ -387,7 +387,10 @@ check that shows each one's state.
        (fast) with 3.390 ns of insertion (runs/closing_pass.rst); the
        sign-off pass, after one ECO round, 0.534 ns (slow) and 0.215 ns
        (fast) with 3.373 ns (runs/signoff_pass.rst). Release 1.1: runs/tree_1.1.rst
-       (tree stage) and runs/pass_1.1.rst (routed)
+       (tree stage) and runs/pass_1.1.rst (routed); on the release layout
+       0.435 ns (slow) and 0.184 ns (fast) with 3.205 ns of insertion and 70
+       balancing cells, inside the specification's limits but not the
+       release's 0.4 and 3.0 ns (runs/release_1.1.rst)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -655,3 +658,20 @@ above.
      - The slow pins of such a net get an ``sg13g2_buf_8`` of their own at
        their centre.
      - runs/pass_1.1.rst (third pass, second ECO round); sign-off ``clocks``
+   * - R3-17
+     - The per-cycle current script's consistency test (the registers',
+       gates' and clock's power averaged over 100 cycles against the same
+       window read at once, at most 5% apart) fails on the 1.1 layout at
+       6.7%. By group the cycles read sequential power 6.9% and
+       combinational 11.6% above the window on 1.1, and 6.9% and 13.3% on
+       1.0, with the clock group equal; release 1.0 passed at 4.0% only
+       because its 39 mW of clock diluted the sum. The test's premise, that
+       these groups draw in proportion to their toggles alone, does not hold
+       for the sequential and combinational cells.
+     - medium
+     - Not fixed in release 1.1: the test stays and fails, and
+       runs/peak_current.rst remains the release 1.0 layout's table. The cause
+       in the cycle split (state-dependent internal power, or nets without a
+       change in a cycle taking propagated activity) is not established.
+     - ``make peak-current`` in the 1.1 ``make signoff``; the per-group
+       figures of both releases' power logs

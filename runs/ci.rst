@@ -124,3 +124,15 @@ exceptions, constrained and sdc, and the grid check 11 of 11 on the placed
 database. The same grid check fails on the placed database of the floorplan
 before that commit (25 VSS pins and shapes cut off). The commits after
 ``e0a62c0`` change only records and the README.
+
+Clean checkout at ``3916d56``
+-----------------------------
+
+The run on commit ``3916d56`` (the ECO's buffer for far clock pins and the
+``make clock-picture`` target; the flow of the 1.1 release layout) passed in
+11 min 12 s (672 s) while two ``make signoff`` runs and a release sign-off
+used the machine: design 14 of 14, bench 18 of 18 items, coverage 3 of 3,
+mutants 2 of 2, the floorplan check at 51.97% with both bad inputs failing,
+the early sign-off's exceptions, constrained and sdc, and the grid check 11
+of 11 on the placed database. The commits after ``3916d56`` change only
+records and documents.

@@ -187,11 +187,116 @@ second round's first step (parasitics, slack, clocks, electrical) and a power
 run of its own, because no single sign-off run of a 1.1 layout exists yet.
 The routed clock-tree picture of the README is the same layout.
 
-Third pass (commit e0a62c0)
----------------------------
+Third pass (commits e0a62c0 and 9bc3de7)
+----------------------------------------
 
-A third ``make signoff`` pass started from an empty folder at commit
-``e0a62c0``, with the floorplan that cuts back the row meeting the keep-out.
-Its global route read -1.374 ns before repair and -0.097 ns after, with
-0.035 ns of hold at the fast corner, and passed the routing gate; detailed
-routing was running when this record was written.
+The third pass started from an empty build folder with the floorplan that
+cuts back the row meeting the keep-out (commit ``e0a62c0``; the run itself
+was made at ``a5e1565``, whose flow files are the same). Its tree stage
+(reports/cts_tree.rpt) grouped the 4,375 core_clk sinks under eight taps
+(link A read 554, link B read 330, link A reorder 147, link B reorder 317,
+sorter 279, registers 228, accumulator 103, east 117, the rest below the
+clock gates' drivers), with 24 trunk buffers, 8 inner leaf buffers and 70
+balancing buffers, and tree cells of 780 ``sg13g2_buf_2``, 374 ``buf_4``, 106
+``buf_8`` and 5 ``buf_16``. The func hold cells at capture pins were 389, with
+one more from the resizer; the shift session put 284 hold and 167 reset-leg
+cells.
+
+::
+
+    global route                  slow setup  -1.374 (TNS   -40.22) hold  -0.087  fast setup   2.279 (TNS     0.00) hold  -0.038
+    after repair                  slow setup  -0.097 (TNS    -0.29) hold   0.055  fast setup   2.264 (TNS     0.00) hold   0.035
+
+Detailed routing took 1,679 s on 8 threads and ended with 0 violations after
+two antenna rounds (144 nets with antenna repair after the first route).
+
+Sign-off's parasitics, slack, clocks and electrical checks on the routed
+database, at the first ECO round's first step::
+
+    setup/func/slow   +0.340 ns (on sign-off's extraction, from the round's report)
+    hold/func/fast_1p32V_m40C   -0.053856 ns  u_core.u_accumulator.clear_addr[2] to u_hist_0 B_A
+    clocks: slew/func/typ_1p20V_25C (210.37 ps (at most 150),
+      u_core.u_decision_port.pending[30]$_DFF_P_/CLK; 53 of 4778 pins over)
+    electrical: slew 3 pins, capacitance 17 pins over (slow),
+      worst u_link_a_corrector.u_map.u_macro/A_DOUT[27] 101.7 fF (at most 64)
+
+The first round upsized 26 tree buffers for clock-pin slew (the decision
+port's and accumulator's leaves among them), buffered 43 SRAM pins, mended
+80 electrical near-misses, put 80 shift hold cells at their pins and
+repaired func on a global route with a setup margin of 0.05 ns (no endpoint
+lay within 0.1 ns of a miss); the die was routed again in 1,763 s. Sign-off's
+checks on the result::
+
+    setup/func/slow 0.224 ns, hold/func/fast 0.081 ns (the round's report)
+    clocks: slew/func/typ_1p20V_25C (156.56 ps (at most 150),
+      u_core.u_link_a_reset_sync.stage2$_DFF_PN0_/CLK; 2 of 4778 pins over)
+    electrical: capacitance/func/slow_1p08V_125C (1 pin over,
+      u_core.u_link_a_corrector.map_rdata[7]$_DFF_PN0_/Q 305.7 fF (at most 300))
+
+The two slow clock pins were the link A reset synchroniser, the far end of
+``clknet_5_10_0_u_core.link_a_clk_int``: its driver had become
+``sg13g2_buf_16`` in the first round, and with 237 fF of wire the pins read
+0.197 ns at the slow corner against 0.100 ns at the driver's output. No
+size is left above ``buf_16``, and the second round, as it stood, would have
+left them. The run was stopped in its second round, and the ECO's clock
+session now gives the slow pins of such a net an ``sg13g2_buf_8`` of their
+own at their centre (commit ``9bc3de7``, review line R3-16). Tried on the
+first round's result, it put one buffer in front of the two pins.
+
+``make signoff`` went on at ``9bc3de7`` in the same build folder, where the
+stages up to the detailed route stood, and redid the ECO from the routed
+database. The first round came out the same as before, with no buffer for
+far clock pins. The second round put that buffer in, 5 reset-pin and 18
+shift hold cells, mended 16 electrical near-misses and routed the die again
+(2,418 s, with another run sharing the machine). Sign-off's checks on its
+result::
+
+    setup/func/slow_1p08V_125C  -0.10746 ns  u_core.u_registers.access_address[5] to response_data[16]
+    hold/func/fast 0.080 ns; clocks and electrical pass
+
+The register file's response path is the one that limited release 1.0
+(0.142 ns) and the second pass after its second round (-0.042 ns). On this
+layout ``access_address[5]`` (``sg13g2_sdfrbpq_2``) drives 412 fF with
+1.31 ns of slew and an ``sg13g2_nor3_1`` behind it 127 fF with 2.47 ns, and
+the launch register's clock, through the access gate below the accumulator's
+tap, arrives 0.45 ns after the capture register's below the registers' tap.
+Before the second round's reroute the same endpoints met setup with
+0.224 ns to spare, and the round's repair, judged on a global route, saw
+nothing near a miss. The third round read a global-route excess of 1.729 ns
+on the two endpoints near a miss, repaired with the capped margin of
+0.5 ns (0.481 ns on its global route, 72 cells) and routed the die again.
+
+The reroute took 2,243 s and ended with 0 violations after one antenna
+round. Sign-off's parasitics, slack, clocks and electrical checks on the
+result, at the fourth step::
+
+    eco: eco_3.odb: pass (parasitics, slack, clocks, electrical: 83 items)
+    setup/func/slow 0.485 ns, hold (every mode and corner) 0.089 ns (fast, shift)
+    clock slew 104.2 ps at typical, port skew 0.929 ns, clock latency 3.006 ns
+
+so the ECO ended there and ``make signoff`` went on to the GDS, the views and
+sign-off. Sign-off on the finished layout::
+
+    SIGNOFF PASS pontedera: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    setup/func/slow   0.485 ns  access_address[2] to response_data[11]
+    hold (every mode and corner)  0.089 ns (fast)
+    clock slew 104.2 ps; port skew 0.929 ns (spi_sclk, func), 0.778 ns (core_clk, shift)
+    power 54.72 mW (clock 7.84, sequential 13.88); IR 0.37% VDD, 0.36% VSS
+    DRC 0 (3,950 s), LVS 22 of 22, gatesim 24 of 24, mutants 28 of 30 and 17 of 20
+
+Every own check passed in the same ``make signoff``. This is the release 1.1
+layout (runs/release_1.1.rst).
+
+Clock tree at the tree stage and routed
+---------------------------------------
+
+The tree step's own report on placement parasitics (slow Liberty, the flow's
+OCV-free view) gave core_clk latencies of 2.75 to 3.47 ns, 0.73 ns apart,
+from the pad port. On the routed release layout with sign-off's extraction
+the own clock-tree check reads 2.770 to 3.205 ns (0.435 ns) at the slow
+corner. The ECO rounds changed the leaves little: the first round's clock
+session read 2.941 to 3.365 ns on its shift session and the third 2.982 to
+3.421 ns. The plan's figures on placement estimates overstate the spread,
+and the tree is judged on the routed figures.

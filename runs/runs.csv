@@ -36,3 +36,8 @@ pass2_1.1_route,detailed route (make signoff at 5a14888),-0.006,-0.01,-0.016,0,0
 pass2_1.1_eco_1,ECO round 1 (make signoff at ac18526),-0.773,-10.77,0.050,0,0,,sign-off extraction; clocks and electrical pass; power 54.688 mW (clock 7.778); grid: 119 VSS pins and shapes cut off
 pass2_1.1_eco_2,ECO round 2 (make signoff at ac18526),-0.042,,0.023,0,0,,sign-off extraction; frontier paths mended; register file response path and two electrical near-misses left
 pass3_1.1_grt,global route (make signoff at e0a62c0),-0.097,-0.29,0.035,0,,,floorplan with the row under the keep-out cut back
+pass3_1.1_route,detailed route (make signoff at a5e1565),0.340,0,-0.054,0,0,,sign-off extraction; 53 clock pins over 150 ps at typical (decision port leaves); 20 electrical near-misses
+pass3_1.1_eco_1,ECO round 1 (make signoff at 9bc3de7),0.224,0,0.081,0,0,,sign-off extraction; 2 link A clock pins at 156.6 ps behind a buf_16; 1 capacitance near-miss
+pass3_1.1_eco_2,ECO round 2 (make signoff at 9bc3de7),-0.107,-0.11,0.080,0,0,,sign-off extraction; register file response path after the reroute; clocks and electrical pass
+pass3_1.1_eco_3,ECO round 3 (make signoff at 9bc3de7),0.485,0,0.089,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items)
+release_1.1,make signoff at 9bc3de7,0.485,0,0.089,0,0,615249,SIGNOFF PASS 29 checks; power 54.72 mW (clock 7.84); every own check passes
