@@ -2,8 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 of Pontedera-TTP keeps the function of release 1.0 and spends
-less power on its clocks. The release commit, named in the README's release
-table, holds the RTL of ``a09fa16`` (62 clock gates), the flow of
+less power on its clocks. It is commit ``c25ac6c``, which holds the RTL of ``a09fa16`` (62 clock gates), the flow of
 ``9bc3de7`` and the sign-off figures that ``make signoff`` recorded in
 runs/signoff.csv at that flow commit. Commits after ``9bc3de7`` change only
 records, documents and the ``make clock-picture`` target. The testbench is
