@@ -68,9 +68,19 @@ with an empty ``signoff/pending``. The record check had nothing to compare
 against until this run wrote runs/signoff.csv (22 figures). DRC ran for
 3,950 s with another run sharing the machine and was clean; LVS matched 22
 of 22 items. ``signoff run signoff/pontedera.toml --release -j 8`` on the
-same layout, in its own folder (``build/signoff/release``), started when
-that run ended and was still running when this note was written; its
-verdict is not given here.
+same layout, in its own folder (``build/signoff/release``), with an empty
+``signoff/pending``::
+
+    SIGNOFF PASS pontedera: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+It took 2,241 s on 8 threads (DRC 2,232 s, LVS 22 of 22). The record check
+compared 24 items against runs/signoff.csv and all lay within 2%. The
+release DRC left out the kit's extra rules, which the command does for a
+release of over 10,000 cells; the run inside ``make signoff`` on the same
+GDS ran them too and was clean as well. Both list the 1,062 markers where a
+bond pad meets its I/O cell inside the kit's cells as not counted, and leave
+the SRAMs and pad cells as black boxes.
 
 =====================================  ======================  ======================  ======================
 target                                 specification           1.0                     1.1
@@ -218,7 +228,6 @@ Open items
   combinational (11.6%) groups and was there in release 1.0 too (6.9% and
   13.3%), hidden by its clock power. No per-cycle table of the 1.1 layout
   exists.
-- ``signoff run --release`` had not finished when this note was written.
 - The ECO reroutes the whole die in every round, and paths move between
   rounds; this layout needed all three rounds (runs/pass_1.1.rst).
 - Carried from release 1.0: per-cycle current only at the typical corner and
