@@ -199,8 +199,10 @@ route), then at ``9bc3de7`` from that routed database the three ECO rounds
 (2 h 21 min), the GDS and views (11 min), sign-off (66 min) and the own
 checks and current reports (25 min), 4 h 2 min 41 s, with a second ``make
 signoff`` from an empty folder at ``9bc3de7`` sharing the 15-core machine
-throughout. That second run rebuilt the same ECO result byte for byte; its
-whole time is not recorded here, since it had not finished. Release 1.0's
+throughout. That second run, the whole ``make signoff`` from an empty
+folder, took 5 h 3 min 7 s (18,187 s), measured, and gave the same SIGNOFF
+PASS, the same runs/signoff.csv, an ECO result equal byte for byte and the
+same per-cycle current failure. Release 1.0's
 whole ``make signoff`` took 1 h 44 min; the three ECO rounds, each a route of
 the whole die, are most of the difference.
 
