@@ -57,6 +57,14 @@ if {$step eq "tree"} {
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     read_sdc $func_sdc
+
+    # Clock wire estimate
+    # The kit's clock wire resistance of 2.49 ohm/um read the 1.1 trunk's
+    # wire delays at twice the extracted ones, and long trunk segments would
+    # have been balanced against wire that is not there. The tree is built and
+    # balanced on 0.7 ohm/um and 0.16 fF/um, which matched the extraction of
+    # the 1.1 layout on the trunk and gave the same stage delays elsewhere.
+    set_wire_rc -clock -resistance 0.0007 -capacitance 0.00016
     set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
     # SRAM clock pins
@@ -180,8 +188,9 @@ if {$step eq "tree"} {
     # group. The hub is the point inside the core, outside the keep-out, that
     # gives the shortest run from the pad to the farthest tap, so the taps need
     # the least padding to match.
-    # Every segment is a buf_16 driving at most 300 um of wide wire on Metal4
-    # and Metal5.
+    # Every segment is a buf_16 driving at most 600 um of wide wire on Metal4
+    # and Metal5. On the 1.1 layout a 300 um segment's extracted wire took
+    # 10 ps of its 0.15 ns, so the buffer's own delay set the trunk's.
     set dbu [$block getDbUnitsPerMicron]
     set tech [[ord::get_db] getTech]
     set core [$block getCoreArea]
@@ -260,8 +269,8 @@ if {$step eq "tree"} {
 
     # A run from one point to another, first along y then along x, or the other
     # way round where the first would cross the keep-out, with a buffer at
-    # least every 300 um. Returns the net at the far end.
-    set segment [expr {300 * $dbu}]
+    # least every 600 um. Returns the net at the far end.
+    set segment [expr {600 * $dbu}]
     proc trunk_run {from to input_net} {
         upvar block block trunk_cells trunk_cells trunk_nets trunk_nets trunk_rule trunk_rule keepout keepout segment segment
         lassign $from x0 y0
@@ -399,6 +408,32 @@ if {$step eq "tree"} {
             }
         }
     }
+
+    # Link reset synchronisers
+    # Placement pulls them toward the chip reset, up to 700 um from the other
+    # registers of their link clock, where they need a long branch of their own
+    # and arrive late. They go beside those registers before the tree is built.
+    foreach link {link_a link_b} {
+        set clock_net [$block findNet u_core.${link}_clk_int]
+        set others {}
+        set movers {}
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[string match u_core.u_${link}_reset_sync.* [[$iterm getInst] getName]]} {
+                lappend movers [$iterm getInst]
+            } else {
+                lappend others $iterm
+            }
+        }
+        lassign [iterm_centre $others] x y
+        foreach inst $movers {
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            puts "moved [$inst getName] beside the $link registers"
+        }
+    }
+    detailed_placement
 
     # Trees under the roots
     # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
@@ -573,8 +608,10 @@ if {$step eq "tree"} {
     # Tree cell sizes
     # The tree builder gives every buffer the largest size in its list. Level by
     # level from the roots, each of its buffers takes the smallest size whose
-    # loads see at most 0.12 ns of slew at the slow corner, which keeps the
-    # typical corner well inside the 150 ps that sign-off allows at clock pins.
+    # loads see at most 0.10 ns of slew at the slow corner, which keeps the
+    # typical corner well inside the 150 ps that sign-off allows at clock pins
+    # after routing. With 0.12 ns the first ECO round of release 1.1 had to
+    # upsize 26 tree buffers, which moved their subtrees by up to 0.2 ns.
     # A level is sized as a whole, since a cell swap drops the estimated wires
     # of its nets until the next estimate.
     proc load_slew {inst} {
@@ -614,7 +651,7 @@ if {$step eq "tree"} {
             estimate_parasitics -placement
             set over {}
             foreach inst $pending {
-                if {[load_slew $inst] > 0.12} {
+                if {[load_slew $inst] > 0.10} {
                     lappend over $inst
                 }
             }
@@ -637,8 +674,9 @@ if {$step eq "tree"} {
     # Gates under one driver are brought to the latest of them, then the
     # subtrees under one tap (free root and gate drivers), then every tap to the
     # latest tap, each by a chain of buffers at the head of the subtree or ahead
-    # of the tap. A subtree's arrival is the mean over its sinks, so the leaf
-    # spread stays as the tree builder left it.
+    # of the tap. A subtree's arrival is the midpoint of its earliest and latest
+    # sinks. Centred that way, the tree's spread stays close to that of its
+    # widest subtree.
     proc rise_arrival {iterm} {
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         return [get_property $pin arrival_max_rise]
@@ -669,6 +707,9 @@ if {$step eq "tree"} {
 
     proc mean {values} {
         return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+    }
+    proc midrange {values} {
+        return [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
     }
 
     set balance_cell sg13g2_buf_1
@@ -706,9 +747,10 @@ if {$step eq "tree"} {
         }
     }
 
-    # Each round adds whole buffers below what is missing, so that a head is
-    # never delayed past its target, and the next round adds the rest. A
-    # buffer's delay is taken from what the last round's buffers gave.
+    # Each round adds the whole buffers nearest to what is missing, and the
+    # next round adds the rest. A head's target is the one of the first round,
+    # so a head left over its target by half a buffer does not move the others.
+    # A buffer's delay is taken from what the last round's buffers gave.
     set cell_delay 0.12
     set tolerance 0.04
     foreach level {gates subtrees taps} {
@@ -727,7 +769,7 @@ if {$step eq "tree"} {
                         lassign $entry head net
                         set arrivals [sink_arrivals $net]
                         if {[llength $arrivals] > 0} {
-                            lappend group_means [list $head [mean $arrivals]]
+                            lappend group_means [list $head [midrange $arrivals]]
                         }
                     }
                     set latest [lindex [lsort -real -index 1 $group_means] end 1]
@@ -738,13 +780,26 @@ if {$step eq "tree"} {
             } else {
                 set group_means {}
                 dict for {group tap} $taps {
-                    lappend group_means [list [$tap findITerm A] [mean [sink_arrivals [[$tap findITerm X] getNet]]]]
+                    lappend group_means [list [$tap findITerm A] [midrange [sink_arrivals [[$tap findITerm X] getNet]]]]
                 }
                 set latest [lindex [lsort -real -index 1 $group_means] end 1]
                 foreach entry $group_means {
                     lappend means [list {*}$entry $latest]
                 }
             }
+
+            if {$round == 0} {
+                set targets {}
+                foreach entry $means {
+                    dict set targets [lindex $entry 0] [lindex $entry 2]
+                }
+            }
+            set fixed {}
+            foreach entry $means {
+                lassign $entry head arrival latest
+                lappend fixed [list $head $arrival [dict get $targets $head]]
+            }
+            set means $fixed
 
             set observed {}
             foreach entry $means {
@@ -762,7 +817,7 @@ if {$step eq "tree"} {
             set added_before {}
             foreach entry $means {
                 lassign $entry head arrival latest
-                set count [expr {int(($latest - $arrival) / $cell_delay)}]
+                set count [expr {int(round(($latest - $arrival) / $cell_delay))}]
                 if {$latest - $arrival > $tolerance && $count > 0} {
                     delay_head $head $count
                     dict set added_before $head [list $count $arrival]
@@ -770,6 +825,10 @@ if {$step eq "tree"} {
                 }
             }
             puts [format "balance %s: round %d, %d buffers of %.3f ns" $level $round $added $cell_delay]
+            foreach entry $means {
+                lassign $entry head arrival latest
+                puts [format "    %-48s %.3f ns, target %.3f" [[$head getInst] getName] $arrival $latest]
+            }
             if {$added == 0} {
                 break
             }
@@ -815,8 +874,24 @@ if {$step eq "tree"} {
     if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
         error "dec_clk: expected an inverter ahead of its pad, found [[$inverter getMaster] getName]"
     }
+    set old_net [[$inverter findITerm A] getNet]
     [$inverter findITerm A] disconnect
     [$inverter findITerm A] connect $tap_net
+
+    # The tree builder's net repair can leave a buffer that fed only the
+    # inverter, which now drives nothing. It goes, with any buffer above it
+    # that fed only it.
+    while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+        set driver [[net_driver $old_net] getInst]
+        if {![is_buffer $driver]} {
+            break
+        }
+        set input_net [[$driver findITerm A] getNet]
+        puts "dec_clk: removed [$driver getName], which drove nothing after the retap"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $input_net
+    }
     lassign [[[net_driver $tap_net] getInst] getLocation] tap_x tap_y
     $inverter setLocation $tap_x $tap_y
     estimate_parasitics -placement
