@@ -1,8 +1,9 @@
 // Waveform window of the bench's chip, for scripts/peak_current.py
 //
 // Bound into pontedera_tb. It does nothing unless +dump_from_ns and +dump_ns
-// are given; then it writes the chip's own nets (one level: the flat netlist's
-// nets, not the cells' insides) from that time for that long, and ends the run.
+// are given; then it writes the chip's nets from that time for that long, and
+// ends the run. Verilator ignores the level and also writes the bench and every
+// cell's pins, which are what OpenSTA takes its activity from.
 module dump_window;
   real from_ns;
   real length_ns;

@@ -88,9 +88,12 @@ def build_bench(netlist, liberty, work, threads, timeout, program, extra=(), tra
     sources = [netlist, cells, os.path.join(here, "verilator_cells.v"), os.path.join(here, "physical_cells.v")] + \
         [os.path.join(SRAM_DIR, name) for name in SRAMS]
     objects = os.path.join(work, "obj")
+    # Verilator leaves names that begin with an underscore out of its trace, and Yosys
+    # gives most gates such names. Without them a dump names only a third of the pins.
+    tracing = ["--trace", "--trace-underscore"] if trace else []
     run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
          "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
          "-j", str(threads), "-Mdir", objects, "-o", program,
-         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"] + (["--trace"] if trace else []) + bench + sources,
+         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0"] + tracing + bench + sources,
         os.path.join(work, "verilator.log"), timeout)
     return os.path.join(objects, program)
