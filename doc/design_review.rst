@@ -661,17 +661,32 @@ above.
    * - R3-17
      - The per-cycle current script's consistency test (the registers',
        gates' and clock's power averaged over 100 cycles against the same
-       window read at once, at most 5% apart) fails on the 1.1 layout at
-       6.7%. By group the cycles read sequential power 6.9% and
-       combinational 11.6% above the window on 1.1, and 6.9% and 13.3% on
-       1.0, with the clock group equal; release 1.0 passed at 4.0% only
-       because its 39 mW of clock diluted the sum. The test's premise, that
-       these groups draw in proportion to their toggles alone, does not hold
-       for the sequential and combinational cells.
+       window read at once, at most 5% apart) failed on the 1.1 layout at
+       6.7%, with sequential power 6.9% and combinational 11.6% above the
+       window and the clock group equal. Verilator leaves names that begin
+       with an underscore out of its trace, and Yosys gives most gates and
+       330 registers such names, so the dump named 46,686 of the 132,291
+       pins. OpenSTA derived the other 85,605 from each gate's function and
+       its inputs' duties, an estimate that is not linear in the duties, so a
+       10 ns cycle and the 1000 ns window disagreed. The split was exact: the
+       toggles and high time of all 22,150 dumped bits summed over the cycle
+       files to the window's.
      - medium
-     - Not fixed in release 1.1: the test stays and fails, and
-       runs/peak_current.rst remains the release 1.0 layout's table. The cause
-       in the cycle split (state-dependent internal power, or nets without a
-       change in a cycle taking propagated activity) is not established.
-     - ``make peak-current`` in the 1.1 ``make signoff``; the per-group
-       figures of both releases' power logs
+     - The bench is built with ``--trace-underscore``, so 132,229 pins take
+       their activity from the dump (the other 62 are the bond cells' pad
+       pins), and the script fails when more than 1% of the pins get none.
+       On the 1.1 layout the test now reads 1.5% (28.91 mW on the window,
+       29.34 mW over the cycles) and passes, with switching power equal in
+       both readings. The registers still read 3.6% higher over the cycles.
+       That is clock-pin internal power under Liberty ``when`` conditions,
+       which a cycle reads from its own pin states and the window from the
+       product of average duties: a register that holds D equal to Q reads
+       3.32 uW on the window and 4.33 uW in a cycle. The cycle figure is the
+       closer one. The window's logic power fell from 32.57 to 28.91 mW and
+       the highest cycle's VDD current from 47.90 to 42.28 mA. Release 1.1's
+       own ``make signoff`` still ended on the old failure; no whole
+       ``make signoff`` has been run with the change.
+     - ``make peak-current`` on the 1.1 layout at commit ``abb4f22``
+       (Peak supply current record, sections Cycles against the whole
+       window and Dump without the gates' pins); the script's failure on
+       the 1.1 sign-off dump (85,605 of 132,291 pins without activity)

@@ -260,9 +260,9 @@ IOVDD, since their Liberty names no supply for it. The static IR drop on each
 rail is the sign-off ``ir`` check's figure in the README.
 
 It then writes runs/peak_current.rst with ``scripts/peak_current.py``: the
-workload run on the final netlist (no delays) dumps 100 core_clk cycles of
-the measured stretch, and OpenSTA reads each cycle's power with the layout's
-typical-corner parasitics. It gives the lowest, mean and highest cycle's VDD
+workload run on the final netlist (no delays) dumps every cell's pins for
+100 core_clk cycles of the measured stretch, and OpenSTA reads each cycle's
+power with the layout's typical-corner parasitics. It gives the lowest, mean and highest cycle's VDD
 and IOVDD current. These are cycle averages at the typical corner: the current
 at the clock edges within a cycle, and the figures at the slow and fast
 corners, are not given.
