@@ -169,8 +169,8 @@ foreach {{file span}} {{{' '.join(f'{path} {span}' for path, span in windows)}}}
     sta::redirect_string_begin
     report_activity_annotation
     set text [sta::redirect_string_end]
-    if {{![regexp -line {{^vcd\s+(\d+)}} $text all annotated]
-        || ![regexp -line {{^unannotated\s+(\d+)}} $text all unannotated]}} {{
+    if {{![regexp -line {{^vcd\\s+(\\d+)}} $text all annotated]
+        || ![regexp -line {{^unannotated\\s+(\\d+)}} $text all unannotated]}} {{
         puts "UNREAD $file annotation"
         puts $text
         exit 1
