@@ -102,3 +102,81 @@ parasitics and from the pad pin. After the tree the func hold cells at
 capture pins were 390 with one more from the resizer, and the shift session
 put 290 hold cells and 79 reset-pin cells, none left for want of func budget
 (shift hold 0.118 ns slow, 0.100 ns fast).
+
+Fourth pass: a shorter trunk and a midrange balance
+---------------------------------------------------
+
+The third pass's routed tree read 2.770 to 3.205 ns at the slow corner
+(runs/pass_1.1.rst). On the latest sink's clock path the trunk took seven
+``sg13g2_buf_16`` stages of about 0.15 ns each, and the extraction showed
+that a 300 um trunk segment's wire took only 10 ps of that. The tree stage
+had balanced the trunk on the kit's clock wire estimate (2.49 ohm/um and
+0.145 fF/um), which read that wire at twice the extraction. Net by net on the
+third pass's final database, slow corner, mean per class of clock net:
+
+==============  =====  ======================  ======================  ======================
+net class       nets   stage delay (ns)        wire delay (ps)         slew at loads (ns)
+                       SPEF / kit / 0.7, 0.16  SPEF / kit / 0.7, 0.16  SPEF / kit / 0.7, 0.16
+==============  =====  ======================  ======================  ======================
+trunk           24     0.137 / 0.139 / 0.137   9.5 / 19.2 / 6.4        0.048 / 0.055 / 0.046
+taps            8      0.159 / 0.156 / 0.160   13.3 / 25.6 / 8.8       0.056 / 0.068 / 0.053
+inner tree      1,091  0.180 / 0.176 / 0.179   2.7 / 3.0 / 1.6         0.087 / 0.085 / 0.086
+leaves          308    0.200 / 0.194 / 0.196   1.9 / 0.8 / 0.8         0.086 / 0.085 / 0.085
+clock gates     62     0.192 / 0.192 / 0.190   0.8 / 0.3 / 0.1         0.078 / 0.079 / 0.080
+==============  =====  ======================  ======================  ======================
+
+The tree step now builds and balances on 0.7 ohm/um and 0.16 fF/um for
+clock nets, and a trunk segment may run 600 um. Runs I to S ran the tree step
+on the third pass's placed database, and each was read below the taps on
+placement parasitics with the kit's estimate and with the new one (the
+arrival at every register and SRAM clock pin, func, slow Liberty, from the
+pad port, which on the third pass's routed layout read 0.16 ns above the
+own check's figures):
+
+====  ==================================================  ===============  ===============  =========  =====
+run   change                                              kit estimate     new estimate     balancing  trunk
+====  ==================================================  ===============  ===============  =========  =====
+I     run H again (the third pass's tree)                 3.115 - 3.481    2.969 - 3.373    70         24
+J     builder's ``buf_8`` kept, midrange balance          3.558 - 3.747    3.435 - 3.715    186        24
+K     J with 600 um segments on the new estimate          3.389 - 3.676    3.316 - 3.530    172        15
+L     K with leaves sized to slew                         3.347 - 3.594    3.241 - 3.467    163        15
+M     run H's sizes, 600 um, new estimate, midrange       2.645 - 2.938    2.499 - 2.851    77         15
+N     M with the mean balance of run H                    2.337 - 2.897    2.299 - 2.709    39         15
+O     M with 900 um segments                              2.611 - 2.990    2.428 - 2.822    94         11
+P     run H with the midrange balance only                2.911 - 3.266    2.771 - 3.183    99         24
+Q     M with the link reset synchronisers moved           2.603 - 2.978    2.504 - 2.788    77         15
+R     Q with tree cells sized to 0.10 ns of slew          2.605 - 2.959    2.514 - 2.778    74         15
+S     R with a size trim of the link trees' halves        same as R        same as R        74         15
+====  ==================================================  ===============  ===============  =========  =====
+
+Keeping the builder's ``buf_8`` everywhere (J to L) made the tree later,
+because each level then drives eight ``buf_8`` inputs, and its midrange
+balance chased its own overshoot: with a target taken again every round, a
+head rounded half a buffer past it moved the target for the rest. The
+target is now fixed at each level's first round. The mean balance (N) left
+the east tap's gated subtree 0.3 ns wide on one side of the others. Longer
+segments than 600 um (O) added wire and balancing again.
+
+Run R is the fourth pass's tree (commit ``1cfd99d``). Its 1,266 tree cells are
+428 ``sg13g2_buf_2``, 654 ``buf_4``, 155 ``buf_8`` and 29 ``buf_16``, with 15
+trunk buffers and 74 balancing buffers. Its taps lie within 0.10 ns of each
+other by midrange on the new estimate. The first round took a buffer's delay
+as 0.123 ns, learned on the subtrees, and the buffers ahead of the taps gave
+0.140 ns, so three taps went up to 0.1 ns past their target, and an overshoot
+is not taken back. The widest subtree is the east tap's gated one (0.23 ns). The link A reset synchroniser, which placement had put
+700 um from the link's other registers toward the chip reset, now sits beside
+them, and link A's spread on the tree stage is 0.09 ns with the FIFO's SRAM
+clock pin the latest. The trim of run S, a smaller cell on the earlier half
+of each link tree, found no size that narrowed either tree, and it is not in
+the flow. The dangling buffer of review line R3-14 is gone: the tree step
+removes ``wire21518``, the net repair's buffer in front of the ``dec_clk``
+inverter, after the retap.
+
+At global route (the fourth pass's ``grt.odb``, parasitics from the global
+route, the same reading as the table) the sinks arrive 2.673 to 3.057 ns
+(0.384 ns). The third pass's global route read 3.163 to 3.620 ns (0.457 ns)
+in the same way, and its routed release layout 2.909 to 3.366 ns on
+sign-off's extraction, so both ends came in 0.25 ns earlier after routing
+and the ECO, with the same spread. The global route's slack was -0.820 ns
+(TNS -13.20 ns) before repair and -0.086 ns (TNS -0.16 ns) after, against
+the third pass's -1.374 ns (TNS -40.22 ns) and -0.097 ns (TNS -0.29 ns).
