@@ -633,9 +633,10 @@ above.
        of the ``dec_clk`` inverter, which the tap step then moved away: the
        buffer drives nothing.
      - low
-     - Not fixed in release 1.1; the tree step should take the inverter off
-       the pad net before the tree builder runs.
-     - runs/pass_1.1.rst
+     - After the retap the tree step removes any buffer left driving
+       nothing, and the buffers above it that fed only it (``wire21518`` on
+       the fourth pass).
+     - runs/tree_1.1.rst (fourth pass, run R)
    * - R3-15
      - The smaller 1.1 core mirrored the row whose top edge meets the
        keep-out, so its VSS rail lay on the keep-out's edge, where the
@@ -690,3 +691,39 @@ above.
        (Peak supply current record, sections Cycles against the whole
        window and Dump without the gates' pins); the script's failure on
        the 1.1 sign-off dump (85,605 of 132,291 pins without activity)
+   * - R3-18
+     - The tree stage balanced the trunk on the kit's clock wire estimate,
+       which read a trunk segment's wire at twice the extraction (19.2 ps
+       against 9.5 ps on a 300 um segment), and the trunk's seven
+       ``sg13g2_buf_16`` stages of 0.15 ns each were mostly buffer delay: on
+       the third pass the latest sink's trunk took 1.12 ns.
+     - medium
+     - Trunk segments run up to 600 um, and the tree is built and balanced
+       on 0.7 ohm/um and 0.16 fF/um for clock nets, which read the third
+       pass's trunk wire and the mean stage delay of every class of clock
+       net within 4 ps of the extraction. The longest trunk run has 4 stages, and the tree stage
+       reads 2.514 to 2.778 ns against 2.969 to 3.373 ns on the same
+       placement.
+     - runs/tree_1.1.rst (fourth pass, runs I to S)
+   * - R3-19
+     - Placement put the link A reset synchroniser 700 um from the link's
+       other registers, toward the chip reset, so the tree gave it a branch
+       of its own that arrived 0.3 ns after the rest: link A skew 0.300 ns
+       on the third pass against 0.067 ns in release 1.0.
+     - medium
+     - The tree step moves both links' reset synchronisers beside their
+       link's registers before the trees are built. Link A's spread on the
+       tree stage is then 0.09 ns.
+     - runs/tree_1.1.rst (run Q)
+   * - R3-20
+     - The balance matched subtree means, which leaves a subtree with a
+       one-sided spread off-centre (the east tap's gated subtree reached
+       0.3 ns beyond the others in run N), and it floored each chain to whole
+       buffers, leaving up to one buffer (0.1 ns) short.
+     - medium
+     - Each level matches midranges, rounds to the nearest whole buffer and
+       keeps the first round's target, so an overshoot does not move the
+       others. The first round's buffer delay is learned on the level below,
+       and ahead of the taps the buffers gave 0.140 ns against 0.123 ns, so
+       three taps stand up to 0.1 ns past their target.
+     - runs/tree_1.1.rst (runs N, P, R)

@@ -281,8 +281,13 @@ joins the group whose centre is nearest, and the centres are taken again, so
 a register that placement put beside another unit's logic is clocked with
 that logic. A tap that would fall on an SRAM moves 10 um clear of it.
 
-The trunk is a chain of ``sg13g2_buf_16`` cells, one at least every 300 um,
-on a non-default rule with double width and spacing on Metal4 and Metal5. The
+The trunk is a chain of ``sg13g2_buf_16`` cells, one at least every 600 um,
+on a non-default rule with double width and spacing on Metal4 and Metal5. On
+that rule a segment's wire adds little to the buffer's own delay, so fewer
+and longer segments give a shorter trunk: the longest run from the pad has
+four stages. The tree step estimates clock wires at 0.7 ohm/um and
+0.16 fF/um rather than the kit's 2.49 ohm/um, which matches the extraction
+of the trunk and of the tree's other nets. The
 hub is the point that gives the shortest run from the pad to the farthest
 tap. We use a spine with buffered branches rather than an H-tree because the
 registers are not spread evenly: the six SRAMs and the keep-out take most of
@@ -300,18 +305,21 @@ within reach of its delay cells. The SRAM clock pins join the nearest register l
 registers' insertion.
 
 The tree builder's cells are sized to their loads: level by level from the
-root, each takes the smallest buffer whose loads see at most 0.12 ns of slew
+root, each takes the smallest buffer whose loads see at most 0.10 ns of slew
 at the slow corner, which keeps the typical corner well inside sign-off's
 150 ps at clock pins. A register that the builder leaves on an inner net,
 beside buffers, gets a leaf buffer of its own. Balance is then set at three
 levels, each by a chain of ``sg13g2_buf_1`` at the head: gates under one
 driver to the latest of them, the subtrees under one tap (free root and gate
-drivers) to the latest, and every tap to the latest tap. Arrivals are means
-over each subtree's sinks.
+drivers) to the latest, and every tap to the latest tap. A subtree's arrival
+is the midpoint of its earliest and latest sinks, so each subtree's spread is
+centred on the others'.
 
 Each link clock has a local tree from its pad through its ``clock_mux`` to
 the capture registers, the receiver and FIFO port A, with insertion at most
-3.5 ns and skew at most 0.5 ns. Its cells keep the builder's sizes.
+3.5 ns and skew at most 0.5 ns. Its cells keep the builder's sizes. The
+link's reset synchroniser is moved beside the link's other registers before
+the tree is built, because placement pulls it toward the chip reset.
 
 Link capture
 ------------

@@ -300,3 +300,41 @@ corner. The ECO rounds changed the leaves little: the first round's clock
 session read 2.941 to 3.365 ns on its shift session and the third 2.982 to
 3.421 ns. The plan's figures on placement estimates overstate the spread,
 and the tree is judged on the routed figures.
+
+Fourth pass (commit 1cfd99d)
+----------------------------
+
+The fourth pass builds the tree of runs/tree_1.1.rst (run R): trunk segments
+up to 600 um on a clock wire estimate that matches the extraction, a midrange
+balance, tree cells sized to 0.10 ns of slew, and the link reset
+synchronisers beside their registers. ``make signoff`` ran at ``1cfd99d`` in
+a build folder that held the third pass's synthesis, floorplan, scan, power
+grid and placement, whose content stamps matched, so it started at the tree
+stage.
+
+::
+
+    cts: slow setup 0.176 hold 0.143; fast hold 0.061; 461 func hold cells at pins
+         shift: 96 reset-leg and 267 hold cells, shift hold 0.174 (slow) 0.100 (fast)
+    global route                  slow setup  -0.820 (TNS   -13.20) hold   0.002  fast setup   2.255 (TNS     0.00) hold   0.010
+    after repair                  slow setup  -0.086 (TNS    -0.16) hold   0.077  fast setup   2.238 (TNS     0.00) hold   0.031
+
+Detailed routing took 2,267 s on 8 threads and ended with 0 violations after
+three antenna rounds (141 nets with antenna repair after the first route).
+Sign-off's extraction of the routed database, at the first ECO round's first
+step, and the own clock-tree check on it::
+
+    setup/func/slow_1p08V_125C  -0.12587 ns  u_link_b_reorder.read_slot to u_merge.frontier[1]
+    hold/func/fast_1p32V_m40C   -0.072432 ns u_accumulator.clear_addr[2] to u_hist_1 B_A
+    clocks: slew/func/typ_1p20V_25C 192.01 ps (at most 150), u_decision_port.pending[51]; 7 of 4778 pins over
+    electrical: capacitance u_link_a_reset_sync.stage2/Q 336.2 fF (at most 300), 14 pins over at slow
+    core_clk     slow 2.371 to 2.656 ns (skew 0.285)   fast 0.998 to 1.147 ns (0.149)
+    link_a_clk   slow 1.270 to 1.369 ns (0.100)        fast 0.507 to 0.545 ns (0.038)
+    link_b_clk   slow 1.242 to 1.284 ns (0.043)        fast 0.509 to 0.528 ns (0.019)
+
+Against the third pass at the same point, the insertion fell by 0.55 ns and
+the skew by 0.13 ns, and 7 clock pins were over the slew limit against 53.
+The link A reset synchroniser's output, now beside the link's registers,
+drives the reset tree that reaches back toward the chip reset, which the
+first ECO round buffers. The first round's clock session upsized 8 tree
+buffers (26 on the third pass) and gave no far clock pin a buffer.
