@@ -338,3 +338,26 @@ The link A reset synchroniser's output, now beside the link's registers,
 drives the reset tree that reaches back toward the chip reset, which the
 first ECO round buffers. The first round's clock session upsized 8 tree
 buffers (26 on the third pass) and gave no far clock pin a buffer.
+
+The first ECO round upsized the 8 tree buffers, buffered the reset
+synchroniser's output and 80 more electrical near-misses (SRAM output pins
+among them), put 8 hold cells at histogram-bank and map SRAM pins, 15
+reset-pin cells and 4 shift hold cells, and repaired func on a global route
+with margins of 0.163 ns (setup) and 0.050 ns (hold); 140 cells were added,
+resized or moved. The die was routed again in 3,007 s with 0 violations after
+three antenna rounds. Sign-off's checks on its result, at the second round's
+first step::
+
+    eco: eco_1.odb: pass (parasitics, slack, clocks, electrical: 83 items)
+    setup/func/slow 0.427 ns  u_link_b_reorder.read_slot to u_merge.frontier[4]
+    hold (every mode and corner) 0.0745 ns (fast); removal 0.069 ns (spi_cs_n, fast)
+    clock slew 105.7 ps at typical, port skew 0.892 ns
+    core_clk     slow 2.330 to 2.710 ns (skew 0.381)   fast 0.979 to 1.149 ns (0.170)
+    link_a_clk   slow 1.225 to 1.324 ns (0.100)        fast 0.491 to 0.529 ns (0.038)
+    link_b_clk   slow 1.253 to 1.306 ns (0.054)        fast 0.513 to 0.535 ns (0.022)
+
+so the ECO ended after one round and ``make signoff`` went on to the GDS,
+the views and sign-off. The round's reroute widened the core_clk spread from
+0.285 to 0.381 ns at the slow corner, between two sorter registers
+(``shot_length[1]`` earliest, ``closed_bank`` latest); the target of 0.4 ns
+is met with 0.019 ns to spare.

@@ -41,3 +41,7 @@ pass3_1.1_eco_1,ECO round 1 (make signoff at 9bc3de7),0.224,0,0.081,0,0,,sign-of
 pass3_1.1_eco_2,ECO round 2 (make signoff at 9bc3de7),-0.107,-0.11,0.080,0,0,,sign-off extraction; register file response path after the reroute; clocks and electrical pass
 pass3_1.1_eco_3,ECO round 3 (make signoff at 9bc3de7),0.485,0,0.089,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items)
 release_1.1,make signoff at 9bc3de7,0.485,0,0.089,0,0,615249,SIGNOFF PASS 29 checks; power 54.72 mW (clock 7.84); every own check passes
+pass4_1.1_tree,tree stage (runs I to S on the third pass's placement),,,,,,,run R: core_clk 2.514 to 2.778 ns on placement parasitics (new clock wire estimate); 15 trunk and 74 balancing buffers
+pass4_1.1_grt,global route (make signoff at 1cfd99d),-0.086,-0.16,0.031,0,,,core_clk sinks 2.673 to 3.057 ns on global-route parasitics
+pass4_1.1_route,detailed route (make signoff at 1cfd99d),-0.126,-0.48,-0.072,0,0,,sign-off extraction; core_clk 2.371 to 2.656 ns (skew 0.285); 7 clock pins over 150 ps at typical; 14 capacitance near-misses
+pass4_1.1_eco_1,ECO round 1 (make signoff at 1cfd99d),0.427,0,0.069,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items); core_clk 2.330 to 2.710 ns (skew 0.381)
