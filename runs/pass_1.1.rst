@@ -357,7 +357,13 @@ first step::
     link_b_clk   slow 1.253 to 1.306 ns (0.054)        fast 0.513 to 0.535 ns (0.022)
 
 so the ECO ended after one round and ``make signoff`` went on to the GDS,
-the views and sign-off. The round's reroute widened the core_clk spread from
-0.285 to 0.381 ns at the slow corner, between two sorter registers
-(``shot_length[1]`` earliest, ``closed_bank`` latest); the target of 0.4 ns
-is met with 0.019 ns to spare.
+the views and sign-off. The round widened the core_clk spread from 0.285 to
+0.381 ns at the slow corner, and both ends are the clock session's. Three
+sorter registers hung on an inner net of the link A reorder tap's free tree
+(``clknet_5_23__leaf_clock_root_net_link_a_reorder``, beside a buffer), and
+the session gives such registers a leaf buffer of their own for clock-pin
+slew, which made ``closed_bank`` the latest sink at 2.846 ns (slow, with
+derates). It also upsized the gate driver ``clock_gates_link_a_reorder_1``
+from ``buf_8`` to ``buf_16``, which brought the sorter's shot-gate subtree
+below it, with ``shot_length[1]`` at 2.446 ns, to the early end. The
+release's 0.4 ns is met with 0.019 ns to spare.
