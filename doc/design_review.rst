@@ -727,3 +727,18 @@ above.
        and ahead of the taps the buffers gave 0.140 ns against 0.123 ns, so
        three taps stand up to 0.1 ns past their target.
      - runs/tree_1.1.rst (runs N, P, R)
+   * - R3-21
+     - With the reset synchronisers beside their registers the link trees
+       read 0.100 ns (A) and 0.054 ns (B) of skew at the slow corner on the
+       release layout, against release 1.0's 0.067 and 0.028 ns. On link A
+       one leaf of receiver registers (``dropped_gray``) arrives 0.1 ns
+       ahead of the rest, and on link B the tree's two halves lie 0.05 ns
+       apart, both as the tree builder left them.
+     - low
+     - Not fixed in release 1.1. A smaller cell on the earlier half of each
+       tree (run S) narrowed neither, and buffer chains on the subtrees three
+       levels below the mux (run T) overshot, because one ``sg13g2_buf_1``
+       is coarser than the spread. Release 1.0 delayed early leaves one at a
+       time. The limit of 0.5 ns is met.
+     - runs/tree_1.1.rst (runs S and T); own ``clock_tree`` on the release
+       layout

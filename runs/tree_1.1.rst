@@ -147,6 +147,7 @@ P     run H with the midrange balance only                2.911 - 3.266    2.771
 Q     M with the link reset synchronisers moved           2.603 - 2.978    2.504 - 2.788    77         15
 R     Q with tree cells sized to 0.10 ns of slew          2.605 - 2.959    2.514 - 2.778    74         15
 S     R with a size trim of the link trees' halves        same as R        same as R        74         15
+T     R with a balance of the link trees' subtrees        same as R        same as R        74         15
 ====  ==================================================  ===============  ===============  =========  =====
 
 Keeping the builder's ``buf_8`` everywhere (J to L) made the tree later,
@@ -168,7 +169,13 @@ is not taken back. The widest subtree is the east tap's gated one (0.23 ns). The
 them, and link A's spread on the tree stage is 0.09 ns with the FIFO's SRAM
 clock pin the latest. The trim of run S, a smaller cell on the earlier half
 of each link tree, found no size that narrowed either tree, and it is not in
-the flow. The dangling buffer of review line R3-14 is gone: the tree step
+the flow. Run T matched the midranges of each link tree's subtrees three
+levels below its mux by ``sg13g2_buf_1`` chains, as the core tree's taps
+are matched. Those subtrees lay within 0.08 ns of each other, less than one
+buffer's 0.12 ns, so the chains overshot: link A read 1.431 to 1.548 ns on
+the kit's estimate against run R's 1.396 to 1.516 ns, the same spread
+later, and it is not in the flow either (two levels below the mux, nothing
+was far enough apart to take a buffer). The dangling buffer of review line R3-14 is gone: the tree step
 removes ``wire21518``, the net repair's buffer in front of the ``dec_clk``
 inverter, after the retap.
 
