@@ -387,10 +387,12 @@ check that shows each one's state.
        (fast) with 3.390 ns of insertion (runs/closing_pass.rst); the
        sign-off pass, after one ECO round, 0.534 ns (slow) and 0.215 ns
        (fast) with 3.373 ns (runs/signoff_pass.rst). Release 1.1: runs/tree_1.1.rst
-       (tree stage) and runs/pass_1.1.rst (routed); on the release layout
+       (tree stage) and runs/pass_1.1.rst (routed); on the third pass
        0.435 ns (slow) and 0.184 ns (fast) with 3.205 ns of insertion and 70
        balancing cells, inside the specification's limits but not the
-       release's 0.4 and 3.0 ns (runs/release_1.1.rst)
+       release's 0.4 and 3.0 ns; on the release layout (fourth pass, with
+       R3-18 to R3-20) 0.381 ns (slow) and 0.170 ns (fast) with 2.710 ns
+       and 74 balancing cells (runs/release_1.1.rst)
    * - R2-05
      - Hold was -0.36 ns (slow) and -0.43 ns (fast) after 496 hold cells.
      - medium
@@ -657,7 +659,8 @@ above.
        ``buf_16`` with 237 fF of wire, and the round would have left them.
      - medium
      - The slow pins of such a net get an ``sg13g2_buf_8`` of their own at
-       their centre.
+       their centre. On the fourth pass the synchronisers sit beside their
+       registers (R3-19), and no pin needed such a buffer.
      - runs/pass_1.1.rst (third pass, second ECO round); sign-off ``clocks``
    * - R3-17
      - The per-cycle current script's consistency test (the registers',
@@ -684,9 +687,10 @@ above.
        product of average duties: a register that holds D equal to Q reads
        3.32 uW on the window and 4.33 uW in a cycle. The cycle figure is the
        closer one. The window's logic power fell from 32.57 to 28.91 mW and
-       the highest cycle's VDD current from 47.90 to 42.28 mA. Release 1.1's
-       own ``make signoff`` still ended on the old failure; no whole
-       ``make signoff`` has been run with the change.
+       the highest cycle's VDD current from 47.90 to 42.28 mA. The first
+       sign-off's ``make signoff`` ended on the old failure; the fourth
+       pass's ran the fixed script on its own layout and passed at 1.5%
+       (highest cycle 42.53 mA of VDD).
      - ``make peak-current`` on the 1.1 layout at commit ``abb4f22``
        (Peak supply current record, sections Cycles against the whole
        window and Dump without the gates' pins); the script's failure on

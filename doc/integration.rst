@@ -36,9 +36,9 @@ local tree under each, with 62 clock gates that each head their own subtree
 (the specification's Clock trees and Clock gates sections). The SRAM clock
 pins join the registers' leaves, so every core register and SRAM port sees
 the same insertion within the tree's skew. On the release 1.1 layout the
-insertion from the ``core_clk`` pin to the core registers is 2.770 to
-3.205 ns at the slow corner and 1.152 to 1.336 ns at the fast one, and the
-link trees' 1.396 to 1.696 ns (A) and 1.237 to 1.291 ns (B) at the slow
+insertion from the ``core_clk`` pin to the core registers is 2.330 to
+2.710 ns at the slow corner and 0.979 to 1.149 ns at the fast one, and the
+link trees' 1.225 to 1.324 ns (A) and 1.253 to 1.306 ns (B) at the slow
 corner (own clock-tree check on sign-off's extraction, runs/release_1.1.rst). The Liberty views
 carry these insertions in their arcs, so a board or a test program timed
 against the views needs no separate clock latency.

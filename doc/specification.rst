@@ -271,7 +271,7 @@ to a hub near the middle of the core and out to one tap for each group of
 sinks, and under each tap the tree builder grows a local tree whose leaves
 drive at most 8 sinks. Insertion from the pad must be at most 3.5 ns and
 skew at most 0.6 ns. Release 1.1 aimed at 3.0 ns and 0.4 ns on the routed
-layout and reached 3.205 ns and 0.435 ns at the slow corner.
+layout and reached 2.710 ns and 0.381 ns at the slow corner.
 
 The groups follow where the sinks sit. Eight units seed them: link A read
 side (FIFO read port, corrector, monitor), link A reorder buffer, the same

@@ -143,7 +143,21 @@ Power by group and role, the clock cells by role and count, insertion and
 skew per tree at both corners, the core_clk sinks by tap and the delay cells
 by mode and class of release 1.1 and release 1.0 are in runs/tables_1.1.rst,
 written by scripts/release_tables.py from this layout and release 1.0's.
-@TABLES_TEXT@
+In short:
+
+- Clock power fell from 39.24 to 8.09 mW. The 3,878 balancing buffers
+  (18.04 mW) became 74 (0.16 mW), and the tree builder's 1,040
+  ``sg13g2_buf_16`` (18.52 mW) became 1,243 cells sized to their loads (402
+  ``buf_2``, 657 ``buf_4``, 155 ``buf_8``, 29 ``buf_16``; 5.67 mW), with 15
+  trunk cells (0.38 mW) and 27 tap, root and gate-driver cells (0.51 mW).
+  The third pass's clock drew 7.84 mW; sizing the tree to 0.10 ns of slew
+  rather than 0.12 ns costs the difference.
+- Sequential power fell from 19.37 to 13.93 mW with the gates.
+- Delay cells: 983 ``sg13g2_dlygate*`` against 1,264 (1,034 on the third
+  pass). Func hold cells stand at their capture pins (461, 352 of them
+  straight on the pin and the rest in chains that end there, and 39 more
+  from the resizer and the ECO); shift hold cells are 356 against 556,
+  reset-leg cells 111 against 106, SRAM input hold cells 14 against 214.
 
 Clock trees
 -----------
@@ -181,14 +195,64 @@ did not narrow (review line R3-21).
 Own checks
 ----------
 
-@OWN_CHECKS@
+Inside ``make signoff`` on the release layout, all passing: the clock trees
+above (limits 3.5 ns and 0.6 ns on core_clk, 0.5 ns on each link); D - E
+-7.900 to -5.747 ns (slow) and -6.433 to -5.306 ns (fast) inside -8.95 to
+-4.3 ns, at least 1.0 ns from each end; TopMetal2 spacing clean;
+utilisation 51.97% over the core less the keep-out; the four-state run with
+every output known after reset; scan shift on all four chains (2,245, 2,246,
+143 and 143 flops); recovery and removal on every asynchronously reset
+register (runs/recovery_removal.rst; the worst is removal 0.080 ns in func
+at the fast corner on ``u_core.u_spi_target.miso_shift[18]``, SPI frame
+reset, against 0.227 ns in release 1.0 and 0.106 ns on the third pass); the
+restart run on the final netlist (439.1 ns back in service, no delays
+annotated); the pin order of 88 pads (runs/pin_order.csv); the supply table
+(runs/supply_currents.rst: VDD 33.23 mA and IOVDD 4.56 mA on average,
+against 63.92 and 4.56 mA in release 1.0); and the per-cycle currents
+(runs/peak_current.rst), whose consistency test read 1.5% against its 5% (the highest cycle
+42.53 mA of VDD, 6.08 mA per VDD pad). ``make own-checks-selftest`` shows each
+own check failing on its bad input.
 
 Time
 ----
 
-@TIME_TEXT@
+``make signoff`` of this layout ran on 8 threads at ``1cfd99d`` from 13:01
+to 16:23, 3 h 21 min 34 s (12,094 s) in all, in a build folder that held the third pass's
+synthesis, floorplan, scan, power grid and placement with matching content
+stamps, so it started at the tree stage: the tree and its repair 4 min
+42 s, global route 4 min 53 s, detailed route 37 min 48 s, one ECO round
+59 min (its reroute 50 min), finish, GDS and views 11 min 32 s, sign-off
+57 min (DRC 3,295 s) and the own checks and current reports 27 min,
+with the release sign-off of the same layout running beside them. The stages it took over ran in 4 min 8 s in the whole run from an
+empty folder at ``9bc3de7``, whose files for them are the same. A whole
+``make signoff`` from an empty folder at this flow has not been timed. The
+first sign-off of release 1.1 took 5 h 3 min 7 s from an empty folder at
+``9bc3de7``, three ECO rounds included; release 1.0's took 1 h 44 min.
 
 Open items
 ----------
 
-@OPEN_ITEMS@
+- The link trees are not at release 1.0's figures: link A 0.100 ns and link
+  B 0.054 ns of skew at the slow corner, against 0.067 and 0.028 ns; the
+  limit is 0.5 ns. Three changes were tried: the reset synchronisers beside
+  their registers (link A from 0.300 to 0.100 ns), a smaller cell on the
+  earlier half of each tree (no change) and buffer chains on the subtrees
+  below the mux (an overshoot). What is left is the tree builder's spread
+  between leaves (review line R3-21).
+- The core_clk skew meets its 0.4 ns target with 0.019 ns to spare, and the
+  ECO's clock session set both ends of it (0.285 ns before the round). The
+  taps stand up to 0.1 ns apart by midrange, because an overshoot of the
+  tap balance is not taken back (review line R3-20).
+- Removal on the SPI frame reset has 0.080 ns at the fast corner, less than
+  release 1.0's 0.227 ns; every check is met.
+- The ECO reroutes the whole die in every round, and paths move between
+  rounds. The release layout needed one round and the third pass three
+  (runs/pass_1.1.rst).
+- Over 100 cycles the SRAMs read 19.35 mW against 10.79 mW on the whole
+  window, a state-dependent reading that was not traced pin by pin
+  (runs/peak_current.rst).
+- A whole ``make signoff`` of this flow from an empty folder has not been
+  timed (Time).
+- Carried from release 1.0: per-cycle current only at the typical corner and
+  without delays, no routed delays in the final-netlist restart run, and the
+  mutant survivors (two of 30 and three of 20 in 1.1, runs/mutants.rst).
