@@ -367,3 +367,22 @@ derates). It also upsized the gate driver ``clock_gates_link_a_reorder_1``
 from ``buf_8`` to ``buf_16``, which brought the sorter's shot-gate subtree
 below it, with ``shot_length[1]`` at 2.446 ns, to the early end. The
 release's 0.4 ns is met with 0.019 ns to spare.
+
+Sign-off on the finished layout, in the same ``make signoff``::
+
+    SIGNOFF PASS pontedera: 29 passed; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+    setup/func/slow   0.427 ns  u_link_b_reorder.read_slot to u_merge.frontier[4]
+    hold (every mode and corner)  0.069 ns (removal, spi_cs_n, fast); 0.0745 ns register to register
+    clock slew 105.7 ps; port skew 0.892 ns (spi_sclk, func), 0.684 ns (core_clk, shift)
+    power 54.92 mW (clock 8.09, sequential 13.93); IR 0.39% VDD, 0.37% VSS
+    DRC 0 (3,295 s), LVS 22 of 22, gatesim 24 of 24, mutants 28 of 30 and 17 of 20
+
+Every own check passed in the same run, and so did the per-cycle current
+report with the fixed dump (1.5% against its 5%, review line R3-17), so
+``make signoff`` ended with status 0 after 12,094 s. This is the release 1.1
+layout (runs/release_1.1.rst). The routed clock tree:
+
+.. image:: img/clock_tree_1.1.png
+   :width: 600

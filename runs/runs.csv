@@ -45,3 +45,4 @@ pass4_1.1_tree,tree stage (runs I to S on the third pass's placement),,,,,,,run 
 pass4_1.1_grt,global route (make signoff at 1cfd99d),-0.086,-0.16,0.031,0,,,core_clk sinks 2.673 to 3.057 ns on global-route parasitics
 pass4_1.1_route,detailed route (make signoff at 1cfd99d),-0.126,-0.48,-0.072,0,0,,sign-off extraction; core_clk 2.371 to 2.656 ns (skew 0.285); 7 clock pins over 150 ps at typical; 14 capacitance near-misses
 pass4_1.1_eco_1,ECO round 1 (make signoff at 1cfd99d),0.427,0,0.069,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items); core_clk 2.330 to 2.710 ns (skew 0.381)
+release_1.1_pass4,make signoff at 1cfd99d,0.427,0,0.069,0,0,615140,SIGNOFF PASS 29 checks; power 54.92 mW (clock 8.09); core_clk 2.330 to 2.710 ns (skew 0.381); every own check and the per-cycle current report pass
