@@ -2,7 +2,7 @@ Release 1.1
 ===========
 
 Release 1.1 of Pontedera-TTP keeps the function of release 1.0 and spends
-less power on its clocks. It is commit ``@RELEASE@``, which holds the RTL of
+less power on its clocks. It is the commit that adds this note, which holds the RTL of
 ``a09fa16`` (62 clock gates), the flow of ``1cfd99d`` (the designed core_clk
 tree as built in the fourth pass) with the per-cycle current script of
 ``abb4f22``, and the sign-off figures that ``make signoff`` recorded in
@@ -82,12 +82,18 @@ rewrote runs/signoff.csv (22 figures). DRC ran for 3,295 s and was clean,
 with the 1,062 markers where a bond pad meets its I/O cell inside the kit's
 cells not counted; LVS matched 22 of 22 items. The SRAMs and pad cells are
 black boxes to both. ``signoff run
-signoff/pontedera.toml --release -j 8`` on the same layout, in its own
+signoff/pontedera.toml --release -j 6`` on the same layout, in its own
 folder (``build/signoff/release``), with an empty ``signoff/pending``::
 
-@RELEASE_VERDICT_BLOCK@
+    SIGNOFF PASS pontedera: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
 
-@RELEASE_TEXT@
+It took 2,170 s on 6 threads (DRC 2,163 s, LVS 22 of 22). The record check
+compared 24 items against runs/signoff.csv, as this layout's ``make
+signoff`` had just written it, and all lay within 2%. The release DRC left
+out the kit's extra rules, which the command does for a release of over
+10,000 cells (591 rules); the run inside ``make signoff`` on the same GDS
+ran them too (863 rules) and was clean as well.
 
 =====================================  ======================  ======================  ======================  ======================
 target                                 specification           1.0                     1.1, third pass         1.1
@@ -150,8 +156,9 @@ In short:
   ``sg13g2_buf_16`` (18.52 mW) became 1,243 cells sized to their loads (402
   ``buf_2``, 657 ``buf_4``, 155 ``buf_8``, 29 ``buf_16``; 5.67 mW), with 15
   trunk cells (0.38 mW) and 27 tap, root and gate-driver cells (0.51 mW).
-  The third pass's clock drew 7.84 mW; sizing the tree to 0.10 ns of slew
-  rather than 0.12 ns costs the difference.
+  Against the third pass's 7.84 mW, the tree cells, sized to 0.10 ns of
+  slew rather than 0.12 ns, draw 0.54 mW more, and the shorter trunk with
+  its taps 0.17 mW less.
 - Sequential power fell from 19.37 to 13.93 mW with the gates.
 - Delay cells: 983 ``sg13g2_dlygate*`` against 1,264 (1,034 on the third
   pass). Func hold cells stand at their capture pins (461, 352 of them
@@ -223,8 +230,12 @@ stamps, so it started at the tree stage: the tree and its repair 4 min
 42 s, global route 4 min 53 s, detailed route 37 min 48 s, one ECO round
 59 min (its reroute 50 min), finish, GDS and views 11 min 32 s, sign-off
 57 min (DRC 3,295 s) and the own checks and current reports 27 min,
-with the release sign-off of the same layout running beside them. The stages it took over ran in 4 min 8 s in the whole run from an
-empty folder at ``9bc3de7``, whose files for them are the same. A whole
+with the release sign-off of the same layout running beside them. The
+per-cycle current script of ``abb4f22`` came into the checkout while the
+flow was routing, before the run reached that step; no file of the flow
+stages changed during the run. The stages it took over ran in 4 min 8 s in
+the whole run from an empty folder at ``9bc3de7``, whose files for them are
+the same. A whole
 ``make signoff`` from an empty folder at this flow has not been timed. The
 first sign-off of release 1.1 took 5 h 3 min 7 s from an empty folder at
 ``9bc3de7``, three ECO rounds included; release 1.0's took 1 h 44 min.

@@ -42,8 +42,9 @@ slow corner's Liberty on placement parasitics (func, no derate), from each
 tap's sinks, the board driver's delay at the pad included. Runs A to E ran on
 release 1.0's placed database, F and G on the 1.1 RTL's in a trial build
 (62 clock gates), and G and H again inside the two ``make signoff`` passes
-of runs/pass_1.1.rst, which gave the same figures. Run H is the release
-tree.
+of runs/pass_1.1.rst, which gave the same figures. Run H is the tree of
+the first sign-off (the third pass); the release tree is run R of the fourth
+pass, below.
 
 ====  ==========================================  ==============  ======  =========  ===========
 run   change                                      sinks (ns)      spread  balancing  tree cells
