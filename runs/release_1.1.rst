@@ -2,11 +2,12 @@ Release 1.1
 ===========
 
 Release 1.1 of Pontedera-TTP keeps the function of release 1.0 and spends
-less power on its clocks. It is the commit that adds this note, which holds the RTL of
+less power on its clocks. It is commit ``0731e48``, which holds the RTL of
 ``a09fa16`` (62 clock gates), the flow of ``1cfd99d`` (the designed core_clk
 tree as built in the fourth pass) with the per-cycle current script of
 ``abb4f22``, and the sign-off figures that ``make signoff`` recorded in
-runs/signoff.csv. The testbench is the locked one, unchanged.
+runs/signoff.csv. Later commits change only records and documents. The
+testbench is the locked one, unchanged.
 
 A first sign-off of release 1.1 was made at commit ``c25ac6c`` (flow
 ``9bc3de7``, the third pass of runs/pass_1.1.rst). It gave SIGNOFF PASS, but
