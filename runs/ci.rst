@@ -136,3 +136,13 @@ mutants 2 of 2, the floorplan check at 51.97% with both bad inputs failing,
 the early sign-off's exceptions, constrained and sdc, and the grid check 11
 of 11 on the placed database. The commits after ``3916d56`` change only
 records and documents.
+
+Clean checkout at ``a97621f``
+-----------------------------
+
+The run on commit ``a97621f`` (release 1.1 as built in the fourth pass: the
+tree step's new trunk and balance, the per-cycle current script that dumps
+every cell's pin) passed in 9 min 34 s (574 s): design, bench 18 of 18
+items, coverage and mutants, the floorplan check and its bad inputs, the
+early sign-off's exceptions, constrained and sdc, and sign-off's grid check
+on the placed database (11 of 11). The later commit changes only this record.
