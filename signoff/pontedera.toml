@@ -148,3 +148,20 @@ reason = "In shift the reset bypass takes core_rst_n straight to every asynchron
 scheme = "other"
 from = ["u_core.u_link_*_monitor.frame_clear"]
 reason = "The stop pulse asserts and releases the receiver's stop flags with no synchroniser, which is safe because it ends within 250 ns of the link clock stopping and a front end keeps its clock stopped for at least 1 us."
+
+# Second set of runs of the same testbench: limit and ordering cases aimed at
+# the mutants that the first set leaves, and the restart run with a probe tag
+# after every restart. The testbench allows twelve runs a set.
+[[extra_bench]]
+top = "pontedera_tb"
+files = ["tb/pontedera_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=reorder +seed=21",
+  "+test=saturate +seed=22",
+  "+test=merge_wait +seed=23",
+  "+test=spi_limits +seed=24",
+  "+test=hold_edge +seed=25",
+  "+test=restart +seed=2 +probe=1"
+]

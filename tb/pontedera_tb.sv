@@ -711,6 +711,8 @@ module pontedera_tb;
 
   `include "pontedera_tb_checks.svh"
   `include "pontedera_tb_tests.svh"
+  `include "pontedera_tb_order.svh"
+  `include "pontedera_tb_limits.svh"
 
   // Main sequence
   initial begin
@@ -767,6 +769,11 @@ module pontedera_tb;
       "marker_b":     test_marker_b();
       "test_mode":    test_test_mode();
       "ties":         test_ties();
+      "reorder":      test_reorder();
+      "saturate":     test_saturate();
+      "merge_wait":   test_merge_wait();
+      "spi_limits":   test_spi_limits();
+      "hold_edge":    test_hold_edge();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
 
