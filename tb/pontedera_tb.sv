@@ -171,6 +171,14 @@ module pontedera_tb;
   bit   frontend_on [2];
   real  frontend_on_ns [2];
 
+  // Probe tags after a restart (restart run with +probe=1)
+  bit     probe_active [2];
+  bit     probe_resume [2];
+  int     probe_count [2];
+  longint probe_floor [2];
+  real    resume_ns [2];
+  longint last_sent_raw [2];
+
   function automatic logic [31:0] tag_word(tag_c t);
     return {t.pixel[6:0], t.marker, t.raw[23:0]};
   endfunction
@@ -178,6 +186,7 @@ module pontedera_tb;
   function automatic void drive_beat(int x, int beat, tag_c t);
     pin_beat[x] = beat;
     pin_tag[x] = t;
+    if (beat == BEAT_FIRST && t != null) last_sent_raw[x] = t.raw;
     case (beat)
       BEAT_FIRST: begin
         link_frame[x] = 1;
@@ -201,7 +210,20 @@ module pontedera_tb;
         void'(send_queue[x].pop_front());
         continue;
       end
-      if (t.due_ns <= now) return send_queue[x].pop_front();
+
+      // After probe tags the traffic resumes at the next marker that keeps
+      // the raw order, so no photon is judged against a probe marker
+      if (probe_resume[x] && (t.raw < probe_floor[x] || !t.marker)) begin
+        void'(send_queue[x].pop_front());
+        continue;
+      end
+      if (t.due_ns <= now) begin
+        if (probe_resume[x]) begin
+          probe_resume[x] = 0;
+          resume_ns[x] = now;
+        end
+        return send_queue[x].pop_front();
+      end
       return null;
     end
     return null;
@@ -253,7 +275,7 @@ module pontedera_tb;
       beat = BEAT_SECOND;
       next = pin_tag[x];
     end else begin
-      next = next_due_tag(x, now);
+      next = probe_active[x] ? probe_next(x, now) : next_due_tag(x, now);
       beat = next != null ? BEAT_FIRST : BEAT_IDLE;
     end
     #(rand_real(0.5, 5.0));

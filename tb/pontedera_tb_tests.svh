@@ -138,7 +138,105 @@
     check_counters("latency");
   endtask
 
-  // Each link clock stopped 20 times at random phases under full load
+  // Probe tags. After a restart the front end sends probes from the first
+  // edge, behind the tag already on the pins of a ready front end, so back in
+  // service is measured whatever the traffic. A probe marker is merged or
+  // lost, never rejected. On the marker link every probe marker opens a shot,
+  // so only every fifth probe is a marker there, and the shots are 10 core
+  // cycles apart while the decision port takes 9 to send a set. The probes
+  // between are photons, rejected until a probe marker is kept. A disabled
+  // pixel would not do, because it never reaches the reorder buffer and so
+  // leaves the horizon standing. Every probe takes the pixel of the link's
+  // least offset, so that it waits neither in the buffer nor at the merge,
+  // where a run of waiting probe markers would close shots back to back.
+  localparam real PROBE_SPAN_NS = 1000.0;
+  localparam real PROBE_SET_NS = 350.0;
+
+  tag_c probe_marker [2];
+  int   probe_pixel [2];
+  int   probe_set_stops = 0;
+
+  // A probe carries the time that the other front end sent last, so that it
+  // neither waits at the merge for the other link nor arrives late there.
+  // Its time still advances by 10 ns a probe, because a run of equal times
+  // would hold the horizon, and the buffer would force its head out.
+  function automatic tag_c probe_tag(int x, real now);
+    tag_c   t = new;
+    bit     marker = x != cfg_marker_link || probe_count[x] % 5 == 0;
+    longint raw = capture_log[1 - x].size() > 0 ? capture_log[1 - x][$].raw : 0;
+    if (raw < last_sent_raw[x] + 1000) raw = last_sent_raw[x] + 1000;
+    t.link = x;
+    t.period = -1;
+    t.marker = marker;
+    t.pixel = probe_pixel[x];
+    t.kind = marker ? KIND_MARKER : KIND_IN;
+    t.own_marker = probe_marker[x];
+    if (marker) probe_marker[x] = t;
+    t.raw = raw;
+    t.corrected = raw + longint'(map_offset(x, 0, t.pixel));
+    t.due_ns = now;
+    t.epoch = -1;
+    all_tags.push_back(t);
+    probe_floor[x] = raw;
+    probe_count[x]++;
+    return t;
+  endfunction
+
+  // The marker link stops at the first decision set that only a kept probe
+  // marker can have opened. The other link cannot show a kept probe at the
+  // pins, so it probes for the whole limit.
+  function automatic tag_c probe_next(int x, real now);
+    if (now > first_edge_ns[x] + PROBE_SPAN_NS ||
+        (x == cfg_marker_link && valid_rise_ns > first_edge_ns[x] + PROBE_SET_NS)) begin
+      if (now <= first_edge_ns[x] + PROBE_SPAN_NS) probe_set_stops++;
+      probe_active[x] = 0;
+      probe_resume[x] = 1;
+      return next_due_tag(x, now);
+    end
+    return probe_tag(x, now);
+  endfunction
+
+  // The probe shots' decision sets belong to no shot of the model, so sets
+  // are not taken from the restart until 1.5 us after the marker link has
+  // resumed, and shots in that time are left unchecked
+  task automatic probe_guard(int x, real from_ns);
+    real deadline = $realtime + 20000.0;
+    while (resume_ns[x] == 0.0 && $realtime < deadline) #(10.0);
+    if (resume_ns[x] == 0.0)
+      bench_error($sformatf("link %0d did not resume its traffic after the probes", x));
+    else if (resume_ns[x] + 1500.0 > $realtime)
+      #(resume_ns[x] + 1500.0 - $realtime);
+    add_shot_window(from_ns, $realtime);
+    receive_enable = 1;
+  endtask
+
+  // A ready front end has a probe's first beat on the pins at the first edge
+  task automatic probe_restart(int x, bit ready, real stop_ns);
+    probe_active[x] = 1;
+    probe_resume[x] = 0;
+    probe_count[x] = 0;
+    resume_ns[x] = 0.0;
+    probe_marker[x] = null;
+    probe_pixel[x] = photon_pool[x][0];
+    foreach (photon_pool[x][i])
+      if (map_offset(x, 0, photon_pool[x][i]) < map_offset(x, 0, probe_pixel[x])) probe_pixel[x] = photon_pool[x][i];
+    if (x == cfg_marker_link) begin
+      receive_enable = 0;
+      fork
+        probe_guard(x, stop_ns - 1500.0);
+      join_none
+    end
+    restart_link(x, 0);
+    if (ready) drive_beat(x, BEAT_FIRST, probe_tag(x, $realtime));
+  endtask
+
+  localparam string COVER_BINS [12] = '{
+    "link_a_ready", "link_a_idle", "link_b_ready", "link_b_idle", "stop_1us", "stop_long",
+    "stop_between_beats", "tag_in_receiver", "probes_lost", "kept_probe_marker_link",
+    "kept_probe_other_link", "probes_ended_by_a_set"};
+
+  // Each link clock stopped 20 times at random phases under full load. With
+  // +probe=1 every restart is measured and held to the limit.
   task automatic test_restart();
     int  order [$];
     real worst = 0.0;
@@ -148,6 +246,13 @@
     int  tags_dropped [2] = '{0, 0};
     int  lost_after_release = 0;
     real worst_gap = 0.0;
+    int  probe = 0;
+    real worst_all = 0.0;
+    int  over_limit = 0;
+    int  over_800 = 0;
+    int  hits [string];
+    void'($value$plusargs("probe=%d", probe));
+    foreach (COVER_BINS[i]) hits[COVER_BINS[i]] = 0;
     load_maps(MAP_SPLIT, -3000, 3000);
     random_thresholds();
     write_thresholds();
@@ -168,6 +273,8 @@
       int          x = order[episode];
       bit          long_stop = episode % 4 != 3;
       bit          with_status = episode % 5 == 1;
+      bit          measure = long_stop || probe != 0;
+      bit          ready;
       real         stop_ns;
       real         stop_length;
       bit          staged;
@@ -179,39 +286,67 @@
       #(rand_real(500.0, 2000.0));
       if (long_stop) read_counter(1 - x, 2, other_stopped);
 
-      // The first episodes stop between the two beats of a tag
-      if (episode < 4) begin
-        wait (first_tag[x] != null);
-        link_run[x] = 0;
-      end
-      stop_link(x, stop_ns, staged);
-      stops[x]++;
-      stop_length = long_stop ? rand_real(3400.0, 4500.0) : rand_real(1000.0, 1300.0);
-      if (with_status) stop_length = 7000.0;
-      if (long_stop) begin
-        #(600.0 - ($realtime - stop_ns));
-        read_counter(x, 2, lost_stopped);
-        if (with_status) begin
-          reg_read(REG_STATUS, status);
-          if (status[2 + x] || !status[8 + x] || !status[3 - x] || status[9 - x])
-            bench_error($sformatf("STATUS %03h while link %0d is stopped", status[9:0], x));
+      // A stop of about 1 us is too short for a read after it, so with probes
+      // the stop falls inside the read, whose counter sample then lands about
+      // 550 ns after the stop, once the link is flushed and before it restarts
+      if (probe != 0 && !long_stop && !with_status) begin
+        fork
+          read_counter(x, 2, lost_stopped);
+          begin
+            #(400.0);
+            if (episode < 4) begin
+              wait (first_tag[x] != null);
+              link_run[x] = 0;
+            end
+            stop_link(x, stop_ns, staged);
+            stops[x]++;
+            stop_length = rand_real(1000.0, 1300.0);
+            #(stop_ns + stop_length - $realtime);
+            ready = rand32() % 2;
+            probe_restart(x, ready, stop_ns);
+            wait (!restart_pending[x]);
+          end
+        join
+      end else begin
+
+        // The first episodes stop between the two beats of a tag
+        if (episode < 4) begin
+          wait (first_tag[x] != null);
+          link_run[x] = 0;
         end
+        stop_link(x, stop_ns, staged);
+        stops[x]++;
+        stop_length = long_stop ? rand_real(3400.0, 4500.0) : rand_real(1000.0, 1300.0);
+        if (with_status) stop_length = 7000.0;
+        if (measure) begin
+          #(600.0 - ($realtime - stop_ns));
+          read_counter(x, 2, lost_stopped);
+          if (long_stop && with_status) begin
+            reg_read(REG_STATUS, status);
+            if (status[2 + x] || !status[8 + x] || !status[3 - x] || status[9 - x])
+              bench_error($sformatf("STATUS %03h while link %0d is stopped", status[9:0], x));
+          end
+        end
+        #(stop_ns + stop_length - $realtime);
+        ready = rand32() % 2;
+        if (probe != 0) probe_restart(x, ready, stop_ns);
+        else restart_link(x, ready);
+        wait (!restart_pending[x]);
       end
-      #(stop_ns + stop_length - $realtime);
-      restart_link(x, rand32() % 2);
-      wait (!restart_pending[x]);
       add_loss_window(x, stop_ns - 1500.0, first_edge_ns[x] + 2500.0);
-      if (long_stop) begin
+      if (measure) begin
         tag_c after [$];
         int   dropped;
         int   in_receiver = 0;
         bit   from_edge;
         #(first_edge_ns[x] + 1600.0 - $realtime);
         read_counter(x, 2, lost_after);
-        read_counter(1 - x, 2, other_after);
-        if (other_after != other_stopped)
-          bench_error($sformatf("link %0d lost %0d tags while link %0d was stopped and restarted",
-                                1 - x, other_after - other_stopped, x));
+        if (long_stop) begin
+          read_counter(1 - x, 2, other_after);
+          if (other_after != other_stopped)
+            bench_error($sformatf("link %0d lost %0d tags while link %0d was stopped and restarted",
+                                  1 - x, other_after - other_stopped, x));
+        end
         foreach (capture_log[x][i])
           if (capture_log[x][i].capture_ns >= first_edge_ns[x]) after.push_back(capture_log[x][i]);
 
@@ -250,6 +385,46 @@
         if (dropped < 0 || dropped >= after.size()) begin
           bench_error($sformatf("link %0d restart at %.1f ns: %0d tags lost after the restart, %0d sent",
                                 x, first_edge_ns[x], dropped, after.size()));
+        end else if (probe != 0) begin
+          // Lost tags come first, so the first tag kept is the first marker
+          // from there on. A photon before it is rejected, for want of a marker
+          // released since the hold, and one after it cannot be merged earlier.
+          int    kept = -1;
+          real   captured;
+          real   service;
+          string start = ready ? "ready" : "idle";
+          string source;
+          for (int i = dropped; i < after.size() && kept < 0; i++)
+            if (after[i].marker) kept = i;
+          measured++;
+          stops_measured[x]++;
+          tags_dropped[x] += dropped + in_receiver;
+          hits[{x == 0 ? "link_a_" : "link_b_", start}]++;
+          hits[stop_length < 2000.0 ? "stop_1us" : "stop_long"]++;
+          if (episode < 4) hits["stop_between_beats"]++;
+          if (in_receiver > 0) hits["tag_in_receiver"]++;
+          if (dropped > in_receiver) hits["probes_lost"]++;
+          if (kept >= 0 && after[kept].period < 0)
+            hits[x == cfg_marker_link ? "kept_probe_marker_link" : "kept_probe_other_link"]++;
+          if (kept < 0) begin
+            bench_error($sformatf("link %0d stop %0d: no tag kept within 1.6 us of the first edge at %.1f ns",
+                                  x, stops[x], first_edge_ns[x]));
+          end else begin
+            captured = after[kept].capture_ns - first_edge_ns[x];
+            source = after[kept].period < 0 ? "probe" : "traffic";
+            service = captured + real'(ENTRY_LATENCY_CYCLES + 1) * core_period_ns +
+                      real'(map_offset(x, 0, after[kept].pixel) - cfg_min_offset[x]) / 100.0;
+            if (service > worst_all) worst_all = service;
+            if (service > 800.0) over_800++;
+            $display("restart link %s stop %0d %s: stop %.1f ns, first edge %.1f ns, %0d lost, first not lost +%.1f ns, first kept +%.1f ns (%s), back in service %.1f ns",
+                     x == 0 ? "A" : "B", stops[x], start, stop_ns, first_edge_ns[x], dropped,
+                     after[dropped].capture_ns - first_edge_ns[x], captured, source, service);
+            if (service > 1000.0) begin
+              over_limit++;
+              bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns) back in service after %.1f ns, over 1 us",
+                                    x, stops[x], start, first_edge_ns[x], service));
+            end
+          end
         end else begin
           // The first tag kept reaches the merge after the entry latency and
           // its own wait in the reorder buffer, which the pins do not show
@@ -266,7 +441,7 @@
                    x, stop_ns, first_edge_ns[x], in_receiver > 0 ? " (one in the receiver)" : "", dropped, captured, service,
                    from_edge ? "" : " (front end idle at the first edge)");
         end
-        if (with_status) begin
+        if (long_stop && with_status) begin
           reg_read(REG_STATUS, status);
           if (!status[2 + x] || status[8 + x])
             bench_error($sformatf("STATUS %03h after link %0d restarted", status[9:0], x));
@@ -283,10 +458,21 @@
                stops[x], stops_measured[x], tags_dropped[x]);
     if (stops[0] != 20 || stops[1] != 20) bench_error($sformatf("%0d and %0d stops, expected 20 per link", stops[0], stops[1]));
     $display("FIGURE restart_lost_after_release %0d", lost_after_release);
-    $display("FIGURE restart_idle_start_ns %.1f", worst_gap);
-    $display("FIGURE restart_ns %.1f", worst);
-    if (worst > 1000.0)
-      bench_error($sformatf("a restarted link took %.1f ns to return to service", worst));
+    if (probe != 0) begin
+      hits["probes_ended_by_a_set"] = probe_set_stops;
+      foreach (COVER_BINS[i]) begin
+        $display("COVER %s %0d", COVER_BINS[i], hits[COVER_BINS[i]]);
+        if (hits[COVER_BINS[i]] == 0) bench_error($sformatf("coverage bin %s has no hits", COVER_BINS[i]));
+      end
+      $display("%0d restarts over 800 ns, %0d over 1 us", over_800, over_limit);
+      if (measured != 40) bench_error($sformatf("%0d restarts measured, expected 40", measured));
+      $display("FIGURE restart_all_ns %.1f", worst_all);
+    end else begin
+      $display("FIGURE restart_idle_start_ns %.1f", worst_gap);
+      $display("FIGURE restart_ns %.1f", worst);
+      if (worst > 1000.0)
+        bench_error($sformatf("a restarted link took %.1f ns to return to service", worst));
+    end
   endtask
 
   // Chip reset, then a frame whose first SCLK rise lands in the first core
