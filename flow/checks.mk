@@ -201,3 +201,8 @@ own-checks-selftest:
 		--db $(PEAK_DB) --spef $(PEAK_SPEF) --sdc $(FUNC_SDC) --libs x --work $(CHECKS_DIR)/selftest/peak,^FAIL  no core_clk in)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)
+	@if grep -Eq '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log; then \
+		echo "selftest restart: the probe run fails as it should: $$(grep -Em1 '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log)"; \
+	else \
+		echo "selftest restart: the probe run passed a bad input"; exit 1; \
+	fi

@@ -196,22 +196,28 @@
     return probe_tag(x, now);
   endfunction
 
-  // The probe shots' decision sets belong to no shot of the model, so sets
-  // are not taken from the restart until 1.5 us after the marker link has
-  // resumed, and shots in that time are left unchecked
-  task automatic probe_guard(int x, real from_ns);
-    real deadline = $realtime + 20000.0;
+  // Sets that start from 350 ns after the first edge until 700 ns after the
+  // marker link resumes its traffic come from probe shots, which the model
+  // does not hold, so they are not taken. The receiver judges a set at its
+  // eighth word, 80 ns after its start. The last set of the stop's own shot
+  // starts about 1.3 us after that shot's marker, well before 350 ns after
+  // the first edge, and the resumed shot's set as long after the resume.
+  task automatic probe_guard(int x);
+    real deadline;
+    wait (!restart_pending[x]);
+    #(first_edge_ns[x] + PROBE_SET_NS + 80.0 - $realtime);
+    receive_enable = 0;
+    deadline = $realtime + 20000.0;
     while (resume_ns[x] == 0.0 && $realtime < deadline) #(10.0);
     if (resume_ns[x] == 0.0)
       bench_error($sformatf("link %0d did not resume its traffic after the probes", x));
-    else if (resume_ns[x] + 1500.0 > $realtime)
-      #(resume_ns[x] + 1500.0 - $realtime);
-    add_shot_window(from_ns, $realtime);
+    else if (resume_ns[x] + 780.0 > $realtime)
+      #(resume_ns[x] + 780.0 - $realtime);
     receive_enable = 1;
   endtask
 
   // A ready front end has a probe's first beat on the pins at the first edge
-  task automatic probe_restart(int x, bit ready, real stop_ns);
+  task automatic probe_restart(int x, bit ready);
     probe_active[x] = 1;
     probe_resume[x] = 0;
     probe_count[x] = 0;
@@ -220,13 +226,11 @@
     probe_pixel[x] = photon_pool[x][0];
     foreach (photon_pool[x][i])
       if (map_offset(x, 0, photon_pool[x][i]) < map_offset(x, 0, probe_pixel[x])) probe_pixel[x] = photon_pool[x][i];
-    if (x == cfg_marker_link) begin
-      receive_enable = 0;
-      fork
-        probe_guard(x, stop_ns - 1500.0);
-      join_none
-    end
     restart_link(x, 0);
+    if (x == cfg_marker_link)
+      fork
+        probe_guard(x);
+      join_none
     if (ready) drive_beat(x, BEAT_FIRST, probe_tag(x, $realtime));
   endtask
 
@@ -303,7 +307,7 @@
             stop_length = rand_real(1000.0, 1300.0);
             #(stop_ns + stop_length - $realtime);
             ready = rand32() % 2;
-            probe_restart(x, ready, stop_ns);
+            probe_restart(x, ready);
             wait (!restart_pending[x]);
           end
         join
@@ -329,7 +333,7 @@
         end
         #(stop_ns + stop_length - $realtime);
         ready = rand32() % 2;
-        if (probe != 0) probe_restart(x, ready, stop_ns);
+        if (probe != 0) probe_restart(x, ready);
         else restart_link(x, ready);
         wait (!restart_pending[x]);
       end
