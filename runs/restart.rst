@@ -64,7 +64,8 @@ The specification's 1 us applies with the front end sending at full rate from
 the first edge. In the bench traffic the photons of a shot come in the first
 half of each microsecond, so a front end that starts idle may send nothing for
 several hundred nanoseconds. Those restarts measure the traffic gap as well
-and are reported apart.
+and are reported apart. The probe run below measures every restart without
+the gap and holds it to the limit.
 
 Tags lost after the release
 ---------------------------
@@ -93,6 +94,119 @@ whole run. Not covered: the waiting rule's guard in the merge (a copy without
 it still passed), and a first tag that arrives after the wait has run out,
 which this traffic never produces.
 
+Every restart, with probe tags
+------------------------------
+
+With ``+probe=1`` (``+test=restart +seed=2 +probe=1``, the last run of the
+second set) the restart run measures all 40 restarts, the 1 us stops and the
+idle starts included, and fails when one of them is back in service later
+than 1 us after its first edge.
+
+From the first edge after the clock returns, the front end sends probe tags
+back to back. A ready front end first completes the probe whose first beat is
+on the pins at that edge. We made the probes markers, because a photon after a
+hold is rejected until its link has released a marker again (the
+specification, Resets, and Window at the reorder buffer output), while a
+marker is only ever merged or lost.
+On the marker link each merged marker opens a shot and closes the one before.
+Shots closing every two cycles would overrun the decision port, which takes 9
+core cycles a set and queues one, so there only every fifth probe is a marker
+and the four between are photons. Every probe uses the pixel with the link's
+least offset and carries the time that the other front end sent last,
+advancing by at least 10 ns per probe, so it waits neither in the reorder
+buffer nor at the merge. In a first version the probe markers kept the marker
+pixel's offset, waited at the merge and then closed shots back to back, and 1
+to 3 decision sets were dropped in 4 of 8 seeds.
+
+The front end cannot see at the pins when a probe is kept. On the marker link
+the first decision set that starts more than 350 ns after the first edge shows
+it, since only a kept probe marker closed by the next one gives a set that
+early, and the probes stop there. On the other link they run for 1 us. The
+traffic then resumes at the next marker whose time keeps the raw order, so no
+photon is judged against a probe marker.
+
+``LOST`` of the restarted link is read 600 ns after the stop and 1.6 us after
+the first edge. A 1 us stop leaves no room for the first read, so for those the
+stop is made inside the read, and its counter sample falls about 550 ns after
+the stop, once the link has been flushed. The tags lost after the first edge
+are the first ones sent, because only tags received during the hold are lost
+and a link that has inserted cannot produce a late tag. The first tag kept is
+therefore the first marker at or after that count. Back in service is its
+capture plus 17 core cycles of entry latency, as in the release figure, plus
+its offset above ``MIN_OFFSET_x``, which is 0.3 ns at most for the probes.
+
+The probe shots belong to no shot of the reference model. Decision sets that
+start from 350 ns after the first edge of a marker link restart until 700 ns
+after its traffic resumes come only from probe shots, and they are not
+compared. Every other set is matched to the model as before, ``SHOTS`` must
+equal the sets seen and ``DECISIONS_DROPPED`` must stay 0. Every counter, the
+other link's ``LOST`` around each long stop, and the configuration are checked
+as in the release run.
+
+The run prints one line per restart and a ``COVER`` line per bin, and it fails
+on an empty bin. One case from the RTL run::
+
+    restart link A stop 1 idle: stop 307453.6 ns, first edge 310966.2 ns, 10 lost,
+      first not lost +220.0 ns, first kept +220.0 ns (probe), back in service 390.0 ns
+
+=============================================  ================  ==================
+Seed 2, ``+probe=1``                           RTL               Final netlist
+=============================================  ================  ==================
+Restarts measured                              40 of 40          40 of 40
+Worst back in service (``restart_all_ns``)     390.3 ns          390.3 ns
+Restarts over 800 ns, over 1 us                none, none        none, none
+Ready starts (18), first kept captured         +210.0 ns         +210.0 ns
+Idle starts (22), first kept captured          +220.0 ns         +220.0 ns
+Tags lost after each first edge                10                10
+Tags lost after the release                    0                 0
+``SHOTS``, sets seen, ``DECISIONS_DROPPED``    539, 539, 0       539, 539, 0
+Run time (Verilator)                           3.3 s             3.5 s
+=============================================  ================  ==================
+
+Every restart gives 380.0 to 380.3 ns after a ready start and 390.0 to
+390.3 ns after an idle one, on both views. The worst are the 12 idle starts of
+link B at 390.3 ns, and no restart comes near 800 ns. The RTL run used the
+Verilator build of
+``signoff run signoff/pontedera.toml --only design,bench`` on this checkout.
+The netlist run is the project's restart check (``make check-restart``) on
+the final netlist of the release layout, in Verilator with the cells'
+functions from their Liberty and no delays. The check took 2 min 44 s with
+its build, on two threads. It kept its first run (``+test=restart +seed=1``),
+which gave 439.1 ns from the edge and 989.3 ns from an idle start, as
+before. The RTL probe run also passed
+on seeds 1 and 3 to 20, with a worst restart between 390.0 and 400.0 ns. The
+400.0 ns case lost 11 probes instead of 10.
+
+A copy of the RTL whose link monitor waits for 80 instead of 16 cycles of
+clock activity before it releases the hold fails the probe run, with
+restarts at 1,020.1 to 1,089.8 ns until the run stops at 30 errors. There the
+first tag not lost on the marker link was a photon, and the first kept marker
+came 60 ns after it. The release run fails on that copy too, on tags lost
+after 350 ns. The netlist check
+fails as it should with a limit of 100 ns, on both of its runs.
+
+What the measurement leaves out:
+
+* The pins do not show the merge, so back in service is the capture of the
+  first kept tag plus the entry latency. A kept tag that then waits at the
+  merge for the other link's horizon is not charged for that wait.
+* The probes have the least offset. A first tag at the top of the 220 ns
+  offset spread would wait up to 220 ns longer in the reorder buffer, which
+  still leaves the worst restart near 610 ns.
+* On the marker link only every fifth probe is a marker, so the first kept
+  tag can lie up to four probes (80 ns) after the first tag not lost. In the
+  runs on the design as it is, 10 or 11 tags were lost and the first tag not
+  lost was a marker.
+* The probe shots' decision sets are not checked, and the netlist ran without
+  delays.
+* A copy of the merge without the waiting rule's guard still passes, because
+  the probes carry the other link's current time and are never late. The same
+  holds for a copy in which a stop during the release leaves the hold count
+  at 1 instead of 0, since no stop falls in that window.
+* Without ``+probe`` the 12 runs of the first set give the same output as
+  before, line for line. The sign-off coverage and mutants checks were not
+  run over the second set, whose other five runs are not written yet.
+
 Hand-off
 --------
 
@@ -101,6 +215,7 @@ Requirement                                    RTL               Final netlist
 =============================================  ================  ==================
 Other link matches the reference model         pass              pass
 Back in service within 1 us                    715.7 ns          439.1 ns
+Back in service, all 40 restarts (probe run)   390.3 ns          390.3 ns
 ``LOST`` equals the tags discarded             pass              pass
 Configuration intact                           pass              pass
 Tags lost after the release                    0                 0

@@ -138,17 +138,14 @@
     check_counters("latency");
   endtask
 
-  // Probe tags. After a restart the front end sends probes from the first
-  // edge, behind the tag already on the pins of a ready front end, so back in
-  // service is measured whatever the traffic. A probe marker is merged or
-  // lost, never rejected. On the marker link every probe marker opens a shot,
-  // so only every fifth probe is a marker there, and the shots are 10 core
-  // cycles apart while the decision port takes 9 to send a set. The probes
-  // between are photons, rejected until a probe marker is kept. A disabled
-  // pixel would not do, because it never reaches the reorder buffer and so
-  // leaves the horizon standing. Every probe takes the pixel of the link's
-  // least offset, so that it waits neither in the buffer nor at the merge,
-  // where a run of waiting probe markers would close shots back to back.
+  // Probe tags from the first edge of a restart, so that back in service is
+  // measured whatever the traffic. A probe marker is merged or lost, never
+  // rejected. On the marker link each probe marker opens a shot, so there
+  // only every fifth probe is a marker and shots close 10 core cycles apart,
+  // while the decision port takes 9 to send a set. The photons between keep
+  // the horizon moving, which a disabled pixel would not do. Every probe takes
+  // the link's least offset, because probe markers that wait at the merge
+  // would close shots back to back.
   localparam real PROBE_SPAN_NS = 1000.0;
   localparam real PROBE_SET_NS = 350.0;
 
