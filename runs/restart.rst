@@ -107,16 +107,16 @@ back to back. A ready front end first completes the probe whose first beat is
 on the pins at that edge. We made the probes markers, because a photon after a
 hold is rejected until its link has released a marker again (the
 specification, Resets, and Window at the reorder buffer output), while a
-marker is only ever merged or lost.
-On the marker link each merged marker opens a shot and closes the one before.
-Shots closing every two cycles would overrun the decision port, which takes 9
-core cycles a set and queues one, so there only every fifth probe is a marker
-and the four between are photons. Every probe uses the pixel with the link's
-least offset and carries the time that the other front end sent last,
-advancing by at least 10 ns per probe, so it waits neither in the reorder
-buffer nor at the merge. In a first version the probe markers kept the marker
-pixel's offset, waited at the merge and then closed shots back to back, and 1
-to 3 decision sets were dropped in 4 of 8 seeds.
+marker is only ever merged or lost. On the marker link each merged marker
+opens a shot and closes the one before. Shots closing every two cycles would
+overrun the decision port, which takes 9 core cycles a set and queues one, so
+there only every fifth probe is a marker and the four between are photons.
+Every probe uses the pixel with the link's least offset and carries the time
+that the other front end sent last, advancing by at least 10 ns per probe, so
+it waits neither in the reorder buffer nor at the merge. In a first version
+the probe markers kept the marker pixel's offset, waited at the merge and then
+closed shots back to back, and 1 to 3 decision sets were dropped in 4 of 8
+seeds.
 
 The front end cannot see at the pins when a probe is kept. On the marker link
 the first decision set that starts more than 350 ns after the first edge shows
