@@ -39,7 +39,7 @@ RESTART_LIMIT_NS ?= 1000
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 OWN_CHECKS := check-clock-tree check-decision-window check-tm2-spacing check-utilisation \
-	check-xprop check-scan-shift check-recovery-removal check-restart check-pin-order
+	check-xprop check-scan-shift check-recovery-removal check-restart check-pin-order check-sdf
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
@@ -128,6 +128,49 @@ check-restart: | $(CHECKS_DIR)
 	python3 $(CHECKS)/restart_netlist.py --netlist $(RESTART_NETLIST) --work $(CHECKS_DIR)/restart \
 		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --limit-ns $(RESTART_LIMIT_NS) \
 		--threads $(CHECK_THREADS) 2>&1 | tee $(CHECKS_DIR)/restart.log
+
+# Final netlist with the layout's delays, at the slow and fast corners
+# The bench's restart (probe) and workload runs are recorded on the netlist
+# without delays in Verilator and replayed in Icarus with each corner's SDF, and
+# every chain is shifted at 25 MHz with the SDF of the shift mode. The six
+# simulations run side by side. SDF_REPLAY_LIMIT_US cuts the two bench replays
+# short (0 runs them whole).
+SDF_NETLIST ?= $(BUILD)/final.v
+SDF_DB ?= $(BUILD)/final.odb
+SDF_REPLAY_LIMIT_US ?= 0
+SDF_RUNS := restart workload
+SDF_RUN_restart := +test=restart +seed=2 +probe=1
+SDF_RUN_workload := +test=workload +seed=1
+SDF_DIR = $(CHECKS_DIR)/sdf
+
+check-sdf: | $(CHECKS_DIR)
+	@set -o pipefail; failed=0; mkdir -p $(SDF_DIR); \
+	for mode in func shift; do for corner in slow fast; do \
+		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
+		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
+		SDF_DB=$(SDF_DB) SDF_SDC=$$sdc SDF_LIBS="$$libs" SDF_SPEF=$$spef SDF_FILE=$(SDF_DIR)/$${mode}_$$corner.sdf \
+			$(OPENROAD_CHECK) $(CHECKS)/write_sdf.tcl > $(SDF_DIR)/write_$${mode}_$$corner.log 2>&1 \
+			|| { tail -5 $(SDF_DIR)/write_$${mode}_$$corner.log; echo "FAIL  no SDF for $$mode at $$corner"; exit 1; }; \
+	done; done; \
+	python3 $(CHECKS)/sdf_replay.py record --netlist $(SDF_NETLIST) --work $(SDF_DIR)/record \
+		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --threads $(CHECK_THREADS) \
+		$(foreach run,$(SDF_RUNS),--run "$(run)=$(SDF_RUN_$(run))") 2>&1 | tee $(SDF_DIR)/record.log || exit 1; \
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then lib=sg13g2_stdcell_slow_1p08V_125C; else lib=sg13g2_stdcell_fast_1p32V_m40C; fi; \
+		for run in $(SDF_RUNS); do \
+			python3 $(CHECKS)/sdf_replay.py replay --netlist $(SDF_NETLIST) --sdf $(SDF_DIR)/func_$$corner.sdf --corner $$corner \
+				--liberty $(CHECK_PLATFORM)/lib/$$lib.lib --record $(SDF_DIR)/record/$$run.pins \
+				--limit-us $(SDF_REPLAY_LIMIT_US) --work $(SDF_DIR)/$${run}_$$corner > $(SDF_DIR)/$${run}_$$corner.log 2>&1 & \
+		done; \
+		python3 $(CHECKS)/scan_shift_sim.py --netlist $(SDF_NETLIST) --sdf $(SDF_DIR)/shift_$$corner.sdf --corner $$corner \
+			--liberty $(CHECK_PLATFORM)/lib/$$lib.lib --work $(SDF_DIR)/scan_$$corner > $(SDF_DIR)/scan_$$corner.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for log in $(foreach run,$(SDF_RUNS) scan,$(SDF_DIR)/$(run)_slow.log $(SDF_DIR)/$(run)_fast.log); do \
+		echo "== $$log"; grep -E '^(PASS|FAIL|replay|  |annotation unmatched|sdf_replay|scan_shift_sim|chain)' $$log | grep -v '^  TIMING' | head -40; \
+		grep -Eq '^(sdf_replay (slow|fast): PASS|scan_shift_sim: PASS)' $$log || failed=1; \
+	done; \
+	echo "sdf: $$( [ $$failed = 0 ] && echo PASS || echo FAIL )"; exit $$failed
 
 # Cycle-by-cycle supply current of the final netlist under the sustained
 # workload, written to runs/peak_current.rst (a figure, not a limit)

@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_models import cell_models, fail, run  # noqa: E402
+from gate_models import SRAM_DIR, SRAMS, cell_models, fail, run  # noqa: E402
 from netlist import Netlist  # noqa: E402
 
 CHAINS = 4
@@ -18,6 +18,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--work", required=True, help="scratch folder")
 parser.add_argument("--timeout", type=int, default=3600)
+parser.add_argument("--sdf", help="shift with this SDF's delays and timing checks (sdf_netlist.py)")
+parser.add_argument("--corner", choices=["slow", "fast"], help="the SDF's corner")
+parser.add_argument("--liberty", help="standard-cell Liberty for the cell functions, with --sdf")
 args = parser.parse_args()
 
 if not os.path.isfile(args.netlist):
@@ -136,10 +139,29 @@ if plain_flops:
 # Shift
 os.makedirs(args.work, exist_ok=True)
 cycles = max(latencies) + EXTRA_CYCLES
-bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+here = os.path.dirname(os.path.abspath(__file__))
+bench = os.path.join(here, "scan_shift_tb.sv")
 binary = os.path.join(args.work, "scan_shift.vvp")
-run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", binary, bench, args.netlist]
-    + cell_models(args.work), os.path.join(args.work, "iverilog.log"), args.timeout)
+if args.sdf:
+    # The netlist with the layout's delays and the timing checkers
+    if not args.corner or not args.liberty:
+        fail("--sdf needs --corner and --liberty")
+    cells = os.path.join(args.work, "cells.v")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {args.liberty}; write_verilog -noattr {cells}"],
+        os.path.join(args.work, "yosys.log"), 600)
+    annotation = run([sys.executable, os.path.join(here, "sdf_netlist.py"), "--netlist", args.netlist, "--sdf", args.sdf,
+                      "--corner", args.corner, "--rtl", "rtl", "--cells", cells,
+                      "--extra-cells", os.path.join(here, "verilator_cells.v"), "--out", args.work],
+                     os.path.join(args.work, "annotation.log"), 600)
+    print("\n".join(line for line in annotation.splitlines() if line.startswith("annotation ")))
+    models = [os.path.join(args.work, "netlist_sdf.v"), cells, os.path.join(here, "verilator_cells.v"),
+              os.path.join(here, "physical_cells.v"), os.path.join(here, "timing_checks.sv")] + \
+        [os.path.join(SRAM_DIR, name) for name in SRAMS]
+    run(["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", binary, bench] + models,
+        os.path.join(args.work, "iverilog.log"), args.timeout)
+else:
+    run(["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", binary, bench, args.netlist]
+        + cell_models(args.work), os.path.join(args.work, "iverilog.log"), args.timeout)
 log = run(["vvp", "-n", binary, f"+cycles={cycles}", "+seed=5"], os.path.join(args.work, "vvp.log"), args.timeout)
 
 samples = {}
@@ -162,6 +184,11 @@ for chain, (stages, inverted) in enumerate(chains):
     if wrong:
         misses.append(f"chain {chain}: {len(wrong)} mismatches")
 
+timing = [line for line in log.splitlines() if line.startswith("TIMING ")]
+for line in timing[:20]:
+    print(f"  {line}")
+if timing:
+    misses.append(f"{len(timing)} timing-check lines")
 for miss in misses:
     print(f"FAIL  {miss}")
 print("scan_shift_sim:", "FAIL" if misses else "PASS")

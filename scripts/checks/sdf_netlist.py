@@ -478,7 +478,8 @@ def main():
                 key = (name, pin)
                 if key in sram_outputs:
                     wire = f"sdf_sram_{len(extra)}"
-                    extra.append(f"wire [31:0] {wire};\nassign #({ns(sram_outputs[key])}) {expression} = {wire} ;")
+                    declarations.append(f"wire [31:0] {wire};")
+                    extra.append(f"assign #({ns(sram_outputs[key])}) {expression} = {wire} ;")
                     expression = wire
                 pins.append(f".{pin}({expression} )")
             statements[index] = f"\n {celltype} {escaped} (" + ",\n    ".join(pins) + ")"
@@ -549,7 +550,8 @@ def main():
                          for group in groups for kind in ("SETUP", "HOLD")) + ");")
         counts["checkers"] = counts.get("checkers", 0) + 1
     for wire, source, value in wires:
-        extra.append(f"wire {wire};\nassign #({ns(value)}) {wire} = {source} ;")
+        declarations.append(f"wire {wire};")
+        extra.append(f"assign #({ns(value)}) {wire} = {source} ;")
     new_body = ";".join(statements)
     netlist_out = os.path.join(args.out, "netlist_sdf.v")
     with open(netlist_out, "w") as handle:

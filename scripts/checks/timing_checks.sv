@@ -20,19 +20,33 @@ module flop_check (
 
     localparam integer OFF = -100000;
 
-    realtime clock_time = -1.0e9;
-    realtime d_time [2] = '{-1.0e9, -1.0e9};
-    realtime scd_time [2] = '{-1.0e9, -1.0e9};
-    realtime sce_time [2] = '{-1.0e9, -1.0e9};
-    realtime release_time = -1.0e9;
+    // Each window runs from (clock - setup) to (clock + hold). A window that is
+    // empty or switched off gets bounds that no change can fall between.
+    real     d_before = 0.0, d_after = -1.0e9, scd_before = 0.0, scd_after = -1.0e9;
+    real     sce_before = 0.0, sce_after = -1.0e9, reset_before = 0.0, reset_after = -1.0e9;
+    realtime clock_time = -1.0e9, d_time = -1.0e9, d_last = -1.0e9, scd_time = -1.0e9, scd_last = -1.0e9;
+    realtime sce_time = -1.0e9, release_time = -1.0e9, now;
     int      violations = 0;
 
-    // A change at t breaks a window around the clock edge at c
-    function automatic bit inside_window(realtime t, realtime c, int before_ps, int after_ps);
-        if (before_ps == OFF && after_ps == OFF) return 0;
-        if (before_ps + after_ps <= 0) return 0;
-        return t > c - real'(before_ps) / 1000.0 && t < c + real'(after_ps) / 1000.0;
+    function automatic real lower(int before_ps, int after_ps);
+        return (before_ps == OFF && after_ps == OFF) || before_ps + after_ps <= 0 ? 0.0 : real'(before_ps) / 1000.0;
     endfunction
+
+    function automatic real upper(int before_ps, int after_ps);
+        return (before_ps == OFF && after_ps == OFF) || before_ps + after_ps <= 0 ? -1.0e9 : real'(after_ps) / 1000.0;
+    endfunction
+
+    initial begin
+        #0;
+        d_before = lower(SETUP_D, HOLD_D);
+        d_after = upper(SETUP_D, HOLD_D);
+        scd_before = lower(SETUP_SCD, HOLD_SCD);
+        scd_after = upper(SETUP_SCD, HOLD_SCD);
+        sce_before = lower(SETUP_SCE, HOLD_SCE);
+        sce_after = upper(SETUP_SCE, HOLD_SCE);
+        reset_before = lower(RECOVERY, REMOVAL);
+        reset_after = upper(RECOVERY, REMOVAL);
+    end
 
     function automatic void report(string kind, realtime c, realtime t);
         violations++;
@@ -41,36 +55,41 @@ module flop_check (
     endfunction
 
     always @(posedge CLK) begin
-        for (int i = 0; i < 2; i++) begin
-            if (!SCE && inside_window(d_time[i], $realtime, SETUP_D, HOLD_D)) report("setup D", $realtime, d_time[i]);
-            if (SCE && inside_window(scd_time[i], $realtime, SETUP_SCD, HOLD_SCD)) report("setup SCD", $realtime, scd_time[i]);
-            if (inside_window(sce_time[i], $realtime, SETUP_SCE, HOLD_SCE)) report("setup SCE", $realtime, sce_time[i]);
-        end
-        if (RESET_B && inside_window(release_time, $realtime, RECOVERY, REMOVAL)) report("recovery", $realtime, release_time);
-        clock_time = $realtime;
+        now = $realtime;
+        if (!SCE && ((d_time > now - d_before && d_time < now + d_after) ||
+                     (d_last > now - d_before && d_last < now + d_after)))
+            report("setup D", now, d_time);
+        if (SCE && ((scd_time > now - scd_before && scd_time < now + scd_after) ||
+                    (scd_last > now - scd_before && scd_last < now + scd_after)))
+            report("setup SCD", now, scd_time);
+        if (sce_time > now - sce_before && sce_time < now + sce_after) report("setup SCE", now, sce_time);
+        if (RESET_B && release_time > now - reset_before && release_time < now + reset_after)
+            report("recovery", now, release_time);
+        clock_time = now;
     end
 
     always @(D) begin
-        if (!SCE && inside_window($realtime, clock_time, SETUP_D, HOLD_D)) report("hold D", clock_time, $realtime);
-        d_time[1] = d_time[0];
-        d_time[0] = $realtime;
+        d_last = d_time;
+        d_time = $realtime;
+        if (d_time < clock_time + d_after && !SCE && d_time > clock_time - d_before) report("hold D", clock_time, d_time);
     end
 
     always @(SCD) begin
-        if (SCE && inside_window($realtime, clock_time, SETUP_SCD, HOLD_SCD)) report("hold SCD", clock_time, $realtime);
-        scd_time[1] = scd_time[0];
-        scd_time[0] = $realtime;
+        scd_last = scd_time;
+        scd_time = $realtime;
+        if (scd_time < clock_time + scd_after && SCE && scd_time > clock_time - scd_before)
+            report("hold SCD", clock_time, scd_time);
     end
 
     always @(SCE) begin
-        if (inside_window($realtime, clock_time, SETUP_SCE, HOLD_SCE)) report("hold SCE", clock_time, $realtime);
-        sce_time[1] = sce_time[0];
-        sce_time[0] = $realtime;
+        sce_time = $realtime;
+        if (sce_time < clock_time + sce_after && sce_time > clock_time - sce_before) report("hold SCE", clock_time, sce_time);
     end
 
     always @(posedge RESET_B) begin
-        if (inside_window($realtime, clock_time, RECOVERY, REMOVAL)) report("removal", clock_time, $realtime);
         release_time = $realtime;
+        if (release_time < clock_time + reset_after && release_time > clock_time - reset_before)
+            report("removal", clock_time, release_time);
     end
 
     final if (violations > 3) $display("TIMING %m %0d violations in all", violations);

@@ -1,0 +1,122 @@
+// Replay of a recorded bench run on pontedera_chip, in plain Verilog for Icarus
+`timescale 1ns/1ps
+
+module replay_tb;
+
+  reg         core_clk = 0, core_rst_n = 1;
+  reg         link_a_clk = 0, link_a_frame = 0, link_b_clk = 0, link_b_frame = 0;
+  reg  [15:0] link_a_data = 0, link_b_data = 0;
+  reg         spi_sclk = 0, spi_cs_n = 1, spi_mosi = 0, test_mode = 0, scan_en = 0;
+  reg  [3:0]  scan_in = 0;
+  wire        dec_clk, dec_valid, spi_miso;
+  wire [7:0]  dec_data;
+  wire [3:0]  scan_out;
+
+  pontedera_chip dut (
+    .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .link_a_clk(link_a_clk), .link_a_frame(link_a_frame), .link_a_data(link_a_data),
+    .link_b_clk(link_b_clk), .link_b_frame(link_b_frame), .link_b_data(link_b_data),
+    .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in),
+    .dec_clk(dec_clk), .dec_valid(dec_valid), .dec_data(dec_data), .spi_miso(spi_miso), .scan_out(scan_out)
+  );
+
+  // Expected samples, in the order of the record
+  reg [8:0]  dec_expected [0:4194303];
+  reg        miso_expected [0:4194303];
+  integer    dec_count = 0, miso_count = 0, dec_seen = 0, miso_seen = 0;
+  integer    dec_misses = 0, miso_misses = 0;
+  reg        released = 0;
+
+  always @(posedge core_rst_n) released = 1;
+
+  always @(posedge dec_clk) begin
+    if (dec_seen < dec_count && released && dec_expected[dec_seen] !== {dec_valid, dec_data}) begin
+      dec_misses = dec_misses + 1;
+      if (dec_misses <= 10)
+        $display("MISMATCH %.3f ns: decision sample %0d is %b%h, recorded %b%h", $realtime, dec_seen,
+                 dec_valid, dec_data, dec_expected[dec_seen][8], dec_expected[dec_seen][7:0]);
+    end
+    dec_seen = dec_seen + 1;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (miso_seen < miso_count && released && miso_expected[miso_seen] !== spi_miso) begin
+      miso_misses = miso_misses + 1;
+      if (miso_misses <= 10)
+        $display("MISMATCH %.3f ns: spi_miso sample %0d is %b, recorded %b", $realtime, miso_seen, spi_miso,
+                 miso_expected[miso_seen]);
+    end
+    miso_seen = miso_seen + 1;
+  end
+
+  integer    file, status, limit_us, stopped;
+
+  // Progress, every 50 us of simulated time
+  initial forever begin
+    #50000;
+    $display("PROGRESS %.0f us, decision samples %0d, spi_miso samples %0d", $realtime / 1000.0, dec_seen, miso_seen);
+  end
+  reg [7:0]  kind;
+  reg [63:0] stamp;
+  reg [63:0] value;
+  reg [63:0] last_stamp;
+  reg [8:0]  sample;
+  reg [8*256-1:0] path;
+
+  initial begin
+    if (!$value$plusargs("record=%s", path)) begin
+      $display("ERROR no +record file");
+      $finish;
+    end
+    if (!$value$plusargs("limit_us=%d", limit_us)) limit_us = 0;
+
+    // First pass: the expected samples
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $display("ERROR cannot open %0s", path);
+      $finish;
+    end
+    while (!$feof(file)) begin
+      status = $fscanf(file, "%c %d %h\n", kind, stamp, value);
+      if (status == 3 && kind == "D") begin
+        dec_expected[dec_count] = value[8:0];
+        dec_count = dec_count + 1;
+      end else if (status == 3 && kind == "M") begin
+        miso_expected[miso_count] = value[0];
+        miso_count = miso_count + 1;
+      end
+    end
+    $fclose(file);
+
+    // Second pass: the inputs, at their recorded times
+    file = $fopen(path, "r");
+    last_stamp = 0;
+    stopped = 0;
+    while (!$feof(file) && !stopped) begin
+      status = $fscanf(file, "%c %d %h\n", kind, stamp, value);
+      if (status == 3 && kind == "I") begin
+        if (limit_us != 0 && stamp > limit_us * 1000000) begin
+          $display("REPLAY stopped at the limit of %0d us", limit_us);
+          stopped = 1;
+        end else begin
+          if (stamp > last_stamp) #((stamp - last_stamp) / 1000.0);
+          last_stamp = stamp;
+          {core_clk, core_rst_n, link_a_clk, link_a_frame, link_a_data, link_b_clk, link_b_frame, link_b_data,
+           spi_sclk, spi_cs_n, spi_mosi, test_mode, scan_en, scan_in} = value[46:0];
+        end
+      end
+    end
+    finish_run;
+  end
+
+  task finish_run;
+    begin
+      #100;
+      $display("REPLAY %.3f ns: decision samples %0d of %0d recorded, %0d mismatched; spi_miso samples %0d of %0d, %0d mismatched",
+               $realtime, dec_seen, dec_count, dec_misses, miso_seen, miso_count, miso_misses);
+      $finish;
+    end
+  endtask
+
+endmodule
