@@ -436,12 +436,21 @@
     string link = y == 0 ? "a" : "b";
     real   wait_ns = real'(cfg_latency_bound + 1) * core_period_ns;
     real   anchor = $realtime + 12000.0;
-    real   second = anchor + 16000.0;
+    real   second;
     real   rise [2];
     real   markers_ns [$];
     tag_c  first_tag;
     tag_c  stale;
     tag_c  marker;
+
+    // The hold clears y's estimate to 0, and from there it gains 1000 LSB a
+    // cycle until y's first insert about 147 cycles later. The merge sees y's
+    // bound one cycle late, so x's marker is placed where that stale bound
+    // would pass it modulo 2^24, which a rule that let it through would show.
+    while (((longint'(147000) - bench_lsb(anchor - 400.0)) & 64'hFF_FFFF) < 64'h20_0000 ||
+           ((longint'(147000) - bench_lsb(anchor - 400.0)) & 64'hFF_FFFF) > 64'h60_0000)
+      anchor += 1000.0;
+    second = anchor + 16000.0;
 
     // Link x: markers every 3.5 us with photons over 2.5 us, except shot s
     markers_ns = '{anchor - 7000.0, anchor - 3500.0, anchor - 400.0};
