@@ -195,6 +195,29 @@
     end
   endtask
 
+  // Histogram reads that meet an update of their bank in nearly every cycle.
+  // Link B's photons move to bank 0 beside link A's, both links send at full
+  // rate, and each request falls in the photons of a shot, so a read of bank 0
+  // can wait the full 16 cycles and stall the merge for one.
+  task automatic limits_hist_busy_bank(int reads);
+    for (int pixel = 0; pixel < 44; pixel++)
+      map_write(1, 0, pixel, map_word(rand_range(24, 31), map_offset(1, 0, pixel), 1));
+    hist_clear();
+    traffic_start();
+    #(3000.0);
+    for (int i = 0; i < reads; i++) begin
+      int          word = rand_range(0, 1023);
+      logic [31:0] value;
+      limits_frame_at(1, REG_HIST + 16'(word), 32'h0, limits_at_phase($realtime + 1000.0, rand_real(400.0, 650.0)), value);
+      model_call(MODEL_HIST_BOUNDS, "", word / 32, word % 32, spi_edge24_ns);
+      check_range("histogram read of the busy bank", $sformatf("hist[%0d][%0d]", word / 32, word % 32),
+                  longint'(value), model_result[0], model_result[1]);
+      limits_hit("hist_read_of_busy_bank");
+    end
+    quiet(4000.0);
+    checkpoint("histogram reads of the busy bank");
+  endtask
+
   // Map A reads from the time at which link A's corrector changes page, the
   // swap delay after the first marker of link A captured after the arming
   real limits_swap_reads [$];
@@ -279,6 +302,7 @@
     limits_bin("map_a_read_during_swap");
     limits_bin("map_a_read_during_restart");
     limits_bin("map_a_read_in_backlog");
+    limits_bin("hist_read_of_busy_bank");
 
     load_maps(MAP_PAGES, -3000, 3000);
     random_thresholds();
@@ -303,6 +327,7 @@
     quiet(4000.0);
     checkpoint("SPI limits");
 
+    limits_hist_busy_bank(12);
     limits_swap_with_reads();
     check_config("configuration after the SPI limits", 24);
     limits_cover_report();
