@@ -64,7 +64,8 @@ check-placed-grid: $(BUILD)/placed.odb
 # Whole sign-off: every stage from the RTL to the GDS and the hand-off views,
 # then the sign-off command and the project's own checks. It takes hours.
 # The own checks then run on the routed layout, with the parasitics that the
-# sign-off run extracted at each corner, and the supply currents follow:
+# sign-off run extracted at each corner (the SDF check beside the sign-off run,
+# once those exist), and the supply currents follow:
 # averages from the sign-off power run, and cycle by cycle from the netlist.
 SIGNOFF_OUT := build/signoff/pontedera
 ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY_DB=$(BUILD)/final.odb \
@@ -76,8 +77,12 @@ ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY
 .PHONY: signoff
 signoff:
 	$(MAKE) gds views
-	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT); status=$$?; \
-	$(MAKE) -k own-checks $(ROUTED_CHECKS) || status=1; \
+	rm -rf $(SIGNOFF_OUT)/parasitics; mkdir -p $(BUILD)/checks; \
+	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) & signoff_job=$$!; \
+	$(MAKE) --no-print-directory check-sdf-when-ready $(ROUTED_CHECKS) > $(BUILD)/checks/sdf.log 2>&1 & sdf_job=$$!; \
+	wait $$signoff_job; status=$$?; \
+	$(MAKE) -k $(OWN_CHECKS) $(ROUTED_CHECKS) || status=1; \
+	wait $$sdf_job || status=1; cat $(BUILD)/checks/sdf.log; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
 		--commit $$(git rev-parse --short HEAD) || status=1; \
 	$(MAKE) peak-current PEAK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef || status=1; exit $$status

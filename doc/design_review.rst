@@ -746,3 +746,39 @@ above.
        time. The limit of 0.5 ns is met.
      - runs/tree_1.1.rst (runs S and T); own ``clock_tree`` on the release
        layout
+
+Release 1.2
+===========
+
+Release 1.2 adds tests aimed at the mutants that release 1.1 left alive, holds
+every link restart to 1 us with probe tags, and runs the final netlist with
+the layout's delays. One new test found a fault in the merge. The findings are
+rated as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-01
+     - In the cycle in which a waiting link made its first insert and turned
+       active, the merge judged the other link's head against the new link's
+       ``earliest`` bound, which was one cycle old and still the climbing
+       estimate of its wait. A head in the half of the time circle below
+       that value was issued. With link B held by ``LINK_B_RESET`` and link
+       A's next marker held back by the waiting rule, A's marker was issued
+       in that cycle and closed the shot, so B's first marker and 20 photons
+       came late: ``LOST_B is 22, expected 1`` and a decision set without
+       them, on every seed tried, and the same on link A. The restart run
+       never showed it because both front ends there have the same latency.
+     - high
+     - The merge counts a link as waiting in the cycle in which it turns
+       active (``active_x_seen``, the register that already withholds the
+       frontier in that cycle). The specification's Merge section states the
+       exception. Carried to the layout by a new pass from synthesis.
+     - ``merge_wait`` (seeds 23, 1 and 2 fail before the fix and pass after
+       it); mutants of the three terms that hold the rule are caught by it

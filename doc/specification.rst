@@ -551,13 +551,17 @@ buffer to the merge input register. Each link therefore publishes its
 ``earliest`` bound, the smallest of its H and every tag it holds behind its
 merge input register (the buffer array and the second entry of its output
 queue). The bound is registered, so the merge sees it one cycle old. That is
-safe because H never moves back and no new tag is earlier than H.
+safe because H never moves back and no new tag is earlier than H, with one
+exception. In the cycle in which a link turns active, its bound still comes
+from its wait, where H climbs from a cleared estimate and has nothing to do
+with its first tag. For that cycle the link counts as waiting.
 
 A head in a merge input register is *eligible* when any of these holds:
 
 * it is forced,
 * the other link is neither active nor waiting,
-* the other link is active and the head is ≤ that link's ``earliest``.
+* the other link is active, was active in the previous cycle, and the head
+  is ≤ that link's ``earliest``.
 
 While the other link is waiting, a head is eligible only when forced. In each
 cycle the merge pops at most one head, the earlier eligible one. Equal times

@@ -39,13 +39,13 @@ RESTART_LIMIT_NS ?= 1000
 OPENROAD_CHECK := openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 OWN_CHECKS := check-clock-tree check-decision-window check-tm2-spacing check-utilisation \
-	check-xprop check-scan-shift check-recovery-removal check-restart check-pin-order check-sdf
+	check-xprop check-scan-shift check-recovery-removal check-restart check-pin-order
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS)
 
 # Every check runs, and the target fails if one of them did.
 own-checks:
-	@$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	@$(MAKE) --no-print-directory -k $(OWN_CHECKS) check-sdf
 
 $(CHECKS_DIR):
 	@mkdir -p $@
@@ -133,15 +133,26 @@ check-restart: | $(CHECKS_DIR)
 # The bench's restart (probe) and workload runs are recorded on the netlist
 # without delays in Verilator and replayed in Icarus with each corner's SDF, and
 # every chain is shifted at 25 MHz with the SDF of the shift mode. The six
-# simulations run side by side. SDF_REPLAY_LIMIT_US cuts the two bench replays
-# short (0 runs them whole).
+# simulations run side by side. A whole replay takes hours, so the two bench
+# replays stop after SDF_REPLAY_LIMIT_US of simulated time, which holds the
+# restart run's first two restarts and their LOST reads (0 runs them whole).
 SDF_NETLIST ?= $(BUILD)/final.v
 SDF_DB ?= $(BUILD)/final.odb
-SDF_REPLAY_LIMIT_US ?= 0
+SDF_REPLAY_LIMIT_US ?= 335
 SDF_RUNS := restart workload
 SDF_RUN_restart := +test=restart +seed=2 +probe=1
 SDF_RUN_workload := +test=workload +seed=1
 SDF_DIR = $(CHECKS_DIR)/sdf
+
+# make signoff starts this beside the sign-off run, which writes its parasitics
+# in the first minutes
+check-sdf-when-ready: | $(CHECKS_DIR)
+	@for wait in $$(seq 1 360); do \
+		if [ -s $(CLOCK_SPEF_slow) ] && [ -s $(CLOCK_SPEF_fast) ]; then \
+			sizes=$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast)); sleep 20; \
+			[ "$$sizes" = "$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast))" ] && exec $(MAKE) --no-print-directory check-sdf; \
+		fi; sleep 10; \
+	done; echo "FAIL  no parasitics from the sign-off run after an hour"; exit 1
 
 check-sdf: | $(CHECKS_DIR)
 	@set -o pipefail; failed=0; mkdir -p $(SDF_DIR); \
@@ -242,6 +253,13 @@ own-checks-selftest:
 		slack$(comma)electrical,^fail .slack: setup/func/slow_1p08V_125C)
 	$(call expect_failure,peak_current,python3 scripts/peak_current.py --vcd tests/cases/checks/peak_no_clock.vcd \
 		--db $(PEAK_DB) --spef $(PEAK_SPEF) --sdc $(FUNC_SDC) --libs x --work $(CHECKS_DIR)/selftest/peak,^FAIL  no core_clk in)
+	$(call expect_failure,sdf_corner,python3 $(CHECKS)/sdf_replay.py replay --netlist $(SDF_NETLIST) \
+		--sdf $(SDF_DIR)/func_fast.sdf --corner slow --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--record $(SDF_DIR)/record/restart.pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_corner,^FAIL  the SDF is at -40)
+	sed -f tests/cases/checks/sdf_miso_stuck.sed $(SDF_NETLIST) > $(CHECKS_DIR)/selftest/sdf_netlist.v
+	$(call expect_failure,sdf_netlist,python3 $(CHECKS)/sdf_replay.py replay --netlist $(CHECKS_DIR)/selftest/sdf_netlist.v \
+		--sdf $(SDF_DIR)/func_slow.sdf --corner slow --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--record $(SDF_DIR)/record/restart.pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_netlist,^FAIL  [0-9]+ samples differ)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)
 	@if grep -Eq '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log; then \

@@ -4,8 +4,8 @@
 Verilator ignores specify blocks and SDF, and Icarus runs no timing checks, so the
 delays are written into run-time copies of the netlist and the cell models:
 
-* each cell output gets one inertial delay, the largest (slow) or smallest (fast)
-  of the SDF's IOPATH rise and fall values into that pin;
+* each cell output gets an inertial rise and fall delay, the largest (slow) or
+  smallest (fast) of the SDF's IOPATH values into that pin over its inputs;
 * each INTERCONNECT delay becomes a delayed wire in front of its load pin, or,
   for a load that is a chip output, is added to the driving pad's delay;
 * flip-flops, clock gates and the lockup latch get checkers with the SDF's setup,
@@ -258,11 +258,18 @@ def main():
                         while entry[0] == "COND":
                             entry = next(part for part in entry[2:] if isinstance(part, list))
                         if entry[0] == "IOPATH":
-                            value = values(entry[3:], pick)
+                            # An empty or zero value (the flip-flops' RESET_B to Q) is no delay to take
+                            rise = values(entry[3:4], pick)
+                            fall = values(entry[4:5], pick) if len(entry) > 4 else rise
+                            rise = None if rise is not None and rise <= 0.0 else rise
+                            fall = None if fall is not None and fall <= 0.0 else fall
+                            rise = fall if rise is None else rise
+                            fall = rise if fall is None else fall
                             pin = port_name(entry[2])
                             key = (instance, bus_base(pin)[0])
-                            if value is not None:
-                                out_delay[key] = value if key not in out_delay else pick(out_delay[key], value)
+                            if rise is not None:
+                                out_delay[key] = [rise, fall] if key not in out_delay else \
+                                    [pick(out_delay[key][0], rise), pick(out_delay[key][1], fall)]
                         elif entry[0] == "INTERCONNECT":
                             interconnects.append((entry[1], entry[2], values(entry[3:], pick)))
                         else:
@@ -337,7 +344,7 @@ def main():
             driver, driver_pin = split_path(source)
             key = f"DELAY_{driver_pin}"
             if driver in instances and key in instances[driver]["params"]:
-                instances[driver]["params"][key] += value
+                instances[driver]["params"][key] = [edge + value for edge in instances[driver]["params"][key]]
                 counts["interconnects_applied"] += 1
             else:
                 counts["unmatched"].append(f"interconnect {source} -> output {load} has no driver delay")
@@ -389,9 +396,10 @@ def main():
 
     for (driver, driver_pin), value in folded.items():
         if (driver, driver_pin) in sram_outputs:
-            sram_outputs[(driver, driver_pin)] += value
+            sram_outputs[(driver, driver_pin)] = [edge + value for edge in sram_outputs[(driver, driver_pin)]]
         elif f"DELAY_{driver_pin}" in instances[driver]["params"]:
-            instances[driver]["params"][f"DELAY_{driver_pin}"] += value
+            key = f"DELAY_{driver_pin}"
+            instances[driver]["params"][key] = [edge + value for edge in instances[driver]["params"][key]]
         else:
             counts["unmatched"].append(f"wire delay of {driver}.{driver_pin} has no cell delay to join")
     counts["interconnect_nets_folded"] = len(folded)
@@ -459,6 +467,9 @@ def main():
     def ns(value):
         return f"{max(0, int(round(value * 1000.0))) / 1000.0:.3f}"
 
+    def rise_fall(delay):
+        return f"{ns(delay[0])}, {ns(delay[1])}"
+
     def limit(value):
         return str(int(round(value * 1000.0))) if value is not None else "-100000"
 
@@ -479,7 +490,7 @@ def main():
                 if key in sram_outputs:
                     wire = f"sdf_sram_{len(extra)}"
                     declarations.append(f"wire [31:0] {wire};")
-                    extra.append(f"assign #({ns(sram_outputs[key])}) {expression} = {wire} ;")
+                    extra.append(f"assign #({rise_fall(sram_outputs[key])}) {expression} = {wire} ;")
                     expression = wire
                 pins.append(f".{pin}({expression} )")
             statements[index] = f"\n {celltype} {escaped} (" + ",\n    ".join(pins) + ")"
@@ -507,9 +518,21 @@ def main():
             if output and output.group(1) in template["ports"] and template["ports"][output.group(1)] == "output":
                 delay = record["params"].get(f"DELAY_{output.group(1)}")
                 text_out = substitute(statement, mapping)
-                if delay is not None:
-                    text_out = text_out.replace("assign ", f"assign #({ns(delay)}) ", 1)
-                body.append(text_out)
+                if delay is not None and celltype.startswith("sg13g2_IOPadOut"):
+                    # An output pad into the board's load takes about 4.4 ns at the slow corner, which is
+                    # longer than the dec_clk pulse that reaches it (4.36 ns, from the core_clk input pad's
+                    # rise and fall). An inertial delay would swallow the pulse, so the pad delays each
+                    # edge as it comes (transport).
+                    target, source = re.match(r"^assign (.+?) = (.+);$", text_out).groups()
+                    body.append(f"reg {prefix}edge;")
+                    body.append(f"always @({source}) if (({source}) === 1'b1) {prefix}edge <= #({ns(delay[0])}) 1'b1; "
+                                f"else {prefix}edge <= #({ns(delay[1])}) ({source});")
+                    body.append(f"assign {target} = {prefix}edge;")
+                elif delay is not None:
+                    text_out = text_out.replace("assign ", f"assign #({rise_fall(delay)}) ", 1)
+                    body.append(text_out)
+                else:
+                    body.append(text_out)
             else:
                 body.append(substitute(statement, mapping))
         checked = {key: value for key, value in record["params"].items() if not key.startswith("DELAY_")}

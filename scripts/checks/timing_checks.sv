@@ -27,6 +27,7 @@ module flop_check (
     realtime clock_time = -1.0e9, d_time = -1.0e9, d_last = -1.0e9, scd_time = -1.0e9, scd_last = -1.0e9;
     realtime sce_time = -1.0e9, release_time = -1.0e9, now;
     int      violations = 0;
+    logic    clock_level = 1'bx, d_level = 1'bx, scd_level = 1'bx, sce_level = 1'bx, reset_level = 1'bx;
 
     function automatic real lower(int before_ps, int after_ps);
         return (before_ps == OFF && after_ps == OFF) || before_ps + after_ps <= 0 ? 0.0 : real'(before_ps) / 1000.0;
@@ -46,6 +47,11 @@ module flop_check (
         sce_after = upper(SETUP_SCE, HOLD_SCE);
         reset_before = lower(RECOVERY, REMOVAL);
         reset_after = upper(RECOVERY, REMOVAL);
+        clock_level = CLK;
+        d_level = D;
+        scd_level = SCD;
+        sce_level = SCE;
+        reset_level = RESET_B;
     end
 
     function automatic void report(string kind, realtime c, realtime t);
@@ -54,7 +60,16 @@ module flop_check (
             $display("TIMING %s %m clock %.3f ns, change %.3f ns", kind, c, t);
     endfunction
 
-    always @(posedge CLK) begin
+    // Changes from an unknown value are the start of simulation, not events
+    // that silicon would see, so neither they nor a first clock edge out of an
+    // unknown level are checked.
+
+    always @(CLK) begin
+        if (CLK === 1'b1 && clock_level === 1'b0) clock_edge();
+        clock_level = CLK;
+    end
+
+    task automatic clock_edge();
         now = $realtime;
         if (!SCE && ((d_time > now - d_before && d_time < now + d_after) ||
                      (d_last > now - d_before && d_last < now + d_after)))
@@ -66,30 +81,42 @@ module flop_check (
         if (RESET_B && release_time > now - reset_before && release_time < now + reset_after)
             report("recovery", now, release_time);
         clock_time = now;
-    end
+    endtask
 
     always @(D) begin
-        d_last = d_time;
-        d_time = $realtime;
-        if (d_time < clock_time + d_after && !SCE && d_time > clock_time - d_before) report("hold D", clock_time, d_time);
+        if (d_level === 1'b0 || d_level === 1'b1) begin
+            d_last = d_time;
+            d_time = $realtime;
+            if (d_time < clock_time + d_after && !SCE && d_time > clock_time - d_before) report("hold D", clock_time, d_time);
+        end
+        d_level = D;
     end
 
     always @(SCD) begin
-        scd_last = scd_time;
-        scd_time = $realtime;
-        if (scd_time < clock_time + scd_after && SCE && scd_time > clock_time - scd_before)
-            report("hold SCD", clock_time, scd_time);
+        if (scd_level === 1'b0 || scd_level === 1'b1) begin
+            scd_last = scd_time;
+            scd_time = $realtime;
+            if (scd_time < clock_time + scd_after && SCE && scd_time > clock_time - scd_before)
+                report("hold SCD", clock_time, scd_time);
+        end
+        scd_level = SCD;
     end
 
     always @(SCE) begin
-        sce_time = $realtime;
-        if (sce_time < clock_time + sce_after && sce_time > clock_time - sce_before) report("hold SCE", clock_time, sce_time);
+        if (sce_level === 1'b0 || sce_level === 1'b1) begin
+            sce_time = $realtime;
+            if (sce_time < clock_time + sce_after && sce_time > clock_time - sce_before) report("hold SCE", clock_time, sce_time);
+        end
+        sce_level = SCE;
     end
 
-    always @(posedge RESET_B) begin
-        release_time = $realtime;
-        if (release_time < clock_time + reset_after && release_time > clock_time - reset_before)
-            report("removal", clock_time, release_time);
+    always @(RESET_B) begin
+        if (RESET_B === 1'b1 && reset_level === 1'b0) begin
+            release_time = $realtime;
+            if (release_time < clock_time + reset_after && release_time > clock_time - reset_before)
+                report("removal", clock_time, release_time);
+        end
+        reset_level = RESET_B;
     end
 
     final if (violations > 3) $display("TIMING %m %0d violations in all", violations);
@@ -146,7 +173,14 @@ module sram_port_check (
             $display("TIMING %s %m clock %.3f ns, change %.3f ns", kind, c, t);
     endfunction
 
-    always @(posedge CLK) begin
+    logic clock_level = 1'bx;
+
+    always @(CLK) begin
+        if (CLK === 1'b1 && clock_level === 1'b0) clock_edge();
+        clock_level = CLK;
+    end
+
+    task automatic clock_edge();
         if (inside_window(men_time, $realtime, SETUP_MEN, HOLD_MEN)) report("setup MEN", $realtime, men_time);
         if (MEN && inside_window(wen_time, $realtime, SETUP_WEN, HOLD_WEN)) report("setup WEN", $realtime, wen_time);
         if (MEN && inside_window(ren_time, $realtime, SETUP_REN, HOLD_REN)) report("setup REN", $realtime, ren_time);
@@ -158,7 +192,7 @@ module sram_port_check (
         access_enabled = MEN;
         access_write = MEN && WEN;
         access_any = MEN && (WEN || REN);
-    end
+    endtask
 
     always @(MEN) begin
         if (inside_window($realtime, clock_time, SETUP_MEN, HOLD_MEN)) report("hold MEN", clock_time, $realtime);

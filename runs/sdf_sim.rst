@@ -1,0 +1,94 @@
+Final netlist with the layout's delays
+======================================
+
+The final netlist runs with the delays of its own layout at the slow and fast
+corners. The SDF of each corner is written by OpenSTA (``write_sdf``) from the
+parasitics that sign-off extracted (``build/signoff/pontedera/parasitics``),
+one corner per session, in the func mode for the bench runs and in the shift
+mode for the scan shift (``scripts/checks/write_sdf.tcl``). The check is
+``check-sdf`` in ``make signoff``.
+
+Choice of simulator
+-------------------
+
+Each simulator was first measured on a short run of the release 1.1 layout.
+
+=====================================================  =========================================
+Simulator and model                                    Measured
+=====================================================  =========================================
+Icarus 13, kit cell models with specify blocks,        14.7 s for 1.09 us of clocks and random
+``-gspecify``, plain harness, no SDF                   link data; the bench does not compile
+Icarus 13, kit models, ``$sdf_annotate`` of the SDF    28 min, then the SDF was refused: escaped
+                                                       instance names (``u_core\.u_...``) are
+                                                       split at each divider, and some ``COND``
+                                                       expressions do not parse
+Icarus 13, timing checks                               not run: Icarus parses ``$setuphold`` and
+                                                       ``$recrem`` and prints "Timing checks are
+                                                       not supported"
+Verilator 5.046, one parameter set per instance        stopped at 37 GB after 16 min of
+(delays as module parameters)                          elaboration
+Verilator 5.046, flat netlist with an inertial delay   elaboration 10 min and 10 GB, then 1,006
+on every output and a delayed wire per load            C++ files of which 16 compiled in 15 min
+                                                       (about 10 h in all at four jobs)
+Icarus 13, flat netlist with delays and checkers       2.09 us in 127 s with the first checkers,
+(this check)                                           24 s with the present ones, 8 s without
+=====================================================  =========================================
+
+Verilator builds the bench against a netlist without delays in a few minutes
+(``check-restart``), but every delayed assignment becomes a coroutine of its
+own, and 36,000 of them do not build in a session. Icarus runs the delays, but
+neither compiles the bench (classes and queues) nor runs the kit's timing
+checks. The check therefore takes both:
+
+1. The bench runs in Verilator on the final netlist without delays, with
+   ``scripts/checks/pin_recorder.sv`` bound into it. The record holds every
+   change of the chip's inputs, and each sample that the bench takes of the
+   outputs (``dec_valid`` and ``dec_data`` at every ``dec_clk`` rise,
+   ``spi_miso`` at every ``spi_sclk`` rise). The run must end in BENCH PASS.
+2. ``scripts/checks/sdf_netlist.py`` carries the SDF onto a flat copy of the
+   netlist, in which each cell's function (from the corner's Liberty) stands
+   in place of its instance.
+3. ``scripts/checks/replay_tb.v`` drives the recorded inputs at their
+   recorded times in Icarus and compares every output sample with the record.
+
+A replay with no differing sample has the same pins as the bench run that
+passed, so it passes the bench's checks too. This includes the restart
+criteria, which the bench judges from the pins alone.
+
+What the model holds and what it leaves out
+-------------------------------------------
+
+================================  ===========================================================
+Item                              In the model
+================================  ===========================================================
+Cell delays                       One inertial rise and one fall delay per cell output: the
+                                  largest of the SDF's IOPATH values into that pin at the
+                                  slow corner, the smallest at the fast one. Per-input arcs,
+                                  ``COND`` arcs and the early/late split are merged.
+Output pads                       Transport delay. The pad takes 4.39 ns into the board's
+                                  10 pF at the slow corner, and the ``dec_clk`` high phase
+                                  that reaches it is 4.36 ns, because the ``core_clk`` input
+                                  pad rises in 0.13 ns and falls in 0.77 ns. An inertial
+                                  delay swallowed every ``dec_clk`` pulse.
+Interconnect delays               Added to the driving cell's delays, the largest of the
+                                  net's loads at the slow corner and the smallest at the
+                                  fast one. Nets from the chip's input ports keep a delayed
+                                  wire per load.
+SRAM read data                    The SDF's clock-to-output delay on each read port.
+Flip-flop, clock gate and lockup  Setup, hold, recovery and removal windows from the SDF,
+latch checks                      the largest value of each pin over its edges, by
+                                  ``scripts/checks/timing_checks.sv``.
+SRAM checks                       One window per pin group and port (enable, write and read
+                                  enable, address, data, bit mask) under the macro's own
+                                  access conditions. The BIST pins are tied and not checked.
+Pulse-width checks                Not checked.
+Synchronisers                     Checks off on ``stage1`` of every ``bit_sync`` and on both
+                                  registers of every ``reset_sync`` (their reset is the
+                                  asynchronous input), 86 registers, found from the RTL's
+                                  synchroniser instances.
+================================  ===========================================================
+
+An SDF cell, IOPATH or INTERCONNECT that finds no instance or pin fails the
+check, unless it ends on a bond pad, which the logical netlist leaves out.
+Tie cells, antenna diodes, supply pads, corners and pad fillers have no SDF
+entry.
