@@ -133,12 +133,13 @@ check-restart: | $(CHECKS_DIR)
 # The bench's restart (probe) and workload runs are recorded on the netlist
 # without delays in Verilator and replayed in Icarus with each corner's SDF, and
 # every chain is shifted at 25 MHz with the SDF of the shift mode. The six
-# simulations run side by side. A whole replay takes hours, so the two bench
-# replays stop after SDF_REPLAY_LIMIT_US of simulated time, which holds the
-# restart run's first two restarts and their LOST reads (0 runs them whole).
+# simulations run side by side, and a whole replay takes about 90 minutes.
+# SDF_REPLAY_LIMIT_US stops the two bench replays after that much simulated
+# time (335 holds the restart run's first two restarts and their LOST reads),
+# and 0 runs them whole.
 SDF_NETLIST ?= $(BUILD)/final.v
 SDF_DB ?= $(BUILD)/final.odb
-SDF_REPLAY_LIMIT_US ?= 335
+SDF_REPLAY_LIMIT_US ?= 0
 SDF_RUNS := restart workload
 SDF_RUN_restart := +test=restart +seed=2 +probe=1
 SDF_RUN_workload := +test=workload +seed=1
@@ -253,6 +254,9 @@ own-checks-selftest:
 		slack$(comma)electrical,^fail .slack: setup/func/slow_1p08V_125C)
 	$(call expect_failure,peak_current,python3 scripts/peak_current.py --vcd tests/cases/checks/peak_no_clock.vcd \
 		--db $(PEAK_DB) --spef $(PEAK_SPEF) --sdc $(FUNC_SDC) --libs x --work $(CHECKS_DIR)/selftest/peak,^FAIL  no core_clk in)
+	iverilog -g2012 -s flop_check_setup -o $(CHECKS_DIR)/selftest/flop_check.vvp tests/cases/checks/flop_check_setup.v \
+		$(CHECKS)/timing_checks.sv
+	$(call expect_failure,flop_check,vvp -n $(CHECKS_DIR)/selftest/flop_check.vvp | awk '{ print } /^TIMING/ { bad = 1 } END { exit bad }',^TIMING setup D .* change 19.800 ns)
 	$(call expect_failure,sdf_corner,python3 $(CHECKS)/sdf_replay.py replay --netlist $(SDF_NETLIST) \
 		--sdf $(SDF_DIR)/func_fast.sdf --corner slow --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--record $(SDF_DIR)/record/restart.pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_corner,^FAIL  the SDF is at -40)

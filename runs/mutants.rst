@@ -72,3 +72,46 @@ sit in code that the gates changed: the sorter's per-group saturation test
 and the reorder buffer's shift condition of entry 1. No test of the locked
 bench saturates a site of group 6 in bank 1 or reaches that ordering of entry
 1, and they stay listed as misses.
+
+Release 1.2
+-----------
+
+The testbench has left the lock, so release 1.2 adds a second set of runs
+beside the first (``[[extra_bench]]`` in signoff/pontedera.toml, the same
+bench top with other plusargs). The twelve runs of the first set are
+unchanged and give the same output line for line. The second set counts for
+sign-off's coverage and mutants checks, and ``--release`` counts the first
+set alone.
+
+=====================================  ==========================================================
+Run of the second set                  Aimed at
+=====================================  ==========================================================
+``test=reorder,seed=21``               Out-of-order bursts on each link alone that insert at
+                                       every position at every fill level (66 bins a link), at
+                                       every position of a full buffer (11) and with a release
+                                       in the insert cycle (11), at ``REORDER_DEPTH`` 11.
+``test=saturate,seed=22``              Every site at 16 to 19 photons and another at exactly 15,
+                                       in both count banks, with every threshold at 15 (32 bins:
+                                       group, bank, at and past 15).
+``test=merge_wait,seed=23``            Each link held with ``LINK_x_RESET`` while the other runs,
+                                       its first tags reaching its buffer inside the wait behind
+                                       the other link's marker, and a second hold in which the
+                                       wait runs out before a 3 us old marker (4 bins).
+``test=spi_limits,seed=24``            Frames cut by CS_N and followed at the 40 ns minimum,
+                                       histogram reads followed by the earliest next request,
+                                       reads of the busy histogram bank, map A reads around a
+                                       link A restart, a link B restart and a page swap (7 bins).
+``test=hold_edge,seed=25``             Link B stops at 1 us and one core or link cycle either
+                                       side, restarts that end before, at and after the release,
+                                       and ``LINK_B_RESET`` around the release, each with its
+                                       ``LOST`` bounds (9 bins).
+``test=restart,seed=2,probe=1``        Every restart measured with probe tags (runs/restart.rst).
+=====================================  ==========================================================
+
+Each run prints ``COVER <bin> <hits>`` and fails on an empty bin. Each test
+was seen to fail with its mutant in (a one-line edit in a scratch copy of the
+RTL), or on copies with other planted faults where the mutant stays alive.
+
+``merge_wait`` found a fault in the merge (doc/design_review.rst, R4-01): on
+every seed tried, a waiting link's first marker and 20 photons were lost.
+The test stays as written, and the RTL is fixed.
