@@ -782,3 +782,48 @@ rated as above.
        exception. Carried to the layout by a new pass from synthesis.
      - ``merge_wait`` (seeds 23, 1 and 2 fail before the fix and pass after
        it); mutants of the three terms that hold the rule are caught by it
+   * - R4-02
+     - The restart record held only the restarts in which the front end sent
+       from the first edge (715.7 ns on RTL) and reported the idle starts
+       apart (1,050.1 ns), because an idle front end's traffic gap was
+       measured with them.
+     - medium
+     - The restart run with ``+probe=1`` sends probe markers from the first
+       edge of every restart and holds all 40 to 1 us: 390.3 ns on RTL and
+       on the final netlist without delays.
+     - runs/restart.rst (every restart, with probe tags)
+   * - R4-03
+     - Five mutants survived on the release 1.1 RTL, two of them in ordinary
+       behaviour that no run reached: a tag inserted between entries 0 and 1
+       while the reorder buffer fills, and a site of group 6 saturating in
+       count bank 1.
+     - low
+     - Six runs in a second set beside the first (runs/mutants.rst). The
+       sorter's mutant is caught by ``saturate``. The reorder buffer's
+       survivor sits in entry 0's data mux, whose register is loaded only
+       when the mux condition is already 0, and it stays with the three that
+       the 1.1 record argued; ``spi_limits`` and ``hold_edge`` try their
+       limit cases and reach none of them. No formal proof was run.
+     - sign-off ``mutants`` on both sets
+   * - R4-04
+     - The first SDF model took the flip-flops' empty RESET_B to Q arc as a
+       zero fall delay at the fast corner, and every chain then failed the
+       shift with hold races (36 checker lines). It also swallowed every
+       ``dec_clk`` pulse at the output pad, whose delay into 10 pF (4.39 ns
+       at the slow corner) is longer than the pulse that reaches it.
+     - low
+     - Empty arcs are no delay, output pads delay each edge as it comes, and
+       each output has its own rise and fall delay. All four chains then
+       shift at both corners with no checker line.
+     - runs/sdf_sim.rst
+   * - R4-05
+     - At the slow corner the ``dec_clk`` high phase reaching its output pad
+       is 4.36 ns, because the ``core_clk`` input pad rises in 0.13 ns and
+       falls in 0.77 ns, while the pad takes 4.39 ns from input to output
+       into the board's 10 pF. Timing sign-off measures the pad from edge to
+       edge and does not see whether the pin completes its swing.
+     - medium
+     - Not changed in release 1.2. The decision port's window at the pins
+       is met (own ``decision_window``). The output waveform into the
+       board's load has not been simulated.
+     - runs/sdf_sim.rst

@@ -115,3 +115,56 @@ RTL), or on copies with other planted faults where the mutant stays alive.
 ``merge_wait`` found a fault in the merge (doc/design_review.rst, R4-01): on
 every seed tried, a waiting link's first marker and 20 photons were lost.
 The test stays as written, and the RTL is fixed.
+
+``signoff run signoff/pontedera.toml --only lock,design,bench,coverage,mutants``
+on the release 1.2 RTL (the merge fix included), both sets:
+
+=====================================  ===================  ===================
+item                                   release 1.1 RTL      release 1.2 RTL
+=====================================  ===================  ===================
+lines, both sets (first set)           98.3% (98.3%)        98.9% (98.3%)
+branches, both sets (first set)        98.0% (98.0%)        98.5% (98.0%)
+all modules (bar 26 of 30)             28                   28
+control logic (bar 14 of 20)           17                   17 (16 by the first set)
+=====================================  ===================  ===================
+
+The RTL change moved the draw, so the control set is not the same 20. The
+survivors and what was tried:
+
+============  ==============================  ==========================================================
+draw          place                           what was tried
+============  ==============================  ==========================================================
+all 3         ``register_file.sv:119``        ``spi_limits``: histogram reads followed by the earliest
+                                              request that the next frame can make (100 core cycles
+                                              later), and reads of a histogram bank that both links
+                                              update, which wait the full 16 cycles. The read ends
+                                              within about 24 cycles, before any new request.
+all 31        ``register_file.sv:126``        ``spi_limits``: cut frames, map A reads around a link A
+                                              restart, in a backlog and at a page swap. The map's
+                                              answer overwrites the early local one before the SPI
+                                              target takes it at the fall after rise 32.
+control 97    ``link_monitor.sv:189``         ``hold_edge``: stops at and either side of 1 us, restarts
+                                              that end before, at and after the release, and
+                                              ``LINK_B_RESET`` around it. One reset moves one tag from
+                                              lost to rejected, an outcome that the interface leaves
+                                              free.
+control 106   ``tag_merge.sv:96``             None aimed at it. ``active_a`` stuck at 1 beside
+                                              ``active_a_seen`` differs only in the cycle after link A
+                                              goes inactive, when the term before it already makes
+                                              link B's head eligible.
+control 108   ``reorder_buffer.sv:196``       ``reorder``: every insert position at every fill level.
+                                              The mutant is entry 0's data mux, and entry 0's gated
+                                              register loads only when the mux condition is already 0,
+                                              so no input shows it; sign-off's prover cuts the gate.
+============  ==============================  ==========================================================
+
+The arguments for 3, 31, 97, 106 and 108 are reasoning, not proofs: no sby or
+eqy proof was run, and they stay listed as survivors. The sorter's group 6
+survivor of release 1.1 is caught by ``saturate``. The reorder buffer's
+survivor of release 1.1 (draw 107, now 108) is the same entry 0 mux. A copy
+with entry 1's own shift condition stuck at 0 fails ``reorder`` and
+``merge_wait``, and copies of the merge without the waiting rule's terms
+fail ``merge_wait``.
+
+The runs took 2,025 s for the bench, 2,042 s for coverage and 2,465 s for the
+mutants, on a machine shared with a layout run.

@@ -204,8 +204,7 @@ What the measurement leaves out:
   holds for a copy in which a stop during the release leaves the hold count
   at 1 instead of 0, since no stop falls in that window.
 * Without ``+probe`` the 12 runs of the first set give the same output as
-  before, line for line. The sign-off coverage and mutants checks were not
-  run over the second set, whose other five runs are not written yet.
+  before, line for line.
 
 Hand-off
 --------
