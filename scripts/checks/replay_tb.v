@@ -22,20 +22,55 @@ module replay_tb;
   );
 
   // Expected samples, in the order of the record
+  // The link clocks are asynchronous to core_clk, so with real delays a
+  // synchroniser can resolve a cycle away from the record, and a decision set
+  // can leave a cycle early or late. Decision sets are therefore compared by
+  // content and order, each within two dec_clk cycles of its recorded place.
+  // SPI samples are compared one by one.
   reg [8:0]  dec_expected [0:4194303];
   reg        miso_expected [0:4194303];
+  reg [63:0] set_expected [0:524287];
+  integer    set_start [0:524287];
   integer    dec_count = 0, miso_count = 0, dec_seen = 0, miso_seen = 0;
+  integer    set_count = 0, set_seen = 0, set_words = 0, set_first = 0, set_shift = 0, set_shift_max = 0;
   integer    dec_misses = 0, miso_misses = 0;
+  reg [63:0] set_bits;
   reg        released = 0;
 
   always @(posedge core_rst_n) released = 1;
 
-  always @(posedge dec_clk) begin
-    if (dec_seen < dec_count && released && dec_expected[dec_seen] !== {dec_valid, dec_data}) begin
+  task dec_miss(input [8*64-1:0] text);
+    begin
       dec_misses = dec_misses + 1;
       if (dec_misses <= 10)
-        $display("MISMATCH %.3f ns: decision sample %0d is %b%h, recorded %b%h", $realtime, dec_seen,
-                 dec_valid, dec_data, dec_expected[dec_seen][8], dec_expected[dec_seen][7:0]);
+        $display("MISMATCH %.3f ns: decision sample %0d: %0s", $realtime, dec_seen, text);
+    end
+  endtask
+
+  always @(posedge dec_clk) begin
+    if (released && set_seen < set_count) begin
+      if (dec_valid === 1'b1) begin
+        if (set_words == 0) set_first = dec_seen;
+        set_bits[set_words * 8 +: 8] = dec_data;
+        set_words = set_words + 1;
+        if (set_words == 8) begin
+          set_shift = set_first - set_start[set_seen];
+          if (set_shift < 0) set_shift = -set_shift;
+          if (set_shift > set_shift_max) set_shift_max = set_shift;
+          if (set_bits !== set_expected[set_seen])
+            $display("MISMATCH %.3f ns: decision set %0d is %h, recorded %h", $realtime, set_seen, set_bits,
+                     set_expected[set_seen]);
+          if (set_bits !== set_expected[set_seen]) dec_misses = dec_misses + 1;
+          else if (set_shift > 2) dec_miss("decision set more than two cycles from its recorded place");
+          set_seen = set_seen + 1;
+          set_words = 0;
+        end
+      end else if (dec_valid !== 1'b0) begin
+        dec_miss("dec_valid unknown");
+      end else if (set_words != 0) begin
+        dec_miss("dec_valid fell inside a set");
+        set_words = 0;
+      end
     end
     dec_seen = dec_seen + 1;
   end
@@ -55,7 +90,7 @@ module replay_tb;
   // Progress, every 50 us of simulated time
   initial forever begin
     #50000;
-    $display("PROGRESS %.0f us, decision samples %0d, spi_miso samples %0d", $realtime / 1000.0, dec_seen, miso_seen);
+    $display("PROGRESS %.0f us, decision sets %0d, spi_miso samples %0d", $realtime / 1000.0, set_seen, miso_seen);
   end
   reg [7:0]  kind;
   reg [63:0] stamp;
@@ -88,6 +123,21 @@ module replay_tb;
       end
     end
     $fclose(file);
+    for (status = 0; status < dec_count; status = status + 1)
+      if (dec_expected[status][8] === 1'b1) begin
+        if (set_words == 0) set_first = status;
+        set_bits[set_words * 8 +: 8] = dec_expected[status][7:0];
+        set_words = set_words + 1;
+        if (set_words == 8) begin
+          set_expected[set_count] = set_bits;
+          set_start[set_count] = set_first;
+          set_count = set_count + 1;
+          set_words = 0;
+        end
+      end else begin
+        set_words = 0;
+      end
+    set_words = 0;
 
     // Second pass: the inputs, at their recorded times
     file = $fopen(path, "r");
@@ -113,8 +163,8 @@ module replay_tb;
   task finish_run;
     begin
       #100;
-      $display("REPLAY %.3f ns: decision samples %0d of %0d recorded, %0d mismatched; spi_miso samples %0d of %0d, %0d mismatched",
-               $realtime, dec_seen, dec_count, dec_misses, miso_seen, miso_count, miso_misses);
+      $display("REPLAY %.3f ns: decision sets %0d of %0d recorded, %0d mismatched, largest shift %0d cycles; spi_miso samples %0d of %0d, %0d mismatched",
+               $realtime, set_seen, set_count, dec_misses, set_shift_max, miso_seen, miso_count, miso_misses);
       $finish;
     end
   endtask

@@ -110,8 +110,8 @@ seconds = time.time() - replay_started
 misses = []
 timing = [line for line in log.splitlines() if line.startswith("TIMING ")]
 mismatches = [line for line in log.splitlines() if line.startswith("MISMATCH ")]
-summary = re.search(r"^REPLAY ([\d.]+) ns: decision samples (\d+) of (\d+) recorded, (\d+) mismatched; "
-                    r"spi_miso samples (\d+) of (\d+), (\d+) mismatched", log, re.M)
+summary = re.search(r"^REPLAY ([\d.]+) ns: decision sets (\d+) of (\d+) recorded, (\d+) mismatched, largest shift "
+                    r"(\d+) cycles; spi_miso samples (\d+) of (\d+), (\d+) mismatched", log, re.M)
 for line in timing[:20] + mismatches[:10]:
     print(f"  {line}")
 if status != 0:
@@ -120,18 +120,18 @@ if not summary:
     misses.append("no REPLAY summary line")
 else:
     simulated_ns = float(summary.group(1))
-    dec_seen, dec_count, dec_misses = (int(x) for x in summary.group(2, 3, 4))
-    miso_seen, miso_count, miso_misses = (int(x) for x in summary.group(5, 6, 7))
+    dec_seen, dec_count, dec_misses, shift = (int(x) for x in summary.group(2, 3, 4, 5))
+    miso_seen, miso_count, miso_misses = (int(x) for x in summary.group(6, 7, 8))
     limited = "REPLAY stopped at the limit" in log
     print(f"replay {args.corner}: {simulated_ns / 1000.0:.1f} us simulated in {seconds:.0f} s "
           f"({seconds / max(simulated_ns / 1000.0, 1e-9):.1f} s per us){', stopped at the limit' if limited else ''}")
-    print(f"  decision samples {dec_seen} of {dec_count}, {dec_misses} mismatched")
+    print(f"  decision sets {dec_seen} of {dec_count}, {dec_misses} mismatched, largest shift {shift} cycles")
     print(f"  spi_miso samples {miso_seen} of {miso_count}, {miso_misses} mismatched")
     if dec_misses or miso_misses:
         misses.append(f"{dec_misses + miso_misses} samples differ from the record")
     if not limited and (dec_seen != dec_count or miso_seen != miso_count):
         misses.append("the replay did not reach every recorded sample")
-    if dec_seen == 0 or miso_seen == 0:
+    if miso_seen == 0 or (not limited and dec_count and not dec_seen):
         misses.append("no samples compared")
 if timing:
     misses.append(f"{len(timing)} timing-check lines")
