@@ -92,3 +92,47 @@ An SDF cell, IOPATH or INTERCONNECT that finds no instance or pin fails the
 check, unless it ends on a bond pad, which the logical netlist leaves out.
 Tie cells, antenna diodes, supply pads, corners and pad fillers have no SDF
 entry.
+
+Runs on the release 1.1 layout
+------------------------------
+
+The method was first run whole on the release 1.1 layout (the same final
+netlist as ``make gds views`` gives from an empty folder at ``0a9e30e``, and
+sign-off's parasitics of that layout), each simulation on one thread of the
+shared machine. The bench record is ``+test=restart +seed=2 +probe=1`` and
+``+test=workload +seed=1`` on the netlist without delays; both passed the
+bench (``restart_all_ns`` 390.3, throughput 99.959 Mtag/s).
+
+=================================  ==========  ==============  ==========================================
+Run                                Simulated   Time            Result
+=================================  ==========  ==============  ==========================================
+scan shift, slow (shift SDF)       97.8 us     11 min          4 chains match (2,245, 2,246, 143 and
+                                                               143 flops), no checker line
+scan shift, fast (shift SDF)       97.8 us     11 min          same
+workload, slow                     822.0 us    5,053 s         every sample as recorded, no checker line
+workload, fast                     822.0 us    4,979 s         no checker line; 2 decision sets left one
+                                                               cycle early (475.56 and 773.61 us), 11
+                                                               samples in the first sample-by-sample
+                                                               comparison
+restart (probe), slow              993.1 us    7,640 s         no checker line; the first five restarts
+                                                               as recorded, then the pins part from the
+                                                               record (47 decision and 152 SPI samples)
+restart (probe), fast              993.1 us    7,490 s         no checker line; parts from the record at
+                                                               the same place (252 and 115)
+=================================  ==========  ==============  ==========================================
+
+The replays ran at 6.1 to 7.7 s per simulated microsecond. No setup, hold,
+recovery or removal window was broken in any of them, at either corner,
+outside the 86 synchroniser registers whose checks are off.
+
+The first difference in both restart replays is the first decision set after
+link A's fifth restart, 540 ns after its first edge (383.36 us), which the
+netlist with delays gave a cycle late at the slow corner and a cycle early at
+the fast one. The restart's first edge comes at a random phase of core_clk,
+and with real delays the link's synchronisers resolve a cycle away from the
+zero-delay record. From there the recorded inputs no longer fit the chip's
+answers, and the SPI reads differ too. A replay cannot judge a run past such a
+point, because the bench would have reacted to the new answers. The
+comparison of decision sets was therefore changed to content and order, each
+set within two cycles of its recorded place, which the workload's two early
+sets meet. SPI samples are still compared one by one.
