@@ -146,3 +146,17 @@ every cell's pin) passed in 9 min 34 s (574 s): design, bench 18 of 18
 items, coverage and mutants, the floorplan check and its bad inputs, the
 early sign-off's exceptions, constrained and sdc, and sign-off's grid check
 on the placed database (11 of 11). The later commit changes only this record.
+
+Clean checkout at ``ab98637``
+-----------------------------
+
+The run on commit ``ab98637`` (release 1.2's testbench with its second set
+of runs, the merge fix and the SDF check) passed in 25 min 30 s (1,530 s),
+with an empty HOME: design, bench 18 of 18 items (861 s), coverage 3 of 3
+(869 s), mutants 2 of 2 (1,528 s), the floorplan check, the early sign-off
+and the grid check on the placed database. Two layout runs and four
+simulations shared the machine, and the CI run was given a lower priority,
+so the time is longer than an idle machine's; it has not been timed idle.
+The mutant runs now include the six runs of the second set. The later
+commits change the SDF replay's comparison, records and documents, none of
+which CI runs.
