@@ -69,15 +69,17 @@ module flop_check (
         clock_level = CLK;
     end
 
+    // Data windows count only out of reset: a register held in reset ignores
+    // its data, and a chip reset changes data at any phase.
     task automatic clock_edge();
         now = $realtime;
-        if (!SCE && ((d_time > now - d_before && d_time < now + d_after) ||
+        if (RESET_B === 1'b1 && !SCE && ((d_time > now - d_before && d_time < now + d_after) ||
                      (d_last > now - d_before && d_last < now + d_after)))
             report("setup D", now, d_time);
-        if (SCE && ((scd_time > now - scd_before && scd_time < now + scd_after) ||
+        if (RESET_B === 1'b1 && SCE && ((scd_time > now - scd_before && scd_time < now + scd_after) ||
                     (scd_last > now - scd_before && scd_last < now + scd_after)))
             report("setup SCD", now, scd_time);
-        if (sce_time > now - sce_before && sce_time < now + sce_after) report("setup SCE", now, sce_time);
+        if (RESET_B === 1'b1 && sce_time > now - sce_before && sce_time < now + sce_after) report("setup SCE", now, sce_time);
         if (RESET_B && release_time > now - reset_before && release_time < now + reset_after)
             report("recovery", now, release_time);
         clock_time = now;
@@ -87,7 +89,8 @@ module flop_check (
         if (d_level === 1'b0 || d_level === 1'b1) begin
             d_last = d_time;
             d_time = $realtime;
-            if (d_time < clock_time + d_after && !SCE && d_time > clock_time - d_before) report("hold D", clock_time, d_time);
+            if (RESET_B === 1'b1 && d_time < clock_time + d_after && !SCE && d_time > clock_time - d_before)
+                report("hold D", clock_time, d_time);
         end
         d_level = D;
     end
@@ -96,7 +99,7 @@ module flop_check (
         if (scd_level === 1'b0 || scd_level === 1'b1) begin
             scd_last = scd_time;
             scd_time = $realtime;
-            if (scd_time < clock_time + scd_after && SCE && scd_time > clock_time - scd_before)
+            if (RESET_B === 1'b1 && scd_time < clock_time + scd_after && SCE && scd_time > clock_time - scd_before)
                 report("hold SCD", clock_time, scd_time);
         end
         scd_level = SCD;
@@ -105,7 +108,8 @@ module flop_check (
     always @(SCE) begin
         if (sce_level === 1'b0 || sce_level === 1'b1) begin
             sce_time = $realtime;
-            if (sce_time < clock_time + sce_after && sce_time > clock_time - sce_before) report("hold SCE", clock_time, sce_time);
+            if (RESET_B === 1'b1 && sce_time < clock_time + sce_after && sce_time > clock_time - sce_before)
+                report("hold SCE", clock_time, sce_time);
         end
         sce_level = SCE;
     end
@@ -173,7 +177,9 @@ module sram_port_check (
             $display("TIMING %s %m clock %.3f ns, change %.3f ns", kind, c, t);
     endfunction
 
-    logic clock_level = 1'bx;
+    logic        clock_level = 1'bx, men_level = 1'bx, wen_level = 1'bx, ren_level = 1'bx;
+    logic [11:0] addr_level = 'x;
+    logic [31:0] din_level = 'x, bm_level = 'x;
 
     always @(CLK) begin
         if (CLK === 1'b1 && clock_level === 1'b0) clock_edge();
@@ -195,33 +201,39 @@ module sram_port_check (
     endtask
 
     always @(MEN) begin
-        if (inside_window($realtime, clock_time, SETUP_MEN, HOLD_MEN)) report("hold MEN", clock_time, $realtime);
-        men_time = $realtime;
+        if (^men_level !== 1'bx && inside_window($realtime, clock_time, SETUP_MEN, HOLD_MEN)) report("hold MEN", clock_time, $realtime);
+        if (^men_level !== 1'bx) men_time = $realtime;
+        men_level = MEN;
     end
 
     always @(WEN) begin
-        if (access_enabled && inside_window($realtime, clock_time, SETUP_WEN, HOLD_WEN)) report("hold WEN", clock_time, $realtime);
-        wen_time = $realtime;
+        if (^wen_level !== 1'bx && access_enabled && inside_window($realtime, clock_time, SETUP_WEN, HOLD_WEN)) report("hold WEN", clock_time, $realtime);
+        if (^wen_level !== 1'bx) wen_time = $realtime;
+        wen_level = WEN;
     end
 
     always @(REN) begin
-        if (access_enabled && inside_window($realtime, clock_time, SETUP_REN, HOLD_REN)) report("hold REN", clock_time, $realtime);
-        ren_time = $realtime;
+        if (^ren_level !== 1'bx && access_enabled && inside_window($realtime, clock_time, SETUP_REN, HOLD_REN)) report("hold REN", clock_time, $realtime);
+        if (^ren_level !== 1'bx) ren_time = $realtime;
+        ren_level = REN;
     end
 
     always @(ADDR) begin
-        if (access_any && inside_window($realtime, clock_time, SETUP_ADDR, HOLD_ADDR)) report("hold ADDR", clock_time, $realtime);
-        addr_time = $realtime;
+        if (^addr_level !== 1'bx && access_any && inside_window($realtime, clock_time, SETUP_ADDR, HOLD_ADDR)) report("hold ADDR", clock_time, $realtime);
+        if (^addr_level !== 1'bx) addr_time = $realtime;
+        addr_level = ADDR;
     end
 
     always @(DIN) begin
-        if (access_write && inside_window($realtime, clock_time, SETUP_DIN, HOLD_DIN)) report("hold DIN", clock_time, $realtime);
-        din_time = $realtime;
+        if (^din_level !== 1'bx && access_write && inside_window($realtime, clock_time, SETUP_DIN, HOLD_DIN)) report("hold DIN", clock_time, $realtime);
+        if (^din_level !== 1'bx) din_time = $realtime;
+        din_level = DIN;
     end
 
     always @(BM) begin
-        if (access_any && inside_window($realtime, clock_time, SETUP_BM, HOLD_BM)) report("hold BM", clock_time, $realtime);
-        bm_time = $realtime;
+        if (^bm_level !== 1'bx && access_any && inside_window($realtime, clock_time, SETUP_BM, HOLD_BM)) report("hold BM", clock_time, $realtime);
+        if (^bm_level !== 1'bx) bm_time = $realtime;
+        bm_level = BM;
     end
 
     final if (violations > 3) $display("TIMING %m %0d violations in all", violations);
