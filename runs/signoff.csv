@@ -8,16 +8,16 @@ pontedera,bench_restart_lost_after_release,0
 pontedera,bench_restart_ns,715.7
 pontedera,bench_throughput_mtag_s,99.959
 pontedera,bench_tie_throughput_mtag_s,99.888
-pontedera,cell_area_um2,615140
-pontedera,core_area_um2,2.94239e+06
+pontedera,cell_area_um2,615564
+pontedera,core_area_um2,2.94569e+06
 pontedera,die_area_um2,6.0025e+06
-pontedera,excepted_endpoints,634
+pontedera,excepted_endpoints,652
 pontedera,exceptions,11
-pontedera,hold_slack_ns,0.069042
+pontedera,hold_slack_ns,0.090841
 pontedera,max_delays_ns,10
 pontedera,period_ns,10
-pontedera,power_mw,54.9239
-pontedera,setup_slack_ns,0.427116
-pontedera,synth_cells,38064
-pontedera,timed_endpoints,25757
-pontedera,wire_length_um,2.39995e+06
+pontedera,power_mw,54.6478
+pontedera,setup_slack_ns,0.316408
+pontedera,synth_cells,38381
+pontedera,timed_endpoints,25766
+pontedera,wire_length_um,2.41224e+06
