@@ -827,3 +827,20 @@ rated as above.
        is met (own ``decision_window``). The output waveform into the
        board's load has not been simulated.
      - runs/sdf_sim.rst
+   * - R4-06
+     - The SDF check inside release 1.2's ``make signoff`` failed. The
+       workload replay at the slow corner flagged five windows: two SRAM
+       enables at power-up, whose change from an unknown level the SRAM
+       checker took as an event, and three link receiver registers 9 ns into
+       the workload's closing chip reset, while they were held in reset.
+       The restart replays at both corners parted from their record after
+       link A's fifth restart (one probe shot's decision set fewer at the
+       slow corner, and the SPI answers from there on), with no broken
+       window.
+     - low
+     - The checkers now count data windows only out of reset and take no
+       change from an unknown level as an event (``5b384e4``). A restart
+       run cannot be judged by a replay past the first restart whose
+       synchronisers resolve differently with real delays, so the restart
+       criteria with delays stay open.
+     - runs/sdf_sim.rst; self-test case ``flop_check_setup``

@@ -260,3 +260,15 @@ signoff`` at commit ``feec6b1``; runs/signoff_pass.rst), again without delays:
 30 restarts, the worst back in service after 439.1 ns (limit 1,000 ns),
 989.3 ns from an idle start, no tag lost after a release, and the check
 passed.
+
+Release 1.2
+-----------
+
+The own restart check inside ``make signoff`` at ``f14a110`` ran on the final
+netlist of the release 1.2 layout (the merge fix, a new pass), without
+delays, and passed both runs: ``+test=restart +seed=1`` with 30 restarts
+measured, 439.1 ns from the edge and 989.3 ns from an idle start, and
+``+test=restart +seed=2 +probe=1`` with all 40 restarts within 390.3 ns and
+none over 800 ns. The runs with the layout's delays are in runs/sdf_sim.rst:
+they reproduce the probe run through link A's fifth restart and then part
+from the record, so the criteria with delays are not judged.

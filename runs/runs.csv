@@ -46,3 +46,7 @@ pass4_1.1_grt,global route (make signoff at 1cfd99d),-0.086,-0.16,0.031,0,,,core
 pass4_1.1_route,detailed route (make signoff at 1cfd99d),-0.126,-0.48,-0.072,0,0,,sign-off extraction; core_clk 2.371 to 2.656 ns (skew 0.285); 7 clock pins over 150 ps at typical; 14 capacitance near-misses
 pass4_1.1_eco_1,ECO round 1 (make signoff at 1cfd99d),0.427,0,0.069,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items); core_clk 2.330 to 2.710 ns (skew 0.381)
 release_1.1_pass4,make signoff at 1cfd99d,0.427,0,0.069,0,0,615140,SIGNOFF PASS 29 checks; power 54.92 mW (clock 8.09); core_clk 2.330 to 2.710 ns (skew 0.381); every own check and the per-cycle current report pass
+pass_1.2_route,detailed route (make gds views at 1340f6d),-0.454,,-0.037,0,0,,sign-off extraction; new pass from synthesis with the merge fix; setup from access_address[0] to response_data[1]; hold and removal misses and 8 clock pins over 150 ps at typical
+pass_1.2_eco_1,ECO round 1 (make gds views at 1340f6d),,,,0,0,,all slack and clock items pass; one register output at 307.6 fF against 300 fF (thresholds[12])
+pass_1.2_eco_2,ECO round 2 (make gds views at 1340f6d),0.316,0,0.091,0,0,,sign-off's parasitics slack clocks and electrical checks pass (83 items)
+release_1.2,make signoff at f14a110,0.316,0,0.091,0,0,615564,SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30; power 54.65 mW (clock 7.75); core_clk 2.355 to 2.729 ns (skew 0.374); check-sdf failed (see runs/sdf_sim.rst)

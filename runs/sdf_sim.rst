@@ -136,3 +136,62 @@ point, because the bench would have reacted to the new answers. The
 comparison of decision sets was therefore changed to content and order, each
 set within two cycles of its recorded place, which the workload's two early
 sets meet. SPI samples are still compared one by one.
+
+Release 1.2 layout, inside ``make signoff``
+-------------------------------------------
+
+``check-sdf`` ran inside ``make signoff`` at ``f14a110`` on the release 1.2
+layout, beside the sign-off run, six simulations side by side, with the
+checkers of that commit. The records (``+test=restart +seed=2 +probe=1``
+and ``+test=workload +seed=1`` on the netlist without delays, 435 s with the
+build) both passed the bench, ``restart_all_ns`` 390.3. The SDF annotated in
+full at both corners: 36,288 SDF cells matched, 36,292 IOPATHs and 91,764
+INTERCONNECTs applied (431 end on bond pads), 37,900 checks applied and 120
+on tied SRAM BIST pins, 4,691 of 4,777 registers checked and 86 synchroniser
+registers off (688 checks).
+
+=================================  ==========  ==============  ==========================================
+Run                                Simulated   Time            Result
+=================================  ==========  ==============  ==========================================
+scan shift, slow (shift SDF)       97.8 us     13 min          4 chains match, no checker line
+scan shift, fast (shift SDF)       97.8 us     13 min          4 chains match, no checker line
+workload, slow                     822.0 us    4,864 s         85 of 85 decision sets and 17,608 SPI
+                                                               samples as recorded; 5 checker lines
+workload, fast                     822.0 us    4,778 s         85 of 85 sets (one a cycle early) and
+                                                               every SPI sample as recorded, no checker
+                                                               line
+restart (probe), slow              1,001.3 us  7,395 s         2 checker lines (the same SRAM enables at
+                                                               power-up); as recorded up to link A's
+                                                               fifth restart, then one probe-shot
+                                                               decision set fewer and 231 SPI samples
+                                                               apart
+restart (probe), fast              1,001.3 us  7,232 s         no checker line; 546 of 546 decision
+                                                               sets (one a cycle early), 165 SPI
+                                                               samples apart from 397.1 us
+=================================  ==========  ==============  ==========================================
+
+The five checker lines of the slow workload are two SRAM enables at 52 ns,
+during the power-up reset, whose first change from an unknown level the SRAM
+checker counted, and three link receiver registers (``received_gray[0]`` and
+``wr_data[22]`` of link A, ``received_gray[0]`` of link B) 9 ns into the
+chip reset that closes the workload, while their own reset held them. Both
+are faults of the checker, not of the layout: the checkers now count data
+windows only out of reset and take no change from an unknown level as an
+event (commit ``5b384e4``, after the sign-off run). The workload replays were started again on the same layout with
+those checkers and had not finished when this record was written.
+
+Both restart replays part from the record, as on the release 1.1 layout. At
+the slow corner the first difference is again after link A's fifth restart
+(383.5 us): the netlist with delays gave one decision set of the probe shots
+fewer, so every later set stands one place off, and the next SPI reads
+(``SHOTS`` and ``LOST``) answer differently from 386.8 us. At the fast
+corner the sets agree and the SPI answers part from 397.1 us. No setup,
+hold, recovery or removal window was broken outside the power-up artefact.
+The record's later inputs no longer fit the chip's answers from those
+points, so the replay cannot say whether the bench's restart criteria hold
+with delays. That stays open: it needs the bench itself on the netlist with
+delays, which neither simulator here can run (see above), or a bench that
+judges from a replay's answers.
+
+``make signoff`` therefore ended with ``check-sdf`` failed, on the restart
+replays at both corners and on the slow workload's five checker lines.
