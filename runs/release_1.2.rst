@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 of Pontedera-TTP is test work on release 1.1, and it carries one
-fix that a new test found. It is the commit that first records it, which holds the RTL of
+fix that a new test found. It is commit ``2bb6362``, which holds the RTL of
 ``1340f6d`` (the merge fix), the testbench and own checks of ``ab98637``, and
 the layout of a new pass from synthesis that ``make signoff`` built and judged
 (``make gds views`` from an empty folder at ``1340f6d``, then ``make signoff``
