@@ -2,7 +2,8 @@
 //
 // Bound into pontedera_tb. With +record_pins=FILE it writes every change of the
 // chip's inputs, each dec_clk rising edge with dec_valid and dec_data, and each
-// spi_sclk rising edge with spi_miso, as the bench samples them.
+// spi_sclk rising edge with spi_miso, as the bench samples them, and every
+// change of the outputs (dec_clk, dec_valid, dec_data, spi_miso, scan_out).
 module pin_recorder;
   int    file = 0;
   string path;
@@ -24,7 +25,11 @@ module pin_recorder;
     end
   end
 
+  wire [14:0] outputs = {pontedera_tb.dec_clk, pontedera_tb.dec_valid, pontedera_tb.dec_data,
+                         pontedera_tb.spi_miso, pontedera_tb.scan_out};
+
   always @(inputs) if (file != 0) $fwrite(file, "I %0d %012h\n", stamp(), inputs);
+  always @(outputs) if (file != 0) $fwrite(file, "O %0d %04h\n", stamp(), outputs);
   always @(posedge pontedera_tb.dec_clk)
     if (file != 0) $fwrite(file, "D %0d %b%02h\n", stamp(), pontedera_tb.dec_valid, pontedera_tb.dec_data);
   always @(posedge pontedera_tb.spi_sclk) if (file != 0) $fwrite(file, "M %0d %b\n", stamp(), pontedera_tb.spi_miso);

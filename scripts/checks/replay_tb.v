@@ -87,6 +87,35 @@ module replay_tb;
 
   integer    file, status, limit_us, stopped;
 
+  // The chip's outputs, at every change, for the bench's judgement of the replay
+  // (+outputs=FILE): time in ps, then dec_clk, dec_valid, dec_data, spi_miso and
+  // scan_out as 0, 1, x or z
+  integer    outputs_file = 0;
+  reg [8*256-1:0] outputs_path;
+  wire [14:0] chip_outputs = {dec_clk, dec_valid, dec_data, spi_miso, scan_out};
+
+  initial if ($value$plusargs("outputs=%s", outputs_path)) outputs_file = $fopen(outputs_path, "w");
+  reg [63:0] outputs_stamp;
+  always @(chip_outputs)
+    if (outputs_file != 0) begin
+      outputs_stamp = $realtime * 1000.0;
+      $fwrite(outputs_file, "O %0d %b\n", outputs_stamp, chip_outputs);
+    end
+
+  // An unknown level where the bench samples fails the replay, since the bench's
+  // judgement reads it as a 0
+  integer    unknown = 0;
+  always @(posedge dec_clk)
+    if (released && (^{dec_valid, dec_data} === 1'bx) && (dec_valid !== 1'b0)) begin
+      unknown = unknown + 1;
+      if (unknown <= 10) $display("UNKNOWN %.3f ns: dec_valid %b dec_data %b", $realtime, dec_valid, dec_data);
+    end
+  always @(posedge spi_sclk)
+    if (released && spi_cs_n === 1'b0 && spi_miso !== 1'b0 && spi_miso !== 1'b1) begin
+      unknown = unknown + 1;
+      if (unknown <= 10) $display("UNKNOWN %.3f ns: spi_miso %b", $realtime, spi_miso);
+    end
+
   // Progress, every 50 us of simulated time
   initial forever begin
     #50000;
@@ -163,6 +192,8 @@ module replay_tb;
   task finish_run;
     begin
       #100;
+      if (outputs_file != 0) $fclose(outputs_file);
+      $display("REPLAY unknown samples %0d", unknown);
       $display("REPLAY %.3f ns: decision sets %0d of %0d recorded, %0d mismatched, largest shift %0d cycles; spi_miso samples %0d of %0d, %0d mismatched",
                $realtime, set_seen, set_count, dec_misses, set_shift_max, miso_seen, miso_count, miso_misses);
       $finish;

@@ -1,13 +1,28 @@
 #!/usr/bin/env python3
-"""Bench runs replayed on the final netlist with the layout's delays (Icarus).
+"""Bench runs on the final netlist with the layout's delays (Icarus replay, bench judge).
 
 The testbench does not compile in Icarus, and the netlist with delays does not
-build in Verilator, so a run is made in two steps. 'record' runs the bench on the
-netlist without delays in Verilator and writes its pins (pin_recorder.sv). 'replay'
-carries the SDF onto the netlist (sdf_netlist.py), drives the recorded inputs in
-Icarus and compares every decision and SPI sample with the record. The record
-passed the bench's checks, so a replay without a mismatch or a timing-check
-violation passes them too.
+build in Verilator, so a run is made in three steps.
+
+'record' runs the bench on the netlist without delays in Verilator and writes its
+pins (pin_recorder.sv): every input change, every output sample and change.
+
+'replay' carries the SDF onto the netlist (sdf_netlist.py), drives the recorded
+inputs in Icarus with the timing checkers, and writes every change of the
+chip's outputs. Its samples are compared with the record and the differences
+are reported.
+
+'judge' (run by 'replay' at the end of a whole replay) builds the same bench in
+Verilator with chip_playback.sv in place of the chip, which plays the replay's
+output changes back at their times, and runs it with the record's plusargs.
+The bench's own checks then judge the answers of the netlist with delays. That
+stands only if the bench drove the same inputs as the record, since those are
+what the replay applied, so the inputs of the judging run are compared with the
+record's, change by change. A control run plays the same outputs with spi_miso
+inverted over the last tenth of the run, and must fail.
+
+A replay cut short by --limit-us cannot be judged by the bench, so there the
+verdict is the comparison with the record.
 """
 
 import argparse
@@ -23,22 +38,139 @@ from gate_models import SRAM_DIR, SRAMS, build_bench, fail, run  # noqa: E402
 
 here = os.path.dirname(os.path.abspath(__file__))
 parser = argparse.ArgumentParser()
-parser.add_argument("mode", choices=["record", "replay"])
-parser.add_argument("--netlist", required=True)
-parser.add_argument("--liberty", required=True, help="standard-cell Liberty for the cell functions")
+parser.add_argument("mode", choices=["record", "replay", "judge"])
+parser.add_argument("--netlist", help="record and replay: the final netlist")
+parser.add_argument("--liberty", help="record and replay: standard-cell Liberty for the cell functions")
 parser.add_argument("--work", required=True, help="scratch folder")
 parser.add_argument("--run", action="append", default=[], help="record: NAME=PLUSARGS of one bench run")
 parser.add_argument("--record", help="replay: the pin record")
 parser.add_argument("--sdf", help="replay: the SDF")
 parser.add_argument("--corner", choices=["slow", "fast"], help="replay: the SDF's corner")
+parser.add_argument("--outputs", help="judge: the replay's output changes (default: the record's own)")
 parser.add_argument("--limit-us", type=int, default=0, help="replay: stop after this much simulated time")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=36000)
 args = parser.parse_args()
 
+
+def input_changes(path):
+    """The inputs of a pin record: the last value at each time, repeats left out."""
+    changes = []
+    with open(path) as handle:
+        for line in handle:
+            if not line.startswith("I "):
+                continue
+            _, stamp, value = line.split()
+            stamp, value = int(stamp), int(value, 16)
+            if changes and changes[-1][0] == stamp:
+                changes.pop()
+            if not changes or changes[-1][1] != value:
+                changes.append((stamp, value))
+    return changes
+
+
+def write_playback(outputs, path, invert_miso_from=None):
+    """Output changes as TIME_PS HEX lines; an unknown level plays as 0.
+
+    Returns the number of changes and of those with an unknown bit.
+    """
+    count = unknown = 0
+    inverted = False
+    last = 0
+    with open(outputs) as source, open(path, "w") as target:
+        for line in source:
+            if not line.startswith("O "):
+                continue
+            _, stamp, bits = line.split()
+            stamp = int(stamp)
+            if len(bits) == 15:
+                if re.search("[xXzZ]", bits):
+                    unknown += 1
+                value = int(re.sub("[xXzZ]", "0", bits), 2)
+            else:
+                value = int(bits, 16)
+            if invert_miso_from is not None and stamp >= invert_miso_from:
+                if not inverted:
+                    target.write(f"{invert_miso_from} {last ^ 0x10:04x}\n")
+                    inverted = True
+                value ^= 0x10
+            target.write(f"{stamp} {value:04x}\n")
+            last = value
+            count += 1
+    return count, unknown
+
+
+def judge(record, outputs, work, threads, timeout):
+    """Runs the bench on the replay's outputs. Returns a list of misses."""
+    args_file = re.sub(r"\.pins$", ".args", record)
+    if not os.path.isfile(args_file):
+        return [f"missing {args_file} (the record's plusargs)"]
+    plusargs = open(args_file).read().split()
+    objects = os.path.join(work, "judge_obj")
+    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+         "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
+         "-j", str(threads), "-Mdir", objects, "-o", "judge_tb", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
+         "tb/pontedera_tb.sv", os.path.join(here, "pin_recorder.sv"), os.path.join(here, "chip_playback.sv")],
+        os.path.join(work, "judge_verilator.log"), timeout)
+    binary = os.path.join(objects, "judge_tb")
+    recorded = input_changes(record)
+    if not recorded:
+        return [f"no inputs in {record}"]
+    misses = []
+    for name, invert in (("judge", None), ("control", recorded[-1][0] * 9 // 10)):
+        playback = os.path.join(work, f"{name}.playback")
+        count, unknown = write_playback(outputs, playback, invert)
+        pins = os.path.join(work, f"{name}.pins")
+        try:
+            result = subprocess.run([binary] + plusargs + [f"+playback={playback}", f"+record_pins={pins}",
+                                                           "+verilator+rand+reset+0"],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=timeout)
+            log, status = result.stdout, result.returncode
+        except subprocess.TimeoutExpired:
+            log, status = "", "time-out"
+        with open(os.path.join(work, f"{name}.log"), "w") as handle:
+            handle.write(log)
+        lines = [line for line in log.splitlines() if line.strip() and not line.startswith("- ")]
+        passed = status == 0 and bool(lines) and lines[-1].strip() == "BENCH PASS"
+        errors = [line for line in lines if line.startswith("ERROR")]
+        driven = input_changes(pins) if os.path.isfile(pins) else []
+        first = next((i for i, (a, b) in enumerate(zip(recorded, driven)) if a != b), None)
+        same = first is None and len(driven) == len(recorded)
+        print(f"replay {name}: {' '.join(plusargs)} on {count} output changes ({unknown} with an unknown bit)"
+              f"{'' if invert is None else f', spi_miso inverted from {invert / 1e6:.1f} us'}: "
+              f"{'BENCH PASS' if passed else 'bench fail'}, {len(errors)} errors, exit {status}")
+        if not same:
+            where = recorded[first][0] if first is not None else min(len(driven), len(recorded))
+            print(f"  inputs differ from the record: {len(driven)} changes driven, {len(recorded)} recorded, "
+                  f"first difference at {where if first is None else f'{where / 1000.0:.3f} ns'}")
+        if invert is None:
+            services = [float(m.group(1)) for m in
+                        (re.search(r"back in service ([\d.]+) ns", line) for line in lines if line.startswith("restart link"))
+                        if m]
+            if services:
+                print(f"  {len(services)} restarts measured, back in service within {max(services):.1f} ns, "
+                      f"{sum(1 for x in services if x > 1000.0)} over 1 us (judge.log lists each)")
+            for line in lines:
+                if line.startswith(("FIGURE", "ERROR")):
+                    print(f"  {line}")
+            if not passed:
+                misses.append("the bench failed on the replay's outputs")
+            if not same:
+                misses.append("the judging run drove other inputs than the record")
+        else:
+            for line in errors[:3]:
+                print(f"  {line}")
+            if passed:
+                misses.append("the control with spi_miso inverted passed the bench")
+    return misses
+
+
 work = os.path.abspath(args.work)
 os.makedirs(work, exist_ok=True)
 started = time.time()
+
+if args.mode != "judge" and (not args.netlist or not args.liberty):
+    fail(f"{args.mode} needs --netlist and --liberty")
 
 if args.mode == "record":
     binary = build_bench(args.netlist, args.liberty, work, args.threads, args.timeout, "record_tb",
@@ -47,6 +179,8 @@ if args.mode == "record":
     for item in args.run:
         name, plusargs = item.split("=", 1)
         record = os.path.join(work, f"{name}.pins")
+        with open(os.path.join(work, f"{name}.args"), "w") as handle:
+            handle.write(plusargs + "\n")
         result = subprocess.run([binary] + plusargs.split() + [f"+record_pins={record}", "+verilator+rand+reset+0"],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
         with open(os.path.join(work, f"{name}.log"), "w") as handle:
@@ -61,6 +195,18 @@ if args.mode == "record":
         if not passed or samples == 0:
             misses.append(name)
     print(f"sdf_replay record: {'FAIL' if misses else 'PASS'}, {time.time() - started:.0f} s")
+    sys.exit(1 if misses else 0)
+
+if args.mode == "judge":
+    if not args.record or not os.path.isfile(args.record):
+        fail("judge needs --record")
+    outputs = args.outputs or args.record
+    if not os.path.isfile(outputs):
+        fail(f"missing {outputs}")
+    misses = judge(os.path.abspath(args.record), os.path.abspath(outputs), work, args.threads, args.timeout)
+    for miss in misses:
+        print(f"FAIL  {miss}")
+    print(f"sdf_replay judge: {'FAIL' if misses else 'PASS'}, {time.time() - started:.0f} s")
     sys.exit(1 if misses else 0)
 
 for name in ("record", "sdf", "corner"):
@@ -93,7 +239,8 @@ run(["iverilog", "-g2012", "-s", "replay_tb", "-o", binary, os.path.join(here, "
      os.path.join(here, "physical_cells.v"), os.path.join(here, "timing_checks.sv")] +
     [os.path.join(SRAM_DIR, name) for name in SRAMS], os.path.join(work, "iverilog.log"), 1800)
 replay_started = time.time()
-command = ["vvp", "-n", binary, f"+record={os.path.abspath(args.record)}"]
+outputs = os.path.join(work, "outputs.txt")
+command = ["vvp", "-n", binary, f"+record={os.path.abspath(args.record)}", f"+outputs={outputs}"]
 if args.limit_us:
     command.append(f"+limit_us={args.limit_us}")
 try:
@@ -110,29 +257,39 @@ seconds = time.time() - replay_started
 misses = []
 timing = [line for line in log.splitlines() if line.startswith("TIMING ")]
 mismatches = [line for line in log.splitlines() if line.startswith("MISMATCH ")]
+unknown_lines = [line for line in log.splitlines() if line.startswith("UNKNOWN ")]
+unknown = re.search(r"^REPLAY unknown samples (\d+)", log, re.M)
 summary = re.search(r"^REPLAY ([\d.]+) ns: decision sets (\d+) of (\d+) recorded, (\d+) mismatched, largest shift "
                     r"(\d+) cycles; spi_miso samples (\d+) of (\d+), (\d+) mismatched", log, re.M)
-for line in timing[:20] + mismatches[:10]:
+for line in timing[:20] + unknown_lines[:10] + mismatches[:10]:
     print(f"  {line}")
+limited = "REPLAY stopped at the limit" in log
 if status != 0:
     misses.append(f"the simulation ended with {status}")
-if not summary:
+if not summary or not unknown:
     misses.append("no REPLAY summary line")
 else:
     simulated_ns = float(summary.group(1))
     dec_seen, dec_count, dec_misses, shift = (int(x) for x in summary.group(2, 3, 4, 5))
     miso_seen, miso_count, miso_misses = (int(x) for x in summary.group(6, 7, 8))
-    limited = "REPLAY stopped at the limit" in log
     print(f"replay {args.corner}: {simulated_ns / 1000.0:.1f} us simulated in {seconds:.0f} s "
           f"({seconds / max(simulated_ns / 1000.0, 1e-9):.1f} s per us){', stopped at the limit' if limited else ''}")
-    print(f"  decision sets {dec_seen} of {dec_count}, {dec_misses} mismatched, largest shift {shift} cycles")
-    print(f"  spi_miso samples {miso_seen} of {miso_count}, {miso_misses} mismatched")
-    if dec_misses or miso_misses:
-        misses.append(f"{dec_misses + miso_misses} samples differ from the record")
-    if not limited and (dec_seen != dec_count or miso_seen != miso_count):
-        misses.append("the replay did not reach every recorded sample")
-    if miso_seen == 0 or (not limited and dec_count and not dec_seen):
-        misses.append("no samples compared")
+    print(f"  against the record: decision sets {dec_seen} of {dec_count}, {dec_misses} differ, largest shift "
+          f"{shift} cycles; spi_miso samples {miso_seen} of {miso_count}, {miso_misses} differ")
+    if int(unknown.group(1)):
+        misses.append(f"{unknown.group(1)} samples at an unknown level")
+    if limited:
+        # A part of a run: the bench cannot judge it, so the record does
+        if dec_misses or miso_misses:
+            misses.append(f"{dec_misses + miso_misses} samples differ from the record")
+        if miso_seen == 0:
+            misses.append("no samples compared")
+    elif not os.path.isfile(outputs):
+        misses.append("no output changes written")
+    else:
+        if dec_seen == 0 or miso_seen == 0:
+            misses.append("no samples seen")
+        misses += judge(os.path.abspath(args.record), outputs, work, args.threads, args.timeout)
 if timing:
     misses.append(f"{len(timing)} timing-check lines")
 for miss in misses:
