@@ -21,10 +21,10 @@ EDITS = {
     "reorder_108": ("rtl/reorder_buffer.sv", 192,
                     "next_entry = entry[i];",
                     "next_entry = (i == 0 && insert && !release_head) ? incoming : entry[i];"),
-    # control, the insert test of entry 4 inverted
+    # control, the insert test of entry 0 inverted
     "reorder_control": ("rtl/reorder_buffer.sv", 195,
                         "if (!not_after[i]) begin",
-                        "if (!not_after[i] ^ (i == 4)) begin"),
+                        "if (!not_after[i] ^ (i == 0)) begin"),
     # draw control 97, bit 0 of the constant cleared into hold_cycles on a
     # stop or reset while releasing
     "monitor_97": ("rtl/link_monitor.sv", 191,
