@@ -4,15 +4,18 @@ FORMAL_DIR := build/formal/mutants
 FORMAL_SOURCES := $(FORMAL_DIR)/source
 FORMAL_TIMEOUT ?= 1800
 
-# proof:task:expected status. A proof must pass and its control must fail.
-FORMAL_RUNS := merge:prove:PASS merge:control:FAIL reorder:prove:PASS reorder:control:FAIL
+# proof:task:expected status. A proof must pass and its control must fail. The
+# link monitor's mutant is not equivalent, and its run must find the trace.
+FORMAL_RUNS := merge:prove:PASS merge:control:FAIL waiting:prove:PASS waiting:control:FAIL \
+	reorder:prove:PASS reorder:control:FAIL monitor:differ:FAIL
 
 .PHONY: formal-mutants
 formal-mutants:
 	@mkdir -p $(FORMAL_SOURCES)
-	@for name in merge_106 merge_control reorder_108 reorder_control; do \
+	@for name in merge_106 merge_control reorder_108 reorder_control monitor_97; do \
 		python3 formal/mutants/make_mutant.py $$name $(FORMAL_SOURCES)/$$name.sv || exit 1; \
 	done
+	@python3 formal/mutants/make_mutant.py waiting_control $(FORMAL_SOURCES)/waiting_control.sv --suffix ""
 	@failed=0; \
 	for run in $(FORMAL_RUNS); do \
 		proof=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; expected=$${rest#*:}; \

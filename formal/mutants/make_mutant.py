@@ -25,15 +25,15 @@ EDITS = {
     "reorder_control": ("rtl/reorder_buffer.sv", 195,
                         "if (!not_after[i]) begin",
                         "if (!not_after[i] ^ (i == 0)) begin"),
+    # control for the waiting check, waiting set in the cycle after a hold starts
+    "waiting_control": ("rtl/reorder_buffer.sv", 430,
+                        "waiting <= 1'b0;",
+                        "waiting <= link_hold_core;"),
     # draw control 97, bit 0 of the constant cleared into hold_cycles on a
     # stop or reset while releasing
     "monitor_97": ("rtl/link_monitor.sv", 191,
                    "hold_cycles <= '0;",
                    "hold_cycles <= 4'd1;"),
-    # control, the same constant inverted on the stop in RUNNING
-    "monitor_control": ("rtl/link_monitor.sv", 169,
-                        "hold_cycles <= '0;",
-                        "hold_cycles <= 4'd1;"),
 }
 
 
