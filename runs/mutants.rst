@@ -168,3 +168,111 @@ fail ``merge_wait``.
 
 The runs took 2,025 s for the bench, 2,042 s for coverage and 2,465 s for the
 mutants, on a machine shared with a layout run.
+
+Formal proofs of survivors
+--------------------------
+
+For draws 106 and 108 we built a miter of each unit: the original module and
+a mutated copy side by side, driven by the same free inputs and the same
+reset, with an assertion that every output is equal in every cycle. The copy
+is made at build time by ``formal/mutants/make_mutant.py``, which applies one
+line edit to the file in rtl/ and renames the module, and refuses to run if
+the line has moved. ``make -f flow/formal.mk formal-mutants`` builds the
+copies and runs every task under build/formal/mutants, and fails unless each
+proof passes and each control fails. It is not part of CI.
+
+===========  ==========================  ======================================================================
+draw         place                       edit
+===========  ==========================  ======================================================================
+control 106  ``tag_merge.sv:96``         ``(active_a && active_a_seen &&`` becomes ``(1'b1 && active_a_seen &&``
+control 108  ``reorder_buffer.sv:192``   ``next_entry = entry[i];`` becomes
+                                         ``next_entry = (i == 0 && insert && !release_head) ? incoming : entry[i];``
+control 97   ``link_monitor.sv:191``     ``hold_cycles <= '0;`` becomes ``hold_cycles <= 4'd1;``
+===========  ==========================  ======================================================================
+
+Draw 108 needs a word. Yosys names the net ``not_after[0]`` after its alias
+``g_entry[1].lower_not_after``, and the multiplexer that the draw places at
+line 196 is entry 0's case of ``if (!not_after[i])``, which keeps the stored
+entry when ``not_after[0]`` is 1. With that select stuck at 0, entry 0's
+``next_entry`` takes the incoming tag on every insert without a release,
+while ``next_valid`` is untouched. The edit at line 192 does exactly that. We
+checked it once against the mutant itself: with the select of that
+multiplexer tied to 0 in the Yosys view, ``equiv_simple`` and
+``equiv_induct`` (undef modelling) proved all 2,423 matched signals equal to
+the edited copy. That check is not part of the make target.
+
+Results of ``make -f flow/formal.mk formal-mutants`` on the release 1.2 RTL,
+on the shared machine, with SymbiYosys and Yosys 0.69 (yosys-slang front end):
+
+===================  ==================================================  ===========================  ======  ========
+task                 what                                                engine                       result  time (s)
+===================  ==================================================  ===========================  ======  ========
+``merge prove``      draw 106 equivalent                                 smtbmc yices, k-induction 3  pass    below 1
+``merge control``    ``!issue_stall`` inverted in ``pick_b`` (line 100)  smtbmc yices, base case      fails   below 1
+``waiting prove``    the merge assumption holds in the reorder buffer    smtbmc yices, k-induction 2  pass    1
+``waiting control``  ``waiting <= link_hold_core`` at line 430           smtbmc yices, BMC 8          fails   1
+``reorder prove``    draw 108 equivalent, depth 11                       smtbmc yices, k-induction 2  pass    27
+``reorder control``  entry 0's insert test inverted (line 195)           smtbmc yices, BMC 8          fails   2
+``monitor differ``   draw 97                                             smtbmc yices, BMC 40         fails   2
+===================  ==================================================  ===========================  ======  ========
+
+Every proof is unbounded: the base case and the induction step both pass.
+Each control fails on the output assertion. The merge control is the change
+of an earlier sign-off draw that ``ties`` caught. The reorder control was
+not run on the bench.
+
+Induction does not close on the outputs alone, because the two copies could
+differ inside while their outputs agree (the 4096-cycle expiry counters of
+the merge, or a buffer entry that is never released). Each miter therefore
+also asserts that every register is equal in both copies, and the merge miter
+that ``active_a_seen`` is the last cycle's ``active_a``. These assertions are
+proved along with the outputs. Registers without a reset start at zero in
+both copies, as in sign-off's own prover, and the first cycle is a reset.
+
+The assumptions are these:
+
+* Merge. In the cycle in which a link's ``active`` falls, it is not
+  ``waiting``. The specification (Time order, Horizon) keeps a link active
+  until its next hold and lets it wait only after the hold ends, and Resets
+  gives the hold at least 8 cycles. Without it the proof fails in 3 cycles:
+  ``active_a`` low, ``active_a_seen`` high, ``waiting_a`` high and link B's
+  head no later than ``earliest_a``, where the mutant makes that head
+  eligible. The ``waiting`` task proves the rule on the reorder buffer, which
+  drives both inputs in the core.
+* Reorder buffer. ``scan_en`` is 0, as the specification (Modes) sets it in
+  functional mode. In shift mode the flops are scan cells and the RTL function
+  does not apply. Without it the mutant shows at the outputs at once, because
+  an open gate loads entry 0 in every cycle.
+
+The reorder buffer's gated registers are modelled as registers on the core
+clock with the gate's enable (``formal/mutants/gated_cells.sv`` and
+``gated_flops.v``, with a check in the script that no register on another
+clock remains). This is exact for the function of the ``sg13g2_slgcp_1``
+wrapper, because the enable and the unit's inputs change only at the rising
+edge, so the latch, transparent while the clock is low, holds exactly that
+cycle's enable when the edge comes. We tried ``clk2fflogic`` on the kit cell's
+latch model first. Its k-induction at depth 6 gave no answer in 15 minutes,
+and abc pdr did not close within a few minutes (2,227 state bits), so those
+runs were stopped. On the merge, abc pdr without the register equalities
+reached frame 754 in 15 minutes without closing, held back by the expiry
+counters.
+
+Draw 97 is not equivalent at the unit. The trace (40 cycles of BMC, found at
+cycle 26): after the reset the link is held, the hold count reaches 8, and
+with activity edges and ``link_reset`` low the monitor releases the link side,
+so ``link_hold_n`` is high from cycle 22. ``link_reset`` is high in that
+cycle, and the monitor goes back to the hold in cycle 23. The original
+restarts its hold count at 0 and the mutant at 1, so the mutant's
+``fifo_flush`` comes in cycle 26, a cycle before the original's. By the same count its second hold ends a cycle early
+(7 cycles against the specification's 8), which is reasoning and was not
+traced. The trace's earlier ``link_reset`` pulses fall inside the first hold,
+where they only delay the release. At the pins the same case is a link reset
+requested, or a clock stop detected, in the few cycles between the link-side
+release and its return through the synchroniser. Whether that moves anything
+at the pins beyond the order that the interface leaves free was not checked.
+
+What remains: draws 3 and 31 (``register_file.sv``) were not attempted, and
+draw 97 is argued at the pins only. The proofs hold at the unit, from a zero
+start of the registers without reset, with synchronous inputs and
+``scan_en`` at 0. They stay listed as survivors in sign-off, whose own prover
+cuts the gates.
