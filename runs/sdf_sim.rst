@@ -42,18 +42,39 @@ checks. The check therefore takes both:
 
 1. The bench runs in Verilator on the final netlist without delays, with
    ``scripts/checks/pin_recorder.sv`` bound into it. The record holds every
-   change of the chip's inputs, and each sample that the bench takes of the
-   outputs (``dec_valid`` and ``dec_data`` at every ``dec_clk`` rise,
-   ``spi_miso`` at every ``spi_sclk`` rise). The run must end in BENCH PASS.
+   change of the chip's inputs and outputs, and each sample that the bench
+   takes of the outputs (``dec_valid`` and ``dec_data`` at every ``dec_clk``
+   rise, ``spi_miso`` at every ``spi_sclk`` rise). The run must end in BENCH
+   PASS.
 2. ``scripts/checks/sdf_netlist.py`` carries the SDF onto a flat copy of the
    netlist, in which each cell's function (from the corner's Liberty) stands
    in place of its instance.
 3. ``scripts/checks/replay_tb.v`` drives the recorded inputs at their
-   recorded times in Icarus and compares every output sample with the record.
+   recorded times in Icarus, runs the timing checkers, writes every change
+   of the chip's outputs, and compares its samples with the record. An
+   unknown level where the bench samples fails the replay.
+4. The bench then judges the replay. It is built again in Verilator with
+   ``scripts/checks/chip_playback.sv`` in place of the chip, which drives
+   the replay's output changes at their times, and run with the record's
+   plusargs. Every check of the bench, the restart criteria among them, is
+   then made on the answers of the netlist with delays.
 
-A replay with no differing sample has the same pins as the bench run that
-passed, so it passes the bench's checks too. This includes the restart
-criteria, which the bench judges from the pins alone.
+Step 4 stands only if the bench asked the same questions, since the replay
+applied the record's inputs. The bench's stimulus does not depend on the
+chip's answers in these runs, and the check does not rely on that: the
+judging run's inputs are recorded too and compared with the record's, change
+by change, and any difference fails the check. A control run plays the same
+outputs with ``spi_miso`` inverted over the last tenth of the run and must
+fail the bench, which shows that the bench reads the played outputs. A
+replay cut short with ``--limit-us`` (the self-tests) cannot be judged by
+the bench, so there the comparison with the record decides.
+
+A replay's samples may differ from the record without a fault. The link
+clocks are asynchronous to ``core_clk``, and with real delays a
+synchroniser can resolve a cycle away from the zero-delay record, so a
+restarted link can lose one probe tag more or a decision set can leave a
+cycle early. The bench allows for both, as it does on RTL, where it also
+meets every phase. The differences are reported, and the bench decides.
 
 What the model holds and what it leaves out
 -------------------------------------------
