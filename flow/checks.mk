@@ -133,7 +133,9 @@ check-restart: | $(CHECKS_DIR)
 # The bench's restart (probe) and workload runs are recorded on the netlist
 # without delays in Verilator and replayed in Icarus with each corner's SDF, and
 # every chain is shifted at 25 MHz with the SDF of the shift mode. The six
-# simulations run side by side, and a whole replay takes about 90 minutes.
+# simulations run side by side, and a whole replay takes about two hours. The
+# bench then judges each whole replay from its outputs, which needs runs whose
+# stimulus does not wait on the chip's answers (+open_loop=1).
 # SDF_REPLAY_LIMIT_US stops the two bench replays after that much simulated
 # time (335 holds the restart run's first two restarts and their LOST reads),
 # and 0 runs them whole.
@@ -141,8 +143,8 @@ SDF_NETLIST ?= $(BUILD)/final.v
 SDF_DB ?= $(BUILD)/final.odb
 SDF_REPLAY_LIMIT_US ?= 0
 SDF_RUNS := restart workload
-SDF_RUN_restart := +test=restart +seed=2 +probe=1
-SDF_RUN_workload := +test=workload +seed=1
+SDF_RUN_restart := +test=restart +seed=2 +probe=1 +open_loop=1
+SDF_RUN_workload := +test=workload +seed=1 +open_loop=1
 SDF_DIR = $(CHECKS_DIR)/sdf
 
 # make signoff starts this beside the sign-off run, which writes its parasitics

@@ -60,10 +60,20 @@ checks. The check therefore takes both:
    then made on the answers of the netlist with delays.
 
 Step 4 stands only if the bench asked the same questions, since the replay
-applied the record's inputs. The bench's stimulus does not depend on the
-chip's answers in these runs, and the check does not rely on that: the
+applied the record's inputs. Two parts of the bench wait on the chip's
+answers: the marker link's probes in the restart run stop at the first
+decision set after a restart, and the workload's latency trials start each
+trial a random time after the last one's decision. A histogram clear also
+polls ``CLEAR_BUSY``. So the check records and judges the runs with
+``+open_loop=1``, in which the marker link probes for the whole microsecond
+as the other link does, each latency trial ends 2 us after its closing tag,
+and the clear is read once, 1,100 cycles after it starts. Every check of the
+run stays, and only the restart run's coverage bin for probes that a set
+ended is left out, since none can be. The check does not rely on this: the
 judging run's inputs are recorded too and compared with the record's, change
-by change, and any difference fails the check. A control run plays the same
+by change, and any difference fails the check. The first judging runs,
+without ``+open_loop``, were stopped by exactly that comparison at the
+workload's latency trials. A control run plays the same
 outputs with ``spi_miso`` inverted over the last tenth of the run and must
 fail the bench, which shows that the bench reads the played outputs. A
 replay cut short with ``--limit-us`` (the self-tests) cannot be judged by

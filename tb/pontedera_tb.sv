@@ -87,6 +87,10 @@ module pontedera_tb;
   int     error_count;
   longint unsigned random_state;
 
+  // With +open_loop=1 the stimulus never waits on the chip's answers, so that a
+  // run recorded on one netlist can be replayed on another (the SDF check)
+  int     open_loop = 0;
+
   function automatic void bench_error(string text);
     if (error_count >= 30) return;
     error_count++;
@@ -741,6 +745,7 @@ module pontedera_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 10.0;
+    void'($value$plusargs("open_loop=%d", open_loop));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed) * 64'hD1B5_4A32_D192_ED03;
     if (random_state == 0) random_state = 1;
     for (int i = 0; i < 4; i++) void'(rand32());

@@ -117,9 +117,17 @@
   task automatic hist_clear();
     logic [31:0] status;
     reg_write(REG_CONTROL, 32'(cfg_marker_link) | 32'({cfg_link_reset, 4'b0000}) | CONTROL_HIST_CLEAR);
-    do begin
+
+    // Open loop: one read once the 1024-cycle sweep must have ended
+    if (open_loop != 0) begin
+      #(1100.0 * core_period_ns);
       reg_read(REG_STATUS, status);
-    end while (status[STATUS_CLEAR_BUSY]);
+      if (status[STATUS_CLEAR_BUSY]) bench_error("CLEAR_BUSY still set 1100 core cycles after HIST_CLEAR");
+    end else begin
+      do begin
+        reg_read(REG_STATUS, status);
+      end while (status[STATUS_CLEAR_BUSY]);
+    end
     hist_epoch_ns = $realtime;
   endtask
 

@@ -128,6 +128,7 @@
       $display("latency trial %0d: %.2f core cycles pin to pin, %.2f after merge entry", trial,
                (valid_rise_ns - closer.capture_ns) / core_period_ns, cycles);
       if (cycles > worst) worst = cycles;
+      if (open_loop != 0 && $realtime < closer.capture_ns + 2000.0) #(closer.capture_ns + 2000.0 - $realtime);
     end
     #(3000.0);
     receive_enable = 1;
@@ -181,10 +182,10 @@
 
   // The marker link stops at the first decision set that only a kept probe
   // marker can have opened. The other link cannot show a kept probe at the
-  // pins, so it probes for the whole limit.
+  // pins, so it probes for the whole limit, as both do in an open-loop run.
   function automatic tag_c probe_next(int x, real now);
     if (now > first_edge_ns[x] + PROBE_SPAN_NS ||
-        (x == cfg_marker_link && valid_rise_ns > first_edge_ns[x] + PROBE_SET_NS)) begin
+        (x == cfg_marker_link && open_loop == 0 && valid_rise_ns > first_edge_ns[x] + PROBE_SET_NS)) begin
       if (now <= first_edge_ns[x] + PROBE_SPAN_NS) probe_set_stops++;
       probe_active[x] = 0;
       probe_resume[x] = 1;
@@ -463,7 +464,8 @@
       hits["probes_ended_by_a_set"] = probe_set_stops;
       foreach (COVER_BINS[i]) begin
         $display("COVER %s %0d", COVER_BINS[i], hits[COVER_BINS[i]]);
-        if (hits[COVER_BINS[i]] == 0) bench_error($sformatf("coverage bin %s has no hits", COVER_BINS[i]));
+        if (hits[COVER_BINS[i]] == 0 && !(open_loop != 0 && COVER_BINS[i] == "probes_ended_by_a_set"))
+          bench_error($sformatf("coverage bin %s has no hits", COVER_BINS[i]));
       end
       $display("%0d restarts over 800 ns, %0d over 1 us", over_800, over_limit);
       if (measured != 40) bench_error($sformatf("%0d restarts measured, expected 40", measured));
