@@ -803,8 +803,12 @@ rated as above.
        survivor sits in entry 0's data mux, whose register is loaded only
        when the mux condition is already 0, and it stays with the three that
        the 1.1 record argued; ``spi_limits`` and ``hold_edge`` try their
-       limit cases and reach none of them. No formal proof was run.
-     - sign-off ``mutants`` on both sets
+       limit cases and reach none of them. SymbiYosys proves the reorder
+       buffer's survivor and the merge fix's survivor equivalent at the
+       unit, and shows the link monitor's survivor differing there: a link
+       reset in the cycle in which the link side is released starts the
+       next hold one cycle early, a case no test reaches.
+     - sign-off ``mutants`` on both sets; ``make formal-mutants``
    * - R4-04
      - The first SDF model took the flip-flops' empty RESET_B to Q arc as a
        zero fall delay at the fast corner, and every chain then failed the
@@ -839,8 +843,14 @@ rated as above.
        window.
      - low
      - The checkers now count data windows only out of reset and take no
-       change from an unknown level as an event (``5b384e4``). A restart
-       run cannot be judged by a replay past the first restart whose
-       synchronisers resolve differently with real delays, so the restart
-       criteria with delays stay open.
-     - runs/sdf_sim.rst; self-test case ``flop_check_setup``
+       change from an unknown level as an event (``5b384e4``). A replay
+       that parts from its record is no fault in itself, so the bench now
+       judges each whole replay from the netlist's own answers, played back
+       to it in Verilator. That needs a stimulus that never waits on the
+       answers: three places did (the marker link's probe stop, the latency
+       trials and the histogram clear's poll), and the SDF runs use
+       ``+open_loop=1``, which takes them off. The judging run's inputs must
+       equal the record's, and a control with ``spi_miso`` inverted must
+       fail.
+     - runs/sdf_sim.rst; self-test case ``flop_check_setup``; the control
+       run of every judged replay

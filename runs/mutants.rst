@@ -151,15 +151,19 @@ control 97    ``link_monitor.sv:189``         ``hold_edge``: stops at and either
 control 106   ``tag_merge.sv:96``             None aimed at it. ``active_a`` stuck at 1 beside
                                               ``active_a_seen`` differs only in the cycle after link A
                                               goes inactive, when the term before it already makes
-                                              link B's head eligible.
+                                              link B's head eligible. Proved equivalent at the unit
+                                              (below).
 control 108   ``reorder_buffer.sv:196``       ``reorder``: every insert position at every fill level.
                                               The mutant is entry 0's data mux, and entry 0's gated
                                               register loads only when the mux condition is already 0,
                                               so no input shows it; sign-off's prover cuts the gate.
+                                              Proved equivalent at the unit (below).
 ============  ==============================  ==========================================================
 
-The arguments for 3, 31, 97, 106 and 108 are reasoning, not proofs: no sby or
-eqy proof was run, and they stay listed as survivors. The sorter's group 6
+The arguments for 3, 31 and 97 are reasoning, not proofs. Draws 106 and 108
+have unit-level proofs (Formal proofs of survivors, below), and draw 97 was
+shown to differ at the unit. All five stay listed as survivors of sign-off's
+draw. The sorter's group 6
 survivor of release 1.1 is caught by ``saturate``. The reorder buffer's
 survivor of release 1.1 (draw 107, now 108) is the same entry 0 mux. A copy
 with entry 1's own shift condition stuck at 0 fails ``reorder`` and
