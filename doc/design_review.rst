@@ -806,8 +806,8 @@ rated as above.
        limit cases and reach none of them. SymbiYosys proves the reorder
        buffer's survivor and the merge fix's survivor equivalent at the
        unit, and shows the link monitor's survivor differing there: a link
-       reset in the cycle in which the link side is released starts the
-       next hold one cycle early, a case no test reaches.
+       reset in the cycle in which the link side is released makes its
+       FIFO flush come a cycle early, a case no test reaches.
      - sign-off ``mutants`` on both sets; ``make formal-mutants``
    * - R4-04
      - The first SDF model took the flip-flops' empty RESET_B to Q arc as a
