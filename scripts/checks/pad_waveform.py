@@ -108,7 +108,11 @@ def pad_subcircuits(netlist, models_dir):
     if CELL not in bodies:
         return None
 
-    # Zero-bias junction capacitance of the kit's diode models
+    # Diodes as capacitors
+    # The kit's diode models stop the transient (timestep too small in the antenna
+    # diode's internal node) at every corner, so each diode stands here as its
+    # zero-bias junction capacitance. Into a capacitive load the pin stays between
+    # the rails, where these diodes do not conduct.
     diode_lib = (models_dir / "diodes.lib").read_text()
     capacitance = {}
     for model in ("darea", "dperim", "dparea", "dpperim"):
@@ -239,11 +243,11 @@ def run_corner(corner, args, edges, work):
     values = {name: float(value) for name, value in
               re.findall(r"^(\w+)\s*=\s*([-+0-9.eE]+)", output, re.MULTILINE)}
 
-    slew_table = {kind: liberty_table(text, kind) for kind in ("cell_rise", "cell_fall")}
-    if None in slew_table.values():
+    delay_tables = {kind: liberty_table(text, kind) for kind in ("cell_rise", "cell_fall")}
+    if None in delay_tables.values():
         fail(f"{corner}: no {CELL} delay tables in {setting['liberty']}")
         return None
-    return judge(corner, args, values, vio, period, edges, slew_table)
+    return judge(corner, args, values, vio, period, edges, delay_tables)
 
 
 def judge(corner, args, values, vio, period, edges, tables):
