@@ -61,6 +61,7 @@ check-placed-grid: $(BUILD)/placed.odb
 -include flow/back.mk
 -include flow/checks.mk
 -include flow/formal.mk
+-include flow/pad.mk
 
 # Whole sign-off: every stage from the RTL to the GDS and the hand-off views,
 # then the sign-off command and the project's own checks. It takes hours.

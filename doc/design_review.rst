@@ -828,9 +828,14 @@ rated as above.
        edge and does not see whether the pin completes its swing.
      - medium
      - Not changed in release 1.2. The decision port's window at the pins
-       is met (own ``decision_window``). The output waveform into the
-       board's load has not been simulated.
-     - runs/sdf_sim.rst
+       is met (own ``decision_window``). The pad's transistor netlist into
+       10 pF (ngspice) crosses 2.0 V and 0.8 V in every cycle at every
+       corner, but at the slow corner it reaches only 86% of the 3.0 V
+       supply and stays high for 3.604 ns at 50% (36% duty), under the 40%
+       that we allow a forwarded clock. About 0.3 ns more high phase at the
+       pad's input would meet it. Open for a later release.
+     - runs/sdf_sim.rst; runs/pad_waveform.rst (``make pad-waveform``
+       fails at the slow corner)
    * - R4-06
      - The SDF check inside release 1.2's ``make signoff`` failed. The
        workload replay at the slow corner flagged five windows: two SRAM
