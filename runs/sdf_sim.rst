@@ -208,8 +208,10 @@ checker counted, and three link receiver registers (``received_gray[0]`` and
 chip reset that closes the workload, while their own reset held them. Both
 are faults of the checker, not of the layout: the checkers now count data
 windows only out of reset and take no change from an unknown level as an
-event (commit ``5b384e4``, after the sign-off run). The workload replays were started again on the same layout with
-those checkers and had not finished when this record was written.
+event (commit ``5b384e4``, after the sign-off run). With those checkers
+the workload replays of the same layout, run again outside ``make signoff``,
+gave every sample as recorded with no checker line at either corner (822 us
+in 5,339 and 5,350 s, one set a cycle early at the fast corner).
 
 Both restart replays part from the record, as on the release 1.1 layout. At
 the slow corner the first difference is again after link A's fifth restart
@@ -226,3 +228,52 @@ judges from a replay's answers.
 
 ``make signoff`` therefore ended with ``check-sdf`` failed, on the restart
 replays at both corners and on the slow workload's five checker lines.
+
+The bench as judge
+------------------
+
+A replay that parts from its record is no fault by itself, so the bench now
+judges the replays (step 4 above). It was first tried on the replays of the
+release 1.2 layout with the bench's ordinary runs, outside ``make signoff``,
+each replay run whole on one thread with the fixed checkers.
+
+===============================  ===================================================================
+Replay                           Judged by the bench
+===============================  ===================================================================
+workload, slow and fast          the bench's inputs part from the record at 773.61 us, in the
+                                 latency trials, which start each trial after the last decision
+restart (probe), slow            part at 383.35 us, where the marker link's probes stop at the first
+                                 decision set after link A's fifth restart
+restart (probe), fast            part at 454.60 us, at a later restart for the same reason
+===============================  ===================================================================
+
+In each case the comparison of inputs stopped the judgement, as it should,
+so these runs say nothing about the bench's checks past those points. The
+runs of the check are therefore open-loop (``+open_loop=1``). On the netlist
+without delays they pass the bench like the ordinary runs (``restart_all_ns``
+390.3, throughput 99.951 Mtag/s, decision latency 2.98 cycles), and their
+outputs played back 5 ns late leave the bench's inputs unchanged and still
+pass it, the latency reading 3.48 cycles.
+
+The open-loop restart run was then replayed at the slow corner on the same
+layout (outside ``make signoff``):
+
+====================================  ==============================================================
+item                                  restart (probe, open loop), slow
+====================================  ==============================================================
+simulated, time                       999.1 us in 8,814 s (8.8 s per us, machine shared)
+timing checkers, unknown samples      no line, 0
+against the record                    641 of 642 decision sets (377 a place or more off after the
+                                      first difference), 247 of 20,096 SPI samples differ
+bench's inputs against the record     equal, change by change
+bench on the replay's outputs         BENCH PASS: 40 restarts measured, every one back in service
+                                      within 479.9 ns (``restart_all_ns``), none over 800 ns, the
+                                      lost-tag counters as the bench expects, configuration intact
+control, ``spi_miso`` inverted        fails (30 errors, the first in the closing configuration read)
+====================================  ==============================================================
+
+Against the record without delays, 35 restarts take the same time (380.0
+to 390.3 ns). Four on link B lose one probe more and come back at 400.3 ns.
+Link A's tenth loses one more too, and since only every fifth probe on the
+marker link is a marker, its first kept tag is the next marker, at 479.9 ns.
+
