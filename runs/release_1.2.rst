@@ -2,12 +2,12 @@ Release 1.2
 ===========
 
 Release 1.2 of Pontedera-TTP is test work on release 1.1, and it carries one
-fix that a new test found. It is commit ``2bb6362``, which holds the RTL of
-``1340f6d`` (the merge fix), the testbench and own checks of ``ab98637``, and
-the layout of a new pass from synthesis that ``make signoff`` built and judged
-(``make gds views`` from an empty folder at ``1340f6d``, then ``make signoff``
-at ``f14a110`` in the same folder). The flow scripts and constraints are those of
-release 1.1.
+fix that a new test found. It is commit ``86c7ffd``, judged by one ``make
+signoff`` from an empty build folder (below). Its RTL is that of ``1340f6d``
+(the merge fix), and its flow scripts and constraints are those of release
+1.1. The unit proofs of two mutant survivors, the ``dec_clk`` pad waveform
+and these records were committed after it and change no file that the run
+reads.
 
 What changed and why
 --------------------
@@ -32,25 +32,53 @@ What changed and why
   ``+probe=1`` the front end sends probe markers from the first edge of
   every restart, and the run holds all 40 restarts, idle starts included, to
   1 us.
-- **The final netlist with the layout's delays** (runs/sdf_sim.rst). SDF of
-  both modes at the slow and fast corners from sign-off's extraction,
-  carried onto a flat copy of the final netlist with setup, hold, recovery
-  and removal checkers. The bench runs are recorded on the netlist without
-  delays and replayed in Icarus, and every chain is shifted at 25 MHz. The
-  check (``check-sdf``) runs inside ``make signoff``, beside the sign-off
-  run.
+- **The final netlist with the layout's delays** (runs/sdf_sim.rst, review
+  lines R4-04 and R4-06). SDF of both modes at the slow and fast corners
+  from sign-off's extraction, carried onto a flat copy of the final netlist
+  with setup, hold, recovery and removal checkers. The bench's restart and
+  workload runs are recorded on the netlist without delays in Verilator and
+  replayed in Icarus, and the bench then judges each replay from the
+  netlist's own answers, played back to it. The runs are open-loop
+  (``+open_loop=1``), so that the bench's stimulus never waits on the chip's
+  answers, and the bench's inputs must equal the record's. Every chain is
+  shifted at 25 MHz on the shift SDF. The check (``check-sdf``) runs inside
+  ``make signoff``, beside the sign-off run.
+- **Unit proofs of survivors** (runs/mutants.rst, ``make formal-mutants``).
+  SymbiYosys proves the reorder buffer's and the merge's survivors
+  equivalent at their units, and traces the link monitor's survivor to a
+  difference that no test reaches.
 
 Sign-off
 --------
 
-``make signoff`` at ``f14a110`` found every stage of the folder up to date
-and ran the sign-off command, which gave SIGNOFF PASS with 29 checks passing
-(not applicable: frozen, rebuilt, levels, faults, record) and renewed
-runs/signoff.csv with ``--record``. Every other own check passed inside it:
-clock trees, decision window, TopMetal2 spacing, utilisation, the four-state
-run, the scan shift, recovery and removal, the restart check (both runs) and
-the pin order. ``check-sdf`` failed (below). ``signoff run signoff/pontedera.toml --release``
-on the layout gave SIGNOFF PASS with 30 checks in 3,952 s, the record check finding all 24 recorded figures within their tolerance; at a release only the first set of runs counts, which gives 98.3% of lines, 98.0% of branches and 28 of 30 and 16 of 20 mutants.
+``make signoff`` ran from an empty build folder (``build`` a link to a new
+folder) and took 6 h 8 min 1 s (22,081 s) on 8 threads, on the 15-core machine shared with
+other simulations: the flow to the GDS and views 2 h 55 min 46 s (two ECO rounds, their
+routes 45 and 43 min),
+then the sign-off run and the own checks, with ``check-sdf`` beside them,
+3 h 12 min 15 s. The sign-off run took 71 min, and the restart replays,
+2 h 25 min and 2 h 18 min on one thread each, set the length of the rest. It was started at ``8ff019a``. At 02:56, 1 h 30 min in and while
+the first ECO round routed, its checkout was moved to ``86c7ffd``, whose
+additions are the open-loop runs for ``check-sdf`` (the testbench, the SDF
+runs' plusargs in ``flow/checks.mk`` and ``scripts/checks``), the unit
+proofs and records. No stage of the flow reads those files, and the stages'
+content stamps cover none of them. The make processes that were running
+had read the makefiles of ``8ff019a``, which differ only in the SDF runs'
+plusargs and the include of ``flow/formal.mk``; the SDF check, the sign-off
+run and the own checks started after the move and read ``86c7ffd``. The
+final netlist and DEF are the same, byte for byte, as those of the earlier
+release 1.2 layout built at ``1340f6d``.
+
+The sign-off command gave SIGNOFF PASS with 29 checks passing (not
+applicable: frozen, rebuilt, levels, faults, record) and renewed
+runs/signoff.csv with ``--record``. Every own check passed inside it: clock
+trees, decision window, TopMetal2 spacing, utilisation, the four-state run,
+the scan shift, recovery and removal, the restart check (both runs), the pin
+order, the supply currents, the per-cycle current and the SDF runs (below).
+``signoff run signoff/pontedera.toml --release`` on the layout gave
+SIGNOFF PASS with 30 checks in 2,481 s, the record check finding all 24
+recorded figures within their tolerance; at a release only the first set of runs counts, which gives
+98.3% of lines, 98.0% of branches and 28 of 30 and 16 of 20 mutants.
 
 The layout is a new pass of the release 1.1 flow on the fixed RTL. It needed
 two ECO rounds: the first mended the routed database's setup (-0.454 ns),
@@ -78,6 +106,7 @@ lines / branches, both sets            90%                     98.3% / 98.0%    
 mutants caught                         26 of 30, 14 of 20      28 of 30, 17 of 20      28 of 30, 17 of 20
 restart, RTL, every restart            within 1 us             not measured            390.3 ns
 restart, netlist without delays        within 1 us             439.1 ns (30 of 40)     390.3 ns (40 of 40)
+restart, layout's delays, slow, fast   within 1 us             not run                 479.9, 390.3 ns (40 of 40)
 =====================================  ======================  ======================  ======================
 
 The link trees stay above release 1.0's figures, a listed miss since
@@ -88,44 +117,61 @@ than release 1.1's, with the same 4,777 registers.
 The final netlist with the layout's delays
 ------------------------------------------
 
-The SDF runs are in runs/sdf_sim.rst. Both modes' SDF annotated in full at
-both corners, with every register's checks on but those of the 86
-synchroniser registers. Inside ``make signoff`` every chain shifted at
-25 MHz at both corners with no broken timing window, and the workload
-replays gave the bench's answers (85 of 85 decision sets, every SPI
-sample). The slow workload flagged five windows that the checker caused: two
-SRAM enables leaving an unknown level at power-up, and three link receiver
-registers held in the workload's closing chip reset. The restart replays
-reproduced the record through link A's fifth restart and then parted from
-it at both corners, because with real delays the synchronisers resolve a
-cycle away from the zero-delay record (at the slow corner one probe shot's
-decision set fewer). The check therefore failed, and the restart criteria
-with delays stay open. Every replay took 1.3 to 2.1 h on one thread.
+``check-sdf`` inside this ``make signoff`` (runs/sdf_sim.rst): the SDF of
+both modes annotated in full at both corners, with every register's checks
+on but those of the 86 synchroniser registers. The records of the open-loop
+runs on the netlist without delays passed the bench (``restart_all_ns``
+390.3, throughput 99.951 Mtag/s, decision latency 2.98 cycles).
+
+==========================  ==========  =======  ===========================================================
+run                         simulated   time     result
+==========================  ==========  =======  ===========================================================
+scan shift, slow and fast   97.8 us              4 chains match at both corners, no checker line
+workload, slow              836.9 us    5,733 s  every sample as recorded; BENCH PASS on the replay's
+                                                 outputs, decision latency 3.73 cycles
+workload, fast              836.9 us    5,717 s  every sample as recorded, one set a cycle early; BENCH
+                                                 PASS, decision latency 2.92 cycles
+restart (probe), slow       999.1 us    8,724 s  parts from the record after link A's fifth restart;
+                                                 BENCH PASS, 40 of 40 restarts back in service within
+                                                 479.9 ns
+restart (probe), fast       999.1 us    8,266 s  218 SPI samples and one set a cycle off the record; BENCH
+                                                 PASS, 40 of 40 within 390.3 ns
+==========================  ==========  =======  ===========================================================
+
+No setup, hold, recovery or removal window was broken in any run, and no
+sample that the bench takes was at an unknown level. In every judged replay
+the bench drove the record's inputs change by change, so it judged the
+netlist's own answers to its own requests, and the control with
+``spi_miso`` inverted failed. The restart criteria of the specification
+hold with the layout's delays at both corners: every restart back in service
+within 1 us, the lost-tag counters equal to the tags discarded, and the
+configuration intact. At the fast corner every restart takes the time of the
+record. At the slow corner 35 do; four on link B lose one probe more (400.3
+ns), and link A's tenth loses one more and is back with the next probe
+marker (479.9 ns).
 
 Open items
 ----------
 
-- ``check-sdf`` failed inside release 1.2's ``make signoff``
-  (runs/sdf_sim.rst, review line R4-06). The restart run with delays
-  reproduces the record through link A's fifth restart at both corners, with
-  no broken timing window, and then parts from it, because with real delays
-  the synchronisers resolve a cycle away from the zero-delay record; a
-  replay cannot judge the bench's restart criteria past that point, and the
-  bench does not run with delays on either simulator here. The slow
-  workload's five checker lines came from the checker (a power-up change
-  from an unknown level and registers held in reset), which is fixed at
-  ``5b384e4`` but not yet run again inside ``make signoff``.
-- Five mutants survive (runs/mutants.rst): three argued since release 1.0,
-  the reorder buffer's entry 0 mux that its clock gate hides, and one term
-  of the merge fix. None has a formal proof.
+- ``dec_clk`` at the pin: the pad's transistor netlist into 10 pF
+  (runs/pad_waveform.rst, review line R4-05) swings past 2.0 and 0.8 V in
+  every cycle at every corner, but at the slow corner it turns back at 86%
+  of the 3.0 V supply and stays high for 3.604 ns at 50% (36% duty), under
+  the 40% that we allow a forwarded clock. ``make pad-waveform`` fails
+  there and is not part of ``make signoff``. The fix, about 0.3 ns more high
+  phase at the pad's input, changes the layout and is left to a later
+  release. The pad diodes are modelled as capacitances, since their models
+  stop ngspice.
+- Five mutants survive sign-off's draw (runs/mutants.rst). The reorder
+  buffer's entry 0 mux and a term of the merge fix are proved equivalent at
+  their units; the link monitor's survivor differs at the unit when a link
+  reset comes in the cycle in which the link side is released, which no
+  test reaches; the two in the register file are argued from SPI timing.
+- The SDF runs judge the bench's open-loop runs, not its ordinary ones, whose
+  stimulus waits on the chip's answers in three places.
 - The link trees miss release 1.0's skew (review line R3-21).
-- The ``dec_clk`` high phase at its output pad is shorter than the pad's
-  delay into 10 pF at the slow corner, and the pin's waveform has not been
-  simulated (review line R4-05).
 - The ECO routes the whole die in every round (two rounds here).
-- The release was built and judged in two steps in one folder, not by one
-  ``make signoff`` from an empty folder at the release commit.
 - CI took 25 min 30 s on a clean clone of ``ab98637`` while two layout runs
-  shared the machine and CI ran at a lower priority; the second set of runs
-  adds to its mutant runs. It has not been timed on an idle machine.
+  shared the machine and CI ran at a lower priority. It has not been timed on
+  an idle machine.
 - Carried from 1.0: per-cycle current only at the typical corner.

@@ -168,8 +168,8 @@ comparison of decision sets was therefore changed to content and order, each
 set within two cycles of its recorded place, which the workload's two early
 sets meet. SPI samples are still compared one by one.
 
-Release 1.2 layout, inside ``make signoff``
--------------------------------------------
+Release 1.2 layout, inside the first ``make signoff``
+-----------------------------------------------------
 
 ``check-sdf`` ran inside ``make signoff`` at ``f14a110`` on the release 1.2
 layout, beside the sign-off run, six simulations side by side, with the
@@ -276,4 +276,40 @@ Against the record without delays, 35 restarts take the same time (380.0
 to 390.3 ns). Four on link B lose one probe more and come back at 400.3 ns.
 Link A's tenth loses one more too, and since only every fifth probe on the
 marker link is a marker, its first kept tag is the next marker, at 479.9 ns.
+
+Release 1.2, inside ``make signoff``
+------------------------------------
+
+``check-sdf`` then ran inside the release's ``make signoff`` from an empty
+folder (commit ``86c7ffd``, runs/release_1.2.rst), beside the sign-off run,
+six simulations side by side on the shared machine. The SDF annotated in
+full at both corners: 36,619 SDF cells matched, 36,623 IOPATHs and 92,382
+INTERCONNECTs applied (437 end on bond pads), 37,900 checks applied and 120
+on tied SRAM BIST pins, 4,691 of 4,777 registers checked and 86 synchroniser
+registers off. The records of the open-loop runs on the netlist without
+delays passed the bench in 500 s with the build.
+
+==========================  ==========  =======  ===========================================================
+run                         simulated   time     result
+==========================  ==========  =======  ===========================================================
+scan shift, slow and fast   97.8 us              4 chains match at both corners, no checker line
+workload, slow              836.9 us    5,733 s  every sample as recorded; BENCH PASS on the replay's
+                                                 outputs, decision latency 3.73 cycles
+workload, fast              836.9 us    5,717 s  every sample as recorded, one set a cycle early; BENCH
+                                                 PASS, decision latency 2.92 cycles
+restart (probe), slow       999.1 us    8,724 s  parts from the record after link A's fifth restart;
+                                                 BENCH PASS, 40 of 40 restarts back in service within
+                                                 479.9 ns
+restart (probe), fast       999.1 us    8,266 s  218 SPI samples and one set a cycle off the record; BENCH
+                                                 PASS, 40 of 40 within 390.3 ns
+==========================  ==========  =======  ===========================================================
+
+No checker line came in any run, and no sample that the bench takes was at
+an unknown level. Each judging run drove the record's inputs change by
+change, and each control with ``spi_miso`` inverted failed. The slow restart
+replay gave the same answers as the one outside ``make signoff`` above, and
+at the fast corner every restart took the time of the record. The restart
+criteria of the specification therefore hold with the layout's delays at
+both corners: every restart back in service within 1 us, the lost-tag
+counters equal to the tags discarded, and the configuration intact.
 
