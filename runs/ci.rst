@@ -160,3 +160,17 @@ so the time is longer than an idle machine's; it has not been timed idle.
 The mutant runs now include the six runs of the second set. The later
 commits change the SDF replay's comparison, records and documents, none of
 which CI runs.
+
+Clean checkout at ``eacc4c1``, idle machine
+-------------------------------------------
+
+``.ci/run`` on a fresh clone of ``eacc4c1`` (the release 1.2 records), with
+an empty ``HOME`` and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and
+``PYTHON_EXE`` set, on the 15-core machine with no other job running: exit
+status 0 in 24 min 13 s (1,453 s). The function checks (lock N/A, design,
+bench 18 items, coverage, mutants) and the flow checks (synthesis and both
+SDC checks, the floorplan check with its swapped table failing as it should,
+the early sign-off and the placed grid) passed. The time is over the 20
+minutes aimed at, because the second set of bench runs adds to the coverage
+and mutant runs.
+

@@ -171,7 +171,7 @@ Open items
   stimulus waits on the chip's answers in three places.
 - The link trees miss release 1.0's skew (review line R3-21).
 - The ECO routes the whole die in every round (two rounds here).
-- CI took 25 min 30 s on a clean clone of ``ab98637`` while two layout runs
-  shared the machine and CI ran at a lower priority. It has not been timed on
-  an idle machine.
+- CI took 24 min 13 s on an idle machine at ``eacc4c1`` (runs/ci.rst),
+  over the 20 minutes aimed at, since the second set of runs adds to its
+  coverage and mutant runs.
 - Carried from 1.0: per-cycle current only at the typical corner.
