@@ -38,8 +38,14 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
+# Sign-off books four cores for each of its five Verilator builds (bench, two for
+# coverage, two for mutants), but each build spends about six of its seven
+# minutes compiling one file of the testbench on one core. At -j 6 the builds
+# ran in three waves of two, so we ask for 20 and they start together.
+CI_FUNCTION_CORES ?= 20
+
 ci-function:
-	signoff run signoff/pontedera.toml --only $(CI_CHECKS) -j 6
+	signoff run signoff/pontedera.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES)
 
 ci-flow:
 	$(MAKE) synth-check
