@@ -174,3 +174,56 @@ the early sign-off and the placed grid) passed. The time is over the 20
 minutes aimed at, because the second set of bench runs adds to the coverage
 and mutant runs.
 
+Clean checkout at ``b139873``, function checks at ``-j 20``
+-----------------------------------------------------------
+
+Most of the 24 minutes of the run above went into waiting for Verilator
+builds. The function checks make five of them (the bench, and one for each set
+of runs in coverage and in mutants), and sign-off books four cores for each.
+A build spends about six and a half of its seven minutes compiling one file on
+one core, the testbench's main process, which Verilator writes as one
+coroutine of 144,665 lines (``Vbench_pontedera_tb__1.cpp``). At ``-j 6`` the
+builds ran in three waves of two, and the bench's own build started only after
+13 minutes.
+
+``make ci`` now runs the function checks at ``-j 20`` (``CI_FUNCTION_CORES`` in
+the Makefile), so the five builds start together in the first 20 seconds, and
+once they end the mutant runs spread over the cores that the flow leaves free.
+A machine with fewer cores should lower that figure. No check, bench run or
+flow step changed.
+
+``.ci/run`` on a fresh clone of ``b139873`` with an empty ``HOME`` and only
+``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` set passed in 13 min
+19 s (799 s, 91 min of CPU). The machine was not idle. Another job ran an
+8-thread layout session throughout, and ``uptime`` gave a load of 10.1 before
+and 13.2 after, with up to 18 during the builds. The results match the idle
+run on ``eacc4c1``: design 14 of 14, bench 18 of 18 items, coverage 3 of 3,
+mutants 2 of 2 with the same survivors (3, 31, 97, 106 and 108), the
+floorplan check with both bad inputs failing, the early sign-off's
+exceptions, constrained and sdc, and the placed grid 11 of 11.
+
+====================================  ====================  ====================
+part                                  ``eacc4c1``, idle,    ``b139873``, load 10
+                                      ``-j 6``              to 18, ``-j 20``
+====================================  ====================  ====================
+five Verilator builds ended by        1,172 s               546 s
+bench                                 1,193 s               486 s
+coverage                              899 s                 561 s
+mutants                               1,451 s               798 s
+synthesis and SDC checks              124 s                 179 s
+floorplan, scan, power grid, place    220 s                 263 s
+floorplan check                       13 s                  11 s
+early sign-off                        40 s                  48 s
+placed grid                           31 s                  69 s
+whole ``make ci``                     1,453 s               799 s
+====================================  ====================  ====================
+
+The check times are sign-off's own, counted from its start. The flow half
+took 433 s idle and 572 s beside the builds and the other job, and still ended
+almost four minutes ahead of the mutants.
+
+The run was not repeated on an idle machine. The floor is now the one-core
+compile of the testbench's main process. Compiled by hand without
+optimisation, the same file takes 52 s, but the compiler options belong to
+sign-off, which compiles a long process plainly only when Verilator places it
+in the root class.
