@@ -859,3 +859,76 @@ rated as above.
        fail.
      - runs/sdf_sim.rst; self-test case ``flop_check_setup``; the control
        run of every judged replay
+
+Release 1.3
+===========
+
+Release 1.3 fixes R4-05 by an ECO on the routed release 1.2 database: the
+wrapper ``decision_clock`` stretches the high phase of ``dec_clk`` with an OR
+of the inverted clock and a copy of it one delay cell later (the
+specification, Decision clock). Before the cells went onto the database, the
+change was reviewed against the requirements and the specification by a
+reviewer who had no part in it, who worked the cases below on the release 1.2
+database with the cells added in memory and on the pad's transistor netlist.
+The first version had two delay cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-01
+     - With two delay cells the high phase at the pad's input is 5.734 ns at
+       the slow corner. The pin then swings almost fully, the pad narrows the
+       pulse by only 0.10 ns, and the pin is high for 5.638 ns and low for
+       4.362 ns (56.4%). The low phase at the slow corner becomes the tight
+       one, and with 5% OCV on both edges it reads about 3.88 ns, under
+       4.0 ns.
+     - medium
+     - One ``sg13g2_dlygate4sd3_1``. By the reviewer's simulation that
+       gives about 47% at the slow corner and 46% at the fast one, with
+       both phases above 4.0 ns under the same OCV spread.
+     - ``make pad-waveform`` on the ECO'd layout, at every corner
+   * - R5-02
+     - The ECO configuration's ``[frozen]`` table excepted ``FILLER_*``,
+       but the placement comparison covers only cells with signal pins, so
+       the exception could match no change and would fail the check.
+     - medium
+     - The exception is removed.
+     - sign-off ``frozen`` on the ECO'd layout
+   * - R5-03
+     - The specification said that the OR moves E later by its own delay.
+       At the pins E moves slightly earlier (0.014 to 0.041 ns at the slow
+       corner), because the OR drives the pad's input with a sharper edge
+       than the delay cell before it.
+     - low
+     - The Decision clock section states it.
+     - own ``decision_window`` on the ECO'd layout
+   * - R5-04
+     - The reason of the new timing exception counted the delay cells
+       wrongly.
+     - low
+     - Corrected in both constraint files.
+     - reading ``eco/constraints.patch``
+   * - R5-05
+     - The pad waveform's edge script read the early rising arrival with
+       the late falling one. On the release 1.2 layout the pad's input
+       rises at 9.442 to 9.527 ns at the slow corner without derates, so it
+       would have read 4.458 ns of high phase where the record has 4.372 ns.
+     - low
+     - Both edges use the late arrival. The falling edge is read with the
+       stretch gate's delayed input timed.
+     - ``make pad-input`` on the release 1.2 layout gives 4.372 ns
+   * - R5-06
+     - The hand-off Liberty view of the ECO'd layout, written with the
+       exception, puts the ``dec_clk`` falling edge one delay cell early.
+       Timed through the delayed input instead, its rising edge would be
+       late. One timing arc cannot hold both.
+     - low
+     - None needed for our checks, since none uses the falling edge. The
+       integration notes state it.
+     - doc/integration.rst, Decision port

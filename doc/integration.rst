@@ -186,6 +186,15 @@ trace lengths of ``dec_clk`` and the nine data and valid lines, so that the
 window at the controller's pins equals the window at ours. The measured D − E
 at both corners comes from the decision window check of the final layout.
 
+The ``dec_clk`` pad's input is driven by the stretch gate of the
+specification's Decision clock section, so that the pin stays high for at
+least 40% of the cycle into 10 pF at every corner. The rising edge E comes
+from the gate's undelayed input, and the constraints time only that input.
+The falling edge comes a delay cell later than the timer shows, so the
+``dec_clk`` falling arc of the hand-off Liberty views is early by about
+0.6 ns at the slow corner and 0.25 ns at the fast one. No check of ours uses
+that edge, and a controller that samples on it must allow for this.
+
 A decision set is eight words on consecutive cycles, sites 0 to 7 first. The
 first word reaches the pins at most 5 core cycles after the merge passes the
 window's end, when no earlier set is being sent.

@@ -337,10 +337,11 @@ uncertainty.
 Decision clock
 --------------
 
-``dec_clk`` is ``core_clk`` inverted in a clock wrapper and delayed, tapped at
-the parent of the leaves that clock the nine decision output registers. (The
-registers sit at nine pads, so one leaf with the tap would exceed the fanout
-limit of 8.) The output registers launch on the rising edge of ``core_clk``.
+``dec_clk`` is ``core_clk`` inverted and delayed, tapped at the parent of the
+leaves that clock the nine decision output registers. (The registers sit at
+nine pads, so one leaf with the tap would exceed the fanout limit of 8.) The
+output registers launch on the rising edge of ``core_clk``. The inversion and
+the stretch gate below sit in the wrapper ``decision_clock``.
 
 The controller needs data valid from 4.0 ns before to 1.0 ns after the
 ``dec_clk`` rising edge E at the pins. A word that starts at D stays until
@@ -353,6 +354,38 @@ Inversion alone gives about −4.7 ns, and about 1.8 ns of delay after the
 inversion moves E later and centres D − E near −6.5 ns, 2.5 ns from each
 limit. Board traces for ``dec_clk`` and the data are assumed matched, so the
 window at the controller's pins equals the window at ours.
+
+The controller also needs a clean clock at its pin. We take its input as an
+LVCMOS 3.3 V receiver (VIH 2.0 V, VIL 0.8 V) and allow a forwarded clock at
+100 MHz a high and a low time of at least 4.0 ns each at 50% of the I/O
+supply, 40% of the period. The high phase of ``dec_clk`` is the low phase of
+``core_clk``, and two things shorten it at the slow corner. The ``core_clk``
+input pad rises in 0.13 ns but falls in 0.77 ns, so the phase reaches the
+output pad's input 4.37 ns long. The 16 mA output pad then falls sooner than
+it rises into 10 pF, partly because it turns at 86% of the 3.0 V supply, and
+the pin stays high for only 3.60 ns (36%). Without a change the typical and
+fast corners give 41% and 43%.
+
+The wrapper therefore stretches the high phase and leaves E alone. An OR gate
+(``u_stretch``, ``sg13g2_or2_2``) drives the pad from the delayed inverted
+clock on input A and from a copy of it one ``sg13g2_dlygate4sd3_1``
+(``u_stretch_delay``) later on input B. The OR rises with input A, so E keeps
+its time, and falls only when input B falls, so the high phase gains the delay
+cell. The size follows from the pad. At the slow corner the pin needs at
+least 4.66 ns of high phase at the pad's input. The pad narrows the pulse less
+as the pin's swing completes, so about 5.3 ns at the input already gives 50%
+at the pin, and more would make the low phase the short one. One delay cell
+adds about 0.7 ns at the slow corner and 0.3 ns at the fast one, which puts
+the pin near 47% at both (about 4.7 ns high and 5.3 ns low), with room for
+the 5% on-chip variation on both edges. A second cell would leave the slow
+pin high for 5.6 ns and low for 4.4 ns, which that variation brings under
+4.0 ns. E itself moves by less than 0.05 ns, slightly earlier, because the OR
+drives the pad's input with a sharper edge than the delay cell before it.
+
+The timer sees both OR inputs as paths for both edges. Timed through input B,
+E would read a delay cell late, so the constraints disable the arc from B to
+the output. The falling edge, which that arc makes, is not used by any timing
+check. The pad waveform check times both inputs.
 
 SPI clock
 ---------

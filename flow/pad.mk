@@ -7,6 +7,7 @@ SHELL := /bin/bash
 PAD_DIR ?= build/checks/pad
 PAD_DB ?= $(BUILD)/final.odb
 PAD_PARASITICS ?= build/signoff/pontedera/parasitics
+PAD_SDC ?= constraints/func.sdc
 PAD_WINDOW_DIR ?= $(BUILD)/checks
 PAD_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 PAD_LIBS_slow ?= $(SLOW_LIBS)
@@ -27,7 +28,7 @@ pad-input:
 	@for corner in slow typ fast; do \
 		case $$corner in slow) libs="$(PAD_LIBS_slow)"; spef=$(PAD_SPEF_slow);; \
 			typ) libs="$(PAD_LIBS_typ)"; spef=$(PAD_SPEF_typ);; fast) libs="$(PAD_LIBS_fast)"; spef=$(PAD_SPEF_fast);; esac; \
-		PLATFORM_DIR=$(PAD_PLATFORM) CHECK_DB=$(PAD_DB) CHECK_SDC=constraints/func.sdc CHECK_LIBS="$$libs" \
+		PLATFORM_DIR=$(PAD_PLATFORM) CHECK_DB=$(PAD_DB) CHECK_SDC=$(PAD_SDC) CHECK_LIBS="$$libs" \
 		CHECK_MODE=func CHECK_CORNER=$$corner CHECK_SPEF=$(PAD_PARASITICS)/$$spef \
 		openroad -exit -no_init -no_splash -threads 2 scripts/checks/pad_input.tcl > $(PAD_DIR)/input_$$corner.log 2>&1 \
 			|| { tail -5 $(PAD_DIR)/input_$$corner.log; exit 1; }; \

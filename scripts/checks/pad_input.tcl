@@ -15,10 +15,17 @@ set pin [get_pins u_pad_dec_clk.u_cell/c2p]
 # Edge times
 # dec_clk is core_clk inverted, so c2p rises from the core_clk fall at half a
 # period and falls from the next core_clk rise. The late arrivals are used for
-# both edges, which come down the same path.
+# both edges. Where a stretch gate drives the pad, the constraints time only
+# its undelayed input, which makes the rising edge, and the falling edge is
+# read with its delayed input timed as well.
 set rise [get_property $pin arrival_max_rise]
-set fall [get_property $pin arrival_max_fall]
 set rise_slew [get_property $pin slew_max_rise]
+set stretch [get_cells -quiet u_core.u_decision_clock.u_stretch]
+if {[llength $stretch] > 0} {
+    unset_disable_timing -from B -to X $stretch
+    puts "stretch gate [get_full_name $stretch], both inputs timed for the falling edge"
+}
+set fall [get_property $pin arrival_max_fall]
 set fall_slew [get_property $pin slew_max_fall]
 foreach value [list $rise $fall $rise_slew $fall_slew] {
     if {![string is double -strict $value] || abs($value) > 1e9} {
