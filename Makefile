@@ -103,6 +103,7 @@ signoff:
 	$(MAKE) --no-print-directory peak-current $(PEAK_CHECKS) > $(ECO_BUILD)/checks/peak.log 2>&1 & peak_job=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -k pad-waveform pad-waveform-selftest $(PAD_CHECKS) || status=1; \
+	$(MAKE) eco-selftest CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
 		--commit $$(git rev-parse --short HEAD) || status=1; \
 	wait $$peak_job || status=1; cat $(ECO_BUILD)/checks/peak.log; \

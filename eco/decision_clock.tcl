@@ -349,21 +349,8 @@ set all_violations [drt::detailed_route_num_drvs]
 # which it cannot change here and sign-off's DRC does not find. Only violations
 # that name a new net or cell count.
 set new_objects [concat [lmap net $touched_nets {$net getName}] $new_names]
-set router_violations 0
-set report_lines [split [exec cat $eco_dir/reports/eco_drc.rpt] "\n"]
-foreach line $report_lines {
-    if {![string match "*srcs:*" $line]} {
-        continue
-    }
-    foreach source [lrange [split [string trim $line]] 1 end] {
-        regsub {^(net|inst):} $source {} name
-        if {[lsearch -exact $new_objects $name] >= 0} {
-            incr router_violations
-            puts "eco: router violation at a new object: [string trim $line]"
-            break
-        }
-    }
-}
+source [file join [file dirname [info script]] new_object_violations.tcl]
+set router_violations [new_object_violations $eco_dir/reports/eco_drc.rpt $new_objects]
 puts "eco: router violations $all_violations in all, $router_violations at the new nets and cells"
 
 foreach net $copied_nets {

@@ -101,3 +101,21 @@ eco-route: $(ECO_BUILD)/eco.odb
 eco-finish: $(ECO_BUILD)/final.odb
 eco-views: $(ECO_BUILD)/views/views.done
 eco-layout: eco-sources eco-synth eco-finish eco-views
+
+# Self-test: the count of router violations at new objects must find the two
+# shorts of tests/cases/checks/eco_drc_short.rpt and skip the held net's
+# spacing line.
+ECO_SELFTEST_NAMES := u_core.u_decision_clock.inverted_delayed dec_clk_delay_net21591
+.PHONY: eco-selftest
+eco-selftest:
+	$(call expect_failure,eco_router,echo 'source eco/new_object_violations.tcl; \
+		set count [new_object_violations tests/cases/checks/eco_drc_short.rpt {$(ECO_SELFTEST_NAMES)}]; \
+		puts "new object violations $$count"; exit [expr {$$count > 0}]' | tclsh,^new object violations 2$$)
+
+# Picture of the stretch cells and their nets on the ECO'd layout
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/reports
+	PICTURE_DB=$(ECO_BUILD)/final.odb PICTURE_FILE=$(ECO_BUILD)/reports/eco.png \
+		env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui eco/picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
+	@test -s $(ECO_BUILD)/reports/eco.png || { tail -5 $(ECO_BUILD)/logs/eco_picture.log; exit 1; }

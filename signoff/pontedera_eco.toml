@@ -24,10 +24,12 @@ name = "shift"
 sdc = "$source/constraints/shift.sdc"
 
 # Start database
-# Every cell of the release 1.2 layout keeps its place, its tree and its ports.
+# Every cell of the release 1.2 layout keeps its place, its tree, its logic and
+# its ports. The base layers change where the two new cells stand, in place of
+# filler cells, so they are not kept.
 [frozen]
 start = "build/pontedera/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 
 # Second set of runs of the testbench, as in the release configuration
 [[extra_bench]]
