@@ -1,5 +1,5 @@
 Decision clock stretch, ECO on the release 1.2 database
-======================================================
+=======================================================
 
 At the slow corner the ``dec_clk`` pin of release 1.2 stays high for only
 3.604 ns into 10 pF (36%, runs/pad_waveform.rst), under the 40% that we allow
