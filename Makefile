@@ -84,7 +84,7 @@ SIGNOFF_OUT := build/signoff/eco
 ROUTED_CHECKS := CHECKS_DIR=$(ECO_BUILD)/checks FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
 	CLOCK_DB=$(ECO_BUILD)/final.odb SCAN_DB=$(ECO_BUILD)/final.odb RECOVERY_DB=$(ECO_BUILD)/final.odb \
 	PIN_ORDER_DB=$(ECO_BUILD)/final.odb XPROP_NETLIST=$(ECO_BUILD)/final.v RESTART_NETLIST=$(ECO_BUILD)/final.v \
-	TM2_GDS=$(ECO_BUILD)/pontedera.gds SDF_NETLIST=$(ECO_BUILD)/final.v SDF_DB=$(ECO_BUILD)/final.odb \
+	TM2_GDS=$(ECO_BUILD)/pontedera.gds SDF_NETLIST=$(ECO_BUILD)/final.v SDF_DB=$(ECO_BUILD)/final.odb SDF_BENCH_DIR=$(ECO_SRC)/tb \
 	CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 PAD_CHECKS := PAD_DB=$(ECO_BUILD)/final.odb PAD_PARASITICS=$(SIGNOFF_OUT)/parasitics PAD_SDC=$(ECO_FUNC_SDC) \

@@ -132,48 +132,58 @@ check-restart: | $(CHECKS_DIR)
 # Final netlist with the layout's delays, at the slow and fast corners
 # The bench's restart (probe) and workload runs are recorded on the netlist
 # without delays in Verilator and replayed in Icarus with each corner's SDF, and
-# every chain is shifted at 25 MHz with the SDF of the shift mode. The six
-# simulations run side by side, and a whole replay takes about two hours. The
-# bench then judges each whole replay from its outputs, which needs runs whose
+# every chain is shifted at 25 MHz with the SDF of the shift mode. The bench
+# then judges each whole replay from its outputs, which needs runs whose
 # stimulus does not wait on the chip's answers (+open_loop=1).
-# SDF_REPLAY_LIMIT_US stops the two bench replays after that much simulated
-# time (335 holds the restart run's first two restarts and their LOST reads),
+# The restart run is made as two runs, each stopping one link 20 times while the
+# other keeps its traffic (+restart_link), because its whole replay was the
+# longest job of make signoff. Those runs exist only in the bench of the ECO's
+# test patch, so SDF_BENCH_DIR must name that patched copy of tb/. With tb/
+# itself the record fails on the restart count.
+# SDF_REPLAY_LIMIT_US stops the bench replays after that much simulated time,
 # and 0 runs them whole.
 SDF_NETLIST ?= $(BUILD)/final.v
 SDF_DB ?= $(BUILD)/final.odb
+SDF_BENCH_DIR ?= tb
 SDF_REPLAY_LIMIT_US ?= 0
-SDF_RUNS := restart workload
-SDF_RUN_restart := +test=restart +seed=2 +probe=1 +open_loop=1
+SDF_RUNS := restart_a restart_b workload
+SDF_RUN_restart_a := +test=restart +seed=2 +probe=1 +open_loop=1 +restart_link=0
+SDF_RUN_restart_b := +test=restart +seed=2 +probe=1 +open_loop=1 +restart_link=1
 SDF_RUN_workload := +test=workload +seed=1 +open_loop=1
 SDF_DIR = $(CHECKS_DIR)/sdf
 
-# make signoff starts this beside the sign-off run, which writes its parasitics
-# in the first minutes
-check-sdf-when-ready: | $(CHECKS_DIR)
-	@for wait in $$(seq 1 360); do \
-		if [ -s $(CLOCK_SPEF_slow) ] && [ -s $(CLOCK_SPEF_fast) ]; then \
-			sizes=$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast)); sleep 20; \
-			[ "$$sizes" = "$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast))" ] && exec $(MAKE) --no-print-directory check-sdf; \
-		fi; sleep 10; \
-	done; echo "FAIL  no parasitics from the sign-off run after an hour"; exit 1
+.PHONY: check-sdf check-sdf-record check-sdf-write check-sdf-replay check-sdf-when-ready
 
-check-sdf: | $(CHECKS_DIR)
-	@set -o pipefail; failed=0; mkdir -p $(SDF_DIR); \
+# The record needs only the netlist, so it can start before the parasitics
+# exist. It also builds the judging bench. A passed record of the same netlist,
+# bench, tools and runs is kept.
+check-sdf-record: | $(CHECKS_DIR)
+	@set -o pipefail; mkdir -p $(SDF_DIR); \
+	python3 $(CHECKS)/sdf_replay.py record --reuse --netlist $(SDF_NETLIST) --work $(SDF_DIR)/record \
+		--bench-dir $(SDF_BENCH_DIR) --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--threads $(CHECK_THREADS) $(foreach run,$(SDF_RUNS),--run "$(run)=$(SDF_RUN_$(run))") 2>&1 \
+		| tee $(SDF_DIR)/record.log
+
+check-sdf-write: | $(CHECKS_DIR)
+	@mkdir -p $(SDF_DIR); \
 	for mode in func shift; do for corner in slow fast; do \
 		if [ $$mode = func ]; then sdc=$(FUNC_SDC); else sdc=$(SHIFT_SDC); fi; \
 		if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; spef=$(CLOCK_SPEF_slow); else libs="$(FAST_LIBS)"; spef=$(CLOCK_SPEF_fast); fi; \
 		SDF_DB=$(SDF_DB) SDF_SDC=$$sdc SDF_LIBS="$$libs" SDF_SPEF=$$spef SDF_FILE=$(SDF_DIR)/$${mode}_$$corner.sdf \
 			$(OPENROAD_CHECK) $(CHECKS)/write_sdf.tcl > $(SDF_DIR)/write_$${mode}_$$corner.log 2>&1 \
 			|| { tail -5 $(SDF_DIR)/write_$${mode}_$$corner.log; echo "FAIL  no SDF for $$mode at $$corner"; exit 1; }; \
-	done; done; \
-	python3 $(CHECKS)/sdf_replay.py record --netlist $(SDF_NETLIST) --work $(SDF_DIR)/record \
-		--liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --threads $(CHECK_THREADS) \
-		$(foreach run,$(SDF_RUNS),--run "$(run)=$(SDF_RUN_$(run))") 2>&1 | tee $(SDF_DIR)/record.log || exit 1; \
+	done; done
+
+# Six replays and two scan shifts side by side, the replays judged by the bench
+# that the record built
+check-sdf-replay: check-sdf-record | $(CHECKS_DIR)
+	@set -o pipefail; failed=0; \
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then lib=sg13g2_stdcell_slow_1p08V_125C; else lib=sg13g2_stdcell_fast_1p32V_m40C; fi; \
 		for run in $(SDF_RUNS); do \
 			python3 $(CHECKS)/sdf_replay.py replay --netlist $(SDF_NETLIST) --sdf $(SDF_DIR)/func_$$corner.sdf --corner $$corner \
 				--liberty $(CHECK_PLATFORM)/lib/$$lib.lib --record $(SDF_DIR)/record/$$run.pins \
+				--bench-dir $(SDF_BENCH_DIR) --judge-bench $(SDF_DIR)/record/judge_obj/judge_tb \
 				--limit-us $(SDF_REPLAY_LIMIT_US) --work $(SDF_DIR)/$${run}_$$corner > $(SDF_DIR)/$${run}_$$corner.log 2>&1 & \
 		done; \
 		python3 $(CHECKS)/scan_shift_sim.py --netlist $(SDF_NETLIST) --sdf $(SDF_DIR)/shift_$$corner.sdf --corner $$corner \
@@ -185,6 +195,28 @@ check-sdf: | $(CHECKS_DIR)
 		grep -Eq '^(sdf_replay (slow|fast): PASS|scan_shift_sim: PASS)' $$log || failed=1; \
 	done; \
 	echo "sdf: $$( [ $$failed = 0 ] && echo PASS || echo FAIL )"; exit $$failed
+
+# The record runs beside the SDF writing, and the replays then keep it
+check-sdf: | $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory check-sdf-record & record=$$!; \
+	$(MAKE) --no-print-directory check-sdf-write || { wait $$record; exit 1; }; \
+	wait $$record || exit 1; \
+	$(MAKE) --no-print-directory check-sdf-replay
+
+# make signoff starts this beside the sign-off run, which writes its parasitics
+# in the first minutes. The record starts at once.
+check-sdf-when-ready: | $(CHECKS_DIR)
+	@$(MAKE) --no-print-directory check-sdf-record & record=$$!; \
+	for wait in $$(seq 1 360); do \
+		if [ -s $(CLOCK_SPEF_slow) ] && [ -s $(CLOCK_SPEF_fast) ]; then \
+			sizes=$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast)); sleep 20; \
+			if [ "$$sizes" = "$$(stat -c %s $(CLOCK_SPEF_slow) $(CLOCK_SPEF_fast))" ]; then \
+				$(MAKE) --no-print-directory check-sdf-write || { wait $$record; exit 1; }; \
+				wait $$record || exit 1; \
+				exec $(MAKE) --no-print-directory check-sdf-replay; \
+			fi; \
+		fi; sleep 10; \
+	done; wait $$record; echo "FAIL  no parasitics from the sign-off run after an hour"; exit 1
 
 # Cycle-by-cycle supply current of the final netlist under the sustained
 # workload, written to runs/peak_current.rst (a figure, not a limit)
@@ -261,11 +293,11 @@ own-checks-selftest:
 	$(call expect_failure,flop_check,vvp -n $(CHECKS_DIR)/selftest/flop_check.vvp | awk '{ print } /^TIMING/ { bad = 1 } END { exit bad }',^TIMING setup D .* change 19.800 ns)
 	$(call expect_failure,sdf_corner,python3 $(CHECKS)/sdf_replay.py replay --netlist $(SDF_NETLIST) \
 		--sdf $(SDF_DIR)/func_fast.sdf --corner slow --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--record $(SDF_DIR)/record/restart.pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_corner,^FAIL  the SDF is at -40)
+		--record $(SDF_DIR)/record/$(firstword $(SDF_RUNS)).pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_corner,^FAIL  the SDF is at -40)
 	sed -f tests/cases/checks/sdf_miso_stuck.sed $(SDF_NETLIST) > $(CHECKS_DIR)/selftest/sdf_netlist.v
 	$(call expect_failure,sdf_netlist,python3 $(CHECKS)/sdf_replay.py replay --netlist $(CHECKS_DIR)/selftest/sdf_netlist.v \
 		--sdf $(SDF_DIR)/func_slow.sdf --corner slow --liberty $(CHECK_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--record $(SDF_DIR)/record/restart.pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_netlist,^FAIL  [0-9]+ samples differ)
+		--record $(SDF_DIR)/record/$(firstword $(SDF_RUNS)).pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_netlist,^FAIL  [0-9]+ samples differ)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)
 	@if grep -Eq '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log; then \

@@ -23,9 +23,19 @@ inverted over the last tenth of the run, and must fail.
 
 A replay cut short by --limit-us cannot be judged by the bench, so there the
 verdict is the comparison with the record.
+
+Record and judge build the bench from --bench-dir, which for the restart runs
+of one link each (+restart_link) is a copy of tb/ with the ECO's test patch
+applied. A restart run with probes must show exactly 20 restarts per stopped
+link, each back in service within 1 us, in the record and again in the
+judgement, so a bench that ignores +restart_link fails instead of stopping
+both links. The record also builds the judging bench, once, and the replays
+take it with --judge-bench instead of building it after the simulation.
 """
 
 import argparse
+import atexit
+import hashlib
 import json
 import os
 import re
@@ -34,7 +44,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gate_models import SRAM_DIR, SRAMS, build_bench, fail, run  # noqa: E402
+from gate_models import SRAM_DIR, SRAMS, fail, run  # noqa: E402
 
 here = os.path.dirname(os.path.abspath(__file__))
 parser = argparse.ArgumentParser()
@@ -43,14 +53,93 @@ parser.add_argument("--netlist", help="record and replay: the final netlist")
 parser.add_argument("--liberty", help="record and replay: standard-cell Liberty for the cell functions")
 parser.add_argument("--work", required=True, help="scratch folder")
 parser.add_argument("--run", action="append", default=[], help="record: NAME=PLUSARGS of one bench run")
+parser.add_argument("--bench-dir", default="tb", help="record and judge: the testbench folder")
+parser.add_argument("--reuse", action="store_true",
+                    help="record: keep a passed record made from the same netlist, bench, tools and runs")
 parser.add_argument("--record", help="replay: the pin record")
 parser.add_argument("--sdf", help="replay: the SDF")
 parser.add_argument("--corner", choices=["slow", "fast"], help="replay: the SDF's corner")
 parser.add_argument("--outputs", help="judge: the replay's output changes (default: the record's own)")
+parser.add_argument("--judge-bench", help="replay and judge: the judging bench that the record built "
+                    "(default: build it here)")
 parser.add_argument("--limit-us", type=int, default=0, help="replay: stop after this much simulated time")
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=36000)
 args = parser.parse_args()
+
+
+RESTART_LIMIT_NS = 1000.0
+RESTARTS_PER_LINK = 20
+
+
+def restart_verdict(plusargs, lines):
+    """Restart runs with probes: the restarts per link and the worst, against the run's plusargs.
+
+    Returns a summary line, or None for another run, and a list of misses.
+    """
+    words = dict(word[1:].split("=", 1) for word in plusargs if word.startswith("+") and "=" in word)
+    if words.get("test") != "restart" or words.get("probe", "0") == "0":
+        return None, []
+    only = words.get("restart_link")
+    if only is None:
+        expected = {"A": RESTARTS_PER_LINK, "B": RESTARTS_PER_LINK}
+    elif only in ("0", "1"):
+        expected = {"A": RESTARTS_PER_LINK if only == "0" else 0, "B": RESTARTS_PER_LINK if only == "1" else 0}
+    else:
+        return None, [f"+restart_link={only} names no link"]
+    found = {"A": [], "B": []}
+    for line in lines:
+        match = re.match(r"restart link ([AB]) stop \d+ .* back in service ([\d.]+) ns", line)
+        if match:
+            found[match.group(1)].append(float(match.group(2)))
+    services = found["A"] + found["B"]
+    measured = re.search(r"^(\d+) restarts measured$", "\n".join(lines), re.M)
+    misses = []
+    for link in "AB":
+        if len(found[link]) != expected[link]:
+            misses.append(f"{len(found[link])} restarts of link {link}, expected {expected[link]}")
+    if not measured or int(measured.group(1)) != sum(expected.values()):
+        misses.append(f"the bench measured {measured.group(1) if measured else 'no'} restarts, "
+                      f"expected {sum(expected.values())}")
+    over = sum(1 for x in services if x > RESTART_LIMIT_NS)
+    if over:
+        misses.append(f"{over} restarts back in service later than {RESTART_LIMIT_NS:.0f} ns")
+    summary = (f"{len(found['A'])} restarts of link A and {len(found['B'])} of link B, back in service within "
+               f"{max(services) if services else 0.0:.1f} ns, {over} over 1 us")
+    return summary, misses
+
+
+def build_record_bench(netlist, liberty, work, threads, timeout):
+    """The bench from --bench-dir around the netlist, as gate_models.build_bench builds it from tb/."""
+    cells = os.path.join(work, "cells.v")
+    run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {cells}"],
+        os.path.join(work, "yosys.log"), 600)
+    sources = [netlist, cells, os.path.join(here, "verilator_cells.v"), os.path.join(here, "physical_cells.v")] + \
+        [os.path.join(SRAM_DIR, name) for name in SRAMS]
+    objects = os.path.join(work, "obj")
+    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+         "-DFUNCTIONAL", f"-I{args.bench_dir}", "--top-module", "pontedera_tb", "--x-assign", "unique",
+         "--x-initial", "unique", "-j", str(threads), "-Mdir", objects, "-o", "record_tb",
+         "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", os.path.join(args.bench_dir, "pontedera_tb.sv"),
+         os.path.join(here, "pin_recorder.sv")] + sources,
+        os.path.join(work, "verilator.log"), timeout)
+    return os.path.join(objects, "record_tb")
+
+
+def record_key():
+    """Content hash of everything a record depends on."""
+    digest = hashlib.sha256()
+    bench = sorted(os.path.join(args.bench_dir, name) for name in os.listdir(args.bench_dir))
+    files = [args.netlist, args.liberty, os.path.abspath(__file__), os.path.join(here, "pin_recorder.sv"),
+             os.path.join(here, "chip_playback.sv"), os.path.join(here, "verilator_cells.v"),
+             os.path.join(here, "physical_cells.v")] + \
+        [os.path.join(SRAM_DIR, name) for name in SRAMS] + [path for path in bench if os.path.isfile(path)]
+    for path in files:
+        digest.update(os.path.basename(path).encode() + b"\0")
+        with open(path, "rb") as handle:
+            digest.update(hashlib.sha256(handle.read()).digest())
+    digest.update("\n".join(args.run).encode())
+    return digest.hexdigest()
 
 
 def input_changes(path):
@@ -100,19 +189,28 @@ def write_playback(outputs, path, invert_miso_from=None):
     return count, unknown
 
 
+def judge_build_command(work, threads):
+    """Verilator command for the bench with chip_playback.sv in place of the chip."""
+    return ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
+            "-DFUNCTIONAL", f"-I{args.bench_dir}", "--top-module", "pontedera_tb", "--x-assign", "unique",
+            "--x-initial", "unique", "-j", str(threads), "-Mdir", os.path.join(work, "judge_obj"), "-o", "judge_tb",
+            "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", os.path.join(args.bench_dir, "pontedera_tb.sv"),
+            os.path.join(here, "pin_recorder.sv"), os.path.join(here, "chip_playback.sv")]
+
+
 def judge(record, outputs, work, threads, timeout):
     """Runs the bench on the replay's outputs. Returns a list of misses."""
     args_file = re.sub(r"\.pins$", ".args", record)
     if not os.path.isfile(args_file):
         return [f"missing {args_file} (the record's plusargs)"]
     plusargs = open(args_file).read().split()
-    objects = os.path.join(work, "judge_obj")
-    run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-         "-DFUNCTIONAL", "-Itb", "--top-module", "pontedera_tb", "--x-assign", "unique", "--x-initial", "unique",
-         "-j", str(threads), "-Mdir", objects, "-o", "judge_tb", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0",
-         "tb/pontedera_tb.sv", os.path.join(here, "pin_recorder.sv"), os.path.join(here, "chip_playback.sv")],
-        os.path.join(work, "judge_verilator.log"), timeout)
-    binary = os.path.join(objects, "judge_tb")
+    if args.judge_bench:
+        binary = os.path.abspath(args.judge_bench)
+        if not os.access(binary, os.X_OK):
+            return [f"no judging bench {binary}"]
+    else:
+        run(judge_build_command(work, threads), os.path.join(work, "judge_verilator.log"), timeout)
+        binary = os.path.join(work, "judge_obj", "judge_tb")
     recorded = input_changes(record)
     if not recorded:
         return [f"no inputs in {record}"]
@@ -144,12 +242,10 @@ def judge(record, outputs, work, threads, timeout):
             print(f"  inputs differ from the record: {len(driven)} changes driven, {len(recorded)} recorded, "
                   f"first difference at {where if first is None else f'{where / 1000.0:.3f} ns'}")
         if invert is None:
-            services = [float(m.group(1)) for m in
-                        (re.search(r"back in service ([\d.]+) ns", line) for line in lines if line.startswith("restart link"))
-                        if m]
-            if services:
-                print(f"  {len(services)} restarts measured, back in service within {max(services):.1f} ns, "
-                      f"{sum(1 for x in services if x > 1000.0)} over 1 us (judge.log lists each)")
+            summary, restart_misses = restart_verdict(plusargs, lines)
+            if summary:
+                print(f"  {summary} (judge.log lists each)")
+            misses += restart_misses
             for line in lines:
                 if line.startswith(("FIGURE", "ERROR")):
                     print(f"  {line}")
@@ -173,9 +269,35 @@ if args.mode != "judge" and (not args.netlist or not args.liberty):
     fail(f"{args.mode} needs --netlist and --liberty")
 
 if args.mode == "record":
-    binary = build_bench(args.netlist, args.liberty, work, args.threads, args.timeout, "record_tb",
-                         extra=[os.path.join(here, "pin_recorder.sv")])
+    if not os.path.isfile(os.path.join(args.bench_dir, "pontedera_tb.sv")):
+        fail(f"no testbench in {args.bench_dir}")
+    for path in [args.netlist, args.liberty]:
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+    key = record_key()
+    summary_file = os.path.join(work, "record.json")
+    if args.reuse and os.path.isfile(summary_file):
+        kept = json.load(open(summary_file))
+        names = [item.split("=", 1)[0] for item in args.run]
+        if kept.get("key") == key and kept.get("passed") and \
+                os.access(os.path.join(work, "judge_obj", "judge_tb"), os.X_OK) and \
+                all(os.path.isfile(os.path.join(work, f"{name}.pins")) for name in names):
+            for line in kept["lines"]:
+                print(line)
+            print(f"sdf_replay record: PASS, the record of {kept['made']} is kept (same netlist, bench, tools and runs)")
+            sys.exit(0)
+    if os.path.isfile(summary_file):
+        os.remove(summary_file)
+
+    # The judging bench does not depend on the netlist, so it is built here beside
+    # the record's, once for every replay, instead of at the end of each
+    judge_log = open(os.path.join(work, "judge_verilator.log"), "w")
+    judge_build = subprocess.Popen(judge_build_command(work, args.threads), stdout=judge_log,
+                                   stderr=subprocess.STDOUT, env=dict(os.environ, TMPDIR="/tmp"))
+    atexit.register(lambda: judge_build.poll() is None and judge_build.kill())
+    binary = build_record_bench(args.netlist, args.liberty, work, args.threads, args.timeout)
     misses = []
+    report = []
     for item in args.run:
         name, plusargs = item.split("=", 1)
         record = os.path.join(work, f"{name}.pins")
@@ -188,12 +310,32 @@ if args.mode == "record":
         lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
         passed = result.returncode == 0 and lines and lines[-1].strip() == "BENCH PASS"
         samples = sum(1 for _ in open(record)) if os.path.isfile(record) else 0
-        print(f"{'PASS' if passed else 'FAIL'}  record {name}: {plusargs}, {samples} lines")
-        for line in lines:
-            if line.startswith("FIGURE"):
-                print(f"  {line}")
-        if not passed or samples == 0:
+        summary, restart_misses = restart_verdict(plusargs.split(), lines)
+        report.append(f"{'PASS' if passed and not restart_misses else 'FAIL'}  record {name}: {plusargs}, "
+                      f"{samples} lines")
+        report += [f"  {line}" for line in lines if line.startswith("FIGURE")]
+        if summary:
+            report.append(f"  {summary}")
+        report += [f"  {miss}" for miss in restart_misses]
+        if not passed or samples == 0 or restart_misses:
             misses.append(name)
+    try:
+        judge_status = judge_build.wait(timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        judge_status = "time-out"
+    judge_log.close()
+    judge_bench = os.path.join(work, "judge_obj", "judge_tb")
+    if judge_status == 0 and os.access(judge_bench, os.X_OK):
+        report.append(f"judging bench {judge_bench}")
+    else:
+        report.append(f"FAIL  the judging bench did not build ({judge_status}), see {judge_log.name}")
+        misses.append("judging bench")
+    for line in report:
+        print(line)
+    if not misses:
+        with open(summary_file, "w") as handle:
+            json.dump({"key": key, "passed": True, "made": time.strftime("%Y-%m-%d %H:%M"), "lines": report},
+                      handle, indent=1)
     print(f"sdf_replay record: {'FAIL' if misses else 'PASS'}, {time.time() - started:.0f} s")
     sys.exit(1 if misses else 0)
 
