@@ -833,9 +833,12 @@ rated as above.
        corner, but at the slow corner it reaches only 86% of the 3.0 V
        supply and stays high for 3.604 ns at 50% (36% duty), under the 40%
        that we allow a forwarded clock. About 0.3 ns more high phase at the
-       pad's input would meet it. Open for a later release.
-     - runs/sdf_sim.rst; runs/pad_waveform.rst (``make pad-waveform``
-       fails at the slow corner)
+       pad's input would meet it. Release 1.3 fixes it by an ECO: a stretch
+       gate in the wrapper ``decision_clock`` holds the pin high a delay cell
+       longer, for 47.0%, 46.2% and 46.6% at the slow, typical and fast
+       corners (R5-01).
+     - runs/sdf_sim.rst; runs/pad_waveform.rst; runs/decision_clock_eco.rst
+       (``make pad-waveform`` passes on the ECO'd layout)
    * - R4-06
      - The SDF check inside release 1.2's ``make signoff`` failed. The
        workload replay at the slow corner flagged five windows: two SRAM

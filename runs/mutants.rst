@@ -280,3 +280,27 @@ draw 97 is argued at the pins only. The proofs hold at the unit, from a zero
 start of the registers without reset, with synchronous inputs and
 ``scan_en`` at 0. They stay listed as survivors in sign-off, whose own prover
 cuts the gates.
+
+Release 1.3 draw
+----------------
+
+The ECO's patched RTL adds the wrapper ``decision_clock``, so sign-off's draw
+changes. ``signoff run signoff/pontedera_eco.toml`` on the ECO'd layout (the
+run of runs/decision_clock_eco.rst) passed the mutant check, with the first
+set of runs alone catching 27 of 30 (bar 26) and 16 of 20 (bar 14). The
+survivors are those of release 1.2 (3, 31, 97, 106 and 108) and one new one:
+
+============  ==============================  ====================================================
+draw          place                           change
+============  ==============================  ====================================================
+13 (all)      ``decision_clock.sv`` line 23   ``inverted`` stuck at 0 at input A of ``u_stretch``
+============  ==============================  ====================================================
+
+The mutant leaves ``dec_clk`` as the delayed copy alone. Without delays the
+OR of a signal and a buffered copy of it equals the signal, so the mutant is
+equivalent in every zero-delay run, and no test of the bench can catch it.
+Its effect is only in time: E would come a delay cell late and the high
+phase would lose its stretch. The layout checks see that (``decision_window``
+times E through input A, and the pad waveform would fall back to about 36%
+at the slow corner), but the mutant runs do not reach them. It stays listed
+as a survivor.
