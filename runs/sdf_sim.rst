@@ -313,3 +313,179 @@ criteria of the specification therefore hold with the layout's delays at
 both corners: every restart back in service within 1 us, the lost-tag
 counters equal to the tags discarded, and the configuration intact.
 
+
+Restart run in two halves
+-------------------------
+
+In the release 1.2 ``make signoff`` the record ended at 04:32, the workload
+replays at 06:18 and 06:19, and the restart replays at 07:03 (fast) and 07:10
+(slow). The slow restart replay took 9,479 s with its build and judgement. It
+was the longest job after the flow, and the whole run took 6 h 8 min. We want
+5 h 30 min or less, with every check kept at the specification's criteria.
+
+The bench log gives each run's simulated length. The restart run lasts
+999.0 us. Its first 301 us load the maps and thresholds over SPI with no link
+traffic, the 40 stops take the next 556 us with both links at full load, and
+the last 142 us wait for a quiet point and read back the counters, the
+configuration and 24 map words. The workload lasts 836.8 us, of which the
+first 396 us are configuration and most of the rest the latency trials.
+
+We measured the replay's rate with replays of the release 1.2 record cut
+short by ``--limit-us``, on the release 1.2 netlist with its slow SDF, outside
+``make signoff``, on one thread each. The machine was shared, with a load of
+10 to 12 on its 15 cores, and the simulated time of each replay's output file
+was read every 30 s.
+
+=======================================  ==========  =================================
+Part of the restart run, slow corner     Rate        Replay
+=======================================  ==========  =================================
+0 to 100 us, configuration               5.7 s/us    ``--limit-us 100``, 575 s
+5 to 300 us, configuration               5.47 s/us   ``--limit-us 450``
+305 to 445 us, five stops under load     9.44 s/us   ``--limit-us 450``
+0 to 450 us                              6.8 s/us    ``--limit-us 450``, 3,076 s
+=======================================  ==========  =================================
+
+Traffic on both links costs 1.7 times as much as the configuration. With the
+configuration's rate for every part without traffic, a whole restart replay
+comes to 7,670 s at that load and the workload to about 4,900 s. Inside
+``make signoff`` the same replays took 8,724 and 5,733 s, 1.14 and 1.17 times
+the prediction, since the sign-off run and five other simulations ran beside
+them. The 450 us replay parted from the record at 444.2 us, after link A's
+fifth restart, as every restart replay has done since release 1.1, so it
+counts as a measurement only.
+
+With ``+restart_link=0`` (or 1) the restart run stops link A (or B) alone, 20
+times, while the other link keeps its full traffic, and ``check-sdf`` replays
+the two halves side by side. Each half still loads the whole configuration and
+closes with the same reads, so it lasts 720.0 us (link A) or 717.1 us (link B)
+and not half of 999.0 us. At the measured rates a half comes to about
+5,030 s, or 5,720 s at the load inside ``make signoff``, which is as long as
+the workload. The plusarg comes from the ECO's test patch
+(``eco/tb.patch``), which is applied to a copy of ``tb/``, and
+``SDF_BENCH_DIR`` names that copy. The bench in ``tb/`` is unchanged.
+
+Each half makes every check of the restart run for its link. Every restart is
+printed and must be back in service within 1 us, the tags lost after it are
+checked, the other link's ``LOST`` must not move across a long stop, and at
+the end every counter and every decision set is compared with the reference
+model, ``SHOTS`` must equal the sets seen, and the configuration and 24 map
+words are read back. Three checks count both links, and each half holds its
+own share of them. It must stop its link 20 times and the other link never,
+and it must measure 20 restarts. The coverage bins of the link that keeps
+running cannot be hit, nor can the bin for the other link's role towards the
+marker. Link A is the marker link in seed 2, so the link A half must hit
+``kept_probe_marker_link`` and the link B half ``kept_probe_other_link``.
+Those bins are printed as not reachable in this run and are not held. Every
+other bin is held as before, and the two halves together hit every bin that
+the whole run hits. What the halves lose is the whole run's mixed order, in
+which a stop of one link can follow a restart of the other. There the next
+stop came at least 7.6 us after the last restart's first edge, when that link
+had been back in service for over 7 us, so no two restarts overlapped in the
+whole run either. The whole run stays in the bench's ordinary runs on the RTL
+and in ``check-restart`` on the final netlist without delays.
+
+Without ``+restart_link`` the patched bench runs exactly as before. On the
+release 1.2 netlist its record of ``+test=restart +seed=2 +probe=1
++open_loop=1`` equals the release's record byte for byte (1,066,502 lines),
+and so does the workload's (814,720 lines). On the RTL the twelve runs of the
+first set, and the restart run with ``+probe=1``, with and without
+``+open_loop=1``, print the same lines with the patch as without it, apart
+from the simulator's closing report.
+
+``sdf_replay.py`` now holds a restart run with probes to exactly 20 restarts
+per stopped link, each back in service within 1 us, both in the record and in
+the judgement. A bench without the patch ignores ``+restart_link`` and stops
+both links, so it fails there. We checked this by judging the link A half's
+record with the bench of ``tb/``::
+
+    FAIL  1 restarts of link A, expected 20
+    FAIL  the bench measured no restarts, expected 20
+    FAIL  the bench failed on the replay's outputs
+    FAIL  the judging run drove other inputs than the record
+
+Two smaller changes shorten the check further. The record is its own target
+(``check-sdf-record``), which needs only the netlist, so ``make signoff`` starts
+it at once beside the wait for the parasitics instead of after the SDF is
+written (2 min). The record also builds the judging bench, once, beside its own
+build, and every replay uses it. In release 1.2 each replay built that bench at
+its end, which took 7 to 9 min after the simulation (the slow restart replay
+ended at 07:02:11 and its judgement at 07:10:48). A passed record of the same
+netlist, bench, tools and runs is kept, so ``check-sdf`` after
+``check-sdf-record`` replays at once.
+
+The halves were replayed whole on the release 1.2 netlist with its slow and
+fast SDF, outside ``make signoff``, four at a time on one thread each, from a
+record made with the patched bench. Each was then judged by the bench. Here
+the judging bench was still built at the end of each replay, on one thread,
+which takes about 10 of the minutes in the last column.
+
+==================  ==========  ==========  =======  =============================================
+Replay              Simulated   Simulation  In all   Result
+==================  ==========  ==========  =======  =============================================
+link A half, slow   720.1 us    4,971 s     5,684 s  BENCH PASS, 20 restarts within 479.9 ns. Three
+                                                     decision sets fewer and 52 SPI samples apart
+                                                     from the record
+link B half, slow   717.2 us    5,020 s     5,749 s  BENCH PASS, 20 restarts within 390.3 ns. Every
+                                                     sample as recorded
+link A half, fast   720.1 us    4,898 s     5,636 s  BENCH PASS, 20 restarts within 390.0 ns. Every
+                                                     sample as recorded
+link B half, fast   717.2 us    4,828 s     5,529 s  BENCH PASS, 20 restarts within 390.3 ns. Four
+                                                     SPI samples apart from the record
+==================  ==========  ==========  =======  =============================================
+
+No replay gave a checker line or a sample at an unknown level, and each
+judging run drove the record's inputs change by change. Every restart came back
+in service within 1 us, no tag was lost after a release, the lost-tag
+counters matched the model, ``SHOTS`` equalled the sets seen with none
+dropped, and the configuration read back intact. Each control with
+``spi_miso`` inverted failed with 30 errors, the first in the closing
+configuration read::
+
+    replay judge: +test=restart +seed=2 +probe=1 +open_loop=1 +restart_link=0 on 153726 output
+      changes (22 with an unknown bit): BENCH PASS, 0 errors, exit 0
+      20 restarts of link A and 0 of link B, back in service within 479.9 ns, 0 over 1 us
+    replay control: ... spi_miso inverted from 648.0 us: bench fail, 30 errors, exit 0
+      ERROR 649041.8 ns: restart configuration: register 0014 reads 324edeec, expected 32312113
+
+At the slow corner three restarts of link A lose one probe more than the
+record and keep the next probe marker, five probes later, at 479.9 ns. The
+whole run's slow replay had one such restart, link A's tenth. The other 77
+restarts take the record's 380.0 to 390.3 ns.
+
+The record with the judging bench built beside it took 536 s on two threads
+each, and a second call with the same inputs kept it in 0.4 s. A judgement
+with that bench took 12 s in place of 7 to 9 min.
+
+=======================================  ====================  =========================
+Time in ``make signoff``                 Release 1.2 (run)     With the halves (predicted)
+=======================================  ====================  =========================
+Record passed                            04:32:50              04:31
+Workload replays judged                  06:18, 06:19          06:11
+Restart replays judged                   07:03, 07:10          06:11 (halves)
+``check-sdf`` passed                     07:10:49              06:11
+Whole ``make signoff``                   6 h 8 min             5 h 9 min
+=======================================  ====================  =========================
+
+The prediction takes the release 1.2 run's times for everything that this
+change leaves alone: the flow to 04:22, the SDF written by 04:25, 4 min to
+build each replay, the workload's 5,733 s, and the 24 min of the supply
+current reports after ``check-sdf``. The record is put at its 536 s here, the
+halves at 5,720 s and each judgement at one minute. Two simulations more run
+beside the sign-off run in its first hour, and replays 10% slower than
+predicted would still end the run at about 5 h 19 min.
+
+The ``make`` targets were run on the release 1.2 layout with the replays cut
+to 20 us and the link A half alone (``SDF_REPLAY_LIMIT_US=20
+SDF_RUNS=restart_a``), with sign-off's parasitics of that layout.
+``check-sdf-when-ready`` recorded at once, wrote the four SDF files beside
+the record, replayed at both corners and shifted every chain, and passed in
+1,373 s. ``check-sdf`` then kept that record and passed in 707 s. The self-tests
+``sdf_corner`` and ``sdf_netlist``, run by hand with the commands of
+``own-checks-selftest``, fail as they should on the link A half's record.
+
+The whole ``make signoff`` was not run with this change, so its time is a
+prediction. The workload and scan shift replays were not made whole again,
+since their records and netlists are unchanged. ``make signoff`` does not yet
+set ``SDF_BENCH_DIR`` to the patched copy of ``tb/``, and until it does,
+``check-sdf`` fails at the record.
+
