@@ -166,3 +166,26 @@ What was not run or modelled
   as described under Limits. The typical corner has no D - E figure, because
   sign-off does not time it.
 - Mismatch and statistical models, and the OCV derates on the input edges.
+
+ECO'd layout
+------------
+
+The decision clock ECO (runs/decision_clock_eco.rst) stretches the high phase
+at the pad's input to 5.060, 5.013 and 5.013 ns at the slow, typical and fast
+corners. ``make pad-waveform`` on that layout, with sign-off's parasitics of
+its own run, passes at every corner:
+
+=================================  ==============  ============  ==============
+figure                             slow            typ           fast
+=================================  ==============  ============  ==============
+high time at 50% (ns)              4.700           4.615         4.655
+low time at 50% (ns)               5.300           5.385         5.345
+duty cycle (%)                     47.0            46.2          46.6
+lowest peak (% of supply)          93.5            99.3          100.1
+D − E setup / hold margin (ns)     1.119 / 1.105   n/a           0.890 / 2.546
+=================================  ==============  ============  ==============
+
+The edge script now reads the late arrival of both edges and times the
+stretch gate's delayed input for the falling edge (review line R5-05). On the
+release 1.2 layout it gives the same 4.372, 4.578 and 4.728 ns as above. The
+check and its self-test are part of ``make signoff``.
