@@ -227,3 +227,16 @@ compile of the testbench's main process. Compiled by hand without
 optimisation, the same file takes 52 s, but the compiler options belong to
 sign-off, which compiles a long process plainly only when Verilator places it
 in the root class.
+
+Clean checkout at ``6cdee1f``, ECO configuration
+------------------------------------------------
+
+The function checks now judge the ECO configuration, with the patched
+sources that ``make eco-sources`` builds (``signoff/pontedera_eco.toml``).
+``.ci/run`` on a fresh clone of ``6cdee1f`` with an empty ``HOME`` passed,
+exit status 0, in 1,481 s. It ran at the lowest priority (``nice 19``)
+beside a ``make signoff`` with its sign-off run and ten simulations, at a
+load of about 20 on 15 cores, so the time says nothing about an idle
+machine. Lock N/A (no locked folder beside the clone), design, bench (18
+items), coverage and mutants passed, as did the floorplan check with both
+bad inputs failing, the early sign-off and the placed grid.
