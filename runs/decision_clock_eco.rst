@@ -151,6 +151,32 @@ delay into 10 pF from 4.394 to 4.309 ns, so E at the pin moves
 0.037 ns earlier. Sign-off's timer, with the exception, moves it 0.014 ns
 (early) and 0.040 ns (late) earlier.
 
+Inside make signoff
+-------------------
+
+``make signoff`` at ``53d5dda`` ran in a build folder that held the release
+1.2 flow databases, whose netlist and DEF matched the checksums, so it
+started at the ECO. It ended ``make signoff: PASS`` after 7,273 s on
+8 threads: ECO route 656 s and finishing stage 484 s, then ``signoff run
+signoff/pontedera_eco.toml`` (SIGNOFF PASS, 30 checks, ``frozen`` with
+``cells_added=2 nets_rerouted=3``) with the hand-off views and the SDF runs
+beside it, the own checks, the pad waveform and its self-test, and the
+ECO's self-test. The SDF runs on the ECO'd netlist, each judged by the bench:
+
+=====================  ===========  ===========  ============================================
+replay                 slow         fast         result
+=====================  ===========  ===========  ============================================
+workload               5,219 s      5,268 s      BENCH PASS at both corners
+restart, link A        5,276 s      5,139 s      20 restarts within 479.9 ns (slow), 390.0 ns
+restart, link B        5,244 s      5,351 s      20 restarts within 390.3 ns at both corners
+scan shift, 25 MHz     pass         pass         every chain
+=====================  ===========  ===========  ============================================
+
+The replays started 32 minutes after the ECO did and took about 88 minutes.
+From an empty folder the release 1.2 flow comes first, which took 2 h 52 min
+to its final database in release 1.2's run, so the whole run should take
+about 4 h 55 min. That has not been run yet.
+
 What was not run
 ----------------
 
