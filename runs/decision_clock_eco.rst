@@ -173,7 +173,7 @@ scan shift, 25 MHz     pass         pass         every chain
 =====================  ===========  ===========  ============================================
 
 The replays started 32 minutes after the ECO did and took about 88 minutes.
-From an empty folder the release 1.2 flow comes first, which took 2 h 52 min
+From an empty folder the release 1.2 flow comes first, about 2 h 50 min
 to its final database in release 1.2's run, so the whole run should take
 about 4 h 55 min. That has not been run yet.
 
