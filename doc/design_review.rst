@@ -870,10 +870,10 @@ Release 1.3 fixes R4-05 by an ECO on the routed release 1.2 database: the
 wrapper ``decision_clock`` stretches the high phase of ``dec_clk`` with an OR
 of the inverted clock and a copy of it one delay cell later (the
 specification, Decision clock). Before the cells went onto the database, the
-change was reviewed against the requirements and the specification by a
-reviewer who had no part in it, who worked the cases below on the release 1.2
-database with the cells added in memory and on the pad's transistor netlist.
-The first version had two delay cells.
+change was reviewed against the requirements and the specification by
+someone who had no part in it. The cases below were worked on the release
+1.2 database with the cells added in memory and on the pad's transistor
+netlist. The first version had two delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -892,7 +892,7 @@ The first version had two delay cells.
        one, and with 5% OCV on both edges it reads about 3.88 ns, under
        4.0 ns.
      - medium
-     - One ``sg13g2_dlygate4sd3_1``. By the reviewer's simulation that
+     - One ``sg13g2_dlygate4sd3_1``. By the review's simulation that
        gives about 47% at the slow corner and 46% at the fast one, with
        both phases above 4.0 ns under the same OCV spread.
      - ``make pad-waveform`` on the ECO'd layout, at every corner

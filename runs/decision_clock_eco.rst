@@ -38,7 +38,7 @@ misses at the slow corner. A tap before the inversion would take
 then come half a period later, about 5 ns of delay cells after the tap. Those
 cells spread by about 0.35 ns each between the corners, some 2.8 ns in all,
 against 1.1 ns of D − E margin, so that route was not simulated. The
-two-cell figures are the reviewer's (R5-01), from the release 1.2 database
+two-cell figures come from the review (R5-01), from the release 1.2 database
 with the cells added in memory. The one-cell row is the ECO'd layout below.
 
 The stretch gate stays in the wrapper ``decision_clock`` (the specification,
@@ -180,7 +180,7 @@ about 4 h 55 min. That has not been run yet.
 What was not run
 ----------------
 
-The reviewer's two-cell figures and the 30 mA pad were simulated once each
+The review's two-cell figures and the 30 mA pad were simulated once each
 and are not part of any check. The pad simulation has no package, board or
 supply noise (runs/pad_waveform.rst). The typical corner has no D − E figure,
 since sign-off does not time it.
