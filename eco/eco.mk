@@ -72,8 +72,9 @@ define eco_stage
 	echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/logs/$(2).time
 endef
 
-# Stretch cells, placed and routed
-$(ECO_STAMPS)/route.sha: FORCE
+# Stretch cells, placed and routed. The release 1.2 database comes first (order
+# only), so that its finish stamp exists when this stamp reads it.
+$(ECO_STAMPS)/route.sha: FORCE | $(BUILD)/final.odb
 	@scripts/stamp.sh $@ $(STAMPS)/finish.sha eco/decision_clock.tcl eco/eco.mk
 
 $(ECO_BUILD)/eco.odb: $(ECO_STAMPS)/route.sha | $(BUILD)/final.odb
