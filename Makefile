@@ -47,6 +47,7 @@ CI_FUNCTION_CORES ?= 20
 # The function checks judge the design as it now stands: the RTL and testbench
 # with the ECO's patches (eco/eco.mk).
 ci-function: eco-sources
+	$(MAKE) --no-print-directory check-stretch check-stretch-selftest
 	signoff run signoff/pontedera_eco.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci
 
 ci-flow:

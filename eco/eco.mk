@@ -120,3 +120,22 @@ eco-picture: $(ECO_BUILD)/final.odb
 	PICTURE_DB=$(ECO_BUILD)/final.odb PICTURE_FILE=$(ECO_BUILD)/reports/eco.png \
 		env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui eco/picture.tcl > $(ECO_BUILD)/logs/eco_picture.log 2>&1
 	@test -s $(ECO_BUILD)/reports/eco.png || { tail -5 $(ECO_BUILD)/logs/eco_picture.log; exit 1; }
+
+# Timing test of the wrapper alone, with the cells' delays at the slow and fast
+# corners (scripts/checks/stretch_timing.py): E comes through the stretch gate's
+# input A and the high phase gains the delay cell. Its bad input is the stretch
+# gate's input A held at 0 (tests/cases/checks/stretch_a_stuck.sed), which every
+# zero-delay run takes for the design.
+STRETCH_DIR := $(ECO_BUILD)/checks/stretch
+.PHONY: check-stretch check-stretch-selftest
+check-stretch: eco-sources
+	python3 scripts/checks/stretch_timing.py --rtl $(ECO_SRC)/rtl/decision_clock.sv --work $(STRETCH_DIR)
+
+check-stretch-selftest: CHECKS_DIR := $(STRETCH_DIR)
+check-stretch-selftest: eco-sources
+	@rm -rf $(STRETCH_DIR)/selftest && mkdir -p $(STRETCH_DIR)/selftest
+	cp -r $(ECO_SRC)/rtl $(STRETCH_DIR)/selftest/rtl
+	sed -i -f tests/cases/checks/stretch_a_stuck.sed $(STRETCH_DIR)/selftest/rtl/decision_clock.sv
+	! cmp -s $(ECO_SRC)/rtl/decision_clock.sv $(STRETCH_DIR)/selftest/rtl/decision_clock.sv
+	$(call expect_failure,stretch_timing,python3 scripts/checks/stretch_timing.py \
+		--rtl $(STRETCH_DIR)/selftest/rtl/decision_clock.sv --work $(STRETCH_DIR)/selftest/run,^FAIL  slow: E comes through input B)

@@ -303,4 +303,17 @@ Its effect is only in time: E would come a delay cell late and the high
 phase would lose its stretch. The layout checks see that (``decision_window``
 times E through input A, and the pad waveform would fall back to about 36%
 at the slow corner), but the mutant runs do not reach them. It stays listed
-as a survivor.
+as a survivor of sign-off's draw.
+
+A timing test of the wrapper alone now catches it (``make check-stretch``,
+scripts/checks/stretch_timing.py, run in ``make ci``). It synthesises
+``decision_clock``, writes its SDF at the slow and the fast corner with the
+output pad's input as load, carries the delays onto the netlist and runs it
+for eight cycles in Icarus. On the patched RTL it passes: E follows the
+inverted clock by 0.223 ns (slow) and 0.086 ns (fast), before the delayed
+copy at 0.570 and 0.252 ns, and the high phase gains 0.677 and 0.293 ns. With
+input A held at 0 (``make check-stretch-selftest``, the mutant written as
+tests/cases/checks/stretch_a_stuck.sed) E comes 0.772 ns (slow) after the
+inverted clock, after the delayed copy, and the high phase gains only
+0.115 ns, so both criteria fail at both corners. Sign-off's draw runs only the
+bench, so the count above does not change.

@@ -590,6 +590,7 @@ def main():
     counts["sdf_voltage"] = " ".join(str(x) for x in header.get("VOLTAGE", []))
     counts["delayed_wires"] = len(wires)
     counts["checks_off_instances"] = off
+    counts.setdefault("checkers", 0)  # a netlist without registers has none
     with open(os.path.join(args.out, "annotation.json"), "w") as handle:
         json.dump(counts, handle, indent=1)
     for key in ("sdf_cells", "sdf_cells_matched", "netlist_instances", "sdf_iopaths", "iopaths_applied",
