@@ -240,3 +240,17 @@ load of about 20 on 15 cores, so the time says nothing about an idle
 machine. Lock N/A (no locked folder beside the clone), design, bench (18
 items), coverage and mutants passed, as did the floorplan check with both
 bad inputs failing, the early sign-off and the placed grid.
+
+CI at ``b3ae97c``
+-----------------
+
+The CI run on a clean checkout of main at ``b3ae97c`` (the ECO
+configuration with the function checks at ``-j 20``) passed in 774 s
+(12 min 54 s). That is the time that the CI service reported for it; this
+record has its total only, not the parts, and the load of the machine that
+ran it is not known. The release 1.2 figure was 24 min 13 s on an idle
+machine at ``-j 6``.
+
+``make ci`` now also runs ``make check-stretch`` and its bad input (the
+decision clock wrapper with its cells' delays, runs/mutants.rst), which took
+about 5 s together here.
