@@ -870,8 +870,8 @@ Release 1.3 fixes R4-05 by an ECO on the routed release 1.2 database: the
 wrapper ``decision_clock`` stretches the high phase of ``dec_clk`` with an OR
 of the inverted clock and a copy of it one delay cell later (the
 specification, Decision clock). Before the cells went onto the database, the
-change was reviewed against the requirements and the specification by
-someone who had no part in it. The cases below were worked on the release
+change was read against the requirements and the specification in a review
+kept apart from its design. The cases below were worked on the release
 1.2 database with the cells added in memory and on the pad's transistor
 netlist. The first version had two delay cells.
 

@@ -175,7 +175,9 @@ scan shift, 25 MHz     pass         pass         every chain
 The replays started 32 minutes after the ECO did and took about 88 minutes.
 From an empty folder the release 1.2 flow comes first, about 2 h 50 min
 to its final database in release 1.2's run, so the whole run should take
-about 4 h 55 min. That has not been run yet.
+about 4 h 55 min. The release run from an empty folder at ``b70d891`` then
+took 4 h 22 min 32 s and built the same netlist, DEF and GDS byte for byte
+(runs/release_1.3.rst).
 
 What was not run
 ----------------

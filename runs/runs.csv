@@ -52,3 +52,4 @@ pass_1.2_eco_2,ECO round 2 (make gds views at 1340f6d),0.316,0,0.091,0,0,,sign-o
 release_1.2,make signoff at f14a110,0.316,0,0.091,0,0,615564,SIGNOFF PASS 29 checks; --release SIGNOFF PASS 30; power 54.65 mW (clock 7.75); core_clk 2.355 to 2.729 ns (skew 0.374); check-sdf failed (see runs/sdf_sim.rst)
 eco_1.3,decision clock ECO on the release 1.2 database (make eco-layout at cbb3e05),0.316,0,0.091,0,0,615591,2 cells added and 3 nets routed in 723 s; sign-off on the ECO configuration passed every check but record (exceptions 13 against 11 recorded); pad waveform 47.0/46.2/46.6% duty
 signoff_1.3_eco,make signoff at 53d5dda from the release 1.2 databases,0.316,0,0.091,0,0,615591,SIGNOFF PASS 30 checks on the ECO configuration; every own check and the pad waveform pass; SDF runs pass; 7273 s
+release_1.3,make signoff from an empty folder at b70d891,0.316,0,0.091,0,0,615591,SIGNOFF PASS 30 checks on the ECO configuration; every own check and the pad waveform (47.0/46.2/46.6%) and SDF runs pass; same netlist DEF and GDS as signoff_1.3_eco; 15752 s
