@@ -254,3 +254,15 @@ machine at ``-j 6``.
 ``make ci`` now also runs ``make check-stretch`` and its bad input (the
 decision clock wrapper with its cells' delays, runs/mutants.rst), which took
 about 5 s together here.
+
+Clean checkout at ``a075f9f``, idle
+-----------------------------------
+
+``.ci/run`` on a fresh clone of ``a075f9f`` (release 1.3's records, the
+wrapper's timing test in ``make ci``), with an empty ``HOME`` and only
+``PATH`` in the environment, on this machine with nothing else running,
+passed in 767 s (12 min 47 s), exit status 0. The wrapper's timing test
+passed and failed on its bad input as it should, and lock N/A (no locked
+folder beside the clone), design, bench, coverage and mutants passed
+(SIGNOFF PARTIAL, as the function checks alone give), with the flow half's
+floorplan check, early sign-off and placed grid.
