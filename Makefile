@@ -27,8 +27,8 @@ endef
 model:
 	$(MAKE) -C model model
 
-bench: eco-sources
-	signoff run signoff/pontedera_eco.toml --only lock,design,bench --out build/signoff/bench
+bench:
+	signoff run signoff/pontedera.toml --only lock,design,bench --out build/signoff/bench
 
 # CI: the function checks beside the flow through placement, then the early
 # sign-off and the floorplan check on the placed database
@@ -44,11 +44,9 @@ ci:
 # ran in three waves of two, so we ask for 20 and they start together.
 CI_FUNCTION_CORES ?= 20
 
-# The function checks judge the design as it now stands: the RTL and testbench
-# with the ECO's patches (eco/eco.mk).
-ci-function: eco-sources
+ci-function:
 	$(MAKE) --no-print-directory check-stretch check-stretch-selftest
-	signoff run signoff/pontedera_eco.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci
+	signoff run signoff/pontedera.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci
 
 ci-flow:
 	$(MAKE) synth-check
@@ -71,45 +69,40 @@ check-placed-grid: $(BUILD)/placed.odb
 -include flow/checks.mk
 -include flow/formal.mk
 -include flow/pad.mk
--include eco/eco.mk
+-include flow/spares.mk
 
-# Whole sign-off: every stage of the release 1.2 flow from the RTL to its final
-# database, whose netlist and DEF must match runs/release_1.2_layout.sha256,
-# then the decision clock ECO on it (eco/eco.mk) to the GDS and the hand-off
-# views. The sign-off command judges the ECO configuration, and the project's
-# own checks run on the ECO'd layout with the parasitics that the sign-off run
+# Whole sign-off: every stage from the RTL to the final database and the GDS,
+# then the sign-off command with the hand-off views beside it, and the project's
+# own checks on the routed layout with the parasitics that the sign-off run
 # extracted at each corner (the SDF check beside the sign-off run, once those
 # exist). The pad waveform, the supply currents from the sign-off power run and
 # the per-cycle current follow. It takes hours.
-SIGNOFF_OUT := build/signoff/eco
-ROUTED_CHECKS := CHECKS_DIR=$(ECO_BUILD)/checks FUNC_SDC=$(ECO_FUNC_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
-	CLOCK_DB=$(ECO_BUILD)/final.odb SCAN_DB=$(ECO_BUILD)/final.odb RECOVERY_DB=$(ECO_BUILD)/final.odb \
-	PIN_ORDER_DB=$(ECO_BUILD)/final.odb XPROP_NETLIST=$(ECO_BUILD)/final.v RESTART_NETLIST=$(ECO_BUILD)/final.v \
-	TM2_GDS=$(ECO_BUILD)/pontedera.gds SDF_NETLIST=$(ECO_BUILD)/final.v SDF_DB=$(ECO_BUILD)/final.odb SDF_BENCH_DIR=$(ECO_SRC)/tb \
+SIGNOFF_OUT := build/signoff/pontedera
+ROUTED_CHECKS := CLOCK_DB=$(BUILD)/final.odb SCAN_DB=$(BUILD)/final.odb RECOVERY_DB=$(BUILD)/final.odb \
+	PIN_ORDER_DB=$(BUILD)/final.odb XPROP_NETLIST=$(BUILD)/final.v RESTART_NETLIST=$(BUILD)/final.v \
+	SPARE_DB=$(BUILD)/final.odb \
 	CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-PAD_CHECKS := PAD_DB=$(ECO_BUILD)/final.odb PAD_PARASITICS=$(SIGNOFF_OUT)/parasitics PAD_SDC=$(ECO_FUNC_SDC) \
-	PAD_WINDOW_DIR=$(ECO_BUILD)/checks PAD_DIR=$(ECO_BUILD)/checks/pad
-PEAK_CHECKS := CHECKS_DIR=$(ECO_BUILD)/checks FUNC_SDC=$(ECO_FUNC_SDC) PEAK_NETLIST=$(ECO_BUILD)/final.v \
-	PEAK_DB=$(ECO_BUILD)/final.odb PEAK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+PAD_CHECKS := PAD_PARASITICS=$(SIGNOFF_OUT)/parasitics
+PEAK_CHECKS := PEAK_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
 
 .PHONY: signoff
 signoff:
-	$(MAKE) -j2 eco-synth eco-finish
-	rm -rf $(SIGNOFF_OUT)/parasitics; mkdir -p $(ECO_BUILD)/checks; \
-	signoff run signoff/pontedera_eco.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) & signoff_job=$$!; \
-	$(MAKE) --no-print-directory eco-views > $(ECO_BUILD)/checks/views.log 2>&1 & views_job=$$!; \
-	$(MAKE) --no-print-directory check-sdf-when-ready $(ROUTED_CHECKS) > $(ECO_BUILD)/checks/sdf.log 2>&1 & sdf_job=$$!; \
+	$(MAKE) gds
+	rm -rf $(SIGNOFF_OUT)/parasitics; mkdir -p $(CHECKS_DIR); \
+	signoff run signoff/pontedera.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) & signoff_job=$$!; \
+	$(MAKE) --no-print-directory views > $(CHECKS_DIR)/views.log 2>&1 & views_job=$$!; \
+	$(MAKE) --no-print-directory check-sdf-when-ready $(ROUTED_CHECKS) > $(CHECKS_DIR)/sdf.log 2>&1 & sdf_job=$$!; \
 	wait $$signoff_job; status=$$?; \
-	$(MAKE) --no-print-directory peak-current $(PEAK_CHECKS) > $(ECO_BUILD)/checks/peak.log 2>&1 & peak_job=$$!; \
+	$(MAKE) --no-print-directory peak-current $(PEAK_CHECKS) > $(CHECKS_DIR)/peak.log 2>&1 & peak_job=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -k pad-waveform pad-waveform-selftest $(PAD_CHECKS) || status=1; \
-	$(MAKE) eco-selftest CHECKS_DIR=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) -k check-stretch check-stretch-selftest route-selftest || status=1; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
 		--commit $$(git rev-parse --short HEAD) || status=1; \
-	wait $$peak_job || status=1; cat $(ECO_BUILD)/checks/peak.log; \
-	wait $$views_job || status=1; tail -5 $(ECO_BUILD)/checks/views.log; \
-	wait $$sdf_job || status=1; cat $(ECO_BUILD)/checks/sdf.log; \
+	wait $$peak_job || status=1; cat $(CHECKS_DIR)/peak.log; \
+	wait $$views_job || status=1; tail -5 $(CHECKS_DIR)/views.log; \
+	wait $$sdf_job || status=1; cat $(CHECKS_DIR)/sdf.log; \
 	echo "make signoff: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # Picture of the routed clock trees by part (trunk, taps, free and gated

@@ -22,6 +22,7 @@
     "rtl/decision_port.sv",
     "rtl/spi_target.sv",
     "rtl/register_file.sv",
+    "rtl/decision_clock.sv",
     "rtl/pontedera_core.sv",
     "rtl/pontedera_chip.sv"
   ],

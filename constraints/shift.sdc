@@ -29,6 +29,11 @@ create_clock -name core_clk -period 40.0 [get_ports core_clk]
 # against it here, but its port is then a clock and not an untimed output.
 create_generated_clock -name dec_clk -source [get_ports core_clk] -divide_by 1 -invert [get_ports dec_clk]
 
+# The stretch gate's B input comes from a delay cell and only ends the high
+# phase. The rising edge E, which every dec_clk check uses, is made by input
+# A, so B is not timed. Timed through B, E would read a delay cell late.
+set_disable_timing -from B -to X [get_cells u_core.u_decision_clock.u_stretch]
+
 # Clock tree
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {

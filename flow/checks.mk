@@ -305,3 +305,32 @@ own-checks-selftest:
 	else \
 		echo "selftest restart: the probe run passed a bad input"; exit 1; \
 	fi
+
+# Timing test of the decision clock wrapper alone, with the cells' delays at the
+# slow and fast corners (scripts/checks/stretch_timing.py): E comes through the
+# stretch gate's input A and the high phase gains the delay cell. Its bad input
+# is the stretch gate's input A held at 0 (tests/cases/checks/stretch_a_stuck.sed),
+# which every zero-delay run takes for the design.
+STRETCH_DIR := $(CHECKS_DIR)/stretch
+.PHONY: check-stretch check-stretch-selftest
+check-stretch:
+	python3 scripts/checks/stretch_timing.py --rtl rtl/decision_clock.sv --work $(STRETCH_DIR)
+
+check-stretch-selftest: CHECKS_DIR := $(STRETCH_DIR)
+check-stretch-selftest:
+	@rm -rf $(STRETCH_DIR)/selftest && mkdir -p $(STRETCH_DIR)/selftest
+	cp -r rtl $(STRETCH_DIR)/selftest/rtl
+	sed -i -f tests/cases/checks/stretch_a_stuck.sed $(STRETCH_DIR)/selftest/rtl/decision_clock.sv
+	! cmp -s rtl/decision_clock.sv $(STRETCH_DIR)/selftest/rtl/decision_clock.sv
+	$(call expect_failure,stretch_timing,python3 scripts/checks/stretch_timing.py \
+		--rtl $(STRETCH_DIR)/selftest/rtl/decision_clock.sv --work $(STRETCH_DIR)/selftest/run,^FAIL  slow: E comes through input B)
+
+# Self-test of the count of router violations at the nets that a route changed:
+# it must find the two shorts of tests/cases/checks/eco_drc_short.rpt and skip
+# the held net's spacing line.
+ROUTE_SELFTEST_NAMES := u_core.u_decision_clock.inverted_delayed dec_clk_delay_net21591
+.PHONY: route-selftest
+route-selftest: | $(CHECKS_DIR)
+	$(call expect_failure,route_violations,echo 'source flow/scripts/new_object_violations.tcl; \
+		set count [new_object_violations tests/cases/checks/eco_drc_short.rpt {$(ROUTE_SELFTEST_NAMES)}]; \
+		puts "new object violations $$count"; exit [expr {$$count > 0}]' | tclsh,^new object violations 2$$)

@@ -39,7 +39,10 @@ module pontedera_core #(
     // The inversion puts the controller's sampling edge half a period after launch.
     // The layout adds the rest of the delay that centres the data window.
 
-    assign dec_clk = ~core_clk;
+    decision_clock u_decision_clock (
+        .clk     (core_clk),
+        .dec_clk (dec_clk)
+    );
 
     // Scan chains are stitched in the layout
 

@@ -1,4 +1,4 @@
-# Pontedera-TTP sign-off settings shared by the release layout and its ECO
+# Pontedera-TTP sign-off settings beside the limits: corners, macros, ports and scan
 
 # Pad cells at each locked corner
 [[corner]]

@@ -838,9 +838,13 @@ if {$step eq "tree"} {
 
     # Decision clock tap
     # dec_clk leaves from the net that feeds the decision registers' leaf buffers,
-    # so it shares their insertion delay up to there. Delay cells after the
-    # inverter then move the controller's sampling edge to the middle of the data
-    # window, where setup and hold slack at the dec_* pins are equal.
+    # so it shares their insertion delay up to there. The wrapper decision_clock
+    # inverts that clock and stretches its high phase: the inverted clock feeds
+    # the stretch gate's input A and its delay cell, whose output ends the high
+    # phase through input B, and the gate drives the pad. Delay cells after the
+    # inverter, ahead of both, then move the controller's sampling edge to the
+    # middle of the data window, where setup and hold slack at the dec_* pins are
+    # equal.
     set decision_registers {}
     foreach bterm [$block getBTerms] {
         if {[regexp {^dec_(valid|data\[[0-7]\])$} [string map {\\ {}} [$bterm getName]]]} {
@@ -869,10 +873,23 @@ if {$step eq "tree"} {
         error "dec_clk: every parent net of the decision leaves is at the fanout limit"
     }
 
+    set stretch [$block findInst u_core.u_decision_clock.u_stretch]
+    set stretch_delay [$block findInst u_core.u_decision_clock.u_stretch_delay]
+    if {$stretch eq "NULL" || $stretch_delay eq "NULL"} {
+        error "dec_clk: no stretch gate or stretch delay cell in the netlist"
+    }
     set dec_net [pad_core_net [$block findBTerm dec_clk]]
-    set inverter [[net_driver $dec_net] getInst]
+    if {[[net_driver $dec_net] getInst] ne $stretch} {
+        error "dec_clk: expected the stretch gate ahead of its pad, found [[[net_driver $dec_net] getInst] getName]"
+    }
+    set inverted_net [[$stretch findITerm A] getNet]
+    if {[[$stretch_delay findITerm A] getNet] ne $inverted_net
+        || [[[$stretch_delay findITerm X] getNet] getName] ne [[[$stretch findITerm B] getNet] getName]} {
+        error "dec_clk: the stretch delay cell does not sit between the gate's inputs A and B"
+    }
+    set inverter [[net_driver $inverted_net] getInst]
     if {![string match sg13g2_inv_* [[$inverter getMaster] getName]]} {
-        error "dec_clk: expected an inverter ahead of its pad, found [[$inverter getMaster] getName]"
+        error "dec_clk: expected an inverter ahead of the stretch gate, found [[$inverter getMaster] getName]"
     }
     set old_net [[$inverter findITerm A] getNet]
     [$inverter findITerm A] disconnect
@@ -894,6 +911,20 @@ if {$step eq "tree"} {
     }
     lassign [[[net_driver $tap_net] getInst] getLocation] tap_x tap_y
     $inverter setLocation $tap_x $tap_y
+
+    # The stretch gate and its delay cell stand at the pad's core pin, so that
+    # the stretched clock has one short net to the pad.
+    foreach iterm [$dec_net getITerms] {
+        if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
+            set pad_pin [[$iterm getInst] findITerm c2p]
+        }
+    }
+    set pad_box [[$pad_pin getInst] getBBox]
+    set core [$block getCoreArea]
+    set pin_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax] - 20000)}]
+    set pin_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax] - 10000)}]
+    $stretch setLocation $pin_x $pin_y
+    $stretch_delay setLocation $pin_x $pin_y
     estimate_parasitics -placement
 
     # Delay cells go in one at a time, largest first, for as long as each one
@@ -905,19 +936,16 @@ if {$step eq "tree"} {
         return [list $setup $hold]
     }
 
-    foreach iterm [[[$block findBTerm dec_clk] getNet] getITerms] {
-        if {[[$iterm getInst] findITerm c2p] ne "NULL"} {
-            set pad_pin [[$iterm getInst] findITerm c2p]
-        }
-    }
+    set stretch_pins [list [$stretch findITerm A] [$stretch_delay findITerm A]]
+    set stretch_pin_names [list [$stretch getName]/A [$stretch_delay getName]/A]
     lassign [decision_slacks] setup_slack hold_slack
     puts [format "dec_clk tap   setup slack %.3f  hold slack %.3f" $setup_slack $hold_slack]
     set delay_cells 0
     foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
         while {$delay_cells < 16} {
-            set pad_net [$pad_pin getNet]
-            insert_buffer -buffer_cell $cell -net [get_nets [$pad_net getName]] \
-                -load_pins [get_pins [[$pad_pin getInst] getName]/c2p] \
+            set stretch_net [[lindex $stretch_pins 0] getNet]
+            insert_buffer -buffer_cell $cell -net [get_nets [$stretch_net getName]] \
+                -load_pins [get_pins $stretch_pin_names] \
                 -buffer_name dec_clk_delay -net_name dec_clk_delay_net
             estimate_parasitics -placement
             lassign [decision_slacks] setup_next hold_next
@@ -928,16 +956,27 @@ if {$step eq "tree"} {
                 puts [format "dec_clk +%-22s setup slack %.3f  hold slack %.3f" $cell $setup_slack $hold_slack]
                 continue
             }
-            set added_net [$pad_pin getNet]
+            set added_net [[lindex $stretch_pins 0] getNet]
             set added [[net_driver $added_net] getInst]
-            $pad_pin disconnect
+            foreach pin $stretch_pins {
+                $pin disconnect
+            }
             odb::dbInst_destroy $added
             odb::dbNet_destroy $added_net
-            $pad_pin connect $pad_net
+            foreach pin $stretch_pins {
+                $pin connect $stretch_net
+            }
             estimate_parasitics -placement
             break
         }
     }
+    # The stretch cells' nets are clock nets, and the repair steps leave the
+    # cells as the RTL instantiates them.
+    foreach net [list [[$stretch findITerm A] getNet] [[$stretch findITerm B] getNet] $dec_net] {
+        $net setSigType CLOCK
+    }
+    $stretch setDoNotTouch 1
+    $stretch_delay setDoNotTouch 1
     detailed_placement
     check_placement -verbose
 
