@@ -51,6 +51,7 @@ ci-function:
 ci-flow:
 	$(MAKE) synth-check
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares check-spares-selftest
 	signoff run signoff/pontedera.toml --early $(BUILD)/placed.odb -j 4
 	$(MAKE) check-placed-grid
 
@@ -97,7 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory peak-current $(PEAK_CHECKS) > $(CHECKS_DIR)/peak.log 2>&1 & peak_job=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -k pad-waveform pad-waveform-selftest $(PAD_CHECKS) || status=1; \
-	$(MAKE) -k check-stretch check-stretch-selftest route-selftest || status=1; \
+	$(MAKE) -k check-stretch check-stretch-selftest route-selftest check-spares check-spares-selftest $(ROUTED_CHECKS) || status=1; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
 		--commit $$(git rev-parse --short HEAD) || status=1; \
 	wait $$peak_job || status=1; cat $(CHECKS_DIR)/peak.log; \
@@ -116,6 +117,17 @@ clock-picture: $(CLOCK_PICTURE_DB)
 		env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/clock_picture.tcl \
 		2>&1 | grep '^clock_picture\|^  ' | tee $(BUILD)/reports/clock_tree.log
 	@grep -q '^clock_picture: wrote' $(BUILD)/reports/clock_tree.log && test -s $(BUILD)/reports/clock_tree.png
+
+# Picture of the four scan chains (red, lime, cyan, yellow from chain 0) and the
+# spare groups, boxed; runs/img/dft_1.4.png is this picture of the release layout.
+DFT_PICTURE_DB ?= $(BUILD)/final.odb
+.PHONY: dft-picture
+dft-picture: $(DFT_PICTURE_DB)
+	@mkdir -p $(BUILD)/reports
+	PICTURE_DB=$(DFT_PICTURE_DB) PICTURE_FILE=$(BUILD)/reports/dft.png \
+		env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/scripts/dft_picture.tcl \
+		2>&1 | grep '^dft_picture' | tee $(BUILD)/reports/dft.log
+	@grep -q '^dft_picture: wrote' $(BUILD)/reports/dft.log && test -s $(BUILD)/reports/dft.png
 
 clean:
 	rm -rf $(BUILD)

@@ -935,3 +935,95 @@ netlist. The first version had two delay cells.
      - None needed for our checks, since none uses the falling edge. The
        integration notes state it.
      - doc/integration.rst, Decision port
+
+Release 1.4
+===========
+
+Release 1.4 builds a new base layout from sources that hold release 1.3's
+function, with spare cell groups, four scan chains of equal length and post-route
+repair rounds that route only what they change (the specification, Spare
+cells, Scan and Post-route repair rounds). Before the first whole run the
+plan was read against the requirements and the specification in a review
+kept apart from its design. The cases were worked on the release 1.3
+databases, read only, with the plan's rules applied in scratch sessions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-01
+     - The spare groups broke the 2.5% area bar. On the release 1.3
+       placement the plan's 200 um grid gave 68 groups, 15,176 um² and
+       2.65% of the placed standard-cell area. The plan gave the pitch and
+       the bar but did not derive the count that joins them, and the grid's
+       phase against the macros moves the farthest cell: 230 um left a cell
+       388 um from a group.
+     - medium
+     - The pitch is set on the placed layout, with the farthest cell
+       measured for each candidate: 220 um (59 groups, 2.29%, 241 um).
+     - the spare check on the placed and the final database
+   * - R6-02
+     - The plan set dont_touch on the spares without saying when they are
+       connected. A dont_touch cell cannot be connected (ODB-0369 at the
+       first tie), ``global_connect`` skips it (2,176 supply pins left open),
+       and the tie repair after stitching would give each spare input a tie
+       cell of its own (272 tie cells became 612).
+     - medium
+     - The groups are made after the tie repair, the ties are connected and
+       the supply pins joined, and only then is dont_touch set. The
+       specification states the order and that a later fix must clear
+       dont_touch on what it rewires.
+     - the placement stage's supply-pin check; the spare check's tie and
+       dont_touch items; sign-off ``grid`` and ``lvs``
+   * - R6-03
+     - The plan said that a leaf net with fewer than eight sinks lies within
+       100 um of every group, for a spare flop's clock. On release 1.3's
+       routed tree 17 of 68 groups had none, the farthest 545 um away
+       (``spare_core_51`` in the plan's numbering).
+     - low
+     - The specification no longer promises it: a fix that uses a spare
+       flop or clock gate states its clock wire and the skew it adds, or
+       makes the group's buffer a new leaf.
+     - none; a figure for the next fix to carry
+   * - R6-04
+     - Only the chain's end was kept off a synchroniser's first stage, not
+       the end of a segment ahead of a lockup latch. Link A's segment ended
+       on ``u_link_a_reset_sync.stage2`` with ``stage1`` just before it; one
+       row's shift in placement would end it on ``stage1``, which would feed
+       both ``stage2`` and the latch and fail the crossing check. The latch
+       also stood at that flop, which the tree step then moves, so the latch
+       would be a lone far sink of the link A tree (a 700 um sink once
+       tripled link A's skew).
+     - medium
+     - No segment ends on a synchroniser's stage: the last flop that is
+       neither a first stage nor a ``stageN`` register moves to the end, and
+       the lockup latch stands at it.
+     - sign-off ``crossings``; the floorplan check's chain items; the link
+       skew in the own clock-tree check
+   * - R6-05
+     - Held wires were copied as special wiring only within 20 um of the
+       rerouted nets' guides, and nets were chosen by their pin box. The
+       detailed router works in 50.4 um windows and can leave its guide,
+       and 234 nets of the release 1.3 route run more than 20 um outside
+       their pin box (``u_core.map_wdata_a[25]`` 322 um). A short with an
+       unseen held wire would pass the round and fail sign-off hours later.
+     - medium
+     - Held shapes are chosen by the shapes themselves, within 60 um of a
+       rerouted guide, and the wiring check for changed nets reads every
+       wire's shapes. After the route every routed segment is tested for
+       overlap with every held segment on its layer, and the round fails
+       on any.
+     - the round's own overlap test; sign-off ``routing``, ``drc`` and
+       ``lvs``
+   * - R6-06
+     - The grid put four groups in the soft blockages at channel mouths,
+       which detailed placement does not clear.
+     - low
+     - Soft blockages count as obstructions when a grid point looks for a
+       free spot.
+     - the spare check's placement items; the global-route congestion report

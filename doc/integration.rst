@@ -205,15 +205,19 @@ Scan test
 Every register is an ``sg13g2_sdfrbpq`` in one of four chains. The lengths
 below are those of the current RTL after placement.
 
-=====  ================================  =====  ======================================
-Chain  Ports                             Flops  Clock trees
-=====  ================================  =====  ======================================
-0      ``scan_in[0]``, ``scan_out[0]``   2,245  ``core_clk``
-1      ``scan_in[1]``, ``scan_out[1]``   2,246  ``core_clk``, then the SPI tree through
-                                                one lockup latch
-2      ``scan_in[2]``, ``scan_out[2]``   143    link A tree
-3      ``scan_in[3]``, ``scan_out[3]``   143    link B tree
-=====  ================================  =====  ======================================
+=====  ================================  =====  ==========================================
+Chain  Ports                             Flops  Clock trees, in shift order
+=====  ================================  =====  ==========================================
+0      ``scan_in[0]``, ``scan_out[0]``   1,194  ``core_clk``
+1      ``scan_in[1]``, ``scan_out[1]``   1,194  the SPI tree, then ``core_clk`` through
+                                                a lockup latch
+2      ``scan_in[2]``, ``scan_out[2]``   1,194  the link A tree, then ``core_clk``
+                                                through a lockup latch
+3      ``scan_in[3]``, ``scan_out[3]``   1,195  the link B tree, then ``core_clk``
+                                                through a lockup latch
+=====  ================================  =====  ==========================================
+
+The spare flops (``spare_*_sdff_1``) are on no chain.
 
 The tester runs the test like this:
 
@@ -222,7 +226,7 @@ The tester runs the test like this:
    ``core_rst_n`` directly.
 2. Hold ``core_rst_n`` high, or pulse it low to clear every register at once.
 3. Set ``scan_en`` to 1 and shift at most 25 MHz on ``core_clk``. A load
-   takes 2,246 cycles, the length of the longest chain, or 89.8 us at
+   takes 1,195 cycles, the length of the longest chain, or 47.8 us at
    25 MHz. Every clock gate is open while ``scan_en`` is 1.
 4. Set ``scan_en`` to 0 for the capture cycles, then shift the response out
    while the next pattern shifts in.

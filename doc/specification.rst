@@ -231,6 +231,111 @@ rings and straps included. Static IR drop must stay within 3% per rail, fed at
 the supply pads. The design is flat, so that limit belongs to one level.
 Signals route on Metal1 to Metal5.
 
+Post-route repair rounds
+------------------------
+
+After detailed routing the flow runs up to three repair rounds. A round
+first has the sign-off command extract its input and judge parasitics,
+slack, clocks and electrical rules alone; if every item passes, the input is
+the result. Otherwise its sessions fix clock leaves and shift hold, slew and
+capacitance, and func setup and hold on a fresh global route, and place the
+new and resized cells with every other cell held. Its route then changes only
+what the repair changed:
+
+- a net is rerouted when its pin set differs from the round's input, when one
+  of its cells is new, resized or moved, or when its Metal1 or Metal2 wiring
+  crosses a new, resized or moved cell, whose pins that wiring would block;
+- every other signal net keeps its wires. During the detailed route it is
+  held as special wiring wherever it lies near a rerouted net's guides, so the
+  router cannot move it, and afterwards it is a regular net again;
+- pin access is found for every pin first, and a global route gives the
+  rerouted nets their guides;
+- diodes for antenna rules go only on rerouted nets, which are then routed
+  again in the same way;
+- only router violations that name a rerouted net or a new cell count: the
+  router also reports Metal1 spacing at held clock buffers on non-default
+  rules, which it cannot change and which sign-off's DRC does not find.
+
+Each round reports the nets it rerouted, the cells it changed and its time.
+A round whose changes reach more than half of the signal nets routes the
+whole die again instead, and says so with its counts.
+
+Spare cells
+-----------
+
+Spare cells let a later functional fix change metal only. They come in
+groups, and each group holds enough for a small fix in its area:
+
+====================  =====  =================================================================
+Cell                  Count  Use
+====================  =====  =================================================================
+``sg13g2_inv_1``      2      inversion, a buffer pair
+``sg13g2_nand2_1``    2      gating, and with the inverters AND and OR
+``sg13g2_nor2_1``     2      gating
+``sg13g2_and2_1``     1      enable
+``sg13g2_or2_1``      1      set, clock stretch
+``sg13g2_mux2_1``     1      select, a hold loop
+``sg13g2_xor2_1``     1      compare, parity, inversion under control
+``sg13g2_buf_2``      1      a repeater or a hold delay
+``sg13g2_sdfrbpq_1``  1      a register bit with asynchronous reset, the design's scan flop
+``sg13g2_slgcp_1``    1      a clock gate with test enable, as the ``clock_gate`` wrapper uses
+====================  =====  =================================================================
+
+That is 194.1 um² of gates. Their 28 inputs are tied low by four
+``sg13g2_tielo`` cells of at most seven loads each (29.0 um²), so a group
+takes 223.2 um². Every output is left open. The gates carry dont_touch, so
+that no repair step resizes, buffers or removes them. The flop does not,
+because a dont_touch flop stops the tree builder, and a flop with open
+outputs and tied inputs is left alone by every step of the flow.
+
+The spare flop's clock, reset and scan pins are tied low with its other
+inputs, as are the clock gate's clock and enables. On a tree, each spare flop
+would add about 3 uW at 100 MHz (0.021 pJ of internal energy a cycle from the
+typical library, and 2.9 fF of pin capacitance with its share of a leaf
+wire), that is 0.15 to 0.2 mW for the groups below, 2 to 3% of the design's
+clock power, and the tree builder would grow leaves to reach groups that sit
+away from the registers. Tied, they cost no clock power and stay out of the
+tree. A later fix that uses one connects its clock pin to a leaf net of its
+region's tree that has fewer than eight sinks, or makes the group's buffer a
+new leaf behind such a net, and connects its reset pin to its domain's reset.
+Not every group has such a leaf close by: worked on release 1.3's routed
+tree, 17 of 68 planned groups had none within 100 um, and the farthest was
+545 um away, so such a fix states its clock wire and the skew it adds.
+
+Groups are made after global placement, once the scan chains are stitched
+and the tie cells split, since the tie repair would give every spare input a
+tie cell of its own. The ties are connected and the supply pins joined before
+dont_touch is set, because a dont_touch cell's pins can no longer be
+connected, so a later fix must clear dont_touch on the cells it rewires.
+Detailed placement then makes the groups legal beside the logic. The points
+are chosen like this:
+
+- one group for every 200 um of each clock region's extent: the link A and
+  link B regions at their pin edges and the SPI logic, each region being the
+  box that holds the middle 80% of its flops in x and in y;
+- a grid of 220 um pitch over the core for the core region, each point taken
+  to the nearest free row site within its own grid cell when it falls on a
+  macro, its 10 um halo, the keep-out or a soft blockage at a channel mouth
+  (which detailed placement would not clear), and left out when its cell has no
+  free row or a region's group stands within 100 um.
+
+On a square grid of pitch p no cell lies more than p from the nearest point
+by Manhattan distance, but a point that moves off a macro or a channel mouth
+leaves a larger gap, so the pitch was set on the placed layout. With the
+groups' points against every placed cell, 200 um gave 67 groups (2.59% of
+the standard-cell area, farthest cell 202 um), 220 um 59 groups (2.29%,
+241 um), 230 um 50 groups (1.94%) but a cell 388 um away, and 240 um 42
+groups with a cell 316 um away in the channel between map B and histogram
+bank 0.
+
+No group stands in the keep-out or in an SRAM halo. A group is named
+``spare_REGION_NN`` and its cells ``spare_REGION_NN_KIND_K``. The flow's spare
+report and the spare check read them back from the routed database. The
+bars are the check's: every region has a group, every kind has the group's
+count in every group, the farthest distance from any placed standard cell to
+the nearest spare of each kind is at most 300 um, and the groups take 1.5 to
+2.5% of the standard-cell area.
+
 Clocking
 ========
 
@@ -975,24 +1080,47 @@ Scan
 ----
 
 Every flop is replaced by an ``sg13g2_sdfrbpq_1`` and stitched into one of
-four chains. After placement the chains hold 4,740 flops.
+four chains. After placement the chains hold 4,777 flops, split as evenly as
+the count allows: three chains of 1,194 and one of 1,195, so a pattern takes
+1,195 shift cycles (release 1.3 had 2,245, 2,246, 143 and 143, and took
+2,246).
 
-=====  ===============================  =====  =================================
-Chain  Ports                            Flops  Contents
-=====  ===============================  =====  =================================
-0      ``scan_in[0]``, ``scan_out[0]``  2,227  core registers
-1      ``scan_in[1]``, ``scan_out[1]``  2,227  core registers and the SPI
-                                               domain, joined by a lockup latch
-2      ``scan_in[2]``, ``scan_out[2]``  143    link A domain
-3      ``scan_in[3]``, ``scan_out[3]``  143    link B domain
-=====  ===============================  =====  =================================
+=====  ===============================  ==========================================
+Chain  Ports                            Contents, in shift order
+=====  ===============================  ==========================================
+0      ``scan_in[0]``, ``scan_out[0]``  core registers of one placement slice
+1      ``scan_in[1]``, ``scan_out[1]``  the SPI domain, a lockup latch, then core
+                                        registers of one slice
+2      ``scan_in[2]``, ``scan_out[2]``  the link A domain, a lockup latch, then
+                                        core registers of one slice
+3      ``scan_in[3]``, ``scan_out[3]``  the link B domain, a lockup latch, then
+                                        core registers of one slice
+=====  ===============================  ==========================================
 
 In shift mode every domain runs on ``core_clk`` at 25 MHz, but each domain
 keeps its own tree after its ``clock_mux``. A chain therefore stays on one
-tree or crosses into another through a lockup latch, and the design has one.
-No chain ends on the first stage of a synchroniser. The chains are stitched
-by the flow, and in the RTL ``scan_out`` is driven 0. In functional mode
-``scan_out`` shows the last register of its chain and carries no meaning.
+tree or crosses into another through a lockup latch (``sg13g2_dllrq_1``,
+reset tied inactive), which is transparent while the earlier tree's clock is
+low, so the later tree's flop samples a value held since the earlier edge. The
+design has three, one at each crossing; no chain crosses back. The SPI
+domain's falling-edge flops open chain 1, ahead of its rising-edge ones, so
+that no stage is lost.
+
+The core registers are cut into four slices by x after global placement,
+sized so that each chain reaches its share, and the slices go to the chains
+whose own domain lies nearest: link A's to the west, the SPI domain's to the
+east. Within a slice the order comes from placement: the western half runs
+north to south and the eastern half back north, in serpentine stripes of
+40 um, so that each chain starts and ends near its ports at mid-north. No
+segment ends on a synchroniser's stage: a first stage there would also feed
+the lockup latch or the ``scan_out`` gate, which the crossing check rejects,
+and the tree step moves the reset synchronisers, which would leave the
+lockup latch far from the rest of its tree. The scan ports keep their
+pins and pin order. The chains are stitched by the flow, and in the RTL
+``scan_out`` is driven 0. In functional mode ``scan_out`` shows the last
+register of its chain and carries no meaning.
+
+Spare flops are on no chain: their scan inputs are tied (see Spare cells).
 
 Clock gates
 -----------

@@ -53,7 +53,7 @@ views: $(BUILD)/views/views.done
 $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/scripts/grt.tcl))
 $(eval $(call stamp,route,$(STAMPS)/grt.sha flow/scripts/route.tcl))
-$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl))
+$(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
 $(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/scripts/finish.tcl flow/scripts/fill.py))
 $(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 

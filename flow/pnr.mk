@@ -40,7 +40,7 @@ place: $(BUILD)/placed.odb
 $(eval $(call stamp,floorplan,$(PNR_NETLIST) flow/pin_order.csv flow/scripts/floorplan.tcl flow/scripts/libraries.tcl))
 $(eval $(call stamp,scan,$(STAMPS)/floorplan.sha flow/scripts/scan.tcl))
 $(eval $(call stamp,pdn,$(STAMPS)/scan.sha flow/scripts/pdn.tcl))
-$(eval $(call stamp,place,$(STAMPS)/pdn.sha flow/scripts/place.tcl $(PNR_SDC)))
+$(eval $(call stamp,place,$(STAMPS)/pdn.sha flow/scripts/place.tcl flow/scripts/spares.tcl $(PNR_SDC)))
 
 $(STAMPS)/floorplan.sha: $(if $(filter $(BUILD)/synth/%,$(PNR_NETLIST)),$(BUILD)/synth/1_synth.odb)
 $(STAMPS)/scan.sha: $(STAMPS)/floorplan.sha

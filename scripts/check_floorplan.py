@@ -19,6 +19,8 @@ ALLOWED_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 PIN_EDGE_AT_BOTTOM = {"R0", "MY"}
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SCAN_CHAINS = 4
+CHAIN_BALANCE = 0.01
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -280,6 +282,15 @@ def check_routing_layers(block, tech):
            f"levels {low} to {high}, Metal1 is {metal1}, Metal5 is {metal5}")
 
 
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def manhattan(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 def chain_step(net, visited, scan_out):
     """The next scan element behind the net and any repair buffers, or the scan_out pad."""
     nets = [net]
@@ -344,7 +355,13 @@ def gated_by(scan_out, test_mode):
 def check_chains(block, table_path):
     with open(table_path, newline="") as handle:
         rows = {row["signal"]: row for row in csv.DictReader(handle) if row["signal"]}
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf")}
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("sg13g2_sdf") and not inst.getName().startswith(SPARE_PREFIX)}
+    spare_flops = [inst for inst in block.getInsts()
+                   if inst.getMaster().getName().startswith("sg13g2_sdf") and inst.getName().startswith(SPARE_PREFIX)]
+    lengths = []
+    stitch_um = 0.0
+    dbu = block.getDbUnitsPerMicron()
     chained = set()
     complete = 0
     test_mode_pad = pad_cell(block, rows["test_mode"]["instance"])
@@ -364,10 +381,13 @@ def check_chains(block, table_path):
         domains = []
         last = None
         visited = set()
+        point = centre(scan_in)
         while net is not None:
             element = chain_step(net, visited, scan_out)
             if element is None:
                 break
+            stitch_um += manhattan(point, centre(element)) / dbu
+            point = centre(element)
             if element == scan_out:
                 reached = True
                 break
@@ -387,6 +407,7 @@ def check_chains(block, table_path):
         gate = gated_by(scan_out, test_mode)
         ok = reached and length > 0 and not first_stage and latches == len(domains) - 1 and gate is not None
         complete += ok
+        lengths.append(length)
         report(f"scan chain {chain}", ok,
                f"{length} flops, {latches} lockup latches, domains {domains}, "
                f"{'reaches' if reached else 'does not reach'} scan_out[{chain}]"
@@ -395,6 +416,13 @@ def check_chains(block, table_path):
     report("scan chain count", complete == SCAN_CHAINS, f"{complete} of {SCAN_CHAINS} stitched")
     missing = scan_flops - chained
     report("scan flops on a chain", not missing, f"{len(chained)} of {len(scan_flops)}")
+    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) > 0 else 1.0
+    report("scan chain balance", len(lengths) == SCAN_CHAINS and spread <= CHAIN_BALANCE,
+           f"{lengths}, longest {max(lengths, default=0)} shift cycles a pattern, "
+           f"spread {100 * spread:.2f}% (at most {100 * CHAIN_BALANCE:.0f}%)")
+    on_chain = [inst.getName() for inst in spare_flops if inst.getName() in chained]
+    report("spare flops off the chains", not on_chain, f"{len(spare_flops)} spare flops, {len(on_chain)} on a chain")
+    print(f"INFO  scan stitch length {stitch_um:.0f} um, pin to pin through every chain")
 
 
 def main():

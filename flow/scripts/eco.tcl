@@ -29,6 +29,7 @@ set eco_round $::env(ECO_ROUND)
 set input_db $::env(ECO_INPUT)
 set output_db $::env(ECO_OUTPUT)
 set clock_db $stage_dir/${eco_round}_clock.odb
+source [file join [file dirname [info script]] route_held.tcl]
 
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -608,6 +609,8 @@ if {$step eq "shift"} {
     set shift_cells [fix_shift_hold $report ${eco_round}_late_shift_hold 0.15 $repaired]
     place_new_cells $old_cells
     puts $report [report_slack "shift, after the cells (placement RC)"]
+    lassign [strip_changed_wires $input_db] changed_count stripped changed_cells
+    puts $report "after shift hold: $changed_count nets to route again ($::changed_reasons), $changed_cells cells changed"
     close $report
     write_db $shift_db
     exit
@@ -615,10 +618,10 @@ if {$step eq "shift"} {
 
 if {$step eq "route"} {
     # Routing again
-    # The die is routed again from a fresh global route. Removing only the
-    # wires of the nets that the repair touched left diagonal pieces on other
-    # nets that the detailed router cannot read (DRT-1010, on the first routed
-    # layout).
+    # Only the nets that the round changed have no wires now. They are routed
+    # with every other net held, and the antenna diodes that follow go only on
+    # them. A round whose changes reach more than half of the signal nets
+    # routes the whole die from a fresh global route instead.
     if {![file exists $shift_db]} {
         puts "eco: nothing was repaired in $eco_round"
         exit
@@ -637,26 +640,122 @@ if {$step eq "route"} {
     set_false_path -to [get_ports {dec_valid dec_data*}]
     routing_resources
     global_connect
+    set block [ord::get_db_block]
+
+    set signal_nets 0
+    set to_route {}
+    foreach net [$block getNets] {
+        if {![routed_signal_net $net]} {
+            continue
+        }
+        incr signal_nets
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend to_route $net
+        }
+    }
+    set whole_die [expr {[llength $to_route] > $signal_nets / 2}]
+    set report [open $report_file a]
+    puts $report "route: [llength $to_route] of $signal_nets signal nets to route[expr {$whole_die ? ", more than half: the whole die is routed again" : ""}]"
+    close $report
+
     # Pin access first, as in the global-route stage, so that the router reaches
     # SRAM pins from their access points outside the macro. Overflow at a pin
     # is left to the detailed router, whose violations the report counts.
+    if {$whole_die} {
+        foreach net [$block getNets] {
+            if {[routed_signal_net $net] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     pin_access
     global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion.rpt \
         -allow_congestion
-    detailed_route \
-        -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    # Antennas, as in the route stage
-    set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
-    set rounds 0
-    while {$antenna_nets > 0 && $rounds < 3} {
-        repair_antennas sg13g2_antennanp -iterations 1
-        global_connect
+    lassign [changed_nets $input_db] unused new_cells
+    if {$whole_die} {
         detailed_route \
             -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
             -droute_end_iter 64 \
             -verbose 1
+        set router_violations [drt::detailed_route_num_drvs]
+        set rerouted $signal_nets
+    } else {
+        set router_violations [route_held $to_route $new_cells $stage_dir/reports/${eco_round}_drc.rpt 8]
+        set rerouted [llength $to_route]
+    }
+
+    # A violation between a routed net and a held one is routed again once,
+    # with both nets free and more iterations.
+    if {$router_violations > 0 && !$whole_die} {
+        set routed_names [concat [lmap net $to_route {$net getName}] $new_cells]
+        set again {}
+        foreach name [violation_nets $stage_dir/reports/${eco_round}_drc.rpt $routed_names] {
+            set net [$block findNet [string map {\\ {}} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL"} {
+                error "eco: no net $name from the router's report"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            lappend again $net
+        }
+        set report [open $report_file a]
+        puts $report "route: $router_violations violations at the routed nets; [llength $again] nets routed again: [lmap net $again {$net getName}]"
+        close $report
+        global_route -congestion_iterations 50 -allow_congestion
+        set router_violations [route_held $again $new_cells $stage_dir/reports/${eco_round}_drc_again.rpt 16]
+        set rerouted [expr {$rerouted + [llength $again]}]
+    }
+
+    # Antennas
+    # Diodes go on the violating nets, with every other cell held, and those
+    # nets are routed again in the same way.
+    set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
+    set rounds 0
+    while {$antenna_nets > 0 && $rounds < 3} {
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+        }
+        if {!$whole_die} {
+            global_route -start_incremental
+        }
+        repair_antennas sg13g2_antennanp -iterations 1
+        global_connect
+        place_new_cells $before
+        set diode_nets {}
+        set diodes {}
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                lappend diodes [$inst getName]
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [routed_signal_net $net] && [lsearch -exact $diode_nets $net] < 0} {
+                        lappend diode_nets $net
+                    }
+                }
+            }
+        }
+        foreach net $diode_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {$whole_die} {
+            detailed_route \
+                -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose 1
+            set router_violations [drt::detailed_route_num_drvs]
+        } else {
+            global_route -end_incremental
+            pin_access
+            set router_violations [route_held $diode_nets $diodes $stage_dir/reports/${eco_round}_drc.rpt 8]
+            set rerouted [expr {$rerouted + [llength $diode_nets]}]
+        }
         set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
         incr rounds
     }
@@ -671,11 +770,15 @@ if {$step eq "route"} {
     }
     set report [open $report_file a]
     puts $report [report_slack "after ECO (nominal RC)"]
-    puts $report "router violations        [drt::detailed_route_num_drvs]"
+    puts $report "nets_rerouted            $rerouted of $signal_nets"
+    puts $report "router violations        $router_violations[expr {$whole_die ? "" : " at the routed nets and new cells"}]"
     puts $report "antenna repair rounds    $rounds"
     puts $report "antenna violations       $antenna_nets"
     close $report
     puts [exec cat $report_file]
+    if {$router_violations > 0 && !$whole_die} {
+        error "eco: $router_violations router violations at the routed nets and new cells"
+    }
     exit
 }
 
@@ -878,13 +981,16 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $electrical_fixes == 0 && $cloc
 routing_resources
 
 
-# Every signal wire goes now, since the die is routed again at the end, and
-# a wire left on a net that the clock session changed stopped the resizer
-# (RSZ-0074, a route that reached 1 of 3 pins). The sign-off slack above is
-# already read.
+# Every signal wire is set aside for the repair, because a wire left on a net
+# that the clock session changed stopped the resizer (RSZ-0074, a route that
+# reached 1 of 3 pins). The wires of unchanged nets go back before the
+# database is written. The sign-off slack above is already read.
+set set_aside {}
 foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        set wire [$net getWire]
+        $wire detach
+        dict set set_aside [$net getName] $wire
     }
 }
 
@@ -972,4 +1078,18 @@ foreach inst [$block getInsts] {
 }
 close $repaired
 write_func_budget $stage_dir/${eco_round}_func_setup_repaired.txt $setup_margin
+
+# Wires back on every net that is as in the round's input
+dict for {name wire} $set_aside {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![$net isSpecial]} {
+        $wire attach $net
+    } else {
+        odb::dbWire_destroy $wire
+    }
+}
+lassign [strip_changed_wires $input_db] changed_count stripped changed_cells
+set report [open $report_file a]
+puts $report "after repair: $changed_count nets to route again ($::changed_reasons), $changed_cells cells changed"
+close $report
 write_db $repair_db

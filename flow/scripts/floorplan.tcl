@@ -22,8 +22,22 @@ set tech [ord::get_db_tech]
 
 # ABC buffers
 # ABC leaves about one buffer per logic cell. They go before the area is measured,
-# and placement repair buffers where it is needed.
+# and placement repair buffers where it is needed. The decision clock's stretch
+# cells are instantiated in the RTL and stay, the delay cell being a buffer too.
+# Their dont_touch goes again at once, since global_connect skips such cells.
+set stretch_cells {}
+foreach name {u_core.u_decision_clock.u_stretch u_core.u_decision_clock.u_stretch_delay} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "floorplan: no $name in the netlist"
+    }
+    $inst setDoNotTouch 1
+    lappend stretch_cells $inst
+}
 remove_buffers
+foreach inst $stretch_cells {
+    $inst setDoNotTouch 0
+}
 
 # Cell and macro area
 set std_area 0.0

@@ -26,3 +26,36 @@ proc new_object_violations {report_file names} {
     }
     return $count
 }
+
+# Nets named in the violations that name one of the given nets or cells
+proc violation_nets {report_file names} {
+    if {![file readable $report_file]} {
+        error "no router report $report_file"
+    }
+    set handle [open $report_file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set nets {}
+    foreach line $lines {
+        if {![string match "*srcs:*" $line]} {
+            continue
+        }
+        set sources [lrange [split [string trim $line]] 1 end]
+        set hit 0
+        foreach source $sources {
+            regsub {^(net|inst):} $source {} name
+            if {[lsearch -exact $names $name] >= 0} {
+                set hit 1
+            }
+        }
+        if {!$hit} {
+            continue
+        }
+        foreach source $sources {
+            if {[regsub {^net:} $source {} name]} {
+                dict set nets $name 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}

@@ -117,11 +117,12 @@ repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 global_placement -skip_initial_place -density 0.5 -timing_driven
 
 # Scan chains
-# Each chain holds one clock tree or crosses to the next through a lockup latch
-# that is transparent while the earlier tree's clock is low. Falling-edge flops come
-# first in a tree's segment and only in a chain's first segment, so that no stage
-# is lost. The core flops are split west and east, the SPI flops open the east chain
-# and the core's falling-edge flops open the west one.
+# Four chains of equal length. Each opens with its own domain (the SPI, link A
+# or link B flops, or the core's falling-edge flops), crosses through a lockup
+# latch into a slice of the core's rising-edge flops and never crosses back.
+# The lockup latch is transparent while the earlier tree's clock is low.
+# Falling-edge flops come first in their segment and only in a chain's first
+# segment, so that no stage is lost.
 set pad_nets {}
 set table [open $::env(PIN_TABLE)]
 gets $table
@@ -142,8 +143,7 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order in 40 um stripes from north to south, so that a chain starts
-# near its scan_in pad on the north side.
+# Serpentine order in 40 um stripes from north to south
 proc serpentine {insts} {
     set stripe [ord::microns_to_dbu 40.0]
     set keyed {}
@@ -158,6 +158,20 @@ proc serpentine {insts} {
         lappend order [lindex $item 2]
     }
     return $order
+}
+
+proc manhattan {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc mean_x {insts} {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [lindex [centre $inst] 0]}]
+    }
+    return [expr {$sum / max(1, [llength $insts])}]
 }
 
 set members {link_a_clk {} link_b_clk {} spi_sclk {}}
@@ -181,23 +195,97 @@ foreach inst [$block getInsts] {
     }
 }
 
-# West and east halves of the core, balanced with the SPI flops on the east chain
-set spi_count [llength [dict get $members spi_sclk]]
+# Chain lengths and each chain's own domain
+set heads [list $core_fall [dict get $members spi_sclk] [dict get $members link_a_clk] [dict get $members link_b_clk]]
+set total [expr {[llength $core_fall] + [llength $core_rise]}]
+foreach domain {spi_sclk link_a_clk link_b_clk} {
+    incr total [llength [dict get $members $domain]]
+}
+set shares {}
+for {set chain 0} {$chain < 4} {incr chain} {
+    set length [expr {$total / 4 + ($chain >= 4 - $total % 4 ? 1 : 0)}]
+    set share [expr {$length - [llength [lindex $heads $chain]]}]
+    if {$share < 1} {
+        error "scan: chain $chain's own domain is longer than its share of $length flops"
+    }
+    lappend shares $share
+}
+
+# Core slices
+# The rising-edge core flops are cut by x into four slices of the chains'
+# shares. Of the 24 ways to give the slices to the chains, the one whose
+# slices lie nearest their chains' own domains wins.
 set by_x {}
 foreach inst $core_rise {
-    lappend by_x [list [lindex [centre $inst] 0] $inst]
+    lappend by_x [list [lindex [centre $inst] 0] [$inst getId] $inst]
 }
-set by_x [lsort -integer -index 0 $by_x]
-set west_count [expr {max(0, ([llength $core_fall] + [llength $core_rise] + $spi_count) / 2 - [llength $core_fall])}]
-set west_count [expr {min($west_count, [llength $by_x])}]
-set core_west [lmap item [lrange $by_x 0 [expr {$west_count - 1}]] {lindex $item 1}]
-set core_east [lmap item [lrange $by_x $west_count end] {lindex $item 1}]
+set by_x [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $by_x]] {lindex $item 2}]
+set head_x {}
+foreach head $heads {
+    lappend head_x [expr {[llength $head] > 0 ? [mean_x $head] : ""}]
+}
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set result {}
+    foreach item $items {
+        foreach rest [permutations [lsearch -all -inline -not -exact $items $item]] {
+            lappend result [concat [list $item] $rest]
+        }
+    }
+    return $result
+}
+set best_cost 1e18
+foreach order [permutations {0 1 2 3}] {
+    set start 0
+    set cost 0.0
+    set slices {}
+    foreach chain $order {
+        set slice [lrange $by_x $start [expr {$start + [lindex $shares $chain] - 1}]]
+        incr start [lindex $shares $chain]
+        dict set slices $chain $slice
+        if {[lindex $head_x $chain] ne ""} {
+            set cost [expr {$cost + abs([lindex $head_x $chain] - [mean_x $slice])}]
+        }
+    }
+    if {$cost < $best_cost} {
+        set best_cost $cost
+        set best_slices $slices
+        set best_order $order
+    }
+}
 
-set chains [list \
-    [concat $core_fall $core_west] \
-    [concat [dict get $members spi_sclk] $core_east] \
-    [dict get $members link_a_clk] \
-    [dict get $members link_b_clk]]
+# Order within a slice
+# The slice is split at its median x, and one half runs north to south and
+# the other back north, so that the chain ends near its scan_out pad. Of the
+# four ways round, the one with the shortest runs from the chain's last own
+# flop and to the pad wins.
+proc slice_order {slice previous pad} {
+    set sorted [lmap item [lsort -integer -index 0 [lmap inst $slice {list [lindex [centre $inst] 0] $inst}]] {lindex $item 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    set west [lrange $sorted 0 [expr {$middle - 1}]]
+    set east [lrange $sorted $middle end]
+    set best {}
+    set best_cost 1e18
+    foreach {first second} [list $west $east $east $west] {
+        foreach down {1 0} {
+            set one [serpentine $first]
+            set two [lreverse [serpentine $second]]
+            if {!$down} {
+                set one [lreverse [serpentine $first]]
+                set two [serpentine $second]
+            }
+            set order [concat $one $two]
+            set cost [expr {[manhattan $previous [centre [lindex $order 0]]] + [manhattan [centre [lindex $order end]] $pad]}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $order
+            }
+        }
+    }
+    return $best
+}
 
 set report [open $stage_dir/reports/place.rpt w]
 set tie_high [[ord::get_db] findMaster sg13g2_tiehi]
@@ -209,15 +297,18 @@ if {$test_mode eq "NULL"} {
     error "scan: the test_mode pad drives no net"
 }
 
+set stitch_length 0
 for {set chain 0} {$chain < 4} {incr chain} {
-    set flops [lindex $chains $chain]
-    if {[llength $flops] == 0} {
-        error "scan: chain $chain is empty"
-    }
+    set head [lindex $heads $chain]
+    set slice [dict get $best_slices $chain]
+    set scan_in [dict get $pad_nets "scan_in\[$chain\]"]
+    set scan_out [dict get $pad_nets "scan_out\[$chain\]"]
+    set in_point [centre [$scan_in getInst]]
+    set out_point [centre [$scan_out getInst]]
 
     # segments by tree, falling edge first within each
     set segments {}
-    foreach inst $flops {
+    foreach inst $head {
         dict lappend segments [property $inst scan_tree] $inst
     }
     set order {}
@@ -240,28 +331,50 @@ for {set chain 0} {$chain < 4} {incr chain} {
         lappend order [concat [serpentine $fall] [serpentine $rise]]
         lappend trees $tree
     }
-
-    # A synchroniser's first stage never ends the chain.
-    set last_segment [lindex $order end]
-    if {[property [lindex $last_segment end] scan_first_stage] eq "1"} {
-        set index [llength $last_segment]
-        while {[incr index -1] >= 0 && [property [lindex $last_segment $index] scan_first_stage] eq "1"} {}
-        if {$index < 0} {
-            error "scan: chain $chain holds only synchroniser first stages in its last segment"
+    set core_tree [property [lindex $slice 0] scan_tree]
+    set previous_point [expr {[llength $order] > 0 ? [centre [lindex $order end end]] : $in_point}]
+    set core_order [slice_order $slice $previous_point $out_point]
+    if {[llength $order] > 0 && [lindex $trees end] eq $core_tree} {
+        lset order end [concat [lindex $order end] $core_order]
+    } else {
+        lappend order $core_order
+        lappend trees $core_tree
+    }
+    foreach inst $slice {
+        if {[property $inst scan_tree] ne $core_tree} {
+            error "scan: core flop [$inst getName] is on tree [property $inst scan_tree], not $core_tree"
         }
-        set keeper [lindex $last_segment $index]
-        set last_segment [concat [lreplace $last_segment $index $index] [list $keeper]]
-        set order [lreplace $order end end $last_segment]
+    }
+
+    # No segment ends on a synchroniser's stage: a first stage there would
+    # feed the lockup latch or the scan_out gate beside its second stage, and
+    # the tree step moves the reset synchronisers, which would leave a lockup
+    # latch far from its tree's other sinks.
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        set segment [lindex $order $index]
+        set last [llength $segment]
+        while {[incr last -1] >= 0} {
+            set inst [lindex $segment $last]
+            if {[property $inst scan_first_stage] ne "1" && ![regexp {[./]stage[0-9]+} [$inst getName]]} {
+                break
+            }
+        }
+        if {$last < 0} {
+            error "scan: chain $chain segment $index holds only synchroniser stages"
+        }
+        set keeper [lindex $segment $last]
+        lset order $index [concat [lreplace $segment $last $last] [list $keeper]]
     }
 
     # Stitch
-    set scan_in [dict get $pad_nets "scan_in\[$chain\]"]
     set previous [$scan_in getNet]
     if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block scan_in_$chain]
         $scan_in connect $previous
     }
     set length 0
+    set chain_length 0.0
+    set point $in_point
     set segment_index 0
     foreach segment $order {
         if {$segment_index > 0} {
@@ -292,12 +405,15 @@ for {set chain 0} {$chain < 4} {incr chain} {
                 $q connect $previous
             }
             incr length
+            set chain_length [expr {$chain_length + [manhattan $point [centre $inst]]}]
+            set point [centre $inst]
         }
         incr segment_index
     }
+    set chain_length [expr {($chain_length + [manhattan $point $out_point]) / [ord::microns_to_dbu 1.0]}]
+    set stitch_length [expr {$stitch_length + $chain_length}]
 
     # The scan_out pad leaves its tie-off for the chain's last flop.
-    set scan_out [dict get $pad_nets "scan_out\[$chain\]"]
     set old_net [$scan_out getNet]
     if {$old_net ne "NULL"} {
         $scan_out disconnect
@@ -334,10 +450,11 @@ for {set chain 0} {$chain < 4} {incr chain} {
         [expr {[$core yMax] - [ord::microns_to_dbu 10.0]}]
     $gate setPlacementStatus PLACED
 
-    puts $report [format "chain %d  scan_in\[%d\] -> scan_out\[%d\]  %5d flops  %d segments  %s with test_mode  trees %s" \
-        $chain $chain $chain $length [llength $order] [$gate getName] $trees]
+    puts $report [format "chain %d  scan_in\[%d\] -> scan_out\[%d\]  %5d flops  %d segments  %.0f um stitched  %s with test_mode  trees %s" \
+        $chain $chain $chain $length [llength $order] $chain_length [$gate getName] $trees]
 }
 puts $report "lockup latches $lockups"
+puts $report [format "scan stitch length %.0f um (pin to pin, global placement)" $stitch_length]
 
 global_connect
 
@@ -347,6 +464,13 @@ global_connect
 # over 200 ns at sign-off. Their case analysis is lifted for this repair only.
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# Spare cells
+# They come after the tie repair, which would give each spare input a tie
+# cell of its own.
+source [file join [file dirname [info script]] spares.tcl]
+puts $report [format "spare groups %d, %d cells, %.1f um2" $spare_groups $spare_cells $spare_area]
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -match_cell_footprint
@@ -400,6 +524,9 @@ puts $report [format "standard-cell area %.0f um2, macro area %.0f um2" $std_are
 puts $report [format "utilisation %.4f (core less keep-out), %.4f whole core" \
     [expr {($std_area + $macro_area) / ($core_area - $keepout_area)}] \
     [expr {($std_area + $macro_area) / $core_area}]]
+puts $report [format "spare cells %.0f um2, %.2f%% of the standard-cell area; utilisation without them %.4f" \
+    $spare_area [expr {100.0 * $spare_area / $std_area}] \
+    [expr {($std_area - $spare_area + $macro_area) / ($core_area - $keepout_area)}]]
 
 # Placed timing at the slow corner, ideal clocks, with the SDC's derates and uncertainty
 estimate_parasitics -placement

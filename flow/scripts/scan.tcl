@@ -118,7 +118,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* $master]} {
         lappend scan_flops $inst
         [$inst findITerm SCE] connect $scan_enable
-    } elseif {[string match sg13g2_df* $master] || [string match sg13g2_dl* $master]} {
+    } elseif {[string match sg13g2_df* $master] || ([string match sg13g2_dl* $master] && ![string match sg13g2_dlygate* $master])} {
         lappend plain_registers [$inst getName]
     }
 }

@@ -127,10 +127,17 @@ for chain, (stages, inverted) in enumerate(chains):
     print(f"chain {chain}  scan_in[{chain}] -> scan_out[{chain}]  {flops} flops ({falls} on the falling edge), "
           f"{latches} lockup latches, {'inverting, ' if inverted else ''}latency {latency} cycles")
 
-scan_flops = {inst for inst, cell in design.cells.items() if cell.startswith("sg13g2_sdf")}
+# Spare flops are on no chain, with every input tied.
+spare_flops = {inst for inst, cell in design.cells.items() if cell.startswith("sg13g2_sdf") and inst.startswith("spare_")}
+scan_flops = {inst for inst, cell in design.cells.items() if cell.startswith("sg13g2_sdf")} - spare_flops
 plain_flops = [inst for inst, cell in design.cells.items() if re.match(r"sg13g2_dfr", cell)]
 unchained = scan_flops - on_chain
-print(f"scan flops {len(scan_flops)}, on the chains {len(on_chain)}, flops without scan {len(plain_flops)}")
+print(f"scan flops {len(scan_flops)}, on the chains {len(on_chain)}, flops without scan {len(plain_flops)}, "
+      f"spare flops {len(spare_flops)}, on the chains {len(spare_flops & on_chain)}")
+if spare_flops & on_chain:
+    misses.append(f"spare flops on a chain, such as {sorted(spare_flops & on_chain)[:3]}")
+lengths = [sum(1 for _, edge in stages if edge != "latch") for stages, _ in chains]
+print(f"chain lengths {lengths}, {max(lengths)} shift cycles a pattern")
 if unchained:
     misses.append(f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[:3]}")
 if plain_flops:
