@@ -118,8 +118,8 @@ clock-picture: $(CLOCK_PICTURE_DB)
 		2>&1 | grep '^clock_picture\|^  ' | tee $(BUILD)/reports/clock_tree.log
 	@grep -q '^clock_picture: wrote' $(BUILD)/reports/clock_tree.log && test -s $(BUILD)/reports/clock_tree.png
 
-# Picture of the four scan chains (red, lime, cyan, yellow from chain 0) and the
-# spare groups, boxed; runs/img/dft_1.4.png is this picture of the release layout.
+# Picture of the four scan chains (red, lime, cyan, orange from chain 0) and the
+# spare groups in magenta, each marked S; runs/img/dft_1.4.png is this picture of the release layout.
 DFT_PICTURE_DB ?= $(BUILD)/final.odb
 .PHONY: dft-picture
 dft-picture: $(DFT_PICTURE_DB)

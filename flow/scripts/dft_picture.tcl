@@ -38,7 +38,7 @@ if {[catch {
     gui::set_display_controls "Misc/Instances/Names" visible false
 
     # Chains from their scan_in pads
-    set chain_colours {0 red 1 lime 2 cyan 3 yellow}
+    set chain_colours {0 {4 red} 1 {10 lime} 2 {2 cyan} 3 {8 orange}}
     foreach chain {0 1 2 3} {
         set pad [$block findInst u_pad_scan_in_$chain.u_cell]
         if {$pad eq "NULL"} {
@@ -54,7 +54,7 @@ if {[catch {
                 break
             }
             dict set seen [$inst getName] 1
-            gui::highlight_inst [$inst getName] [expr {$chain + 2}]
+            gui::highlight_inst [$inst getName] [lindex [dict get $chain_colours $chain] 0]
             if {[string match sg13g2_dllrq* [[$inst getMaster] getName]]} {
                 incr latches
             } else {
@@ -65,7 +65,7 @@ if {[catch {
                 break
             }
         }
-        puts [format "dft_picture: chain %d %-7s %5d flops, %d lockup latches" $chain [dict get $chain_colours $chain] $flops $latches]
+        puts [format "dft_picture: chain %d %-7s %5d flops, %d lockup latches" $chain [lindex [dict get $chain_colours $chain] 1] $flops $latches]
     }
 
     # Spare groups, each boxed and labelled
@@ -79,7 +79,7 @@ if {[catch {
             lassign [dict get $groups $group] x0 y0 x1 y1
             dict set groups $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
                 [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-            gui::highlight_inst [$inst getName] 6
+            gui::highlight_inst [$inst getName] 3
         }
     }
     if {[dict size $groups] == 0} {
@@ -87,17 +87,10 @@ if {[catch {
     }
     dict for {group box} $groups {
         lassign $box x0 y0 x1 y1
-        set margin 8000
-        gui::add_ruler [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] \
-            [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] "" "" 0
-        gui::add_ruler [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]] \
-            [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]] "" "" 0
-        gui::add_ruler [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] \
-            [ord::dbu_to_microns [expr {$x0 - $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]] "" "" 0
-        gui::add_ruler [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y0 - $margin}]] \
-            [ord::dbu_to_microns [expr {$x1 + $margin}]] [ord::dbu_to_microns [expr {$y1 + $margin}]] "" "" 0
+        add_label -position [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]] [ord::dbu_to_microns [expr {$y1 + 6000}]]] \
+            -anchor "bottom center" -color white S
     }
-    puts "dft_picture: [dict size $groups] spare groups, boxed"
+    puts "dft_picture: [dict size $groups] spare groups in magenta, each marked S"
 
     set die [$block getDieArea]
     set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]

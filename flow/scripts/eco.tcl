@@ -705,7 +705,8 @@ if {$step eq "route"} {
         set report [open $report_file a]
         puts $report "route: $router_violations violations at the routed nets; [llength $again] nets routed again: [lmap net $again {$net getName}]"
         close $report
-        global_route -congestion_iterations 50 -allow_congestion
+        global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_again.rpt \
+            -allow_congestion
         set router_violations [route_held $again $new_cells $stage_dir/reports/${eco_round}_drc_again.rpt 16]
         set rerouted [expr {$rerouted + [llength $again]}]
     }
@@ -751,7 +752,7 @@ if {$step eq "route"} {
                 -verbose 1
             set router_violations [drt::detailed_route_num_drvs]
         } else {
-            global_route -end_incremental
+            global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
             pin_access
             set router_violations [route_held $diode_nets $diodes $stage_dir/reports/${eco_round}_drc.rpt 8]
             set rerouted [expr {$rerouted + [llength $diode_nets]}]

@@ -219,7 +219,7 @@ set by_x {}
 foreach inst $core_rise {
     lappend by_x [list [lindex [centre $inst] 0] [$inst getId] $inst]
 }
-set by_x [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $by_x]] {lindex $item 2}]
+set by_x [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $by_x]] {lindex $item 2}]
 set head_x {}
 foreach head $heads {
     lappend head_x [expr {[llength $head] > 0 ? [mean_x $head] : ""}]
