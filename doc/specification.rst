@@ -107,18 +107,23 @@ The first full synthesis gives 31,242 cells and A_std = 460,210 um², so
 S = sqrt(1,388,821 / 0.468) = 1,722.7 um and the die would be 2,432.7 um.
 That is below the floor, so the die is pad-limited at 2,450 x 2,450 um.
 
+The release 1.4 netlist has 29,769 cells after buffer removal and
+A_std = 450,741 um², which gives S = 1,716.6 um and a die of 2,426.6 um, so
+the die stays at the floor and the core is sized for 52%.
+
 ============================  ===============================================
-Item                          As built
+Item                          As built (release 1.4)
 ============================  ===============================================
 Die                           2,450.00 x 2,450.00 um
-Core                          (355.20, 355.32) to (2,094.72, 2,094.12),
-                              1,739.52 x 1,738.80 um
-Keep-out                      (1,544.64, 1,542.24) to (2,094.72, 2,094.12),
-                              550.08 x 551.88 um
-Utilization at the floorplan  51.0% over the core less the keep-out, 45.9%
+Core                          (366.24, 366.66) to (2,084.16, 2,082.78),
+                              1,717.92 x 1,716.12 um
+Keep-out                      (1,541.28, 1,538.46) to (2,084.16, 2,082.78),
+                              542.88 x 544.32 um
+Utilization at the floorplan  52.0% over the core less the keep-out, 46.8%
                               over the whole core
-Utilization after placement   55.5% (placed cell area 582,733 um², with the
-                              repair buffers and hold cells)
+Utilization after placement   57.2% (placed cell area 589,417 um², with the
+                              repair buffers and the spare cells), 56.7%
+                              without the spares' 13,167 um²
 ============================  ===============================================
 
 The keep-out side is 0.316 × S rounded up to the site width and the row height.

@@ -683,11 +683,12 @@ if {$step eq "route"} {
         set router_violations [route_held $to_route $new_cells $stage_dir/reports/${eco_round}_drc.rpt 8]
         set rerouted [llength $to_route]
     }
+    set last_drc $stage_dir/reports/${eco_round}_drc.rpt
+    set routed_names [concat [lmap net $to_route {$net getName}] $new_cells]
 
     # A violation between a routed net and a held one is routed again once,
     # with both nets free and more iterations.
     if {$router_violations > 0 && !$whole_die} {
-        set routed_names [concat [lmap net $to_route {$net getName}] $new_cells]
         set again {}
         foreach name [violation_nets $stage_dir/reports/${eco_round}_drc.rpt $routed_names] {
             set net [$block findNet [string map {\\ {}} $name]]
@@ -709,6 +710,8 @@ if {$step eq "route"} {
             -allow_congestion
         set router_violations [route_held $again $new_cells $stage_dir/reports/${eco_round}_drc_again.rpt 16]
         set rerouted [expr {$rerouted + [llength $again]}]
+        set last_drc $stage_dir/reports/${eco_round}_drc_again.rpt
+        set routed_names [concat $routed_names [lmap net $again {$net getName}]]
     }
 
     # Antennas
@@ -754,8 +757,10 @@ if {$step eq "route"} {
         } else {
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
             pin_access
-            set router_violations [route_held $diode_nets $diodes $stage_dir/reports/${eco_round}_drc.rpt 8]
+            set router_violations [route_held $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna.rpt 8]
             set rerouted [expr {$rerouted + [llength $diode_nets]}]
+            set last_drc $stage_dir/reports/${eco_round}_drc_antenna.rpt
+            set routed_names [concat [lmap net $diode_nets {$net getName}] $diodes]
         }
         set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
         incr rounds
@@ -777,8 +782,18 @@ if {$step eq "route"} {
     puts $report "antenna violations       $antenna_nets"
     close $report
     puts [exec cat $report_file]
+    # What the router still reports at the routed nets after the second try
+    # may be spacing between two nets on the clock tree's non-default rule,
+    # whose double spacing the router holds and the kit's rules do not: it is
+    # listed here and left to sign-off's DRC. Anything else ends the round.
     if {$router_violations > 0 && !$whole_die} {
-        error "eco: $router_violations router violations at the routed nets and new cells"
+        lassign [rule_spacing_violations $last_drc $routed_names $block] rule_spacing other
+        set report [open $report_file a]
+        puts $report "router violations left   $rule_spacing spacing between non-default-rule nets (left to sign-off's DRC), $other others ($last_drc)"
+        close $report
+        if {$other > 0} {
+            error "eco: $other router violations at the routed nets and new cells"
+        }
     }
     exit
 }
