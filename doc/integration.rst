@@ -241,6 +241,26 @@ Only shift is a timed mode. Capture with ``scan_en`` low and ``test_mode``
 high has no constraint file of its own. There is no BIST, and the SRAMs are not
 in a chain.
 
+Spare cells
+===========
+
+The layout holds 59 groups of spare cells for a later fix in metal only:
+53 on a 220 um grid over the core, one in the link A region, four along the
+link B pins and one in the SPI logic. Each group is ``spare_REGION_NN`` (for
+example ``spare_core_07``) and holds two ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, and one each of
+``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``,
+``sg13g2_buf_2``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``, named
+``spare_REGION_NN_KIND_K``. Every input, the flop's clock and reset
+included, is tied low through the group's four ``sg13g2_tielo`` cells
+(``spare_REGION_NN_tie_K`` on nets ``spare_REGION_NN_low_K``), and every
+output is open. The gates, ties and tie nets are dont_touch, so a fix must
+clear dont_touch on what it rewires. The spare flop's clock comes from a
+leaf net of its region's tree that has fewer than eight sinks, or from the
+group's buffer as a new leaf; some groups have no such leaf within 100 um,
+so a fix states the clock wire and the skew it adds. The spares are on no
+scan chain.
+
 Supplies
 ========
 
