@@ -616,6 +616,44 @@ if {$step eq "shift"} {
     exit
 }
 
+# Route of the changed nets, and a second try for what is left: every net
+# named in a violation at them, and every held net that one of their
+# segments overlaps, is routed again with the others held. After it, an
+# overlap ends the round. Returns {violations rerouted report names}.
+proc route_with_second_try {nets new_names prefix iterations} {
+    set block [ord::get_db_block]
+    set violations [route_held $nets $new_names $prefix.rpt $iterations]
+    set names [concat [lmap net $nets {$net getName}] $new_names]
+    set rerouted [llength $nets]
+    set last $prefix.rpt
+    if {$violations == 0 && [llength $::route_overlaps] == 0} {
+        return [list 0 $rerouted $last $names]
+    }
+    set again {}
+    foreach name [lsort -unique [concat [violation_nets $prefix.rpt $names] $::route_overlaps]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name from the router's report"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend again $net
+    }
+    puts "route: $violations violations and [llength $::route_overlaps] overlaps at the routed nets;\
+        [llength $again] nets routed again: [lmap net $again {$net getName}]"
+    global_route -congestion_iterations 50 -congestion_report_file ${prefix}_congestion_again.rpt -allow_congestion
+    set violations [route_held $again $new_names ${prefix}_again.rpt [expr {2 * $iterations}]]
+    if {[llength $::route_overlaps] > 0} {
+        error "eco: routed nets still overlap held wires of $::route_overlaps"
+    }
+    return [list $violations [expr {$rerouted + [llength $again]}] ${prefix}_again.rpt \
+        [concat $names [lmap net $again {$net getName}]]]
+}
+
 if {$step eq "route"} {
     # Routing again
     # Only the nets that the round changed have no wires now. They are routed
@@ -680,38 +718,8 @@ if {$step eq "route"} {
         set router_violations [drt::detailed_route_num_drvs]
         set rerouted $signal_nets
     } else {
-        set router_violations [route_held $to_route $new_cells $stage_dir/reports/${eco_round}_drc.rpt 8]
-        set rerouted [llength $to_route]
-    }
-    set last_drc $stage_dir/reports/${eco_round}_drc.rpt
-    set routed_names [concat [lmap net $to_route {$net getName}] $new_cells]
-
-    # A violation between a routed net and a held one is routed again once,
-    # with both nets free and more iterations.
-    if {$router_violations > 0 && !$whole_die} {
-        set again {}
-        foreach name [violation_nets $stage_dir/reports/${eco_round}_drc.rpt $routed_names] {
-            set net [$block findNet [string map {\\ {}} $name]]
-            if {$net eq "NULL"} {
-                set net [$block findNet $name]
-            }
-            if {$net eq "NULL"} {
-                error "eco: no net $name from the router's report"
-            }
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend again $net
-        }
-        set report [open $report_file a]
-        puts $report "route: $router_violations violations at the routed nets; [llength $again] nets routed again: [lmap net $again {$net getName}]"
-        close $report
-        global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_again.rpt \
-            -allow_congestion
-        set router_violations [route_held $again $new_cells $stage_dir/reports/${eco_round}_drc_again.rpt 16]
-        set rerouted [expr {$rerouted + [llength $again]}]
-        set last_drc $stage_dir/reports/${eco_round}_drc_again.rpt
-        set routed_names [concat $routed_names [lmap net $again {$net getName}]]
+        lassign [route_with_second_try $to_route $new_cells $stage_dir/reports/${eco_round}_drc 6] \
+            router_violations rerouted last_drc routed_names
     }
 
     # Antennas
@@ -757,10 +765,9 @@ if {$step eq "route"} {
         } else {
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
             pin_access
-            set router_violations [route_held $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna.rpt 8]
-            set rerouted [expr {$rerouted + [llength $diode_nets]}]
-            set last_drc $stage_dir/reports/${eco_round}_drc_antenna.rpt
-            set routed_names [concat [lmap net $diode_nets {$net getName}] $diodes]
+            lassign [route_with_second_try $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna_$rounds 6] \
+                router_violations diode_rerouted last_drc routed_names
+            set rerouted [expr {$rerouted + $diode_rerouted}]
         }
         set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
         incr rounds
@@ -783,9 +790,9 @@ if {$step eq "route"} {
     close $report
     puts [exec cat $report_file]
     # What the router still reports at the routed nets after the second try
-    # may be spacing between two nets on the clock tree's non-default rule,
-    # whose double spacing the router holds and the kit's rules do not: it is
-    # listed here and left to sign-off's DRC. Anything else ends the round.
+    # may be spacing next to a net on the clock tree's non-default rule, whose
+    # double spacing the router holds and the kit's rules do not: it is listed
+    # here and left to sign-off's DRC. Anything else ends the round.
     if {$router_violations > 0 && !$whole_die} {
         lassign [rule_spacing_violations $last_drc $routed_names $block] rule_spacing other
         set report [open $report_file a]

@@ -165,7 +165,8 @@ proc strip_changed_wires {input_path} {
 # undone afterwards. The held nets' guides go for
 # good, since the router stops on a special net's guides. Pin access must be
 # found before, with every net regular. Returns the count of router
-# violations that name a routed net or one of new_names.
+# violations that name a routed net or one of new_names, and leaves the held
+# nets that a routed segment overlaps in ::route_overlaps.
 proc route_held {nets new_names drc_report iterations} {
     set block [ord::get_db_block]
     set routed {}
@@ -245,10 +246,7 @@ proc route_held {nets new_names drc_report iterations} {
     dict for {net wire} $held_wires {
         $wire attach $net
     }
-    set shorts [held_overlaps $nets]
-    if {$shorts > 0} {
-        error "route: $shorts shapes of the routed nets overlap held wires"
-    }
+    set ::route_overlaps [held_overlaps $nets]
     set unrouted 0
     foreach net $nets {
         if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -262,7 +260,7 @@ proc route_held {nets new_names drc_report iterations} {
     return $violations
 }
 
-# Wire segments of the routed nets that overlap a held net's segment on the
+# Held nets with a wire segment that overlaps one of the routed nets' on the
 # same layer. The router did not see held wires beyond the copies, so a short
 # there would reach sign-off unreported.
 proc held_overlaps {nets} {
@@ -294,7 +292,7 @@ proc held_overlaps {nets} {
             }
         }
     }
-    set overlaps 0
+    set overlaps {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} {
             continue
@@ -320,10 +318,8 @@ proc held_overlaps {nets} {
                         foreach box [dict get $boxes "$layer $bx $by"] {
                             lassign $box rx0 ry0 rx1 ry1 name
                             if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
-                                if {$overlaps < 10} {
-                                    puts "route: $layer of [$net getName] overlaps $name at ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}])"
-                                }
-                                incr overlaps
+                                puts "route: $layer of [$net getName] overlaps $name at ([expr {$x0 / 1000.0}], [expr {$y0 / 1000.0}])"
+                                dict set overlaps [$net getName] 1
                                 set found 1
                                 break
                             }
@@ -333,6 +329,6 @@ proc held_overlaps {nets} {
             }
         }
     }
-    puts "route: $overlaps held wire segments overlap the routed nets"
-    return $overlaps
+    puts "route: [dict size $overlaps] held nets overlap the routed nets"
+    return [dict keys $overlaps]
 }
