@@ -654,6 +654,26 @@ proc route_with_second_try {nets new_names prefix iterations} {
         [concat $names [lmap net $again {$net getName}]]]
 }
 
+# Fallback: every signal net routed again from a fresh global route, when
+# the held route leaves an overlap or fails
+proc route_whole_die {reason} {
+    global stage_dir eco_round report_file
+    set report [open $report_file a]
+    puts $report "route: the held route did not close ($reason); the whole die is routed again"
+    close $report
+    foreach net [[ord::get_db_block] getNets] {
+        if {[routed_signal_net $net] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_whole.rpt \
+        -allow_congestion
+    detailed_route \
+        -output_drc $stage_dir/reports/${eco_round}_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+
 if {$step eq "route"} {
     # Routing again
     # Only the nets that the round changed have no wires now. They are routed
@@ -718,8 +738,14 @@ if {$step eq "route"} {
         set router_violations [drt::detailed_route_num_drvs]
         set rerouted $signal_nets
     } else {
-        lassign [route_with_second_try $to_route $new_cells $stage_dir/reports/${eco_round}_drc 6] \
-            router_violations rerouted last_drc routed_names
+        if {[catch {route_with_second_try $to_route $new_cells $stage_dir/reports/${eco_round}_drc 6} result]} {
+            set whole_die 1
+            route_whole_die $result
+            set router_violations [drt::detailed_route_num_drvs]
+            set rerouted $signal_nets
+        } else {
+            lassign $result router_violations rerouted last_drc routed_names
+        }
     }
 
     # Antennas
@@ -765,9 +791,15 @@ if {$step eq "route"} {
         } else {
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
             pin_access
-            lassign [route_with_second_try $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna_$rounds 6] \
-                router_violations diode_rerouted last_drc routed_names
-            set rerouted [expr {$rerouted + $diode_rerouted}]
+            if {[catch {route_with_second_try $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna_$rounds 6} result]} {
+                set whole_die 1
+                route_whole_die $result
+                set router_violations [drt::detailed_route_num_drvs]
+                set rerouted $signal_nets
+            } else {
+                lassign $result router_violations diode_rerouted last_drc routed_names
+                set rerouted [expr {$rerouted + $diode_rerouted}]
+            }
         }
         set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
         incr rounds
