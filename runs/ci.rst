@@ -266,3 +266,17 @@ passed and failed on its bad input as it should, and lock N/A (no locked
 folder beside the clone), design, bench, coverage and mutants passed
 (SIGNOFF PARTIAL, as the function checks alone give), with the flow half's
 floorplan check, early sign-off and placed grid.
+
+Clean checkout at ``b58f386``, beside a release run
+---------------------------------------------------
+
+``.ci/run`` on a fresh clone of ``b58f386`` (the sources with release 1.3's
+function folded in, the spare groups and four balanced chains), with an
+empty ``HOME`` and only ``PATH`` in the environment, under ``nice -n 10``
+beside a release run of 8 threads on this 15-core machine, passed in 749 s
+(12 min 29 s), exit status 0. Besides the checks of the ``a075f9f`` run it
+ran the spare check on the placed database and its two bad inputs (a core
+group deleted, a spare input left open), each failing as it should, and the
+floorplan check's new items (chain balance 0.08%, spare flops off the
+chains). The CI service's own run of the landed commit is recorded when it
+reports.

@@ -53,3 +53,4 @@ release_1.2,make signoff at f14a110,0.316,0,0.091,0,0,615564,SIGNOFF PASS 29 che
 eco_1.3,decision clock ECO on the release 1.2 database (make eco-layout at cbb3e05),0.316,0,0.091,0,0,615591,2 cells added and 3 nets routed in 723 s; sign-off on the ECO configuration passed every check but record (exceptions 13 against 11 recorded); pad waveform 47.0/46.2/46.6% duty
 signoff_1.3_eco,make signoff at 53d5dda from the release 1.2 databases,0.316,0,0.091,0,0,615591,SIGNOFF PASS 30 checks on the ECO configuration; every own check and the pad waveform pass; SDF runs pass; 7273 s
 release_1.3,make signoff from an empty folder at b70d891,0.316,0,0.091,0,0,615591,SIGNOFF PASS 30 checks on the ECO configuration; every own check and the pad waveform (47.0/46.2/46.6%) and SDF runs pass; same netlist DEF and GDS as signoff_1.3_eco; 15752 s
+release_1.4_first,make signoff from an empty folder at 540a0f1,,,,0,,,stopped after 5469 s in repair round 1: a held route of 20 antenna-diode nets left a Metal2 short at a link A clock tap (runs/release_1.4_first_run.rst); route 2284 s; placement -0.003 ns; 829 of 40312 nets routed in the round before it
