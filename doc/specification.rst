@@ -261,13 +261,15 @@ what the repair changed:
   router also reports spacing at held clock buffers and non-default-rule
   nets (about 540 on a routed database read in a new session), which it
   cannot change and which sign-off's DRC does not find;
-- a violation that counts is routed once more with both of its nets free
-  and twice the iterations. What then remains must be spacing next to a
-  net on the clock tree's non-default rule, whose double spacing the router
-  holds beyond the kit's rules, and it is listed and left to sign-off's DRC.
-  Any other violation ends the round;
 - after the route, every segment of a rerouted net is tested for overlap
-  with every held segment on its layer, and any overlap ends the round.
+  with every held segment on its layer;
+- the nets named in a violation that counts, and the held nets that a
+  routed segment overlaps, are routed once more with the others held. What
+  then remains must be spacing next to a net on the clock tree's
+  non-default rule, whose double spacing the router holds beyond the kit's
+  rules, and it is listed and left to sign-off's DRC. Anything else, or an
+  overlap, makes the round route the whole die again, and its report says
+  why.
 
 Each round reports the nets it rerouted, the cells it changed and its time.
 A round whose changes reach more than half of the signal nets routes the

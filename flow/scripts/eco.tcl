@@ -618,8 +618,10 @@ if {$step eq "shift"} {
 
 # Route of the changed nets, and a second try for what is left: every net
 # named in a violation at them, and every held net that one of their
-# segments overlaps, is routed again with the others held. After it, an
-# overlap ends the round. Returns {violations rerouted report names}.
+# segments overlaps, is routed again with the others held. An overlap or a
+# violation other than non-default-rule spacing left after it is an error,
+# which the caller meets by routing the whole die. Returns {violations
+# rerouted report names}.
 proc route_with_second_try {nets new_names prefix iterations} {
     set block [ord::get_db_block]
     set violations [route_held $nets $new_names $prefix.rpt $iterations]
@@ -646,12 +648,19 @@ proc route_with_second_try {nets new_names prefix iterations} {
     puts "route: $violations violations and [llength $::route_overlaps] overlaps at the routed nets;\
         [llength $again] nets routed again: [lmap net $again {$net getName}]"
     global_route -congestion_iterations 50 -congestion_report_file ${prefix}_congestion_again.rpt -allow_congestion
-    set violations [route_held $again $new_names ${prefix}_again.rpt [expr {2 * $iterations}]]
+    # The router's later iterations take 4 to 6 min each on the whole die's
+    # held spacing, and a second try of 2 nets at 12 iterations took 24 min,
+    # so it gets the first route's count.
+    set violations [route_held $again $new_names ${prefix}_again.rpt $iterations]
     if {[llength $::route_overlaps] > 0} {
         error "eco: routed nets still overlap held wires of $::route_overlaps"
     }
-    return [list $violations [expr {$rerouted + [llength $again]}] ${prefix}_again.rpt \
-        [concat $names [lmap net $again {$net getName}]]]
+    set names [concat $names [lmap net $again {$net getName}]]
+    lassign [rule_spacing_violations ${prefix}_again.rpt $names $block] rule_spacing other
+    if {$other > 0} {
+        error "eco: $other router violations other than non-default-rule spacing left after the second try"
+    }
+    return [list $violations [expr {$rerouted + [llength $again]}] ${prefix}_again.rpt $names]
 }
 
 # Fallback: every signal net routed again from a fresh global route, when
