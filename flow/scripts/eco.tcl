@@ -663,6 +663,18 @@ proc route_with_second_try {nets new_names prefix iterations} {
     return [list $violations [expr {$rerouted + [llength $again]}] ${prefix}_again.rpt $names]
 }
 
+# Signal nets of two or more pins that have no wire
+proc unrouted_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[routed_signal_net $net] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Fallback: every signal net routed again from a fresh global route, when
 # the held route leaves an overlap or fails
 proc route_whole_die {reason} {
@@ -798,7 +810,15 @@ if {$step eq "route"} {
                 -verbose 1
             set router_violations [drt::detailed_route_num_drvs]
         } else {
+            # The incremental global route also takes the wires off nets that
+            # it routes again beside the diodes (77 in the sign-off run at
+            # 9bd60a8, which then stayed open), so every net without a wire
+            # is routed here, not the diodes' nets alone.
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
+            set diode_nets [lsort -unique [concat $diode_nets [unrouted_nets]]]
+            set report [open $report_file a]
+            puts $report "antenna round $rounds: [llength $diodes] diodes, [llength $diode_nets] nets to route"
+            close $report
             pin_access
             if {[catch {route_with_second_try $diode_nets $diodes $stage_dir/reports/${eco_round}_drc_antenna_$rounds 6} result]} {
                 set whole_die 1
@@ -812,6 +832,32 @@ if {$step eq "route"} {
         }
         set antenna_nets [check_antennas -report_file $stage_dir/reports/${eco_round}_antennas.rpt]
         incr rounds
+    }
+
+    # No net may be left without a wire.
+    set open_nets [unrouted_nets]
+    if {[llength $open_nets] > 0} {
+        set report [open $report_file a]
+        puts $report "route: [llength $open_nets] nets without a wire after the antenna rounds: [lrange [lmap net $open_nets {$net getName}] 0 9]"
+        close $report
+        if {$whole_die} {
+            error "eco: [llength $open_nets] nets left without a wire"
+        }
+        pin_access
+        global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_open.rpt \
+            -allow_congestion
+        if {[catch {route_with_second_try $open_nets {} $stage_dir/reports/${eco_round}_drc_open 6} result]} {
+            set whole_die 1
+            route_whole_die $result
+            set router_violations [drt::detailed_route_num_drvs]
+            set rerouted $signal_nets
+        } else {
+            lassign $result router_violations open_rerouted last_drc routed_names
+            set rerouted [expr {$rerouted + $open_rerouted}]
+        }
+        if {[llength [unrouted_nets]] > 0} {
+            error "eco: [llength [unrouted_nets]] nets left without a wire"
+        }
     }
     write_db $output_db
 
