@@ -119,7 +119,8 @@ clock-picture: $(CLOCK_PICTURE_DB)
 	@grep -q '^clock_picture: wrote' $(BUILD)/reports/clock_tree.log && test -s $(BUILD)/reports/clock_tree.png
 
 # Picture of the four scan chains (red, lime, cyan, orange from chain 0) and the
-# spare groups in magenta, each marked S; runs/img/dft_1.4.png is this picture of the release layout.
+# spare groups in magenta, each marked S; runs/img/dft_placed_1.4.png is this
+# picture of the first release 1.4 run's placed database.
 DFT_PICTURE_DB ?= $(BUILD)/final.odb
 .PHONY: dft-picture
 dft-picture: $(DFT_PICTURE_DB)

@@ -65,7 +65,8 @@ Pin access took 2 min 37 s and the detailed route of the 829 nets 11 min
 49 s, eight iterations in which the held nets' 653 violations stayed and the
 routed nets had none from the first. The run was stopped in the antenna
 diodes' route, once it had shown the round working, so that the release
-run had the machine to itself; the release run's rounds are in its note.
+run had the machine to itself. The later runs' rounds are in runs/release_1.4_first_run.rst
+and runs/signoff_1.4_attempts.rst.
 
 What is left: every route of held nets runs pin access for the whole die
 (2 to 4 min), and the router keeps iterating on the held nets' violations

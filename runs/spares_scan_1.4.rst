@@ -80,6 +80,11 @@ cut by x, but the sort that broke ties by instance id ran second and undid
 the x order, so each chain took a scattered fifth of the core. With the sort
 in the right order (commit ``389457b``) the four slices stand side by side
 from west to east: link A's chain in the west, then chain 0, link B's chain
-and the SPI chain by the east column. The picture of the chains and the
-groups is ``runs/img/dft_1.4.png`` (``make dft-picture`` on the release
-layout).
+and the SPI chain by the east column.
+
+.. image:: img/dft_placed_1.4.png
+   :width: 480
+
+The picture is ``make dft-picture`` on the placed database of the first
+release run at ``540a0f1`` (``DFT_PICTURE_DB``): chains 0 to 3 in red,
+lime, cyan and orange, and the spare groups in magenta, each marked S.

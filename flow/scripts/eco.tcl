@@ -810,10 +810,10 @@ if {$step eq "route"} {
                 -verbose 1
             set router_violations [drt::detailed_route_num_drvs]
         } else {
-            # The incremental global route also takes the wires off nets that
-            # it routes again beside the diodes (77 in the sign-off run at
-            # 9bd60a8, which then stayed open), so every net without a wire
-            # is routed here, not the diodes' nets alone.
+            # In the sign-off run at 9bd60a8 the antenna round took the wires
+            # off 77 more nets beside the diodes' (by the antenna repair or
+            # this incremental global route), which then stayed open, so
+            # every net without a wire is routed here.
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
             set diode_nets [lsort -unique [concat $diode_nets [unrouted_nets]]]
             set report [open $report_file a]
