@@ -966,7 +966,8 @@ databases, read only, with the plan's rules applied in scratch sessions.
      - medium
      - The pitch is set on the placed layout, with the farthest cell
        measured for each candidate: 220 um (59 groups, 2.29%, 241 um).
-     - the spare check on the placed and the final database
+     - the spare check on the placed database (runs/spares_scan_1.4.rst);
+       on the final database not yet run
    * - R6-02
      - The plan set dont_touch on the spares without saying when they are
        connected. A dont_touch cell cannot be connected (ODB-0369 at the
@@ -978,8 +979,9 @@ databases, read only, with the plan's rules applied in scratch sessions.
        the supply pins joined, and only then is dont_touch set. The
        specification states the order and that a later fix must clear
        dont_touch on what it rewires.
-     - the placement stage's supply-pin check; the spare check's tie and
-       dont_touch items; sign-off ``grid`` and ``lvs``
+     - the placement stage's supply-pin check and the spare check's tie and
+       dont_touch items (runs/spares_scan_1.4.rst); sign-off ``grid`` on the
+       placed database in CI; ``lvs`` not yet run on a release 1.4 layout
    * - R6-03
      - The plan said that a leaf net with fewer than eight sinks lies within
        100 um of every group, for a spare flop's clock. On release 1.3's
@@ -1003,8 +1005,9 @@ databases, read only, with the plan's rules applied in scratch sessions.
      - No segment ends on a synchroniser's stage: the last flop that is
        neither a first stage nor a ``stageN`` register moves to the end, and
        the lockup latch stands at it.
-     - sign-off ``crossings``; the floorplan check's chain items; the link
-       skew in the own clock-tree check
+     - the floorplan check's chain items in CI; sign-off ``crossings``,
+       run alone on a placed database (runs/spares_scan_1.4.rst); the link
+       skew in the own clock-tree check not yet run on a release 1.4 layout
    * - R6-05
      - Held wires were copied as special wiring only within 20 um of the
        rerouted nets' guides, and nets were chosen by their pin box. The
@@ -1018,12 +1021,13 @@ databases, read only, with the plan's rules applied in scratch sessions.
        wire's shapes. After the route every routed segment is tested for
        overlap with every held segment on its layer, and the round fails
        on any.
-     - the round's own overlap test; sign-off ``routing``, ``drc`` and
-       ``lvs``
+     - the round's own overlap test, which stopped the first release run on
+       a short (runs/release_1.4_first_run.rst); sign-off ``routing``,
+       ``drc`` and ``lvs`` not yet run on a release 1.4 layout
    * - R6-06
      - The grid put four groups in the soft blockages at channel mouths,
        which detailed placement does not clear.
      - low
      - Soft blockages count as obstructions when a grid point looks for a
        free spot.
-     - the spare check's placement items; the global-route congestion report
+     - the spare check's placement items (runs/spares_scan_1.4.rst)
