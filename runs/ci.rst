@@ -280,3 +280,11 @@ group deleted, a spare input left open), each failing as it should, and the
 floorplan check's new items (chain balance 0.08%, spare flops off the
 chains). The CI service's own run of the landed commit is recorded when it
 reports.
+
+Clean checkout at ``faaa417``, beside a sign-off run
+----------------------------------------------------
+
+``.ci/run`` on a fresh clone of ``faaa417``, run the same way under
+``nice -n 10`` beside a sign-off run of 8 threads, passed in 854 s
+(14 min 14 s), exit status 0, with the same checks as at ``b58f386``.
+Every later commit of the session changes only documents and records.
