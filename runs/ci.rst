@@ -287,4 +287,5 @@ Clean checkout at ``faaa417``, beside a sign-off run
 ``.ci/run`` on a fresh clone of ``faaa417``, run the same way under
 ``nice -n 10`` beside a sign-off run of 8 threads, passed in 854 s
 (14 min 14 s), exit status 0, with the same checks as at ``b58f386``.
-Every later commit of the session changes only documents and records.
+Later commits change documents, records and the repair rounds' script
+(``flow/scripts/eco.tcl``), which CI does not run.

@@ -813,8 +813,12 @@ if {$step eq "route"} {
             # In the sign-off run at 9bd60a8 the antenna round took the wires
             # off 77 more nets beside the diodes' (by the antenna repair or
             # this incremental global route), which then stayed open, so
-            # every net without a wire is routed here.
+            # every net without a wire is routed here. At fb2491f those nets
+            # had no guides either, and the detailed router left 67 of them
+            # unrouted, so a whole global route gives every net its guides.
             global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
+            global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna_whole.rpt \
+                -allow_congestion
             set diode_nets [lsort -unique [concat $diode_nets [unrouted_nets]]]
             set report [open $report_file a]
             puts $report "antenna round $rounds: [llength $diodes] diodes, [llength $diode_nets] nets to route"
