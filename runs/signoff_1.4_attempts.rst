@@ -58,7 +58,28 @@ ends the round. The run was stopped in round 2.
 Run at ``fb2491f``
 ------------------
 
-Started at 00:06 on the same build folder, with the second try at six
-iterations (``c06dde4``) and the antenna fix. What it reached by the time
-this record was written is in runs/runs.csv; its sign-off results were not
-in when the work stopped.
+The same round at ``fb2491f``, with the second try at six iterations
+(``c06dde4``) and the antenna fix, routed the 829 nets as before, and its
+antenna round then found the nets without wires and routed them with the
+diodes' nets:
+
+::
+
+    antenna round 0: 39 diodes, 97 nets to route
+    route: 97 nets to route, 40215 held, 314267 held shapes copied near them
+    route: router violations 671 in all, 2 at the routed nets and new cells
+    route: _09027_ was not routed            (and 66 more)
+    route: the held route did not close (route: 67 nets left unrouted); the whole die is routed again
+
+So 77 nets beside the diodes had lost their guides as well as their wires,
+and the detailed router left 67 of them alone. The round fell back to the
+whole-die route, as designed, and the run was stopped in it. The fix
+(``f4fcbf2``) runs a whole global route after the incremental one closes, so
+that every net has guides before the held route.
+
+Run at ``f4fcbf2``
+------------------
+
+Started at 00:40 on the same build folder. What it reached by the time this
+record was written is in runs/runs.csv; its sign-off results were not in
+when the work stopped.
