@@ -56,3 +56,4 @@ release_1.3,make signoff from an empty folder at b70d891,0.316,0,0.091,0,0,61559
 release_1.4_first,make signoff from an empty folder at 540a0f1,,,,0,,,stopped after 5469 s in repair round 1: a held route of 20 antenna-diode nets left a Metal2 short at a link A clock tap (runs/release_1.4_first_run.rst); route 2284 s; placement -0.003 ns; 829 of 40312 nets routed in the round before it
 signoff_1.4_9bd60a8,make signoff at 9bd60a8 on the first release run folder (repair round 1 done),0.156,,-0.024,0,,,round 1 routed 851 of 40312 nets in 3066 s (runs/signoff_1.4_attempts.rst); sign-off parasitics found 77 nets open after its antenna step; stopped in round 2
 signoff_1.4_fb2491f,make signoff at fb2491f on the first release run folder,,,,0,,,round 1 antenna step: 39 diodes and 97 nets to route (77 without wires); 67 of them had no guides and stayed unrouted; fell back to the whole-die route and was stopped there
+signoff_1.4_f4fcbf2,make signoff at f4fcbf2 on the first release run folder,,,,0,,,round 1 routed 829 nets then antenna round 0 (39 diodes; 97 nets all routed; 2-net short turned to non-default-rule spacing by the second try) and round 1 (13 diodes; 29 nets); still running at the stop

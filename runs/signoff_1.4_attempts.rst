@@ -80,6 +80,25 @@ that every net has guides before the held route.
 Run at ``f4fcbf2``
 ------------------
 
-Started at 00:40 on the same build folder. What it reached by the time this
-record was written is in runs/runs.csv; its sign-off results were not in
-when the work stopped.
+Started at 00:40 on the same build folder, alone on the machine. By 01:32,
+when this record was written, its first round had:
+
+::
+
+    route: 829 nets to route, 39483 held, 481610 held shapes copied near them
+    route: router violations 653 in all, 0 at the routed nets and new cells
+    [INFO GRT-0012] Found 20 antenna violations.
+    antenna round 0: 39 diodes, 97 nets to route
+    route: 97 nets to route, 40215 held, 336200 held shapes copied near them
+    route: router violations 671 in all, 2 at the routed nets and new cells
+    route: 2 violations and 0 overlaps at the routed nets; 2 nets routed again: clknet_0_clock_root_net_link_a_reorder clock_tap_net_link_a_reorder
+    route: router violations 1340 in all, 2 at the routed nets and new cells
+    [INFO GRT-0012] Found 2 antenna violations.
+    antenna round 1: 13 diodes, 29 nets to route
+
+With guides from the whole global route every one of the 97 nets was
+routed, and the two violations that the second try left were spacing beside
+the non-default-rule root, which the round lists for sign-off's DRC. The
+second antenna round was routing when the work stopped. The round's end,
+sign-off's judgement of it, the later rounds and the sign-off run were not
+seen.
