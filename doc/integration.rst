@@ -144,7 +144,9 @@ The host must:
 * Write every map word of a page before the page is used, and set
   ``MIN_OFFSET_x`` to at most the least enabled offset of its link, with no
   enabled offset more than 220 ns above it (specification, Reorder depth).
-  ``MIN_OFFSET_x`` is changed only while its link is held or idle.
+  ``MIN_OFFSET_x`` is changed only while its link is held, or while no tag of
+  the link is in flight. After lowering it by D LSB the link stays idle for
+  D / 1000 more core cycles.
 * Choose ``SWAP_DELAY`` larger than the front ends' latency difference plus
   the offset spread and below 20 us, so that the swap time falls in a gap
   between shot windows.

@@ -21,13 +21,15 @@ Port              Dir  Width  Pad side               Timing at the pins
 ``core_rst_n``    in   1      north, middle          asynchronous, active low,
                                                      released synchronously per
                                                      domain
-``link_a_clk``    in   1      west, group middle     100 MHz, asynchronous, may
-                                                     stop
+``link_a_clk``    in   1      west, group middle     100 MHz within 100 ppm,
+                                                     duty 40 to 60%,
+                                                     asynchronous, may stop
 ``link_a_frame``  in   1      west                   0.5 to 5.0 ns after the
                                                      ``link_a_clk`` rising edge
 ``link_a_data``   in   16     west                   as ``link_a_frame``
-``link_b_clk``    in   1      south, group middle    100 MHz, asynchronous, may
-                                                     stop
+``link_b_clk``    in   1      south, group middle    100 MHz within 100 ppm,
+                                                     duty 40 to 60%,
+                                                     asynchronous, may stop
 ``link_b_frame``  in   1      south                  0.5 to 5.0 ns after the
                                                      ``link_b_clk`` rising edge
 ``link_b_data``   in   16     south                  as ``link_b_frame``
@@ -274,7 +276,10 @@ Register           Bits       Reset            Meaning
 =================  =========  ===============  ================================
 
 ``MIN_OFFSET_x`` must not exceed any enabled offset of its link in the page in
-use, and the host changes it only while that link is held or idle.
+use. It is changed only while its link is held, or while no tag of the link is
+in flight. After lowering it by D LSB the link stays idle for D / 1000 more
+core cycles, because the other link may already have issued tags up to the
+old horizon.
 
 Counters
 --------
@@ -360,7 +365,7 @@ outcome where the order is free.
        free). Every tag is counted once.
    * - One link released from a hold while the other link is sending
      - Until the released link's first insert, or for at most
-       ``LATENCY_BOUND`` cycles, the other link issues only forced heads and
+       ``LATENCY_BOUND`` + 1 cycles, the other link issues only forced heads and
        no shot closes on the frontier. The other link's tags are delayed, not
        lost.
    * - Chip reset during an SPI access

@@ -522,9 +522,10 @@ Every reset asserts asynchronously. Releases are synchronous to the clock of
 the logic they free, except the SPI reset, whose release is timed as recovery
 against the first SCLK rise because a synchroniser on SCLK would swallow the
 first two bits of every frame. The core reset leaves its ``reset_sync`` after
-two core edges and is then retimed by one register per floorplan region,
-clocked from that region's own tree, so every recovery and removal path is
-short and local.
+two core edges as one net, ``core_rst_n_sync``, which drives the asynchronous
+reset of every core register. Placement buffers that net into a tree, and the
+tree step puts a delay cell of its own on each leg whose reset pin has less
+than 0.1 ns of removal in shift.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +584,9 @@ clears the synchroniser directly.
 
 After a chip reset each link starts held, exactly as after a stop, and the
 monitor releases it once it has seen the clock run. Tags received before that
-are counted as received and lost.
+are counted as received and lost. The receiver leaves reset on the second link
+edge after ``core_rst_n`` rises, so beats on those two edges are not captured,
+and a tag whose second beat falls there is neither received nor counted.
 
 Link stop and restart
 ---------------------
@@ -946,6 +949,9 @@ At 50 Mtag/s a link delivers one tag per 20 ns. A tag whose offset is Δ above
 ``MIN_OFFSET_x`` waits until Δ of raw time has passed, during which Δ / 20 ns
 more tags arrive, so each entry corrects 20 ns of skew spread at full rate.
 Beyond the spread the buffer forces its head out and later tags may be late.
+The spread holds while no more than ``REORDER_DEPTH`` tags of a link fall in
+any span of raw time as long as the spread in use. A denser burst can force
+the head.
 
 The depth may lie between 8 and 24 and is set to come nearest to the planned
 size of about 31,000 cells. The first synthesis of the complete RTL gave:
@@ -1058,15 +1064,22 @@ being the phase of the link clock against the core clock.
 =========================================  ===========
 Step                                       Core cycles
 =========================================  ===========
-capture to FIFO read                       8
+capture to FIFO write                      2
+FIFO write to FIFO read                    5 to 6
 FIFO read to reorder buffer insert         4
 insert to issue                            4
 issue to close                             1
+close to ``dec_valid`` at the pins         2
 =========================================  ===========
 
-The first step covers the staged register and FIFO write on the link clock,
-the write pointer synchroniser and the FIFO read. The second covers the FIFO
-output register, the map read and its output register, and the offset add.
+The first step is the capture and staged registers on the link clock. The
+second is the write pointer synchroniser and the FIFO read, and its spread is
+the phase of the link clock. The third covers the FIFO output register, the
+map read and its output register, and the offset add. The first five steps
+are the entry latency, and the last is that of the decision port (Decision
+latency). From the capturing edge
+to ``dec_valid`` the steps add up to 18 to 19 cycles, which a probe of the
+workload run measured as 18.02 to 18.96 (runs/latency_steps.rst).
 
 SPI read
 --------
