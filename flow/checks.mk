@@ -255,6 +255,11 @@ endef
 own-checks-selftest:
 	$(call expect_failure,clock_tree,$(MAKE) --no-print-directory check-clock-tree CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		INSERTION_LIMIT_NS=$(SELFTEST_INSERTION_LIMIT_NS) SKEW_LIMITS_NS="$(SELFTEST_SKEW_LIMITS_NS)",^core_clk .* FAIL$$)
+	GOOD_DB=$(CLOCK_DB) BAD_DB=$(CHECKS_DIR)/selftest/clock_tied_low.odb $(OPENROAD_CHECK) tests/cases/checks/clock_pin_tied_low.tcl \
+		> $(CHECKS_DIR)/selftest/clock_tied_low.log 2>&1
+	$(call expect_failure,clock_tied_low,env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CHECKS_DIR)/selftest/clock_tied_low.odb CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(SLOW_LIBS)" CHECK_SPEF=$(CLOCK_SPEF_slow) INSERTION_LIMIT_NS=$(INSERTION_LIMIT_NS) SKEW_LIMITS_NS="$(SKEW_LIMITS_NS)" \
+		$(OPENROAD_CHECK) $(CHECKS)/clock_tree.tcl,^FAIL  1 register clock pins without a clock)
 	$(call expect_failure,decision_window,$(MAKE) --no-print-directory check-decision-window CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		DECISION_WINDOW_NS="$(SELFTEST_DECISION_WINDOW_NS)",^D - E .* FAIL$$)
 	$(call expect_failure,recovery_removal,$(MAKE) --no-print-directory check-recovery-removal CHECKS_DIR=$(CHECKS_DIR)/selftest \
@@ -264,6 +269,11 @@ own-checks-selftest:
 	$(call expect_failure,recovery_domain,env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CHECKS_DIR)/selftest/foreign_reset.odb CHECK_MODE=func CHECK_CORNER=slow \
 		CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(SLOW_LIBS)" RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules RECOVERY_TABLE=$(CHECKS_DIR)/selftest/foreign.tsv \
 		$(OPENROAD_CHECK) $(CHECKS)/recovery_removal.tcl,^FAIL  no reset domain for )
+	GOOD_DB=$(RECOVERY_DB) BAD_DB=$(CHECKS_DIR)/selftest/tied_low.odb $(OPENROAD_CHECK) tests/cases/checks/recovery_tied_low.tcl \
+		> $(CHECKS_DIR)/selftest/tied_low.log 2>&1
+	$(call expect_failure,recovery_tied_low,env PLATFORM_DIR=$(CHECK_PLATFORM) CHECK_DB=$(CHECKS_DIR)/selftest/tied_low.odb CHECK_MODE=func CHECK_CORNER=slow \
+		CHECK_SDC=$(FUNC_SDC) CHECK_LIBS="$(SLOW_LIBS)" RCX_RULES=$(CHECK_PLATFORM)/rcx_patterns.rules RECOVERY_TABLE=$(CHECKS_DIR)/selftest/tied_low.tsv \
+		$(OPENROAD_CHECK) $(CHECKS)/recovery_removal.tcl,^FAIL  no reset domain for u_core.u_link_a_receiver.capture_live)
 	mkdir -p $(CHECKS_DIR)/selftest/tables && cp $(CHECKS_DIR)/recovery_removal_*.tsv $(CHECKS_DIR)/selftest/tables/
 	sed -i -f tests/cases/checks/recovery_drop_spi.sed $(CHECKS_DIR)/selftest/tables/recovery_removal_func_fast.tsv
 	$(call expect_failure,recovery_report,$(PYTHON_EXE) $(CHECKS)/recovery_report.py --tables $(CHECKS_DIR)/selftest/tables \

@@ -98,11 +98,29 @@ if {[llength $sinks] == 0} {
 # inverters that edge comes from the source's falling edge half a period later,
 # which the rise and fall arrivals tell apart while insertion stays under half
 # a period.
+# A spare flop's clock pin is tied low by its own group's tie (Spare cells in
+# the specification) and is counted apart. Any other pin without a clock fails.
 set arrivals {}
 set unclocked {}
+set spares_tied 0
 foreach pin $sinks {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] == 0} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver NULL
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+        }
+        if {[string match spare_* [get_full_name $pin]] && $driver ne "NULL"
+                && [string match spare_*_tie_* [$driver getName]]
+                && [string match sg13g2_tielo* [[$driver getMaster] getName]]} {
+            incr spares_tied
+            continue
+        }
         lappend unclocked [get_full_name $pin]
         continue
     }
@@ -143,6 +161,7 @@ foreach tree [dict keys $skew_limits] {
         incr misses
     }
 }
+puts "$spares_tied spare flop clock pins tied low, left out"
 if {[llength $unclocked]} {
     puts "FAIL  [llength $unclocked] register clock pins without a clock, such as [lrange $unclocked 0 2]"
     incr misses

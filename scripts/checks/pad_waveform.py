@@ -205,6 +205,10 @@ def run_corner(corner, args, edges, work):
         fail(f"{corner}: no {CELL} or diode models in the kit")
         return None
 
+    # The time step is 20 ps. At 5 ps the slow corner stopped (timestep too small in
+    # the I/O supply's branch) at an input edge of the release 1.4 layout, and at
+    # the typical and fast corners the 50% crossings moved by under 1 ps between
+    # the two steps.
     deck = [
         f"* dec_clk pad {CELL} into {args.load_pf:g} pF, {corner} corner",
         f".lib {models}/cornerMOSlv.lib {setting['models']}",
@@ -220,7 +224,7 @@ def run_corner(corner, args, edges, work):
         f"Vc2p c2p 0 PULSE(0 {vdd} {start}n {rise:.4f}n {fall:.4f}n {width:.4f}n {period}n)",
         f"Xpad vss vdd iovss iovdd c2p pad {CELL}",
         f"Cboard pad 0 {args.load_pf:g}p",
-        f".tran 5p {stop:.3f}n",
+        f".tran 20p {stop:.3f}n",
         *measures(args.cycles, args.settle, period, start, rise, width, vio, vdd, args.vih, args.vil),
         ".end",
         "",

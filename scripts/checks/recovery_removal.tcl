@@ -195,10 +195,13 @@ proc domain_of {sources} {
 }
 
 # Registers with an asynchronous reset
-# A register whose RESET_B is tied high has none and is left out.
+# A register whose RESET_B is tied high has none and is left out, and so is a
+# spare flop held in reset by its own group's tie (Spare cells in the
+# specification). Any other register tied low still names no domain and fails.
 set groups {}
 set unassigned {}
 set tied 0
+set spares_held 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set iterm [$inst findITerm RESET_B]
@@ -214,6 +217,11 @@ foreach inst [$block getInsts] {
     set driver [net_driver $net]
     if {$driver ne "NULL" && [string match sg13g2_tiehi* [[[$driver getInst] getMaster] getName]]} {
         incr tied
+        continue
+    }
+    if {$driver ne "NULL" && [string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]
+            && [string match spare_* $name] && [string match spare_*_tie_* [[$driver getInst] getName]]} {
+        incr spares_held
         continue
     }
 
@@ -450,7 +458,7 @@ close $table
 foreach miss $unassigned {
     puts "FAIL  no reset domain for [lindex $miss 0]: [lindex $miss 1]"
 }
-puts "$count asynchronously reset registers on [dict size $groups] reset nets, $tied with a tied reset left out"
+puts "$count asynchronously reset registers on [dict size $groups] reset nets, $tied with a tied reset and $spares_held spare flops held in reset left out"
 puts "table $::env(RECOVERY_TABLE)"
 set failed [expr {$negative > 0 || [llength $unassigned] > 0 || $count == 0}]
 if {$negative} {
