@@ -289,3 +289,17 @@ Clean checkout at ``faaa417``, beside a sign-off run
 (14 min 14 s), exit status 0, with the same checks as at ``b58f386``.
 Later commits change documents, records and the repair rounds' script
 (``flow/scripts/eco.tcl``), which CI does not run.
+
+Clean checkout at ``8f03c07``, the release 1.4 records
+------------------------------------------------------
+
+``.ci/run`` on a fresh clone of ``8f03c07`` (release 1.4's sources with the
+release 1.5 documents and the release records), with an empty ``HOME`` and
+only ``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` in the environment, beside a
+``--release`` sign-off run of 8 threads and a testbench job of 4, passed in
+479 s (7 min 59 s), exit status 0: design, bench (18 items), coverage and
+mutants, the wrapper's timing test and its bad input, synthesis with both
+SDC checks, the floorplan check, the spare check with its two bad inputs,
+the early sign-off and the placed grid. The clone has no lock beside it,
+so ``lock`` is not applicable there. Later commits change documents and
+records only.
