@@ -1,9 +1,10 @@
 // Two-way merge of the reorder buffer heads into one time-ordered stream.
 // Every cycle it pops at most one eligible head, the earlier one, with ties granted round-robin. A head is
 // eligible when forced, or when it is no later than the other active link's horizon and every tag that link
-// still holds. A popped head earlier than the last issued tag or the last closed window end is dropped as
-// late, otherwise it goes to the sorter. The pop drives only a few control registers, because the issue data
-// comes from copies of both heads taken in every cycle and the last issued time is read from those copies.
+// still holds, or than a bound on the first tags of the other link while that link is idle. A popped head
+// earlier than the last issued tag or the last closed window end is dropped as late, otherwise it goes to the
+// sorter. The pop drives only a few control registers, because the issue data comes from copies of both heads
+// taken in every cycle and the last issued time is read from those copies.
 module tag_merge (
     input  logic        clk,
     input  logic        rst_n,
@@ -17,6 +18,8 @@ module tag_merge (
     input  logic        active_a,
     input  logic        waiting_a,
     input  logic [23:0] earliest_a,
+    input  logic [23:0] horizon_a,
+    input  logic [16:0] min_offset_a,
 
     input  logic        head_valid_b,
     input  logic [23:0] head_time_b,
@@ -27,6 +30,10 @@ module tag_merge (
     input  logic        active_b,
     input  logic        waiting_b,
     input  logic [23:0] earliest_b,
+    input  logic [23:0] horizon_b,
+    input  logic [16:0] min_offset_b,
+
+    input  logic [15:0] latency_bound,
 
     input  logic        issue_stall,
     input  logic [23:0] closed_end,
@@ -46,6 +53,9 @@ module tag_merge (
     output logic        late_inc_a,
     output logic        late_inc_b
 );
+
+    // Greatest lead of one link's least delay over the other's, 1 us
+    localparam logic [23:0] LINK_LAG = 24'd100_000;
 
     // Timestamps wrap at 2^24, so a is no later than b when b - a is below 2^23
     function automatic logic no_later(input logic [23:0] a, input logic [23:0] b);
@@ -81,18 +91,48 @@ module tag_merge (
 
     logic [23:0] floor_a;
     logic [23:0] floor_b;
+    logic [23:0] bound_for_a;
     logic [23:0] frontier_next;
     logic        active_a_seen;
     logic        active_b_seen;
+
+    logic [23:0] idle_lag;
+    logic [23:0] idle_shift_a;
+    logic [23:0] idle_shift_b;
+    logic [23:0] idle_bound_a;
+    logic [23:0] idle_bound_b;
+
+    // Idle bounds
+    // A link that is not active can still send, but no tag earlier than the other link's estimate less the link
+    // lag and the latency bound, plus its own least offset. We add a shift to the other link's horizon, derived in
+    // two register stages from configuration that changes only while the links are held. The bound is a cycle
+    // old, which only lowers it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_lag <= '0;
+            idle_shift_a <= '0;
+            idle_shift_b <= '0;
+            idle_bound_a <= '0;
+            idle_bound_b <= '0;
+        end else begin
+            idle_lag <= LINK_LAG + 24'(latency_bound) * 24'd1000;
+            idle_shift_a <= {{7{min_offset_a[16]}}, min_offset_a} - {{7{min_offset_b[16]}}, min_offset_b} - idle_lag;
+            idle_shift_b <= {{7{min_offset_b[16]}}, min_offset_b} - {{7{min_offset_a[16]}}, min_offset_a} - idle_lag;
+            idle_bound_a <= horizon_b + idle_shift_a;
+            idle_bound_b <= horizon_a + idle_shift_b;
+        end
+    end
 
     // Pop decision
     // The other link's bound is its earliest held tag or horizon, not the horizon alone. A tag that has passed
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
     // In the cycle in which the other link turns active its bound is still the one of its wait, which has
     // nothing to do with its first tag, so the link counts as waiting for that cycle.
-    assign eligible_a = head_valid_a && (head_forced_a || (!active_b && !waiting_b) ||
+    assign eligible_a = head_valid_a && (head_forced_a ||
+                                         (!active_b && !waiting_b && no_later(head_time_a, idle_bound_b)) ||
                                          (active_b && active_b_seen && no_later(head_time_a, earliest_b)));
-    assign eligible_b = head_valid_b && (head_forced_b || (!active_a && !waiting_a) ||
+    assign eligible_b = head_valid_b && (head_forced_b ||
+                                         (!active_a && !waiting_a && no_later(head_time_b, idle_bound_a)) ||
                                          (active_a && active_a_seen && no_later(head_time_b, earliest_a)));
     assign a_before_b = !no_later(head_time_b, head_time_a);
     assign tie = (head_time_a == head_time_b);
@@ -190,14 +230,13 @@ module tag_merge (
     // Frontier
     assign floor_a = (head_valid_a && no_later(head_time_a, earliest_a)) ? head_time_a : earliest_a;
     assign floor_b = (head_valid_b && no_later(head_time_b, earliest_b)) ? head_time_b : earliest_b;
+    assign bound_for_a = active_b ? floor_b : idle_bound_b;
 
     always_comb begin
-        if (active_a && active_b) begin
-            frontier_next = no_later(floor_a, floor_b) ? floor_a : floor_b;
-        end else if (active_a) begin
-            frontier_next = floor_a;
+        if (active_a) begin
+            frontier_next = no_later(floor_a, bound_for_a) ? floor_a : bound_for_a;
         end else begin
-            frontier_next = floor_b;
+            frontier_next = no_later(floor_b, idle_bound_a) ? floor_b : idle_bound_a;
         end
     end
 
