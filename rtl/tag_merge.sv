@@ -54,9 +54,6 @@ module tag_merge (
     output logic        late_inc_b
 );
 
-    // Greatest lead of one link's least delay over the other's, 1 us
-    localparam logic [23:0] LINK_LAG = 24'd100_000;
-
     // Timestamps wrap at 2^24, so a is no later than b when b - a is below 2^23
     function automatic logic no_later(input logic [23:0] a, input logic [23:0] b);
         return 24'(b - a) < 24'h80_0000;
@@ -103,10 +100,10 @@ module tag_merge (
     logic [23:0] idle_bound_b;
 
     // Idle bounds
-    // A link that is not active can still send, but no tag earlier than the other link's estimate less the link
-    // lag and the latency bound, plus its own least offset. We add a shift to the other link's horizon, derived in
-    // two register stages from configuration that changes only while the links are held. The bound is a cycle
-    // old, which only lowers it.
+    // A link that is not active can still send. The delays of both links together spread by at most the latency
+    // bound, so none of its tags is earlier than the other link's estimate less that bound, plus its own least
+    // offset. We add a shift to the other link's horizon, derived in two register stages from configuration that
+    // changes only while the links are held. The bound is a cycle old, which only lowers it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_lag <= '0;
@@ -115,7 +112,7 @@ module tag_merge (
             idle_bound_a <= '0;
             idle_bound_b <= '0;
         end else begin
-            idle_lag <= LINK_LAG + 24'(latency_bound) * 24'd1000;
+            idle_lag <= 24'(latency_bound) * 24'd1000;
             idle_shift_a <= {{7{min_offset_a[16]}}, min_offset_a} - {{7{min_offset_b[16]}}, min_offset_b} - idle_lag;
             idle_shift_b <= {{7{min_offset_b[16]}}, min_offset_b} - {{7{min_offset_a[16]}}, min_offset_a} - idle_lag;
             idle_bound_a <= horizon_b + idle_shift_a;
