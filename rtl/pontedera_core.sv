@@ -150,6 +150,7 @@ module pontedera_core #(
     logic        head_forced_a;
     logic        head_pop_a;
     logic [23:0] horizon_a;
+    logic [23:0] reference_time_a;
     logic        active_a;
     logic        waiting_a;
     logic [23:0] earliest_a;
@@ -230,6 +231,7 @@ module pontedera_core #(
         .head_forced         (head_forced_a),
         .head_pop            (head_pop_a),
         .horizon             (horizon_a),
+        .reference_time      (reference_time_a),
         .active              (active_a),
         .waiting             (waiting_a),
         .earliest            (earliest_a),
@@ -341,6 +343,7 @@ module pontedera_core #(
     logic        head_forced_b;
     logic        head_pop_b;
     logic [23:0] horizon_b;
+    logic [23:0] reference_time_b;
     logic        active_b;
     logic        waiting_b;
     logic [23:0] earliest_b;
@@ -421,6 +424,7 @@ module pontedera_core #(
         .head_forced         (head_forced_b),
         .head_pop            (head_pop_b),
         .horizon             (horizon_b),
+        .reference_time      (reference_time_b),
         .active              (active_b),
         .waiting             (waiting_b),
         .earliest            (earliest_b),
@@ -479,7 +483,7 @@ module pontedera_core #(
         .active_a       (active_a),
         .waiting_a      (waiting_a),
         .earliest_a     (earliest_a),
-        .horizon_a      (horizon_a),
+        .reference_time_a (reference_time_a),
         .min_offset_a   (min_offset_a),
         .head_valid_b   (head_valid_b),
         .head_time_b    (head_time_b),
@@ -490,7 +494,7 @@ module pontedera_core #(
         .active_b       (active_b),
         .waiting_b      (waiting_b),
         .earliest_b     (earliest_b),
-        .horizon_b      (horizon_b),
+        .reference_time_b (reference_time_b),
         .min_offset_b   (min_offset_b),
         .latency_bound  (latency_bound),
         .issue_stall    (issue_stall),

@@ -32,6 +32,7 @@ module reorder_buffer #(
     input  logic        head_pop,
 
     output logic [23:0] horizon,
+    output logic [23:0] reference_time,
     output logic        active,
     output logic        waiting,
     output logic [23:0] earliest,
@@ -89,6 +90,7 @@ module reorder_buffer #(
     logic [23:0] estimate_next;
     logic [15:0] hold_count_next;
     logic        estimate_jump;
+    logic [23:0] reference_step;
 
     logic [23:0] marker_time;
     logic        marker_valid;
@@ -416,6 +418,24 @@ module reorder_buffer #(
             estimate <= estimate_next;
             hold_count <= hold_count_next;
             horizon <= estimate_next + {{7{min_offset[16]}}, min_offset};
+        end
+    end
+
+    // Reference time
+    // The estimate follows the tags being inserted, so it falls behind the clock while a backlog drains. The
+    // reference time keeps pace with the clock instead, and it is never behind the estimate. It steps 999 LSB a cycle
+    // rather than 1000, so it cannot run ahead of the front-end time base for a core clock within 0.1%.
+    assign reference_step = reference_time + 24'd999;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reference_time <= '0;
+        end else if (!active) begin
+            reference_time <= estimate_next;
+        end else if (no_later(reference_step, estimate)) begin
+            reference_time <= estimate;
+        end else begin
+            reference_time <= reference_step;
         end
     end
 

@@ -18,7 +18,7 @@ module tag_merge (
     input  logic        active_a,
     input  logic        waiting_a,
     input  logic [23:0] earliest_a,
-    input  logic [23:0] horizon_a,
+    input  logic [23:0] reference_time_a,
     input  logic [16:0] min_offset_a,
 
     input  logic        head_valid_b,
@@ -30,7 +30,7 @@ module tag_merge (
     input  logic        active_b,
     input  logic        waiting_b,
     input  logic [23:0] earliest_b,
-    input  logic [23:0] horizon_b,
+    input  logic [23:0] reference_time_b,
     input  logic [16:0] min_offset_b,
 
     input  logic [15:0] latency_bound,
@@ -101,9 +101,9 @@ module tag_merge (
 
     // Idle bounds
     // A link that is not active can still send. The delays of both links together spread by at most the latency
-    // bound, so none of its tags is earlier than the other link's estimate less that bound, plus its own least
-    // offset. We add a shift to the other link's horizon, derived in two register stages from configuration that
-    // changes only while the links are held. The bound is a cycle old, which only lowers it.
+    // bound, so none of its tags is earlier than the other link's reference time less that bound, plus its own
+    // least offset. We add a shift to the other link's reference time, derived in two register stages from
+    // configuration that changes only while the links are held. The bound is a cycle old, which only lowers it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             idle_lag <= '0;
@@ -113,10 +113,10 @@ module tag_merge (
             idle_bound_b <= '0;
         end else begin
             idle_lag <= 24'(latency_bound) * 24'd1000;
-            idle_shift_a <= {{7{min_offset_a[16]}}, min_offset_a} - {{7{min_offset_b[16]}}, min_offset_b} - idle_lag;
-            idle_shift_b <= {{7{min_offset_b[16]}}, min_offset_b} - {{7{min_offset_a[16]}}, min_offset_a} - idle_lag;
-            idle_bound_a <= horizon_b + idle_shift_a;
-            idle_bound_b <= horizon_a + idle_shift_b;
+            idle_shift_a <= {{7{min_offset_a[16]}}, min_offset_a} - idle_lag;
+            idle_shift_b <= {{7{min_offset_b[16]}}, min_offset_b} - idle_lag;
+            idle_bound_a <= reference_time_b + idle_shift_a;
+            idle_bound_b <= reference_time_a + idle_shift_b;
         end
     end
 
