@@ -440,9 +440,8 @@ module reorder_buffer #(
     end
 
     // Waiting after a release
-    // A link that has just left its hold has no time yet, but its first tags can
-    // be earlier than what the other link holds. Until its first insert, or for
-    // at most the latency bound, it keeps the merge from issuing past it.
+    // A link that has just left its hold has no time yet, so until its first insert,
+    // or for at most the latency bound, the merge keeps its frontier invalid.
     logic        hold_last;
     logic [15:0] wait_count;
 

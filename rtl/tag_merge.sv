@@ -59,6 +59,8 @@ module tag_merge (
         return 24'(b - a) < 24'h80_0000;
     endfunction
 
+    logic [23:0] limit_for_a;
+    logic [23:0] limit_for_b;
     logic        eligible_a;
     logic        eligible_b;
     logic        a_before_b;
@@ -123,14 +125,12 @@ module tag_merge (
     // Pop decision
     // The other link's bound is its earliest held tag or horizon, not the horizon alone. A tag that has passed
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
-    // In the cycle in which the other link turns active its bound is still the one of its wait, which has
-    // nothing to do with its first tag, so the link counts as waiting for that cycle.
-    assign eligible_a = head_valid_a && (head_forced_a ||
-                                         (!active_b && !waiting_b && no_later(head_time_a, idle_bound_b)) ||
-                                         (active_b && active_b_seen && no_later(head_time_a, earliest_b)));
-    assign eligible_b = head_valid_b && (head_forced_b ||
-                                         (!active_a && !waiting_a && no_later(head_time_b, idle_bound_a)) ||
-                                         (active_a && active_a_seen && no_later(head_time_b, earliest_a)));
+    // In the cycle in which the other link turns active its earliest bound is still the one of its wait, which has
+    // nothing to do with its first tag, so its idle bound holds for that cycle too.
+    assign limit_for_a = (active_b && active_b_seen) ? earliest_b : idle_bound_b;
+    assign limit_for_b = (active_a && active_a_seen) ? earliest_a : idle_bound_a;
+    assign eligible_a = head_valid_a && (head_forced_a || no_later(head_time_a, limit_for_a));
+    assign eligible_b = head_valid_b && (head_forced_b || no_later(head_time_b, limit_for_b));
     assign a_before_b = !no_later(head_time_b, head_time_a);
     assign tie = (head_time_a == head_time_b);
     assign pick_a = !issue_stall && eligible_a && (!eligible_b || a_before_b || (tie && !tie_to_b));
