@@ -152,7 +152,6 @@ module pontedera_core #(
     logic [23:0] horizon_a;
     logic [23:0] reference_time_a;
     logic        active_a;
-    logic        waiting_a;
     logic [23:0] earliest_a;
     logic [4:0]  rob_a_count;
     logic        rejected_window_inc_a;
@@ -233,7 +232,6 @@ module pontedera_core #(
         .horizon             (horizon_a),
         .reference_time      (reference_time_a),
         .active              (active_a),
-        .waiting             (waiting_a),
         .earliest            (earliest_a),
         .rob_count           (rob_a_count),
         .rejected_window_inc (rejected_window_inc_a)
@@ -345,7 +343,6 @@ module pontedera_core #(
     logic [23:0] horizon_b;
     logic [23:0] reference_time_b;
     logic        active_b;
-    logic        waiting_b;
     logic [23:0] earliest_b;
     logic [4:0]  rob_b_count;
     logic        rejected_window_inc_b;
@@ -426,7 +423,6 @@ module pontedera_core #(
         .horizon             (horizon_b),
         .reference_time      (reference_time_b),
         .active              (active_b),
-        .waiting             (waiting_b),
         .earliest            (earliest_b),
         .rob_count           (rob_b_count),
         .rejected_window_inc (rejected_window_inc_b)
@@ -481,7 +477,6 @@ module pontedera_core #(
         .head_forced_a  (head_forced_a),
         .head_pop_a     (head_pop_a),
         .active_a       (active_a),
-        .waiting_a      (waiting_a),
         .earliest_a     (earliest_a),
         .reference_time_a (reference_time_a),
         .min_offset_a   (min_offset_a),
@@ -492,7 +487,6 @@ module pontedera_core #(
         .head_forced_b  (head_forced_b),
         .head_pop_b     (head_pop_b),
         .active_b       (active_b),
-        .waiting_b      (waiting_b),
         .earliest_b     (earliest_b),
         .reference_time_b (reference_time_b),
         .min_offset_b   (min_offset_b),

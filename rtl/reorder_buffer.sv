@@ -34,7 +34,6 @@ module reorder_buffer #(
     output logic [23:0] horizon,
     output logic [23:0] reference_time,
     output logic        active,
-    output logic        waiting,
     output logic [23:0] earliest,
 
     output logic [4:0]  rob_count,
@@ -436,34 +435,6 @@ module reorder_buffer #(
             reference_time <= estimate;
         end else begin
             reference_time <= reference_step;
-        end
-    end
-
-    // Waiting after a release
-    // A link that has just left its hold has no time yet, so until its first insert,
-    // or for at most the latency bound, the merge keeps its frontier invalid.
-    logic        hold_last;
-    logic [15:0] wait_count;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            hold_last <= 1'b1;
-            waiting <= 1'b0;
-            wait_count <= '0;
-        end else begin
-            hold_last <= link_hold_core;
-
-            if (link_hold_core || insert) begin
-                waiting <= 1'b0;
-            end else if (hold_last) begin
-                waiting <= 1'b1;
-                wait_count <= latency_bound;
-            end else if (waiting) begin
-                if (wait_count == 16'd0) begin
-                    waiting <= 1'b0;
-                end
-                wait_count <= wait_count - 16'd1;
-            end
         end
     end
 

@@ -16,7 +16,6 @@ module tag_merge (
     input  logic        head_forced_a,
     output logic        head_pop_a,
     input  logic        active_a,
-    input  logic        waiting_a,
     input  logic [23:0] earliest_a,
     input  logic [23:0] reference_time_a,
     input  logic [16:0] min_offset_a,
@@ -28,7 +27,6 @@ module tag_merge (
     input  logic        head_forced_b,
     output logic        head_pop_b,
     input  logic        active_b,
-    input  logic        waiting_b,
     input  logic [23:0] earliest_b,
     input  logic [23:0] reference_time_b,
     input  logic [16:0] min_offset_b,
@@ -59,6 +57,8 @@ module tag_merge (
         return 24'(b - a) < 24'h80_0000;
     endfunction
 
+    logic        settled_a;
+    logic        settled_b;
     logic [23:0] limit_for_a;
     logic [23:0] limit_for_b;
     logic        eligible_a;
@@ -90,7 +90,8 @@ module tag_merge (
 
     logic [23:0] floor_a;
     logic [23:0] floor_b;
-    logic [23:0] bound_for_a;
+    logic [23:0] lowest_a;
+    logic [23:0] lowest_b;
     logic [23:0] frontier_next;
     logic        active_a_seen;
     logic        active_b_seen;
@@ -125,10 +126,12 @@ module tag_merge (
     // Pop decision
     // The other link's bound is its earliest held tag or horizon, not the horizon alone. A tag that has passed
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
-    // In the cycle in which the other link turns active its earliest bound is still the one of its wait, which has
-    // nothing to do with its first tag, so its idle bound holds for that cycle too.
-    assign limit_for_a = (active_b && active_b_seen) ? earliest_b : idle_bound_b;
-    assign limit_for_b = (active_a && active_a_seen) ? earliest_a : idle_bound_a;
+    // In the cycle in which the other link turns active its earliest bound still comes from its inactive state,
+    // which has nothing to do with its first tag, so its idle bound holds for that cycle too.
+    assign settled_a = active_a && active_a_seen;
+    assign settled_b = active_b && active_b_seen;
+    assign limit_for_a = settled_b ? earliest_b : idle_bound_b;
+    assign limit_for_b = settled_a ? earliest_a : idle_bound_a;
     assign eligible_a = head_valid_a && (head_forced_a || no_later(head_time_a, limit_for_a));
     assign eligible_b = head_valid_b && (head_forced_b || no_later(head_time_b, limit_for_b));
     assign a_before_b = !no_later(head_time_b, head_time_a);
@@ -227,18 +230,12 @@ module tag_merge (
     // Frontier
     assign floor_a = (head_valid_a && no_later(head_time_a, earliest_a)) ? head_time_a : earliest_a;
     assign floor_b = (head_valid_b && no_later(head_time_b, earliest_b)) ? head_time_b : earliest_b;
-    assign bound_for_a = active_b ? floor_b : idle_bound_b;
+    assign lowest_a = settled_a ? floor_a : idle_bound_a;
+    assign lowest_b = settled_b ? floor_b : idle_bound_b;
+    assign frontier_next = no_later(lowest_a, lowest_b) ? lowest_a : lowest_b;
 
-    always_comb begin
-        if (active_a) begin
-            frontier_next = no_later(floor_a, bound_for_a) ? floor_a : bound_for_a;
-        end else begin
-            frontier_next = no_later(floor_b, idle_bound_a) ? floor_b : idle_bound_a;
-        end
-    end
-
-    // A link's earliest bound is one cycle old, so the frontier is withheld for the cycle in which a link
-    // turns active, when that bound still comes from its inactive state
+    // A link's idle bound comes from the other link's reference time, so the frontier is valid while at least one
+    // link has been active for a cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_a_seen <= 1'b0;
@@ -250,7 +247,7 @@ module tag_merge (
             active_a_seen <= active_a;
             active_b_seen <= active_b;
             any_active <= active_a || active_b;
-            frontier_valid <= (active_a || active_b) && (active_a_seen || !active_a) && (active_b_seen || !active_b) && !waiting_a && !waiting_b;
+            frontier_valid <= settled_a || settled_b;
             frontier <= frontier_next;
         end
     end
