@@ -391,7 +391,10 @@
   // frontier closed shot s on it, y's tags would be late.
   //
   // A second hold of y lets the wait run out before y sends a marker that is
-  // 3 us old, which must be late and counted as lost.
+  // 3 us old. While y is not active, x issues only up to 1 us and
+  // LATENCY_BOUND cycles (5 us here) behind its own estimate. y's delays run
+  // from 0.3 to 3 us, within LATENCY_BOUND of its least delay, which equals
+  // x's, so the marker must still be merged.
   localparam real WAIT_SHOT_NS = 3500.0;
   localparam real WAIT_RESET_LEAD_NS = 1150.0;
 
@@ -461,7 +464,7 @@
       wait_photons(x, marker, markers_ns[i] + 50.0, markers_ns[i] + (i == 1 ? 1000.0 : 2500.0), 40.0);
     end
 
-    // Link y: 2 us late into the first wait, then a stale marker after the
+    // Link y: 2 us late into the first wait, then a marker 3 us late after the
     // second wait has run out, then on time
     frontend_latency_ns[y] = 2000.0;
     first_tag = wait_marker(y, anchor - 1700.0);
@@ -470,7 +473,7 @@
     marker = wait_marker(y, anchor + 3100.0);
     wait_photons(y, marker, anchor + 3150.0, anchor + 5000.0, 50.0);
     frontend_latency_ns[y] = 3000.0;
-    stale = order_tag(y, 1, MARKER_PIXEL, bench_lsb(second + 2000.0), null, KIND_LATE);
+    stale = order_tag(y, 1, MARKER_PIXEL, bench_lsb(second + 2000.0), null, KIND_MARKER);
     order_tags.push_back(stale);
     frontend_latency_ns[y] = 300.0;
     marker = wait_marker(y, second + 5600.0);

@@ -76,8 +76,25 @@
     measure_decision_latency();
   endtask
 
+  // Photons of link B every 40 ns, sent 20 ns after their timestamps
+  bit latency_filler_on = 0;
+
+  task automatic latency_filler(int pixel);
+    while (latency_filler_on) begin
+      tag_c t = make_tag(1, -1, 0, pixel, now_lsb() - 2000 + longint'(map_offset(1, 0, pixel)), KIND_OUT);
+      t.due_ns = $realtime;
+      send_queue[1].push_back(t);
+      #(40.0);
+    end
+  endtask
+
   // From the second beat of the tag that takes the merge past the window's
-  // end to dec_valid at the pins, with only link A active after a reset
+  // end to dec_valid at the pins, after a reset. Link A sends its tags 500 ns
+  // after their timestamps. Link B must be active with its bound ahead of A's
+  // closing tag, because an inactive link holds the other's tags back by its
+  // idle bound (specification, Merge), and the figure would then show that
+  // rule instead of the pipeline. B sends no marker, so its photons are all
+  // rejected at its buffer's output and never meet A's tags at the merge.
   task automatic measure_decision_latency();
     real  worst = -1.0e9;
     int   pixel;
@@ -91,6 +108,10 @@
     // A closing photon of a disabled pixel never reaches the merge.
     if (!map_enable(0, 0, pixel)) map_write(0, 0, pixel, map_word(map_site(0, 0, pixel), map_offset(0, 0, pixel), 1));
     receive_enable = 0;
+    latency_filler_on = 1;
+    fork
+      latency_filler(photon_pool[1][0]);
+    join_none
     for (int trial = 0; trial < 8; trial++) begin
       tag_c   marker = new;
       tag_c   closer = new;
@@ -100,7 +121,7 @@
       marker.marker = 1;
       marker.pixel = MARKER_PIXEL;
       marker.kind = KIND_MARKER;
-      marker.raw = now_lsb() - 500;
+      marker.raw = now_lsb() - 50000;
       marker.corrected = marker.raw + longint'(map_offset(0, 0, MARKER_PIXEL));
       marker.due_ns = $realtime;
       marker.epoch = -1;
@@ -115,7 +136,7 @@
       closer.raw = closer.corrected - longint'(map_offset(0, 0, pixel));
       closer.epoch = -1;
       all_tags.push_back(closer);
-      while (now_lsb() < closer.raw + 100) #(1.0);
+      while (now_lsb() < closer.raw + 50000) #(1.0);
       closer.due_ns = $realtime;
       send_queue[0].push_back(closer);
       while (closer.capture_ns == 0.0) #(1.0);
@@ -130,6 +151,7 @@
       if (cycles > worst) worst = cycles;
       if (open_loop != 0 && $realtime < closer.capture_ns + 2000.0) #(closer.capture_ns + 2000.0 - $realtime);
     end
+    latency_filler_on = 0;
     #(3000.0);
     receive_enable = 1;
     $display("FIGURE decision_latency_cycles %.2f", worst);
@@ -345,7 +367,7 @@
         else restart_link(x, ready);
         wait (!restart_pending[x]);
       end
-      add_loss_window(x, stop_ns - 1500.0, first_edge_ns[x] + 2500.0);
+      add_loss_window(x, stop_ns - 1500.0 - backlog_ns(), first_edge_ns[x] + 2500.0);
       if (measure) begin
         tag_c after [$];
         int   dropped;
@@ -540,7 +562,7 @@
     reg_read(REG_CONTROL, control);
     spi_gap_ns = -1.0;
     if (control[5:4] != 2'b00) bench_error($sformatf("%s: CONTROL reads %02h after the link reset", label, control[5:0]));
-    add_loss_window(x, started - 1500.0, ended + 1500.0);
+    add_loss_window(x, started - 1500.0 - backlog_ns(), ended + 1500.0);
   endtask
 
   // A write cut short by CS_N must change nothing
