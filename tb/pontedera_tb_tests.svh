@@ -949,8 +949,6 @@
   task automatic page_swap(bit page, string label);
     logic [31:0] status;
     real         armed_ns;
-    int          chosen = -1;
-    tag_c        candidates [$];
     traffic_start();
     #(rand_real(6000.0, 7000.0));
     reg_write(REG_CONTROL, control_word() | CONTROL_SWAP_ARM);
@@ -960,6 +958,16 @@
     if (status[STATUS_SWAP_PENDING] || status[5] != page || status[6] != page)
       bench_error($sformatf("%s: STATUS %03h after the swap, expected pages %0d and no swap pending", label, status[9:0], page));
     quiet(4000.0);
+    swap_explain(page, armed_ns, label);
+    checkpoint(label);
+  endtask
+
+  // At a quiet point after a swap armed at armed_ns, find the link A marker
+  // whose swap time explains every decision set, and check that each set
+  // lights the sites of one page only (MAP_PAGES)
+  task automatic swap_explain(bit page, real armed_ns, string label);
+    int   chosen = -1;
+    tag_c candidates [$];
     model_call(MODEL_WINDOWS, "", 0, 0, 0.0);
 
     // The swap time comes from one of the markers around the arming
@@ -971,7 +979,7 @@
     swap_valid = 1;
     swap_page = page;
     foreach (candidates[i]) begin
-      swap_raw = candidates[i].raw + 275000;
+      swap_raw = candidates[i].raw + longint'(cfg_swap_delay);
       model_call(MODEL_MATCH, "swap", 1, 0, 0.0);
       if (model_result[0] == 0) begin
         chosen = i;
@@ -980,10 +988,14 @@
     end
     if (chosen < 0) begin
       bench_error($sformatf("%s: no marker near the arming explains the decisions as a clean page swap", label));
-      if (candidates.size() > 0) swap_raw = candidates[0].raw + 275000;
+      if (candidates.size() > 0) swap_raw = candidates[0].raw + longint'(cfg_swap_delay);
     end else begin
       $display("%s: swap latched at the marker captured %.1f ns after arming", label, candidates[chosen].capture_ns - armed_ns);
     end
+    check_pages_unmixed(label);
+  endtask
+
+  task automatic check_pages_unmixed(string label);
     for (int i = set_checked; i < decision_sets.size(); i++) begin
       logic [63:0] b = decision_sets[i].bits;
       bit a0 = |b[11:0];
@@ -993,7 +1005,6 @@
       if ((a0 && a1) || (b0 && b1) || ((a0 || b0) && (a1 || b1)))
         bench_error($sformatf("%s: decision set at %.1f ns mixes map pages (A %b%b, B %b%b)", label, decision_sets[i].start_ns, a0, a1, b0, b1));
     end
-    checkpoint(label);
   endtask
 
   // Tie fairness, then DR-10 page swap with link B 0.8 us behind link A
