@@ -545,18 +545,17 @@ module pontedera_tb;
   end
 
   // Links are inactive after a chip reset until their first tag. While one
-  // link is inactive the merge holds the other link's tags 1 us and
-  // LATENCY_BOUND cycles behind that link's estimate, so the first tags of the
-  // slower link can be late only when the latencies differ by more than 1 us.
-  localparam real LINK_LAG_NS = 1000.0;
-
+  // link is inactive the merge holds the other link's tags LATENCY_BOUND
+  // cycles behind that link's reference time, so the first tags of the slower
+  // link can be late only when the latencies differ by more than that.
   bit links_inactive = 1;
 
-  // The same rule leaves a link up to 1 us and LATENCY_BOUND cycles behind at
-  // the merge after the other link was inactive, and at full load that
-  // backlog stays, so a later hold can flush tags captured that much earlier
+  // The same rule leaves a link about LATENCY_BOUND cycles behind its own
+  // traffic at the merge after the other link was inactive, and at full load
+  // that backlog stays, so a later hold can flush tags captured that much
+  // earlier
   function automatic real backlog_ns();
-    return LINK_LAG_NS + real'(cfg_latency_bound) * core_period_ns;
+    return real'(cfg_latency_bound) * core_period_ns;
   endfunction
 
   task automatic traffic_start();
@@ -564,7 +563,7 @@ module pontedera_tb;
     real skew = frontend_latency_ns[0] > frontend_latency_ns[1] ? frontend_latency_ns[0] - frontend_latency_ns[1]
                                                                  : frontend_latency_ns[1] - frontend_latency_ns[0];
     if (next_period < first) next_period = first;
-    if (links_inactive && skew > LINK_LAG_NS) begin
+    if (links_inactive && skew > backlog_ns()) begin
       add_loss_window(2, $realtime, real'(next_period) * SHOT_PERIOD_NS + skew + 3000.0);
       add_shot_window($realtime, real'(next_period) * SHOT_PERIOD_NS + skew + 3000.0);
     end

@@ -236,12 +236,11 @@
 
   // Lagging link
   //
-  // The front ends keep to this rule: the least delay of each link from
-  // timestamp to arrival exceeds the other link's least delay by at most 1 us,
-  // and each link's delay varies by at most LATENCY_BOUND core cycles. While
-  // a link is not active the other one does not issue past the earliest
-  // corrected time that the idle link's next tag can carry, so no tag sent
-  // within the rule is lost. First, link B's clock stops while B lags A by
+  // The front ends keep to this rule: over both links together, a tag's
+  // delay from timestamp to arrival spreads by at most LATENCY_BOUND core
+  // cycles. While a link is not active the other one does not issue past the
+  // earliest corrected time that the idle link's next tag can carry, so no
+  // tag sent within the rule is lost. First, link B's clock stops while B lags A by
   // 0.8 us, in delay or in offset, and B must be back in service within 1 us
   // of its first edge. Then both links start sending together long after the
   // chip reset and 10 us after a hold of link B, with B 0.8 us behind A, and

@@ -391,10 +391,10 @@
   // frontier closed shot s on it, y's tags would be late.
   //
   // A second hold of y lets the wait run out before y sends a marker that is
-  // 3 us old. While y is not active, x issues only up to 1 us and
-  // LATENCY_BOUND cycles (5 us here) behind its own estimate. y's delays run
-  // from 0.3 to 3 us, within LATENCY_BOUND of its least delay, which equals
-  // x's, so the marker must still be merged.
+  // 3 us old. While y is not active, x issues only up to LATENCY_BOUND
+  // cycles (4 us here) behind its own reference time. The delays of both
+  // links run from 0.3 to 3 us, a spread within LATENCY_BOUND, so the marker
+  // must still be merged.
   localparam real WAIT_SHOT_NS = 3500.0;
   localparam real WAIT_RESET_LEAD_NS = 1150.0;
 
