@@ -693,7 +693,11 @@ module pontedera_tb;
   real         receive_start_ns;
   real         valid_rise_ns;
   bit          receive_enable = 1;
+  bit          receive_hold = 0;
   real         set_times [$];
+
+  // Sets kept aside while the receiver is disabled, for a probe guard
+  decision_set_c held_sets [$];
 
   // Nothing is judged before the power-up reset has acted, since the
   // decision registers start in any state.
@@ -716,6 +720,7 @@ module pontedera_tb;
         ds.tolerant = in_shot_window(receive_start_ns);
         set_times.push_back(receive_start_ns);
         if (receive_enable) decision_sets.push_back(ds);
+        else if (receive_hold) held_sets.push_back(ds);
         receive_words = 0;
       end
     end else begin

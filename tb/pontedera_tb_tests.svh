@@ -175,6 +175,7 @@
   tag_c probe_marker [2];
   int   probe_pixel [2];
   int   probe_set_stops = 0;
+  int   probe_sets [2];
 
   // A probe carries the time that the other front end sent last, so that it
   // neither waits at the merge for the other link nor arrives late there.
@@ -216,23 +217,39 @@
     return probe_tag(x, now);
   endfunction
 
-  // Sets that start from 350 ns after the first edge until 700 ns after the
-  // marker link resumes its traffic come from probe shots, which the model
-  // does not hold, so they are not taken. The receiver judges a set at its
-  // eighth word, 80 ns after its start. The last set of the stop's own shot
-  // starts about 1.3 us after that shot's marker, well before 350 ns after
-  // the first edge, and the resumed shot's set as long after the resume.
+  // Sets that start from 350 ns after the first edge come from probe shots
+  // until one set has come for every probe marker kept, because the resumed
+  // traffic's first marker closes the last probe shot. The model does not
+  // hold probe shots, so those sets are not taken, and the sets held after
+  // them are passed on in order. The receiver judges a set at its eighth
+  // word, 80 ns after its start. The last set of the stop's own shot starts
+  // about 1.3 us after that shot's marker, well before 350 ns after the first
+  // edge. We count the sets rather than end the guard at a set time after
+  // the resume, because after a hold the other link can run up to
+  // LATENCY_BOUND cycles behind its own traffic at the merge (specification,
+  // Merge), and at full load that backlog delays every probe set as much.
   task automatic probe_guard(int x);
     real deadline;
+    probe_sets[x] = -1;
     wait (!restart_pending[x]);
     #(first_edge_ns[x] + PROBE_SET_NS + 80.0 - $realtime);
+    held_sets.delete();
+    receive_hold = 1;
     receive_enable = 0;
     deadline = $realtime + 20000.0;
-    while (resume_ns[x] == 0.0 && $realtime < deadline) #(10.0);
+    while ((resume_ns[x] == 0.0 || probe_sets[x] < 0 || held_sets.size() < probe_sets[x]) && $realtime < deadline)
+      #(10.0);
+    receive_hold = 0;
     if (resume_ns[x] == 0.0)
       bench_error($sformatf("link %0d did not resume its traffic after the probes", x));
-    else if (resume_ns[x] + 780.0 > $realtime)
-      #(resume_ns[x] + 780.0 - $realtime);
+    else if (probe_sets[x] < 0)
+      bench_error($sformatf("link %0d: probe markers kept after the restart were not counted", x));
+    else if (held_sets.size() < probe_sets[x])
+      bench_error($sformatf("link %0d: %0d decision sets after the restart for %0d probe markers kept",
+                            x, held_sets.size(), probe_sets[x]));
+    else
+      for (int i = probe_sets[x]; i < held_sets.size(); i++) decision_sets.push_back(held_sets[i]);
+    held_sets.delete();
     receive_enable = 1;
   endtask
 
@@ -430,6 +447,12 @@
           string source;
           for (int i = dropped; i < after.size() && kept < 0; i++)
             if (after[i].marker) kept = i;
+          if (x == cfg_marker_link) begin
+            int markers = 0;
+            for (int i = dropped; i < after.size(); i++)
+              if (after[i].marker && after[i].period < 0) markers++;
+            probe_sets[x] = markers;
+          end
           measured++;
           stops_measured[x]++;
           tags_dropped[x] += dropped + in_receiver;
