@@ -412,10 +412,9 @@
 
         // Tags captured while the link is still held must be counted lost,
         // 60 ns inside the release sequence of the specification. A tag
-        // captured more than 90 ns after it must be merged or rejected. Every
-        // shot starts with a marker, so a restarted front end sends within one
-        // shot period and its first tag is inserted within the wait
-        // (specification, Link stop and restart), where it cannot be late.
+        // captured more than 90 ns after it must be merged or rejected. Until
+        // the restarted link's first insert, its idle bound holds the other
+        // link back (specification, Merge), so its first tags cannot be late.
         begin
           int held = 0;
           int open = 0;
