@@ -59,3 +59,4 @@ signoff_1.4_fb2491f,make signoff at fb2491f on the first release run folder,,,,0
 signoff_1.4_f4fcbf2,make signoff at f4fcbf2 on the first release run folder,,,,0,,,round 1 routed 829 nets then antenna round 0 (39 diodes; 97 nets all routed; 2-net short turned to non-default-rule spacing by the second try) and round 1 (13 diodes; 29 nets); still running at the stop
 release_1.4_empty,make signoff from an empty folder at 9c2dd4d,0.666,0.000,0.093,0,0,631812,3 h 5 min; sign-off PASS (28 checks); own checks failed on the spare flops (clock tree and recovery) and a pad simulation step; round 1 held route fell back to the whole die (2312 s); round 2 routed 303 of 40382 nets in 981 s
 release_1.4,make signoff at 51799d6 on the same folder (nothing rebuilt),0.666,0.000,0.093,0,0,631812,make signoff PASS in 4340 s; SIGNOFF PASS (29 checks) and every own check; --release SIGNOFF PASS (30 checks) in 1726 s; power 55.22 mW; clock power 8.15 mW
+release_1.5,signoff run --release at 8f03c07 on the release 1.4 layout,0.666,0.000,0.093,0,0,631812,SIGNOFF PASS (30 checks) in 1511 s; record 24 of 24 within tolerance; documents only
