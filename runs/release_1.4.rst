@@ -45,7 +45,7 @@ Runs
 
 **From an empty folder, at** ``9c2dd4d``. ``make signoff`` ran in a worktree
 at that commit with ``build`` a link to a new folder, on 8 threads, beside
-helper runs of up to 7 more threads on the 15-core machine. It took
+other jobs of up to 7 more threads on the 15-core machine. It took
 3 h 5 min 4 s (11,104 s) and ended ``make signoff: FAIL``: the sign-off run
 gave SIGNOFF PASS (28 checks, ``lock`` not applicable because that worktree
 had no lock beside it), and every own check passed but the three above.
