@@ -150,8 +150,8 @@ module pontedera_core #(
     logic        head_forced_a;
     logic        head_pop_a;
     logic [23:0] horizon_a;
+    logic [23:0] reference_time_a;
     logic        active_a;
-    logic        waiting_a;
     logic [23:0] earliest_a;
     logic [4:0]  rob_a_count;
     logic        rejected_window_inc_a;
@@ -230,8 +230,8 @@ module pontedera_core #(
         .head_forced         (head_forced_a),
         .head_pop            (head_pop_a),
         .horizon             (horizon_a),
+        .reference_time      (reference_time_a),
         .active              (active_a),
-        .waiting             (waiting_a),
         .earliest            (earliest_a),
         .rob_count           (rob_a_count),
         .rejected_window_inc (rejected_window_inc_a)
@@ -341,8 +341,8 @@ module pontedera_core #(
     logic        head_forced_b;
     logic        head_pop_b;
     logic [23:0] horizon_b;
+    logic [23:0] reference_time_b;
     logic        active_b;
-    logic        waiting_b;
     logic [23:0] earliest_b;
     logic [4:0]  rob_b_count;
     logic        rejected_window_inc_b;
@@ -421,8 +421,8 @@ module pontedera_core #(
         .head_forced         (head_forced_b),
         .head_pop            (head_pop_b),
         .horizon             (horizon_b),
+        .reference_time      (reference_time_b),
         .active              (active_b),
-        .waiting             (waiting_b),
         .earliest            (earliest_b),
         .rob_count           (rob_b_count),
         .rejected_window_inc (rejected_window_inc_b)
@@ -477,8 +477,9 @@ module pontedera_core #(
         .head_forced_a  (head_forced_a),
         .head_pop_a     (head_pop_a),
         .active_a       (active_a),
-        .waiting_a      (waiting_a),
         .earliest_a     (earliest_a),
+        .reference_time_a (reference_time_a),
+        .min_offset_a   (min_offset_a),
         .head_valid_b   (head_valid_b),
         .head_time_b    (head_time_b),
         .head_site_b    (head_site_b),
@@ -486,8 +487,10 @@ module pontedera_core #(
         .head_forced_b  (head_forced_b),
         .head_pop_b     (head_pop_b),
         .active_b       (active_b),
-        .waiting_b      (waiting_b),
         .earliest_b     (earliest_b),
+        .reference_time_b (reference_time_b),
+        .min_offset_b   (min_offset_b),
+        .latency_bound  (latency_bound),
         .issue_stall    (issue_stall),
         .closed_end     (closed_end),
         .closed_end_set (closed_end_set),

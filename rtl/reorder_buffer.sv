@@ -32,8 +32,8 @@ module reorder_buffer #(
     input  logic        head_pop,
 
     output logic [23:0] horizon,
+    output logic [23:0] reference_time,
     output logic        active,
-    output logic        waiting,
     output logic [23:0] earliest,
 
     output logic [4:0]  rob_count,
@@ -66,6 +66,8 @@ module reorder_buffer #(
     logic        keep_ready;
     logic        upper_ready;
     logic        incoming_ready;
+    logic [23:0] waiting_floor;
+    logic        below_waiting;
     logic        forced;
     logic        release_head;
     logic        in_window;
@@ -87,6 +89,7 @@ module reorder_buffer #(
     logic [23:0] estimate_next;
     logic [15:0] hold_count_next;
     logic        estimate_jump;
+    logic [23:0] reference_step;
 
     logic [23:0] marker_time;
     logic        marker_valid;
@@ -94,10 +97,11 @@ module reorder_buffer #(
 
     logic        out_valid;
     logic [23:0] window_offset;
+    logic [23:0] incoming_floor;
     logic [23:0] lowest;
     logic        skid_lowest;
     logic        entry_below_skid;
-    logic        entry_below_horizon;
+    logic        entry_below_floor;
     logic        entry_lowest;
 
     assign incoming = '{marker: tag_marker, site: tag_site, stamp: tag_time};
@@ -110,7 +114,12 @@ module reorder_buffer #(
 
     // A full array with a tag waiting must release its head anyway, otherwise the link blocks
     assign release_head = !link_hold_core && queue_room && entry_valid[0] && (head_ready || (array_full && tag_valid));
-    assign forced = !keep_ready;
+
+    // The waiting tag's raw time plus the least offset bounds every later tag of the link, as the horizon does,
+    // so a head no later than that leaves as a normal release. The compare only feeds the slot's forced flag.
+    assign waiting_floor = tag_raw + {{7{min_offset[16]}}, min_offset};
+    assign below_waiting = no_later(entry[0].stamp, waiting_floor);
+    assign forced = !keep_ready && !below_waiting;
 
     // The release test uses a flag compared one cycle early against the horizon of that cycle, to keep the
     // comparator off the array's select fan-out. The horizon never moves back, so the flag only errs late.
@@ -411,42 +420,35 @@ module reorder_buffer #(
         end
     end
 
-    // Waiting after a release
-    // A link that has just left its hold has no time yet, but its first tags can
-    // be earlier than what the other link holds. Until its first insert, or for
-    // at most the latency bound, it keeps the merge from issuing past it.
-    logic        hold_last;
-    logic [15:0] wait_count;
+    // Reference time
+    // The estimate follows the tags being inserted, so it falls behind the clock while a backlog drains. The
+    // reference time keeps pace with the clock instead, and it is never behind the estimate. It steps 999 LSB a cycle
+    // rather than 1000, so it cannot run ahead of the front-end time base for a core clock within 0.1%.
+    assign reference_step = reference_time + 24'd999;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            hold_last <= 1'b1;
-            waiting <= 1'b0;
-            wait_count <= '0;
+            reference_time <= '0;
+        end else if (!active) begin
+            reference_time <= estimate_next;
+        end else if (no_later(reference_step, estimate)) begin
+            reference_time <= estimate;
         end else begin
-            hold_last <= link_hold_core;
-
-            if (link_hold_core || insert) begin
-                waiting <= 1'b0;
-            end else if (hold_last) begin
-                waiting <= 1'b1;
-                wait_count <= latency_bound;
-            end else if (waiting) begin
-                if (wait_count == 16'd0) begin
-                    waiting <= 1'b0;
-                end
-                wait_count <= wait_count - 16'd1;
-            end
+            reference_time <= reference_step;
         end
     end
 
     // Lower bound on every tag held behind the merge input register. It is one cycle old, which is safe because
-    // the horizon only advances and no new tag is earlier than the horizon.
-    // The three compares run side by side, and the array head is set against whichever of the other two won
-    assign skid_lowest = skid_valid && no_later(skid.stamp, horizon);
+    // the horizon only advances and no new tag is earlier than the horizon or the waiting tag's floor.
+    // The floor goes into the bound because a head at or below it leaves the full array in the cycle it gets
+    // there, before the horizon has caught up. The other link's heads below it would otherwise turn late.
+    // The compares run side by side, and the array head is set against whichever of the other two won. Being
+    // no later than the larger of the horizon and the floor is being no later than either.
+    assign incoming_floor = (tag_valid && !no_later(waiting_floor, horizon)) ? waiting_floor : horizon;
+    assign skid_lowest = skid_valid && (no_later(skid.stamp, horizon) || (tag_valid && no_later(skid.stamp, waiting_floor)));
     assign entry_below_skid = no_later(entry[0].stamp, skid.stamp);
-    assign entry_below_horizon = no_later(entry[0].stamp, horizon);
-    assign entry_lowest = entry_valid[0] && (skid_lowest ? entry_below_skid : entry_below_horizon);
+    assign entry_below_floor = keep_ready || (tag_valid && below_waiting);
+    assign entry_lowest = entry_valid[0] && (skid_lowest ? entry_below_skid : entry_below_floor);
 
     always_comb begin
         if (entry_lowest) begin
@@ -454,7 +456,7 @@ module reorder_buffer #(
         end else if (skid_lowest) begin
             lowest = skid.stamp;
         end else begin
-            lowest = horizon;
+            lowest = incoming_floor;
         end
     end
 

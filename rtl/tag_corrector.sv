@@ -78,11 +78,28 @@ module tag_corrector (
     logic page_flip;
     logic tag_page;
     logic [23:0] swap_distance;
+    logic [11:0] swap_age;
+    logic swap_expired;
 
     assign swap_distance = input_tag[23:0] - swap_time;
     assign after_swap = swap_distance < 24'h800000;
     assign page_flip = swap_time_valid && !switched && after_swap;
     assign tag_page = page ^ page_flip;
+
+    // A link with no tag at or after swap_time switches 4096 cycles after it was
+    // latched, before the modulo compare with swap_time can flip. The age runs
+    // through a link hold, which clears none of the page state.
+    assign swap_expired = swap_age == 12'hfff;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            swap_age <= '0;
+        end else if (!swap_time_valid) begin
+            swap_age <= '0;
+        end else if (!switched) begin
+            swap_age <= swap_age + 1'b1;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,7 +107,7 @@ module tag_corrector (
             switched <= 1'b0;
         end else if (!swap_time_valid) begin
             switched <= 1'b0;
-        end else if (tag_issue && page_flip) begin
+        end else if (!switched && ((tag_issue && after_swap) || swap_expired)) begin
             page <= !page;
             switched <= 1'b1;
         end

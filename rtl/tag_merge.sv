@@ -1,9 +1,10 @@
 // Two-way merge of the reorder buffer heads into one time-ordered stream.
 // Every cycle it pops at most one eligible head, the earlier one, with ties granted round-robin. A head is
 // eligible when forced, or when it is no later than the other active link's horizon and every tag that link
-// still holds. A popped head earlier than the last issued tag or the last closed window end is dropped as
-// late, otherwise it goes to the sorter. The pop drives only a few control registers, because the issue data
-// comes from copies of both heads taken in every cycle and the last issued time is read from those copies.
+// still holds, or than a bound on the first tags of the other link while that link is idle. A popped head
+// earlier than the last issued tag or the last closed window end is dropped as late, otherwise it goes to the
+// sorter. The pop drives only a few control registers, because the issue data comes from copies of both heads
+// taken in every cycle and the last issued time is read from those copies.
 module tag_merge (
     input  logic        clk,
     input  logic        rst_n,
@@ -15,8 +16,9 @@ module tag_merge (
     input  logic        head_forced_a,
     output logic        head_pop_a,
     input  logic        active_a,
-    input  logic        waiting_a,
     input  logic [23:0] earliest_a,
+    input  logic [23:0] reference_time_a,
+    input  logic [16:0] min_offset_a,
 
     input  logic        head_valid_b,
     input  logic [23:0] head_time_b,
@@ -25,8 +27,11 @@ module tag_merge (
     input  logic        head_forced_b,
     output logic        head_pop_b,
     input  logic        active_b,
-    input  logic        waiting_b,
     input  logic [23:0] earliest_b,
+    input  logic [23:0] reference_time_b,
+    input  logic [16:0] min_offset_b,
+
+    input  logic [15:0] latency_bound,
 
     input  logic        issue_stall,
     input  logic [23:0] closed_end,
@@ -52,6 +57,10 @@ module tag_merge (
         return 24'(b - a) < 24'h80_0000;
     endfunction
 
+    logic        settled_a;
+    logic        settled_b;
+    logic [23:0] limit_for_a;
+    logic [23:0] limit_for_b;
     logic        eligible_a;
     logic        eligible_b;
     logic        a_before_b;
@@ -81,19 +90,50 @@ module tag_merge (
 
     logic [23:0] floor_a;
     logic [23:0] floor_b;
+    logic [23:0] lowest_a;
+    logic [23:0] lowest_b;
     logic [23:0] frontier_next;
     logic        active_a_seen;
     logic        active_b_seen;
 
+    logic [23:0] idle_lag;
+    logic [23:0] idle_shift_a;
+    logic [23:0] idle_shift_b;
+    logic [23:0] idle_bound_a;
+    logic [23:0] idle_bound_b;
+
+    // Idle bounds
+    // A link that is not active can still send. The delays of both links together spread by at most the latency
+    // bound, so none of its tags is earlier than the other link's reference time less that bound, plus its own
+    // least offset. We add a shift to the other link's reference time, derived in two register stages from
+    // configuration that changes only while the links are held. The bound is a cycle old, which only lowers it.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            idle_lag <= '0;
+            idle_shift_a <= '0;
+            idle_shift_b <= '0;
+            idle_bound_a <= '0;
+            idle_bound_b <= '0;
+        end else begin
+            idle_lag <= 24'(latency_bound) * 24'd1000;
+            idle_shift_a <= {{7{min_offset_a[16]}}, min_offset_a} - idle_lag;
+            idle_shift_b <= {{7{min_offset_b[16]}}, min_offset_b} - idle_lag;
+            idle_bound_a <= reference_time_b + idle_shift_a;
+            idle_bound_b <= reference_time_a + idle_shift_b;
+        end
+    end
+
     // Pop decision
     // The other link's bound is its earliest held tag or horizon, not the horizon alone. A tag that has passed
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
-    // In the cycle in which the other link turns active its bound is still the one of its wait, which has
-    // nothing to do with its first tag, so the link counts as waiting for that cycle.
-    assign eligible_a = head_valid_a && (head_forced_a || (!active_b && !waiting_b) ||
-                                         (active_b && active_b_seen && no_later(head_time_a, earliest_b)));
-    assign eligible_b = head_valid_b && (head_forced_b || (!active_a && !waiting_a) ||
-                                         (active_a && active_a_seen && no_later(head_time_b, earliest_a)));
+    // In the cycle in which the other link turns active its earliest bound still comes from its inactive state,
+    // which has nothing to do with its first tag, so its idle bound holds for that cycle too.
+    assign settled_a = active_a && active_a_seen;
+    assign settled_b = active_b && active_b_seen;
+    assign limit_for_a = settled_b ? earliest_b : idle_bound_b;
+    assign limit_for_b = settled_a ? earliest_a : idle_bound_a;
+    assign eligible_a = head_valid_a && (head_forced_a || no_later(head_time_a, limit_for_a));
+    assign eligible_b = head_valid_b && (head_forced_b || no_later(head_time_b, limit_for_b));
     assign a_before_b = !no_later(head_time_b, head_time_a);
     assign tie = (head_time_a == head_time_b);
     assign pick_a = !issue_stall && eligible_a && (!eligible_b || a_before_b || (tie && !tie_to_b));
@@ -190,19 +230,12 @@ module tag_merge (
     // Frontier
     assign floor_a = (head_valid_a && no_later(head_time_a, earliest_a)) ? head_time_a : earliest_a;
     assign floor_b = (head_valid_b && no_later(head_time_b, earliest_b)) ? head_time_b : earliest_b;
+    assign lowest_a = settled_a ? floor_a : idle_bound_a;
+    assign lowest_b = settled_b ? floor_b : idle_bound_b;
+    assign frontier_next = no_later(lowest_a, lowest_b) ? lowest_a : lowest_b;
 
-    always_comb begin
-        if (active_a && active_b) begin
-            frontier_next = no_later(floor_a, floor_b) ? floor_a : floor_b;
-        end else if (active_a) begin
-            frontier_next = floor_a;
-        end else begin
-            frontier_next = floor_b;
-        end
-    end
-
-    // A link's earliest bound is one cycle old, so the frontier is withheld for the cycle in which a link
-    // turns active, when that bound still comes from its inactive state
+    // A link's idle bound comes from the other link's reference time, so the frontier is valid while at least one
+    // link has been active for a cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_a_seen <= 1'b0;
@@ -214,7 +247,7 @@ module tag_merge (
             active_a_seen <= active_a;
             active_b_seen <= active_b;
             any_active <= active_a || active_b;
-            frontier_valid <= (active_a || active_b) && (active_a_seen || !active_a) && (active_b_seen || !active_b) && !waiting_a && !waiting_b;
+            frontier_valid <= settled_a || settled_b;
             frontier <= frontier_next;
         end
     end

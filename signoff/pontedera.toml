@@ -21,8 +21,10 @@ name = "shift"
 sdc = "constraints/shift.sdc"
 
 # Second set of runs of the same testbench: limit and ordering cases aimed at
-# the mutants that the first set leaves, and the restart run with a probe tag
-# after every restart. The testbench allows twelve runs a set.
+# the mutants that the first set leaves, the restart run with a probe tag after
+# every restart, and the tag loss cases at the reorder spread limit, in a page
+# swap without tags and on a lagging link. The testbench allows twelve runs a
+# set.
 [[extra_bench]]
 top = "pontedera_tb"
 files = ["tb/pontedera_tb.sv"]
@@ -34,5 +36,8 @@ plusargs = [
   "+test=merge_wait +seed=23",
   "+test=spi_limits +seed=24",
   "+test=hold_edge +seed=25",
-  "+test=restart +seed=2 +probe=1"
+  "+test=restart +seed=2 +probe=1",
+  "+test=spread +seed=26",
+  "+test=swap_idle +seed=27",
+  "+test=lag +seed=28"
 ]

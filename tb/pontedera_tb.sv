@@ -120,6 +120,7 @@ module pontedera_tb;
 
   // Clocks
   real link_half_ns [2];
+  real link_slip_ns [2];
   bit  link_run [2];
   bit  restart_pending [2];
   real first_edge_ns [2];
@@ -137,6 +138,12 @@ module pontedera_tb;
       forever begin
         if (!link_run[x]) wait (link_run[x]);
         #(link_half_ns[x]);
+
+        // A slip stretches one half period, which sets a new phase
+        if (link_slip_ns[x] > 0.0) begin
+          #(link_slip_ns[x]);
+          link_slip_ns[x] = 0.0;
+        end
         if (link_run[x]) begin
           link_clk[x] = ~link_clk[x];
           if (link_clk[x] && restart_pending[x]) begin
@@ -326,6 +333,7 @@ module pontedera_tb;
   int     next_period;
   int     traffic_mode [2];
   real    frontend_latency_ns [2];
+  real    frontend_jitter_ns [2];
   int     light_photons [2];
   int     photons_out [2];
   int     photons_off [2];
@@ -349,6 +357,13 @@ module pontedera_tb;
 
   dense_plan_c dense_plan [int];
 
+  // Each tag leaves the front end its latency after its timestamp, plus up to
+  // the jitter, drawn per tag
+  function automatic real frontend_delay_ns(int x);
+    if (frontend_jitter_ns[x] > 0.0) return frontend_latency_ns[x] + rand_real(0.0, frontend_jitter_ns[x]);
+    return frontend_latency_ns[x];
+  endfunction
+
   function automatic tag_c make_tag(int x, int period, bit marker, int pixel, longint corrected, int kind);
     tag_c t = new;
     t.link = x;
@@ -358,7 +373,7 @@ module pontedera_tb;
     t.kind = kind;
     t.corrected = corrected;
     t.raw = corrected - longint'(map_offset(x, 0, pixel));
-    t.due_ns = real'(t.raw - ts_base) / 100.0 + frontend_latency_ns[x];
+    t.due_ns = real'(t.raw - ts_base) / 100.0 + frontend_delay_ns(x);
     t.epoch = -1;
     all_tags.push_back(t);
     return t;
@@ -367,7 +382,7 @@ module pontedera_tb;
   function automatic void place_tag(tag_c t, longint corrected);
     t.corrected = corrected;
     t.raw = corrected - longint'(map_offset(t.link, 0, t.pixel));
-    t.due_ns = real'(t.raw - ts_base) / 100.0 + frontend_latency_ns[t.link];
+    t.due_ns = real'(t.raw - ts_base) / 100.0 + frontend_delay_ns(t.link);
   endfunction
 
   function automatic longint in_window(int x, longint m, int low, int high);
@@ -436,7 +451,7 @@ module pontedera_tb;
               tag_c b = make_tag(x, s, 0, burst_pixels[j], 0, KIND_IN);
               b.raw = start + longint'(rand_range(0, 500));
               b.corrected = b.raw + longint'(map_offset(x, 0, burst_pixels[j]));
-              b.due_ns = real'(b.raw - ts_base) / 100.0 + frontend_latency_ns[x];
+              b.due_ns = real'(b.raw - ts_base) / 100.0 + frontend_delay_ns(x);
               b.maybe_lost = 1;
               if (b.corrected - m >= longint'(cfg_window)) b.kind = KIND_OUT;
               list.push_back(b);
@@ -529,21 +544,30 @@ module pontedera_tb;
     end
   end
 
-  // Links are inactive after a chip reset until their first tag, and an
-  // inactive link does not hold back the merge, so the first tags of the
-  // slower link may be dropped as late.
+  // Links are inactive after a chip reset until their first tag. While one
+  // link is inactive the merge holds the other link's tags LATENCY_BOUND
+  // cycles behind that link's reference time, so the first tags of the slower
+  // link can be late only when the latencies differ by more than that.
   bit links_inactive = 1;
+
+  // The same rule leaves a link about LATENCY_BOUND cycles behind its own
+  // traffic at the merge after the other link was inactive, and at full load
+  // that backlog stays, so a later hold can flush tags captured that much
+  // earlier
+  function automatic real backlog_ns();
+    return real'(cfg_latency_bound) * core_period_ns;
+  endfunction
 
   task automatic traffic_start();
     int  first = int'($realtime / SHOT_PERIOD_NS) + 2;
     real skew = frontend_latency_ns[0] > frontend_latency_ns[1] ? frontend_latency_ns[0] - frontend_latency_ns[1]
                                                                  : frontend_latency_ns[1] - frontend_latency_ns[0];
     if (next_period < first) next_period = first;
-    if (links_inactive) begin
+    if (links_inactive && skew > backlog_ns()) begin
       add_loss_window(2, $realtime, real'(next_period) * SHOT_PERIOD_NS + skew + 3000.0);
       add_shot_window($realtime, real'(next_period) * SHOT_PERIOD_NS + skew + 3000.0);
-      links_inactive = 0;
     end
+    links_inactive = 0;
     generator_on = 1;
   endtask
 
@@ -669,7 +693,11 @@ module pontedera_tb;
   real         receive_start_ns;
   real         valid_rise_ns;
   bit          receive_enable = 1;
+  bit          receive_hold = 0;
   real         set_times [$];
+
+  // Sets kept aside while the receiver is disabled, for a probe guard
+  decision_set_c held_sets [$];
 
   // Nothing is judged before the power-up reset has acted, since the
   // decision registers start in any state.
@@ -692,6 +720,7 @@ module pontedera_tb;
         ds.tolerant = in_shot_window(receive_start_ns);
         set_times.push_back(receive_start_ns);
         if (receive_enable) decision_sets.push_back(ds);
+        else if (receive_hold) held_sets.push_back(ds);
         receive_words = 0;
       end
     end else begin
@@ -739,6 +768,7 @@ module pontedera_tb;
   `include "pontedera_tb_tests.svh"
   `include "pontedera_tb_order.svh"
   `include "pontedera_tb_limits.svh"
+  `include "pontedera_tb_loss.svh"
 
   // Main sequence
   initial begin
@@ -754,11 +784,13 @@ module pontedera_tb;
     // Link clocks run a little fast of nominal, each at its own rate
     for (int x = 0; x < 2; x++) begin
       link_half_ns[x] = core_period_ns * (1.0 - real'(rand_range(50, 300)) * 1.0e-6) / 2.0;
+      link_slip_ns[x] = 0.0;
       link_run[x] = 1;
       frontend_on[x] = 1;
       frontend_on_ns[x] = 0.0;
       pin_beat[x] = BEAT_IDLE;
       frontend_latency_ns[x] = 300.0;
+      frontend_jitter_ns[x] = 0.0;
       marker_shift[x] = 0;
       traffic_mode[x] = MODE_OFF;
     end
@@ -801,6 +833,9 @@ module pontedera_tb;
       "merge_wait":   test_merge_wait();
       "spi_limits":   test_spi_limits();
       "hold_edge":    test_hold_edge();
+      "spread":       test_spread();
+      "swap_idle":    test_swap_idle();
+      "lag":          test_lag();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
 

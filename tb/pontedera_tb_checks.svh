@@ -51,6 +51,11 @@
   endtask
 
   task automatic check_counters(string label);
+    check_link_counters(label);
+    check_shot_counters(label);
+  endtask
+
+  task automatic check_link_counters(string label);
     for (int x = 0; x < 2; x++) begin
       logic [31:0] value [4];
       longint      low [4];
@@ -75,18 +80,19 @@
       $display("%s: link %s received %0d merged %0d lost %0d rejected %0d", label, link,
                value[0], value[1], value[2], value[3]);
     end
-    begin
-      logic [31:0] shots_read;
-      logic [31:0] dropped;
-      longint      sets = 0;
-      foreach (set_times[i])
-        if (set_times[i] > epoch_start_ns) sets++;
-      reg_read(REG_SHOTS, shots_read);
-      reg_read(REG_DECISIONS_DROPPED, dropped);
-      $display("%s: SHOTS %0d, %0d decision sets seen, DECISIONS_DROPPED %0d", label, shots_read, sets, dropped);
-      check_range(label, "SHOTS", longint'(shots_read), epoch_fuzzy ? sets - 1 : sets, epoch_fuzzy ? sets + 1 : sets);
-      check_range(label, "DECISIONS_DROPPED", longint'(dropped), 0, 0);
-    end
+  endtask
+
+  task automatic check_shot_counters(string label);
+    logic [31:0] shots_read;
+    logic [31:0] dropped;
+    longint      sets = 0;
+    foreach (set_times[i])
+      if (set_times[i] > epoch_start_ns) sets++;
+    reg_read(REG_SHOTS, shots_read);
+    reg_read(REG_DECISIONS_DROPPED, dropped);
+    $display("%s: SHOTS %0d, %0d decision sets seen, DECISIONS_DROPPED %0d", label, shots_read, sets, dropped);
+    check_range(label, "SHOTS", longint'(shots_read), epoch_fuzzy ? sets - 1 : sets, epoch_fuzzy ? sets + 1 : sets);
+    check_range(label, "DECISIONS_DROPPED", longint'(dropped), 0, 0);
   endtask
 
   // Quiet point: every tag sent has left the chip and every shot has closed

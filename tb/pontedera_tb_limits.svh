@@ -288,7 +288,7 @@
         end
         limits_map_read_at(stop_at + length + offsets[i], label, request);
       join
-      add_loss_window(x, stop_ns - 1500.0, first_edge_ns[x] + 2500.0);
+      add_loss_window(x, stop_ns - 1500.0 - backlog_ns(), first_edge_ns[x] + 2500.0);
       $display("link %s restart at %.1f ns, map A request %.1f ns from the first edge", x == 0 ? "A" : "B",
                first_edge_ns[x], request - first_edge_ns[x]);
       if (request > stop_ns && request < first_edge_ns[x] + 1500.0) limits_hit(bin);
@@ -416,7 +416,7 @@
       limits_frame_at(1, (x == 0 ? REG_COUNTERS_A : REG_COUNTERS_B) + 16'd2, 32'h0, stop_at + 600.0, lost_stopped);
     join
     wait (!restart_pending[x]);
-    add_loss_window(x, stop_ns - 1500.0, first_edge_ns[x] + 2500.0);
+    add_loss_window(x, stop_ns - 1500.0 - backlog_ns(), first_edge_ns[x] + 2500.0);
     limits_frame_at(1, (x == 0 ? REG_COUNTERS_A : REG_COUNTERS_B) + 16'd2, 32'h0, first_edge_ns[x] + 2600.0, lost_after);
     read_counter(1 - x, 2, other_after);
     in_receiver = limits_captured(x, stop_ns - 3.0 * link_half_ns[x], stop_ns);
@@ -455,7 +455,8 @@
   endtask
 
   // LINK_B_RESET set so that its write lands a set time after link B's first
-  // edge, around the release, then cleared at once
+  // edge, around the release, then cleared at once. Link B then runs long
+  // enough for its first tags to pass link A's backlog at the merge.
   task automatic limits_reset_at_release(real delay_ns);
     int  x = 1;
     real edge_ns = limits_at_phase($realtime + 2400.0, 320.0);
@@ -474,7 +475,7 @@
     spi_gap_ns = 40.0;
     reg_write(REG_CONTROL, control_word() & ~32'h20);
     spi_gap_ns = -1.0;
-    #(spi_last_edge_ns + 1500.0 - $realtime);
+    #(spi_last_edge_ns + 1500.0 + backlog_ns() - $realtime);
     stop_link(x, stop_ns, staged);
     limits_stop_and_count(x, stop_ns, $sformatf("LINK_B_RESET %.0f ns after the first edge", delay_ns),
                           limits_captured(x, first_edge_ns[x] - 0.01, stop_ns + 0.01), 0, 1);
@@ -527,7 +528,7 @@
     for (int d = 0; d < 13; d++) limits_reset_at_release(150.0 + 15.0 * real'(d));
 
     restart_link(1, 1);
-    add_loss_window(1, start_ns - 1500.0, $realtime + 2500.0);
+    add_loss_window(1, start_ns - 1500.0 - backlog_ns(), $realtime + 2500.0);
     #(3000.0);
     quiet(4000.0);
     checkpoint("hold edge");

@@ -380,18 +380,22 @@
 
   // Merge waiting rule
   //
-  // Link y is silent and then held by LINK_y_RESET, while link x sends at
-  // 25 Mtag/s and opens the shots. T is the planned start of y's wait, and
+  // Link y is silent and then held by LINK_y_RESET, while link x sends at 25
+  // Mtag/s and opens the shots. T is the planned start of y's wait (the first
+  // LATENCY_BOUND + 1 cycles after the release, before y's first insert), and
   // the write that clears the reset bit ends about 1 us before it. Shot s
   // opens at T - 3.5 us and ends at E = T - 0.5 us, and x sends its photons
   // only up to T - 2.5 us and its next marker at E + 100 ns. Link y sends 2 us
   // late, its marker at E - 1.2 us and photons up to E - 200 ns, so they reach
-  // its buffer inside the wait. With the rule, x's marker waits and y's tags
-  // count in shot s. If the merge issued x's marker during the wait, or the
-  // frontier closed shot s on it, y's tags would be late.
+  // its buffer inside the wait. y's idle bound holds x's marker back and y's
+  // tags count in shot s. If the merge issued x's marker while y was idle, or
+  // the frontier closed shot s on it, y's tags would be late.
   //
   // A second hold of y lets the wait run out before y sends a marker that is
-  // 3 us old, which must be late and counted as lost.
+  // 3 us old. While y is not active, x issues only up to LATENCY_BOUND
+  // cycles (4 us here) behind its own reference time. The delays of both
+  // links run from 0.3 to 3 us, a spread within LATENCY_BOUND, so the marker
+  // must still be merged.
   localparam real WAIT_SHOT_NS = 3500.0;
   localparam real WAIT_RESET_LEAD_NS = 1150.0;
 
@@ -461,7 +465,7 @@
       wait_photons(x, marker, markers_ns[i] + 50.0, markers_ns[i] + (i == 1 ? 1000.0 : 2500.0), 40.0);
     end
 
-    // Link y: 2 us late into the first wait, then a stale marker after the
+    // Link y: 2 us late into the first wait, then a marker 3 us late after the
     // second wait has run out, then on time
     frontend_latency_ns[y] = 2000.0;
     first_tag = wait_marker(y, anchor - 1700.0);
@@ -470,7 +474,7 @@
     marker = wait_marker(y, anchor + 3100.0);
     wait_photons(y, marker, anchor + 3150.0, anchor + 5000.0, 50.0);
     frontend_latency_ns[y] = 3000.0;
-    stale = order_tag(y, 1, MARKER_PIXEL, bench_lsb(second + 2000.0), null, KIND_LATE);
+    stale = order_tag(y, 1, MARKER_PIXEL, bench_lsb(second + 2000.0), null, KIND_MARKER);
     order_tags.push_back(stale);
     frontend_latency_ns[y] = 300.0;
     marker = wait_marker(y, second + 5600.0);

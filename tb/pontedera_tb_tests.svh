@@ -76,8 +76,25 @@
     measure_decision_latency();
   endtask
 
+  // Photons of link B every 40 ns, sent 20 ns after their timestamps
+  bit latency_filler_on = 0;
+
+  task automatic latency_filler(int pixel);
+    while (latency_filler_on) begin
+      tag_c t = make_tag(1, -1, 0, pixel, now_lsb() - 2000 + longint'(map_offset(1, 0, pixel)), KIND_OUT);
+      t.due_ns = $realtime;
+      send_queue[1].push_back(t);
+      #(40.0);
+    end
+  endtask
+
   // From the second beat of the tag that takes the merge past the window's
-  // end to dec_valid at the pins, with only link A active after a reset
+  // end to dec_valid at the pins, after a reset. Link A sends its tags 500 ns
+  // after their timestamps. Link B must be active with its bound ahead of A's
+  // closing tag, because an inactive link holds the other's tags back by its
+  // idle bound (specification, Merge), and the figure would then show that
+  // rule instead of the pipeline. B sends no marker, so its photons are all
+  // rejected at its buffer's output and never meet A's tags at the merge.
   task automatic measure_decision_latency();
     real  worst = -1.0e9;
     int   pixel;
@@ -91,6 +108,10 @@
     // A closing photon of a disabled pixel never reaches the merge.
     if (!map_enable(0, 0, pixel)) map_write(0, 0, pixel, map_word(map_site(0, 0, pixel), map_offset(0, 0, pixel), 1));
     receive_enable = 0;
+    latency_filler_on = 1;
+    fork
+      latency_filler(photon_pool[1][0]);
+    join_none
     for (int trial = 0; trial < 8; trial++) begin
       tag_c   marker = new;
       tag_c   closer = new;
@@ -100,7 +121,7 @@
       marker.marker = 1;
       marker.pixel = MARKER_PIXEL;
       marker.kind = KIND_MARKER;
-      marker.raw = now_lsb() - 500;
+      marker.raw = now_lsb() - 50000;
       marker.corrected = marker.raw + longint'(map_offset(0, 0, MARKER_PIXEL));
       marker.due_ns = $realtime;
       marker.epoch = -1;
@@ -115,7 +136,7 @@
       closer.raw = closer.corrected - longint'(map_offset(0, 0, pixel));
       closer.epoch = -1;
       all_tags.push_back(closer);
-      while (now_lsb() < closer.raw + 100) #(1.0);
+      while (now_lsb() < closer.raw + 50000) #(1.0);
       closer.due_ns = $realtime;
       send_queue[0].push_back(closer);
       while (closer.capture_ns == 0.0) #(1.0);
@@ -130,6 +151,7 @@
       if (cycles > worst) worst = cycles;
       if (open_loop != 0 && $realtime < closer.capture_ns + 2000.0) #(closer.capture_ns + 2000.0 - $realtime);
     end
+    latency_filler_on = 0;
     #(3000.0);
     receive_enable = 1;
     $display("FIGURE decision_latency_cycles %.2f", worst);
@@ -153,6 +175,7 @@
   tag_c probe_marker [2];
   int   probe_pixel [2];
   int   probe_set_stops = 0;
+  int   probe_sets [2];
 
   // A probe carries the time that the other front end sent last, so that it
   // neither waits at the merge for the other link nor arrives late there.
@@ -194,23 +217,39 @@
     return probe_tag(x, now);
   endfunction
 
-  // Sets that start from 350 ns after the first edge until 700 ns after the
-  // marker link resumes its traffic come from probe shots, which the model
-  // does not hold, so they are not taken. The receiver judges a set at its
-  // eighth word, 80 ns after its start. The last set of the stop's own shot
-  // starts about 1.3 us after that shot's marker, well before 350 ns after
-  // the first edge, and the resumed shot's set as long after the resume.
+  // Sets that start from 350 ns after the first edge come from probe shots
+  // until one set has come for every probe marker kept, because the resumed
+  // traffic's first marker closes the last probe shot. The model does not
+  // hold probe shots, so those sets are not taken, and the sets held after
+  // them are passed on in order. The receiver judges a set at its eighth
+  // word, 80 ns after its start. The last set of the stop's own shot starts
+  // about 1.3 us after that shot's marker, well before 350 ns after the first
+  // edge. We count the sets rather than end the guard at a set time after
+  // the resume, because after a hold the other link can run up to
+  // LATENCY_BOUND cycles behind its own traffic at the merge (specification,
+  // Merge), and at full load that backlog delays every probe set as much.
   task automatic probe_guard(int x);
     real deadline;
+    probe_sets[x] = -1;
     wait (!restart_pending[x]);
     #(first_edge_ns[x] + PROBE_SET_NS + 80.0 - $realtime);
+    held_sets.delete();
+    receive_hold = 1;
     receive_enable = 0;
     deadline = $realtime + 20000.0;
-    while (resume_ns[x] == 0.0 && $realtime < deadline) #(10.0);
+    while ((resume_ns[x] == 0.0 || probe_sets[x] < 0 || held_sets.size() < probe_sets[x]) && $realtime < deadline)
+      #(10.0);
+    receive_hold = 0;
     if (resume_ns[x] == 0.0)
       bench_error($sformatf("link %0d did not resume its traffic after the probes", x));
-    else if (resume_ns[x] + 780.0 > $realtime)
-      #(resume_ns[x] + 780.0 - $realtime);
+    else if (probe_sets[x] < 0)
+      bench_error($sformatf("link %0d: probe markers kept after the restart were not counted", x));
+    else if (held_sets.size() < probe_sets[x])
+      bench_error($sformatf("link %0d: %0d decision sets after the restart for %0d probe markers kept",
+                            x, held_sets.size(), probe_sets[x]));
+    else
+      for (int i = probe_sets[x]; i < held_sets.size(); i++) decision_sets.push_back(held_sets[i]);
+    held_sets.delete();
     receive_enable = 1;
   endtask
 
@@ -345,7 +384,7 @@
         else restart_link(x, ready);
         wait (!restart_pending[x]);
       end
-      add_loss_window(x, stop_ns - 1500.0, first_edge_ns[x] + 2500.0);
+      add_loss_window(x, stop_ns - 1500.0 - backlog_ns(), first_edge_ns[x] + 2500.0);
       if (measure) begin
         tag_c after [$];
         int   dropped;
@@ -373,10 +412,9 @@
 
         // Tags captured while the link is still held must be counted lost,
         // 60 ns inside the release sequence of the specification. A tag
-        // captured more than 90 ns after it must be merged or rejected. Every
-        // shot starts with a marker, so a restarted front end sends within one
-        // shot period and its first tag is inserted within the wait
-        // (specification, Link stop and restart), where it cannot be late.
+        // captured more than 90 ns after it must be merged or rejected. Until
+        // the restarted link's first insert, its idle bound holds the other
+        // link back (specification, Merge), so its first tags cannot be late.
         begin
           int held = 0;
           int open = 0;
@@ -408,6 +446,12 @@
           string source;
           for (int i = dropped; i < after.size() && kept < 0; i++)
             if (after[i].marker) kept = i;
+          if (x == cfg_marker_link) begin
+            int markers = 0;
+            for (int i = dropped; i < after.size(); i++)
+              if (after[i].marker && after[i].period < 0) markers++;
+            probe_sets[x] = markers;
+          end
           measured++;
           stops_measured[x]++;
           tags_dropped[x] += dropped + in_receiver;
@@ -540,7 +584,7 @@
     reg_read(REG_CONTROL, control);
     spi_gap_ns = -1.0;
     if (control[5:4] != 2'b00) bench_error($sformatf("%s: CONTROL reads %02h after the link reset", label, control[5:0]));
-    add_loss_window(x, started - 1500.0, ended + 1500.0);
+    add_loss_window(x, started - 1500.0 - backlog_ns(), ended + 1500.0);
   endtask
 
   // A write cut short by CS_N must change nothing
@@ -927,8 +971,6 @@
   task automatic page_swap(bit page, string label);
     logic [31:0] status;
     real         armed_ns;
-    int          chosen = -1;
-    tag_c        candidates [$];
     traffic_start();
     #(rand_real(6000.0, 7000.0));
     reg_write(REG_CONTROL, control_word() | CONTROL_SWAP_ARM);
@@ -938,6 +980,16 @@
     if (status[STATUS_SWAP_PENDING] || status[5] != page || status[6] != page)
       bench_error($sformatf("%s: STATUS %03h after the swap, expected pages %0d and no swap pending", label, status[9:0], page));
     quiet(4000.0);
+    swap_explain(page, armed_ns, label);
+    checkpoint(label);
+  endtask
+
+  // At a quiet point after a swap armed at armed_ns, find the link A marker
+  // whose swap time explains every decision set, and check that each set
+  // lights the sites of one page only (MAP_PAGES)
+  task automatic swap_explain(bit page, real armed_ns, string label);
+    int   chosen = -1;
+    tag_c candidates [$];
     model_call(MODEL_WINDOWS, "", 0, 0, 0.0);
 
     // The swap time comes from one of the markers around the arming
@@ -949,7 +1001,7 @@
     swap_valid = 1;
     swap_page = page;
     foreach (candidates[i]) begin
-      swap_raw = candidates[i].raw + 275000;
+      swap_raw = candidates[i].raw + longint'(cfg_swap_delay);
       model_call(MODEL_MATCH, "swap", 1, 0, 0.0);
       if (model_result[0] == 0) begin
         chosen = i;
@@ -958,10 +1010,14 @@
     end
     if (chosen < 0) begin
       bench_error($sformatf("%s: no marker near the arming explains the decisions as a clean page swap", label));
-      if (candidates.size() > 0) swap_raw = candidates[0].raw + 275000;
+      if (candidates.size() > 0) swap_raw = candidates[0].raw + longint'(cfg_swap_delay);
     end else begin
       $display("%s: swap latched at the marker captured %.1f ns after arming", label, candidates[chosen].capture_ns - armed_ns);
     end
+    check_pages_unmixed(label);
+  endtask
+
+  task automatic check_pages_unmixed(string label);
     for (int i = set_checked; i < decision_sets.size(); i++) begin
       logic [63:0] b = decision_sets[i].bits;
       bit a0 = |b[11:0];
@@ -971,7 +1027,6 @@
       if ((a0 && a1) || (b0 && b1) || ((a0 || b0) && (a1 || b1)))
         bench_error($sformatf("%s: decision set at %.1f ns mixes map pages (A %b%b, B %b%b)", label, decision_sets[i].start_ns, a0, a1, b0, b1));
     end
-    checkpoint(label);
   endtask
 
   // Tie fairness, then DR-10 page swap with link B 0.8 us behind link A
