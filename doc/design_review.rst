@@ -1031,3 +1031,70 @@ databases, read only, with the plan's rules applied in scratch sessions.
      - Soft blockages count as obstructions when a grid point looks for a
        free spot.
      - the spare check's placement items (runs/spares_scan_1.4.rst)
+
+Release 1.6
+===========
+
+Release 1.6 mends three faults of the RTL that lost tags, or counted them on
+the wrong sites, under input that the documents allow. Each case below fails
+on the release 1.5 RTL in a run of the testbench and passes with the mend, and
+the layout is built anew from synthesis (runs/tag_loss_mends.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-01
+     - At one tag per 20 ns the full array holds the 11 tags from r to
+       r + S − 2,000 when the tag at r + S arrives, and its insert is what
+       makes the head releasable. The release flag is one cycle old, so the
+       head left as forced and overtook the other link's earlier heads. With
+       S = 22,000 (the documented 220 ns) link A merged 12 of 1,000 tags.
+     - high
+     - A head that leaves the full array counts as forced only when it is
+       later than both H and the waiting tag's raw time plus the least
+       offset, and that floor joins the link's ``earliest`` bound
+       (specification, Horizon and Merge).
+     - ``spread`` (``MERGED_A`` 1,000 of 1,000 at S = 22,000 and 21,000)
+   * - R7-02
+     - A link with no tag at or after swap_time never switched page, because
+       nothing counted the 4096 cycles. ``SWAP_PENDING`` stayed 1, and a link
+       that resumed more than 2^23 LSB later counted its photons on the old
+       page's sites.
+     - high
+     - Each corrector counts 4096 cycles from the latch of swap_time,
+       through a hold, and then switches (specification, Page swap).
+     - ``swap_idle`` (``STATUS`` 0x06f after 4,216 cycles, 0x26d with link B
+       held)
+   * - R7-03
+     - A head was eligible whenever the other link was neither active nor
+       waiting, and the wait after a release ended after ``LATENCY_BOUND``
+       + 1 cycles whether or not the link had sent. With link B 0.8 us behind
+       A, B's first marker with its shot and its first 0.8 us of photons were
+       late (``LOST_B`` 19), and a restarted B was first merged 1,061 to
+       1,167 ns after its first edge.
+     - high
+     - While a link is not settled, the other link's heads are eligible only
+       up to its idle bound, taken from the other link's reference time, and
+       the frontier takes the same bound. The wait is gone (specification,
+       Merge). The host keeps ``LATENCY_BOUND`` at least the spread of both
+       links' delays.
+     - ``lag`` (first traffic after a reset and after a hold, lagging and
+       jittering link B, and restarts of a lagging B)
+   * - R7-04
+     - The restart budget ended when the first tag left the reorder buffer.
+       With the idle bound the other link holds up to ``LATENCY_BOUND``
+       cycles of earlier tags at the restart, and the merge issues those
+       first.
+     - medium
+     - The budget counts them: 930 ns at 50 Mtag/s and the default bound,
+       and the integration notes limit ``LATENCY_BOUND`` × rate to 57. A
+       restarted link whose tags run more than about 140 ns ahead of the
+       other link's at the merge is first merged after more than 1 us,
+       as the specification states (Link stop and restart).
+     - restart run with probes; the case of a leading link is not run

@@ -108,10 +108,14 @@ thresholds, the histograms and the counters are not touched. ``STATUS``
 shows ``LINK_x_CLOCK_OK`` low and ``LINK_x_HELD`` high during the hold.
 
 When the clock returns, the monitor waits for 16 core cycles of steady
-activity and then releases the link, link side first. A restarted link is back
-in service, with one of its tags merged normally, within 1 us of its first
-clock edge. The bench measures this in its restart run, and the README gives
-the figure.
+activity and then releases the link, link side first. Until the link's first
+tag, the other link issues its tags only up to a bound ``LATENCY_BOUND`` cycles
+behind its own time, so that the first tags of the restarted link are not
+late. A restarted link is back in service, with one of its tags merged
+normally, within 1 us of its first clock edge when both links' tags reach the
+merge at equal corrected times. The bench measures this in its restart run,
+and the README gives the figure. The specification (Link stop and restart)
+gives the budget and the cases that take longer.
 
 The front end must keep its clock stopped for at least 1 us and may send a
 first beat on the very first edge after a restart. The host can also hold a
@@ -376,8 +380,18 @@ The design relies on these rules from each front end:
 * A stopped link clock stays stopped for at least 1 us. It may restart with a
   first beat on its very first edge.
 * The delay from a tag's timestamp to its arrival varies by no more than
-  ``LATENCY_BOUND`` core cycles. A tag that arrives later than that can be
-  dropped as late, and it is counted as lost.
+  ``LATENCY_BOUND`` core cycles over both links together, jitter included.
+  With the default of 100 the two front ends' delays can differ by up to
+  1 us less their jitter (0.8 us with 0.2 us of jitter). A tag that arrives
+  later than that can be dropped as late, and it is counted as lost.
+* The least offsets ``MIN_OFFSET_A`` and ``MIN_OFFSET_B`` can differ by any
+  amount within their range. A difference of D LSB adds D / 1000 cycles to
+  the wait of the link with the higher one beside a held link (specification,
+  FIFO depth).
+* The core clock is within 0.1% of the front ends' time base.
+* ``LATENCY_BOUND`` × the busier link's rate in tags per core cycle is at most
+  57 (``LATENCY_BOUND`` ≤ 114 at 50 Mtag/s), so that a restart stays within
+  1 us (specification, Link stop and restart).
 * A link carries at most 50 Mtag/s.
 
 Hand-off views

@@ -279,7 +279,9 @@ Register           Bits       Reset            Meaning
 use. It is changed only while its link is held, or while no tag of the link is
 in flight. After lowering it by D LSB the link stays idle for D / 1000 more
 core cycles, because the other link may already have issued tags up to the
-old horizon.
+old horizon or idle bound. Raising ``LATENCY_BOUND`` by N cycles lowers both
+idle bounds by N × 1000 LSB, so it follows the rule for lowering both least
+offsets by that much.
 
 Counters
 --------
@@ -363,11 +365,13 @@ outcome where the order is free.
        in those edges is either flushed and counted as lost, or read after the
        release and counted as received and then merged or rejected (order
        free). Every tag is counted once.
-   * - One link released from a hold while the other link is sending
-     - Until the released link's first insert, or for at most
-       ``LATENCY_BOUND`` + 1 cycles, the other link issues only forced heads and
-       no shot closes on the frontier. The other link's tags are delayed, not
-       lost.
+   * - One link held, or released from a hold, while the other link is
+       sending
+     - Until the released link's first insert, the other link issues heads
+       only up to the released link's idle bound, ``LATENCY_BOUND`` cycles
+       behind its own reference time, and the frontier takes the same bound.
+       The other link's tags are delayed, not lost, and the released link's
+       first tags within the latency bound are merged normally.
    * - Chip reset during an SPI access
      - The access is dropped. The host raises CS_N before it sends another
        edge, and the first frame whose CS_N falls after ``core_rst_n`` rises

@@ -547,13 +547,13 @@ than 0.1 ns of removal in shift.
      - stop: the clock stays stopped at least 1 us. ``LINK_x_RESET``: 8 core
        cycles, enforced by the monitor
      - FIFO writes of that link, and in the core the link's corrector, reorder
-       buffer, horizon (``estimate``, ``hold_count``, active flag), merge input
-       register and last marker. The FIFO is flushed 4 cycles after the hold
-       starts.
+       buffer, horizon (``estimate``, ``hold_count``, active flag), reference
+       time, merge input register and last marker. The FIFO is flushed 4
+       cycles after the hold starts.
      - maps, thresholds, configuration, histograms, counters, page bits, the
        receiver's frame detector, received and dropped counts, activity
        divider and FIFO write pointer, the other link, ``last_issued``,
-       ``closed_end``, the shot state
+       ``closed_end``, the shot state, the page swap's age
    * - Stop pulse (A or B)
      - ``link_monitor`` when it detects a stopped clock (``frame_clear``)
      - 2 core cycles
@@ -608,7 +608,10 @@ first edge after any stop toggle the activity output. Without it, a restart
 of one edge followed by another stop would go unseen by the monitor, and a
 half tag would stay armed across the second stop.
 
-The release runs in this order once ``LINK_x_RESET`` is 0:
+A link is back in service when one of its tags is merged normally, and this
+must happen within 1 us of the first clock edge after a stop, with the front
+end sending at full rate from that edge. The release runs in this order once
+``LINK_x_RESET`` is 0:
 
 .. list-table::
    :header-rows: 1
@@ -627,26 +630,34 @@ The release runs in this order once ``LINK_x_RESET`` is 0:
        through a ``bit_sync``, core side leaves the hold
      - 50 ns
      - 260 ns
-   * - Next tag received and through the entry latency (see Latency)
+   * - Next tag received and through the entry latency to its insert
+       into the reorder buffer (see Latency)
      - 170 ns
      - 430 ns
-   * - Release from the reorder buffer, offset up to 220 ns above
-       ``MIN_OFFSET_x``
-     - 220 ns
-     - 650 ns
+   * - The other link's earlier tags, held back by the idle bound, issued
+       first at one a cycle (50 tags), for a tag at ``MIN_OFFSET_x``
+     - 500 ns
+     - 930 ns
 
-A link is back in service when one of its tags is merged normally, and this
-must happen within 1 us of the first clock edge after a stop, with the front
-end sending at full rate from that edge. The sequence above leaves about
-350 ns of that budget.
+While the restarted link was not active, the other link issued only up to the
+restarted link's idle bound, which lies ``LATENCY_BOUND`` cycles behind the
+other link's own time (see Merge). The first tags after the restart are
+therefore never late, but the other link still holds up to ``LATENCY_BOUND``
+cycles of its traffic that are earlier than them, and the merge issues those
+first. At 50 Mtag/s and the default bound of 100 that is 50 tags. The sum
+leaves 70 ns of the budget with equal front-end delays and least offsets, and
+it stays within 1 us while ``LATENCY_BOUND`` times the other link's rate in
+tags per core cycle is at most 57.
 
-When the core side leaves the hold, the link is *waiting* until its first
-insert, or for at most ``LATENCY_BOUND`` + 1 cycles. While it waits, the other
-link's heads are eligible only when forced, and the frontier is invalid (see
-Time order). The same holds after a chip reset. Without the wait, the first
-link to insert after a release would issue past the other, whose first marker
-then came out late and took its whole shot with it. A first tag that arrives
-after the wait has run out can still be late, and it is then counted as lost.
+A tag whose corrected time is L later than those of the other link's tags
+that arrive with it (an offset above ``MIN_OFFSET_x``, a shorter front-end
+delay or a higher least offset) waits L in normal running as well. After a
+restart it waits the larger of L and (``LATENCY_BOUND`` + L) × rate cycles
+from its insert, so the restart adds at most ``LATENCY_BOUND`` × rate cycles
+to its normal wait. When every tag of the restarted link has L above about
+140 ns beside a link at 50 Mtag/s, its first tag is merged more than 1 us
+after the first edge (1,430 ns at L = 1 us). A lagging link is merged sooner,
+because fewer of the other link's held tags are earlier than its first.
 
 Time order
 ==========
@@ -666,21 +677,26 @@ The horizon is H = estimate + sign_extend(MIN_OFFSET_x) mod 2^24. While every
 enabled offset of the link is at least ``MIN_OFFSET_x`` and the link meets its
 latency bound, every later tag of the link has a corrected time of at least H.
 The latency bound is the spread of a tag's delay from its timestamp to its
-insert, in core cycles, while the pipeline is empty.
+insert, in core cycles, over both links together while the pipeline is empty.
 
 A link is *active* from its first insert after a chip reset or after a hold,
-until its next hold. Between the end of a hold and that first insert it is
-*waiting*, for at most ``LATENCY_BOUND`` + 1 cycles (see Link stop and restart).
+until its next hold.
 
 The head of the reorder buffer is *released* when its time is ≤ H. Released
 tags go into a two-slot output queue whose read slot is the merge input
 register. A free slot is loaded from the array head in every cycle, so the
 merge's pop only moves the read slot and the queue count and never reaches a
-data register (at most 13 loads on any net that the pop drives).
-The head is released on a flag computed one cycle early against that cycle's
-H, which can only delay a release by a cycle because H never moves back. It is *forced* out when the
-buffer is full, an insert is waiting and the head is not releasable, so the
-link never blocks.
+data register (at most 13 loads on any net that the pop drives). The head is
+released on a flag computed one cycle early against that cycle's H, which can
+only delay a release by a cycle because H never moves back.
+
+When the buffer is full and an insert is waiting, the head leaves anyway, so
+the link never blocks. It counts as *forced* only when it is later than both
+H and the waiting tag's raw time plus sign_extend(``MIN_OFFSET_x``), because
+no later tag of the link can be earlier than either. A head at or below the
+waiting tag's floor leaves as a normal release before H has caught up with
+that tag, which is what lets each entry correct a full 20 ns of spread (see
+Reorder depth).
 
 Example (a lone tag on a quiet link). ``LATENCY_BOUND`` is 100 and
 ``MIN_OFFSET_A`` is −2,000. A tag with raw time 500,000 and offset +15,000
@@ -704,30 +720,56 @@ The merge needs to know, for each link, a time below which that link can no
 longer deliver a head. The horizon alone is not enough, because a tag can
 already be at or below its link's horizon and still be on its way from the
 buffer to the merge input register. Each link therefore publishes its
-``earliest`` bound, the smallest of its H and every tag it holds behind its
-merge input register (the buffer array and the second entry of its output
-queue). The bound is registered, so the merge sees it one cycle old. That is
-safe because H never moves back and no new tag is earlier than H, with one
-exception. In the cycle in which a link turns active, its bound still comes
-from its wait, where H climbs from a cleared estimate and has nothing to do
-with its first tag. For that cycle the link counts as waiting.
+``earliest`` bound, the smallest of every tag it holds behind its merge input
+register (the buffer array and the second entry of its output queue) and a
+floor. The floor is H, or the waiting tag's raw time plus the least offset
+when a tag waits to be inserted and that is higher. The bound is registered,
+so the merge sees it one cycle old. That is safe because the floor never
+moves back and no new tag is earlier than it.
 
-A head in a merge input register is *eligible* when any of these holds:
+A link that is not active can still send, and its bound then says nothing
+about its next tag. For that link the merge uses an *idle bound* taken from
+the other link's *reference time* R. R takes the raw time of its link's first
+insert after a chip reset or a hold, advances by 999 LSB a core cycle, and is
+never behind the link's estimate. The idle bound of link y is
+
+  I_y = R_x + sign_extend(``MIN_OFFSET_y``) − ``LATENCY_BOUND`` × 1000  (mod 2^24)
+
+The host sets ``LATENCY_BOUND`` to at least the spread, over both links
+together, of a tag's delay from its timestamp to its insert (see the
+integration notes, Front-end rules). Link y's next tag then has a raw time of
+at least R_x − ``LATENCY_BOUND`` × 1000 and a corrected time of at least I_y,
+so no tag that x issues up to I_y can make it late. R advances by 999 rather
+than 1000 LSB so that it never runs ahead of the front ends' time base while
+the core clock is within 0.1% of it. It follows the clock rather than the
+estimate because the estimate falls behind while a backlog drains, and a
+bound taken from it would let each hold add to the backlog. The idle bound is
+registered, and so one cycle old, which only lowers it. The amount added to R
+comes from configuration through two more registers, which is safe because
+that configuration changes only while the links are held.
+
+A link is *settled* when it is active in this cycle and was active in the
+previous one. In the cycle in which a link turns active, its ``earliest``
+bound still comes from its inactive state, so its idle bound holds for that
+cycle too. A head in a merge input register is *eligible* when any of these
+holds:
 
 * it is forced,
-* the other link is neither active nor waiting,
-* the other link is active, was active in the previous cycle, and the head
-  is ≤ that link's ``earliest``.
+* the other link is settled and the head is ≤ that link's ``earliest``,
+* the other link is not settled and the head is ≤ that link's idle bound.
 
-While the other link is waiting, a head is eligible only when forced. In each
-cycle the merge pops at most one head, the earlier eligible one. Equal times
-go round-robin, with a pointer that moves past the link of every grant, so
-neither link starves. A popped head is either *issued* to the sorter and
+In each cycle the merge pops at most one head, the earlier eligible one. Equal
+times go round-robin, with a pointer that moves past the link of every grant,
+so neither link starves. A popped head is either *issued* to the sorter and
 counted as merged on its link, or *late*, dropped and counted as lost.
 
 A forced head is eligible whatever the other link holds, because the full
 buffer would otherwise wait for a horizon that cannot move while its
 corrector is stalled. The earlier heads it overtakes become late.
+
+While a link is held, the other link's tags wait ``LATENCY_BOUND`` cycles, plus
+their offset above the held link's least offset, before they are issued. They
+are delayed, not lost (see FIFO depth).
 
 Example (a tag on its way to the merge). Link B's buffer holds a tag at 5,000
 and H_B has just passed it at 5,200, so the tag will reach B's merge input
@@ -737,12 +779,20 @@ would be eligible and issued, and B's tag would then be late. With B's
 first, and A's follows. A unit run counted 523 and 457 late tags
 per link with the horizon-only rule, and none with the bound.
 
+Example (a lagging link after a hold). ``LATENCY_BOUND`` is 100 and both least
+offsets are 0. Link B's front-end delay is 1.1 us and link A's is 0.3 us, so
+B's tags arrive 0.8 us behind A's. B has just been released from a hold, and
+A's reference time is 5,000,000, so A issues heads only up to
+I_B = 4,900,000. B's first tag arrives with a raw time of about 4,920,000 and
+is issued normally, after the A tags below it. Had A issued up to its own
+horizon of about 5,000,000, B's first 0.8 us of tags would have been late.
+
 Example (forced release). Twenty photons of link B arrive within 5 ns with
-offsets spread over 300 ns, and buffer B fills. Its head is at 12,000 while
-H_B is 10,000 and an insert waits, so the head is forced and issued. Link A's
-head at 11,000 is not yet eligible because B's bound is 10,000. When that
-bound passes 11,000, A's head is popped, found earlier than ``last_issued``
-(12,000), and counted as lost.
+offsets spread over 300 ns, and buffer B fills. Its head is at 12,000, while
+H_B is 10,000 and the waiting tag's raw time plus the least offset is 10,400,
+so the head is forced and issued. Link A's head at 11,000 is not yet eligible
+because B's bound is 10,400. When that bound passes 11,000, A's head is
+popped, found earlier than ``last_issued`` (12,000), and counted as lost.
 
 Lateness
 --------
@@ -786,11 +836,11 @@ Frontier
 --------
 
 The merge publishes a frontier to the sorter in every cycle. Its value is the
-smallest, over the active links, of the link's ``earliest`` bound and the time
-in its merge input register if that is valid. Every tag issued later (and not
-late) is ≥ the frontier. The frontier is valid while at least one link is
-active and no link is waiting, except in the cycle in which a link turns
-active, because that link's bound still comes from its inactive state.
+smaller, over the two links, of the link's floor. A settled link's floor is
+the smaller of its ``earliest`` bound and the time in its merge input register
+if that is valid, and the floor of a link that is not settled is its idle
+bound. Every tag issued later (and not late) is ≥ the frontier. The frontier
+is valid while at least one link is settled.
 
 Window, shots and decisions
 ===========================
@@ -892,8 +942,9 @@ the marker link latches swap_time = raw marker time + ``SWAP_DELAY``. Each
 corrector uses the new page for tags whose raw time is ≥ swap_time, and from
 then on, and its ``PAGE_x`` bit flips at the first such tag. A link that has no
 tag at or after swap_time keeps the old page until 4096 core cycles after
-swap_time was latched, and then switches without a tag. This keeps the modulo
-comparison with swap_time valid on a link that is held or idle.
+swap_time was latched, and then switches without a tag. The age counts on
+through a hold of the link. This keeps the modulo comparison with swap_time
+valid on a link that is held or idle.
 
 The host must choose ``SWAP_DELAY`` larger than the front ends' latency
 difference plus the offset spread, so that neither corrector has passed
@@ -967,7 +1018,10 @@ size of about 31,000 cells. The first synthesis of the complete RTL gave:
 
 Each entry of the two buffers costs about 790 cells. Depth 11 lands 359 cells
 under 31,000 and depth 12 lands 535 over, so ``REORDER_DEPTH`` is 11 and the
-correctable skew spread is 220 ns. The host keeps every enabled offset of a
+correctable skew spread is 220 ns. The idle bound, the page swap's age and the
+full buffer's floor (see Time order and Page swap) later added about 1,460
+cells, and the design now synthesises to 32,098 cells, 3.5% over the plan.
+The depth stays 11, because depth 10 would narrow the spread to 200 ns. The host keeps every enabled offset of a
 link within 220 ns (22,000 LSB) above its ``MIN_OFFSET_x``. Each buffer also
 has its two-entry output queue, so a link holds at most 13 tags between the
 corrector and the merge.
@@ -976,12 +1030,17 @@ FIFO depth
 ----------
 
 512 entries hold 10.24 us of one link at 50 Mtag/s with its reading stopped.
-The longest steady wait is a full link beside a quiet one. The quiet link's
-horizon lags real time by ``LATENCY_BOUND`` cycles, so the full link carries a
-standing backlog of about (``LATENCY_BOUND`` + spread / 10 ns) / 2 tags. With
-the default bound of 100 and a 220 ns spread that is 61 tags. The 512 FIFO
-entries plus the buffer allow a bound of up to about 1,000 cycles (10 us)
-before tags are lost.
+The longest steady wait is a full link beside a quiet or held one. A quiet
+link's horizon advances ``LATENCY_BOUND`` cycles behind its last tag, and a
+held link's idle bound lies ``LATENCY_BOUND`` cycles behind the full link's
+reference time. Either way the full link's tags wait ``LATENCY_BOUND`` cycles
+plus their offset above the other link's least offset, so the full link
+carries a standing backlog of about (``LATENCY_BOUND`` + (offset −
+``MIN_OFFSET_y``) / 1000) / 2 tags. With the default bound of 100 and offsets
+within 220 ns of a common least offset that is 61 tags, and with the other
+link's least offset 80,000 LSB lower it is 101. The 512 FIFO entries plus the
+buffer allow the bound and the offset difference together up to about 1,000
+cycles (10 us) before tags are lost.
 
 SRAM read paths
 ---------------
@@ -1057,8 +1116,10 @@ Latency
 The entry latency runs from the link edge that captures a tag's second beat at
 the link pins to the cycle in which the merge passes the window's end with
 that tag. It is measured with the pipeline empty, the tag's offset equal to
-``MIN_OFFSET_x``, and the other link inactive, so that nothing but the
-pipeline holds the tag back. The RTL gives 16 to 17 core cycles, the spread
+``MIN_OFFSET_x``, and the other link settled with its bound ahead of the
+tag, so that nothing but the pipeline holds the tag back. Beside a link that
+is not active, the tag would also wait for that link's idle bound (see
+Merge). The RTL gives 16 to 17 core cycles, the spread
 being the phase of the link clock against the core clock.
 
 =========================================  ===========

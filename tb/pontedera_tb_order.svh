@@ -1,4 +1,4 @@
-  // Reorder buffer, sorter saturation and merge waiting rule
+  // Reorder buffer, sorter saturation and merge after a link hold
 
   // Functional coverage bins
   int cover_bins [string];
@@ -378,24 +378,23 @@
     cover_report();
   endtask
 
-  // Merge waiting rule
+  // Merge beside a released link
   //
   // Link y is silent and then held by LINK_y_RESET, while link x sends at 25
-  // Mtag/s and opens the shots. T is the planned start of y's wait (the first
-  // LATENCY_BOUND + 1 cycles after the release, before y's first insert), and
-  // the write that clears the reset bit ends about 1 us before it. Shot s
-  // opens at T - 3.5 us and ends at E = T - 0.5 us, and x sends its photons
-  // only up to T - 2.5 us and its next marker at E + 100 ns. Link y sends 2 us
-  // late, its marker at E - 1.2 us and photons up to E - 200 ns, so they reach
-  // its buffer inside the wait. y's idle bound holds x's marker back and y's
-  // tags count in shot s. If the merge issued x's marker while y was idle, or
-  // the frontier closed shot s on it, y's tags would be late.
+  // Mtag/s and opens the shots. T is LATENCY_BOUND + 1 cycles after the
+  // release, and the write that clears the reset bit ends about 1 us before
+  // it. Shot s opens at T - 3.5 us and ends at E = T - 0.5 us, and x sends its
+  // photons only up to T - 2.5 us and its next marker at E + 100 ns. Link y
+  // sends 2 us late, its marker at E - 1.2 us and photons up to E - 200 ns, so
+  // its first insert comes before T. y's idle bound holds x's marker back and
+  // y's tags count in shot s. If the merge issued x's marker while y was idle,
+  // or the frontier closed shot s on it, y's tags would be late.
   //
-  // A second hold of y lets the wait run out before y sends a marker that is
-  // 3 us old. While y is not active, x issues only up to LATENCY_BOUND
-  // cycles (4 us here) behind its own reference time. The delays of both
-  // links run from 0.3 to 3 us, a spread within LATENCY_BOUND, so the marker
-  // must still be merged.
+  // A second hold of y is followed by a marker that is 3 us old, sent well
+  // after T. While y is not active, x issues only up to LATENCY_BOUND cycles
+  // (4 us here) behind its own reference time. The delays of both links run
+  // from 0.3 to 3 us, a spread within LATENCY_BOUND, so the marker must still
+  // be merged.
   localparam real WAIT_SHOT_NS = 3500.0;
   localparam real WAIT_RESET_LEAD_NS = 1150.0;
 
