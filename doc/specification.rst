@@ -1018,10 +1018,11 @@ size of about 31,000 cells. The first synthesis of the complete RTL gave:
 
 Each entry of the two buffers costs about 790 cells. Depth 11 lands 359 cells
 under 31,000 and depth 12 lands 535 over, so ``REORDER_DEPTH`` is 11 and the
-correctable skew spread is 220 ns. The idle bound, the page swap's age and the
-full buffer's floor (see Time order and Page swap) later added about 1,460
-cells, and the design now synthesises to 32,098 cells, 3.5% over the plan.
-The depth stays 11, because depth 10 would narrow the spread to 200 ns. The host keeps every enabled offset of a
+correctable skew spread is 220 ns. Later releases came to 29,767 cells at
+depth 11, and the idle bound, the page swap's age and the full buffer's floor
+(see Time order and Page swap) then added about 2,330, so the design now
+synthesises to 32,098 cells, 3.5% over the plan. The depth stays 11, because
+depth 10 would narrow the spread to 200 ns. The host keeps every enabled offset of a
 link within 220 ns (22,000 LSB) above its ``MIN_OFFSET_x``. Each buffer also
 has its two-entry output queue, so a link holds at most 13 tags between the
 corrector and the merge.

@@ -1,13 +1,11 @@
 Mends for three tag-loss faults
 ===============================
 
-Three faults of the RTL lose tags or count them on the wrong sites under
+Three faults of the RTL lost tags or counted them on the wrong sites under
 input that the documents allow. Each has a mend and a test of the
-testbench that fails on the RTL as it stands. They are not in the sources on
-main yet: the mends and tests landed in the merge ``d95dff9`` and were backed
-out by ``144cfd4``, so that main keeps building and judging release 1.5's
-RTL until the three are signed off on a new layout. ``git revert
-144cfd4`` brings them back.
+testbench that fails on the release 1.5 RTL. The mends and tests are in the
+sources from release 1.6 on, which builds its layout anew from synthesis
+(runs/release_1.6.rst).
 
 The faults
 ----------
@@ -105,7 +103,5 @@ crossing's jitter at the pins, the stretch gate's undelayed input (timing
 only), and three known survivors of runs/mutants.rst.
 
 The documents (Link stop and restart, Horizon, Merge, Frontier, FIFO depth,
-Latency and the front-end rules of the integration notes) still describe the
-RTL on main, and change with the mends. The cell count rises to about 32,100
-against the plan's 31,000, and the new layout, its sign-off and the restart
-runs on it are still to be made.
+Latency and the front-end rules of the integration notes) describe the
+mended RTL. The cell count rises to 32,098 against the plan's 31,000.
