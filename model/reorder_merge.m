@@ -4,9 +4,12 @@
 -- input in the cycle the environment offers it), the window judgment at the
 -- buffer output (every photon passes), site counts, decisions and histograms.
 -- Each link sends at most 3 tags, after which time runs on until both
--- buffers drain. Link 0 is the marker link and its tags have offsets 0 or 1.
--- Link 1 sends photons with offset 0 only, so its buffer stays in arrival
--- order but still bounds the watermark. MIN_OFFSET is 0 on both links.
+-- buffers drain. Link 0 is the marker link, its tags have offsets 0 or 1 and
+-- its MIN_OFFSET is 0. Link 1 sends photons with offset -2 only, which is also
+-- its MIN_OFFSET, so its buffer stays in arrival order but still bounds the
+-- watermark. A tag takes two cycles from insert to issue, so with a latency
+-- bound of 1 only that offset lets link 1's first tags after a quiet spell
+-- fall behind what link 0 can issue meanwhile.
 --
 -- The time base is scaled so that one unit is one core cycle (1000 LSB) and
 -- timestamps are kept modulo 32 instead of modulo 2^24, with the compare
@@ -24,6 +27,8 @@ const
   EXPIRY: 3;
   WINDOW_LENGTH: 2;
   MAX_OFFSET: 1;
+  MIN_OFFSET_A: 0;
+  MIN_OFFSET_B: -2;
   TAGS_PER_LINK: 3;
   NOW: 0;
   FUTURE_SPAN: MAX_OFFSET + WINDOW_LENGTH;
@@ -31,6 +36,7 @@ const
 type
   Time: 0..TIME_MOD - 1;
   Link: 0..1;
+  Offset: -HALF..HALF;
   Position: 0..DEPTH - 1;
   Entry: record
     time: Time;
@@ -49,7 +55,10 @@ var
   head_forced: array [Link] of boolean;
   estimate: array [Link] of Time;
   hold_count: array [Link] of 0..LATENCY_BOUND;
+  reference: array [Link] of Time;
   active: array [Link] of boolean;
+  active_seen: array [Link] of boolean;
+  earliest: array [Link] of Time;
 
   -- merge
   round_robin: Link;
@@ -87,6 +96,11 @@ begin
   return (a + b) % TIME_MOD;
 end;
 
+function shift(a: Time; b: Offset): Time;
+begin
+  return (a + b + TIME_MOD) % TIME_MOD;
+end;
+
 -- Any two live times must lie less than HALF apart for the compare to hold.
 function near_now(t: Time): boolean;
 begin
@@ -94,48 +108,64 @@ begin
        | (NOW - t + TIME_MOD) % TIME_MOD <= HALF - 1 - FUTURE_SPAN;
 end;
 
--- horizon and frontier
+-- horizon, bounds and frontier
+
+function min_offset(x: Link): Offset;
+begin
+  if x = 0 then
+    return MIN_OFFSET_A;
+  end;
+  return MIN_OFFSET_B;
+end;
 
 function horizon(x: Link): Time;
 begin
-  return estimate[x];
+  return shift(estimate[x], min_offset(x));
+end;
+
+function settled(x: Link): boolean;
+begin
+  return active[x] & active_seen[x];
+end;
+
+-- Lower bound on the tags of link x while it is not settled, taken from the
+-- other link's reference time. The design registers it once more, which only
+-- lowers it.
+function idle_bound(x: Link): Time;
+begin
+  return shift(reference[1 - x], min_offset(x) - LATENCY_BOUND);
+end;
+
+function link_bound(x: Link): Time;
+begin
+  if settled(x) then
+    return earliest[x];
+  end;
+  return idle_bound(x);
 end;
 
 function frontier_valid(): boolean;
 begin
-  return active[0] | active[1];
+  return settled(0) | settled(1);
 end;
 
 function frontier(): Time;
 var result: Time;
+var lowest: Time;
 var first: boolean;
 begin
   first := true;
   for x: Link do
-    if active[x] then
-      if first | lt(horizon(x), result) then
-        result := horizon(x);
-        first := false;
-      end;
-      if rob_count[x] > 0 & lt(rob[x][0].time, result) then
-        result := rob[x][0].time;
-      end;
-      if head_valid[x] & lt(head[x].time, result) then
-        result := head[x].time;
-      end;
+    lowest := link_bound(x);
+    if settled(x) & head_valid[x] & lt(head[x].time, lowest) then
+      lowest := head[x].time;
+    end;
+    if first | lt(lowest, result) then
+      result := lowest;
+      first := false;
     end;
   end;
   return result;
-end;
-
--- A buffered tag below the horizon needs a cycle to reach the merge
--- register, so the watermark also takes the buffer head.
-function link_watermark(x: Link): Time;
-begin
-  if rob_count[x] > 0 & lt(rob[x][0].time, horizon(x)) then
-    return rob[x][0].time;
-  end;
-  return horizon(x);
 end;
 
 function eligible(x: Link): boolean;
@@ -143,15 +173,7 @@ begin
   if !head_valid[x] then
     return false;
   end;
-  if head_forced[x] then
-    return true;
-  end;
-  for y: Link do
-    if active[y] & !le(head[x].time, link_watermark(y)) then
-      return false;
-    end;
-  end;
-  return true;
+  return head_forced[x] | le(head[x].time, link_bound(1 - x));
 end;
 
 function is_late(t: Time): boolean;
@@ -229,6 +251,10 @@ begin
     end;
     if active[x] then
       age(estimate[x]);
+      age(reference[x]);
+    end;
+    if active_seen[x] then
+      age(earliest[x]);
     end;
   end;
   if last_issued_valid then
@@ -273,6 +299,7 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
   var candidate: Entry;
   var candidate_raw: Time;
   var has_candidate: boolean;
+  var lowest: Time;
   begin
     -- offers
     offered[0] := send_a;
@@ -288,7 +315,7 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
     end;
     if send_b then
       offer_raw[1] := (NOW - delay_b + TIME_MOD) % TIME_MOD;
-      offer[1].time := offer_raw[1];
+      offer[1].time := shift(offer_raw[1], MIN_OFFSET_B);
       offer[1].marker := false;
     end;
 
@@ -340,9 +367,8 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
       undefine head_forced[pick];
     end;
 
-    -- A forced tag can pass tags of either link that are still to come, and a
-    -- tag issued while a link is inactive is not bounded by that link.
-    if issue_valid & (forced_issue | !start_active[0] | !start_active[1]) then
+    -- A forced tag can pass tags of either link that are still to come
+    if issue_valid & forced_issue then
       excused := true;
     end;
 
@@ -377,7 +403,7 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
        & ((issue_valid & le(add(shot_marker, WINDOW_LENGTH), issue.time))
           | (start_frontier_valid
              & le(add(shot_marker, WINDOW_LENGTH), start_frontier))
-          | !start_frontier_valid) then
+          | !(start_active[0] | start_active[1])) then
       closed_end_valid := true;
       closed_end := add(shot_marker, WINDOW_LENGTH);
       closed_end_age := 0;
@@ -413,13 +439,41 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
         candidate_raw := offer_raw[x];
       end;
 
+      -- Earliest bound, registered for the next cycle. A buffered tag below the
+      -- horizon needs a cycle to reach the merge register, so the bound also
+      -- takes the buffer head. A tag at the buffer input bounds every later
+      -- tag of its link, as the horizon does.
+      undefine lowest;
+      if active[x] then
+        lowest := horizon(x);
+        if has_candidate & lt(lowest, shift(candidate_raw, min_offset(x))) then
+          lowest := shift(candidate_raw, min_offset(x));
+        end;
+        if rob_count[x] > 0 & lt(rob[x][0].time, lowest) then
+          lowest := rob[x][0].time;
+        end;
+      end;
+
       if (!head_valid[x] | popped[x]) & rob_count[x] > 0 then
         releasable := le(rob[x][0].time, horizon(x));
         if releasable | (rob_count[x] = DEPTH & has_candidate) then
           head_valid[x] := true;
           head[x] := rob[x][0];
-          head_forced[x] := !releasable;
+          head_forced[x] := false;
+          if !releasable then
+            head_forced[x] := !le(rob[x][0].time,
+                                  shift(candidate_raw, min_offset(x)));
+          end;
           pop_buffer(x);
+        end;
+      end;
+
+      -- reference time, from the estimate before this cycle's insert
+      if active[x] then
+        if le(add(reference[x], 1), estimate[x]) then
+          reference[x] := estimate[x];
+        else
+          reference[x] := add(reference[x], 1);
         end;
       end;
 
@@ -428,6 +482,7 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
         insert(x, candidate);
         if !active[x] then
           updated := true;
+          reference[x] := candidate_raw;
         elsif le(estimate[x], candidate_raw) then
           updated := true;
         end;
@@ -444,10 +499,6 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
           waiting_valid[x] := true;
           waiting[x] := candidate;
           waiting_raw[x] := candidate_raw;
-        end;
-        -- a waiting tag ages past the latency bound
-        if (NOW - waiting_raw[x] + TIME_MOD) % TIME_MOD >= LATENCY_BOUND then
-          excused := true;
         end;
       end;
       if offered[x] then
@@ -467,14 +518,22 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
       if raw_lag[x] <= LATENCY_BOUND then
         raw_lag[x] := raw_lag[x] + 1;
       end;
+      active_seen[x] := start_active[x];
+      if start_active[x] then
+        earliest[x] := lowest;
+      else
+        undefine earliest[x];
+      end;
     end;
 
     advance_time();
   end;
 end;
 
--- Both links start active and empty, as after a long quiet spell. The second
--- start state has link 1 still inactive.
+-- Both links start active and empty, as after a long quiet spell, with the
+-- estimate LATENCY_BOUND + 1 cycles and the reference time one cycle behind.
+-- The second start state has link 1 still inactive, so its first tags may lag
+-- link 0's by up to the latency bound.
 ruleset start_inactive: boolean do
   startstate
   begin
@@ -487,17 +546,23 @@ ruleset start_inactive: boolean do
       head_valid[x] := false;
       undefine head[x];
       undefine head_forced[x];
-      estimate[x] := 0;
+      estimate[x] := TIME_MOD - LATENCY_BOUND - 1;
       hold_count[x] := 0;
+      reference[x] := TIME_MOD - 1;
       active[x] := true;
+      active_seen[x] := true;
+      earliest[x] := horizon(x);
       raw_lag[x] := LATENCY_BOUND + 1;
       in_flight[x] := 0;
       unsent[x] := TAGS_PER_LINK;
     end;
     if start_inactive then
       active[1] := false;
+      active_seen[1] := false;
       undefine estimate[1];
       undefine hold_count[1];
+      undefine reference[1];
+      undefine earliest[1];
     end;
     round_robin := 0;
     excused := false;
@@ -531,7 +596,8 @@ invariant "live times stay near now"
     & (rob_count[x] > 0 -> near_now(rob[x][0].time))
     & (rob_count[x] > 1 -> near_now(rob[x][1].time))
     & (head_valid[x] -> near_now(head[x].time))
-    & (active[x] -> near_now(estimate[x]))
+    & (active[x] -> near_now(estimate[x]) & near_now(reference[x]))
+    & (active_seen[x] -> near_now(earliest[x]))
   end
   & (last_issued_valid -> near_now(last_issued))
   & (closed_end_valid -> near_now(closed_end))
