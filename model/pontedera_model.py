@@ -18,7 +18,9 @@ from dataclasses import dataclass, field
 TIME_MOD = 1 << 24
 HALF_RANGE = 1 << 23
 CYCLE_LSB = 1000
+REFERENCE_STEP = 999
 EXPIRY_CYCLES = 4096
+SWAP_SWITCH_CYCLES = 4096
 DECISION_LATENCY = 5
 DECISION_WORDS = 8
 SITES = 64
@@ -91,7 +93,9 @@ class LinkPath:
         self.head_forced = False
         self.estimate = None
         self.hold_count = 0
+        self.reference = None
         self.active = False
+        self.active_seen = False
         self.last_marker = None
         self.last_marker_cycle = None
         self.page = 0
@@ -100,13 +104,23 @@ class LinkPath:
     def horizon(self):
         return (self.estimate + self.config.min_offset[self.index]) % TIME_MOD
 
+    # Every later tag of the link is at least the waiting tag's raw time plus
+    # the least offset
+    def waiting_floor(self):
+        return (self.slot.raw + self.config.min_offset[self.index]) % TIME_MOD
+
     # A tag already in the buffer below the horizon needs a cycle to reach
     # the merge register, so it bounds the watermark too.
     def watermark(self):
-        horizon = self.horizon()
-        if self.buffer and time_lt(self.buffer[0].time, horizon):
+        bound = self.horizon()
+        if self.slot is not None and time_lt(bound, self.waiting_floor()):
+            bound = self.waiting_floor()
+        if self.buffer and time_lt(self.buffer[0].time, bound):
             return self.buffer[0].time
-        return horizon
+        return bound
+
+    def settled(self):
+        return self.active and self.active_seen
 
     def occupancy(self):
         return len(self.arrived) + len(self.buffer) + (self.slot is not None) + (self.head is not None)
@@ -120,6 +134,7 @@ class LinkPath:
         self.head_forced = False
         self.estimate = None
         self.hold_count = 0
+        self.reference = None
         self.active = False
         self.last_marker = None
         self.last_marker_cycle = None
@@ -163,7 +178,9 @@ class Model:
         self.issued = []
         self.swap_armed = False
         self.swap_time = None
+        self.swap_latch_cycle = None
         self.switched = [False, False]
+        self.idle_bounds = [None, None]
 
     # lateness state
 
@@ -203,12 +220,25 @@ class Model:
         if self.swap_time is None or self.switched[link.index]:
             return
         if time_le(self.swap_time, tag.raw):
-            link.page ^= 1
-            self.switched[link.index] = True
-            if all(self.switched):
-                self.swap_armed = False
-                self.swap_time = None
-                self.switched = [False, False]
+            self.switch_page(link)
+
+    # A link with no tag at or after swap_time switches 4096 cycles after the
+    # latch, before the modulo compare can flip. Holds do not stop the count.
+    def switch_idle_pages(self):
+        for link in self.links:
+            if self.swap_time is None:
+                return
+            if not self.switched[link.index] and self.cycle - self.swap_latch_cycle >= SWAP_SWITCH_CYCLES:
+                self.switch_page(link)
+
+    def switch_page(self, link):
+        link.page ^= 1
+        self.switched[link.index] = True
+        if all(self.switched):
+            self.swap_armed = False
+            self.swap_time = None
+            self.swap_latch_cycle = None
+            self.switched = [False, False]
 
     # shots and decisions
 
@@ -253,13 +283,15 @@ class Model:
         record["first_word_cycle"] = start
         self.decision_sets.append((start, start + DECISION_WORDS))
 
-    def sorter(self, issue, frontier):
+    def sorter(self, issue, frontier, any_active):
         window = self.config.window_length
         if self.shot_marker is not None:
             end = (self.shot_marker + window) % TIME_MOD
-            if frontier is None:
+            if not any_active:
                 self.close_shot(end)
-            elif time_le(end, frontier) or (issue is not None and time_le(end, issue.time)):
+            elif frontier is not None and time_le(end, frontier):
+                self.close_shot(end)
+            elif issue is not None and time_le(end, issue.time):
                 self.close_shot(end)
         if issue is None:
             return
@@ -289,25 +321,37 @@ class Model:
 
     # one core cycle
 
-    def frontier(self):
+    # While a link is not settled, none of its tags is earlier than the other
+    # link's reference time less the latency bound, plus its own least offset
+    def idle_bound(self, index):
+        reference = self.links[1 - index].reference
+        if reference is None:
+            return None
+        return (reference + self.config.min_offset[index] - self.config.latency_bound * CYCLE_LSB) % TIME_MOD
+
+    # Bound on what the link can still deliver to the merge
+    def link_bound(self, link, idle_bounds):
+        if link.settled():
+            return link.watermark()
+        return idle_bounds[link.index]
+
+    def frontier(self, idle_bounds):
+        if not any(link.settled() for link in self.links):
+            return None
         values = []
         for link in self.links:
-            if not link.active:
-                continue
-            values.append(link.horizon())
-            if link.buffer:
-                values.append(link.buffer[0].time)
-            if link.head is not None:
+            values.append(self.link_bound(link, idle_bounds))
+            if link.settled() and link.head is not None:
                 values.append(link.head.time)
         return time_min(values)
 
-    def merge(self):
-        watermark = time_min(link.watermark() for link in self.links if link.active)
+    def merge(self, idle_bounds):
         eligible = []
         for link in self.links:
             if link.head is None:
                 continue
-            if link.head_forced or (watermark is not None and time_le(link.head.time, watermark)):
+            bound = self.link_bound(self.links[1 - link.index], idle_bounds)
+            if link.head_forced or time_le(link.head.time, bound):
                 eligible.append(link)
         if not eligible:
             return None, None
@@ -322,10 +366,17 @@ class Model:
         self.apply_holds()
         if self.cycle in self.swap_arms:
             self.swap_armed = True
+        self.switch_idle_pages()
         self.take_arrivals()
 
-        frontier = self.frontier()
-        winner, head = self.merge()
+        # The idle bounds are registered, so they use last cycle's reference times
+        idle_bounds = self.idle_bounds
+        self.idle_bounds = [self.idle_bound(index) for index in range(2)]
+        any_active = any(link.active_seen for link in self.links)
+        was_active = [link.active for link in self.links]
+
+        frontier = self.frontier(idle_bounds)
+        winner, head = self.merge(idle_bounds)
         issue = None
         if winner is not None:
             winner.head = None
@@ -338,10 +389,11 @@ class Model:
                 self.last_issued = head.time
                 self.last_issued_cycle = self.cycle
                 self.issued.append(head)
-        self.sorter(issue, frontier)
+        self.sorter(issue, frontier, any_active)
 
         for link in self.links:
             self.link_cycle(link)
+            link.active_seen = was_active[link.index]
         self.cycle += 1
 
     def link_cycle(self, link):
@@ -355,15 +407,16 @@ class Model:
             releasable = horizon is not None and time_le(first.time, horizon)
             full = len(link.buffer) >= self.config.reorder_depth and link.slot is not None
             if releasable or full:
+                forced = not releasable and not time_le(first.time, link.waiting_floor())
                 link.buffer.pop(0)
                 if first.marker:
                     link.last_marker = first.time
                     link.last_marker_cycle = self.cycle
                     link.head = first
-                    link.head_forced = not releasable
+                    link.head_forced = forced
                 elif link.marker_valid(self.cycle) and (first.time - link.last_marker) % TIME_MOD < self.config.window_length:
                     link.head = first
-                    link.head_forced = not releasable
+                    link.head_forced = forced
                 else:
                     link.counters.rejected += 1
 
@@ -375,8 +428,16 @@ class Model:
                 link.slot = tag
                 if tag.marker and link.index == self.config.marker_link and self.swap_armed and self.swap_time is None:
                     self.swap_time = (tag.raw + self.config.swap_delay) % TIME_MOD
+                    self.swap_latch_cycle = self.cycle
             else:
                 link.counters.rejected += 1
+
+        # Reference time, from the estimate before this cycle's insert. It keeps
+        # pace with the clock while the estimate follows a backlog, and steps
+        # 999 LSB so that it cannot run ahead of the front ends' time base.
+        if link.active:
+            step = (link.reference + REFERENCE_STEP) % TIME_MOD
+            link.reference = link.estimate if time_le(step, link.estimate) else step
 
         # insert and horizon
         updated = False
@@ -384,6 +445,8 @@ class Model:
             tag = link.slot
             link.slot = None
             link.insert(tag)
+            if not link.active:
+                link.reference = tag.raw
             if not link.active or time_le(link.estimate, tag.raw):
                 link.estimate = tag.raw
                 link.hold_count = self.config.latency_bound

@@ -99,6 +99,24 @@ class ForcedRelease(unittest.TestCase):
         self.assertEqual(result["histogram"], {"10,29": 8})
 
 
+class FullReleaseFloor(unittest.TestCase):
+    # A's photons at raw 10 000 + 2 000 k are corrected to 26 000 + 2 000 k,
+    # so eight of them fill the buffer behind a horizon of 24 000. The ninth
+    # (raw 26 000) waits, and the head at 26 000 leaves no later than that
+    # floor, so it is not forced. It waits for B's bound, B's photon at 25 000
+    # goes first and nothing is late.
+    def test_head_not_forced(self):
+        result = run("full_release_floor")
+        self.assertEqual(result["counters"]["a"], counters(10, 10, 0, 0))
+        self.assertEqual(result["counters"]["b"], counters(2, 2, 0, 0))
+        self.assertEqual([tag[1] for tag in result["issued"]],
+                         [0, 0, 25000] + [26000 + 2000 * k for k in range(9)])
+        self.assertEqual(len(result["shots"]), 1)
+        shot = result["shots"][0]
+        self.assertEqual(shot["counts"], {10: 9, 20: 1})
+        self.assertEqual(shot["decision_words"], words({1: 0x04, 2: 0x10}))
+
+
 class LongGap(unittest.TestCase):
     def test_nothing_late_after_gap(self):
         result = run("dr09_long_gap")
@@ -121,6 +139,36 @@ class PageSwap(unittest.TestCase):
             else:
                 self.assertEqual(shot["counts"], {33: 1, 34: 1})
                 self.assertEqual(shot["decision_words"], words({4: 0x06}))
+
+
+class SwapIdleLink(unittest.TestCase):
+    # Latched by A's marker at 1 000 000 (arrival cycle 1 020), swap_time is
+    # 1 300 000. B sends nothing from 20 000 to 10 000 000, and
+    # 10 000 000 - 1 300 000 = 8 700 000 is at least 2^23, so by the compare B's
+    # later tags are before swap_time. B switches at cycle 5 116 instead.
+    def test_silent_link_switches(self):
+        result = run("swap_idle_link")
+        self.assertEqual(result["counters"]["a"], counters(26, 26, 0, 0))
+        self.assertEqual(result["counters"]["b"], counters(4, 4, 0, 0))
+        expected = [{1: 1, 2: 1}, {1: 1}] + [{33: 1}] * 8 + [{33: 1, 34: 1}] + [{33: 1}] * 2
+        self.assertEqual([shot["counts"] for shot in result["shots"]], expected)
+        self.assertEqual(result["shots"][10]["decision_words"], words({4: 0x06}))
+
+
+class LaggingLinkStart(unittest.TestCase):
+    # A's tags arrive 10 cycles after their raw time and B's 90. A's marker is
+    # held by B's idle bound until B's marker is inserted at cycle 90, and from
+    # then on each head waits for the other link's bound.
+    def test_first_tags_merged(self):
+        result = run("lagging_link_start")
+        self.assertEqual(result["counters"]["a"], counters(3, 3, 0, 0))
+        self.assertEqual(result["counters"]["b"], counters(3, 3, 0, 0))
+        self.assertEqual([tag[:2] for tag in result["issued"]],
+                         [["a", 0], ["b", 0], ["a", 10000], ["b", 20000], ["a", 30000], ["b", 40000]])
+        self.assertEqual(len(result["shots"]), 1)
+        shot = result["shots"][0]
+        self.assertEqual(shot["counts"], {1: 2, 2: 2})
+        self.assertEqual(shot["decision_words"], words({0: 0x06}))
 
 
 class QuietLinkResume(unittest.TestCase):
