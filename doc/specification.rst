@@ -1271,12 +1271,25 @@ model. Neither Murphi model runs in CI.
    * - Reorder buffers and merge, cycle by cycle (depth 2)
      - every tag issued or late exactly once, buffer order, live times near
        the current time, an open shot never behind ``closed_end``, and that
-       both buffers drain once traffic stops. A tag within the latency bound
-       must never be late unless a forced or unbounded issue passed it.
-     - link resets and so the waiting rule, the corrector and FIFO, the
-       window judgment, counts and histograms. Time is scaled to one unit per
-       core cycle modulo 32, with a latency bound of 1, an expiry of 3 and a
-       window of 2, and each link sends at most 3 tags.
+       both buffers drain once traffic stops. No tag is late unless a forced
+       issue passed it. One start state has link 1 inactive, so its first
+       tags can lag link 0's by up to the latency bound while the merge and
+       frontier hold link 0 to the idle bound and the reference time. A head
+       that leaves a full buffer no later than the waiting tag's floor is not
+       forced, and the earliest bounds are registered as in the RTL. With
+       the idle bound taken out (a head eligible whenever the other link is
+       inactive), the model finds link 1's first photon dropped as late
+       after 5 cycles.
+     - link resets (link 1 starts inactive instead), the corrector and FIFO,
+       the second slot of each output queue, the window judgment, counts and
+       histograms. The idle bound uses the current reference time, a cycle
+       younger than in the RTL, which can only raise it. Time is scaled to
+       one unit per core cycle modulo 32, with a latency bound of 1, an
+       expiry of 3 and a window of 2. Link 0 has offsets 0 or 1 and
+       ``MIN_OFFSET`` 0, link 1 only the offset −2, which is its
+       ``MIN_OFFSET``, and each link sends at most 3 tags. With offsets one
+       unit apart the floor never decides the earliest bound, so the model
+       does not show that the floor is needed there.
 
 The restart model found the one-edge restart that the stop pulse's divider
 preset now covers. The reorder and merge model found the marker inside an
