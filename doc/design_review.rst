@@ -1060,7 +1060,8 @@ the layout is built anew from synthesis (runs/tag_loss_mends.rst).
        later than both H and the waiting tag's raw time plus the least
        offset, and that floor joins the link's ``earliest`` bound
        (specification, Horizon and Merge).
-     - ``spread`` (``MERGED_A`` 1,000 of 1,000 at S = 22,000 and 21,000)
+     - ``spread`` (``MERGED_A`` 1,000 of 1,000 at S = 22,000 and 21,000);
+       model case full_release_floor
    * - R7-02
      - A link with no tag at or after swap_time never switched page, because
        nothing counted the 4096 cycles. ``SWAP_PENDING`` stayed 1, and a link
@@ -1070,7 +1071,7 @@ the layout is built anew from synthesis (runs/tag_loss_mends.rst).
      - Each corrector counts 4096 cycles from the latch of swap_time,
        through a hold, and then switches (specification, Page swap).
      - ``swap_idle`` (``STATUS`` 0x06f after 4,216 cycles, 0x26d with link B
-       held)
+       held); model case swap_idle_link
    * - R7-03
      - A head was eligible whenever the other link was neither active nor
        waiting, and the wait after a release ended after ``LATENCY_BOUND``
@@ -1085,7 +1086,9 @@ the layout is built anew from synthesis (runs/tag_loss_mends.rst).
        Merge). The host keeps ``LATENCY_BOUND`` at least the spread of both
        links' delays.
      - ``lag`` (first traffic after a reset and after a hold, lagging and
-       jittering link B, and restarts of a lagging B)
+       jittering link B, and restarts of a lagging B); the reorder and merge
+       model, which finds a lagging link's first photon late when the idle
+       bound is taken out; model case lagging_link_start
    * - R7-04
      - The restart budget ended when the first tag left the reorder buffer.
        With the idle bound the other link holds up to ``LATENCY_BOUND``
