@@ -189,7 +189,8 @@ What the measurement leaves out:
 
 * The pins do not show the merge, so back in service is the capture of the
   first kept tag plus the entry latency. A kept tag that then waits at the
-  merge for the other link's horizon is not charged for that wait.
+  merge for the other link's horizon is not charged for that wait. On the
+  marker link the next section bounds it at the pins.
 * The probes have the least offset. A first tag at the top of the 220 ns
   offset spread would wait up to 220 ns longer in the reorder buffer, which
   still leaves the worst restart near 610 ns.
@@ -206,6 +207,55 @@ What the measurement leaves out:
 * Without ``+probe`` the 12 runs of the first set give the same output as
   before, line for line.
 
+Merge seen at the pins
+----------------------
+
+Back in service above is the capture of the first kept tag plus the entry
+latency, which ends at the merge input. Since the idle bound (the
+specification, Merge) that tag then waits at the merge while the other link
+issues the tags that it held back during the hold, about 50 tags at full load.
+The specification counts a link as back in service when one of its tags is
+merged (Link stop and restart), so the figure above leaves that wait out.
+
+The probe run therefore also takes, for each restart of the marker link, the
+rise of ``dec_valid`` for the first decision set that starts more than 350 ns
+after the first edge. That set comes from the shot opened by the first kept
+marker, and it cannot start sooner than 3 core cycles after that marker is
+issued: the close follows an issue by one cycle at the earliest (Latency) and
+the first word leaves 2 cycles after the close (Decision latency). A later
+close or a set still being sent only delays it. The set's start less 30 ns is
+then an upper bound on the merge, and the run prints it per restart, prints
+the worst as ``FIGURE restart_merged_ns`` and fails when one is over 1 us.
+Link B's markers open no shot, so the pins cannot show when its first tag is
+merged. Its restarts are only counted::
+
+    restart link A stop 1 idle: first probe set +903.8 ns, first kept marker merged by +873.8 ns
+    20 restarts with their first merge seen at the pins, 20 without (link B opens no shot), 0 merged over 1000.0 ns
+
+The bound is late by the time the shot stays open, which is until the next
+probe marker is merged. A scratch build of the bench that also logged the
+merge's issue register put the bound 30 to 130 ns (98 ns on average) after the
+real issue, over the 280 marker-link restarts in the table below, and never
+before it. ``+restart_merge_limit_ns`` can lower the limit to show that the
+check fails, and a value above 1 us is refused as an error. At seed 2 a limit
+of 400 ns failed all 20 marker-link restarts, and 900 ns failed stop 16 alone
+(931.2 ns).
+
+====================================  =======================  =================  ==================
+RTL run, ``+test=restart``            ``restart_merged_ns``    Issue logged       ``restart_all_ns``
+====================================  =======================  =================  ==================
+``+probe=1``, seeds 1 to 13           928.9 to 990.3 ns        821.0 to 890.3 ns  390.0 to 395.5 ns
+``+seed=3 +probe=1 +restart_link=0``  959.3 ns                 853.7 ns           391.7 ns
+``+seed=3 +probe=1 +restart_link=1``  none (0 of 20 restarts)  none               390.8 ns
+``+seed=2 +probe=1 +open_loop=1``     975.6 ns                 not logged         390.3 ns
+====================================  =======================  =================  ==================
+
+Every run passed, and every other line of their output, including the figures
+of ``+test=restart +seed=2`` without probes, is as before. The worst bound,
+990.3 ns at seed 6 against an issue at 890.3 ns, leaves under 10 ns to the
+limit, so a seed whose merge is near 900 ns can fail on the bound's lateness
+alone. The netlist views have not been run with this check.
+
 Hand-off
 --------
 
@@ -215,6 +265,7 @@ Requirement                                    RTL               Final netlist
 Other link matches the reference model         pass              pass
 Back in service within 1 us                    715.7 ns          439.1 ns
 Back in service, all 40 restarts (probe run)   390.3 ns          390.3 ns
+Merged, 20 marker-link restarts (probe run)    931.2 ns          not run
 ``LOST`` equals the tags discarded             pass              pass
 Configuration intact                           pass              pass
 Tags lost after the release                    0                 0

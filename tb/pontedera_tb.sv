@@ -692,6 +692,7 @@ module pontedera_tb;
   int          receive_words;
   real         receive_start_ns;
   real         valid_rise_ns;
+  real         valid_rises [$];
   bit          receive_enable = 1;
   bit          receive_hold = 0;
   real         set_times [$];
@@ -730,7 +731,10 @@ module pontedera_tb;
     end
   end
 
-  always @(posedge dec_valid) valid_rise_ns = $realtime;
+  always @(posedge dec_valid) begin
+    valid_rise_ns = $realtime;
+    valid_rises.push_back($realtime);
+  end
 
   // Chip reset
   real chip_reset_ns;

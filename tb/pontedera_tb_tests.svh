@@ -172,13 +172,24 @@
   localparam real PROBE_SPAN_NS = 1000.0;
   localparam real PROBE_SET_NS = 350.0;
 
+  // A set cannot start at the pins sooner than 3 core cycles after the merge
+  // issues the marker that opens its shot. The shot closes at the earliest in
+  // the cycle after that issue (Latency, issue to close), and the first word
+  // leaves 2 cycles after the close (Decision latency). A later close, at the
+  // next marker-link marker or by the frontier, or a set still being sent
+  // (Decisions), only starts the set later. So the set's start less 3 cycles
+  // bounds the marker's merge from above.
+  localparam int SET_AFTER_MERGE_CYCLES = 3;
+  localparam real RESTART_MERGE_LIMIT_NS = 1000.0;
+
   tag_c probe_marker [2];
   int   probe_pixel [2];
   int   probe_set_stops = 0;
   int   probe_sets [2];
 
   // A probe carries the time that the other front end sent last, so that it
-  // neither waits at the merge for the other link nor arrives late there.
+  // never arrives late at the merge. After a hold it still waits there for the
+  // other link's tags that the idle bound held back (specification, Merge).
   // Its time still advances by 10 ns a probe, because a run of equal times
   // would hold the horizon, and the buffer would force its head out.
   function automatic tag_c probe_tag(int x, real now);
@@ -297,8 +308,20 @@
     int  only_link = -1;
     int  expected_stops [2] = '{20, 20};
     bit  unreachable [string];
+    real merge_limit = RESTART_MERGE_LIMIT_NS;
+    real worst_merged = 0.0;
+    int  merged_at_pins = 0;
+    int  merged_unseen = 0;
+    int  merged_over = 0;
     void'($value$plusargs("probe=%d", probe));
     void'($value$plusargs("restart_link=%d", only_link));
+
+    // A lower merge limit shows that the check bites. It never rises above 1 us.
+    void'($value$plusargs("restart_merge_limit_ns=%f", merge_limit));
+    if (merge_limit > RESTART_MERGE_LIMIT_NS) begin
+      bench_error($sformatf("+restart_merge_limit_ns=%.1f is above the 1 us of the specification", merge_limit));
+      merge_limit = RESTART_MERGE_LIMIT_NS;
+    end
     foreach (COVER_BINS[i]) hits[COVER_BINS[i]] = 0;
     if (only_link < -1 || only_link > 1) begin
       bench_error($sformatf("+restart_link=%0d names no link", only_link));
@@ -480,6 +503,38 @@
               bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns) back in service after %.1f ns, over 1 us",
                                     x, stops[x], start, first_edge_ns[x], service));
             end
+
+            // Merge of the first kept marker, seen at the pins. The first set
+            // that starts PROBE_SET_NS or more after the first edge comes from
+            // the shot that this marker opens, as the probe guard requires.
+            // The other link's markers open no shot, so the pins cannot show
+            // when its first tag is merged, and only the estimate above holds
+            // its restarts.
+            if (x == cfg_marker_link) begin
+              real set_ns = -1.0;
+              real merged;
+              foreach (valid_rises[i])
+                if (set_ns < 0.0 && valid_rises[i] > first_edge_ns[x] + PROBE_SET_NS) set_ns = valid_rises[i] - first_edge_ns[x];
+              if (set_ns < 0.0) begin
+                merged_over++;
+                bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): no decision set within %.1f ns of the first edge",
+                                      x, stops[x], start, first_edge_ns[x], $realtime - first_edge_ns[x]));
+              end else begin
+                merged = set_ns - real'(SET_AFTER_MERGE_CYCLES) * core_period_ns;
+                merged_at_pins++;
+                if (merged > worst_merged) worst_merged = merged;
+                $display("restart link %s stop %0d %s: first probe set +%.1f ns, first kept marker merged by +%.1f ns",
+                         x == 0 ? "A" : "B", stops[x], start, set_ns, merged);
+                if (merged > merge_limit) begin
+                  merged_over++;
+                  bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): first probe set +%.1f ns, so its first marker was merged by +%.1f ns, over %.1f ns",
+                                        x, stops[x], start, first_edge_ns[x], set_ns, merged, merge_limit));
+                end
+              end
+            end else begin
+              merged_unseen++;
+              $display("restart link %s stop %0d %s: merge not visible at the pins", x == 0 ? "A" : "B", stops[x], start);
+            end
           end
         end else begin
           // The first tag kept reaches the merge after the entry latency and
@@ -539,6 +594,10 @@
       if (measured != expected_stops[0] + expected_stops[1])
         bench_error($sformatf("%0d restarts measured, expected %0d", measured, expected_stops[0] + expected_stops[1]));
       $display("FIGURE restart_all_ns %.1f", worst_all);
+      $display("%0d restarts with their first merge seen at the pins, %0d without (link %s opens no shot), %0d merged over %.1f ns",
+               merged_at_pins, merged_unseen, cfg_marker_link == 0 ? "B" : "A", merged_over, merge_limit);
+      if (merged_at_pins > 0)
+        $display("FIGURE restart_merged_ns %.1f", worst_merged);
     end else begin
       $display("FIGURE restart_idle_start_ns %.1f", worst_gap);
       $display("FIGURE restart_ns %.1f", worst);
