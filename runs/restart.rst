@@ -225,7 +225,10 @@ issued: the close follows an issue by one cycle at the earliest (Latency) and
 the first word leaves 2 cycles after the close (Decision latency). A later
 close or a set still being sent only delays it. The set's start less 30 ns is
 then an upper bound on the merge, and the run prints it per restart, prints
-the worst as ``FIGURE restart_merged_ns`` and fails when one is over 1 us.
+the worst as ``FIGURE restart_merged_ns`` and fails when one is over 1 us. An
+open-loop replay of a netlist prints the bound without judging it, because
+the netlist's own release timing can lose one more probe, and the first kept
+marker, every fifth probe, then comes 100 ns later.
 Link B's markers open no shot, so the pins cannot show when its first tag is
 merged. Its restarts are only counted::
 

@@ -509,7 +509,10 @@
             // the shot that this marker opens, as the probe guard requires.
             // The other link's markers open no shot, so the pins cannot show
             // when its first tag is merged, and only the estimate above holds
-            // its restarts.
+            // its restarts. An open-loop replay of a netlist prints the bound
+            // but does not judge it, because the netlist's own release timing
+            // can lose one more probe and so move the first kept marker, every
+            // fifth probe, by 100 ns.
             if (x == cfg_marker_link) begin
               real set_ns = -1.0;
               real merged;
@@ -525,7 +528,10 @@
                 if (merged > worst_merged) worst_merged = merged;
                 $display("restart link %s stop %0d %s: first probe set +%.1f ns, first kept marker merged by +%.1f ns",
                          x == 0 ? "A" : "B", stops[x], start, set_ns, merged);
-                if (merged > merge_limit) begin
+                if (merged > merge_limit && open_loop != 0) begin
+                  $display("restart link %s stop %0d: over %.1f ns, not judged in an open-loop run",
+                           x == 0 ? "A" : "B", stops[x], merge_limit);
+                end else if (merged > merge_limit) begin
                   merged_over++;
                   bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): first probe set +%.1f ns, so its first marker was merged by +%.1f ns, over %.1f ns",
                                         x, stops[x], start, first_edge_ns[x], set_ns, merged, merge_limit));
