@@ -313,6 +313,7 @@
     int  merged_at_pins = 0;
     int  merged_unseen = 0;
     int  merged_over = 0;
+    int  merged_over_open_loop = 0;
     void'($value$plusargs("probe=%d", probe));
     void'($value$plusargs("restart_link=%d", only_link));
 
@@ -529,6 +530,7 @@
                 $display("restart link %s stop %0d %s: first probe set +%.1f ns, first kept marker merged by +%.1f ns",
                          x == 0 ? "A" : "B", stops[x], start, set_ns, merged);
                 if (merged > merge_limit && open_loop != 0) begin
+                  merged_over_open_loop++;
                   $display("restart link %s stop %0d: over %.1f ns, not judged in an open-loop run",
                            x == 0 ? "A" : "B", stops[x], merge_limit);
                 end else if (merged > merge_limit) begin
@@ -600,8 +602,8 @@
       if (measured != expected_stops[0] + expected_stops[1])
         bench_error($sformatf("%0d restarts measured, expected %0d", measured, expected_stops[0] + expected_stops[1]));
       $display("FIGURE restart_all_ns %.1f", worst_all);
-      $display("%0d restarts with their first merge seen at the pins, %0d without (link %s opens no shot), %0d merged over %.1f ns",
-               merged_at_pins, merged_unseen, cfg_marker_link == 0 ? "B" : "A", merged_over, merge_limit);
+      $display("%0d restarts with their first merge seen at the pins, %0d without (link %s opens no shot), %0d merged over %.1f ns, %0d more not judged (open loop)",
+               merged_at_pins, merged_unseen, cfg_marker_link == 0 ? "B" : "A", merged_over, merge_limit, merged_over_open_loop);
       if (merged_at_pins > 0)
         $display("FIGURE restart_merged_ns %.1f", worst_merged);
     end else begin
