@@ -303,3 +303,18 @@ SDC checks, the floorplan check, the spare check with its two bad inputs,
 the early sign-off and the placed grid. The clone has no lock beside it,
 so ``lock`` is not applicable there. Later commits change documents and
 records only.
+
+Clean checkout at ``a02fdae``, the tag-loss mends
+-------------------------------------------------
+
+``.ci/run`` on a fresh clone of ``a02fdae`` (the RTL with the three tag-loss
+mends, their tests and documents, the updated models and the restart run's
+merge bound), run the same way beside the release 1.6 layout's repair round
+of 8 threads, passed in 770 s (12 min 50 s), exit status 0: bench (18
+items), coverage and mutants (26 of 30, the bar, and 17 of 20 of the control
+set), the wrapper's timing test and its bad input, synthesis with both SDC
+checks, the floorplan check at 51.98%, the spare check with its two bad
+inputs, the early sign-off and the placed grid. The survivors were
+``idle_bound_b[5]`` stuck at 1 (``tag_merge.sv``), the stretch gate's input
+(``decision_clock.sv``) and the two of ``register_file.sv``, and in the
+control set those of ``link_monitor.sv`` and the reorder buffer's entry 0.
