@@ -779,9 +779,6 @@ if {$step eq "route"} {
         foreach inst [$block getInsts] {
             dict set before [$inst getName] 1
         }
-        if {!$whole_die} {
-            global_route -start_incremental
-        }
         repair_antennas sg13g2_antennanp -iterations 1
         global_connect
         place_new_cells $before
@@ -811,12 +808,14 @@ if {$step eq "route"} {
             set router_violations [drt::detailed_route_num_drvs]
         } else {
             # In the sign-off run at 9bd60a8 the antenna round took the wires
-            # off 77 more nets beside the diodes' (by the antenna repair or
-            # this incremental global route), which then stayed open, so
+            # off 77 more nets beside the diodes', which then stayed open, so
             # every net without a wire is routed here. At fb2491f those nets
             # had no guides either, and the detailed router left 67 of them
             # unrouted, so a whole global route gives every net its guides.
-            global_route -end_incremental -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna.rpt
+            # It runs without the incremental mode around the antenna repair:
+            # after an incremental route ended there, the whole route stopped
+            # on an internal error (vector::_M_range_check) in the release 1.6
+            # run's second round, and without it the same round passed.
             global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna_whole.rpt \
                 -allow_congestion
             set diode_nets [lsort -unique [concat $diode_nets [unrouted_nets]]]
