@@ -1032,13 +1032,14 @@ databases, read only, with the plan's rules applied in scratch sessions.
        free spot.
      - the spare check's placement items (runs/spares_scan_1.4.rst)
 
-Release 1.6
-===========
+Tag-loss mends
+==============
 
-Release 1.6 mends three faults of the RTL that lost tags, or counted them on
-the wrong sites, under input that the documents allow. Each case below fails
-on the release 1.5 RTL in a run of the testbench and passes with the mend, and
-the layout is built anew from synthesis (runs/tag_loss_mends.rst).
+The sources after release 1.5 mend three faults of the RTL that lost tags, or
+counted them on the wrong sites, under input that the documents allow. Each
+case below fails on the release 1.5 RTL in a run of the testbench and passes
+with the mend (runs/tag_loss_mends.rst). Their layout is built anew from
+synthesis and does not yet sign off (runs/layout_tagloss.rst).
 
 .. list-table::
    :header-rows: 1

@@ -309,7 +309,7 @@ Clean checkout at ``a02fdae``, the tag-loss mends
 
 ``.ci/run`` on a fresh clone of ``a02fdae`` (the RTL with the three tag-loss
 mends, their tests and documents, the updated models and the restart run's
-merge bound), run the same way beside the release 1.6 layout's repair round
+merge bound), run the same way beside a repair round of their layout
 of 8 threads, passed in 770 s (12 min 50 s), exit status 0: bench (18
 items), coverage and mutants (26 of 30, the bar, and 17 of 20 of the control
 set), the wrapper's timing test and its bad input, synthesis with both SDC

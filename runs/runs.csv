@@ -60,3 +60,5 @@ signoff_1.4_f4fcbf2,make signoff at f4fcbf2 on the first release run folder,,,,0
 release_1.4_empty,make signoff from an empty folder at 9c2dd4d,0.666,0.000,0.093,0,0,631812,3 h 5 min; sign-off PASS (28 checks); own checks failed on the spare flops (clock tree and recovery) and a pad simulation step; round 1 held route fell back to the whole die (2312 s); round 2 routed 303 of 40382 nets in 981 s
 release_1.4,make signoff at 51799d6 on the same folder (nothing rebuilt),0.666,0.000,0.093,0,0,631812,make signoff PASS in 4340 s; SIGNOFF PASS (29 checks) and every own check; --release SIGNOFF PASS (30 checks) in 1726 s; power 55.22 mW; clock power 8.15 mW
 release_1.5,signoff run --release at 8f03c07 on the release 1.4 layout,0.666,0.000,0.093,0,0,631812,SIGNOFF PASS (30 checks) in 1511 s; record 24 of 24 within tolerance; documents only
+tagloss_empty,make signoff from an empty folder at 943667a,-1.489,-4.090,0.101,,,,5491 s; synthesis 32096 cells 477804 um2; routed setup -1.489 ns (sign-off RC); stopped in repair round 2 by an internal error of the antenna step's whole global route after an incremental one
+tagloss_rounds,make signoff at b86958d on the same folder from the repair rounds,-0.607,,0.101,,,,round 1 whole die 2172 s; round 2 292 nets 1078 s; round 3 52 nets 631 s; setup -0.718/-0.614/-0.607 ns on sign-off RC against +0.050/+0.091/+0.099 ns on the flow's RC; register read path access_address to response_data

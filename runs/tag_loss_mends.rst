@@ -4,8 +4,8 @@ Mends for three tag-loss faults
 Three faults of the RTL lost tags or counted them on the wrong sites under
 input that the documents allow. Each has a mend and a test of the
 testbench that fails on the release 1.5 RTL. The mends and tests are in the
-sources from release 1.6 on, which builds its layout anew from synthesis
-(runs/release_1.6.rst).
+sources on main, and their layout, built anew from synthesis, does not yet
+sign off (runs/layout_tagloss.rst).
 
 The faults
 ----------

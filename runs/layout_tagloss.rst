@@ -1,0 +1,96 @@
+Layout of the tag-loss mends
+============================
+
+The RTL with the three tag-loss mends (runs/tag_loss_mends.rst) needs a new
+layout from synthesis. Two runs of ``make signoff`` built it on 8 threads in a
+worktree next to the lock, with ``build`` a link to one new folder. Neither
+gave a layout that signs off: after three repair rounds the register read path
+still misses setup by 0.607 ns at the slow corner on sign-off's extraction.
+This record gives the runs, the cause as far as it was read, and what is left.
+
+Runs
+----
+
+**From an empty folder, at** ``943667a``. Synthesis gave 32,096 cells and
+477,804 um2 of standard cells, and the floorplan 51.98% over the core less
+the keep-out (the die stays at the pad ring's 2,450 um). The routed database
+missed setup by 1.489 ns (``u_link_b_corrector.queue_valid[2]`` to
+``u_link_b_monitor.lost_add[9]``, through unbuffered nets of 150 to 245 fF
+with 1.1 to 1.7 ns of slew), which the first repair round mended. The
+second round's antenna step then stopped the run after 5,491 s::
+
+    Error: eco.tcl, 897 vector::_M_range_check: __n (which is 0) >= this->size() (which is 0)
+
+The round's route step, run alone on the same databases with each global
+route caught, showed that the incremental global route around the antenna
+repair ended normally and the whole global route after it stopped with this
+error. Without the incremental mode the whole global route passed and the
+round went on (``b86958d``). Its held route of the 78 antenna nets then left
+4 router violations and fell back to a route of the whole die, as the round
+is written to do. That test was stopped there, and the flow run below
+carried the fix.
+
+**Again at** ``b86958d``, on the same folder. Every stage stamp up to the
+detailed route matched, so the run started at the repair rounds:
+
+========  =====================================  ===============================  ==========
+round     input on sign-off RC, slow setup       route                            route time
+========  =====================================  ===============================  ==========
+1         -1.489 ns (TNS -4.09)                  held route did not close, whole  2,172 s
+                                                 die (42,941 nets)
+2         -0.718 ns (TNS -3.42)                  292 nets held                    1,078 s
+3         -0.614 ns (TNS -4.15)                  52 nets held                     631 s
+result    -0.607 ns                              no rounds left                   none
+========  =====================================  ===============================  ==========
+
+Each round reported its own result on the flow's nominal extraction as met
+(slow setup 0.050, 0.091 and 0.099 ns), and sign-off's extraction of the
+same database read -0.718, -0.614 and -0.607 ns. Hold, electrical and clock
+checks passed from round 2 on. The first round in the second run did not
+repeat the first run's (whose result read -0.219 ns): the fallback's whole
+route differs between the two runs at the same thread count.
+
+TBD_SIGNOFF
+
+Cause
+-----
+
+Every failing endpoint is a ``response_data`` bit of ``register_file``,
+from ``access_address[0]``. The path on sign-off's extraction of the final
+database, from the judgement of the third round's result::
+
+    access_address[0]/Q   sdfrbpq_2   310 fF   0.954 ns
+    fanout23626/X         buf_1       152 fF   1.030 ns   (1646, 1085)
+    _40092_/Y             inv_1        89 fF   0.898 ns   (1648, 1085)
+    place16668/X          buf_2       208 fF   0.602 ns   (1577, 1085)
+    place16519/X          buf_1       111 fF   0.567 ns   (1361, 1535)
+    _40988_/Y             nor2_1      120 fF   1.485 ns   (1237, 1535)
+    _40991_/Y             nor2_1      116 fF   1.238 ns   (1140, 1380)
+    _41703_/Y             a22oi_1      52 fF   1.147 ns   (1133, 1202)
+    response_data[1]/D                        12.389 ns   slack -0.607 ns
+
+The read decode of ``access_address`` sits in the accumulator's corridor
+(y about 1,085 um), the registers it selects lie north of 1,500 um, and the
+response register lies back near 1,060 um, so the select nets cross about
+0.5 mm twice through single-strength gates. Release 1.4's placement did not
+have this path among its worst. The repair rounds size on a global-route
+estimate with a 0.5 ns margin, which this path exceeds by about 0.2 ns, and
+the flow's nominal extraction does not show the miss at all.
+
+Still to do
+-----------
+
+- Close the register read path: keep the read decode and the response
+  register together in the register file's region, or size and buffer these
+  nets on sign-off's extraction in the repair round, then run ``make
+  signoff`` again from the repair rounds (or from placement for a region).
+- The sign-off checks that run after the timing ones, the own checks and the
+  SDF runs on this layout are recorded above only as far as the second run
+  reached when this record was written.
+
+runs/img/clock_tree_tagloss.png is ``flow/scripts/clock_picture.tcl`` on the
+final database of the second run (trunk red, taps lime, free subtrees cyan,
+gated subtrees magenta, link and SPI trees blue).
+
+.. image:: img/clock_tree_tagloss.png
+   :width: 480
