@@ -50,7 +50,40 @@ checks passed from round 2 on. The first round in the second run did not
 repeat the first run's (whose result read -0.219 ns): the fallback's whole
 route differs between the two runs at the same thread count.
 
-TBD_SIGNOFF
+The sign-off run inside the second ``make signoff`` gave SIGNOFF FAIL with
+28 checks passing and one failing::
+
+    FAIL  slack        41 of 42 items passed, 2069 s
+        fail setup/func/slow_1p08V_125C: -0.60667 ns (at least 0), u_core.u_registers.access_address[0]$_DFF_PN0_/Q to u_core.u_registers.response_data[1]$_DFF_PN0_/D; 20 of 10285 endpoints miss, by 4.241 ns in all
+    SIGNOFF FAIL pontedera (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other check passed: lock, design, size, structure, equivalence,
+placement, antenna, crossings, LVS, grid, routing, parasitics, electrical,
+corners, constrained, clocks, sdc, exceptions, bench (18 items), DRC,
+gatesim (24 runs), macros, coverage, rtl, power, IR, mutants (26 of 30 and
+18 of 20) and goals. Its figures beside release 1.4's:
+
+===============================  ==================  ==================
+figure                           1.4                 this layout
+===============================  ==================  ==================
+setup, func, slow                0.666 ns            -0.607 ns
+setup, func, fast                                    1.009 ns
+setup, shift, slow (recovery)    1.518 ns            0.915 ns
+hold, both modes                 0.093 ns            0.100 ns (fast)
+clock slew at clock pins, typ    107.7 ps            105.0 ps
+port skew                        0.780 ns            0.810 ns
+static IR drop                   0.39%               0.38%
+power, sustained workload        55.22 mW            56.73 mW
+clock power                      8.15 mW             8.23 mW
+cell area                        631,812 um2         665,061 um2
+logic cells                      29,766              32,093
+===============================  ==================  ==================
+
+Of the own checks that ran after it, the clock tree, decision window,
+TopMetal2 spacing, utilisation (51.98%), four-state run, scan shift and
+recovery and removal checks passed by 01:00 UTC. The restart runs on the
+netlist, the pad waveform, the supply currents and the SDF runs were still
+running when this record was written, and their results are not recorded.
 
 Cause
 -----
@@ -73,20 +106,24 @@ The read decode of ``access_address`` sits in the accumulator's corridor
 (y about 1,085 um), the registers it selects lie north of 1,500 um, and the
 response register lies back near 1,060 um, so the select nets cross about
 0.5 mm twice through single-strength gates. Release 1.4's placement did not
-have this path among its worst. The repair rounds size on a global-route
-estimate with a 0.5 ns margin, which this path exceeds by about 0.2 ns, and
-the flow's nominal extraction does not show the miss at all.
+have this path among its worst. Each repair round sizes on a fresh global
+route, with a setup margin of the largest amount by which that estimate
+reads an endpoint near a miss better than sign-off's extraction, plus
+0.05 ns, capped at 0.5 ns. The rounds measured that amount at 2.754, 2.762
+and 2.130 ns, so the cap held the margin at 0.5 ns, and a path that the
+estimate reads over 0.5 ns too well is never repaired. The flow's nominal
+extraction after the route does not show the miss either.
 
 Still to do
 -----------
 
-- Close the register read path: keep the read decode and the response
-  register together in the register file's region, or size and buffer these
-  nets on sign-off's extraction in the repair round, then run ``make
-  signoff`` again from the repair rounds (or from placement for a region).
-- The sign-off checks that run after the timing ones, the own checks and the
-  SDF runs on this layout are recorded above only as far as the second run
-  reached when this record was written.
+- Close the register read path: give the endpoints whose estimate runs
+  far ahead of sign-off's extraction a repair of their own (the 0.5 ns cap
+  suits the rest), or keep the read decode and the response register in the
+  register file's region, then run ``make signoff`` again from the repair
+  rounds (or from placement for a region).
+- The restart runs on the netlist, the pad waveform, the currents and the
+  SDF runs of this layout have no recorded result.
 
 runs/img/clock_tree_tagloss.png is ``flow/scripts/clock_picture.tcl`` on the
 final database of the second run (trunk red, taps lime, free subtrees cyan,
