@@ -114,12 +114,23 @@ and 2.130 ns, so the cap held the margin at 0.5 ns, and a path that the
 estimate reads over 0.5 ns too well is never repaired. The flow's nominal
 extraction after the route does not show the miss either.
 
+A sizing trial on the final database, in an OpenROAD session of its own
+with sign-off's slow extraction read and the wires held, replaced six gates
+of the worst path (``fanout23626`` and ``place16519`` to ``buf_4``,
+``_40092_`` to ``inv_4``, ``_40988_`` and ``_40991_`` to ``nor2_2``):
+the worst func setup slack at the slow corner went from -0.607 to -0.093 ns,
+now at ``response_data[23]``. The trial ignores the placement and the wire
+changes that the larger cells would bring. ``repair_timing`` on the same
+extraction stopped with a segmentation fault in its setup repair, as the
+repair rounds' script records for extracted parasitics.
+
 Still to do
 -----------
 
 - Close the register read path: give the endpoints whose estimate runs
   far ahead of sign-off's extraction a repair of their own (the 0.5 ns cap
-  suits the rest), or keep the read decode and the response register in the
+  suits the rest), for example gate sizing along their paths on sign-off's
+  extraction as in the trial above, or keep the read decode and the response register in the
   register file's region, then run ``make signoff`` again from the repair
   rounds (or from placement for a region).
 - The restart runs on the netlist, the pad waveform, the currents and the
