@@ -115,7 +115,7 @@ estimate reads over 0.5 ns too well is never repaired. The flow's nominal
 extraction after the route does not show the miss either.
 
 A sizing trial on the final database, in an OpenROAD session of its own
-with sign-off's slow extraction read and the wires held, replaced six gates
+with sign-off's slow extraction read and the wires held, replaced five gates
 of the worst path (``fanout23626`` and ``place16519`` to ``buf_4``,
 ``_40092_`` to ``inv_4``, ``_40988_`` and ``_40991_`` to ``nor2_2``):
 the worst func setup slack at the slow corner went from -0.607 to -0.093 ns,
