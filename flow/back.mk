@@ -12,6 +12,9 @@
 #   eco_N_shift.odb         ECO round N: shift hold and reset legs after that repair
 #   eco_N.odb               ECO round N: the die routed again
 #   eco.odb                 the last round's result
+#   size_N_shift.odb        sizing round N: gates sized on sign-off's extraction, placed
+#   size_N.odb              sizing round N: the changed nets routed, every other net held
+#   sized.odb               the last sizing round's result
 #   final.odb, final.def    filler cells, the database that sign-off reads
 #   pontedera.gds           streamed layout with seal ring and density fill
 #   views/                  hand-off netlist, LEF, Liberty per corner, SPEF, SDC
@@ -41,11 +44,12 @@ define back_stage
 	echo "stage $(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(2).time
 endef
 
-.PHONY: cts grt route eco finish gds views
+.PHONY: cts grt route eco size finish gds views
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+size: $(BUILD)/sized.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/pontedera.gds
 views: $(BUILD)/views/views.done
@@ -54,14 +58,16 @@ $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC) $(S
 $(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/scripts/grt.tcl))
 $(eval $(call stamp,route,$(STAMPS)/grt.sha flow/scripts/route.tcl))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
-$(eval $(call stamp,finish,$(STAMPS)/eco.sha flow/scripts/finish.tcl flow/scripts/fill.py))
+$(eval $(call stamp,size,$(STAMPS)/eco.sha flow/scripts/size.tcl flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
+$(eval $(call stamp,finish,$(STAMPS)/size.sha flow/scripts/finish.tcl flow/scripts/fill.py))
 $(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha
 $(STAMPS)/grt.sha: $(STAMPS)/cts.sha
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha
-$(STAMPS)/finish.sha: $(STAMPS)/eco.sha
+$(STAMPS)/size.sha: $(STAMPS)/eco.sha
+$(STAMPS)/finish.sha: $(STAMPS)/size.sha
 $(STAMPS)/views.sha: $(STAMPS)/finish.sha
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha | $(BUILD)/placed.odb
@@ -98,13 +104,11 @@ $(BUILD)/route.odb: $(STAMPS)/route.sha | $(BUILD)/grt.odb
 ECO_ROUNDS ?= 3
 ECO_RCX := RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 ECO_JUDGE := parasitics,slack,clocks,electrical
-$(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
-	@rm -f $@
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
-	@input=route.odb; \
-	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
-		name=eco_$$round; \
-		rm -rf $(BUILD)/$$name-input && mkdir -p $(BUILD)/$$name-input && ln -s ../$$input $(BUILD)/$$name-input/final.odb; \
+# $(eco_judge), inside a round loop's shell: the sign-off command's parasitics,
+# slack, clocks and electrical checks alone on $$input, under the round's
+# $$name, and their verdict in $$verdict
+define eco_judge
+rm -rf $(BUILD)/$$name-input && mkdir -p $(BUILD)/$$name-input && ln -s ../$$input $(BUILD)/$$name-input/final.odb; \
 		echo "stage $${name}_parasitics"; start=$$(date +%s); \
 		signoff run signoff/pontedera.toml --only $(ECO_JUDGE) -D layout=$(BUILD)/$$name-input \
 			--out $(BUILD)/$$name-parasitics -j $(BACK_THREADS) > $(BUILD)/logs/$${name}_parasitics.log 2>&1; \
@@ -114,7 +118,15 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 				echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
 		done; \
 		verdict=$$(python3 scripts/eco_verdict.py $(BUILD)/$$name-parasitics/report.json $(ECO_JUDGE)) || exit 1; \
-		echo "eco: $$input: $$verdict" | tee $(BUILD)/logs/$${name}_verdict.txt; \
+		echo "eco: $$input: $$verdict" | tee $(BUILD)/logs/$${name}_verdict.txt;
+endef
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
+	@rm -f $@
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@input=route.odb; \
+	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
+		name=eco_$$round; \
+		$(eco_judge) \
 		case "$$verdict" in pass*) break;; esac; \
 		if [ $$round -gt $(ECO_ROUNDS) ]; then break; fi; \
 		for step in budget clock repair shift route; do \
@@ -130,7 +142,40 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 	done; \
 	cp $(BUILD)/$$input $@
 
-$(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/eco.odb
+# Sizing rounds on the repair rounds' result
+# Where the global-route estimate reads an endpoint better than sign-off's
+# extraction by more than the repair margin, the rounds above leave it failing.
+# Each sizing round judges its input as a repair round does; if it fails,
+# size.tcl sizes gates along the failing setup paths on sign-off's extraction,
+# and eco.tcl's route step routes the nets that changed with every other net
+# held. A round that sizes nothing ends the loop, and a result that still fails
+# goes on to sign-off, which reports it.
+SIZE_ROUNDS ?= 2
+$(BUILD)/sized.odb: $(STAMPS)/size.sha | $(BUILD)/eco.odb
+	@rm -f $@ $(BUILD)/size_*.odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@input=eco.odb; \
+	for round in $$(seq 1 $$(( $(SIZE_ROUNDS) + 1 ))); do \
+		name=size_$$round; \
+		$(eco_judge) \
+		case "$$verdict" in pass*) break;; esac; \
+		if [ $$round -gt $(SIZE_ROUNDS) ]; then break; fi; \
+		for step in size route; do \
+			if [ $$step = size ]; then log=$$name; script=size; else log=$${name}_route; script=eco; fi; \
+			echo "stage $$log"; start=$$(date +%s); \
+			env $(BACK_ENV) $(ECO_RCX) ECO_STEP=$$step ECO_ROUND=$$name ECO_INPUT=$(BUILD)/$$input \
+				ECO_OUTPUT=$(BUILD)/$$name.odb ECO_SPEF_DIR=$(BUILD)/$$name-parasitics/parasitics \
+				openroad -exit -no_init -no_splash -threads $(BACK_THREADS) flow/scripts/$$script.tcl \
+				> $(BUILD)/logs/$$log.log 2>&1 || { tail -30 $(BUILD)/logs/$$log.log; exit 1; }; \
+			echo "stage $$log: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$$log.time; \
+			test -f $(BUILD)/$${name}_shift.odb || break; \
+		done; \
+		test -f $(BUILD)/$$name.odb || break; \
+		input=$$name.odb; \
+	done; \
+	cp $(BUILD)/$$input $@
+
+$(BUILD)/final.odb: $(STAMPS)/finish.sha | $(BUILD)/sized.odb
 	@rm -f $@
 	$(call back_stage,finish,finish,GDS_FILES="$(GDS_FILES)" LEF_FILES="$(LEF_FILES)" \
 		PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME))

@@ -814,9 +814,8 @@ if {$step eq "route"} {
             # unrouted, so a whole global route gives every net its guides.
             # It runs without the incremental mode around the antenna repair:
             # after an incremental route ended there, the whole route stopped
-            # on an internal error (vector::_M_range_check) in the second round
-            # of the tag-loss mends' layout, and without it the same round
-            # went on (runs/layout_tagloss.rst).
+            # on an internal error (vector::_M_range_check) in the release 1.6
+            # run's second round, and without it the same round passed.
             global_route -congestion_iterations 50 -congestion_report_file $stage_dir/reports/${eco_round}_congestion_antenna_whole.rpt \
                 -allow_congestion
             set diode_nets [lsort -unique [concat $diode_nets [unrouted_nets]]]

@@ -2,7 +2,7 @@
 
 set_thread_count $::env(THREADS)
 set stage_dir $::env(STAGE_DIR)
-read_db $stage_dir/eco.odb
+read_db $stage_dir/sized.odb
 set block [ord::get_db_block]
 
 # Names
