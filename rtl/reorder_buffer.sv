@@ -17,7 +17,6 @@ module reorder_buffer #(
     input  logic [16:0] min_offset,
     input  logic [23:0] window_length,
 
-    input  logic        tags_upstream,
     input  logic        tag_valid,
     output logic        tag_ready,
     input  logic [23:0] tag_raw,
@@ -90,7 +89,7 @@ module reorder_buffer #(
     logic [23:0] estimate_next;
     logic [15:0] hold_count_next;
     logic        estimate_jump;
-    logic        pipeline_busy;
+    logic        input_blocked;
     logic [23:0] reference_step;
 
     logic [23:0] marker_time;
@@ -390,16 +389,16 @@ module reorder_buffer #(
     // Horizon
     assign estimate_jump = insert && (!active || no_later(estimate, tag_raw));
 
-    // The latency bound holds only while the link's pipeline is empty. A tag that waits at the input, in the
-    // corrector or in the FIFO (a link held back by the merge) keeps the estimate where it is, because the quiet
-    // advance would otherwise carry the horizon past that tag.
-    assign pipeline_busy = tag_valid || tags_upstream;
+    // A tag waiting at the input means the merge is holding the link back, so the latency bound no longer covers
+    // it. The estimate holds until that tag goes in, because the quiet advance would otherwise carry the horizon past
+    // it and past the tags queued behind it in the corrector and FIFO, whose raw times are no earlier.
+    assign input_blocked = tag_valid && !tag_ready;
 
     always_comb begin
         if (estimate_jump) begin
             estimate_next = tag_raw;
             hold_count_next = latency_bound;
-        end else if (pipeline_busy) begin
+        end else if (input_blocked) begin
             estimate_next = estimate;
             hold_count_next = latency_bound;
         end else if (hold_count != 16'd0) begin
