@@ -1035,11 +1035,11 @@ databases, read only, with the plan's rules applied in scratch sessions.
 Tag-loss mends
 ==============
 
-The sources after release 1.5 mend three faults of the RTL that lost tags, or
+The sources after release 1.5 mend four faults of the RTL that lost tags, or
 counted them on the wrong sites, under input that the documents allow. Each
 case below fails on the release 1.5 RTL in a run of the testbench and passes
-with the mend (runs/tag_loss_mends.rst). Their layout is built anew from
-synthesis and does not yet sign off (runs/layout_tagloss.rst).
+with the mend (runs/tag_loss_mends.rst, runs/backlog_estimate.rst). Their
+layout is built anew from synthesis (runs/layout_tagloss.rst).
 
 .. list-table::
    :header-rows: 1
@@ -1102,3 +1102,26 @@ synthesis and does not yet sign off (runs/layout_tagloss.rst).
        other link's at the merge is first merged after more than 1 us,
        as the specification states (Link stop and restart).
      - restart run with probes; the case of a leading link is not run
+   * - R7-05
+     - The estimate's quiet advance also ran while a tag waited at the
+       buffer's input with the merge holding the link back. After
+       ``LATENCY_BOUND`` cycles the estimate passed that tag's raw time by
+       up to 69,000 LSB, every entry became releasable, and a later head
+       left before the waiting tag, which was then dropped as late. With a
+       link whose front end broke its bound, a head released past a tag at
+       the input kept ``earliest`` low, and the merge stopped for good.
+     - high
+     - While a tag waits at the input, the estimate holds and
+       ``hold_count`` reloads. The tags queued behind it are no earlier in
+       raw time, so none of them can be passed (specification, Horizon).
+     - ``backlog``
+   * - R7-06
+     - The repair rounds size setup on a global-route estimate with a
+       margin capped at 0.5 ns. On the new layout the estimate read the
+       register read path 2.1 to 2.8 ns better than sign-off's extraction,
+       so three rounds left it 0.607 ns short.
+     - medium
+     - Up to two sizing rounds after the repair rounds size gates along the
+       failing paths on sign-off's extraction, with the wires held, and
+       route only the changed nets (specification, Sizing rounds).
+     - sign-off ``slack`` on the release layout

@@ -275,6 +275,30 @@ Each round reports the nets it rerouted, the cells it changed and its time.
 A round whose changes reach more than half of the signal nets routes the
 whole die again instead, and says so with its counts.
 
+Sizing rounds
+-------------
+
+A repair round repairs setup on a global-route estimate, with a margin for
+the sign-off command's extraction that is capped at 0.5 ns. An endpoint
+that the estimate reads better than the extraction by more than the margin
+is never repaired there. Up to two sizing rounds follow the repair rounds
+for that case. Each is judged first as a repair round is, and ends the loop
+when it passes. Otherwise it times its input on the sign-off command's
+extraction with every wire held. It then walks the worst failing setup paths
+and tries the next drive strength of each combinational cell on the path,
+largest stage delay first. A size is kept only when:
+
+- the path's endpoint gains at least 2 ps;
+- the total negative setup slack does not grow;
+- hold at either corner stays at or above the smaller of its earlier value
+  and 0.05 ns;
+- no slew, capacitance or fanout limit is newly broken.
+
+It aims at 0.05 ns of setup slack and keeps at most 300 sizes a round. The
+sized cells are placed with every other cell held, and their nets are routed
+as in a repair round's route. A round that sizes nothing ends the loop, and
+a result that still fails goes on to sign-off, which reports it.
+
 Spare cells
 -----------
 
@@ -669,9 +693,15 @@ Each link keeps an ``estimate`` (24 bits) of the raw time below which no
 further tag will arrive, and a ``hold_count`` (16 bits). On each insert into
 the reorder buffer of a tag with raw time r, if the link is inactive or
 estimate ≤ r, then ``estimate`` takes r and ``hold_count`` takes
-``LATENCY_BOUND``. In every other cycle, if ``hold_count`` > 0 it counts down,
-and otherwise ``estimate`` advances by 1000 LSB. The choice is made on elapsed
-cycles only, never by comparing a stale time.
+``LATENCY_BOUND``. In every other cycle in which a tag waits at the buffer's
+input, because the merge holds the link back, ``estimate`` holds and
+``hold_count`` takes ``LATENCY_BOUND`` again. In the remaining cycles, if
+``hold_count`` > 0 it counts down, and otherwise ``estimate`` advances by
+1000 LSB. The choice is made on elapsed cycles only, never by comparing a
+stale time. A link's raw times rise in the order its tags arrive, so the tags
+queued behind a waiting tag in the corrector and the FIFO are no earlier than
+it, and the estimate of a held-back link cannot pass a tag that is still to
+be inserted.
 
 The horizon is H = estimate + sign_extend(MIN_OFFSET_x) mod 2^24. While every
 enabled offset of the link is at least ``MIN_OFFSET_x`` and the link meets its

@@ -124,6 +124,39 @@ changes that the larger cells would bring. ``repair_timing`` on the same
 extraction stopped with a segmentation fault in its setup repair, as the
 repair rounds' script records for extracted parasitics.
 
+Sizing rounds
+-------------
+
+``flow/scripts/size.tcl`` (``ab20bbe``) makes the trial above a stage: on
+sign-off's extraction, with every wire held, it tries the next drive
+strength of each combinational cell on the worst failing setup path, and
+keeps a size only where the endpoint gains, the total negative slack does
+not grow, hold stays at or above 0.05 ns and no limit is newly broken
+(specification, Sizing rounds). Eco.tcl's route step then routes the
+changed nets with the others held. A scratch run of one round on the final
+database of the second run above, with the judgement of the third round's
+result as its extraction (4 threads for the sizing, 4 for the route):
+
+- six sizes tried and six kept, in 36 s::
+
+      sized _40988_      sg13g2_nor2_1  -> sg13g2_nor2_2   response_data[1]   -0.607 -> 0.040 ns
+      sized _40101_      sg13g2_nand2_1 -> sg13g2_nand2_2  response_data[23]  -0.605 -> 0.098 ns
+      sized _40804_      sg13g2_a21oi_1 -> sg13g2_a21oi_2  response_data[18]  -0.116 -> 0.268 ns
+      sized _41241_      sg13g2_nand2_1 -> sg13g2_nand2_2  response_data[9]    0.004 -> 0.335 ns
+      sized _40991_      sg13g2_nor2_1  -> sg13g2_nor2_2   response_data[1]    0.040 -> 0.788 ns
+      sized fanout23609  sg13g2_buf_1   -> sg13g2_buf_2    response_data[28]   0.040 -> 0.507 ns
+      sign-off RC after sizing, wires held: setup 0.054 ns (TNS 0.000 ns), hold 0.100 ns
+
+- placement moved 2 cells; the route took 32 of 43,008 signal nets with the
+  others held, no router violation and no antenna, in 9 min 17 s;
+- ``signoff run --only parasitics,slack,clocks,electrical`` on the result:
+  all four passed (83 items), func setup 0.092 ns and hold 0.100 ns.
+
+The scratch database was not used further. ``make signoff`` at ``ab20bbe``
+on the same folder reused every stage up to the repair rounds, whose script
+is back to the text of ``b86958d``, and ran the sizing rounds from the
+repair rounds' result.
+
 Still to do
 -----------
 
