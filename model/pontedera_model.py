@@ -452,8 +452,13 @@ class Model:
                 link.hold_count = self.config.latency_bound
                 updated = True
             link.active = True
+        # A tag left in the slot waits at the buffer input, so the merge holds
+        # the link back. The estimate holds, otherwise it would carry the
+        # horizon past that tag and the ones queued behind it.
         if link.active and not updated:
-            if link.hold_count > 0:
+            if link.slot is not None:
+                link.hold_count = self.config.latency_bound
+            elif link.hold_count > 0:
                 link.hold_count -= 1
             else:
                 link.estimate = (link.estimate + CYCLE_LSB) % TIME_MOD

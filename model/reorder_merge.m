@@ -507,8 +507,14 @@ ruleset send_a: boolean; delay_a: 0..LATENCY_BOUND; offset_a: 0..MAX_OFFSET;
         raw_lag[x] := (NOW - offer_raw[x] + TIME_MOD) % TIME_MOD;
       end;
 
+      -- The estimate holds while a tag waits at the buffer input, as in the
+      -- RTL. With three tags a link none waits behind a full buffer and a
+      -- held merge register, and every insert moves the estimate, so no state
+      -- reached here takes the hold.
       if !updated & active[x] then
-        if hold_count[x] > 0 then
+        if waiting_valid[x] then
+          hold_count[x] := LATENCY_BOUND;
+        elsif hold_count[x] > 0 then
           hold_count[x] := hold_count[x] - 1;
         else
           estimate[x] := add(estimate[x], 1);

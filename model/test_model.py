@@ -214,5 +214,21 @@ class LinkHold(unittest.TestCase):
         self.assertEqual(result["shots"][0]["counts"], {1: 15, 2: 14})
 
 
+class BacklogEstimate(unittest.TestCase):
+    # A's photons at raw 10 000 to 16 000 are corrected to 13 000 to 19 000.
+    # The photon at 16 000 waits in the slot from cycle 17, behind a full buffer
+    # and a head register that B's bound (1 until cycle 19, then 1 000 more a
+    # cycle) holds until B's marker at 23 001 is inserted in cycle 31. The
+    # estimate stays at 14 000, so in cycle 33, with the slot empty behind the
+    # disabled photon, the buffer keeps 17 000 and 19 000, W goes in at cycle
+    # 35 and leaves between them.
+    def test_waiting_tags_hold_estimate(self):
+        result = run("backlog_estimate")
+        self.assertEqual(result["counters"]["a"], counters(7, 6, 0, 1))
+        self.assertEqual(result["counters"]["b"], counters(2, 2, 0, 0))
+        self.assertEqual([tag[1] for tag in result["issued"]], [0, 1, 13000, 15000, 17000, 18000, 19000, 23001])
+        self.assertEqual(result["shots"][0]["counts"], {1: 4, 2: 1})
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -23,8 +23,8 @@ sdc = "constraints/shift.sdc"
 # Second set of runs of the same testbench: limit and ordering cases aimed at
 # the mutants that the first set leaves, the restart run with a probe tag after
 # every restart, and the tag loss cases at the reorder spread limit, in a page
-# swap without tags and on a lagging link. The testbench allows twelve runs a
-# set.
+# swap without tags, on a lagging link and in a backlog held behind a lagging
+# link. The testbench allows twelve runs a set.
 [[extra_bench]]
 top = "pontedera_tb"
 files = ["tb/pontedera_tb.sv"]
@@ -39,5 +39,6 @@ plusargs = [
   "+test=restart +seed=2 +probe=1",
   "+test=spread +seed=26",
   "+test=swap_idle +seed=27",
-  "+test=lag +seed=28"
+  "+test=lag +seed=28",
+  "+test=backlog +seed=29"
 ]

@@ -840,6 +840,7 @@ module pontedera_tb;
       "spread":       test_spread();
       "swap_idle":    test_swap_idle();
       "lag":          test_lag();
+      "backlog":      test_backlog();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,4 +1,4 @@
-  // Tag loss at the reorder spread limit, in an idle page swap and on a lagging link
+  // Tag loss at the reorder spread limit, in an idle page swap, on a lagging link and in a backlog behind one
 
   // Reorder spread
   //
@@ -445,4 +445,147 @@
     lag_first_pair("link B's delay varying by 0.6 us");
     frontend_jitter_ns[1] = 0.0;
     $display("FIGURE lag_first_lost %0d", lag_lost_first);
+  endtask
+
+  // Backlog behind a lagging link
+  //
+  // Link B sends 0.8 us behind link A, a spread of delays within
+  // LATENCY_BOUND. After a pause on both links A sends first. Its buffer
+  // array, output queue and input fill and wait about 1.4 us for B's horizon,
+  // which moves again only LATENCY_BOUND cycles after B's last tag. B resumes
+  // 2 us after A, its horizon jumps 1 us, and A drains its backlog one tag a
+  // cycle. A's tags repeat every 400 ns: ten photons 20 ns apart on pixels
+  // 22,000 LSB above MIN_OFFSET_A, five photons of disabled pixels within
+  // 4 ns, then a photon W at MIN_OFFSET_A 20 ns after the tenth, and a
+  // marker. W is earlier than the ten photons in corrected time. No more than
+  // eleven of A's tags that reach the buffer fall in any 220 ns of raw time,
+  // and the offsets spread by 220 ns, the correctable spread at the depth of
+  // 11 (specification, Reorder depth), so no tag may be lost. The disabled
+  // photons leave the buffer input empty for about five cycles while the
+  // array releases, and a photon later than W would leave ahead of it if A's
+  // horizon had run past W's raw time while A's tags waited.
+  localparam int     BACKLOG_ROUNDS = 3;
+  localparam int     BACKLOG_PERIODS = 20;
+  localparam longint BACKLOG_PERIOD_LSB = 40000;
+  localparam int     BACKLOG_HIGH_PIXELS = 10;
+  localparam int     BACKLOG_LOW_PIXEL = 10;
+  localparam int     BACKLOG_DISABLED_PIXEL = 11;
+  localparam int     BACKLOG_DISABLED = 5;
+  localparam int     BACKLOG_SPREAD = 22000;
+  localparam longint BACKLOG_A_LEAD_LSB = 600000;
+  localparam longint BACKLOG_B_START_LSB = 200000;
+
+  int backlog_lost = 0;
+
+  task automatic backlog_map(int offset);
+    for (int x = 0; x < 2; x++) begin
+      photon_pool[x].delete();
+      disabled_pool[x].delete();
+      map_write(x, 0, MARKER_PIXEL, map_word(0, offset, 1));
+      reg_write(x == 0 ? REG_MIN_OFFSET_A : REG_MIN_OFFSET_B, 32'(offset));
+    end
+    for (int j = 0; j < BACKLOG_HIGH_PIXELS; j++) map_write(0, 0, j, map_word(j, offset + BACKLOG_SPREAD, 1));
+    map_write(0, 0, BACKLOG_LOW_PIXEL, map_word(BACKLOG_LOW_PIXEL, offset, 1));
+    for (int j = 0; j < BACKLOG_DISABLED; j++) map_write(0, 0, BACKLOG_DISABLED_PIXEL + j, map_word(BACKLOG_DISABLED_PIXEL + j, offset, 0));
+    for (int j = 0; j < 8; j++) map_write(1, 0, j, map_word(63 - j, offset, 1));
+  endtask
+
+  task automatic backlog_round(int round);
+    logic [31:0] first_count [2][4];
+    logic [31:0] last_count [2][4];
+    int          expected [2][4];
+    longint      start;
+    longint      resume;
+    tag_c        marker;
+    tag_c        previous;
+    tag_c        high [BACKLOG_HIGH_PIXELS];
+    string       label = $sformatf("backlog round %0d", round);
+
+    for (int x = 0; x < 2; x++) begin
+      link_slip_ns[x] = rand_real(0.0, 2.0 * link_half_ns[x]);
+      for (int c = 0; c < 4; c++) begin
+        read_counter(x, c, first_count[x][c]);
+        expected[x][c] = 0;
+      end
+    end
+
+    // Both links active, then quiet
+    start = now_lsb() + 100000;
+    order_tags.push_back(order_tag(0, 1, MARKER_PIXEL, start, null, KIND_MARKER));
+    marker = order_tag(1, 1, MARKER_PIXEL, start + 1, null, KIND_MARKER);
+    order_tags.push_back(marker);
+    for (int k = 1; k <= 12; k++) order_tags.push_back(order_tag(1, 0, rand_range(0, 7), start + 1 + 4000 * k, marker, KIND_IN));
+    expected[0][1] += 1;
+    expected[1][1] += 13;
+
+    // Link A's pattern
+    resume = start + BACKLOG_A_LEAD_LSB;
+    previous = order_tag(0, 1, MARKER_PIXEL, resume - 4000, null, KIND_MARKER);
+    order_tags.push_back(previous);
+    expected[0][1] += 1;
+    for (int p = 0; p < BACKLOG_PERIODS; p++) begin
+      longint base = resume + longint'(p) * BACKLOG_PERIOD_LSB;
+      for (int j = 0; j < BACKLOG_HIGH_PIXELS; j++) begin
+        high[j] = order_tag(0, 0, j, base + 2000 * j, previous, KIND_IN);
+        order_tags.push_back(high[j]);
+      end
+      for (int j = 0; j < BACKLOG_DISABLED; j++)
+        void'(order_tag(0, 0, BACKLOG_DISABLED_PIXEL + j, base + 19000 + 100 * j, previous, KIND_OFF));
+      order_tags.push_back(order_tag(0, 0, BACKLOG_LOW_PIXEL, base + 20000, previous, KIND_IN));
+      marker = order_tag(0, 1, MARKER_PIXEL, base + 27000, null, KIND_MARKER);
+      order_tags.push_back(marker);
+
+      // Photons after the marker in corrected time are judged against it
+      for (int j = 0; j < BACKLOG_HIGH_PIXELS; j++)
+        if (high[j].corrected > marker.corrected) high[j].own_marker = marker;
+      previous = marker;
+      expected[0][1] += BACKLOG_HIGH_PIXELS + 2;
+      expected[0][3] += BACKLOG_DISABLED;
+    end
+
+    // Link B from 2 us after A, a marker every 1 us and a photon every 40 ns
+    for (longint raw = resume + BACKLOG_B_START_LSB + 1; raw < resume + BACKLOG_PERIODS * BACKLOG_PERIOD_LSB; raw += 4000) begin
+      if ((raw - resume - BACKLOG_B_START_LSB - 1) % 100000 == 0) begin
+        marker = order_tag(1, 1, MARKER_PIXEL, raw, null, KIND_MARKER);
+        order_tags.push_back(marker);
+      end else begin
+        order_tags.push_back(order_tag(1, 0, rand_range(0, 7), raw, marker, KIND_IN));
+      end
+      expected[1][1]++;
+    end
+
+    while (send_queue[0].size() > 0 || send_queue[1].size() > 0) #(100.0);
+    #(5000.0);
+    for (int x = 0; x < 2; x++)
+      for (int c = 0; c < 4; c++) read_counter(x, c, last_count[x][c]);
+    for (int x = 0; x < 2; x++) expected[x][0] = expected[x][1] + expected[x][3];
+
+    $display("%s: MERGED_A %0d of %0d, REJECTED_A %0d of %0d, LOST_A %0d, MERGED_B %0d of %0d, LOST_B %0d", label,
+             last_count[0][1] - first_count[0][1], expected[0][1], last_count[0][3] - first_count[0][3], expected[0][3],
+             last_count[0][2] - first_count[0][2], last_count[1][1] - first_count[1][1], expected[1][1], last_count[1][2] - first_count[1][2]);
+    backlog_lost += int'(last_count[0][2] - first_count[0][2]);
+    for (int x = 0; x < 2; x++)
+      for (int c = 0; c < 4; c++)
+        if (int'(last_count[x][c] - first_count[x][c]) != expected[x][c])
+          bench_error($sformatf("%s: %s_%s rose by %0d, expected %0d", label, COUNTER_NAME[c], x == 0 ? "A" : "B",
+                                last_count[x][c] - first_count[x][c], expected[x][c]));
+    order_expect(0);
+  endtask
+
+  task automatic test_backlog();
+    int first_set;
+    order_settings(150000, 100);
+    reg_write(REG_CONTROL, 32'h0);
+    backlog_map(rand_range(-20000, 20000));
+    for (int s = 0; s < 64; s++) cfg_threshold[s] = 4'(rand_range(1, 3));
+    write_thresholds();
+    hist_clear();
+    order_clear();
+    for (int x = 0; x < 2; x++) link_half_ns[x] = core_period_ns / 2.0;
+    frontend_latency_ns[0] = 300.0;
+    frontend_latency_ns[1] = 1100.0;
+    first_set = decision_sets.size();
+    for (int round = 0; round < BACKLOG_ROUNDS; round++) backlog_round(round);
+    $display("FIGURE backlog_lost_a %0d", backlog_lost);
+    order_check("backlog", first_set);
   endtask
