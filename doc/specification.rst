@@ -1381,7 +1381,11 @@ model. Neither Murphi model runs in CI.
        ``MIN_OFFSET`` 0, link 1 only the offset −2, which is its
        ``MIN_OFFSET``, and each link sends at most 3 tags. With offsets one
        unit apart the floor never decides the earliest bound, so the model
-       does not show that the floor is needed there.
+       does not show that the floor is needed there. It holds the estimate
+       behind a waiting tag as the RTL does, but with 3 tags a link no tag
+       waits behind a full buffer and a held merge register, so it reaches
+       the same states without that hold and does not show the fault it
+       mends.
 
 The restart model found the one-edge restart that the stop pulse's divider
 preset now covers. The reorder and merge model found the marker inside an

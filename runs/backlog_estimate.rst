@@ -14,10 +14,14 @@ the chip-level case that first showed it (link B 0.8 us behind link A, B quiet
 for 1.9 us and its clock then stopped) it failed about once in 20 to 30 runs,
 because it needed the array to run low in the drain.
 
-The mend (``a301e64``) holds the estimate, and reloads ``hold_count``, while
-``tag_valid`` is high or the link's FIFO or corrector holds a tag, so the quiet
-advance runs only on an empty pipeline. The Python reference model and the
-reorder and merge model now follow the same rule.
+The mend holds the estimate, and reloads ``hold_count``, while a tag waits at
+the buffer input (``tag_valid`` high and ``tag_ready`` low). A link's raw times
+rise in the order its tags arrive, so the tags queued behind the waiting one in
+the corrector and the FIFO are no earlier, and the waiting tag bounds them all.
+A first version (``a301e64``) held the estimate whenever the FIFO or the
+corrector held a tag, and failed the burst run (below); the release RTL is
+``cd6a205``. The Python reference model and the reorder and merge model follow
+the release rule.
 
 The test
 --------
@@ -36,15 +40,16 @@ cycles. Three rounds run at new link phases, each checking all four counters of
 both links, and at the end every decision set and the histogram of every site
 are checked against the bench's model in corrected order.
 
-=============================================  ===============  ===============
-seed 29 unless stated                          ``beacf03``      ``a301e64``
-=============================================  ===============  ===============
-``LOST_A``, rounds 0, 1, 2                     6, 6, 6          0, 0, 0
-``MERGED_A`` a round (242 sent, 100 rejected)  236              242
-decision sets (66 expected)                    60               66
-``FIGURE backlog_lost_a``, seeds 1 to 12       18 to 20         0
-verdict                                        BENCH FAIL       BENCH PASS
-=============================================  ===============  ===============
+=============================================  ===============  ===============  ===============
+seed 29 unless stated                          ``beacf03``      ``a301e64``      ``cd6a205``
+=============================================  ===============  ===============  ===============
+``LOST_A``, rounds 0, 1, 2                     6, 6, 6          0, 0, 0          0, 0, 0
+``MERGED_A`` a round (242 sent, 100 rejected)  236              242              242
+decision sets (66 expected)                    60               66               66
+``FIGURE backlog_lost_a``                      18 to 20         0 (seeds 1 to    0 (seeds 1 to 4
+                                               (seeds 1 to 12)  12)              and 29)
+verdict                                        BENCH FAIL       BENCH PASS       BENCH PASS
+=============================================  ===============  ===============  ===============
 
 Before the mend::
 
@@ -74,7 +79,7 @@ with a latency bound of 10 cycles: four photons 3,000 LSB above the least
 offset wait 15 cycles behind link B, a disabled photon empties the slot, and
 before the rule change the photon at 19,000 left ahead of W at 18,000 (link A
 merged 5, lost 1). With it, link A merges all 6 in order. ``make model`` passes
-(reorder and merge model 1,063,423 states in 108 s). That model reaches the
+(reorder and merge model 1,063,423 states in 94 s at ``a7a85d6``). That model reaches the
 same states with and without the hold, because with three tags a link no tag
 waits behind a full buffer and a held merge register, so it does not show the
 fault.
@@ -82,8 +87,10 @@ fault.
 Other runs
 ----------
 
-On ``a301e64`` all 21 other runs of both sets pass except ``+test=burst
-+seed=8``, which passes on ``beacf03``. Its late-tags section sends link B's
+On ``cd6a205`` with this testbench (``a7a85d6``) all 22 runs of both sets pass,
+and the backlog run at seeds 1 to 4 as well. On ``a301e64`` all 21 other runs
+of both sets passed except ``+test=burst +seed=8``, which passes on
+``beacf03``. Its late-tags section sends link B's
 tags 3 us late, beyond the latency bound, and expects them dropped as late.
 With the hold, B's estimate stops while those tags stream in, the frontier waits
 for them and holds link A back, and once their raw times pass the held estimate
@@ -92,5 +99,8 @@ they are merged::
     ERROR 582102.7 ns: late tags: MERGED_B is 1571, expected 1236..1452
     ERROR 584711.6 ns: late tags: LOST_B is 47, expected 168..368
 
-The run stays as it is and fails. Netlist simulation, coverage and mutants were
-not run on the mended RTL.
+A front end that breaks its bound with steady traffic must not hold its own
+estimate back, since the other link would then wait for its stale tags and
+could overflow its FIFO. That is why the release rule holds the estimate only
+behind a waiting tag, and the burst run passes on it unchanged. Netlist runs,
+coverage and mutants on the release RTL are in the release's sign-off record.
