@@ -318,3 +318,14 @@ inputs, the early sign-off and the placed grid. The survivors were
 ``idle_bound_b[5]`` stuck at 1 (``tag_merge.sv``), the stretch gate's input
 (``decision_clock.sv``) and the two of ``register_file.sv``, and in the
 control set those of ``link_monitor.sv`` and the reorder buffer's entry 0.
+
+Clean checkout at ``3955e7f``, the four tag-loss mends
+------------------------------------------------------
+
+The check of ``3955e7f`` on a clean checkout of main, run by ``.ci/run`` when
+that commit landed, passed in 713 s (11 min 53 s). A fresh clone of
+``a7a85d6`` (the same sources without the estimate hold's run record), run
+with ``CI_FUNCTION_CORES=6`` beside a whole ``make signoff`` of 8 threads and
+a testbench job, passed in 31 min 58 s, exit status 0: on a loaded machine
+the testbench builds and the mutant runs queue behind the other jobs, so
+that figure is no measure of CI alone.

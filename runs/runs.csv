@@ -62,3 +62,5 @@ release_1.4,make signoff at 51799d6 on the same folder (nothing rebuilt),0.666,0
 release_1.5,signoff run --release at 8f03c07 on the release 1.4 layout,0.666,0.000,0.093,0,0,631812,SIGNOFF PASS (30 checks) in 1511 s; record 24 of 24 within tolerance; documents only
 tagloss_empty,make signoff from an empty folder at 943667a,-1.489,-4.090,0.101,,,,5491 s; synthesis 32096 cells 477804 um2; routed setup -1.489 ns (sign-off RC); stopped in repair round 2 by an internal error of the antenna step's whole global route after an incremental one
 tagloss_rounds,make signoff at b86958d on the same folder from the repair rounds,-0.607,,0.101,,,,round 1 whole die 2172 s; round 2 292 nets 1078 s; round 3 52 nets 631 s; setup -0.718/-0.614/-0.607 ns on sign-off RC against +0.050/+0.091/+0.099 ns on the flow's RC; register read path access_address to response_data
+release_1.6_empty,make signoff from an empty folder at cd6a205,0.317,0.000,0.101,0,0,663611,8506 s; synthesis 31940 cells 477111 um2; routed setup -0.784 ns (sign-off RC); round 1 1222 nets held 1215 s; round 2 241 nets held 893 s; nothing sized; SIGNOFF PASS (29 checks)
+release_1.6_judged,make signoff at 3955e7f on the same folder,0.317,0.000,0.101,0,0,663611,5488 s; nothing rebuilt; SIGNOFF PASS (29 checks) with the backlog run; every own check and six SDF replays passed
