@@ -1098,7 +1098,7 @@ synthesis and does not yet sign off (runs/layout_tagloss.rst).
      - medium
      - The budget counts them: 930 ns at 50 Mtag/s and the default bound,
        and the integration notes limit ``LATENCY_BOUND`` × rate to 57. A
-       restarted link whose tags run more than about 140 ns ahead of the
-       other link's at the merge is first merged after more than 1 us,
-       as the specification states (Link stop and restart).
-     - restart run with probes; the case of a leading link is not run
+       restarted link whose tags lie up to 220 ns above its least offset is
+       first merged within 1 us (specification, Link stop and restart).
+     - restart run with probes; runs/restart_offsets.rst (probe, not a
+       committed run)

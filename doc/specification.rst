@@ -650,14 +650,19 @@ it stays within 1 us while ``LATENCY_BOUND`` times the other link's rate in
 tags per core cycle is at most 57.
 
 A tag whose corrected time is L later than those of the other link's tags
-that arrive with it (an offset above ``MIN_OFFSET_x``, a shorter front-end
-delay or a higher least offset) waits L in normal running as well. After a
-restart it waits the larger of L and (``LATENCY_BOUND`` + L) × rate cycles
-from its insert, so the restart adds at most ``LATENCY_BOUND`` × rate cycles
-to its normal wait. When every tag of the restarted link has L above about
-140 ns beside a link at 50 Mtag/s, its first tag is merged more than 1 us
-after the first edge (1,430 ns at L = 1 us). A lagging link is merged sooner,
-because fewer of the other link's held tags are earlier than its first.
+that arrive with it (an offset above ``MIN_OFFSET_x``, or a shorter front-end
+delay) waits L in normal running as well. After a restart it waits about the
+larger of L and (``LATENCY_BOUND`` + L) × rate cycles from its insert, with L
+in core cycles, so the restart adds at most ``LATENCY_BOUND`` × rate cycles to
+its normal wait. A higher least offset of the restarted link is not part of
+L, because the idle bound takes that link's own least offset and the other
+link holds back as much less of its traffic. Beside a link at 50 Mtag/s with
+the default bound, a restarted link whose tags all lie within 220 ns of its
+least offset, as Reorder depth requires, has its first tag merged within 1 us
+of the first edge. A probe measured 850 to 874 ns at L = 0 and at most 988 ns
+at L = 200 to 220 ns (runs/restart_offsets.rst). A lagging link is merged
+sooner, because fewer of the other link's held tags are earlier than its
+first.
 
 Time order
 ==========
@@ -1082,8 +1087,8 @@ close, the accumulator compares the counts with the thresholds and the
 decision port loads the first word into its output register, whose launch
 edge starts the word at the pins. That takes 2 core cycles. The bench cannot
 see the close at the pins, so it measures from the second beat of the tag
-that passes the window's end to the rise of ``dec_valid`` and subtracts the
-entry latency of 16 cycles (see Latency).
+that passes the window's end to the rise of ``dec_valid`` and subtracts 16
+cycles, the longest entry latency of a marker close (see Latency).
 
 Throughput
 ----------
@@ -1115,33 +1120,48 @@ Latency
 =======
 
 The entry latency runs from the link edge that captures a tag's second beat at
-the link pins to the cycle in which the merge passes the window's end with
-that tag. It is measured with the pipeline empty, the tag's offset equal to
-``MIN_OFFSET_x``, and the other link settled with its bound ahead of the
-tag, so that nothing but the pipeline holds the tag back. Beside a link that
-is not active, the tag would also wait for that link's idle bound (see
-Merge). The RTL gives 16 to 17 core cycles, the spread
-being the phase of the link clock against the core clock.
+the link pins to the edge that registers the close of the shot that the tag
+ends. It is measured with the pipeline empty, every tag of the shot at
+``MIN_OFFSET_x``, and the other link settled with its bound ahead of the tag,
+so that nothing but the pipeline holds the tag back. Beside a link that is not
+active, the tag would also wait for that link's idle bound (see Merge).
 
-=========================================  ===========
-Step                                       Core cycles
-=========================================  ===========
-capture to FIFO write                      2
-FIFO write to FIFO read                    5 to 6
-FIFO read to reorder buffer insert         4
-insert to issue                            4
-issue to close                             1
-close to ``dec_valid`` at the pins         2
-=========================================  ===========
+A shot closes in one of two ways. A marker of the marker link closes it when
+the merge issues that marker. A tag past the window's end that its window
+rejects never reaches the merge, and the frontier closes the shot while that
+tag waits at the reorder buffer's input, because its raw time plus
+``MIN_OFFSET_x`` then enters the link's ``earliest`` bound (see Merge).
+
+=========================================  ============  ==============
+Step, in core cycles                       Marker close  Frontier close
+=========================================  ============  ==============
+capture to FIFO write                      2             2
+FIFO write to FIFO read                    5 to 6        5 to 6
+FIFO read to reorder buffer insert         4             4
+insert to release                          2
+release to pop                             1
+pop to close                               1
+insert to ``earliest``                                   0
+``earliest`` to frontier                                 1
+frontier to close                                        1
+close to ``dec_valid`` at the pins         2             2
+=========================================  ============  ==============
 
 The first step is the capture and staged registers on the link clock. The
-second is the write pointer synchroniser and the FIFO read, and its spread is
-the phase of the link clock. The third covers the FIFO output register, the
-map read and its output register, and the offset add. The first five steps
-are the entry latency, and the last is that of the decision port (Decision
-latency). From the capturing edge
-to ``dec_valid`` the steps add up to 18 to 19 cycles, which a probe of the
-workload run measured as 18.02 to 18.96 (runs/latency_steps.rst).
+second is the write pointer's synchroniser and binary register, the FIFO read
+and its output slot, and its spread is the phase of the link clock. The third
+covers the corrector's input register, the map read and its output register,
+and the offset add. A marker leaves the buffer two edges after its insert,
+because its release flag is registered against the horizon that the insert
+loads, and the pop loads the issue register, from which the sorter decodes the
+close. The entry latency is therefore 15 to 16 cycles for a marker close and
+13 to 14 for a frontier close, and the last step is that of the decision port
+(Decision latency). From the capturing edge to ``dec_valid`` the steps add up
+to 17 to 18 cycles when a marker closes the shot, and to 15 to 16 when the
+frontier closes it, which a probe measured as 17.02 to 17.99 and 15.01 to
+15.99 (runs/latency_steps.rst). A marker above ``MIN_OFFSET_x`` with no later
+tag before the closing tag waits in the buffer until that tag is inserted,
+which adds up to 3 cycles to a frontier close.
 
 SPI read
 --------
