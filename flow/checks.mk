@@ -137,9 +137,8 @@ check-restart: | $(CHECKS_DIR)
 # stimulus does not wait on the chip's answers (+open_loop=1).
 # The restart run is made as two runs, each stopping one link 20 times while the
 # other keeps its traffic (+restart_link), because its whole replay was the
-# longest job of make signoff. Those runs exist only in the bench of the ECO's
-# test patch, so SDF_BENCH_DIR must name that patched copy of tb/. With tb/
-# itself the record fails on the restart count.
+# longest job of make signoff. A bench that ignores +restart_link fails the
+# record on the restart count.
 # SDF_REPLAY_LIMIT_US stops the bench replays after that much simulated time,
 # and 0 runs them whole.
 SDF_NETLIST ?= $(BUILD)/final.v
@@ -310,8 +309,8 @@ own-checks-selftest:
 		--record $(SDF_DIR)/record/$(firstword $(SDF_RUNS)).pins --limit-us 20 --work $(CHECKS_DIR)/selftest/sdf_netlist,^FAIL  [0-9]+ samples differ)
 	$(call expect_failure,restart,$(MAKE) --no-print-directory check-restart CHECKS_DIR=$(CHECKS_DIR)/selftest \
 		RESTART_LIMIT_NS=$(SELFTEST_RESTART_LIMIT_NS),^FAIL  restart_ns .* over the limit)
-	@if grep -Eq '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log; then \
-		echo "selftest restart: the probe run fails as it should: $$(grep -Em1 '^FAIL  restart_all_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log)"; \
+	@if grep -Eq '^FAIL  restart_merged_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log; then \
+		echo "selftest restart: the probe run fails as it should: $$(grep -Em1 '^FAIL  restart_merged_ns .* over the limit' $(CHECKS_DIR)/selftest/restart.log)"; \
 	else \
 		echo "selftest restart: the probe run passed a bad input"; exit 1; \
 	fi

@@ -14,6 +14,10 @@ module pontedera_tb;
   localparam int     SIGNATURE_PIXEL = 112;
   localparam int     DENSE_PIXEL = 48;
 
+  // Restart probes use a pixel and a site that no other tag of that run uses
+  localparam int     PROBE_PIXEL = 120;
+  localparam int     PROBE_SITE = 55;
+
   // Register map
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_CONTROL = 16'h0001;
@@ -586,6 +590,12 @@ module pontedera_tb;
   real spi_last_edge_ns;
   bit  spi_busy = 0;
 
+  // A frame can wait before one rising edge until the bench releases it, so
+  // that a write takes effect at a time of the bench's choosing. SCLK's low
+  // time has no upper limit.
+  int  spi_hold_edge = 0;
+  bit  spi_hold_release = 0;
+
   bit          spi_request = 0;
   bit          request_read;
   logic [15:0] request_addr;
@@ -630,6 +640,7 @@ module pontedera_tb;
       spi_mosi = stream[63];
       #(SPI_PERIOD_NS / 2.0 - skew);
       for (int e = 1; e <= edges; e++) begin
+        if (e == spi_hold_edge) wait (spi_hold_release);
         spi_sclk = 1;
         if (e == 24) spi_edge24_ns = $realtime;
         spi_last_edge_ns = $realtime;
@@ -696,6 +707,8 @@ module pontedera_tb;
   bit          receive_enable = 1;
   bit          receive_hold = 0;
   real         set_times [$];
+  real         set_rises [$];
+  logic [63:0] set_bits [$];
 
   // Sets kept aside while the receiver is disabled, for a probe guard
   decision_set_c held_sets [$];
@@ -720,6 +733,8 @@ module pontedera_tb;
         ds.bits = receive_bits;
         ds.tolerant = in_shot_window(receive_start_ns);
         set_times.push_back(receive_start_ns);
+        set_rises.push_back(valid_rise_ns);
+        set_bits.push_back(receive_bits);
         if (receive_enable) decision_sets.push_back(ds);
         else if (receive_hold) held_sets.push_back(ds);
         receive_words = 0;

@@ -162,45 +162,51 @@
   endtask
 
   // Probe tags from the first edge of a restart, so that back in service is
-  // measured whatever the traffic. A probe marker is merged or lost, never
-  // rejected. On the marker link each probe marker opens a shot, so there
-  // only every fifth probe is a marker and shots close 10 core cycles apart,
-  // while the decision port takes 9 to send a set. The photons between keep
-  // the horizon moving, which a disabled pixel would not do. Every probe takes
-  // the link's least offset, because probe markers that wait at the merge
-  // would close shots back to back.
+  // measured whatever the traffic. The restarted link is the marker link, and
+  // a probe marker is merged or lost, never rejected. Each probe marker opens
+  // a shot, so only every fifth probe is a marker and shots close 10 core
+  // cycles apart, while the decision port takes 9 to send a set. The four
+  // photons between keep the horizon moving, which a disabled pixel would not
+  // do, and light PROBE_SITE in their shot's set, which no other set of the
+  // run can. Every probe takes the link's least offset, because probe markers
+  // that wait at the merge would close shots back to back.
   localparam real PROBE_SPAN_NS = 1000.0;
-  localparam real PROBE_SET_NS = 350.0;
 
-  // A set cannot start at the pins sooner than 3 core cycles after the merge
-  // issues the marker that opens its shot. The shot closes at the earliest in
-  // the cycle after that issue (Latency, issue to close), and the first word
-  // leaves 2 cycles after the close (Decision latency). A later close, at the
-  // next marker-link marker or by the frontier, or a set still being sent
-  // (Decisions), only starts the set later. So the set's start less 3 cycles
-  // bounds the marker's merge from above.
-  localparam int SET_AFTER_MERGE_CYCLES = 3;
+  // A probe set cannot start at the pins sooner than 7 core cycles after the
+  // merge issues the marker that opens its shot. The merge issues one tag a
+  // cycle and keeps each link's order, so the four photons behind the marker
+  // and the next probe marker, which closes the shot, take the next 5 cycles
+  // at least. The shot closes at the earliest in the cycle in which that
+  // marker is issued (Shots), and the first word leaves 2 cycles after the
+  // close (Decision latency). The set lights PROBE_SITE only if the photons
+  // were counted, that is issued inside the shot. Nothing else closes the
+  // shot sooner: the other link cannot issue past a waiting probe's time, and
+  // the probes lie well inside the window. A set still being sent only starts
+  // the set later. So the set's start less 7 cycles bounds the marker's merge
+  // from above.
+  localparam int SET_AFTER_MERGE_CYCLES = 7;
   localparam real RESTART_MERGE_LIMIT_NS = 1000.0;
 
   tag_c probe_marker [2];
-  int   probe_pixel [2];
   int   probe_set_stops = 0;
   int   probe_sets [2];
 
-  // A probe carries the time that the other front end sent last, so that it
-  // never arrives late at the merge. After a hold it still waits there for the
-  // other link's tags that the idle bound held back (specification, Merge).
-  // Its time still advances by 10 ns a probe, because a run of equal times
-  // would hold the horizon, and the buffer would force its head out.
+  // A probe marker carries the time that the other front end sent last, so
+  // that it never arrives late at the merge. After a hold it still waits there
+  // for the other link's tags that the idle bound held back (specification,
+  // Merge). The photons behind it advance by 10 ns a probe from its time and
+  // not with the other front end, whose time can jump by most of a window
+  // between two probes and would take them out of the marker's window. Equal
+  // times would hold the horizon, and the buffer would force its head out.
   function automatic tag_c probe_tag(int x, real now);
     tag_c   t = new;
-    bit     marker = x != cfg_marker_link || probe_count[x] % 5 == 0;
-    longint raw = capture_log[1 - x].size() > 0 ? capture_log[1 - x][$].raw : 0;
-    if (raw < last_sent_raw[x] + 1000) raw = last_sent_raw[x] + 1000;
+    bit     marker = probe_count[x] % 5 == 0;
+    longint raw = last_sent_raw[x] + 1000;
+    if (marker && capture_log[1 - x].size() > 0 && capture_log[1 - x][$].raw > raw) raw = capture_log[1 - x][$].raw;
     t.link = x;
     t.period = -1;
     t.marker = marker;
-    t.pixel = probe_pixel[x];
+    t.pixel = PROBE_PIXEL;
     t.kind = marker ? KIND_MARKER : KIND_IN;
     t.own_marker = probe_marker[x];
     if (marker) probe_marker[x] = t;
@@ -214,12 +220,20 @@
     return t;
   endfunction
 
-  // The marker link stops at the first decision set that only a kept probe
-  // marker can have opened. The other link cannot show a kept probe at the
-  // pins, so it probes for the whole limit, as both do in an open-loop run.
+  // Start of the first set after a link's first edge that lights PROBE_SITE,
+  // at the rise of dec_valid, or -1
+  function automatic real probe_set_ns(int x);
+    real first = -1.0;
+    for (int i = set_bits.size() - 1; i >= 0 && set_rises[i] > first_edge_ns[x]; i--)
+      if (set_bits[i][PROBE_SITE]) first = set_rises[i];
+    return first;
+  endfunction
+
+  // Probes stop at the first probe set, or in an open-loop run after the
+  // whole limit, and always after a marker's four photons
   function automatic tag_c probe_next(int x, real now);
-    if (now > first_edge_ns[x] + PROBE_SPAN_NS ||
-        (x == cfg_marker_link && open_loop == 0 && valid_rise_ns > first_edge_ns[x] + PROBE_SET_NS)) begin
+    if (probe_count[x] % 5 == 0 &&
+        (now > first_edge_ns[x] + PROBE_SPAN_NS || (open_loop == 0 && probe_set_ns(x) >= 0.0))) begin
       if (now <= first_edge_ns[x] + PROBE_SPAN_NS) probe_set_stops++;
       probe_active[x] = 0;
       probe_resume[x] = 1;
@@ -228,38 +242,41 @@
     return probe_tag(x, now);
   endfunction
 
-  // Sets that start from 350 ns after the first edge come from probe shots
-  // until one set has come for every probe marker kept, because the resumed
-  // traffic's first marker closes the last probe shot. The model does not
-  // hold probe shots, so those sets are not taken, and the sets held after
-  // them are passed on in order. The receiver judges a set at its eighth
-  // word, 80 ns after its start. The last set of the stop's own shot starts
-  // about 1.3 us after that shot's marker, well before 350 ns after the first
-  // edge. We count the sets rather than end the guard at a set time after
-  // the resume, because after a hold the other link can run up to
-  // LATENCY_BOUND cycles behind its own traffic at the merge (specification,
-  // Merge), and at full load that backlog delays every probe set as much.
+  // Every probe marker kept gives one set, closed by the next probe marker
+  // or by the resumed traffic's first marker. The model does not hold probe
+  // shots, so from the first edge until those sets have come, sets that light
+  // PROBE_SITE are not taken, and the others are passed on in order. The last
+  // set of the stop's own shot can come after the first edge, because the
+  // held link's idle bound keeps that shot open for LATENCY_BOUND cycles. We
+  // count the sets rather than end the guard at a set time after the resume,
+  // because after a hold the other link can run up to LATENCY_BOUND cycles
+  // behind its own traffic at the merge (specification, Merge), and at full
+  // load that backlog delays every probe set as much.
   task automatic probe_guard(int x);
     real deadline;
+    int  seen = 0;
     probe_sets[x] = -1;
     wait (!restart_pending[x]);
-    #(first_edge_ns[x] + PROBE_SET_NS + 80.0 - $realtime);
     held_sets.delete();
     receive_hold = 1;
     receive_enable = 0;
     deadline = $realtime + 20000.0;
-    while ((resume_ns[x] == 0.0 || probe_sets[x] < 0 || held_sets.size() < probe_sets[x]) && $realtime < deadline)
+    while ((resume_ns[x] == 0.0 || probe_sets[x] < 0 || seen < probe_sets[x]) && $realtime < deadline) begin
       #(10.0);
+      seen = 0;
+      foreach (held_sets[i])
+        if (held_sets[i].bits[PROBE_SITE]) seen++;
+    end
     receive_hold = 0;
     if (resume_ns[x] == 0.0)
       bench_error($sformatf("link %0d did not resume its traffic after the probes", x));
     else if (probe_sets[x] < 0)
       bench_error($sformatf("link %0d: probe markers kept after the restart were not counted", x));
-    else if (held_sets.size() < probe_sets[x])
-      bench_error($sformatf("link %0d: %0d decision sets after the restart for %0d probe markers kept",
-                            x, held_sets.size(), probe_sets[x]));
-    else
-      for (int i = probe_sets[x]; i < held_sets.size(); i++) decision_sets.push_back(held_sets[i]);
+    else if (seen != probe_sets[x])
+      bench_error($sformatf("link %0d: %0d probe sets after the restart for %0d probe markers kept",
+                            x, seen, probe_sets[x]));
+    foreach (held_sets[i])
+      if (!held_sets[i].bits[PROBE_SITE]) decision_sets.push_back(held_sets[i]);
     held_sets.delete();
     receive_enable = 1;
   endtask
@@ -271,24 +288,71 @@
     probe_count[x] = 0;
     resume_ns[x] = 0.0;
     probe_marker[x] = null;
-    probe_pixel[x] = photon_pool[x][0];
-    foreach (photon_pool[x][i])
-      if (map_offset(x, 0, photon_pool[x][i]) < map_offset(x, 0, probe_pixel[x])) probe_pixel[x] = photon_pool[x][i];
     restart_link(x, 0);
-    if (x == cfg_marker_link)
-      fork
-        probe_guard(x);
-      join_none
+    fork
+      automatic int link = x;
+      probe_guard(link);
+    join_none
     if (ready) drive_beat(x, BEAT_FIRST, probe_tag(x, $realtime));
+  endtask
+
+  // Moving the marker link to a held link. The write frame waits before its
+  // last edge until 350 ns after the stop, when the link's tags have been
+  // flushed, so no marker of the new marker link is on its way to the merge.
+  // A shot that the old marker link opens before the write then closes as
+  // it would have under either value, and later markers of that link open
+  // none. A shot whose marker was captured up to the merge's largest wait
+  // before the write can meet it on either side, so its set may or may not
+  // come. Later shots follow the new marker link.
+  localparam real MARKER_MOVE_AFTER_STOP_NS = 350.0;
+  localparam real MARKER_MOVE_LEAD_NS = 1900.0;
+
+  task automatic move_marker_link(int x);
+    real write_ns;
+    real spread_ns;
+    spi_hold_edge = 56;
+    spi_hold_release = 0;
+    reg_write(REG_CONTROL, 32'(x) | 32'({cfg_link_reset, 4'b0000}));
+    spi_hold_edge = 0;
+    write_ns = spi_last_edge_ns;
+
+    // LATENCY_BOUND cycles of backlog, the entry latency, the marker's offset
+    // and the write's 10 cycles, with room to spare
+    spread_ns = backlog_ns() + 600.0;
+    for (int i = shot_checked; i < shots.size(); i++) begin
+      shot_c sh = shots[i];
+      tag_c  m = sh.markers[sh.marker_link];
+      if (sh.marker_link == x) continue;
+      if (m != null && m.received != 0) begin
+        if (m.capture_ns >= write_ns - spread_ns) sh.uncertain = 1;
+      end else if (sh.nominal_ns >= write_ns - spread_ns) begin
+        sh.marker_link = x;
+      end
+    end
   endtask
 
   localparam string COVER_BINS [12] = '{
     "link_a_ready", "link_a_idle", "link_b_ready", "link_b_idle", "stop_1us", "stop_long",
-    "stop_between_beats", "tag_in_receiver", "probes_lost", "kept_probe_marker_link",
-    "kept_probe_other_link", "probes_ended_by_a_set"};
+    "stop_between_beats", "tag_in_receiver", "probes_lost", "kept_probe",
+    "marker_link_moved", "probes_ended_by_a_set"};
+
+  // Three of every four stops are long, and one in five shows STATUS
+  function automatic bit short_stop(int episode);
+    return episode % 4 == 3 && episode % 5 != 1;
+  endfunction
+
+  // The first episodes stop between the two beats of a tag
+  task automatic stop_episode(int x, int episode, output real stop_ns, output bit staged);
+    if (episode < 4) begin
+      wait (first_tag[x] != null);
+      link_run[x] = 0;
+    end
+    stop_link(x, stop_ns, staged);
+  endtask
 
   // Each link clock stopped 20 times at random phases under full load. With
-  // +probe=1 every restart is measured and held to the limit. With
+  // +probe=1 every restart is measured, and its link's first merge is held to
+  // the limit at the pins, with that link as the marker link. With
   // +restart_link=0 or 1 only that link is stopped, 20 times, and the other
   // keeps its traffic throughout, so the two halves can run side by side.
   task automatic test_restart();
@@ -301,19 +365,15 @@
     int  lost_after_release = 0;
     real worst_gap = 0.0;
     int  probe = 0;
-    real worst_all = 0.0;
-    int  over_limit = 0;
-    int  over_800 = 0;
+    real worst_input = 0.0;
     int  hits [string];
     int  only_link = -1;
     int  expected_stops [2] = '{20, 20};
     bit  unreachable [string];
     real merge_limit = RESTART_MERGE_LIMIT_NS;
     real worst_merged = 0.0;
-    int  merged_at_pins = 0;
-    int  merged_unseen = 0;
     int  merged_over = 0;
-    int  merged_over_open_loop = 0;
+    int  first_marker_link = cfg_marker_link;
     void'($value$plusargs("probe=%d", probe));
     void'($value$plusargs("restart_link=%d", only_link));
 
@@ -330,6 +390,8 @@
     end
     if (only_link >= 0) expected_stops[1 - only_link] = 0;
     load_maps(MAP_SPLIT, -3000, 3000);
+    if (probe != 0)
+      for (int x = 0; x < 2; x++) map_write(x, 0, PROBE_PIXEL, map_word(PROBE_SITE, cfg_min_offset[x], 1));
     random_thresholds();
     write_thresholds();
     both_links(MODE_FULL);
@@ -344,6 +406,22 @@
       order[i] = order[j];
       order[j] = swap;
     end
+
+    // A stop of about 1 us leaves no time for a MARKER_LINK write beside its
+    // LOST read, so with probes each falls on the link restarted just before,
+    // which is the marker link already. A short stop on the other link trades
+    // links with a long stop, which keeps 20 stops a link.
+    if (probe != 0)
+      for (int e = 1; e < order.size(); e++)
+        if (short_stop(e) && order[e] != order[e - 1]) begin
+          int candidates [$];
+          int k;
+          for (int i = 0; i < order.size(); i++)
+            if (!short_stop(i) && !short_stop(i + 1) && order[i] == order[e - 1]) candidates.push_back(i);
+          k = candidates[rand_range(0, candidates.size() - 1)];
+          order[k] = order[e];
+          order[e] = order[e - 1];
+        end
     foreach (order[episode]) begin
       int          x = order[episode];
       bit          long_stop = episode % 4 != 3;
@@ -364,16 +442,12 @@
       // A stop of about 1 us is too short for a read after it, so with probes
       // the stop falls inside the read, whose counter sample then lands about
       // 550 ns after the stop, once the link is flushed and before it restarts
-      if (probe != 0 && !long_stop && !with_status) begin
+      if (probe != 0 && short_stop(episode)) begin
         fork
           read_counter(x, 2, lost_stopped);
           begin
             #(400.0);
-            if (episode < 4) begin
-              wait (first_tag[x] != null);
-              link_run[x] = 0;
-            end
-            stop_link(x, stop_ns, staged);
+            stop_episode(x, episode, stop_ns, staged);
             stops[x]++;
             stop_length = rand_real(1000.0, 1300.0);
             #(stop_ns + stop_length - $realtime);
@@ -384,12 +458,22 @@
         join
       end else begin
 
-        // The first episodes stop between the two beats of a tag
-        if (episode < 4) begin
-          wait (first_tag[x] != null);
-          link_run[x] = 0;
+        // With probes the stopped link becomes the marker link, by a write
+        // that starts ahead of the stop and ends inside the hold
+        if (probe != 0 && x != cfg_marker_link) begin
+          fork
+            move_marker_link(x);
+            begin
+              #(MARKER_MOVE_LEAD_NS);
+              stop_episode(x, episode, stop_ns, staged);
+              #(stop_ns + MARKER_MOVE_AFTER_STOP_NS - $realtime);
+              spi_hold_release = 1;
+            end
+          join
+          hits["marker_link_moved"]++;
+        end else begin
+          stop_episode(x, episode, stop_ns, staged);
         end
-        stop_link(x, stop_ns, staged);
         stops[x]++;
         stop_length = long_stop ? rand_real(3400.0, 4500.0) : rand_real(1000.0, 1300.0);
         if (with_status) stop_length = 7000.0;
@@ -464,18 +548,16 @@
           // from there on. A photon before it is rejected, for want of a marker
           // released since the hold, and one after it cannot be merged earlier.
           int    kept = -1;
-          real   captured;
-          real   service;
+          int    markers = 0;
+          real   set_ns = -1.0;
           string start = ready ? "ready" : "idle";
+          string link = x == 0 ? "A" : "B";
           string source;
-          for (int i = dropped; i < after.size() && kept < 0; i++)
-            if (after[i].marker) kept = i;
-          if (x == cfg_marker_link) begin
-            int markers = 0;
-            for (int i = dropped; i < after.size(); i++)
-              if (after[i].marker && after[i].period < 0) markers++;
-            probe_sets[x] = markers;
+          for (int i = dropped; i < after.size(); i++) begin
+            if (after[i].marker && kept < 0) kept = i;
+            if (after[i].marker && after[i].period < 0) markers++;
           end
+          probe_sets[x] = markers;
           measured++;
           stops_measured[x]++;
           tags_dropped[x] += dropped + in_receiver;
@@ -484,64 +566,45 @@
           if (episode < 4) hits["stop_between_beats"]++;
           if (in_receiver > 0) hits["tag_in_receiver"]++;
           if (dropped > in_receiver) hits["probes_lost"]++;
-          if (kept >= 0 && after[kept].period < 0)
-            hits[x == cfg_marker_link ? "kept_probe_marker_link" : "kept_probe_other_link"]++;
+          if (kept >= 0 && after[kept].period < 0) hits["kept_probe"]++;
+
+          // Where the first kept tag reaches the merge input: its capture, the
+          // entry latency and its offset above MIN_OFFSET_x. It then waits at
+          // the merge for the tags that the idle bound held back.
           if (kept < 0) begin
             bench_error($sformatf("link %0d stop %0d: no tag kept within 1.6 us of the first edge at %.1f ns",
                                   x, stops[x], first_edge_ns[x]));
           end else begin
-            captured = after[kept].capture_ns - first_edge_ns[x];
+            real captured = after[kept].capture_ns - first_edge_ns[x];
+            real input_ns = captured + real'(ENTRY_LATENCY_CYCLES + 1) * core_period_ns +
+                            real'(map_offset(x, 0, after[kept].pixel) - cfg_min_offset[x]) / 100.0;
+            if (input_ns > worst_input) worst_input = input_ns;
             source = after[kept].period < 0 ? "probe" : "traffic";
-            service = captured + real'(ENTRY_LATENCY_CYCLES + 1) * core_period_ns +
-                      real'(map_offset(x, 0, after[kept].pixel) - cfg_min_offset[x]) / 100.0;
-            if (service > worst_all) worst_all = service;
-            if (service > 800.0) over_800++;
-            $display("restart link %s stop %0d %s: stop %.1f ns, first edge %.1f ns, %0d lost, first not lost +%.1f ns, first kept +%.1f ns (%s), back in service %.1f ns",
-                     x == 0 ? "A" : "B", stops[x], start, stop_ns, first_edge_ns[x], dropped,
-                     after[dropped].capture_ns - first_edge_ns[x], captured, source, service);
-            if (service > 1000.0) begin
-              over_limit++;
-              bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns) back in service after %.1f ns, over 1 us",
-                                    x, stops[x], start, first_edge_ns[x], service));
-            end
+            $display("restart link %s stop %0d %s: stop %.1f ns, first edge %.1f ns, %0d lost, first not lost +%.1f ns, first kept +%.1f ns (%s), at the merge input +%.1f ns",
+                     link, stops[x], start, stop_ns, first_edge_ns[x], dropped, after[dropped].capture_ns - first_edge_ns[x],
+                     captured, source, input_ns);
+          end
 
-            // Merge of the first kept marker, seen at the pins. The first set
-            // that starts PROBE_SET_NS or more after the first edge comes from
-            // the shot that this marker opens, as the probe guard requires.
-            // The other link's markers open no shot, so the pins cannot show
-            // when its first tag is merged, and only the estimate above holds
-            // its restarts. An open-loop replay of a netlist prints the bound
-            // but does not judge it, because the netlist's own release timing
-            // can lose one more probe and so move the first kept marker, every
-            // fifth probe, by 100 ns.
-            if (x == cfg_marker_link) begin
-              real set_ns = -1.0;
-              real merged;
-              foreach (valid_rises[i])
-                if (set_ns < 0.0 && valid_rises[i] > first_edge_ns[x] + PROBE_SET_NS) set_ns = valid_rises[i] - first_edge_ns[x];
-              if (set_ns < 0.0) begin
-                merged_over++;
-                bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): no decision set within %.1f ns of the first edge",
-                                      x, stops[x], start, first_edge_ns[x], $realtime - first_edge_ns[x]));
-              end else begin
-                merged = set_ns - real'(SET_AFTER_MERGE_CYCLES) * core_period_ns;
-                merged_at_pins++;
-                if (merged > worst_merged) worst_merged = merged;
-                $display("restart link %s stop %0d %s: first probe set +%.1f ns, first kept marker merged by +%.1f ns",
-                         x == 0 ? "A" : "B", stops[x], start, set_ns, merged);
-                if (merged > merge_limit && open_loop != 0) begin
-                  merged_over_open_loop++;
-                  $display("restart link %s stop %0d: over %.1f ns, not judged in an open-loop run",
-                           x == 0 ? "A" : "B", stops[x], merge_limit);
-                end else if (merged > merge_limit) begin
-                  merged_over++;
-                  bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): first probe set +%.1f ns, so its first marker was merged by +%.1f ns, over %.1f ns",
-                                        x, stops[x], start, first_edge_ns[x], set_ns, merged, merge_limit));
-                end
-              end
-            end else begin
-              merged_unseen++;
-              $display("restart link %s stop %0d %s: merge not visible at the pins", x == 0 ? "A" : "B", stops[x], start);
+          // Back in service, seen at the pins. The first probe set comes from
+          // the shot that the first kept marker opens, or a later one, so its
+          // start less SET_AFTER_MERGE_CYCLES bounds that marker's merge. In an
+          // open-loop run the probes go on for the whole limit, and the set is
+          // still the chip's own answer.
+          set_ns = probe_set_ns(x);
+          if (set_ns >= 0.0) set_ns -= first_edge_ns[x];
+          if (set_ns < 0.0) begin
+            merged_over++;
+            bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): no decision set within %.1f ns of the first edge",
+                                  x, stops[x], start, first_edge_ns[x], $realtime - first_edge_ns[x]));
+          end else begin
+            real merged = set_ns - real'(SET_AFTER_MERGE_CYCLES) * core_period_ns;
+            if (merged > worst_merged) worst_merged = merged;
+            $display("restart link %s stop %0d %s: first probe set +%.1f ns, back in service by +%.1f ns",
+                     link, stops[x], start, set_ns, merged);
+            if (merged > merge_limit) begin
+              merged_over++;
+              bench_error($sformatf("link %0d stop %0d (%s, first edge %.1f ns): first probe set +%.1f ns, so its first marker was merged by +%.1f ns, over %.1f ns",
+                                    x, stops[x], start, first_edge_ns[x], set_ns, merged, merge_limit));
             end
           end
         end else begin
@@ -582,13 +645,13 @@
     if (probe != 0) begin
       hits["probes_ended_by_a_set"] = probe_set_stops;
 
-      // Bins of the link that keeps running, and of the other link's role
-      // towards the marker, cannot be hit when one link alone is stopped
+      // Bins of the link that keeps running cannot be hit when one link alone
+      // is stopped, nor can a move of the marker link when that link is the
+      // marker link from the start
       if (only_link >= 0) begin
         unreachable[only_link == 0 ? "link_b_ready" : "link_a_ready"] = 1;
         unreachable[only_link == 0 ? "link_b_idle" : "link_a_idle"] = 1;
-        unreachable[only_link == cfg_marker_link ? "kept_probe_other_link" : "kept_probe_marker_link"] = 1;
-        if (only_link != cfg_marker_link) unreachable["probes_ended_by_a_set"] = 1;
+        if (only_link == first_marker_link) unreachable["marker_link_moved"] = 1;
       end
       if (open_loop != 0) unreachable["probes_ended_by_a_set"] = 1;
       foreach (COVER_BINS[i]) begin
@@ -598,14 +661,12 @@
         if (hits[COVER_BINS[i]] == 0 && !unreachable.exists(COVER_BINS[i]))
           bench_error($sformatf("coverage bin %s has no hits", COVER_BINS[i]));
       end
-      $display("%0d restarts over 800 ns, %0d over 1 us", over_800, over_limit);
       if (measured != expected_stops[0] + expected_stops[1])
         bench_error($sformatf("%0d restarts measured, expected %0d", measured, expected_stops[0] + expected_stops[1]));
-      $display("FIGURE restart_all_ns %.1f", worst_all);
-      $display("%0d restarts with their first merge seen at the pins, %0d without (link %s opens no shot), %0d merged over %.1f ns, %0d more not judged (open loop)",
-               merged_at_pins, merged_unseen, cfg_marker_link == 0 ? "B" : "A", merged_over, merge_limit, merged_over_open_loop);
-      if (merged_at_pins > 0)
-        $display("FIGURE restart_merged_ns %.1f", worst_merged);
+      $display("%0d restarts judged at the merge, %0d back in service later than %.1f ns or not seen",
+               measured, merged_over, merge_limit);
+      $display("FIGURE restart_merge_input_ns %.1f", worst_input);
+      $display("FIGURE restart_merged_ns %.1f", worst_merged);
     end else begin
       $display("FIGURE restart_idle_start_ns %.1f", worst_gap);
       $display("FIGURE restart_ns %.1f", worst);

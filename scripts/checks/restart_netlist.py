@@ -19,7 +19,8 @@ parser.add_argument("--run", default="+test=restart +seed=1")
 parser.add_argument("--figure", default="restart_ns")
 parser.add_argument("--probe-run", default="+test=restart +seed=2 +probe=1",
                     help="the run that measures every restart with probe tags")
-parser.add_argument("--probe-figure", default="restart_all_ns")
+parser.add_argument("--probe-figure", default="restart_merged_ns",
+                    help="the probe run's worst first merge, bounded at the pins")
 parser.add_argument("--limit-ns", type=float, required=True)
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--timeout", type=int, default=7200)
@@ -79,8 +80,8 @@ def bench_run(plusargs, figure_name, log_name):
     return [f"{plusargs}: {miss}" if not miss.startswith(figure_name) else miss for miss in misses]
 
 
-# The first run keeps the release criteria. The probe run holds every one of
-# the 40 restarts to the limit, the idle starts included.
+# The first run keeps the release criteria. The probe run holds the first merge
+# after every one of the 40 restarts to the limit, the idle starts included.
 misses = bench_run(args.run, args.figure, "run.log")
 misses += bench_run(args.probe_run, args.probe_figure, "probe.log")
 

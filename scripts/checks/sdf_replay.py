@@ -24,13 +24,13 @@ inverted over the last tenth of the run, and must fail.
 A replay cut short by --limit-us cannot be judged by the bench, so there the
 verdict is the comparison with the record.
 
-Record and judge build the bench from --bench-dir, which for the restart runs
-of one link each (+restart_link) is a copy of tb/ with the ECO's test patch
-applied. A restart run with probes must show exactly 20 restarts per stopped
-link, each back in service within 1 us, in the record and again in the
-judgement, so a bench that ignores +restart_link fails instead of stopping
-both links. The record also builds the judging bench, once, and the replays
-take it with --judge-bench instead of building it after the simulation.
+Record and judge build the bench from --bench-dir. A restart run with probes
+must show exactly 20 restarts per stopped link, each back in service within
+1 us by the bound that its first probe set gives at the pins, in the record
+and again in the judgement, so a bench that ignores +restart_link fails
+instead of stopping both links. The record also builds the judging bench, once, and the
+replays take it with --judge-bench instead of building it after the
+simulation.
 """
 
 import argparse
@@ -89,7 +89,7 @@ def restart_verdict(plusargs, lines):
         return None, [f"+restart_link={only} names no link"]
     found = {"A": [], "B": []}
     for line in lines:
-        match = re.match(r"restart link ([AB]) stop \d+ .* back in service ([\d.]+) ns", line)
+        match = re.match(r"restart link ([AB]) stop \d+ \w+: first probe set .* back in service by \+([\d.]+) ns", line)
         if match:
             found[match.group(1)].append(float(match.group(2)))
     services = found["A"] + found["B"]
