@@ -19,11 +19,11 @@ The run records the following for every measured restart:
   stop, is the number of tags lost after the restart.
 * ``LOST`` of the other link before the stop and after the restart. It must
   not change.
-* The first tag kept after the restart. It is merged no later than its
-  capture at the pins plus 17 core cycles of entry latency (see the
+* The first tag kept after the restart. It reaches the merge input no later
+  than its capture at the pins plus 17 core cycles of entry latency (see the
   specification, Latency) plus its own wait in the reorder buffer, its offset
-  above ``MIN_OFFSET_x``. The pins do not show the merge, so this is the
-  figure's definition.
+  above ``MIN_OFFSET_x``. This run's figure ends there. The tag can then wait
+  at the merge, which only the probe run below judges.
 
 At the end the run waits for a quiet point, checks every counter and every
 decision set against the reference model, and reads back the configuration
@@ -94,170 +94,120 @@ whole run. Not covered: the waiting rule's guard in the merge (a copy without
 it still passed), and a first tag that arrives after the wait has run out,
 which this traffic never produces.
 
-Every restart, with probe tags
-------------------------------
+Every restart at the merge
+--------------------------
 
-With ``+probe=1`` (``+test=restart +seed=2 +probe=1``, the last run of the
-second set) the restart run measures all 40 restarts, the 1 us stops and the
-idle starts included, and fails when one of them is back in service later
-than 1 us after its first edge.
+With ``+probe=1`` (``+test=restart +seed=2 +probe=1``, in the second set of
+runs) the restart run holds every one of the 40 restarts of both links to
+1 us at the merge, the 1 us stops and the idle starts included, and judges
+each from the chip's own answers at the pins. The main set's
+``+test=restart +seed=2`` has no probes and is unchanged.
 
 From the first edge after the clock returns, the front end sends probe tags
-back to back. A ready front end first completes the probe whose first beat is
-on the pins at that edge. We made the probes markers, because a photon after a
-hold is rejected until its link has released a marker again (the
-specification, Resets, and Window at the reorder buffer output), while a
-marker is only ever merged or lost. On the marker link each merged marker
-opens a shot and closes the one before. Shots closing every two cycles would
-overrun the decision port, which takes 9 core cycles a set and queues one, so
-there only every fifth probe is a marker and the four between are photons.
-Every probe uses the pixel with the link's least offset and carries the time
-that the other front end sent last, advancing by at least 10 ns per probe, so
-it waits neither in the reorder buffer nor at the merge. In a first version
-the probe markers kept the marker pixel's offset, waited at the merge and then
-closed shots back to back, and 1 to 3 decision sets were dropped in 4 of 8
-seeds.
+back to back on pixel 120, which the run maps to site 55 at the link's least
+offset. No traffic tag uses that pixel or that site. Every fifth probe is a
+marker, and the four photons between follow it 10 ns apart, so they fall 10
+to 40 ns into its window. A probe marker carries the time that the other
+front end sent last, so it is never late at the merge. The probes stop at the
+first decision set after the first edge that has site 55 bright, or 1 us after
+the first edge, and the traffic resumes at its next marker.
 
-The front end cannot see at the pins when a probe is kept. On the marker link
-the first decision set that starts more than 350 ns after the first edge shows
-it, since only a kept probe marker closed by the next one gives a set that
-early, and the probes stop there. On the other link they run for 1 us. The
-traffic then resumes at the next marker whose time keeps the raw order, so no
-photon is judged against a probe marker.
+The probes can only open shots on the marker link, so before every long stop
+of the other link the run moves ``MARKER_LINK`` to it. The ``CONTROL`` write
+starts 1.9 us ahead of the stop, and its frame waits before rising edge 56
+until 350 ns after the stop, when the stopped link has been flushed and none
+of its markers is on the way to the merge. The 1 us stops leave no room for
+that write beside their ``LOST`` read, so the run places each of them on the
+link restarted just before, which is already the marker link, and still stops
+each link 20 times.
 
-``LOST`` of the restarted link is read 600 ns after the stop and 1.6 us after
-the first edge. A 1 us stop leaves no room for the first read, so for those the
-stop is made inside the read, and its counter sample falls about 550 ns after
-the stop, once the link has been flushed. The tags lost after the first edge
-are the first ones sent, because only tags received during the hold are lost
-and a link that has inserted cannot produce a late tag. The first tag kept is
-therefore the first marker at or after that count. Back in service is its
-capture plus 17 core cycles of entry latency, as in the release figure, plus
-its offset above ``MIN_OFFSET_x``, which is 0.3 ns at most for the probes.
+A probe set starts at the pins no sooner than 7 core cycles after the merge
+issues the marker that opens its shot. The four photons and the next marker
+take 5 issues, the shot closes at the earliest in the cycle of that issue
+(specification, Shots), and the first word leaves 2 cycles later (Decision
+latency). Nothing else closes the shot sooner, because the other link cannot
+issue past a probe that is still waiting, and the probes lie well inside the
+window. Site 55 is bright only if the photons were counted inside the shot.
+The rise of ``dec_valid`` less 70 ns is therefore an upper bound on the
+restarted link's first merge. The run prints it for every restart, prints
+the worst as ``FIGURE restart_merged_ns`` and fails on a restart over
+``+restart_merge_limit_ns`` (1,000 ns, and a higher value is refused) or
+without a probe set. Open-loop runs judge it too, since the bound needs no
+knowledge of which probe was kept. The earlier figure, the first kept tag's
+capture plus 17 cycles plus its offset, ends at the merge input and is only
+printed (``FIGURE restart_merge_input_ns``). One case::
 
-The probe shots belong to no shot of the reference model. Decision sets that
-start from 350 ns after the first edge of a marker link restart until 700 ns
-after its traffic resumes come only from probe shots, and they are not
-compared. Every other set is matched to the model as before, ``SHOTS`` must
-equal the sets seen and ``DECISIONS_DROPPED`` must stay 0. Every counter, the
-other link's ``LOST`` around each long stop, and the configuration are checked
-as in the release run.
+    restart link B stop 8 ready: stop 492259.4 ns, first edge 496410.0 ns, 11 lost,
+      first not lost +230.0 ns, first kept +309.9 ns (probe), at the merge input +479.9 ns
+    restart link B stop 8 ready: first probe set +930.0 ns, back in service by +860.0 ns
+    40 restarts judged at the merge, 0 back in service later than 1000.0 ns or not seen
 
-The run prints one line per restart and a ``COVER`` line per bin, and it fails
-on an empty bin. One case from the RTL run::
+A scratch copy of the bench that also logged the merge's issue register put
+the bound 30 to 80 ns after the restarted link's first issue, over the 160
+restarts of the five RTL runs below, and never before it.
 
-    restart link A stop 1 idle: stop 307453.6 ns, first edge 310966.2 ns, 10 lost,
-      first not lost +220.0 ns, first kept +220.0 ns (probe), back in service 390.0 ns
+=======================================================  ==================  =============================  ===============
+Run                                                      Judged at merge     ``restart_merged_ns``          Result
+=======================================================  ==================  =============================  ===============
+Before, RTL, ``+seed=2 +probe=1``                        20 of 40 (link A)   931.2 ns                       pass
+Before, RTL, ``+open_loop=1 +restart_link=0``            none (printed)      955.9 ns                       pass
+Before, RTL, ``+open_loop=1 +restart_link=1``            none                none                           pass
+RTL, ``+seed=2 +probe=1``                                40 of 40            938.5 ns                       pass
+RTL, ``+seed=1 +probe=1``                                40 of 40            913.8 ns                       pass
+RTL, ``+seed=3 +probe=1``                                40 of 40            935.3 ns                       pass
+RTL, ``+seed=2 +probe=1 +open_loop=1 +restart_link=0``   20 of 20            933.2 ns                       pass
+RTL, ``+seed=2 +probe=1 +open_loop=1 +restart_link=1``   20 of 20            923.3 ns                       pass
+Final netlist, no delays, ``+seed=2 +probe=1``           40 of 40            938.5 ns                       pass
+=======================================================  ==================  =============================  ===============
 
-=============================================  ================  ==================
-Seed 2, ``+probe=1``                           RTL               Final netlist
-=============================================  ================  ==================
-Restarts measured                              40 of 40          40 of 40
-Worst back in service (``restart_all_ns``)     390.3 ns          390.3 ns
-Restarts over 800 ns, over 1 us                none, none        none, none
-Ready starts (18), first kept captured         +210.0 ns         +210.0 ns
-Idle starts (22), first kept captured          +220.0 ns         +220.0 ns
-Tags lost after each first edge                10                10
-Tags lost after the release                    0                 0
-``SHOTS``, sets seen, ``DECISIONS_DROPPED``    539, 539, 0       539, 539, 0
-Run time (Verilator)                           3.3 s             3.5 s
-=============================================  ================  ==================
+The netlist row is ``make check-restart`` on the final netlist of the layout
+about to be released (its RTL equals this checkout's), in Verilator with the
+cells' functions from their Liberty and no delays. Every restart line matches
+the RTL run's, and the check took 12 min 39 s with its build on three
+threads. Its first run, ``+test=restart +seed=1`` without probes, gave
+439.1 ns from the edge and 989.3 ns from an idle start, as before. Without
+``+probe`` every run gives the same output as before, line for line. The
+probe run simulates 1.00 ms instead of 0.995 ms, and each open-loop half
+about 1% longer, at the same CPU time within the noise (2.08 s against
+2.03 s, five runs each).
 
-Every restart gives 380.0 to 380.3 ns after a ready start and 390.0 to
-390.3 ns after an idle one, on both views. The worst are the 12 idle starts of
-link B at 390.3 ns, and no restart comes near 800 ns. The RTL run used the
-Verilator build of
-``signoff run signoff/pontedera.toml --only design,bench`` on this checkout.
-The netlist run is the project's restart check (``make check-restart``) on
-the final netlist of the release layout, in Verilator with the cells'
-functions from their Liberty and no delays. The check took 2 min 44 s with
-its build, on two threads. It kept its first run (``+test=restart +seed=1``),
-which gave 439.1 ns from the edge and 989.3 ns from an idle start, as
-before. The RTL probe run also passed
-on seeds 1 and 3 to 20, with a worst restart between 390.0 and 400.0 ns. The
-400.0 ns case lost 11 probes instead of 10.
+A lower limit shows the check failing. At ``+restart_merge_limit_ns=900``
+the RTL run fails five restarts of both links::
 
-A copy of the RTL whose link monitor waits for 80 instead of 16 cycles of
-clock activity before it releases the hold fails the probe run, with
-restarts at 1,020.1 to 1,089.8 ns until the run stops at 30 errors. There the
-first tag not lost on the marker link was a photon, and the first kept marker
-came 60 ns after it. The release run fails on that copy too, on tags lost
-after 350 ns. The netlist check
-fails as it should with a limit of 100 ns, on both of its runs.
+    ERROR 359220.1 ns: link 1 stop 1 (ready, first edge 352351.5 ns): first probe set +1008.5 ns,
+      so its first marker was merged by +938.5 ns, over 900.0 ns
+    ERROR 559068.6 ns: link 0 stop 9 (idle, first edge 552206.9 ns): first probe set +993.1 ns,
+      so its first marker was merged by +923.1 ns, over 900.0 ns
+    40 restarts judged at the merge, 5 back in service later than 900.0 ns or not seen
+    BENCH FAIL (5 errors)
 
-What the measurement leaves out:
+and ``+restart_merge_limit_ns=1200`` is refused as an error. The netlist
+check's self-test (``RESTART_LIMIT_NS=100``) fails both of its runs::
 
-* The pins do not show the merge, so back in service is the capture of the
-  first kept tag plus the entry latency. A kept tag that then waits at the
-  merge for the other link's horizon is not charged for that wait. On the
-  marker link the next section bounds it at the pins.
-* The probes have the least offset. A first tag at the top of the 220 ns
-  offset spread would wait up to 220 ns longer in the reorder buffer, which
-  still leaves the worst restart near 610 ns.
-* On the marker link only every fifth probe is a marker, so the first kept
-  tag can lie up to four probes (80 ns) after the first tag not lost. In the
-  runs on the design as it is, 10 or 11 tags were lost and the first tag not
-  lost was a marker.
-* The probe shots' decision sets are not checked, and the netlist ran without
-  delays.
-* A copy of the merge without the waiting rule's guard still passes, because
-  the probes carry the other link's current time and are never late. The same
-  holds for a copy in which a stop during the release leaves the hold count
-  at 1 instead of 0, since no stop falls in that window.
-* Without ``+probe`` the 12 runs of the first set give the same output as
-  before, line for line.
+    FAIL  restart_ns 439.1 ns over the limit of 100.0 ns
+    FAIL  restart_merged_ns 938.5 ns over the limit of 100.0 ns
+    restart_netlist: FAIL
 
-Merge seen at the pins
-----------------------
+What the runs leave open:
 
-Back in service above is the capture of the first kept tag plus the entry
-latency, which ends at the merge input. Since the idle bound (the
-specification, Merge) that tag then waits at the merge while the other link
-issues the tags that it held back during the hold, about 50 tags at full load.
-The specification counts a link as back in service when one of its tags is
-merged (Link stop and restart), so the figure above leaves that wait out.
-
-The probe run therefore also takes, for each restart of the marker link, the
-rise of ``dec_valid`` for the first decision set that starts more than 350 ns
-after the first edge. That set comes from the shot opened by the first kept
-marker, and it cannot start sooner than 3 core cycles after that marker is
-issued: the close follows an issue by one cycle at the earliest (Latency) and
-the first word leaves 2 cycles after the close (Decision latency). A later
-close or a set still being sent only delays it. The set's start less 30 ns is
-then an upper bound on the merge, and the run prints it per restart, prints
-the worst as ``FIGURE restart_merged_ns`` and fails when one is over 1 us. An
-open-loop replay of a netlist prints the bound without judging it, because
-the netlist's own release timing can lose one more probe, and the first kept
-marker, every fifth probe, then comes 100 ns later.
-Link B's markers open no shot, so the pins cannot show when its first tag is
-merged. Its restarts are only counted::
-
-    restart link A stop 1 idle: first probe set +903.8 ns, first kept marker merged by +873.8 ns
-    20 restarts with their first merge seen at the pins, 20 without (link B opens no shot), 0 merged over 1000.0 ns
-
-The bound is late by the time the shot stays open, which is until the next
-probe marker is merged. A scratch build of the bench that also logged the
-merge's issue register put the bound 30 to 130 ns (98 ns on average) after the
-real issue, over the 280 marker-link restarts in the table below, and never
-before it. ``+restart_merge_limit_ns`` can lower the limit to show that the
-check fails, and a value above 1 us is refused as an error. At seed 2 a limit
-of 400 ns failed all 20 marker-link restarts, and 900 ns failed stop 16 alone
-(931.2 ns).
-
-====================================  =======================  =================  ==================
-RTL run, ``+test=restart``            ``restart_merged_ns``    Issue logged       ``restart_all_ns``
-====================================  =======================  =================  ==================
-``+probe=1``, seeds 1 to 13           928.9 to 990.3 ns        821.0 to 890.3 ns  390.0 to 395.5 ns
-``+seed=3 +probe=1 +restart_link=0``  959.3 ns                 853.7 ns           391.7 ns
-``+seed=3 +probe=1 +restart_link=1``  none (0 of 20 restarts)  none               390.8 ns
-``+seed=2 +probe=1 +open_loop=1``     975.6 ns                 not logged         390.3 ns
-====================================  =======================  =================  ==================
-
-Every run passed, and every other line of their output, including the figures
-of ``+test=restart +seed=2`` without probes, is as before. The worst bound,
-990.3 ns at seed 6 against an issue at 890.3 ns, leaves under 10 ns to the
-limit, so a seed whose merge is near 900 ns can fail on the bound's lateness
-alone. The netlist views have not been run with this check.
+* The main set's ``+test=restart +seed=2`` and the netlist check's first run
+  (``+seed=1``) have no probes. Their figure ``restart_ns`` is the estimate at
+  the merge input, and their idle starts are printed but not held to the
+  limit. Every restart is held at the merge only in the probe runs.
+* The SDF replays with the layout's delays (``make check-sdf``) were not run
+  with this bench, so with delays no restart has been judged at the merge.
+* The bench moves ``MARKER_LINK`` during traffic, which the integration notes
+  (Host rules) ask the host not to do. It relies only on the outcome that the
+  interface document gives for that write (a shot open at that time may see
+  either value). No marker of the new marker link is in flight, and the old
+  marker link's next marker comes after the open window's end, so that shot
+  closes in the same cycle under either value. The model leaves every shot
+  whose marker was captured from 1.6 us before the write on open to either
+  outcome.
+* The probes take the link's least offset. A first tag higher in the offset
+  spread would wait longer, as the specification describes (Link stop and
+  restart), and no run covers that case.
+* The probe shots' decision sets are counted but not compared with the model.
 
 Hand-off
 --------
@@ -266,9 +216,8 @@ Hand-off
 Requirement                                    RTL               Final netlist
 =============================================  ================  ==================
 Other link matches the reference model         pass              pass
-Back in service within 1 us                    715.7 ns          439.1 ns
-Back in service, all 40 restarts (probe run)   390.3 ns          390.3 ns
-Merged, 20 marker-link restarts (probe run)    931.2 ns          not run
+Back in service, release run, merge input      715.7 ns          439.1 ns
+At the merge, all 40 restarts (probe run)      938.5 ns          938.5 ns, no delays
 ``LOST`` equals the tags discarded             pass              pass
 Configuration intact                           pass              pass
 Tags lost after the release                    0                 0
