@@ -329,3 +329,14 @@ with ``CI_FUNCTION_CORES=6`` beside a whole ``make signoff`` of 8 threads and
 a testbench job, passed in 31 min 58 s, exit status 0: on a loaded machine
 the testbench builds and the mutant runs queue behind the other jobs, so
 that figure is no measure of CI alone.
+
+Clean checkout at ``7e2d71d``, release 1.8
+------------------------------------------
+
+``.ci/run`` on a fresh clone of ``7e2d71d`` (release 1.8: the restart probe
+run that judges every restart at the merge), with an empty ``HOME``, only
+``PATH``, ``PDK_ROOT`` and ``FLOW_HOME`` in the environment and
+``CI_FUNCTION_CORES=2``, beside a whole ``make signoff`` of 8 threads and a
+``--release`` run of 5, passed in 4,203 s (70 min), exit status 0. The
+sign-off part's bench check alone took 3,466 s on its 2 cores beside the
+other runs, so the figure measures the loaded machine, not CI.

@@ -194,8 +194,6 @@ What the runs leave open:
   (``+seed=1``) have no probes. Their figure ``restart_ns`` is the estimate at
   the merge input, and their idle starts are printed but not held to the
   limit. Every restart is held at the merge only in the probe runs.
-* The SDF replays with the layout's delays (``make check-sdf``) were not run
-  with this bench, so with delays no restart has been judged at the merge.
 * The bench moves ``MARKER_LINK`` during traffic, which the integration notes
   (Host rules) ask the host not to do. It relies only on the outcome that the
   interface document gives for that write (a shot open at that time may see
@@ -209,6 +207,32 @@ What the runs leave open:
   restart), and no run covers that case.
 * The probe shots' decision sets are counted but not compared with the model.
 
+Release layout
+--------------
+
+``make signoff`` at ``7e2d71d`` on the release 1.6 layout ran this bench in
+the netlist check and in the SDF replays (``make check-sdf``), and passed.
+The netlist check's probe run judged all 40 restarts at the merge, the worst
+at 938.5 ns, as on RTL. The replays with the layout's delays are open-loop
+halves of the probe run, recorded in Verilator and replayed in Icarus with
+the SDF of each corner, and the bench judged each from the netlist's own
+answers:
+
+===============================================  ===============  ===============
+Replay, 20 restarts each                         slow corner      fast corner
+===============================================  ===============  ===============
+link A restarted (``+restart_link=0``)           941.0 ns         936.5 ns
+link B restarted (``+restart_link=1``)           931.1 ns         916.5 ns
+===============================================  ===============  ===============
+
+Every replay ended ``BENCH PASS, 0 errors``, with no restart over 1 us, for
+example::
+
+    replay judge: +test=restart +seed=2 +probe=1 +open_loop=1 +restart_link=0 on 154636 output changes (23 with an unknown bit): BENCH PASS, 0 errors, exit 0
+      20 restarts of link A and 0 of link B, back in service within 941.0 ns, 0 over 1 us (judge.log lists each)
+
+Each replay took 3,952 to 4,163 s of simulation beside the sign-off run.
+
 Hand-off
 --------
 
@@ -217,7 +241,8 @@ Requirement                                    RTL               Final netlist
 =============================================  ================  ==================
 Other link matches the reference model         pass              pass
 Back in service, release run, merge input      715.7 ns          439.1 ns
-At the merge, all 40 restarts (probe run)      938.5 ns          938.5 ns, no delays
+At the merge, all 40 restarts (probe run)      938.5 ns          938.5 ns, no delays;
+                                                                 941.0 ns with delays
 ``LOST`` equals the tags discarded             pass              pass
 Configuration intact                           pass              pass
 Tags lost after the release                    0                 0
