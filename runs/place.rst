@@ -31,16 +31,16 @@ which resizes those buffer chains. The RTL in this run also has the rule that a
 link just released from its hold blocks the other link's issue until its first
 insert (one more term in each pop condition).
 
-==========================  ============  ============
-figure                      run 1         run 2
-==========================  ============  ============
-setup WNS (ns)              -0.674        -0.267
-setup TNS (ns)              -194.153      -4.863
-hold WNS (ns, not repaired) -0.595        -0.594
-cells after synthesis       30,620        31,242
-placed cell area (um2)      575,537       582,733
-utilisation, core less keep-out  0.553   0.555
-==========================  ============  ============
+================================  ============  ============
+figure                            run 1         run 2
+================================  ============  ============
+setup WNS (ns)                    -0.674        -0.267
+setup TNS (ns)                    -194.153      -4.863
+hold WNS (ns, not repaired)       -0.595        -0.594
+cells after synthesis             30,620        31,242
+placed cell area (um2)            575,537       582,733
+utilisation, core less keep-out   0.553         0.555
+================================  ============  ============
 
 The worst paths of run 2 are the decision outputs against ``dec_clk`` (-0.27 ns,
 with the forwarded clock still ideal), the reorder buffer's ``earliest`` bound
