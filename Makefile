@@ -45,7 +45,7 @@ ci:
 CI_FUNCTION_CORES ?= 20
 
 ci-function:
-	$(MAKE) --no-print-directory check-stretch check-stretch-selftest
+	$(MAKE) --no-print-directory check-stretch check-stretch-selftest check-merge-stop check-merge-stop-selftest
 	signoff run signoff/pontedera.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) --out build/signoff/ci
 
 ci-flow:
@@ -98,7 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory peak-current $(PEAK_CHECKS) > $(CHECKS_DIR)/peak.log 2>&1 & peak_job=$$!; \
 	$(MAKE) -k $(OWN_CHECKS) $(ROUTED_CHECKS) || status=1; \
 	$(MAKE) -k pad-waveform pad-waveform-selftest $(PAD_CHECKS) || status=1; \
-	$(MAKE) -k check-stretch check-stretch-selftest route-selftest check-spares check-spares-selftest $(ROUTED_CHECKS) || status=1; \
+	$(MAKE) -k check-stretch check-stretch-selftest check-merge-stop check-merge-stop-selftest route-selftest check-spares check-spares-selftest $(ROUTED_CHECKS) || status=1; \
 	python3 scripts/supply_currents.py $(SIGNOFF_OUT) runs/supply_currents.rst --run "make signoff" \
 		--commit $$(git rev-parse --short HEAD) || status=1; \
 	wait $$peak_job || status=1; cat $(CHECKS_DIR)/peak.log; \

@@ -334,6 +334,24 @@ check-stretch-selftest:
 	$(call expect_failure,stretch_timing,python3 scripts/checks/stretch_timing.py \
 		--rtl $(STRETCH_DIR)/selftest/rtl/decision_clock.sv --work $(STRETCH_DIR)/selftest/run,^FAIL  slow: E comes through input B)
 
+# Unit test of the reorder buffers and the merge (tb/unit/merge_stop_tb.sv): a tag
+# that enters a buffer below the head that has already left it for the merge input
+# register is dropped as late and counted, and the merge goes on, with link A and
+# with link B late, at reorder depths 11 and 24. Its bad input is the merge without
+# the head bound (tests/cases/checks/merge_no_head_bound.sed), which stops.
+MERGE_STOP_DIR := $(CHECKS_DIR)/merge_stop
+.PHONY: check-merge-stop check-merge-stop-selftest
+check-merge-stop:
+	scripts/checks/merge_stop.sh $(MERGE_STOP_DIR)/run
+
+check-merge-stop-selftest: CHECKS_DIR := $(MERGE_STOP_DIR)
+check-merge-stop-selftest:
+	@rm -rf $(MERGE_STOP_DIR)/selftest && mkdir -p $(MERGE_STOP_DIR)/selftest
+	sed -f tests/cases/checks/merge_no_head_bound.sed rtl/tag_merge.sv > $(MERGE_STOP_DIR)/selftest/tag_merge.sv
+	test $$(diff rtl/tag_merge.sv $(MERGE_STOP_DIR)/selftest/tag_merge.sv | grep -c '^>') = 2
+	$(call expect_failure,merge_stop,scripts/checks/merge_stop.sh $(MERGE_STOP_DIR)/selftest/run \
+		$(MERGE_STOP_DIR)/selftest/tag_merge.sv,^MERGE STOP ERROR: late link B.*the merge stopped)
+
 # Self-test of the count of router violations at the nets that a route changed:
 # it must find the two shorts of tests/cases/checks/eco_drc_short.rpt and skip
 # the held net's spacing line.

@@ -1,10 +1,10 @@
 // Two-way merge of the reorder buffer heads into one time-ordered stream.
 // Every cycle it pops at most one eligible head, the earlier one, with ties granted round-robin. A head is
 // eligible when forced, or when it is no later than the other active link's horizon and every tag that link
-// still holds, or than a bound on the first tags of the other link while that link is idle. A popped head
-// earlier than the last issued tag or the last closed window end is dropped as late, otherwise it goes to the
-// sorter. The pop drives only a few control registers, because the issue data comes from copies of both heads
-// taken in every cycle and the last issued time is read from those copies.
+// still holds, or than that link's unforced head, or than a bound on the first tags of the other link while that
+// link is idle. A popped head earlier than the last issued tag or the last closed window end is dropped as late,
+// otherwise it goes to the sorter. The pop drives only a few control registers, because the issue data comes from
+// copies of both heads taken in every cycle and the last issued time is read from those copies.
 module tag_merge (
     input  logic        clk,
     input  logic        rst_n,
@@ -61,6 +61,8 @@ module tag_merge (
     logic        settled_b;
     logic [23:0] limit_for_a;
     logic [23:0] limit_for_b;
+    logic        head_bound_a;
+    logic        head_bound_b;
     logic        eligible_a;
     logic        eligible_b;
     logic        a_before_b;
@@ -128,12 +130,21 @@ module tag_merge (
     // the horizon but is still on its way to the merge input register would otherwise be overtaken.
     // In the cycle in which the other link turns active its earliest bound still comes from its inactive state,
     // which has nothing to do with its first tag, so its idle bound holds for that cycle too.
+    // A settled link's unforced head also bounds the other head. Every tag that link still sends to the merge comes
+    // after its head, so one earlier than the head is late whenever it comes. A tag that entered the link's buffer
+    // after the head had left it can lie below the head and hold the link's earliest bound below it, and without
+    // this the two heads could wait on each other for good. A forced head is eligible itself, so no such wait forms
+    // on it, and it bounds nothing: it overtakes the other link's earlier heads, which then turn late.
     assign settled_a = active_a && active_a_seen;
     assign settled_b = active_b && active_b_seen;
     assign limit_for_a = settled_b ? earliest_b : idle_bound_b;
     assign limit_for_b = settled_a ? earliest_a : idle_bound_a;
-    assign eligible_a = head_valid_a && (head_forced_a || no_later(head_time_a, limit_for_a));
-    assign eligible_b = head_valid_b && (head_forced_b || no_later(head_time_b, limit_for_b));
+    assign head_bound_a = settled_a && head_valid_a && !head_forced_a;
+    assign head_bound_b = settled_b && head_valid_b && !head_forced_b;
+    assign eligible_a = head_valid_a && (head_forced_a || no_later(head_time_a, limit_for_a)
+                                         || (head_bound_b && no_later(head_time_a, head_time_b)));
+    assign eligible_b = head_valid_b && (head_forced_b || no_later(head_time_b, limit_for_b)
+                                         || (head_bound_a && no_later(head_time_b, head_time_a)));
     assign a_before_b = !no_later(head_time_b, head_time_a);
     assign tie = (head_time_a == head_time_b);
     assign pick_a = !issue_stall && eligible_a && (!eligible_b || a_before_b || (tie && !tie_to_b));
