@@ -74,14 +74,16 @@ puts $report [report_slack "global route"]
 
 # Repair on global-route parasitics
 # The tree step repaired on placement estimates, which read better than the
-# global routes. One round here recovers the worst paths. Setup repair is held
-# to the worst path of each endpoint group and skips the last-gasp phase,
-# because on a design that misses by nanoseconds both ran for over twenty
-# minutes without progress.
+# global routes. One round here recovers the worst paths. Setup repair skips the
+# last-gasp phase, because on a design that misses by nanoseconds it ran for
+# over twenty minutes without progress. It works on every failing endpoint, not
+# only on the worst: a layout whose misses were spread over 40 endpoints in two
+# groups (the sorter's count gates and the merge frontier) ended at -0.427 ns
+# when only the worst path of each group was repaired.
 global_route -start_incremental
 repair_design
 step_done "repair_design"
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 step_done "setup repair"
 repair_timing -hold -hold_margin 0.1
 step_done "hold repair"
@@ -89,7 +91,7 @@ step_done "hold repair"
 # Hold cells on near-critical paths cost setup: in the second 1.1 pass the
 # worst setup went from -0.113 ns after setup repair to -0.323 ns after hold
 # repair, past the routing gate. A second setup round follows the hold repair.
-repair_timing -setup -setup_margin 0.0 -repair_tns 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_last_gasp
 step_done "setup repair after hold"
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
