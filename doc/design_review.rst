@@ -1125,3 +1125,38 @@ layout is built anew from synthesis (runs/layout_tagloss.rst).
        failing paths on sign-off's extraction, with the wires held, and
        route only the changed nets (specification, Sizing rounds).
      - sign-off ``slack`` on the release layout
+
+Merge stop
+==========
+
+The sources after release 1.8 mend a fault of the merge that stopped it for
+good under input that the documents allow: a front end past its latency
+bound, whose late tags may be dropped and counted but must not cost the
+other link its tags. The unit test below fails on the release 1.8 RTL and
+passes with the mend (make check-merge-stop). The layout is built anew from
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 8 29 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-01
+     - A front end that broke the latency bound could put a tag into its
+       reorder buffer after that link's head had left the array, and below
+       that head. The link's ``earliest`` bound then reported the tag, which
+       could leave only after the head. With the other link's head between
+       the two and its own bound below the first head, neither head was
+       eligible again and the merge stopped for good. In the chip the other
+       link's FIFO then fills and that link loses tags too.
+     - high
+     - A settled link's unforced head bounds the other link's head beside
+       its ``earliest`` bound. The tag below it is dropped as late when it
+       is popped and counted on its link, and the merge goes on
+       (specification, Merge and Lateness).
+     - ``make check-merge-stop`` (two buffers and the merge, either link
+       late, depths 11 and 24); model case tag_below_left_head

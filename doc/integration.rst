@@ -383,7 +383,8 @@ The design relies on these rules from each front end:
   ``LATENCY_BOUND`` core cycles over both links together, jitter included.
   With the default of 100 the two front ends' delays can differ by up to
   1 us less their jitter (0.8 us with 0.2 us of jitter). A tag that arrives
-  later than that can be dropped as late, and it is counted as lost.
+  later than that can be dropped as late, and it is counted as lost; the
+  merge goes on (specification, Lateness).
 * The least offsets ``MIN_OFFSET_A`` and ``MIN_OFFSET_B`` can differ by any
   amount within their range. A difference of D LSB adds D / 1000 cycles to
   the wait of the link with the higher one beside a held link (specification,

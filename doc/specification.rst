@@ -791,7 +791,22 @@ holds:
 
 * it is forced,
 * the other link is settled and the head is ≤ that link's ``earliest``,
+* the other link is settled, its head is valid and not forced, and this head
+  is ≤ that head,
 * the other link is not settled and the head is ≤ that link's idle bound.
+
+The third rule takes the other link's unforced head as a bound beside its
+``earliest`` bound. Every tag that link still sends to the merge comes after
+its head in its output queue, so one earlier than the head is late whenever
+it comes. While both front ends meet the latency bound, a settled link's
+``earliest`` bound is never below its own unforced head and the rule adds
+nothing. A front end that breaks the bound can put a tag into its buffer
+after that link's head has left the array, and below that head (see
+Lateness). ``earliest`` then reports that tag, and when the other link's
+head lay between the two and its own bound below the first head, neither
+head would be eligible again. A forced head is eligible itself, so no such
+wait forms on it, and it bounds nothing, which keeps the forced release
+below as it is.
 
 In each cycle the merge pops at most one head, the earlier eligible one. Equal
 times go round-robin, with a pointer that moves past the link of every grant,
@@ -837,6 +852,24 @@ is valid, or earlier than ``closed_end`` while that is valid. ``last_issued``
 is the time of the last issued tag. ``closed_end`` is set when the sorter
 closes a shot (see Shots). A head equal to either is not late. The frontier
 is never used for lateness.
+
+A tag that enters a reorder buffer below a head that has already left that
+buffer's array, for the output queue or the merge input register, reaches the
+merge after that head. It is dropped as late when it is popped and counted as
+lost on its link, and the merge goes on: the head above it stays a bound for
+the other link's head (see Merge), so the other link loses nothing for it.
+This happens only when a front end breaks the latency bound, after its
+link's estimate has advanced past the tag's raw time.
+
+Example (a tag below a head that has left). ``LATENCY_BOUND`` is 78, A's
+head is 5,000,000 and not forced, and B's horizon is 4,993,465. A tag at
+4,981,465 whose raw time lies behind A's estimate enters A's buffer, so
+A's ``earliest`` is 4,981,465. B's head is 4,987,465 and B's output queue
+still holds 4,992,465, so B's ``earliest`` is 4,992,465. B's head is above
+A's bound but not above A's head, so it is issued, and so is 4,992,465 after
+it. A's head is issued when B's bound reaches 5,000,000, and the tag at
+4,981,465 is then late and counted on A. Without the head bound both heads
+waited until the run ended (make check-merge-stop).
 
 Example (two heads in order). ``last_issued`` is 900, H_A is 3,000 and H_B is
 3,500, and neither buffer holds anything else. The heads are 1,000 on A and
@@ -1388,7 +1421,11 @@ model. Neither Murphi model runs in CI.
        tags can lag link 0's by up to the latency bound while the merge and
        frontier hold link 0 to the idle bound and the reference time. A head
        that leaves a full buffer no later than the waiting tag's floor is not
-       forced, and the earliest bounds are registered as in the RTL. With
+       forced, and the earliest bounds are registered as in the RTL. A
+       settled link's unforced head bounds the other head as in the RTL, but
+       the model's front ends meet the latency bound, so no tag enters a
+       buffer below a head that has left it, and the model reaches the same
+       1,063,423 states with and without that bound. With
        the idle bound taken out (a head eligible whenever the other link is
        inactive), the model finds link 1's first photon dropped as late
        after 5 cycles.

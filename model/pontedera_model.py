@@ -345,13 +345,20 @@ class Model:
                 values.append(link.head.time)
         return time_min(values)
 
+    # A head is eligible when forced, when no later than the other link's
+    # bound, or when no later than the other link's unforced head while that
+    # link is settled: the other link's later tags all come after its head, so
+    # one below it is late whenever it comes.
     def merge(self, idle_bounds):
         eligible = []
         for link in self.links:
             if link.head is None:
                 continue
-            bound = self.link_bound(self.links[1 - link.index], idle_bounds)
-            if link.head_forced or time_le(link.head.time, bound):
+            other = self.links[1 - link.index]
+            bound = self.link_bound(other, idle_bounds)
+            head_bound = other.settled() and other.head is not None and not other.head_forced
+            if (link.head_forced or time_le(link.head.time, bound)
+                    or (head_bound and time_le(link.head.time, other.head.time))):
                 eligible.append(link)
         if not eligible:
             return None, None

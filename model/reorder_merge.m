@@ -168,12 +168,17 @@ begin
   return result;
 end;
 
+-- The other link's unforced head bounds this head too while that link is
+-- settled: its later tags all come after its head, so one below it is late
+-- whenever it comes.
 function eligible(x: Link): boolean;
 begin
   if !head_valid[x] then
     return false;
   end;
-  return head_forced[x] | le(head[x].time, link_bound(1 - x));
+  return head_forced[x] | le(head[x].time, link_bound(1 - x))
+       | (settled(1 - x) & head_valid[1 - x] & !head_forced[1 - x]
+          & le(head[x].time, head[1 - x].time));
 end;
 
 function is_late(t: Time): boolean;

@@ -230,5 +230,17 @@ class BacklogEstimate(unittest.TestCase):
         self.assertEqual(result["shots"][0]["counts"], {1: 4, 2: 1})
 
 
+class TagBelowLeftHead(unittest.TestCase):
+    # t (15 500) enters A's buffer in cycle 66, after h (21 000) has become
+    # A's head. B's head 17 000 lies between them and B's buffer holds 19 000,
+    # so B's bound stays below h. A's unforced head bounds B's head: B issues
+    # both, A issues h when B's horizon reaches it, and t is late on A.
+    def test_merge_goes_on(self):
+        result = run("tag_below_left_head")
+        self.assertEqual(result["counters"]["a"], counters(3, 2, 1, 0))
+        self.assertEqual(result["counters"]["b"], counters(4, 4, 0, 0))
+        self.assertEqual([tag[1] for tag in result["issued"]], [0, 0, 17000, 19000, 21000, 25000])
+
+
 if __name__ == "__main__":
     unittest.main()
