@@ -1160,3 +1160,16 @@ synthesis.
        (specification, Merge and Lateness).
      - ``make check-merge-stop`` (two buffers and the merge, either link
        late, depths 11 and 24); model case tag_below_left_head
+   * - R8-02
+     - The repair rounds repair setup and hold in func and removal only on
+       the chip-reset legs in shift, and the sizing rounds only setup. The
+       third repair round's route of the new layout left removal from
+       ``spi_cs_n`` to the SPI target's frame-reset pins 0.033 ns short at
+       the fast corner in func, and nothing in the flow repaired it.
+     - medium
+     - Each sizing round repairs removal on sign-off's extraction at three
+       corners, in func and then in shift: a delay cell in front of each
+       asynchronous pin under 0.1 ns, within its recovery slack in both
+       modes (specification, Sizing rounds).
+     - sign-off ``slack`` and the recovery and removal check on the
+       release layout

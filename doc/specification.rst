@@ -294,10 +294,22 @@ largest stage delay first. A size is kept only when:
   and 0.05 ns;
 - no slew, capacitance or fanout limit is newly broken.
 
-It aims at 0.05 ns of setup slack and keeps at most 300 sizes a round. The
-sized cells are placed with every other cell held, and their nets are routed
-as in a repair round's route. A round that sizes nothing ends the loop, and
-a result that still fails goes on to sign-off, which reports it.
+It aims at 0.05 ns of setup slack and keeps at most 300 sizes a round.
+
+The repair rounds repair no removal miss in func, so each sizing round then
+repairs removal on the same extraction, with the slow, typical and fast
+corners loaded, first in func and then in shift. Every asynchronous set or
+reset pin whose removal slack is under 0.1 ns gets a delay cell of its own in
+front, so that no other load of its reset net is delayed, round by round. The
+cell is the largest of ``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and
+``sg13g2_buf_2`` whose delay at the slow corner (0.66, 0.40 and 0.15 ns) the
+pin's recovery slack in both modes has room for with 0.1 ns to spare. A pin
+without that room is left and reported, and the next judgement fails on it.
+
+The sized and added cells are placed with every other cell held, and their
+nets are routed as in a repair round's route. A round that changes nothing
+ends the loop, and a result that still fails goes on to sign-off, which
+reports it.
 
 Spare cells
 -----------
@@ -549,7 +561,8 @@ first two bits of every frame. The core reset leaves its ``reset_sync`` after
 two core edges as one net, ``core_rst_n_sync``, which drives the asynchronous
 reset of every core register. Placement buffers that net into a tree, and the
 tree step puts a delay cell of its own on each leg whose reset pin has less
-than 0.1 ns of removal in shift.
+than 0.1 ns of removal in shift. On the routed layout the sizing rounds do
+the same for every asynchronous pin in both modes (Sizing rounds).
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,8 @@
 #   eco_N_shift.odb         ECO round N: shift hold and reset legs after that repair
 #   eco_N.odb               ECO round N: the die routed again
 #   eco.odb                 the last round's result
-#   size_N_shift.odb        sizing round N: gates sized on sign-off's extraction, placed
+#   size_N_shift.odb        sizing round N: gates sized and removal delay cells added on
+#                           sign-off's extraction, placed
 #   size_N.odb              sizing round N: the changed nets routed, every other net held
 #   sized.odb               the last sizing round's result
 #   final.odb, final.def    filler cells, the database that sign-off reads
@@ -58,7 +59,7 @@ $(eval $(call stamp,cts,$(STAMPS)/place.sha flow/scripts/cts.tcl $(FUNC_SDC) $(S
 $(eval $(call stamp,grt,$(STAMPS)/cts.sha flow/scripts/grt.tcl))
 $(eval $(call stamp,route,$(STAMPS)/grt.sha flow/scripts/route.tcl))
 $(eval $(call stamp,eco,$(STAMPS)/route.sha flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
-$(eval $(call stamp,size,$(STAMPS)/eco.sha flow/scripts/size.tcl flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
+$(eval $(call stamp,size,$(STAMPS)/eco.sha flow/scripts/size.tcl flow/scripts/removal.tcl flow/scripts/eco.tcl flow/scripts/route_held.tcl flow/scripts/new_object_violations.tcl))
 $(eval $(call stamp,finish,$(STAMPS)/size.sha flow/scripts/finish.tcl flow/scripts/fill.py))
 $(eval $(call stamp,views,$(STAMPS)/finish.sha flow/scripts/views.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 
@@ -144,13 +145,17 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha | $(BUILD)/route.odb
 
 # Sizing rounds on the repair rounds' result
 # Where the global-route estimate reads an endpoint better than sign-off's
-# extraction by more than the repair margin, the rounds above leave it failing.
-# Each sizing round judges its input as a repair round does; if it fails,
-# size.tcl sizes gates along the failing setup paths on sign-off's extraction,
-# and eco.tcl's route step routes the nets that changed with every other net
-# held. A round that sizes nothing ends the loop, and a result that still fails
-# goes on to sign-off, which reports it.
+# extraction by more than the repair margin, the rounds above leave it failing;
+# and they repair no removal miss in func. Each sizing round judges its input
+# as a repair round does; if it fails, size.tcl sizes gates along the failing
+# setup paths on sign-off's extraction, removal.tcl puts delay cells in front
+# of the asynchronous pins whose removal slack is under 0.1 ns in func, then
+# in shift, within their recovery slack in both modes, and eco.tcl's route
+# step routes the nets that changed with every other net held. A round that
+# changes nothing ends the loop, and a result that still fails goes on to
+# sign-off, which reports it.
 SIZE_ROUNDS ?= 2
+REMOVAL_ENV = TYP_LIBS="$(TYP_LIBS)" REMOVAL_MARGIN=0.1
 $(BUILD)/sized.odb: $(STAMPS)/size.sha | $(BUILD)/eco.odb
 	@rm -f $@ $(BUILD)/size_*.odb
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -160,15 +165,19 @@ $(BUILD)/sized.odb: $(STAMPS)/size.sha | $(BUILD)/eco.odb
 		$(eco_judge) \
 		case "$$verdict" in pass*) break;; esac; \
 		if [ $$round -gt $(SIZE_ROUNDS) ]; then break; fi; \
-		for step in size route; do \
-			if [ $$step = size ]; then log=$$name; script=size; else log=$${name}_route; script=eco; fi; \
+		for step in size removal_budget removal_func removal_shift route; do \
+			case $$step in \
+				size) log=$$name; script=size; extra=;; \
+				removal_budget) log=$${name}_$$step; script=removal; extra="REMOVAL_STEP=budget REMOVAL_MODE=shift";; \
+				removal_*) log=$${name}_$$step; script=removal; extra="REMOVAL_STEP=repair REMOVAL_MODE=$${step#removal_}";; \
+				route) test -f $(BUILD)/$${name}_shift.odb || break; log=$${name}_route; script=eco; extra=;; \
+			esac; \
 			echo "stage $$log"; start=$$(date +%s); \
-			env $(BACK_ENV) $(ECO_RCX) ECO_STEP=$$step ECO_ROUND=$$name ECO_INPUT=$(BUILD)/$$input \
+			env $(BACK_ENV) $(ECO_RCX) $(REMOVAL_ENV) $$extra ECO_STEP=$$step ECO_ROUND=$$name ECO_INPUT=$(BUILD)/$$input \
 				ECO_OUTPUT=$(BUILD)/$$name.odb ECO_SPEF_DIR=$(BUILD)/$$name-parasitics/parasitics \
 				openroad -exit -no_init -no_splash -threads $(BACK_THREADS) flow/scripts/$$script.tcl \
 				> $(BUILD)/logs/$$log.log 2>&1 || { tail -30 $(BUILD)/logs/$$log.log; exit 1; }; \
 			echo "stage $$log: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$$log.time; \
-			test -f $(BUILD)/$${name}_shift.odb || break; \
 		done; \
 		test -f $(BUILD)/$$name.odb || break; \
 		input=$$name.odb; \
