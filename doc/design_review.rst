@@ -1096,10 +1096,12 @@ layout is built anew from synthesis (runs/layout_tagloss.rst).
        cycles of earlier tags at the restart, and the merge issues those
        first.
      - medium
-     - The budget counts them: 930 ns at 50 Mtag/s and the default bound,
-       and the integration notes limit ``LATENCY_BOUND`` × rate to 57. A
-       restarted link whose tags lie up to 220 ns above its least offset is
-       first merged within 1 us (specification, Link stop and restart).
+     - The budget counts them: 930 ns at 50 Mtag/s and the default bound
+       with both links at their least offsets. The held span also holds the
+       other link's tags from its offset spread, and the restarted tag waits
+       for its own offset, so the integration notes limit
+       (``LATENCY_BOUND`` + S_A + S_B) × rate to 57 (specification, Link
+       stop and restart).
      - restart run with probes; runs/restart_offsets.rst (probe, not a
        committed run)
    * - R7-05

@@ -390,9 +390,11 @@ The design relies on these rules from each front end:
   the wait of the link with the higher one beside a held link (specification,
   FIFO depth).
 * The core clock is within 0.1% of the front ends' time base.
-* ``LATENCY_BOUND`` × the busier link's rate in tags per core cycle is at most
-  57 (``LATENCY_BOUND`` ≤ 114 at 50 Mtag/s), so that a restart stays within
-  1 us (specification, Link stop and restart).
+* (``LATENCY_BOUND`` + S_A + S_B) × the busier link's rate in tags per core
+  cycle is at most 57. Here S_x is link x's spread in use, its largest
+  enabled offset less ``MIN_OFFSET_x``, in core cycles of 1,000 LSB
+  (``LATENCY_BOUND`` ≤ 70 at 50 Mtag/s with both spreads at 220 ns). This
+  keeps a restart within 1 us (specification, Link stop and restart).
 * A link carries at most 50 Mtag/s.
 
 Hand-off views

@@ -679,27 +679,33 @@ end sending at full rate from that edge. The release runs in this order once
 While the restarted link was not active, the other link issued only up to the
 restarted link's idle bound, which lies ``LATENCY_BOUND`` cycles behind the
 other link's own time (see Merge). The first tags after the restart are
-therefore never late, but the other link still holds up to ``LATENCY_BOUND``
-cycles of its traffic that are earlier than them, and the merge issues those
-first. At 50 Mtag/s and the default bound of 100 that is 50 tags. The sum
-leaves 70 ns of the budget with equal front-end delays and least offsets, and
-it stays within 1 us while ``LATENCY_BOUND`` times the other link's rate in
-tags per core cycle is at most 57.
+therefore never late, but the other link still holds its tags whose
+corrected times lie between that bound and the restarted link's first tag,
+and the merge issues those first, one a cycle. That span is
+``LATENCY_BOUND`` + L cycles of corrected time, where L is the restarted
+tag's offset above its link's ``MIN_OFFSET_x`` in core cycles of 1,000 LSB.
+The other link's offsets crowd its corrected times, so the span holds that
+link's tags from up to ``LATENCY_BOUND`` + L + S_y cycles of raw time, where
+S_y is that link's spread in use, its largest enabled offset less its
+``MIN_OFFSET_y``, in the same cycles. The held tags therefore number up to
+(``LATENCY_BOUND`` + L + S_y) × rate, with the rate in tags per core cycle.
+With equal front-end delays and both links at their least offsets (L and
+S_y of 0), the default bound of 100 and 50 Mtag/s, that is 50 tags, the row
+above, and the sum leaves 70 ns of the budget. L is at most the restarted
+link's own spread, so a restart stays within 1 us while (``LATENCY_BOUND`` +
+S_A + S_B) times the other link's rate in tags per core cycle is at most 57
+(``LATENCY_BOUND`` ≤ 70 at 50 Mtag/s with both spreads at 220 ns). The
+default bound of 100 beside a link at 50 Mtag/s meets this only while
+S_A + S_B is at most 14 cycles.
 
 A tag whose corrected time is L later than those of the other link's tags
 that arrive with it (an offset above ``MIN_OFFSET_x``, or a shorter front-end
 delay) waits L in normal running as well. After a restart it waits about the
-larger of L and (``LATENCY_BOUND`` + L) × rate cycles from its insert, with L
-in core cycles, so the restart adds at most ``LATENCY_BOUND`` × rate cycles to
-its normal wait. A higher least offset of the restarted link is not part of
-L, because the idle bound takes that link's own least offset and the other
-link holds back as much less of its traffic. Beside a link at 50 Mtag/s with
-the default bound, a restarted link whose tags all lie within 220 ns of its
-least offset, as Reorder depth requires, has its first tag merged within 1 us
-of the first edge. A probe measured 850 to 874 ns at L = 0 and at most 988 ns
-at L = 200 to 220 ns (runs/restart_offsets.rst). A lagging link is merged
-sooner, because fewer of the other link's held tags are earlier than its
-first.
+larger of L and (``LATENCY_BOUND`` + L + S_y) × rate cycles from its insert.
+A higher least offset of the restarted link is not part of L, because the
+idle bound takes that link's own least offset and the other link holds back
+as much less of its traffic. A lagging link is merged sooner, because fewer
+of the other link's held tags are earlier than its first.
 
 Time order
 ==========
