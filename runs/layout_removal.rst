@@ -81,8 +81,10 @@ Sign-off
 --------
 
 ``make signoff`` started the sign-off run, the views and the SDF runs at
-20:14. Sign-off's lines as they stood at 21:30::
+20:14. Sign-off's lines as they stood at 22:15::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 16 s
@@ -92,14 +94,38 @@ Sign-off
     PASS  slack        42 of 42 items passed, 2246 s
     PASS  corners      12 of 12 items passed, 2246 s
     PASS  equiv        6 of 6 items passed, 3103 s
+    PASS  antenna      1 of 1 items passed, 4239 s
+    PASS  routing      6 of 6 items passed, 4339 s
+    PASS  placement    3 of 3 items passed, 4348 s
+    PASS  bench        18 of 18 items passed, 4353 s
+    PASS  grid         11 of 11 items passed, 4381 s
+    PASS  power        6 of 6 items passed, 4434 s
+    PASS  exceptions   3 of 3 items passed, 4461 s
+    PASS  constrained  19 of 19 items passed, 4462 s
+    PASS  clocks       19 of 19 items passed, 4462 s
+    PASS  sdc          25 of 25 items passed, 4462 s
+    PASS  crossings    14 of 14 items passed, 4473 s
+    PASS  coverage     3 of 3 items passed, 4611 s
+    PASS  ir           2 of 2 items passed, 4659 s
+    PASS  rtl          6 of 6 items passed, 4718 s
+    PASS  macros       15 of 15 items passed, 4753 s
+    PASS  gatesim      24 of 24 items passed, 4775 s
+    PASS  lvs          22 of 22 items passed, 5080 s
+    PASS  mutants      2 of 2 items passed, 5589 s
+    PASS  drc          3 of 3 items passed, 6640 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
 
 The removal misses are gone: sign-off's slack check passed every item, in
 both modes at the three corners. The sizing round's own judgement of the
 routed result read setup 0.066 ns (slow, func) and hold 0.097 ns (fast).
-The other checks (DRC, LVS, the bench, coverage, mutants, gate-level runs,
-power, IR and the rest), the own checks and the SDF runs had not finished
-when this record was written, so they have no result here, and the layout
-is not signed off.
+Every sign-off check that had ended passed, LVS, the bench, coverage,
+mutants and the gate-level runs among them. DRC was still running its
+decks, so sign-off had given no verdict; the own checks, which start after
+it, had not started, and the six SDF replays had run for 2 h without a
+result. So this layout has no SIGNOFF PASS yet and is not signed off.
 
 .. image:: img/clock_tree_removal.png
    :width: 360
