@@ -121,11 +121,12 @@ Sign-off
 The removal misses are gone: sign-off's slack check passed every item, in
 both modes at the three corners. The sizing round's own judgement of the
 routed result read setup 0.066 ns (slow, func) and hold 0.097 ns (fast).
-Every sign-off check that had ended passed, LVS, the bench, coverage,
-mutants and the gate-level runs among them. DRC was still running its
-decks, so sign-off had given no verdict; the own checks, which start after
-it, had not started, and the six SDF replays had run for 2 h without a
-result. So this layout has no SIGNOFF PASS yet and is not signed off.
+At 22:22 DRC passed too (``PASS  drc  3 of 3 items passed, 6640 s``) and
+sign-off ended ``SIGNOFF PASS pontedera: 29 passed; not applicable: frozen,
+rebuilt, levels, faults, record``; runs/signoff.csv is that run's record.
+The own checks had just started (the scan chains matched) and the six SDF
+replays had run for 2 h without a result when this record was written, so
+``make signoff`` had not ended and its own checks have no recorded result.
 
 .. image:: img/clock_tree_removal.png
    :width: 360

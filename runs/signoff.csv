@@ -8,16 +8,16 @@ pontedera,bench_restart_lost_after_release,0
 pontedera,bench_restart_ns,715.7
 pontedera,bench_throughput_mtag_s,99.959
 pontedera,bench_tie_throughput_mtag_s,99.888
-pontedera,cell_area_um2,663611
-pontedera,core_area_um2,3.00405e+06
+pontedera,cell_area_um2,666572
+pontedera,core_area_um2,3.00811e+06
 pontedera,die_area_um2,6.0025e+06
-pontedera,excepted_endpoints,664
+pontedera,excepted_endpoints,638
 pontedera,exceptions,13
-pontedera,hold_slack_ns,0.101009
+pontedera,hold_slack_ns,0.096755
 pontedera,max_delays_ns,10
 pontedera,period_ns,10
-pontedera,power_mw,56.8323
-pontedera,setup_slack_ns,0.316643
-pontedera,synth_cells,41475
-pontedera,timed_endpoints,26704
-pontedera,wire_length_um,2.63041e+06
+pontedera,power_mw,56.9149
+pontedera,setup_slack_ns,0.06643
+pontedera,synth_cells,41685
+pontedera,timed_endpoints,26691
+pontedera,wire_length_um,2.662e+06
