@@ -134,3 +134,41 @@ replays had run for 2 h without a result when this record was written, so
 The picture is ``make clock-picture`` on this run's ``final.odb``: the
 core_clk trunk (16 cells), taps (27), free subtrees (499), gated subtrees
 (829), balancing buffers (109) and the link and SPI trees (119).
+
+**From an empty folder, at** ``cdcbe61``. Only the README, ``doc/`` and
+``runs/`` differ from ``22b531f`` there. ``make signoff NUM_CORES=8`` ran in
+a worktree at that commit with ``build`` a link to a new, empty folder on a
+new machine, alone on the 15-core machine, from 11:31. Every stage's result
+repeated the run above: the same detailed-route verdict, the same repair
+round verdicts and the same sizing round.
+
+==============================  ==========  ============================================
+stage                           time        result
+==============================  ==========  ============================================
+synthesis to placement          4 min 27 s
+clock trees and repair          378 s
+global route                    478 s
+detailed route                  2,674 s     setup -0.788 ns on sign-off's extraction
+                                            (``access_address[0]`` to
+                                            ``response_data[17]``), removal misses at
+                                            ``u_core_reset_sync.stage1`` in shift
+repair round 1                  5,599 s     route 5,015 s; after it -0.018 ns and
+                                            ``u_hist_1`` ``A_DOUT[22]`` at 72.21 fF
+repair round 2                  4,552 s     route 4,043 s; after it -0.554 ns
+repair round 3                  2,602 s     route 2,147 s; after it -0.373 ns and
+                                            removal from ``spi_cs_n`` to
+                                            ``miso_shift[3]`` at -0.0007 ns (typical)
+sizing round 1                  1,595 s     ``_39607_`` nand2_1 to nand2_2 (setup
+                                            -0.373 to 0.066 ns); 28 delay cells at
+                                            ``miso_shift`` reset pins in func (worst
+                                            removal at fast 0.142 ns), none in
+                                            shift (0.108 ns); 91 nets routed
+sizing round 2 check            120 s       passed (83 items)
+finish and GDS                  467 s       final database at 16:38, GDS at 16:46
+==============================  ==========  ============================================
+
+The final database was written 5 h 7 min after the start and the GDS
+5 h 15 min after it. Sign-off, the views and the SDF runs started at 16:46.
+At 17:10 sign-off's lock, design, size, structure, placement and crossings
+checks had passed; the run was stopped there, when the session had to land,
+so this run has no sign-off verdict, own check or SDF result either.

@@ -64,3 +64,4 @@ tagloss_empty,make signoff from an empty folder at 943667a,-1.489,-4.090,0.101,,
 tagloss_rounds,make signoff at b86958d on the same folder from the repair rounds,-0.607,,0.101,,,,round 1 whole die 2172 s; round 2 292 nets 1078 s; round 3 52 nets 631 s; setup -0.718/-0.614/-0.607 ns on sign-off RC against +0.050/+0.091/+0.099 ns on the flow's RC; register read path access_address to response_data
 release_1.6_empty,make signoff from an empty folder at cd6a205,0.317,0.000,0.101,0,0,663611,8506 s; synthesis 31940 cells 477111 um2; routed setup -0.784 ns (sign-off RC); round 1 1222 nets held 1215 s; round 2 241 nets held 893 s; nothing sized; SIGNOFF PASS (29 checks)
 release_1.6_judged,make signoff at 3955e7f on the same folder,0.317,0.000,0.101,0,0,663611,5488 s; nothing rebuilt; SIGNOFF PASS (29 checks) with the backlog run; every own check and six SDF replays passed
+removal_empty_2,make signoff from an empty folder at cdcbe61 (flow and RTL of 22b531f),,,,,,,final database in 18441 s and GDS in 18903 s on 8 threads; every stage verdict as at 22b531f (route -0.788; rounds -0.018/-0.554/-0.373; size_1 _39607_ and 28 removal delay cells; size_2 pass 83 items); stopped 24 min into sign-off with 6 checks passed
